@@ -1,0 +1,289 @@
+lucerne-ec interface
+====================
+
+This page gives what is seen at the ports and registers of ``lucerne_ec`` and
+of its partition ``ec_band``. It is complete enough to write a testbench from.
+The arithmetic is in doc/plan.rst.
+
+Clocks
+------
+
+======== ============================================ =======================
+port     frequency                                    drives
+======== ============================================ =======================
+``clk``  140 MHz (7.142 ns); 25 MHz (40 ns) in shift  everything but the TAP
+``tck``  20 MHz (50 ns), asynchronous to clk          the TAP
+======== ============================================ =======================
+
+Top ports
+---------
+
+b is 0 to 3. Data is I in bits 15:0 and Q in bits 31:16. All stream ports are
+AXI4-Stream and are sampled on the rising edge of clk.
+
+===================== ===== ====== ==========================================
+port                  dir   width  use
+===================== ===== ====== ==========================================
+``rx{b}_tdata``       in    32     received sample d, or a command on rx0
+``rx{b}_tuser``       in    1      1 marks a command beat
+``rx{b}_tvalid``      in    1
+``rx{b}_tready``      out   1
+``tx{b}_tdata``       in    32     transmit reference sample x
+``tx{b}_tvalid``      in    1
+``tx{b}_tready``      out   1
+``out{b}_tdata``      out   32     cancelled sample e, or a reply on out0
+``out{b}_tuser``      out   1      1 marks a reply beat
+``out{b}_tvalid``     out   1
+``out{b}_tready``     in    1
+``clk``               in    1
+``rst_n``             in    1      clk-domain reset, active low
+``tck``               in    1      TAP clock
+``tms``               in    1
+``tdi``               in    1
+``tdo``               out   1      changes on the falling edge of tck
+``tdo_oe``            out   1      high in Shift-IR and Shift-DR
+``trst_n``            in    1      TAP reset, active low
+``scan_en``           in    1      0 in functional use
+``test_mode``         in    1      0 in functional use
+``scan_in``           in    8
+``scan_out``          out   8
+===================== ===== ====== ==========================================
+
+Pin order. The north edge carries, west to east, rx0, tx0, rx1, tx1, rx2, tx2,
+rx3, tx3. Within a stream the order is tdata[0] to tdata[31], then tuser (rx
+only), tvalid and tready. The south edge carries out0 to out3 west to east in
+the same order within each stream. The west edge carries clk, rst_n, the TAP
+and the scan ports.
+
+Sample streams
+--------------
+
+A frame of band b takes one beat from ``rx{b}`` with tuser low and one beat
+from ``tx{b}``. The two are paired in arrival order: the k-th sample beat of
+rx{b} meets the k-th beat of tx{b}. Each band accepts at most one pair every
+BINS + 6 cycles. With all inputs valid and all outputs ready, each band
+accepts exactly one pair every BINS + 6 cycles once its input stages are full.
+
+For every frame, one beat leaves on ``out{b}`` with tuser low, carrying e of
+that frame. Results of a band leave in frame order. With out{b}_tready low,
+band b stops taking pairs once its internal buffers are full and no result is
+lost.
+
+Output beats hold tdata and tuser stable while tvalid is high and tready low.
+
+Configuration packets
+---------------------
+
+A beat on rx0 with ``rx0_tuser`` high is a command. It takes no tx beat and
+makes no frame. Every command gets exactly one reply on out0, with
+``out0_tuser`` high. Commands are executed and replied to in arrival order.
+
+Command beat:
+
+======== =================================================
+bits     field
+======== =================================================
+31:28    opcode: 1 write, 2 read
+27:24    must be 0
+23:16    register address
+15:0     write data (ignored by a read)
+======== =================================================
+
+Reply beat:
+
+======== =================================================
+bits     field
+======== =================================================
+31:28    status: 1 written, 2 read data, 14 error
+27:24    0
+23:16    address of the command
+15:0     the register's value after a write, the value read, or 0 on error
+======== =================================================
+
+A command is malformed when its opcode is not 1 or 2, bits 27:24 are not 0,
+the address is not in the map, a write names a read-only register, or a write
+to DELAY gives a value above 255 - BINS. A malformed command changes nothing
+and gets an error reply.
+
+A beat with tuser high on rx1, rx2 or rx3 is accepted and dropped. It makes no
+frame, takes no tx beat, gets no reply, and sets the band's bit in STATUS.
+
+Registers
+---------
+
+All registers are 16 bits. Reset values apply after rst_n.
+
+========== ========= ====== ======= ==========================================
+address    name      access reset   fields
+========== ========= ====== ======= ==========================================
+0x00       ID        RO     0xEC01
+0x01       BINS      RO     BINS
+0x02       STATUS    W1C    0       3:0 stray tuser beat seen on band b (bit 0
+                                    is never set)
+0x10+4b    DELAY_b   RW     0       7:0 bulk delay D in frames, at most
+                                    255 - BINS
+0x11+4b    STEP_b    RW     0x0142  3:0 step_shift, 7:4 beta, 8 adapt
+========== ========= ====== ======= ==========================================
+
+Unused bits read as 0 and writes to them are ignored. A write to STATUS clears
+the bits that are 1 in the write data.
+
+When a register change takes effect. A band reads DELAY when it pairs an rx
+beat with a tx beat, and STEP when it starts the frame. The decoder accepts a
+command beat only once every earlier sample beat of band 0 has started its
+frame, so for band 0 the order is exact: sample beats before a write command
+use the old value and sample beats after it the new one. Note that a command
+behind an unpaired rx0 sample waits until tx0 brings the matching beat. For
+bands 1 to 3 a frame whose rx and tx beats are both accepted after the reply
+has left on out0 uses the new value. For a frame with a beat accepted earlier
+the order is free.
+
+A reply and a sample result both waiting for out0. The order between them is
+free. Each leaves exactly once, replies keep their order among themselves and
+samples keep theirs.
+
+Partition ports
+---------------
+
+``ec_band`` registers every input and output at its pin, except clk, rst_n,
+scan_en and test_mode. All but the result ports are on the north edge.
+
+===================== ===== ====== ==========================================
+port                  dir   width  use
+===================== ===== ====== ==========================================
+``clk``               in    1
+``rst_n``             in    1      raw reset, synchronized inside
+``scan_en``           in    1
+``test_mode``         in    1
+``scan_in``           in    4
+``scan_out``          out   4
+``frame_valid``       in    1
+``frame_ready``       out   1
+``frame_rx``          in    32     d[n]
+``frame_ref_new``     in    32     x[n-D]
+``frame_ref_old``     in    32     x[n-D-BINS]
+``result_valid``      out   1
+``result_ready``      in    1
+``result_data``       out   32     e[n]
+``cfg_step_shift``    in    4      sampled when a frame starts
+``cfg_beta``          in    4      sampled when a frame starts
+``cfg_adapt``         in    1      sampled when a frame starts
+``bist_en``           in    1      BIST select of the three SRAMs
+``bist_men``          in    1      BIST operation, port A of all three
+``bist_wen``          in    1
+``bist_ren``          in    1
+``bist_addr``         in    8
+``bist_data``         in    1      write background, or expected value of a
+                                   read, copied to every bit
+``bist_clear``        in    1      clears the three fail flags
+``bist_fail``         out   3      sticky miscompare: 0 state, 1 weights,
+                                   2 powers
+``bist_idle``         out   1      out of reset, no clear running, no frame
+                                   in flight and no write-back pending
+===================== ===== ====== ==========================================
+
+frame_valid and frame_ready form a valid-ready handshake, as do result_valid
+and result_ready. frame_ready is low while the partition is in reset, is
+clearing its SRAMs, or has bist_en high. A read issued with bist_ren high is
+compared against bist_data by the partition itself, after the SRAM's read
+latency, for every bit of the word (16 bits for the power SRAM).
+
+Memory BIST
+-----------
+
+The BIST controller runs March C- on port A of all 16 SRAMs in parallel at
+140 MHz::
+
+    up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)
+
+0 and 1 are all-zero and all-one words. Port B of the two-port SRAMs is not
+tested by the BIST.
+
+Sequence of one run:
+
+1. A start request is accepted (see TAP below). done and all pass bits fall.
+2. Every rx and tx tready falls. The controller waits until every feeder is
+   empty and every partition reports bist_idle.
+3. BIST_EN of every SRAM rises. Each macro's functional and BIST MEN are low
+   at the clock edge before, at and after the edge on which its BIST_EN
+   changes. An assertion in every SRAM wrapper checks this in every run.
+4. The March runs. Any miscompare sets that SRAM's fail flag.
+5. BIST_EN falls, with the same MEN rule.
+6. All 16 SRAMs are cleared (256 cycles).
+7. done rises. pass[i] is 1 when SRAM i completed the March with no
+   miscompare. Every tready may rise again.
+
+SRAM numbering: pass[b] is the delay line of band b; pass[4+3b] the DFT state,
+pass[5+3b] the weights and pass[6+3b] the powers of band b.
+
+A run takes about 2,600 cycles for the March and 256 for the clear, about
+21 us in all, plus the drain.
+
+TAP
+---
+
+The TAP follows IEEE 1149.1 for its state machine, TDO timing and the
+instructions below. It has no boundary-scan register. The instruction
+register is 4 bits and loads IDCODE in Test-Logic-Reset. Capture-IR loads
+0b0001.
+
+=========== ====== ===== ====================================================
+instruction code   bits  data register
+=========== ====== ===== ====================================================
+IDCODE      0001   32    0x1EC01001 (version 1, part 0xEC01)
+BISTCTRL    0010   1     start request level; captures its current value,
+                         loads the shifted value at Update-DR
+BISTSTAT    0011   17    captures {done, pass[15:0]}, done in bit 16;
+                         shifting in changes nothing
+BYPASS      1111   1     captures 0
+other              1     as BYPASS
+=========== ====== ===== ====================================================
+
+Starting BIST. The request level is reset to 0 by trst_n and by
+Test-Logic-Reset. The clk domain synchronizes the level and starts a run on
+its rise from 0 to 1. While the clk domain is in reset its copy of the level
+follows the level, so a level that is already high when rst_n ends does not
+start a run. A rise while a run is going on is ignored. To start again, write
+0 and then 1.
+
+Reading the result. BISTSTAT reports done as 0 from the Update-DR that raises
+the request until the TAP has seen the synchronized done low, so a poll that
+comes right after a start never returns the previous run's result. pass bits
+are only meaningful with done at 1. They stay static while done is 1.
+
+Resets
+------
+
+=========== ======== ===================================================================
+reset       minimum  what it does alone
+=========== ======== ===================================================================
+``rst_n``   200 ns   Resets the clk domain at once, top and partitions alike. Frames,
+                     results and replies in flight are lost, registers return to their
+                     reset values, a BIST run stops, done and every pass bit clear. After
+                     release all SRAMs are cleared. The TAP is not affected.
+``trst_n``  100 ns   Resets the TAP: Test-Logic-Reset, IDCODE selected, request level 0.
+                     The clk domain is not affected. A BIST run that is going on
+                     completes, and no run starts.
+=========== ======== ===================================================================
+
+rst_n is asserted asynchronously and released through a two-stage synchronizer
+on clk at the top and in each partition. Its minimum length covers two tck
+periods, so that the TAP's synchronized copy of done has fallen before the
+reset ends. trst_n is asserted asynchronously. It must be released at least
+10 ns away from a rising edge of tck.
+
+No port accepts a transfer while the logic behind it is in reset or clearing
+its SRAMs. Every rx and tx tready is low during rst_n and for the clear that
+follows it. They rise at most 270 clk cycles after the first rising edge of clk
+with rst_n high, and a beat offered in that first cycle is accepted. out{b}_tvalid
+is low during rst_n.
+
+Test mode
+---------
+
+With ``test_mode`` high the reset synchronizers are bypassed, so rst_n drives
+the registers directly, and SRAM read data is replaced by zero. ``scan_en``
+selects shift. Each partition has four scan chains. The top has eight, each
+holding two partition chains and a share of the top's registers, with lockup
+latches where a chain changes between clock trees. In functional use both
+inputs are held at 0 and scan_out is not defined.

@@ -1,0 +1,175 @@
+lucerne-ec specification
+========================
+
+lucerne-ec removes the transmit echo from the receive path of a full-duplex
+coax modem. It holds four identical sub-band cancellers. Each one delays its
+transmit reference by the bulk echo delay, transforms it with a damped sliding
+DFT, weights every bin, sums the products and subtracts the sum from the
+received sample. The weights adapt by normalized LMS in the transform domain.
+The block is built in IHP SG13G2 for 140 MHz at the slow corner (1.08 V,
+125 C).
+
+This document is the specification. doc/interface.rst gives the ports,
+registers, packets, TAP, memory BIST and resets. doc/integration.rst covers
+hand-off. doc/design_review.rst keeps the review of the plan.
+
+Levels
+------
+
+=========== ============= ====================================================
+level       module        contents
+=========== ============= ====================================================
+top         ``lucerne_ec`` four delay lines with frame feeders, eight stream
+                          input stages, four output stages, configuration
+                          decoder, memory BIST controller, IEEE 1149.1 TAP,
+                          reset synchronizer; four
+                          ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+partition   ``ec_band``   placed four times as ``u_band0`` to ``u_band3``:
+                          sliding DFT, power estimate and step, weight
+                          update, output product, sum and error, BIST
+                          interface; ``RM_IHPSG13_2P_256x32_c2_bm_bist`` for
+                          the DFT state and for the weights,
+                          ``RM_IHPSG13_2P_256x16_c2_bm_bist`` for the powers
+=========== ============= ====================================================
+
+``BINS`` is a parameter of both modules. The value in use is given in the
+README. It must lie between 48 and 96.
+
+Arithmetic of one sub-band
+--------------------------
+
+All values are two's complement integers. A complex value has its real part
+(I) in bits 15:0 and its imaginary part (Q) in bits 31:16 wherever it is
+stored or passed. ``>>>`` is an arithmetic shift right (rounds toward minus
+infinity). ``sat_n(v)`` clamps v to the range of an n-bit signed number.
+``rnd(v, s)`` is ``(v + 2^(s-1)) >>> s`` for s > 0 and v for s = 0, so halves
+round up.
+
+Frame n of a sub-band is the n-th frame since the last memory clear. It brings
+the received sample d[n] and the delayed references ``x_new = x[n-D]`` and
+``x_old = x[n-D-BINS]``, where x[m] is the transmit sample of frame m and
+x[m] = 0 for m < 0.
+
+Constants
+~~~~~~~~~
+
+The damping factor is r = 1 - 2^-10. The twiddle table has BINS entries::
+
+    c_k = round(r * cos(2*pi*k/BINS) * 2^15)      16-bit signed
+    s_k = round(r * sin(2*pi*k/BINS) * 2^15)      16-bit signed
+    RN  = round(r^BINS * 2^15)                    16-bit unsigned
+
+round() is to nearest with halves away from zero. Because r * 2^15 = 32736
+and each entry is off by at most half an LSB per part, every pole of the
+recursion lies below 32737/32768 in magnitude, so rounding noise decays
+instead of building up. rtl/ec_twiddle_rom.sv holds the table. It is written
+by scripts/gen_twiddle.py from BINS and committed with its generator.
+
+Per frame (once)
+~~~~~~~~~~~~~~~~
+
+For each part (I and Q)::
+
+    old  = rnd(RN * x_old, 15)          17-bit
+    u    = x_new - old                  18-bit
+    us   = rnd(u, 6)                    12-bit signed
+
+Per bin k = 0 .. BINS-1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+X, w and P are read from the SRAMs as left by frame n-1 (zero after a
+clear). e8 is the rounded error of frame n-1 (zero after a clear).
+
+DFT state::
+
+    v_re = X_re + us_re,  v_im = X_im + us_im                      17-bit
+    X'_re = sat_16(rnd(c_k*v_re - s_k*v_im, 15))
+    X'_im = sat_16(rnd(c_k*v_im + s_k*v_re, 15))
+
+Magnitude and power, from the old X::
+
+    a = max(|X_re|, |X_im|),  b = min(|X_re|, |X_im|)             17-bit
+    m = min(255, (a + (b >> 1)) >> 6)                             8-bit
+    P' = P + ((m*m - P) >>> beta)                                  16-bit unsigned
+
+Step, from the old P and the same m::
+
+    s = step_shift + flog2(max(P, m*m))        flog2(0) = 0, s is 0 .. 30
+
+Weight update, from the old X and the previous error::
+
+    p_re = e8_re*X_re + e8_im*X_im                                 25-bit
+    p_im = e8_im*X_re - e8_re*X_im
+    w'_re = sat_16(w_re + rnd(p_re, s))
+    w'_im = sat_16(w_im + rnd(p_im, s))
+
+When the band's ``adapt`` bit is 0, w' = w. rnd() rounds the shifted product
+to nearest, so a converged weight under a zero-mean error gets a zero-mean
+update. A plain truncating shift would pull every weight down by half an LSB
+per frame.
+
+Product, from the new values::
+
+    q_re = w'_re*X'_re - w'_im*X'_im                               33-bit
+    q_im = w'_re*X'_im + w'_im*X'_re
+
+X', w' and P' are written back to the bin's SRAM words.
+
+After the last bin
+~~~~~~~~~~~~~~~~~~
+
+::
+
+    A    = sum over k of q_k                                       40-bit
+    y    = rnd(A, 14)
+    e    = sat_16(d - y)            per part, the cancelled output
+    e8   = sat_8(rnd(e, 8))         per part, kept for frame n+1
+
+Weights have 14 fractional bits. The DFT input is scaled by 2^-6, so with
+64 bins a weight of magnitude one in every bin reproduces a delayed copy of
+the reference. The saturation in e8 makes +32767 give +127, never -128.
+
+The step normalization gives an effective LMS step of about
+2^-(4 + step_shift) per frame, summed over the bins.
+
+Frame schedule and pipeline
+---------------------------
+
+A partition starts at most one frame every BINS + 6 cycles and handles one bin
+per cycle. Each bin passes through the stages below, one register stage each.
+Stage names follow the plan.
+
+===== ==================================================================
+stage work
+===== ==================================================================
+R0    address to port A of the three SRAMs
+R1    read data captured at the macro pins, no logic
+U1    magnitude, e8 x conj(X) partial products, DFT rotation products
+U2    power update, step shift, weight add with saturation; rotation sum,
+      rounding and saturation
+P1    w' x X' partial products
+P2    sum into the accumulator
+E     after the last bin only: d - y, saturation, e8 rounding
+===== ==================================================================
+
+Port B of each SRAM writes X', w' and P' in the cycle after U2. The next
+frame reads the same bin BINS + 6 cycles after this frame read it, so the
+write is always at least BINS cycles ahead of the read.
+
+Error loop. Bin BINS-1 is in R0 at cycle t0 + BINS - 1, where t0 is the cycle
+in which the frame started. Its product leaves P2 at t0 + BINS + 4, and E
+registers e8 at the end of cycle t0 + BINS + 5. Bin 0 of the next frame is in
+R0 at t0 + BINS + 6 at the earliest and in U1 two cycles later, so e8 is ready
+one cycle before the first weight update that needs it. The loop holds five
+register stages of the seven that the frame pitch allows.
+
+The partition may use more stages than the table shows, provided the frame
+pitch and the arithmetic above are kept.
+
+Memory clear
+------------
+
+After every release of ``rst_n`` and after every memory BIST run, all 16
+SRAMs are written with zeros through their functional write ports, all words
+in parallel (256 cycles). The e8 registers and the delay-line pointers are
+cleared at the same time. Frames of every band then count from n = 0.
