@@ -173,3 +173,74 @@ After every release of ``rst_n`` and after every memory BIST run, all 16
 SRAMs are written with zeros through their functional write ports, all words
 in parallel (256 cycles). The e8 registers and the delay-line pointers are
 cleared at the same time. Frames of every band then count from n = 0.
+
+Clocks and modes
+----------------
+
+``clk`` clocks everything but the TAP, at 140 MHz in functional use and in
+memory BIST, and at 25 MHz during scan shift. ``tck`` clocks the TAP at
+20 MHz and is asynchronous to clk. Two signals cross between them, the BIST
+request level (tck to clk) and the BIST result (clk to tck); both are covered
+in doc/interface.rst. Each crossing is bounded at 7.0 ns in the constraints.
+
+Each partition has its own clock tree from its clk pin. The top's tree drives
+the top's registers and SRAMs and the four partition clock pins, balanced
+against the insertion delay that each partition's timing model gives.
+
+========= ====================== ==================================================
+mode      clk                    held by case analysis
+========= ====================== ==================================================
+func      7.142 ns               test_mode = 0, scan_en = 0; the BIST select is free
+mbist     7.142 ns               test_mode = 0, scan_en = 0, BIST select = 1
+shift     40 ns                  test_mode = 1; scan_en is free
+========= ====================== ==================================================
+
+Setup uncertainty is 200 ps and hold uncertainty 50 ps in every mode. Cells
+and nets carry 5% derates, early and late.
+
+Main sizes and margins
+----------------------
+
+The figures below are the plan's first estimates. They are replaced by
+measured ones at RTL freeze, and the README gives the run for each.
+
+Macro area. The partition holds two two-port 256x32 SRAMs of 702.83 x
+136.97 um (96,267 um2 each) and one two-port 256x16 SRAM of 419.95 x 136.97 um
+(57,521 um2), 250,054 um2 in all. The top holds four single-port 256x32 SRAMs
+of 416.64 x 118.78 um (49,488 um2 each). With four partitions the block holds
+1,198,166 um2 of SRAM.
+
+Outline. About 87,000 standard cells at about 25 um2 each after repair give
+2.175 mm2. At 52% utilization, counted flat over the whole block (all
+standard cells of every level plus all SRAMs, no fill, decap or tap), the
+core needs (2.175 + 1.198) / 0.52 = 6.49 mm2, which is 5,700 x 1,140 um at
+about 5:1. Along the long axis, four partitions of 1,345 um with three
+channels of 20 um and the 230 um west region take 5,670 um. Across it, the
+160 um north strip, a 940 um partition and the 30 um south strip take
+1,130 um.
+
+Partition. A 1,345 x 940 um partition (1.264 mm2) holds its SRAMs and about
+19,000 cells (0.475 mm2), so its own ratio is about 57%. The strips of the top
+are sparser, which brings the whole block to 52%. Between the two north SRAMs
+(702.83 and 419.95 um wide) a window of about 220 um is left for the north
+pins.
+
+Supply. The limits are 24 mV of static drop (2% of 1.2 V) and 70% of the DC
+current density limit, both at 1.25 times the peak-load power. At the peak
+load itself these become 1.6% (19.2 mV) and 56%. The drop is shared as 1.2%
+(14.4 mV) for the top, from the taps to the partitions' TopMetal1 pins, and
+0.4% (4.8 mV) for a partition, from the north ends of its TopMetal1 straps to
+its cells. The drops of the two levels add.
+
+Port budgets. North streams have 2.9 ns of input delay, which leaves 4.04 ns
+of the 7.142 ns period for the input register's path. South streams have
+3.2 ns of output delay, which leaves 3.94 ns from the clock to the port. Both
+stream directions are registered at the port. A partition port gives 60% of
+the period (4.29 ns) to the top's side and 40% (2.86 ns) to the inside, and
+every partition port is registered at its pin.
+
+SRAM read stage. The SRAMs deliver data 5.25 to 5.5 ns after the clock at the
+slow corner. With 5% derate, 0.2 ns of uncertainty and the test-mode gate in
+front of the capture register, about 1 ns is left for wire and setup. So the
+read data goes straight into registers, and the SRAM pin edges face the
+logic that they feed.
