@@ -19,7 +19,13 @@ module ec_reset_sync (
         end
     end
 
-    // scan controls the reset directly in test mode
-    assign rst_n_out = test_mode ? rst_n_in : held;
+    // Scan controls the reset directly in test mode. A kit multiplexer cell
+    // is used because a gate-level choice in front of the clears may glitch.
+    sg13g2_mux2_1 u_bypass (
+        .A0 (held),
+        .A1 (rst_n_in),
+        .S  (test_mode),
+        .X  (rst_n_out)
+    );
 
 endmodule
