@@ -125,8 +125,11 @@ address    name      access reset   fields
 0x11+4b    STEP_b    RW     0x0142  3:0 step_shift, 7:4 beta, 8 adapt
 ========== ========= ====== ======= ==========================================
 
-Unused bits read as 0 and writes to them are ignored. A write to STATUS clears
-the bits that are 1 in the write data.
+Unused bits read as 0 and writes to them are ignored. DELAY is range-checked
+on bits 7:0 alone. A write to STATUS clears the bits that are 1 in the write
+data. A stray beat that arrives in the same cycle as such a write leaves its
+bit set, and the reply shows it set. The decoder takes a command only while
+its reply register is empty, so at most one command every other cycle.
 
 When a register change takes effect. A band reads DELAY when it pairs an rx
 beat with a tx beat, and STEP when it starts the frame. The decoder accepts a
@@ -139,8 +142,8 @@ has left on out0 uses the new value. For a frame with a beat accepted earlier
 the order is free.
 
 A reply and a sample result both waiting for out0. The order between them is
-free. Each leaves exactly once, replies keep their order among themselves and
-samples keep theirs.
+free for a testbench. Each leaves exactly once, replies keep their order among
+themselves and samples keep theirs. The design sends the sample first.
 
 Partition ports
 ---------------
@@ -182,8 +185,15 @@ port                  dir   width  use
                                    in flight and no write-back pending
 ===================== ===== ====== ==========================================
 
-frame_valid and frame_ready form a valid-ready handshake, as do result_valid
-and result_ready. frame_ready is low while the partition is in reset, is
+A frame moves in a cycle where frame_valid and frame_ready are both high, and
+a result in a cycle where result_valid and result_ready are both high. Both
+sides register these signals at the pins, so each side sees the other one
+cycle late. The top holds frame_valid and the frame until it is taken.
+frame_ready is a one-cycle pulse, given only after frame_valid has been seen.
+result_valid is a one-cycle pulse, offered again two cycles later while the
+result is not taken, so result_ready must not wait for result_valid. The
+partition holds at most two unsent results, counting frames in flight, and
+starts no frame that could make a third. frame_ready is low while the partition is in reset, is
 clearing its SRAMs, or has bist_en high. A read issued with bist_ren high is
 compared against bist_data by the partition itself, after the SRAM's read
 latency, for every bit of the word (16 bits for the power SRAM).
@@ -202,8 +212,12 @@ tested by the BIST.
 Sequence of one run:
 
 1. A start request is accepted (see TAP below). done and all pass bits fall.
-2. Every rx and tx tready falls. The controller waits until every feeder is
-   empty and every partition reports bist_idle.
+2. Every rx and tx tready falls, 3 cycles (band 0) to 6 cycles (band 3) after
+   the start is accepted. Beats offered in that window are accepted and held.
+   Pairing stops. The controller waits until no pair is being processed and
+   no frame waits in any feeder, and every partition has reported bist_idle
+   for 32 cycles in a row. Beats held in the input stages are paired after
+   the run, as frames of the new count from n = 0.
 3. BIST_EN of every SRAM rises. Each macro's functional and BIST MEN are low
    at the clock edge before, at and after the edge on which its BIST_EN
    changes. An assertion in every SRAM wrapper checks this in every run.
@@ -216,8 +230,9 @@ Sequence of one run:
 SRAM numbering: pass[b] is the delay line of band b; pass[4+3b] the DFT state,
 pass[5+3b] the weights and pass[6+3b] the powers of band b.
 
-A run takes about 2,600 cycles for the March and 256 for the clear, about
-21 us in all, plus the drain.
+From an idle start, a run takes 2,896 to 2,898 cycles to done (about
+20.7 us): the drain of at least 33 cycles, entry, 2,560 March operations,
+exit, and the clear.
 
 TAP
 ---
@@ -238,6 +253,10 @@ BISTSTAT    0011   17    captures {done, pass[15:0]}, done in bit 16;
 BYPASS      1111   1     captures 0
 other              1     as BYPASS
 =========== ====== ===== ====================================================
+
+The instruction register and the request level are loaded on the rising
+edge of tck that leaves Update-IR or Update-DR, rather than on the falling
+edge inside the state. The difference cannot be seen at the pins.
 
 Starting BIST. The request level is reset to 0 by trst_n and by
 Test-Logic-Reset. The clk domain synchronizes the level and starts a run on

@@ -136,35 +136,41 @@ Frame schedule and pipeline
 ---------------------------
 
 A partition starts at most one frame every BINS + 6 cycles and handles one bin
-per cycle. Each bin passes through the stages below, one register stage each.
-Stage names follow the plan.
+per cycle. The plan's stage list (R0, R1, U1, U2, P1, P2, E) did not fit
+140 MHz once the step needed m*m, so the update and the error each take one
+more stage. A frame is taken from the partition's input registers in cycle A,
+and bin k is in stage s in cycle A + 1 + k + s.
 
-===== ==================================================================
-stage work
-===== ==================================================================
-R0    address to port A of the three SRAMs
-R1    read data captured at the macro pins, no logic
-U1    magnitude, e8 x conj(X) partial products, DFT rotation products
-U2    power update, step shift, weight add with saturation; rotation sum,
-      rounding and saturation
-P1    w' x X' partial products
-P2    sum into the accumulator
-E     after the last bin only: d - y, saturation, e8 rounding
-===== ==================================================================
+===== ===== ==================================================================
+stage name  work
+===== ===== ==================================================================
+0     R0    address to the state SRAM
+1     R1    state read data into a register, no logic
+2     U1    magnitude m; address to the power SRAM
+3     U2    m*m; address to the weight SRAM
+4     U3    P' and s; e8 x conj(X) products; v = X + us; twiddle lookup
+5     U4    w' with rounding and saturation; X' with rounding and saturation;
+            P' written back
+6     P1    w' x X' products; X' and w' written back
+7     P2    sum into the accumulator
+8     E1    after the last bin only: e = sat16(d - y)
+9     E2    e8 rounded and saturated; e into the result buffer
+===== ===== ==================================================================
 
-Port B of each SRAM writes X', w' and P' in the cycle after U2. The next
-frame reads the same bin BINS + 6 cycles after this frame read it, so the
-write is always at least BINS cycles ahead of the read.
+Each SRAM is read just before its value is needed, which saves about 110
+delay registers. Write-back goes through port B. The next frame reads the
+same bin BINS + 6 cycles after this frame read it, so every write-back is at
+least BINS cycles ahead of that read.
 
-Error loop. Bin BINS-1 is in R0 at cycle t0 + BINS - 1, where t0 is the cycle
-in which the frame started. Its product leaves P2 at t0 + BINS + 4, and E
-registers e8 at the end of cycle t0 + BINS + 5. Bin 0 of the next frame is in
-R0 at t0 + BINS + 6 at the earliest and in U1 two cycles later, so e8 is ready
-one cycle before the first weight update that needs it. The loop holds five
-register stages of the seven that the frame pitch allows.
+Error loop. The loop runs through six register stages: the e8 x conj(X)
+product (U3), w' (U4), the product (P1), the accumulator (P2), e (E1) and e8
+(E2). For a frame taken in cycle A, the last bin is in E2 in cycle
+A + BINS + 9, and e8 holds the new value from cycle A + BINS + 10. Bin 0 of
+the next frame, taken at A + BINS + 6 at the earliest, reaches U3 in cycle
+A + BINS + 11, so e8 is ready with one cycle to spare. The frame pitch allows seven stages.
 
-The partition may use more stages than the table shows, provided the frame
-pitch and the arithmetic above are kept.
+Latency. A result can be taken BINS + 11 cycles after its frame is taken
+(75 cycles with 64 bins).
 
 Memory clear
 ------------
