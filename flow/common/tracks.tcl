@@ -1,0 +1,9 @@
+# Routing tracks
+
+# Every routing layer gets the cells' pin grid in both directions, 0.48 um
+# across and 0.42 um up. The technology LEF gives each layer one pitch for
+# both, which misses the pins in one of them.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
