@@ -1,0 +1,69 @@
+# Four-state reset check and memory BIST on netlists, both on Poppy
+
+POPPY ?= poppy
+BUILD ?= build
+NETSIM_BUILD ?= $(BUILD)/netsim
+NETSIM_THREADS ?= 4
+
+# Synthesized netlists for the reset check, final ones for BIST
+FOURSTATE_TOP_NETLIST ?= $(BUILD)/lucerne_ec/synth/lucerne_ec.v
+FOURSTATE_BAND_NETLIST ?= $(BUILD)/ec_band/synth/ec_band.v
+BIST_TOP_NETLIST ?= $(BUILD)/lucerne_ec/final.v
+BIST_BAND_NETLIST ?= $(BUILD)/ec_band/final.v
+
+# The failing BIST run holds bit 17 of word 200 in the DFT state SRAM of
+# band 2 (pass bit 10) at 0.
+BIST_FAULT ?= +fault_sram=10 +fault_address=200 +fault_bit=17 +fault_value=0
+
+# Cell and SRAM models
+# The testbench's SRAM models can hold a stuck bit and check the MEN rule
+# around BIST_EN, so BIST needs them. The reset check takes the kit's
+# behavioral models where those are missing.
+NETSIM_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+NETSIM_CELLS := $(addprefix -v $(NETSIM_KIT)/sg13g2_stdcell/verilog/,sg13g2_udp.v sg13g2_stdcell.v)
+NETSIM_MACROS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
+NETSIM_TB_SRAMS := tb/ec_tb_fault_pkg.sv $(addprefix tb/models/,$(addsuffix .v,$(NETSIM_MACROS)))
+NETSIM_KIT_SRAMS := +define+FUNCTIONAL $(addprefix -v $(NETSIM_KIT)/sg13g2_sram/verilog/,$(addsuffix .v,$(NETSIM_MACROS)) \
+	RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
+FOURSTATE_SRAMS ?= $(if $(wildcard $(NETSIM_TB_SRAMS)),$(NETSIM_TB_SRAMS),$(NETSIM_KIT_SRAMS))
+
+NETSIM_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' design.json)
+NETSIM_COMMON := tests/netlist/tap_driver.sv tests/netlist/lucerne_ec_arrays.sv
+
+# netsim_run NAME BENCH SOURCES PLUSARGS
+# Cells run as plain functions (-nospecify) and every register and SRAM
+# starts unknown. A run passes only on exit 0 with its bench's PASS line.
+define netsim_run
+	@mkdir -p $(NETSIM_BUILD)
+	@echo "netsim $(1)"
+	@/usr/bin/time -f '$(1) %e s %M kB' -o $(NETSIM_BUILD)/$(1).time \
+		timeout 300 $(POPPY) sim -nospecify --timescale 1ns/1ps --seed 1 \
+		--threads $(NETSIM_THREADS) --build-threads $(NETSIM_THREADS) --top $(2) \
+		$(NETSIM_CELLS) $(3) $(NETSIM_COMMON) tests/netlist/$(2).sv $(4) \
+		> $(NETSIM_BUILD)/$(1).log 2>&1; \
+		status=$$?; \
+		if grep -qE '^(FOURSTATE|BIST) ' $(NETSIM_BUILD)/$(1).log; \
+		then grep -E '^(FOURSTATE|BIST) |ERROR' $(NETSIM_BUILD)/$(1).log | head -20; \
+		else tail -5 $(NETSIM_BUILD)/$(1).log; fi; \
+		tail -1 $(NETSIM_BUILD)/$(1).time; \
+		test $$status -eq 0 && grep -q '^[A-Z]* PASS' $(NETSIM_BUILD)/$(1).log
+endef
+
+.PHONY: check-fourstate check-fourstate-netlist check-bist-netlist
+
+check-fourstate: design.json $(NETSIM_RTL) $(NETSIM_COMMON) tests/netlist/fourstate_tb.sv
+	$(call netsim_run,fourstate_rtl,fourstate_tb,$(FOURSTATE_SRAMS) $(NETSIM_RTL))
+
+# Top netlist with the partition's netlist bound to its four instances
+check-fourstate-netlist: $(FOURSTATE_TOP_NETLIST) $(FOURSTATE_BAND_NETLIST) $(NETSIM_COMMON) \
+		tests/netlist/fourstate_tb.sv
+	$(call netsim_run,fourstate_netlist,fourstate_tb,$(FOURSTATE_SRAMS) \
+		$(FOURSTATE_BAND_NETLIST) $(FOURSTATE_TOP_NETLIST))
+
+# A clean run must pass every SRAM, and the run with the stuck bit must fail
+# exactly that SRAM's pass bit.
+check-bist-netlist: $(BIST_TOP_NETLIST) $(BIST_BAND_NETLIST) $(NETSIM_TB_SRAMS) $(NETSIM_COMMON) \
+		tests/netlist/bist_tb.sv
+	$(call netsim_run,bist_netlist,bist_tb,$(NETSIM_TB_SRAMS) $(BIST_BAND_NETLIST) $(BIST_TOP_NETLIST))
+	$(call netsim_run,bist_netlist_fault,bist_tb,$(NETSIM_TB_SRAMS) $(BIST_BAND_NETLIST) $(BIST_TOP_NETLIST), \
+		$(BIST_FAULT))
