@@ -302,7 +302,10 @@ Test mode
 
 With ``test_mode`` high the reset synchronizers are bypassed, so rst_n drives
 the registers directly, and SRAM read data is replaced by zero. ``scan_en``
-selects shift. Each partition has four scan chains. The top has eight, each
-holding two partition chains and a share of the top's registers, with lockup
-latches where a chain changes between clock trees. In functional use both
-inputs are held at 0 and scan_out is not defined.
+selects shift, which runs on clk at 25 MHz. Each partition has four scan
+chains. The top has eight. Top chain i runs from scan_in[i] through a share of
+the top's own registers and a lockup latch into partition u_band(i/2), through
+its chains 2(i%2) and 2(i%2)+1, and out at scan_out[i]. The lockup latch is
+open while clk is low. The TAP's registers, about 50 on tck, are not on the
+chains; the TAP is tested through its own IEEE 1149.1 protocol. In functional
+use both inputs are held at 0 and scan_out is not defined.
