@@ -1,0 +1,73 @@
+# Layout stages of lucerne_ec, run by laypnr
+
+LAYPNR ?= laypnr
+TOP_BUILD := $(BUILD)/lucerne_ec
+TOP_FLOW := flow/lucerne_ec
+
+# Inputs from synthesis, constraints, scan and the partition
+TOP_NETLIST ?= $(TOP_BUILD)/synth/lucerne_ec.v
+TOP_SDC ?= constraints/lucerne_ec_layout.sdc
+TOP_SDC_FILES ?= $(TOP_SDC) constraints/lucerne_ec.sdc
+# The partition's views stage gives its abstract and a timing view a corner.
+BAND_LEF ?= $(BUILD)/ec_band/views/ec_band.lef
+BAND_LIB_SLOW ?= $(BUILD)/ec_band/views/ec_band_slow.lib
+BAND_LIB_FAST ?= $(BUILD)/ec_band/views/ec_band_fast.lib
+BAND_CHAINS ?= $(BUILD)/ec_band/reports/scan_chains.tsv
+BAND_DEF ?= $(BUILD)/ec_band/final.def
+
+TOP_COMMON := flow/common/libraries.tcl flow/common/outline.tcl flow/common/hooks.tcl tools/pnr_hooks.tcl \
+	$(TOP_FLOW)/views.tcl $(BAND_LIB_SLOW) $(BAND_LIB_FAST)
+TOP_TIMING := flow/common/constraints.tcl flow/common/rc.tcl flow/common/layers.tcl flow/common/reports.tcl \
+	$(TOP_SDC_FILES)
+
+TOP_ENV = THREADS=$(THREADS) RESULTS=$(TOP_BUILD) NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) \
+	BAND_LEF=$(BAND_LEF) BAND_LIB_SLOW=$(BAND_LIB_SLOW) BAND_LIB_FAST=$(BAND_LIB_FAST) \
+	SCAN_SWAP_TCL=$(SCAN_SWAP_TCL) SCAN_STITCH_TCL=$(SCAN_STITCH_TCL) SCAN_PARTITION_FILE=$(BAND_CHAINS) \
+	BAND_DEF=$(BAND_DEF) PNR_HOOKS=tools/pnr_hooks.tcl
+
+# One stage: laypnr on its script, with its log and run time in the build folder
+#   $(call top_stage,NAME[_VARIANT],[ENVIRONMENT])
+define top_stage
+	@mkdir -p $(TOP_BUILD)/logs
+	@echo "lucerne_ec $(1)"
+	@/usr/bin/time -f "$(1) %e s %M kB" -o $(TOP_BUILD)/logs/$(1).time \
+		env $(TOP_ENV) $(2) $(LAYPNR) -threads $(THREADS) -exit -no_init $(TOP_FLOW)/$(firstword $(subst _, ,$(1))).tcl \
+		> $(TOP_BUILD)/logs/$(1).log 2>&1 \
+		|| { tail -20 $(TOP_BUILD)/logs/$(1).log; exit 1; }
+	@cat $(TOP_BUILD)/logs/$(1).time
+endef
+
+# Stages, each redone when the content of its inputs changes
+$(eval $(call content_stamp,$(TOP_BUILD)/floorplan.sha, \
+	$(TOP_NETLIST) $(BAND_LEF) $(TOP_COMMON) flow/common/tracks.tcl \
+	$(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/pin_order.csv $(SCAN_SWAP_TCL),$(PDK_ROOT)))
+$(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/floorplan.sha
+	$(call top_stage,floorplan)
+
+$(eval $(call content_stamp,$(TOP_BUILD)/pdn.sha, \
+	$(TOP_BUILD)/floorplan.odb $(TOP_COMMON) $(TOP_FLOW)/pdn.tcl))
+$(TOP_BUILD)/pdn.odb: $(TOP_BUILD)/pdn.sha
+	$(call top_stage,pdn)
+
+$(eval $(call content_stamp,$(TOP_BUILD)/place.sha, \
+	$(TOP_BUILD)/pdn.odb $(TOP_COMMON) $(TOP_TIMING) $(TOP_FLOW)/place.tcl $(TOP_FLOW)/paths.tcl \
+	$(SCAN_STITCH_TCL) $(BAND_CHAINS) $(wildcard $(BAND_DEF))))
+$(TOP_BUILD)/place.odb: $(TOP_BUILD)/place.sha
+	$(call top_stage,place)
+
+# Placed timing in the sign-off modes
+# The layout constraints leave scan_en and test_mode free at 140 MHz, which no
+# mode does, so the modes' own constraints tell what the placement meets.
+TOP_MODES := func shift
+$(TOP_BUILD)/reports/place_lucerne_ec_%.rpt: $(TOP_BUILD)/place.odb $(TOP_FLOW)/modes.tcl \
+		$(TOP_FLOW)/paths.tcl $(TOP_TIMING) constraints/lucerne_ec_%.sdc
+	$(call top_stage,modes_$*,SDC=constraints/lucerne_ec_$*.sdc)
+
+.PHONY: top-floorplan top-pdn top-place top-clean
+top-floorplan: $(TOP_BUILD)/floorplan.odb
+top-pdn: $(TOP_BUILD)/pdn.odb
+top-place: $(TOP_BUILD)/place.odb $(foreach mode,$(TOP_MODES),$(TOP_BUILD)/reports/place_lucerne_ec_$(mode).rpt)
+
+top-clean:
+	rm -rf $(TOP_BUILD)/floorplan.* $(TOP_BUILD)/pdn.* $(TOP_BUILD)/place.* \
+		$(TOP_BUILD)/reports $(TOP_BUILD)/logs
