@@ -12,17 +12,18 @@ SCAN_SWAP_TCL ?= flow/scan_swap.tcl
 SCAN_STITCH_TCL ?= flow/scan_stitch.tcl
 
 BAND_COMMON = flow/common/libraries.tcl flow/common/constraints.tcl flow/common/rc.tcl flow/common/reports.tcl \
-	$(BAND_FLOW)/settings.tcl $(BAND_SDC_FILES)
+	flow/common/outline.tcl flow/common/hooks.tcl tools/pnr_hooks.tcl $(BAND_FLOW)/settings.tcl $(BAND_SDC_FILES)
 
 BAND_ENV = THREADS=$(THREADS) RESULTS=$(BAND_BUILD) NETLIST=$(BAND_NETLIST) SDC=$(BAND_SDC) \
-	SCAN_SWAP_TCL=$(SCAN_SWAP_TCL) SCAN_STITCH_TCL=$(SCAN_STITCH_TCL)
+	SCAN_SWAP_TCL=$(SCAN_SWAP_TCL) SCAN_STITCH_TCL=$(SCAN_STITCH_TCL) PNR_HOOKS=tools/pnr_hooks.tcl
 
 # One stage: laypnr on its script, with its log and run time in the build folder
+#   $(call band_stage,NAME[_VARIANT],[ENVIRONMENT])
 define band_stage
 	@mkdir -p $(BAND_BUILD)/logs
 	@echo "ec_band $(1)"
 	@/usr/bin/time -f "$(1) %e s %M kB" -o $(BAND_BUILD)/logs/$(1).time \
-		env $(BAND_ENV) $(LAYPNR) -threads $(THREADS) -exit -no_init $(BAND_FLOW)/$(1).tcl \
+		env $(BAND_ENV) $(2) $(LAYPNR) -threads $(THREADS) -exit -no_init $(BAND_FLOW)/$(firstword $(subst _, ,$(1))).tcl \
 		> $(BAND_BUILD)/logs/$(1).log 2>&1 \
 		|| { tail -20 $(BAND_BUILD)/logs/$(1).log; exit 1; }
 	@cat $(BAND_BUILD)/logs/$(1).time
@@ -46,18 +47,47 @@ $(eval $(call content_stamp,$(BAND_BUILD)/place.sha, \
 $(BAND_BUILD)/place.odb: $(BAND_BUILD)/place.sha
 	$(call band_stage,place)
 
-# Partition outline and pins for the top
-# Until the routed partition has its own views, the abstract of the placed one
-# gives the top its outline, signal pins and TopMetal1 supply pins.
-$(BAND_BUILD)/views/ec_band.lef: $(BAND_BUILD)/place.odb
-	@mkdir -p $(@D)
-	cp $(BAND_BUILD)/place.lef $@
+$(eval $(call content_stamp,$(BAND_BUILD)/cts.sha, \
+	$(BAND_BUILD)/place.odb $(BAND_COMMON) flow/common/layers.tcl $(BAND_FLOW)/cts.tcl))
+$(BAND_BUILD)/cts.odb: $(BAND_BUILD)/cts.sha
+	$(call band_stage,cts)
 
-.PHONY: band-floorplan band-pdn band-place band-clean
+$(eval $(call content_stamp,$(BAND_BUILD)/route.sha, \
+	$(BAND_BUILD)/cts.odb $(BAND_COMMON) flow/common/layers.tcl $(BAND_FLOW)/route.tcl))
+$(BAND_BUILD)/route.odb: $(BAND_BUILD)/route.sha
+	$(call band_stage,route)
+
+$(eval $(call content_stamp,$(BAND_BUILD)/finish.sha, \
+	$(BAND_BUILD)/route.odb $(BAND_COMMON) $(BAND_FLOW)/finish.tcl scripts/def_via_shapes.py))
+$(BAND_BUILD)/final.odb: $(BAND_BUILD)/finish.sha
+	$(call band_stage,finish)
+
+BAND_FINAL := $(addprefix $(BAND_BUILD)/,final.def final.v final_pg.v final.sdc final.spef views/ec_band.lef)
+$(BAND_FINAL): $(BAND_BUILD)/final.odb
+	@test -f $@ && touch $@
+
+# Timing views for the top, one corner a session
+BAND_CORNERS := slow typ fast
+$(BAND_BUILD)/views/ec_band_%.lib: $(BAND_BUILD)/final.odb $(BAND_BUILD)/final.spef $(BAND_FLOW)/views.tcl \
+		constraints/ec_band_views.sdc constraints/ec_band.sdc
+	$(call band_stage,views_$*,CORNER=$*)
+
+$(BAND_BUILD)/views/ec_band.%: $(BAND_BUILD)/final.%
+	cp $< $@
+
+BAND_VIEWS := $(BAND_BUILD)/views/ec_band.lef $(BAND_CORNERS:%=$(BAND_BUILD)/views/ec_band_%.lib) \
+	$(addprefix $(BAND_BUILD)/views/ec_band.,v sdc spef gds)
+
+.PHONY: band-floorplan band-pdn band-place band-cts band-route band-finish band-views band-clean
 band-floorplan: $(BAND_BUILD)/floorplan.odb
 band-pdn: $(BAND_BUILD)/pdn.odb
 band-place: $(BAND_BUILD)/place.odb
+band-cts: $(BAND_BUILD)/cts.odb
+band-route: $(BAND_BUILD)/route.odb
+band-finish: $(BAND_FINAL)
+band-views: $(BAND_VIEWS)
 
 band-clean:
-	rm -rf $(BAND_BUILD)/floorplan.* $(BAND_BUILD)/pdn.* $(BAND_BUILD)/place.* \
-		$(BAND_BUILD)/reports $(BAND_BUILD)/logs
+	rm -rf $(BAND_BUILD)/floorplan.* $(BAND_BUILD)/pdn.* $(BAND_BUILD)/place.* $(BAND_BUILD)/cts.* \
+		$(BAND_BUILD)/route.* $(BAND_BUILD)/finish.sha $(BAND_BUILD)/final.* $(BAND_BUILD)/final_pg.v \
+		$(BAND_BUILD)/views $(BAND_BUILD)/reports $(BAND_BUILD)/logs

@@ -1,0 +1,7 @@
+# laypnr settings that the layout stages source once the design is loaded
+
+# No crosstalk cures
+# laypnr buffers nets that switching neighbours could disturb (RSZ-9970,
+# RSZ-9972). No limit of ours asks for it, and at a top level it can cost
+# thousands of buffers and route overflow.
+set_signoff_parts -noise_cures 0
