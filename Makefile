@@ -24,6 +24,9 @@ endef
 # Synthesis, equivalence and the layout stages of each level
 include $(sort $(wildcard tools/*.mk))
 
+# Project checks and CI
+include $(sort $(wildcard mk/*.mk))
+
 # RTL
 # The twiddle table is committed for one BINS value and written again when
 # BINS or its generator changes.
@@ -45,13 +48,31 @@ place: band-place top-place
 check-floorplan: $(BAND_BUILD)/place.odb
 	python3 scripts/check_floorplan.py --def $(BAND_BUILD)/place.def --settings $(BAND_FLOW)/settings.tcl
 
+# GDS of the partition
+# KLayout streams the final DEF with the kit's cell and SRAM layouts. The SRAM
+# layouts hold placeholder cells that are empty by design.
+GDS_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+GDS_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+BAND_SRAMS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
+
+$(BAND_BUILD)/final.gds: $(BAND_BUILD)/final.def scripts/def_to_gds.py
+	python3 scripts/def_to_gds.py --def $< --top ec_band --map $(GDS_MAP) --output $@ \
+		--lef $(GDS_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef --lef $(GDS_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+		--gds $(GDS_KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+		$(foreach sram,$(BAND_SRAMS),--lef $(GDS_KIT)/sg13g2_sram/lef/$(sram).lef --gds $(GDS_KIT)/sg13g2_sram/gds/$(sram).gds) \
+		--allow-empty 'RM_IHPSG13_\dP_BITKIT_16x2_.*' > $(BAND_BUILD)/logs/gds.log 2>&1 \
+		|| { cat $(BAND_BUILD)/logs/gds.log; exit 1; }
+
+.PHONY: band-gds
+band-gds: $(BAND_BUILD)/final.gds
+
 # Layout pictures
 # The top's picture needs the partition's abstract.
 PICTURE_LEFS_lucerne_ec = $(BAND_BUILD)/views/ec_band.lef
 
-$(BUILD)/%/place.png: $(BUILD)/%/place.odb scripts/layout_picture.tcl
-	DEF=$(BUILD)/$*/place.def PNG=$@ LEFS="$(PICTURE_LEFS_$*)" QT_QPA_PLATFORM=offscreen \
-		openroad -exit -no_init scripts/layout_picture.tcl > $(BUILD)/$*/logs/picture.log 2>&1
+$(BUILD)/%.png: $(BUILD)/%.def scripts/layout_picture.tcl
+	DEF=$< PNG=$@ LEFS="$(PICTURE_LEFS_$(*D))" QT_QPA_PLATFORM=offscreen \
+		openroad -exit -no_init scripts/layout_picture.tcl > $(BUILD)/$(*D)/logs/picture_$(*F).log 2>&1
 
 .PHONY: picture
-picture: $(BUILD)/ec_band/place.png
+picture: $(BUILD)/ec_band/final.png

@@ -4,13 +4,14 @@
 import argparse
 import os
 import re
+import subprocess
 import sys
 from pathlib import Path
 
 ROTATED = {"W", "E", "FW", "FE"}
 ORIENTATION = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270", "FW": "MXR90", "FE": "MYR90"}
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
-FOLLOWED = re.compile(r"sg13g2_(buf|dlygate|inv)_")
+FOLLOWED = re.compile(r"sg13g2_(buf_|dlygate4sd\d_|inv_)")
 LATCH = "sg13g2_dllrq_1"
 
 # Partitions route signals up to Metal5 and carry their supply pins on TopMetal1
@@ -31,15 +32,18 @@ class Checks:
 
 
 def read_settings(path):
+    """Variables of the flow's settings, as Tcl leaves them after sourcing the file."""
+    dump = 'source [lindex $argv 0]; foreach name [info globals] { if {![array exists $name]} { puts "$name\t[set $name]" } }'
+    result = subprocess.run(["tclsh", "/dev/stdin", path], input=dump, capture_output=True, text=True)
+    if result.returncode != 0:
+        raise SystemExit(f"cannot read {path}: {result.stderr.strip()}")
     settings = {}
-    for line in Path(path).read_text().splitlines():
-        match = re.match(r"\s*set\s+(\w+)\s+(\S+)\s*$", line)
-        if match:
-            value = match.group(2)
-            try:
-                settings[match.group(1)] = float(value)
-            except ValueError:
-                settings[match.group(1)] = value
+    for line in result.stdout.splitlines():
+        name, _, value = line.partition("\t")
+        try:
+            settings[name] = float(value)
+        except ValueError:
+            settings[name] = value
     return settings
 
 
@@ -259,18 +263,25 @@ def main():
             cell_area += width * height
     checks.check("placed", unplaced == 0, f"{unplaced} components without a place")
     core_w = core[2] - core[0]
-    core_area = core_w * (core[3] - core[1])
-    ratio = (cell_area + sram_area) / core_area
-    target = settings["utilization"]
+    core_h = core[3] - core[1]
+    ratio = (cell_area + sram_area) / (core_w * core_h)
+    target = settings["partition_utilization"]
     tolerance = settings["utilization_tolerance"]
-    min_width = sum(masters[design["components"][srams[r]]["master"]]["size"][0] for r in ("state", "power")
-                    if r in srams) + settings["pin_window_min"]
-    bound = core_w <= min_width + site_width + 1e-6
-    detail = (f"{100 * ratio:.1f}% of the {core_w:.2f} x {core[3] - core[1]:.2f} um core "
-              f"({cell_area:.0f} um2 of cells, {sram_area:.0f} um2 of SRAMs), target {100 * target:.0f}%")
-    if ratio < target - tolerance and bound:
-        detail += f"; below target because the two north SRAMs and the pin window bound the width ({min_width:.2f} um)"
-    checks.check("utilization", abs(ratio - target) <= tolerance or (ratio < target and bound), detail)
+    checks.check("utilization", abs(ratio - target) <= tolerance,
+                 f"{100 * ratio:.1f}% of the {core_w:.2f} x {core_h:.2f} um core ({cell_area:.0f} um2 of cells, "
+                 f"{sram_area:.0f} um2 of SRAMs), the outline's {100 * target:.1f}% within {100 * tolerance:.0f} points")
+
+    # The whole block, flat, with this partition's cells in all four places
+    block_cells = 4 * cell_area + settings["top_cell_area"] + settings["sram_area"]
+    block_core = settings["block_width"] * settings["block_height"]
+    block_ratio = block_cells / block_core
+    outline_ok = (abs(die[2] - die[0] - settings["partition_width"]) < 1e-3
+                  and abs(die[3] - die[1] - settings["partition_height"]) < 1e-3)
+    checks.check("block utilization", abs(block_ratio - settings["utilization"]) <= tolerance and outline_ok,
+                 f"{100 * block_ratio:.1f}% of the {settings['block_width']:.2f} x {settings['block_height']:.2f} um "
+                 f"block core, target {100 * settings['utilization']:.0f}%; partition outline "
+                 f"{die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, the block's slot "
+                 f"{settings['partition_width']:.2f} x {settings['partition_height']:.2f} um")
 
     # SRAM corners, orientations and grid
     expected = {"state": ("N", "north-west"), "power": ("N", "north-east"), "weight": ("FS", "south-west")}

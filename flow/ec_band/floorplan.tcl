@@ -59,14 +59,14 @@ foreach role {state weight power} {
 # Each flop that the scan swap will replace counts with its scan twin.
 set cell_area 0.0
 set scan_area 0.0
-set sram_area 0.0
+set macro_area 0.0
 set cell_count 0
 set flop_count 0
 set db [ord::get_db]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
-        set sram_area [expr {$sram_area + [master_area $master]}]
+        set macro_area [expr {$macro_area + [master_area $master]}]
         continue
     }
     set area [master_area $master]
@@ -80,8 +80,8 @@ foreach inst [$block getInsts] {
 set placed_area [expr {($cell_area + $scan_area) * $repair_growth}]
 
 # Outline
-# Whole rows under the height limit. The width holds the cells at the target
-# ratio, and never less than the two north SRAMs and the pin window.
+# The partition's outline comes from the block's. Its core must still hold the
+# two north SRAMs and the pin window side by side, in whole rows and sites.
 set site NULL
 foreach lib [$db getLibs] {
     if {[$lib findSite CoreSite] ne "NULL"} {
@@ -95,18 +95,22 @@ set state_w [microns [[[dict get $srams state] getMaster] getWidth]]
 set weight_w [microns [[[dict get $srams weight] getMaster] getWidth]]
 set power_w [microns [[[dict get $srams power] getMaster] getWidth]]
 
-set rows [expr {int(($height_limit - 2 * $core_margin_y) / $row_h)}]
-set core_h [expr {$rows * $row_h}]
-set width_by_area [expr {($placed_area + $sram_area) / ($utilization * $core_h)}]
+set core_w $partition_core_width
+set core_h $partition_core_height
+set rows [expr {round($core_h / $row_h)}]
 set width_by_pins [expr {$state_w + $power_w + $pin_window_min}]
-set sites [expr {int(ceil(max($width_by_area, $width_by_pins) / $site_w))}]
-set core_w [expr {$sites * $site_w}]
-set x0 $core_margin_x
-set y0 $core_margin_y
+if {$width_by_pins > $core_w} {
+    error "core of $core_w um is narrower than the north SRAMs and the pin window ($width_by_pins um)"
+}
+if {abs($rows * $row_h - $core_h) > 1e-6 || abs(round($core_w / $site_w) * $site_w - $core_w) > 1e-6} {
+    error "core of $core_w x $core_h um is off the site grid"
+}
+set x0 $partition_margin_x
+set y0 $partition_margin_y
 set x1 [expr {$x0 + $core_w}]
 set y1 [expr {$y0 + $core_h}]
-set die_w [expr {$x1 + $core_margin_x}]
-set die_h [expr {$y1 + $core_margin_y}]
+set die_w $partition_width
+set die_h $partition_height
 
 initialize_floorplan -site CoreSite -die_area [list 0 0 $die_w $die_h] -core_area [list $x0 $y0 $x1 $y1]
 source flow/common/tracks.tcl
@@ -183,13 +187,12 @@ set report [open $results/reports/floorplan_outline.rpt w]
 puts $report "netlist cells        $cell_count, [format %.0f $cell_area] um2"
 puts $report "scan swap            $flop_count flops, +[format %.0f $scan_area] um2"
 puts $report "placed estimate      [format %.0f $placed_area] um2 (repair growth $repair_growth)"
-puts $report "SRAMs                [format %.0f $sram_area] um2"
-puts $report "core height          $rows rows of [format %.2f $row_h] = [format %.2f $core_h] um (die limit $height_limit)"
-puts $report "width for area       [format %.2f $width_by_area] um at [expr {round($utilization * 100)}]%"
+puts $report "SRAMs                [format %.0f $macro_area] um2"
+puts $report "core height          $rows rows of [format %.2f $row_h] = [format %.2f $core_h] um"
 puts $report "width for pins       [format %.2f $width_by_pins] um (SRAMs and a [format %.0f $pin_window_min] um window)"
 puts $report "core                 [format %.2f $core_w] x [format %.2f $core_h] um at ($x0, $y0)"
 puts $report "outline              [format %.2f $die_w] x [format %.2f $die_h] um"
-puts $report "estimated ratio      [format %.1f [expr {100 * ($placed_area + $sram_area) / ($core_w * $core_h)}]]%"
+puts $report "estimated ratio      [format %.1f [expr {100 * ($placed_area + $macro_area) / ($core_w * $core_h)}]]%, [format %.1f [expr {100 * $partition_utilization}]]% by the outline's figures"
 puts $report "pin window north     [format %.2f $north_x0] to [format %.2f $north_x1] um, [llength $north_pins] pins"
 puts $report "pin window south     [format %.2f $south_x0] to [format %.2f $south_x1] um, [llength $south_pins] pins"
 dict for {role inst} $srams {

@@ -33,16 +33,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # TopMetal1 takes the current south in straps of 8 um, a VDD and a VSS strap
 # every 40 um. The worst strap runs over both west SRAMs and carries about
 # 0.4 mA for the state SRAM at its north end, 0.6 mA of logic along its length
-# and 0.4 mA for the weight SRAM at its south end, which drops 1.7 mV over
-# 937 um. The rest of the drop is in the Metal1 rails and in the stacks from
+# and 0.4 mA for the weight SRAM at its south end, which drops 1.1 mV over
+# 612 um. The rest of the drop is in the Metal1 rails and in the stacks from
 # the rails up to TopMetal1, and it gathers where clock gates and port
-# registers crowd together. On the placed partition at 39 mW (the place
-# stage's grid estimate) straps of 12 um every 80 um with four-cut stacks
-# dropped 6.2 mV on VDD. This grid drops 2.6 mV on VDD and 2.9 mV on VSS
-# there, about 3.8 mV at 50 mW. The largest currents are then 0.2 mA/um in
-# TopMetal1 (8.4 allowed), 26 uA in a Via1 cut (224 allowed) and 53 uA in a
-# TopVia1 cut (784 allowed). The straps cover 40% of TopMetal1, inside its
-# density window of 25 to 70%.
+# registers crowd together. On the first, 937 um tall outline at 39 mW (the
+# place stage's grid estimate) straps of 12 um every 80 um with four-cut
+# stacks dropped 6.2 mV on VDD, and this grid 2.6 mV on VDD and 2.9 mV on
+# VSS, with at most 0.2 mA/um in TopMetal1 (8.4 allowed), 26 uA in a Via1 cut
+# (224 allowed) and 53 uA in a TopVia1 cut (784 allowed). On the present
+# outline it drops 2.0 mV on VDD and 1.9 mV on VSS at 39 mW, about 2.6 mV at
+# 50 mW. The straps cover 40% of TopMetal1, inside its density window of 25
+# to 70%.
 #
 # Metal5 is the only layer over the SRAMs and the one that the SRAM read paths
 # climb to, so the core keeps a single pair every 121 um there. It only evens

@@ -7,6 +7,7 @@ read_db $results/pdn.odb
 source flow/common/constraints.tcl
 source flow/common/rc.tcl
 source flow/common/layers.tcl
+source flow/common/hooks.tcl
 
 # First placement
 global_placement -timing_driven -density $place_density
@@ -21,6 +22,11 @@ source $::env(SCAN_STITCH_TCL)
 
 # Placement again with the chains
 global_placement -timing_driven -incremental -density $place_density
+
+# Port buffers
+# Every switching port gets a buffer of its own, so that the top sees one
+# known pin load and drive. Repairs had left some ports straight on logic.
+buffer_ports
 
 # Repair and legalize
 estimate_parasitics -placement
@@ -77,31 +83,7 @@ foreach net {VDD VSS} {
 }
 
 # Grid estimate
-# Static drop with the top feeding only the north ends of the TopMetal1
-# straps, every net toggling at half the clock rate and cell power from the
-# slow corner. Sign-off's run with the testbench's activity replaces it.
-set block [ord::get_db_block]
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set top [[$block getDieArea] yMax]
-foreach {net volts} {VDD 1.2 VSS 0.0} {
-    set sources [open $results/reports/place_$net.vsrc w]
-    foreach wire [[$block findNet $net] getSWires] {
-        foreach box [$wire getWires] {
-            if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal1" && [$box yMax] == $top} {
-                set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-                set width [expr {double([$box getDX]) / $dbu}]
-                puts $sources "$x, [expr {$top / double($dbu) - $width / 2}], $width, $volts"
-            }
-        }
-    }
-    close $sources
-}
-set_power_activity -global -activity 0.5
-tee -file $results/reports/place_ir.rpt {report_power -corner slow}
-foreach net {VDD VSS} {
-    tee -file $results/reports/place_ir.rpt -append \
-        [list analyze_power_grid -net $net -corner slow -vsrc $results/reports/place_$net.vsrc -enable_em]
-}
+report_grid place
 
 # Congestion
 # A trial global route after the database is written, so that the next stage

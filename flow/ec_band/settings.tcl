@@ -1,33 +1,19 @@
 # ec_band layout settings, by stage
 
-# Floorplan
-# The block core of about 6.5 mm2 holds 3.37 mm2 of cells and SRAMs, 52%. The
-# top's west region, strips and channels take about 1.44 mm2 of it with
-# 0.47 mm2 of content, which leaves each partition about 1.264 mm2 for its
-# 0.725 mm2 (19,000 cells at 25 um2 and 0.250 mm2 of SRAMs), so a partition
-# is filled to 57%. Its width follows from its measured cells at that ratio.
-set utilization 0.57
-set utilization_tolerance 0.03
+source flow/common/outline.tcl
 
-# The block is 1,140 um high. The north strip takes 160 and the south strip 30,
-# and the partition gets the whole rows that fit in the 940 um between them
-# with the top's margins and its own.
-set height_limit 940.0
+# Floorplan
+# The outline comes from the block's (flow/common/outline.tcl). With 230,000
+# um2 of cells and 250,054 um2 of SRAMs in its 1,303.20 x 612.36 um core, the
+# partition is filled to 60%, because the top's strips are sparser than the
+# block's 52%.
+set partition_utilization [expr {($band_cell_area + $band_sram_area) / ($partition_core_width * $partition_core_height)}]
+set utilization_tolerance 0.03
 
 # Repair adds buffers and upsizes cells between synthesis and the placed
 # netlist, by 7% on the first synthesized partition. The scan flops are
 # counted from the netlist itself.
 set repair_growth 1.07
-
-# The core sits a little inside the die, on the site grid, so that only the
-# TopMetal1 straps reach the edge and become supply pins. Rails and Metal5
-# straps that touched it would become pins too.
-set core_margin_x 0.96
-set core_margin_y 3.78
-
-# North pins sit between the two north SRAMs, so the SRAMs leave at least
-# this much of the north edge free.
-set pin_window_min 180.0
 
 # Halos around the SRAMs
 # The pin side gets four rows so that the first cells leave every Metal2 pin
@@ -58,3 +44,23 @@ set stack_columns 8
 # The datapath is packed to 65% where it stands, so that its wires stay short.
 # The partition as a whole is far emptier.
 set place_density 0.65
+
+# Clock tree
+# The kit's Liberty allows a fanout of 8, which binds the tree too, so no
+# cluster of sinks is larger. The skew bound keeps the port registers close to
+# the mean arrival that the port budgets count from.
+set cts_cluster_size 8
+set cts_max_skew 0.10
+
+# Timing repair after the tree
+# Hold repair aims 0.1 ns past the limit, the margin that hold into the kit's
+# SRAMs has needed to stay met at sign-off's fast corner.
+set setup_margin 0.05
+set hold_margin 0.10
+
+# Routing
+# Fill is plain filler cells. The kit's decap cells break rule M1.b once they
+# stand beside routed Metal1.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set diode_cell sg13g2_antennanp
+set route_iterations 64
