@@ -1,0 +1,171 @@
+#!/usr/bin/env python3
+"""Whole-block utilization counted flat, channels between partitions, and clock figures of each level."""
+
+import argparse
+import json
+import re
+import sys
+from pathlib import Path
+
+# The outline is fixed from the area measured at RTL freeze. The clock trees,
+# hold buffers and late repairs that follow it add a few percent of cell area,
+# so the final figure may drift by up to 2 points (4% of the block's content)
+# before the outline has to be recomputed.
+UTILIZATION_PCT = 52.0
+TOLERANCE_PCT = 2.0
+CHANNEL_UM = 40.0
+CLOCK_FIGURES = ("clock_latency_ns", "clock_skew_ns", "port_skew_ns")
+
+
+class CannotRun(Exception):
+    pass
+
+
+def need(path):
+    path = Path(path)
+    if not path.is_file():
+        raise CannotRun(f"{path} is missing")
+    return path
+
+
+def read_lef(paths):
+    """Size and class of every macro, and the height of every site."""
+    macros, sites = {}, {}
+    for path in paths:
+        text = need(path).read_text()
+        for name, body in re.findall(r"^\s*MACRO\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", text, re.M | re.S):
+            size = re.search(r"^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;", body, re.M)
+            kind = re.search(r"^\s*CLASS\s+([^;]+);", body, re.M)
+            if not size or not kind:
+                raise CannotRun(f"{path}: macro {name} has no SIZE or CLASS")
+            macros[name] = (float(size.group(1)), float(size.group(2)), kind.group(1).split())
+        for name, width, height in re.findall(r"^\s*SITE\s+(\S+)\s*$.*?^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;", text, re.M | re.S):
+            sites[name] = (float(width), float(height))
+    return macros, sites
+
+
+def read_def(path, macros, sites):
+    """Placed components, with their lower left corners, and the core as the rows' outline."""
+    text = need(path).read_text()
+    unit = float(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1))
+    section = re.search(r"^COMPONENTS (\d+) ;(.*?)^END COMPONENTS", text, re.M | re.S)
+    if not section:
+        raise CannotRun(f"{path} has no COMPONENTS section")
+    components = []
+    for entry in section.group(2).split(";"):
+        if not entry.strip():
+            continue
+        found = re.match(r"\s*- (\S+) (\S+).*?\+ (?:PLACED|FIXED|FIRM|COVER) \( (\S+) (\S+) \) (\S+)", entry, re.S)
+        if not found:
+            raise CannotRun(f"{path}: component not placed: {entry.split()[1]}")
+        name, master, x, y, orient = found.groups()
+        if master not in macros:
+            raise CannotRun(f"{path}: no LEF gives the size of {master}")
+        components.append((name, master, int(x) / unit, int(y) / unit, orient))
+    if len(components) != int(section.group(1)):
+        raise CannotRun(f"{path}: {section.group(1)} components declared, {len(components)} read")
+
+    rows = []
+    for site, x, y, orient, across, up, step_x, step_y in re.findall(
+            r"^ROW \S+ (\S+) (\S+) (\S+) (\S+) DO (\d+) BY (\d+) STEP (\S+) (\S+)", text, re.M):
+        if site not in sites:
+            raise CannotRun(f"{path}: no LEF gives the size of site {site}")
+        width, height = sites[site]
+        x, y = int(x) / unit, int(y) / unit
+        right = x + (int(across) - 1) * int(step_x) / unit + width
+        top = y + (int(up) - 1) * int(step_y) / unit + height
+        rows.append((x, y, right, top))
+    if not rows:
+        raise CannotRun(f"{path} has no rows")
+    core = (min(row[0] for row in rows), min(row[1] for row in rows), max(row[2] for row in rows), max(row[3] for row in rows))
+    return components, core
+
+
+def area(components, macros):
+    """Standard-cell and macro area, with fill, decap and tap cells left out."""
+    cells = blocks = 0.0
+    for _, master, _, _, _ in components:
+        width, height, kind = macros[master]
+        if kind[0] == "BLOCK":
+            blocks += width * height
+        elif kind[0] == "CORE" and not set(kind[1:]) & {"SPACER", "WELLTAP", "ENDCAP"}:
+            cells += width * height
+    return cells, blocks
+
+
+def clock_figures(path):
+    report = json.loads(need(path).read_text())
+    figures = report.get("figures", {})
+    missing = [key for key in CLOCK_FIGURES if not isinstance(figures.get(key), (int, float))]
+    if missing:
+        raise CannotRun(f"{path} has no {', '.join(missing)}")
+    return [figures[key] for key in CLOCK_FIGURES]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--top", required=True, help="sign-off folder of the top")
+    parser.add_argument("--partition", required=True, help="sign-off folder of the partition")
+    parser.add_argument("--master", default="ec_band", help="the partition's module")
+    parser.add_argument("--lef", nargs="+", required=True, help="cell, SRAM and partition LEFs")
+    parser.add_argument("--report", required=True)
+    args = parser.parse_args()
+
+    macros, sites = read_lef(args.lef)
+    if args.master not in macros:
+        raise CannotRun(f"no LEF gives the outline of {args.master}")
+    top, top_core = read_def(Path(args.top) / "layout/final.def", macros, sites)
+    band, band_core = read_def(Path(args.partition) / "layout/final.def", macros, sites)
+    copies = sorted((x, y, name) for name, master, x, y, _ in top if master == args.master)
+    if len(copies) < 2:
+        raise CannotRun(f"the top places {len(copies)} {args.master}, too few for a channel")
+    lines, failed = [], []
+
+    # Utilization, all levels flat
+    band_width, band_height, _ = macros[args.master]
+    top_cells, top_blocks = area([entry for entry in top if entry[1] != args.master], macros)
+    band_cells, band_srams = area(band, macros)
+    core = (top_core[2] - top_core[0]) * (top_core[3] - top_core[1])
+    own = (band_core[2] - band_core[0]) * (band_core[3] - band_core[1])
+    content = top_cells + top_blocks + len(copies) * (band_cells + band_srams)
+    utilization = 100 * content / core
+    lines += ["Utilization, counted flat",
+              f"  top cells          {top_cells / 1e6:8.4f} mm2",
+              f"  top SRAMs          {top_blocks / 1e6:8.4f} mm2",
+              f"  partition cells    {band_cells / 1e6:8.4f} mm2 x {len(copies)}",
+              f"  partition SRAMs    {band_srams / 1e6:8.4f} mm2 x {len(copies)}",
+              f"  core               {core / 1e6:8.4f} mm2 ({top_core[2] - top_core[0]:.2f} x {top_core[3] - top_core[1]:.2f} um)",
+              f"  block              {utilization:8.2f} %  (target {UTILIZATION_PCT:g} +- {TOLERANCE_PCT:g})",
+              f"  partition alone    {100 * (band_cells + band_srams) / own:8.2f} %  of its own core", ""]
+    if abs(utilization - UTILIZATION_PCT) > TOLERANCE_PCT:
+        failed.append(f"utilization {utilization:.2f}% is not within {TOLERANCE_PCT:g} points of {UTILIZATION_PCT:g}%")
+
+    # Channels, west to east
+    lines.append("Channels between partitions")
+    for (x0, y0, west), (x1, y1, east) in zip(copies, copies[1:]):
+        if abs(y1 - y0) >= band_height:
+            raise CannotRun(f"{west} and {east} do not stand in one row")
+        channel = x1 - (x0 + band_width)
+        lines.append(f"  {west} to {east}  {channel:7.2f} um")
+        if not 0 <= channel <= CHANNEL_UM:
+            failed.append(f"channel {west} to {east} is {channel:.2f} um, limit 0 to {CHANNEL_UM:g}")
+    lines.append("")
+
+    # Clock figures of each level's sign-off
+    lines.append(f"Clocks        {'insertion':>10} {'skew':>8} {'port skew':>10}  (ns, as sign-off reports them)")
+    for name, folder in (("top", args.top), ("partition", args.partition)):
+        latency, skew, port_skew = clock_figures(Path(folder) / "report.json")
+        lines.append(f"  {name:11} {latency:10.3f} {skew:8.3f} {port_skew:10.3f}")
+    lines += ["", "FAIL: " + "; ".join(failed) if failed else "PASS"]
+
+    Path(args.report).write_text("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except CannotRun as error:
+        print(f"block_figures: cannot run: {error}", file=sys.stderr)
+        sys.exit(1)
