@@ -28,8 +28,8 @@ include $(sort $(wildcard tools/*.mk))
 include $(sort $(wildcard mk/*.mk))
 
 # RTL
-# The twiddle table is committed for one BINS value and written again when
-# BINS or its generator changes.
+# The twiddle table and the package that holds BINS are committed for one BINS
+# value and written again when BINS or their generator changes.
 .PHONY: rtl
 rtl: rtl/ec_twiddle_rom.sv
 

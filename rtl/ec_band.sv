@@ -6,7 +6,7 @@
 // the weight SRAM in stage 3, so each value reaches its read register just
 // before it is used, and each SRAM writes its new value back through port B.
 module ec_band #(
-    parameter int BINS = 64
+    parameter int BINS = ec_config_pkg::BINS
 ) (
     input  logic        clk,
     input  logic        rst_n,

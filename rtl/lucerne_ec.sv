@@ -7,7 +7,7 @@
 // through one register stage per band, and idle, stray and fail flags come
 // back west the same way.
 module lucerne_ec #(
-    parameter int BINS = 64
+    parameter int BINS = ec_config_pkg::BINS
 ) (
     input  logic        rx0_tvalid,
     input  logic [31:0] rx0_tdata,
@@ -345,9 +345,7 @@ module lucerne_ec #(
         .bist_fail     (line_fail[0])
     );
 
-    ec_band #(
-        .BINS (BINS)
-    ) u_band0 (
+    ec_band u_band0 (
         .clk            (clk),
         .rst_n          (rst_n),
         .scan_en        (scan_en),
@@ -457,9 +455,7 @@ module lucerne_ec #(
         .bist_fail     (line_fail[1])
     );
 
-    ec_band #(
-        .BINS (BINS)
-    ) u_band1 (
+    ec_band u_band1 (
         .clk            (clk),
         .rst_n          (rst_n),
         .scan_en        (scan_en),
@@ -569,9 +565,7 @@ module lucerne_ec #(
         .bist_fail     (line_fail[2])
     );
 
-    ec_band #(
-        .BINS (BINS)
-    ) u_band2 (
+    ec_band u_band2 (
         .clk            (clk),
         .rst_n          (rst_n),
         .scan_en        (scan_en),
@@ -681,9 +675,7 @@ module lucerne_ec #(
         .bist_fail     (line_fail[3])
     );
 
-    ec_band #(
-        .BINS (BINS)
-    ) u_band3 (
+    ec_band u_band3 (
         .clk            (clk),
         .rst_n          (rst_n),
         .scan_en        (scan_en),
