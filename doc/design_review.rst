@@ -131,3 +131,32 @@ Second round
        from each start until it has seen the synchronized done low.
      - bench run test=review, case 4
      - open
+
+Architecture changes
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 26 22 10
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - 11
+     - The partition was synthesized at about 16,600 cells and routed at
+       230,000 um2 of cells, against the plan's 19,000 cells at 475,000 um2.
+       In the plan's 5,700 x 1,140 um outline the whole block would be about
+       36% full, against the 52% target. The partition's width is bound by
+       its north SRAM row and pin window (1,303 um of core), so a narrower
+       block cannot hold the plan's partition floorplan.
+     - serious
+     - The outline is set from measured area at RTL freeze: 5,381 x 801 um
+       (about 6.7:1), partitions of 1,305 x 620 um at about 60% of their own
+       core. The 5:1 aspect is given up so that 52% holds and the plan's
+       partition floorplan stays.
+     - scripts/check_floorplan.py (whole-block ratio and partition slot);
+       scripts/block_figures.py on the routed levels
+     - open

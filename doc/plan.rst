@@ -207,29 +207,65 @@ and nets carry 5% derates, early and late.
 Main sizes and margins
 ----------------------
 
-The figures below are the plan's first estimates. They are replaced by
-measured ones at RTL freeze, and the README gives the run for each.
-
 Macro area. The partition holds two two-port 256x32 SRAMs of 702.83 x
 136.97 um (96,267 um2 each) and one two-port 256x16 SRAM of 419.95 x 136.97 um
 (57,521 um2), 250,054 um2 in all. The top holds four single-port 256x32 SRAMs
 of 416.64 x 118.78 um (49,488 um2 each). With four partitions the block holds
 1,198,166 um2 of SRAM.
 
-Outline. About 87,000 standard cells at about 25 um2 each after repair give
-2.175 mm2. At 52% utilization, counted flat over the whole block (all
-standard cells of every level plus all SRAMs, no fill, decap or tap), the
-core needs (2.175 + 1.198) / 0.52 = 6.49 mm2, which is 5,700 x 1,140 um at
-about 5:1. Along the long axis, four partitions of 1,345 um with three
-channels of 20 um and the 230 um west region take 5,670 um. Across it, the
-160 um north strip, a 940 um partition and the 30 um south strip take
-1,130 um.
+Outline. The plan's first estimate was 87,000 cells at about 25 um2 each,
+which gave a core of 5,700 x 1,140 um at 52%. The partition came out at about
+16,600 cells and 230,000 um2 after routing, less than half of that estimate,
+and the top at about 4,500 cells. The outline was therefore set from measured
+area at RTL freeze, in flow/common/outline.tcl:
 
-Partition. A 1,345 x 940 um partition (1.264 mm2) holds its SRAMs and about
-19,000 cells (0.475 mm2), so its own ratio is about 57%. The strips of the top
-are sparser, which brings the whole block to 52%. Between the two north SRAMs
-(702.83 and 419.95 um wide) a window of about 220 um is left for the north
-pins.
+============================== =============== =====================================
+figure                         value           source
+============================== =============== =====================================
+partition cells, routed        230,000 um2     partition route stage (230,108 um2)
+top cells                      125,000 um2     top synthesis (111,470 um2) plus scan,
+                                               tree and repair at the partition's rate
+SRAMs                          1,198,166 um2   LEF outlines
+block core at 52%              4.31 mm2        (4 x 230,000 + 125,000 + 1,198,166) / 0.52
+partition width                1,305.12 um     the two north SRAMs and a 180 um pin
+                                               window, plus margins
+block width                    5,381.28 um     100.32 um west region, four partitions,
+                                               three 20.16 um channels
+block height                   801.36 um       core area over width, on the row grid
+north strip                    151.20 um       delay-line SRAM (118.78 um) and a logic row
+south strip                    30.24 um        output stages
+partition height               619.92 um       the rest
+============================== =============== =====================================
+
+The block is therefore about 6.7:1 rather than 5:1. The partition's width is
+bound by its SRAM row, which the plan's floorplan fixes (state and power SRAMs
+side by side along the north edge with the pin window between them), so at
+52% the height is what gives. A 5:1 outline would leave the block at about
+36%. The partition's own ratio is about 60%.
+
+Floorplan. The partitions sit in a row, u_band0 at the west end, all in the
+same orientation, with 20.16 um channels that hold only supply straps. The
+west region holds the TAP, the BIST controller, the decoder and the reset
+entry. The north strip holds each band's delay-line SRAM (R0, pin edge
+facing south) above its partition, with the band's input stages, feeder and
+register stages in a logic row below it. The south strip holds the output
+stages. In a partition the state SRAM sits at the north-west corner and the
+power SRAM at the north-east corner, both R0 so that their pins face south into
+the datapath. The weight SRAM sits at the south-west corner, MX, pins facing
+north. SRAMs are never rotated by 90 degrees, so their vertical Metal4 supply
+pins cross the horizontal Metal5 straps. The partition's north pins lie in the
+window between its two north SRAMs, and its result pins on the south edge
+east of the weight SRAM. flow/lucerne_ec/pin_order.csv gives every pin of the
+block.
+
+Power grid. Metal1 rails, Metal5 horizontal straps and TopMetal1 vertical
+straps. A partition routes signals up to Metal5, and its TopMetal1 straps
+(8 um wide, 40 um pitch per net) are its supply pins. Metal5 straps of 2 um at
+a 20 um pitch cross every SRAM's supply pins. At the top, the only supply pins
+are ten TopMetal1 pads in the north strip, a VDD pad just west and a VSS pad
+just east of x = (2i+1) W/10 for i = 0 to 4. A Metal5 bus over the delay-line
+SRAMs carries current east-west, and TopMetal1 stubs join it to the north ends
+of the partitions' straps. TopMetal2 belongs to the chip and stays empty.
 
 Supply. The limits are 24 mV of static drop (2% of 1.2 V) and 70% of the DC
 current density limit, both at 1.25 times the peak-load power. At the peak
