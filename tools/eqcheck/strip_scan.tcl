@@ -1,0 +1,73 @@
+#!/usr/bin/env tclsh
+# Copy of a flat netlist without the connections that only stitched scan
+# chains make: tclsh strip_scan.tcl IN.v OUT.v PORT.. [CELL/PIN..]
+# Each output PORT becomes a plain wire, and each PIN of every CELL instance
+# is left open.
+
+lassign $argv source target
+set ports {}
+set pins {}
+foreach word [lrange $argv 2 end] {
+    if {[string match */* $word]} {
+        lappend pins [split $word /]
+    } else {
+        lappend ports $word
+    }
+}
+if {$target eq "" || ![llength $ports]} {
+    puts stderr "usage: tclsh strip_scan.tcl IN.v OUT.v PORT.. \[CELL/PIN..\]"
+    exit 2
+}
+
+set in [open $source]
+set text [read $in]
+close $in
+
+# Port list of the first module
+if {![regexp -indices {module\s+\S+\s*\(([^;]*)\)\s*;} $text -> list]} {
+    puts stderr "strip_scan: $source has no module header"
+    exit 1
+}
+lassign $list first last
+set names [regexp -all -inline {[^\s,]+} [string range $text $first $last]]
+
+# Output ports to wires, which keep their drivers and loads
+foreach port $ports {
+    set at [lsearch -exact $names $port]
+    if {$at < 0} {
+        puts stderr "strip_scan: $source has no port $port"
+        exit 1
+    }
+    set names [lreplace $names $at $at]
+    set pattern "\\moutput(\\s+(?:wire\\s+)?(?:\\\[\[^\\\]\]*\\\]\\s*)?)$port\\s*;"
+    if {[regsub -- $pattern $text "wire\\1$port;" text] != 1} {
+        puts stderr "strip_scan: $source declares no output $port"
+        exit 1
+    }
+}
+regsub {module\s+(\S+)\s*\([^;]*\)\s*;} $text "module \\1([join $names {, }]);" text
+
+# Open pins of block instances
+foreach pair $pins {
+    lassign $pair cell pin
+    set opened 0
+    set result ""
+    set rest $text
+    while {[regexp -indices "\\m$cell\\s+\\S+\\s*\\(" $rest head]} {
+        set start [lindex $head 1]
+        set end [string first ";" $rest $start]
+        set instance [string range $rest $start $end]
+        incr opened [regsub "\\.${pin}\\s*\\(\[^()\]*\\)" $instance ".${pin}()" instance]
+        append result [string range $rest 0 [expr {$start - 1}]] $instance
+        set rest [string range $rest [expr {$end + 1}] end]
+    }
+    set text $result$rest
+    if {!$opened} {
+        puts stderr "strip_scan: $source has no instance of $cell with a connected $pin"
+        exit 1
+    }
+}
+
+set out [open $target w]
+puts -nonewline $out $text
+close $out
