@@ -59,6 +59,7 @@ write_abstract_lef $results/place.lef
 
 write_db $results/place.odb
 write_def $results/place.def
+write_verilog $results/place.v
 
 # Checks that stop the flow
 # They come after the outputs are written, so that a failed stage can still

@@ -1,0 +1,45 @@
+# Continuous integration
+# Each step writes a line to the summary, and the last line counts them. A step
+# that cannot run fails.
+
+CI_OUT = $(BUILD)/ci
+CI_STEPS = ci-function-band ci-function-top ci-band-place ci-floorplan ci-eqcheck ci-early-band ci-early-top
+
+.PHONY: ci $(CI_STEPS)
+ci:
+	@rm -rf $(CI_OUT)
+	@mkdir -p $(CI_OUT)
+	@-$(MAKE) --no-print-directory -k $(CI_STEPS)
+	@python3 scripts/ci_summary.py $(CI_OUT) $(CI_STEPS)
+
+# run STEP, COMMAND: records pass or fail of one step
+define ci_step
+	@mkdir -p $(CI_OUT)
+	@echo "== $(1)"
+	@if $(2) > $(CI_OUT)/$(1).log 2>&1; then echo pass > $(CI_OUT)/$(1).result; else echo fail > $(CI_OUT)/$(1).result; tail -30 $(CI_OUT)/$(1).log; exit 1; fi
+	@tail -3 $(CI_OUT)/$(1).log
+endef
+
+ci-function-band:
+	$(call ci_step,$@,signoff run signoff/ec_band.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/signoff-ec_band)
+
+ci-function-top:
+	$(call ci_step,$@,signoff run signoff/lucerne_ec.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/signoff-lucerne_ec)
+
+ci-band-place:
+	$(call ci_step,$@,$(MAKE) --no-print-directory band-place)
+
+ci-floorplan: ci-band-place
+	$(call ci_step,$@,$(MAKE) --no-print-directory check-floorplan)
+
+# The placed netlist is the last one of the CI flow.
+ci-eqcheck: ci-band-place
+	$(call ci_step,$@,$(MAKE) --no-print-directory eqcheck-ec_band EQCHECK_BAND_NETLIST=$(BUILD)/ec_band/place.v)
+
+# Sign-off's reader lacks the kit's TopVia1 generate rule, so the placed DEF
+# gets its generated vias as plain shapes first.
+ci-early-band: ci-band-place
+	$(call ci_step,$@,python3 scripts/def_via_shapes.py --rule viaTop1Array --input $(BUILD)/ec_band/place.def --output $(CI_OUT)/place_shapes.def && signoff run signoff/ec_band.toml --early $(CI_OUT)/place_shapes.def --out $(CI_OUT)/early-ec_band)
+
+ci-early-top:
+	$(call ci_step,$@,$(MAKE) --no-print-directory synth-lucerne_ec && signoff run signoff/lucerne_ec.toml --early $(BUILD)/lucerne_ec/synth/lucerne_ec.v --out $(CI_OUT)/early-lucerne_ec)
