@@ -3,6 +3,8 @@
 # that cannot run fails.
 
 CI_OUT = $(BUILD)/ci
+comma := ,
+CI_FUNCTION = lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants
 CI_STEPS = ci-function-band ci-function-top ci-band-place ci-floorplan ci-eqcheck ci-early-band ci-early-top
 
 .PHONY: ci $(CI_STEPS)
@@ -21,10 +23,10 @@ define ci_step
 endef
 
 ci-function-band:
-	$(call ci_step,$@,signoff run signoff/ec_band.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/signoff-ec_band)
+	$(call ci_step,$@,signoff run signoff/ec_band.toml --only $(CI_FUNCTION) --out $(CI_OUT)/signoff-ec_band)
 
 ci-function-top:
-	$(call ci_step,$@,signoff run signoff/lucerne_ec.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/signoff-lucerne_ec)
+	$(call ci_step,$@,signoff run signoff/lucerne_ec.toml --only $(CI_FUNCTION) --out $(CI_OUT)/signoff-lucerne_ec)
 
 ci-band-place:
 	$(call ci_step,$@,$(MAKE) --no-print-directory band-place)
