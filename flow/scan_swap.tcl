@@ -106,9 +106,15 @@ if { $missing > 0 || $left > 0 } {
 # Clock gates take scan_en as their test enable
 # A gate whose SCE is tied or driven from elsewhere stays closed in shift, so the
 # registers behind it would never move. The RTL wires test_enable to scan_en.
+# The TAP's gate on tck is the exception: its registers are not on the chains.
+set tck_term [$block findBTerm tck]
+set tck_net [expr { $tck_term eq "NULL" ? "NULL" : [$tck_term getNet] }]
 set gates 0
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] ne "sg13g2_slgcp_1" } {
+    continue
+  }
+  if { $tck_net ne "NULL" && [[$inst findITerm CLK] getNet] eq $tck_net } {
     continue
   }
   set net [[$inst findITerm SCE] getNet]

@@ -10,7 +10,6 @@ module ec_tap (
     input  logic        trst_n,
     input  logic        tms,
     input  logic        tdi,
-    input  logic        scan_en,
     output logic        tdo,
     output logic        tdo_oe,
     output logic        bist_request,
@@ -155,10 +154,12 @@ module ec_tap (
     // alone still clears the register.
     assign dr_step = state == CAPTURE_DR || state == SHIFT_DR || !trst_n;
 
+    // The TAP's registers are not on the scan chains, so the gate needs no
+    // test enable, and scan_en stays out of the tck domain.
     ec_clock_gate u_dr_gate (
         .clk         (tck),
         .enable      (dr_step),
-        .test_enable (scan_en),
+        .test_enable (1'b0),
         .gated_clk   (dr_clk)
     );
 

@@ -163,7 +163,6 @@ module lucerne_ec #(
         .trst_n       (trst_n),
         .tms          (tms),
         .tdi          (tdi),
-        .scan_en      (scan_en),
         .tdo          (tdo),
         .tdo_oe       (tdo_oe),
         .bist_request (bist_request),
