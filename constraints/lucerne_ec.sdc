@@ -64,11 +64,12 @@ set_output_delay {*}$tck_outside -min 0.0 [get_ports {tdo tdo_oe}]
 
 # rst_n
 # The raw clk reset is asserted at any time and released by synchronizers, so
-# it is bounded rather than timed against clk. It also gets the budget of the
-# other clk inputs, because the partitions' views take their reset pins for
-# data pins, and the router's timer counts a pin that no clocked path reaches
-# as unconstrained.
-clk_inputs $quarter [get_ports rst_n]
+# it is bounded rather than timed against clk. It still gets a zero input
+# delay on clk itself, because the partitions' views take their reset pins for
+# data pins and the router's timer counts a pin that no clocked path reaches
+# as unconstrained. The delay is not taken from the mean register arrival: the
+# bound below would then start at the clock tree's insertion delay.
+set_input_delay 0.0 -clock clk [get_ports rst_n]
 # The bound replaces the setup check on every rst_n path.
 set_max_delay 7.0 -ignore_clock_latency -from [get_ports rst_n]
 # Removal is the synchronizers' job, so the raw reset has no hold check.
