@@ -42,10 +42,10 @@ name = "shift"
 sdc = ["constraints/lucerne_ec_shift.sdc"]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_band*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the chains are stitched after placement, and scan_en is low in functional use"
+reason = "the chains are stitched after placement, and scan_en is low in functional use; the partitions' scan_in pins, tied low in the RTL, then feed only their scan multiplexers"
 
 [[allow]]
 what = "latch"
