@@ -14,6 +14,8 @@ BAND_LIB_SLOW ?= $(BUILD)/ec_band/views/ec_band_slow.lib
 BAND_LIB_FAST ?= $(BUILD)/ec_band/views/ec_band_fast.lib
 BAND_CHAINS ?= $(BUILD)/ec_band/reports/scan_chains.tsv
 BAND_DEF ?= $(BUILD)/ec_band/final.def
+BAND_GDS ?= $(BUILD)/ec_band/final.gds
+BAND_VIEWS_DIR ?= $(BUILD)/ec_band/views
 
 TOP_COMMON := flow/common/libraries.tcl flow/common/outline.tcl flow/common/hooks.tcl tools/pnr_hooks.tcl \
 	$(TOP_FLOW)/views.tcl $(BAND_LIB_SLOW) $(BAND_LIB_FAST)
@@ -23,7 +25,7 @@ TOP_TIMING := flow/common/constraints.tcl flow/common/rc.tcl flow/common/layers.
 TOP_ENV = THREADS=$(THREADS) RESULTS=$(TOP_BUILD) NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) \
 	BAND_LEF=$(BAND_LEF) BAND_LIB_SLOW=$(BAND_LIB_SLOW) BAND_LIB_FAST=$(BAND_LIB_FAST) \
 	SCAN_SWAP_TCL=$(SCAN_SWAP_TCL) SCAN_STITCH_TCL=$(SCAN_STITCH_TCL) SCAN_PARTITION_FILE=$(BAND_CHAINS) \
-	BAND_DEF=$(BAND_DEF) PNR_HOOKS=tools/pnr_hooks.tcl
+	BAND_DEF=$(BAND_DEF) BAND_GDS=$(BAND_GDS) BAND_VIEWS=$(BAND_VIEWS_DIR) PNR_HOOKS=tools/pnr_hooks.tcl
 
 # One stage: laypnr on its script, with its log and run time in the build folder
 #   $(call top_stage,NAME[_VARIANT],[ENVIRONMENT])
@@ -55,6 +57,39 @@ $(eval $(call content_stamp,$(TOP_BUILD)/place.sha, \
 $(TOP_BUILD)/place.odb: $(TOP_BUILD)/place.sha
 	$(call top_stage,place)
 
+TOP_LATE := $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/clock_report.tcl flow/common/layers.tcl
+
+$(eval $(call content_stamp,$(TOP_BUILD)/cts.sha, \
+	$(TOP_BUILD)/place.odb $(TOP_COMMON) $(TOP_TIMING) $(TOP_LATE) $(TOP_FLOW)/cts.tcl))
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.sha
+	$(call top_stage,cts)
+
+$(eval $(call content_stamp,$(TOP_BUILD)/route.sha, \
+	$(TOP_BUILD)/cts.odb $(TOP_COMMON) $(TOP_TIMING) $(TOP_LATE) $(TOP_FLOW)/route.tcl))
+$(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.sha
+	$(call top_stage,route)
+
+# The final stage also merges the partition's GDS, and ends after its other
+# outputs while that GDS is missing.
+$(eval $(call content_stamp,$(TOP_BUILD)/finish.sha, \
+	$(TOP_BUILD)/route.odb $(TOP_COMMON) $(TOP_TIMING) $(TOP_FLOW)/clock_report.tcl $(TOP_FLOW)/finish.tcl \
+	$(TOP_FLOW)/merge_gds.py scripts/def_via_shapes.py $(BAND_LEF) $(wildcard $(BAND_GDS))))
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/finish.sha
+	$(call top_stage,finish)
+
+TOP_FINAL := $(addprefix $(TOP_BUILD)/,final.def final.v final_pg.v final.sdc final.spef final.gds) \
+	$(addprefix $(TOP_BUILD)/views/lucerne_ec.,lef v sdc spef gds)
+$(TOP_FINAL): $(TOP_BUILD)/final.odb
+	@test -f $@ && touch $@
+
+# Timing views for the chip, one corner a session
+TOP_CORNERS := slow typ fast
+$(TOP_BUILD)/views/lucerne_ec_%.lib: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef $(TOP_FLOW)/model.tcl \
+		$(BAND_VIEWS_DIR)/ec_band_%.lib constraints/lucerne_ec_func.sdc constraints/lucerne_ec.sdc
+	$(call top_stage,model_$*,CORNER=$*)
+
+TOP_VIEWS := $(TOP_CORNERS:%=$(TOP_BUILD)/views/lucerne_ec_%.lib) $(filter $(TOP_BUILD)/views/%,$(TOP_FINAL))
+
 # Placed timing in the sign-off modes
 # The layout constraints leave scan_en and test_mode free at 140 MHz, which no
 # mode does, so the modes' own constraints tell what the placement meets.
@@ -63,11 +98,16 @@ $(TOP_BUILD)/reports/place_lucerne_ec_%.rpt: $(TOP_BUILD)/place.odb $(TOP_FLOW)/
 		$(TOP_FLOW)/paths.tcl $(TOP_TIMING) constraints/lucerne_ec_%.sdc
 	$(call top_stage,modes_$*,SDC=constraints/lucerne_ec_$*.sdc)
 
-.PHONY: top-floorplan top-pdn top-place top-clean
+.PHONY: top-floorplan top-pdn top-place top-cts top-route top-finish top-views top-clean
 top-floorplan: $(TOP_BUILD)/floorplan.odb
 top-pdn: $(TOP_BUILD)/pdn.odb
 top-place: $(TOP_BUILD)/place.odb $(foreach mode,$(TOP_MODES),$(TOP_BUILD)/reports/place_lucerne_ec_$(mode).rpt)
+top-cts: $(TOP_BUILD)/cts.odb
+top-route: $(TOP_BUILD)/route.odb
+top-finish: $(TOP_FINAL)
+top-views: $(TOP_VIEWS)
 
 top-clean:
-	rm -rf $(TOP_BUILD)/floorplan.* $(TOP_BUILD)/pdn.* $(TOP_BUILD)/place.* \
-		$(TOP_BUILD)/reports $(TOP_BUILD)/logs
+	rm -rf $(TOP_BUILD)/floorplan.* $(TOP_BUILD)/pdn.* $(TOP_BUILD)/place.* $(TOP_BUILD)/cts.* \
+		$(TOP_BUILD)/route.* $(TOP_BUILD)/finish.sha $(TOP_BUILD)/final.* $(TOP_BUILD)/final_generated.def \
+		$(TOP_BUILD)/final_pg.v $(TOP_BUILD)/views $(TOP_BUILD)/reports $(TOP_BUILD)/logs
