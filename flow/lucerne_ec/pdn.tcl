@@ -34,21 +34,30 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # partition pins, and every wire and via stays under 56% of DCCURRENTDENSITY.
 #
 # Metal5 bus: the load is spread about evenly along x (28 uA/um), and each tap
-# feeds W/10 = 570 um to either side. A line of width w fed at one end drops
-# Rs J L^2 / 2w = 0.103 * 28e-6 * 570^2 / 2w, so 44.8 um a net gives 10.4 mV,
-# which leaves 4 mV for the pads, stubs and vias and the spread of the real
-# load. That margin is thin: should sign-off's power reach the first
-# estimate, the bus grows by two straps a net into the logic row, at the cost
-# of that row's Metal5.
+# feeds W/10 = 570 um to either side. Were the whole load carried along the
+# bus alone, a line of width w fed at one end would drop
+# Rs J L^2 / 2w = 0.103 * 28e-6 * 570^2 / 2w. That bound is far too high,
+# because the TopMetal1 stubs, the SRAMs' Metal4 pins and the partitions'
+# own straps share the current. Sign-off's grid analysis of the routed top,
+# with 40 mW a partition (167 mW in all), gave 5.7 mV (VDD) and 6.3 mV (VSS)
+# with 16 straps a net and 6.1 mV and 6.7 mV with 10, well inside the
+# 14.4 mV share.
 #
 # Cells sit under the bus beside the SRAMs, so no strap may lie on a rail:
 # the grid generator cannot reach a rail under a Metal5 strap from TopMetal1,
 # and a via row along the rail would close Metal2 to Metal4. The straps
-# therefore fill the gaps between the rails, 2.8 um wide (the widest that
-# keeps 0.24 um from the stacks' Metal5 pads on the rails), VDD and VSS in
-# turn, over the 32 rows of the SRAM row: 16 straps a net. Next to a tap
-# 15.8 mA leave each way, through the eight straps under the pad at worst,
-# 0.7 mA/um against 1.12 allowed.
+# therefore fill the gaps between the rails, 2.66 um wide, VDD and VSS in
+# turn. The stacks' Metal5 pads on the rails are 0.62 um tall, and a strap
+# needs 0.24 um from them once it is wider than 0.39 um, so a strap between
+# two rails 3.78 um apart is 2.68 um wide at most.
+#
+# The upper half of the SRAM row, under the tap pads, holds a strap in every
+# row, eight a net. The lower half holds only one pair, at its first row,
+# because over the SRAMs the gaps of the bus are the only way
+# east-west (the SRAMs close Metal1 to Metal3) and with a full bus the
+# detailed route left 488 markers there, and with two pairs still 37. Next to a tap the analysis put
+# 3.3 mA in one strap, 1.2 mA/um against the 1.12 mA/um that 56% of the
+# limit allows, at that estimated load.
 #
 # Tap pads: 10 um wide over the upper half of the bus, so that a partition
 # stub of the other net below a pad still reaches the lower straps. Each pad
@@ -61,7 +70,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # carry the current along it between the feeds.
 set pad_w 10.0
 set pad_gap 2.0
-set strap_w 2.8
+set strap_w 2.66
 set tm1_space 2.0
 set edge_space 3.5
 
@@ -179,12 +188,18 @@ define_pdn_grid -name top -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
 
 # Metal5 bus over the SRAM row
-# The logic row below it keeps Metal5 for signals, since over the SRAMs and
-# the bus only Metal3 runs east-west.
+# The logic row below it keeps Metal5 for signals. The upper half, under the
+# tap pads, is full, and the lower half holds one pair, in its first rows.
 set gap [expr {$row_h - $strap_w}]
+set half [expr {$bus_count / 2}]
+set lower_pitch 16
 add_pdn_stripe -grid top -layer Metal5 -width $strap_w -spacing $gap \
-    -pitch [expr {2 * $row_h}] -offset [expr {$bus_y0 + $strap_w / 2 - $core_y0}] \
-    -number_of_straps $bus_count -starts_with POWER
+    -pitch [expr {$lower_pitch * $row_h}] -offset [expr {$bus_y0 + $strap_w / 2 - $core_y0}] \
+    -number_of_straps [expr {2 * $half / $lower_pitch}] -starts_with POWER
+add_pdn_stripe -grid top -layer Metal5 -width $strap_w -spacing $gap \
+    -pitch [expr {2 * $row_h}] -offset [expr {$bus_y0 + 2 * $half * $row_h + $strap_w / 2 - $core_y0}] \
+    -number_of_straps $half -starts_with POWER
+set bus_straps [expr {2 * $half / $lower_pitch + $half}]
 
 # Metal5 pairs in the south strip, between the rails below its halo row
 set south_rows [expr {round(($part_y0 - $core_y0) / $row_h) - 1}]
@@ -312,7 +327,7 @@ foreach net {VDD VSS} {
 # Report
 set report [open $results/reports/pdn.rpt w]
 puts $report [format "bus            %d x %.2f um Metal5 between the rails, y %.2f to %.2f" \
-    [expr {2 * $bus_count}] $strap_w $bus_y0 $bus_y1]
+    [expr {2 * $bus_straps}] $strap_w $bus_y0 $bus_y1]
 puts $report [format "south strip    %d x %.2f um Metal5 between the rails" \
     [expr {2 * ($south_rows / 2)}] $strap_w]
 puts $report [format "tap pads       TopMetal1 %.1f x %.2f um" $pad_w [expr {$bus_y1 - $pad_y0}]]

@@ -38,17 +38,28 @@ source $::env(SCAN_STITCH_TCL)
 # Cells that the stitch added
 # Lockup latches and scan_en buffers join the fence that most of the cells on
 # their nets are in, so the second placement keeps each band's logic in its
-# strips.
+# strips. A partition pin counts twice for the strip on its side, so that a
+# lockup latch stands next to the chain's entry into the partition, where its
+# half-cycle path ends. The clock net, which reaches every fence, does not
+# count.
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL"} continue
     set found {}
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        if {[llength [$net getITerms]] > 32} continue
         foreach other [$net getITerms] {
-            set group [[$other getInst] getGroup]
+            set cell [$other getInst]
+            set group [$cell getGroup]
             if {$group ne "NULL"} {
                 dict incr found [$group getName]
+            } elseif {[[$cell getMaster] getName] eq "ec_band"} {
+                regexp {(\d+)} [$cell getName] -> b
+                lassign [$other getAvgXY] valid x y
+                set box [$cell getBBox]
+                set side [expr {2 * $y > [$box yMin] + [$box yMax] ? "north" : "south"}]
+                dict incr found $side$b 2
             }
         }
     }
