@@ -29,7 +29,9 @@ set_propagated_clock [all_clocks]
 
 # Repair
 estimate_parasitics -placement
-repair_design
+# Sign-off's extraction read 5 ps more slew than this estimate at an SRAM
+# address pin, so slew and load are repaired with a margin.
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 

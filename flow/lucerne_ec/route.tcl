@@ -57,7 +57,9 @@ global_route -allow_congestion -congestion_report_file $results/reports/route_co
 # Repair on the global routes
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+# Sign-off's extraction read 5 ps more slew than this estimate at an SRAM
+# address pin, so slew and load are repaired with a margin.
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
