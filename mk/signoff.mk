@@ -1,0 +1,43 @@
+# Sign-off of every level from a clean checkout
+# Both levels are built to GDS first, then each level's sign-off runs whole,
+# one at a time, partition first, and then the project's own checks. Every
+# step runs even when an earlier one fails; the summary counts them.
+
+SIGNOFF_OUT = $(BUILD)/signoff-summary
+SIGNOFF_STEPS = so-build so-ec_band so-lucerne_ec so-scan so-fourstate so-bist-netlist so-flat-timing so-ir-em so-block-figures
+
+.PHONY: signoff views $(SIGNOFF_STEPS)
+signoff:
+	@rm -rf $(SIGNOFF_OUT)
+	@mkdir -p $(SIGNOFF_OUT)
+	@-$(MAKE) --no-print-directory -k $(SIGNOFF_STEPS) CI_OUT=$(SIGNOFF_OUT)
+	@python3 scripts/ci_summary.py $(SIGNOFF_OUT) $(SIGNOFF_STEPS)
+
+views: band-views top-views
+
+so-build:
+	$(call ci_step,$@,$(MAKE) --no-print-directory band-gds band-views top-finish top-views)
+
+so-ec_band: so-build
+	$(call ci_step,$@,signoff run signoff/ec_band.toml)
+
+so-lucerne_ec: so-ec_band
+	$(call ci_step,$@,signoff run signoff/lucerne_ec.toml)
+
+so-scan: so-build
+	$(call ci_step,$@,$(MAKE) --no-print-directory scan-check)
+
+so-fourstate: so-build
+	$(call ci_step,$@,$(MAKE) --no-print-directory check-fourstate check-fourstate-netlist FOURSTATE_TOP_NETLIST=$(BUILD)/lucerne_ec/final.v FOURSTATE_BAND_NETLIST=$(BUILD)/ec_band/final.v)
+
+so-bist-netlist: so-build
+	$(call ci_step,$@,$(MAKE) --no-print-directory check-bist-netlist)
+
+so-flat-timing: so-lucerne_ec
+	$(call ci_step,$@,$(MAKE) --no-print-directory check-flat-timing)
+
+so-ir-em: so-lucerne_ec
+	$(call ci_step,$@,$(MAKE) --no-print-directory check-ir-em)
+
+so-block-figures: so-lucerne_ec
+	$(call ci_step,$@,$(MAKE) --no-print-directory check-block-figures)
