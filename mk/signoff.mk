@@ -41,3 +41,8 @@ so-ir-em: so-lucerne_ec
 
 so-block-figures: so-lucerne_ec
 	$(call ci_step,$@,$(MAKE) --no-print-directory check-block-figures)
+
+# README picture, from the merged GDS of the top
+.PHONY: readme-picture
+readme-picture: $(BUILD)/lucerne_ec/final.gds scripts/gds_picture.py
+	klayout -zz -rd gds=$(BUILD)/lucerne_ec/final.gds -rd png=doc/images/lucerne_ec.png -rd width=1600 -r scripts/gds_picture.py
