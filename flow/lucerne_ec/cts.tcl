@@ -34,6 +34,9 @@ estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+# Hold repair may leave a weak delay cell driving an SRAM pin (0.63 ns of
+# slew at a delay-line A_REN against 0.595), so slew is repaired once more.
+repair_design -slew_margin 10 -cap_margin 10
 
 # Legalize
 detailed_placement

@@ -62,6 +62,9 @@ global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+# Hold repair may leave a weak delay cell driving an SRAM pin (0.63 ns of
+# slew at a delay-line A_REN against 0.595), so slew is repaired once more.
+repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $results/reports/route_congestion_repair.rpt
 source flow/common/reports.tcl
