@@ -32,7 +32,7 @@ First round
        reset-to-ready bound is 270 cycles (doc/interface.rst, "Resets").
      - bench runs test=reset_clk and test=workload; four-state run after
        reset
-     - open
+     - passed: bench runs at both sign-off levels (runs/reports/lucerne_ec_signoff_2.txt, bench 15 of 15); four-state run on RTL and final netlists (runs/reports/netlist_checks.txt)
    * - 2
      - BIST started in mid-traffic reaches a macro with MEN high, and bins of
        a running frame read March data. At exit a late select loses a beat
@@ -44,7 +44,7 @@ First round
        the clear. An assertion in each SRAM wrapper checks the MEN rule.
      - bench run test=bist (start at several bin positions, then a beat in
        the first ready cycle); wrapper assertions in every run
-     - open
+     - passed: bench run test=bist at both levels; the wrapper assertions ran in every bench and gate-level run
    * - 3
      - Case analysis on the BIST select in func would leave its switching
        paths (to MEN and to the far tready outputs) untimed in every mode.
@@ -52,14 +52,14 @@ First round
      - func holds only test_mode and scan_en. The select is held at 1 in
        mbist only.
      - sign-off timing in func; early sign-off of the constraints
-     - open
+     - passed: sign-off slack in func at both levels times the select's paths. No separate script reads the case analysis
    * - 4
      - e8 rounding wraps at positive full scale ((32704 + 128) >> 8 = 128
        reads as -128). P is 0 after every clear, so log2 P is undefined.
      - minor
      - e8 saturates (+127 at most). flog2(0) is 0.
      - bench run test=fullscale; model unit case for P = 0
-     - open
+     - passed: bench run test=fullscale; model check unit case for P = 0
    * - 5
      - A clk-only reset shortly before Capture-DR clears the fail flag while
        the TAP's copy of done is still 1, so a failed BIST reads as a pass.
@@ -71,7 +71,7 @@ First round
        run. rst_n lasts at least two tck periods.
      - bench run test=bist_fault (clk reset during and after a failed run,
        then TAP readback)
-     - open
+     - passed: bench run test=bist_fault
    * - 6
      - The first outline was too small for 52% utilization, and a check of
        the partition's own ratio against 52% would fail.
@@ -80,7 +80,7 @@ First round
        1,345 x 940 um. The 52% target is for the whole block, counted flat.
        The outline is recomputed from measured area at RTL freeze.
      - scripts/check_floorplan.py in CI
-     - open
+     - passed: scripts/check_floorplan.py in CI (13 of 13)
 
 Second round
 ------------
@@ -104,7 +104,7 @@ Second round
      - The shifted product is rounded to nearest (rnd in doc/plan.rst), in
        the RTL and in the model.
      - bench run test=review, case 1
-     - open
+     - passed: bench run test=review, case 1
    * - 8
      - After transmit silence P is 0, so the first loud sample is applied
        with a step thousands of times too large and the weights are lost at
@@ -113,7 +113,7 @@ Second round
      - The step uses flog2(max(P, m*m)), with m from the same X that the
        update multiplies.
      - bench run test=review, case 2
-     - open
+     - passed: bench run test=review, case 2
    * - 9
      - trst_n alone, after an odd number of BIST runs, returns a start toggle
        from 1 to 0, which the clk domain takes as a start request in live
@@ -122,7 +122,7 @@ Second round
      - The request is a level that trst_n clears, and BIST starts only on
        its synchronized rise.
      - bench run test=review, case 3
-     - open
+     - passed: bench run test=review, case 3
    * - 10
      - A second BIST run can report the first run's pass, because done falls
        too late to be seen by the next Capture-DR.
@@ -130,7 +130,7 @@ Second round
      - done clears when a start is accepted, and the TAP reports done as 0
        from each start until it has seen the synchronized done low.
      - bench run test=review, case 4
-     - open
+     - passed: bench run test=review, case 4
 
 Architecture changes
 --------------------
@@ -159,4 +159,4 @@ Architecture changes
        partition floorplan stays.
      - scripts/check_floorplan.py (whole-block ratio and partition slot);
        scripts/block_figures.py on the routed levels
-     - open
+     - RESULT11

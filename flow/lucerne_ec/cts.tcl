@@ -29,14 +29,15 @@ set_propagated_clock [all_clocks]
 
 # Repair
 estimate_parasitics -placement
-# Sign-off's extraction read 5 ps more slew than this estimate at an SRAM
-# address pin, so slew and load are repaired with a margin.
-repair_design -slew_margin 10 -cap_margin 10
+# Sign-off's extraction read up to 24% more slew and 2% more load than this
+# estimate at the delay-line SRAMs' pins, so slew and load are repaired with
+# a 30% margin.
+repair_design -slew_margin 30 -cap_margin 30
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 # Hold repair may leave a weak delay cell driving an SRAM pin (0.63 ns of
 # slew at a delay-line A_REN against 0.595), so slew is repaired once more.
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 30 -cap_margin 30
 
 # Legalize
 detailed_placement
