@@ -16,17 +16,17 @@ ec_band,timed_endpoints,7575
 ec_band,wire_length_um,726073
 lucerne_ec,bench_bins,64
 lucerne_ec,bench_frame_cycles,70
-lucerne_ec,cell_area_um2,186460
+lucerne_ec,cell_area_um2,181520
 lucerne_ec,core_area_um2,4.31234e+06
 lucerne_ec,die_area_um2,4.31234e+06
 lucerne_ec,excepted_endpoints,1214
 lucerne_ec,exceptions,15
 lucerne_ec,frame_overhead_cycles,6
-lucerne_ec,hold_slack_ns,0.07973
+lucerne_ec,hold_slack_ns,0.077297
 lucerne_ec,max_delays_ns,7
 lucerne_ec,period_ns,7.142
-lucerne_ec,power_mw,154.599
-lucerne_ec,setup_slack_ns,0.327711
+lucerne_ec,power_mw,154.596
+lucerne_ec,setup_slack_ns,0.468882
 lucerne_ec,synth_cells,4351
 lucerne_ec,timed_endpoints,16584
-lucerne_ec,wire_length_um,1.04965e+06
+lucerne_ec,wire_length_um,1.04258e+06
