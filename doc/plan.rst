@@ -16,21 +16,21 @@ hand-off. doc/design_review.rst keeps the review of the plan.
 Levels
 ------
 
-=========== ============= ====================================================
-level       module        contents
-=========== ============= ====================================================
+=========== ============== ====================================================
+level       module         contents
+=========== ============== ====================================================
 top         ``lucerne_ec`` four delay lines with frame feeders, eight stream
-                          input stages, four output stages, configuration
-                          decoder, memory BIST controller, IEEE 1149.1 TAP,
-                          reset synchronizer; four
-                          ``RM_IHPSG13_1P_256x32_c2_bm_bist``
-partition   ``ec_band``   placed four times as ``u_band0`` to ``u_band3``:
-                          sliding DFT, power estimate and step, weight
-                          update, output product, sum and error, BIST
-                          interface; ``RM_IHPSG13_2P_256x32_c2_bm_bist`` for
-                          the DFT state and for the weights,
-                          ``RM_IHPSG13_2P_256x16_c2_bm_bist`` for the powers
-=========== ============= ====================================================
+                           input stages, four output stages, configuration
+                           decoder, memory BIST controller, IEEE 1149.1 TAP,
+                           reset synchronizer; four
+                           ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+partition   ``ec_band``    placed four times as ``u_band0`` to ``u_band3``:
+                           sliding DFT, power estimate and step, weight
+                           update, output product, sum and error, BIST
+                           interface; ``RM_IHPSG13_2P_256x32_c2_bm_bist`` for
+                           the DFT state and for the weights,
+                           ``RM_IHPSG13_2P_256x16_c2_bm_bist`` for the powers
+=========== ============== ====================================================
 
 ``BINS`` is a parameter of both modules. The value in use is given in the
 README. It must lie between 48 and 96.

@@ -7,22 +7,130 @@ in ns. Overflow is global-route overflow. Area is standard-cell area without
 fill, in um2. A record of each run follows the table, and
 runs/reports/ keeps short excerpts of the sign-off reports.
 
-=== ========== ============= ============== ======= ====== ====== ======== ===== ======= ====================================
-#   level      stage reached outline (um)   WNS     TNS    hold   overflow DRC   area    result
-=== ========== ============= ============== ======= ====== ====== ======== ===== ======= ====================================
-1   ec_band    placement     1,305 x 937    +0.269  0      n/a    13 edges n/a   219,575 met the -0.36 ns goal; partition
-                                                                                        only 39% full
-2   lucerne_ec placement     5,700 x 1,140  +0.743  0      n/a    n/a      n/a   152,500 top-only timing; block 36% full
-3   ec_band    route, GDS    1,305 x 620    +0.372  0      +0.091 0        0     230,108 outline from measured area at 52%
-4   ec_band    sign-off 1    1,305 x 620    +0.375  0      +0.095 0        0     230,815 FAIL: bench, design, gatesim, power
-                                                                                        (configuration); layout, decks and
-                                                                                        timing pass
-5   lucerne_ec sign-off,     5,381 x 801    -9.39   n/a    +0.103 0        n/a   189,853 FAIL: rst_n bound started at the
-               timing only                                                              tree's insertion delay; scan_en into
-                                                                                        the TAP's gate in shift
-6   ec_band    sign-off 2    1,305 x 620    +0.375  0      +0.095 0        0     230,815 28 checks pass; two stale pending
-                                                                                        rows fail
-=== ========== ============= ============== ======= ====== ====== ======== ===== ======= ====================================
+.. list-table::
+   :header-rows: 1
+
+   * - #
+     - level
+     - stage reached
+     - outline (um)
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+     - result
+   * - 1
+     - ec_band
+     - placement
+     - 1,305 x 937
+     - +0.269
+     - 0
+     - n/a
+     - 13 edges
+     - n/a
+     - 219,575
+     - met the -0.36 ns goal; partition only 39% full
+   * - 2
+     - lucerne_ec
+     - placement
+     - 5,700 x 1,140
+     - +0.743
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 152,500
+     - top-only timing; block 36% full
+   * - 3
+     - ec_band
+     - route, GDS
+     - 1,305 x 620
+     - +0.372
+     - 0
+     - +0.091
+     - 0
+     - 0
+     - 230,108
+     - outline from measured area at 52%
+   * - 4
+     - ec_band
+     - sign-off 1
+     - 1,305 x 620
+     - +0.375
+     - 0
+     - +0.095
+     - 0
+     - 0
+     - 230,815
+     - FAIL: bench, design, gatesim, power (configuration); layout, decks and timing pass
+   * - 5
+     - lucerne_ec
+     - sign-off, timing and layout
+     - 5,381 x 801
+     - -9.39
+     - n/a
+     - +0.103
+     - 0
+     - n/a
+     - 189,853
+     - FAIL: rst_n bound started at the tree's insertion delay; scan_en into the TAP's gate in shift
+   * - 6
+     - ec_band
+     - sign-off 2
+     - 1,305 x 620
+     - +0.375
+     - 0
+     - +0.095
+     - 0
+     - 0
+     - 230,815
+     - 28 checks pass; two stale pending rows fail
+   * - 7
+     - ec_band
+     - sign-off 3
+     - 1,305 x 620
+     - +0.375
+     - 0
+     - +0.095
+     - 0
+     - 0
+     - 230,815
+     - SIGNOFF PASS
+   * - 8
+     - lucerne_ec
+     - sign-off 2
+     - 5,381 x 801
+     - +0.328
+     - 0
+     - +0.080
+     - 0
+     - 0
+     - 186,460
+     - 29 pass; one slew miss at a delay-line SRAM pin (A_REN, 0.630 ns)
+   * - 9
+     - lucerne_ec
+     - sign-off 3
+     - 5,381 x 801
+     - +0.100
+     - 0
+     - +0.053
+     - 0
+     - 0
+     - 182,460
+     - 29 pass; slew 0.665 ns at A_WEN, load 65.3 fF at A_DOUT
+   * - 10
+     - lucerne_ec
+     - sign-off 4
+     - 5,381 x 801
+     - +0.469
+     - 0
+     - +0.077
+     - 0
+     - 0
+     - 181,520
+     - SIGNOFF PASS
 
 Hold in runs 1 and 2 is before the clock tree, with ideal clocks, and is
 repaired in the tree stage. Runs 3 to 6 are the flow's or sign-off's own
@@ -112,3 +220,43 @@ the two pending rows that the run had cleared (gatesim and record), which
 were then removed. Power on the workload was 36.95 mW and the static drop
 0.086% (1.03 mV) from the north ends of the TopMetal1 straps, against the
 partition's 0.4% share.
+
+7. Partition sign-off, third run
+--------------------------------
+
+With the stale rows removed, the partition gave SIGNOFF PASS with 30 checks
+(runs/reports/ec_band_signoff_3.txt).
+
+8 to 10. Top sign-off
+---------------------
+
+The top was rebuilt from synthesis with the TAP gate and the rst_n constraint
+fixed. Run 8 passed 29 checks, slack among them, and failed electrical on
+one pin::
+
+    fail slew/func/slow_1p08V_125C: 1 pins over; worst u_feeder0.u_delay_line.u_macro/A_REN 0.6296 ns (at most 0.5952)
+
+Hold repair had sized a delay cell to drive the SRAM's A_REN. A second slew
+repair after hold repair moved the miss to another pin of the same kind in
+run 9 (A_WEN at 0.665 ns, and 65.3 fF on an A_DOUT bit against 64 fF). The
+delay-line SRAMs' pins sit at the bottom of the north strip with their
+drivers in the logic row, and sign-off's extraction read up to 24% more slew
+there than the flow's estimate on global routes. With slew and load repaired
+at a 30% margin, ``--only electrical,slack`` passed, and run 10 gave SIGNOFF
+PASS with 30 checks (runs/reports/lucerne_ec_signoff_4.txt):
+
+=============== ========= ========= =========
+figure          run 8     run 9     run 10
+=============== ========= ========= =========
+setup slack, ns +0.328    +0.100    +0.469
+hold slack, ns  +0.080    +0.053    +0.077
+slew misses     1         1         0
+load misses     0         1         0
+=============== ========= ========= =========
+
+On the same layout the project's flat timing passed in every mode and corner
+(setup +0.379 ns, hold +0.077 ns, runs/reports/flat_timing.txt), as did the
+scan shift through all eight chains, the four-state run after reset and
+memory BIST on the final netlists (runs/reports/netlist_checks.txt). The
+composed IR and current-density script could not read the top's supply vias
+(29,296 solver segments matched no via), so it has not produced a figure.
