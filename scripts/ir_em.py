@@ -129,18 +129,22 @@ def place(rect, origin, orient, size):
     return x0 + origin[0], y0 + origin[1], x1 + origin[0], y1 + origin[1]
 
 
-def from_rects(name, rects, where):
-    """A via drawn as rectangles: its three layers in order, cut count and metal pads."""
-    layers = list(rects)
-    if len(layers) != 3:
-        raise CannotRun(f"{where}: via {name} is not drawn on three layers")
+def from_rects(name, rects, where, stack):
+    """A via drawn as rectangles: its three layers from the bottom up, cut count and metal pads.
+    The rectangles can come in any layer order (the router writes the cut last), so we sort
+    them by the technology's layer stack and insist on metal, cut, metal."""
+    if len(rects) != 3 or not all(layer in stack for layer in rects):
+        raise CannotRun(f"{where}: via {name} is not drawn on three layers of the technology")
+    layers = sorted(rects, key=list(stack).index)
+    if [stack[layer]["type"] for layer in layers] != ["ROUTING", "CUT", "ROUTING"]:
+        raise CannotRun(f"{where}: via {name} is not a cut between two metal layers")
     pads = {layer: (min(rect[0] for rect in rects[layer]), min(rect[1] for rect in rects[layer]),
                     max(rect[2] for rect in rects[layer]), max(rect[3] for rect in rects[layer]))
             for layer in (layers[0], layers[2])}
     return {"layers": tuple(layers), "cuts": len(rects[layers[1]]), "pads": pads}
 
 
-def read_def(path, lef_vias, macros):
+def read_def(path, lef_vias, macros, stack):
     text = need(path).read_text()
     unit = float(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1))
     die = [int(value) / unit for value in re.search(r"^DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text, re.M).groups()]
@@ -186,10 +190,10 @@ def read_def(path, lef_vias, macros):
             rects = defaultdict(list)
             for layer, *corners in re.findall(r"\+ RECT (\S+) \( (\S+) (\S+) \) \( (\S+) (\S+) \)", entry):
                 rects[layer].append([int(value) / unit for value in corners])
-            vias[name] = from_rects(name, rects, path)
+            vias[name] = from_rects(name, rects, path, stack)
     for name, via in lef_vias.items():
         if name not in vias:
-            vias[name] = from_rects(name, via, "the LEF")
+            vias[name] = from_rects(name, via, "the LEF", stack)
 
     wires, cell_pins, cuts, pin_nets = defaultdict(list), defaultdict(list), defaultdict(list), {}
     section = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.M | re.S)
@@ -410,8 +414,8 @@ def main():
         if layer["type"] in ("ROUTING", "CUT") and layer["limit"] is None and re.match(r"(Metal|TopMetal|Via|TopVia)\d", name):
             raise CannotRun(f"{args.lef[0]}: {name} has no DCCURRENTDENSITY")
     top, band = Path(args.top), Path(args.partition)
-    top_layout = read_def(top / "layout/final.def", lef_vias, macros)
-    band_layout = read_def(band / "layout/final.def", lef_vias, macros)
+    top_layout = read_def(top / "layout/final.def", lef_vias, macros, layers)
+    band_layout = read_def(band / "layout/final.def", lef_vias, macros, layers)
     copies = sorted(name for name, (master, _, _) in top_layout["components"].items() if master == args.master)
     if not copies:
         raise CannotRun(f"{top}/layout/final.def places no {args.master}")
