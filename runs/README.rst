@@ -260,3 +260,26 @@ scan shift through all eight chains, the four-state run after reset and
 memory BIST on the final netlists (runs/reports/netlist_checks.txt). The
 composed IR and current-density script could not read the top's supply vias
 (29,296 solver segments matched no via), so it has not produced a figure.
+
+11. IR drop and current density at 1.25 times peak load
+-------------------------------------------------------
+
+scripts/ir_em.py first could not read the top's supply vias: it took a
+via's layer order from the DEF's rectangles, which list the cut last, so no
+Metal5-TopMetal1 segment of the solver matched a via. With the layers
+ordered by the technology stack every segment matched, and the check gave
+(runs/reports/ir_em.txt)::
+
+    VDD        7.26mV      6.17mV     1.10mV    7.27mV  24.0mV
+    VSS        8.02mV      6.94mV     1.29mV    8.23mV  24.0mV
+    top        Metal1        106.0%      70%  wire (3768.19, 767.34) to (3768.29, 767.34)
+    top        Metal4         84.6%      70%  wire (4828.35, 762.522) to (4828.35, 765.45)
+    top        Metal5         71.7%      70%  wire (4828.35, 765.45) to (4832.95, 765.03)
+
+The drop passes with a wide margin. Current density misses at the top,
+beside the taps. Run 8's routing fix thinned the Metal5 bus over the
+delay-line SRAMs from 16 to 9 straps a net, and the taps now feed their
+current partly through the Metal1 rails and an SRAM's own Metal4 pin. The
+next layout should widen the bus straps under and beside each tap, keeping
+the lower half thin for routing, and check the SRAM pin's share. This stays
+open in signoff/pending.
