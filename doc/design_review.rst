@@ -159,4 +159,4 @@ Architecture changes
        partition floorplan stays.
      - scripts/check_floorplan.py (whole-block ratio and partition slot);
        scripts/block_figures.py on the routed levels
-     - RESULT11
+     - passed: scripts/check_floorplan.py in CI; whole-block utilization 53.4% on the routed levels (runs/reports/block_figures.txt)
