@@ -96,3 +96,8 @@ early-ec_band: $(EARLY_BAND)
 
 early-lucerne_ec: $(EARLY_TOP)
 	signoff run signoff/lucerne_ec.toml --early $(EARLY_TOP)
+
+# Equivalence of the placed partition, under a tool-neutral name for CI
+.PHONY: equivalence-placed
+equivalence-placed:
+	$(MAKE) --no-print-directory eqcheck-ec_band EQCHECK_BAND_NETLIST=$(BUILD)/ec_band/place.v
