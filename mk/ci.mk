@@ -5,7 +5,7 @@
 CI_OUT = $(BUILD)/ci
 comma := ,
 CI_FUNCTION = lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants
-CI_STEPS = ci-function-band ci-function-top ci-band-place ci-floorplan ci-eqcheck ci-early-band ci-early-top
+CI_STEPS = ci-function-band ci-function-top ci-band-place ci-floorplan ci-equivalence ci-early-band ci-early-top
 
 .PHONY: ci $(CI_STEPS)
 ci:
@@ -35,8 +35,8 @@ ci-floorplan: ci-band-place
 	$(call ci_step,$@,$(MAKE) --no-print-directory check-floorplan)
 
 # The placed netlist is the last one of the CI flow.
-ci-eqcheck: ci-band-place
-	$(call ci_step,$@,$(MAKE) --no-print-directory eqcheck-ec_band EQCHECK_BAND_NETLIST=$(BUILD)/ec_band/place.v)
+ci-equivalence: ci-band-place
+	$(call ci_step,$@,$(MAKE) --no-print-directory equivalence-placed)
 
 # Sign-off's reader lacks the kit's TopVia1 generate rule, so the placed DEF
 # gets its generated vias as plain shapes first.
