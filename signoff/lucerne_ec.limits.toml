@@ -76,3 +76,8 @@ max = 6
 [[goal]]
 figure = "macro_area_um2"      # four 256x32 single-port SRAMs and four partitions of at least their SRAMs' area
 min = 1198000
+
+[[goal]]
+figure = "die_area_um2"        # outline fixed at RTL freeze: 52% whole-block utilization of the measured cells and SRAMs gives 4.312 mm2
+min = 4290000
+max = 4335000
