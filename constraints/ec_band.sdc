@@ -51,7 +51,7 @@ from_top [get_ports result_ready]
 from_top [get_ports {cfg_step_shift[*] cfg_beta[*] cfg_adapt}]
 
 # BIST port
-from_top [get_ports {bist_en bist_men bist_wen bist_ren bist_addr[*] bist_data bist_clear}]
+from_top [get_ports {bist_en bist_men bist_wen bist_ren bist_port_b bist_addr[*] bist_data bist_clear}]
 to_top [get_ports {bist_fail[*] bist_idle}]
 
 # Scan and test

@@ -172,9 +172,11 @@ port                  dir   width  use
 ``cfg_beta``          in    4      sampled when a frame starts
 ``cfg_adapt``         in    1      sampled when a frame starts
 ``bist_en``           in    1      BIST select of the three SRAMs
-``bist_men``          in    1      BIST operation, port A of all three
+``bist_men``          in    1      BIST operation on all three
 ``bist_wen``          in    1
 ``bist_ren``          in    1
+``bist_port_b``       in    1      1 sends the write through port B, reads
+                                   stay on port A
 ``bist_addr``         in    8
 ``bist_data``         in    1      write background, or expected value of a
                                    read, copied to every bit
@@ -201,13 +203,26 @@ latency, for every bit of the word (16 bits for the power SRAM).
 Memory BIST
 -----------
 
-The BIST controller runs March C- on port A of all 16 SRAMs in parallel at
-140 MHz::
+The BIST controller runs March C- twice at 140 MHz, inside one BIST_EN window.
+The port A March runs on port A of all 16 SRAMs in parallel::
 
     up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)
 
-0 and 1 are all-zero and all-one words. Port B of the two-port SRAMs is not
-tested by the BIST.
+The port B March follows it in the next cycle, on the twelve two-port SRAMs
+alone. It has the same six elements, but every write goes through port B and
+every read through port A::
+
+    up(wB0); up(rA0,wB1); up(rA1,wB0); down(rA0,wB1); down(rA1,wB0); up(rA0)
+
+0 and 1 are all-zero and all-one words. Each March is 2,560 operations, one
+per cycle. Port B is the port that carries the functional write-back, so the
+second March covers its decoder and write path. The four delay-line SRAMs keep
+every MEN low during the port B March.
+
+In the partition, bist_port_b is registered at the pin like the other BIST
+inputs. With bist_port_b at 1, a write goes to the B BIST pins of all three
+macros and a read to the A BIST pins. With bist_port_b at 0, both go to port A.
+B_BIST_EN and A_BIST_EN of each macro come from the same registered bist_en.
 
 Sequence of one run:
 
@@ -218,21 +233,25 @@ Sequence of one run:
    no frame waits in any feeder, and every partition has reported bist_idle
    for 32 cycles in a row. Beats held in the input stages are paired after
    the run, as frames of the new count from n = 0.
-3. BIST_EN of every SRAM rises. Each macro's functional and BIST MEN are low
-   at the clock edge before, at and after the edge on which its BIST_EN
-   changes. An assertion in every SRAM wrapper checks this in every run.
-4. The March runs. Any miscompare sets that SRAM's fail flag.
+3. BIST_EN of every SRAM rises. Every MEN of a macro, functional and BIST, on
+   both ports, is low at the clock edge before, at and after the edge on which
+   its BIST_EN changes. An assertion in every SRAM wrapper checks this in
+   every run.
+4. The port A March runs, then the port B March. Any miscompare sets that
+   SRAM's fail flag.
 5. BIST_EN falls, with the same MEN rule.
 6. All 16 SRAMs are cleared (256 cycles).
-7. done rises. pass[i] is 1 when SRAM i completed the March with no
-   miscompare. Every tready may rise again.
+7. done rises. pass[i] is 1 when SRAM i completed both Marches with no
+   miscompare, or the port A March alone for a delay-line SRAM. Every tready
+   may rise again.
 
 SRAM numbering: pass[b] is the delay line of band b; pass[4+3b] the DFT state,
 pass[5+3b] the weights and pass[6+3b] the powers of band b.
 
-From an idle start, a run takes 2,896 to 2,898 cycles to done (about
-20.7 us): the drain of at least 33 cycles, entry, 2,560 March operations,
-exit, and the clear.
+From an idle start, a run takes 5,456 cycles (about 39.0 us) from the cycle
+in which the start is accepted to the cycle in which done rises. This is the
+drain of 33 cycles, entry, 5,120 March operations, exit, and the clear. A
+start that finds frames in flight waits longer in the drain.
 
 TAP
 ---

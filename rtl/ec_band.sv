@@ -36,6 +36,7 @@ module ec_band #(
     input  logic        bist_men,
     input  logic        bist_wen,
     input  logic        bist_ren,
+    input  logic        bist_port_b,
     input  logic [7:0]  bist_addr,
     input  logic        bist_data,
     input  logic        bist_clear,
@@ -80,6 +81,7 @@ module ec_band #(
     logic                       macro_bist_men;
     logic                       macro_bist_wen;
     logic                       macro_bist_ren;
+    logic                       macro_bist_port_b;
     logic [7:0]                 macro_bist_addr;
     logic                       macro_bist_data;
     logic                       bist_capture;
@@ -294,26 +296,28 @@ module ec_band #(
 
     // BIST
     ec_band_bist u_bist (
-        .clk         (clk),
-        .rst_n       (reset_n),
-        .bist_en     (bist_en),
-        .bist_men    (bist_men),
-        .bist_wen    (bist_wen),
-        .bist_ren    (bist_ren),
-        .bist_addr   (bist_addr),
-        .bist_data   (bist_data),
-        .bist_clear  (bist_clear),
-        .bist_fail   (bist_fail),
-        .macro_en    (macro_bist_en),
-        .macro_men   (macro_bist_men),
-        .macro_wen   (macro_bist_wen),
-        .macro_ren   (macro_bist_ren),
-        .macro_addr  (macro_bist_addr),
-        .macro_data  (macro_bist_data),
-        .capture     (bist_capture),
-        .state_data  (state_read),
-        .weight_data (weight_read),
-        .power_data  (power_read)
+        .clk          (clk),
+        .rst_n        (reset_n),
+        .bist_en      (bist_en),
+        .bist_men     (bist_men),
+        .bist_wen     (bist_wen),
+        .bist_ren     (bist_ren),
+        .bist_port_b  (bist_port_b),
+        .bist_addr    (bist_addr),
+        .bist_data    (bist_data),
+        .bist_clear   (bist_clear),
+        .bist_fail    (bist_fail),
+        .macro_en     (macro_bist_en),
+        .macro_men    (macro_bist_men),
+        .macro_wen    (macro_bist_wen),
+        .macro_ren    (macro_bist_ren),
+        .macro_port_b (macro_bist_port_b),
+        .macro_addr   (macro_bist_addr),
+        .macro_data   (macro_bist_data),
+        .capture      (bist_capture),
+        .state_data   (state_read),
+        .weight_data  (weight_read),
+        .power_data   (power_read)
     );
 
     // SRAMs: reads on port A at their stage, write-back or clear on port B
@@ -339,6 +343,7 @@ module ec_band #(
         .bist_men     (macro_bist_men),
         .bist_wen     (macro_bist_wen),
         .bist_ren     (macro_bist_ren),
+        .bist_port_b  (macro_bist_port_b),
         .bist_addr    (macro_bist_addr),
         .bist_data    (macro_bist_data)
     );
@@ -357,6 +362,7 @@ module ec_band #(
         .bist_men     (macro_bist_men),
         .bist_wen     (macro_bist_wen),
         .bist_ren     (macro_bist_ren),
+        .bist_port_b  (macro_bist_port_b),
         .bist_addr    (macro_bist_addr),
         .bist_data    (macro_bist_data)
     );
@@ -375,6 +381,7 @@ module ec_band #(
         .bist_men     (macro_bist_men),
         .bist_wen     (macro_bist_wen),
         .bist_ren     (macro_bist_ren),
+        .bist_port_b  (macro_bist_port_b),
         .bist_addr    (macro_bist_addr),
         .bist_data    (macro_bist_data)
     );

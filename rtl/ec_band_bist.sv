@@ -1,10 +1,12 @@
 // BIST interface of the three SRAMs of one sub-band.
 //
 // The BIST controller's operation is registered at the pins and goes to the
-// port A BIST pins of all three macros, with bist_en on a register of the
-// same depth, so the controller's MEN timing reaches the macros unchanged.
-// Read data comes back one cycle after the macros sample a read. It is
-// captured in the datapath's read registers and compared in the next cycle.
+// BIST pins of all three macros, with bist_en on a register of the same
+// depth, so the controller's MEN timing reaches the macros unchanged. The
+// wrappers send writes to port B while macro_port_b is high, and reads always
+// to port A. Read data comes back one cycle after the macros sample a read.
+// It is captured in the datapath's read registers and compared in the next
+// cycle.
 module ec_band_bist (
     input  logic        clk,
     input  logic        rst_n,
@@ -13,6 +15,7 @@ module ec_band_bist (
     input  logic        bist_men,
     input  logic        bist_wen,
     input  logic        bist_ren,
+    input  logic        bist_port_b,
     input  logic [7:0]  bist_addr,
     input  logic        bist_data,
     input  logic        bist_clear,
@@ -22,6 +25,7 @@ module ec_band_bist (
     output logic        macro_men,
     output logic        macro_wen,
     output logic        macro_ren,
+    output logic        macro_port_b,
     output logic [7:0]  macro_addr,
     output logic        macro_data,
 
@@ -36,21 +40,23 @@ module ec_band_bist (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            macro_en   <= 1'b0;
-            macro_men  <= 1'b0;
-            macro_wen  <= 1'b0;
-            macro_ren  <= 1'b0;
-            macro_addr <= '0;
-            macro_data <= 1'b0;
-            clear      <= 1'b0;
+            macro_en     <= 1'b0;
+            macro_men    <= 1'b0;
+            macro_wen    <= 1'b0;
+            macro_ren    <= 1'b0;
+            macro_port_b <= 1'b0;
+            macro_addr   <= '0;
+            macro_data   <= 1'b0;
+            clear        <= 1'b0;
         end else begin
-            macro_en   <= bist_en;
-            macro_men  <= bist_men;
-            macro_wen  <= bist_wen;
-            macro_ren  <= bist_ren;
-            macro_addr <= bist_addr;
-            macro_data <= bist_data;
-            clear      <= bist_clear;
+            macro_en     <= bist_en;
+            macro_men    <= bist_men;
+            macro_wen    <= bist_wen;
+            macro_ren    <= bist_ren;
+            macro_port_b <= bist_port_b;
+            macro_addr   <= bist_addr;
+            macro_data   <= bist_data;
+            clear        <= bist_clear;
         end
     end
 

@@ -1,11 +1,14 @@
-// Memory BIST controller: March C- on port A of all 16 SRAMs.
+// Memory BIST controller: March C- on port A of all 16 SRAMs, then again
+// with port B writes on the twelve two-port SRAMs.
 //
 // A rise of the request level from the TAP starts a run from idle. Traffic is
 // held off until every band has reported idle for 32 cycles in a row, which
 // covers the round trip along the north strip and the partition's lag in
 // lowering bist_idle. BIST_EN then rises with every MEN low for two cycles,
-// the March runs one operation per cycle, and BIST_EN falls one quiet cycle
-// after the last one. The SRAMs clear themselves on that fall, and done rises
+// and the two Marches run back to back, one operation per cycle. The second
+// has bist_port_b high, which sends its writes to port B in the partitions
+// and keeps the delay lines idle. BIST_EN falls one quiet cycle after the
+// last operation, the SRAMs clear themselves on that fall, and done rises
 // once every band is idle again.
 module ec_bist_ctrl (
     input  logic        clk,
@@ -19,6 +22,7 @@ module ec_bist_ctrl (
     output logic        bist_men,
     output logic        bist_wen,
     output logic        bist_ren,
+    output logic        bist_port_b,
     output logic [7:0]  bist_addr,
     output logic        bist_data,
     output logic        bist_clear,
@@ -47,6 +51,7 @@ module ec_bist_ctrl (
     logic       two_op;
     logic       down;
     logic       element_end;
+    logic       march_end;
     logic       restart;
     logic       finish;
     logic       pass_clk;
@@ -71,6 +76,7 @@ module ec_bist_ctrl (
     assign two_op      = element != 3'd0 && element != 3'd5;
     assign down        = element == 3'd3 || element == 3'd4;
     assign element_end = two_op ? count == 9'd511 : count == 9'd255;
+    assign march_end   = element_end && element == 3'd5;
 
     assign waiting = state == DRAIN || state == FINISH;
     assign settled = all_idle && count == 9'd31;
@@ -87,7 +93,7 @@ module ec_bist_ctrl (
         if (state == ENTRY && count[0]) begin
             state_next = MARCH;
         end
-        if (state == MARCH && element_end && element == 3'd5) begin
+        if (state == MARCH && march_end && bist_port_b) begin
             state_next = EXIT;
         end
         if (state == EXIT) begin
@@ -102,15 +108,17 @@ module ec_bist_ctrl (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            state   <= IDLE;
-            count   <= '0;
-            element <= '0;
-            done    <= 1'b0;
+            state       <= IDLE;
+            count       <= '0;
+            element     <= '0;
+            bist_port_b <= 1'b0;
+            done        <= 1'b0;
         end else begin
-            state   <= state_next;
-            count   <= restart ? 9'd0 : count + 9'd1;
-            element <= state == ENTRY ? 3'd0 : element + 3'(element_end);
-            done    <= finish || (done && !start);
+            state       <= state_next;
+            count       <= restart ? 9'd0 : count + 9'd1;
+            element     <= state == ENTRY || march_end ? 3'd0 : element + 3'(element_end);
+            bist_port_b <= state == MARCH && (bist_port_b ^ march_end);
+            done        <= finish || (done && !start);
         end
     end
 

@@ -1,4 +1,4 @@
-// Two-port 256x16 SRAM: reads on port A, writes on port B, BIST on port A
+// Two-port 256x16 SRAM: reads on port A, writes on port B, BIST on both
 module ec_sram_2p_256x16 (
     input  logic        clk,
     input  logic        rst_n,
@@ -16,14 +16,18 @@ module ec_sram_2p_256x16 (
     input  logic        bist_men,
     input  logic        bist_wen,
     input  logic        bist_ren,
+    input  logic        bist_port_b,
     input  logic [7:0]  bist_addr,
     input  logic        bist_data
 );
 
     logic [15:0] macro_dout;
+    logic        a_bist_men;
     logic        b_bist_men;
 
-    assign b_bist_men = 1'b0;
+    // BIST writes on port B while bist_port_b is high, reads always on port A
+    assign b_bist_men = bist_men & bist_port_b & bist_wen;
+    assign a_bist_men = bist_men & ~b_bist_men;
 
     RM_IHPSG13_2P_256x16_c2_bm_bist u_macro (
         .A_CLK       (clk),
@@ -37,7 +41,7 @@ module ec_sram_2p_256x16 (
         .A_BM        ({16{1'b1}}),
         .A_BIST_CLK  (clk),
         .A_BIST_EN   (bist_en),
-        .A_BIST_MEN  (bist_men),
+        .A_BIST_MEN  (a_bist_men),
         .A_BIST_WEN  (bist_wen),
         .A_BIST_REN  (bist_ren),
         .A_BIST_ADDR (bist_addr),
@@ -58,21 +62,22 @@ module ec_sram_2p_256x16 (
         .B_BIST_CLK  (clk),
         .B_BIST_EN   (bist_en),
         .B_BIST_MEN  (b_bist_men),
-        .B_BIST_WEN  (1'b0),
+        .B_BIST_WEN  (bist_wen),
         .B_BIST_REN  (1'b0),
-        .B_BIST_ADDR (8'h0),
-        .B_BIST_DIN  (16'h0),
+        .B_BIST_ADDR (bist_addr),
+        .B_BIST_DIN  ({16{bist_data}}),
         .B_BIST_BM   ({16{1'b1}})
     );
 
     // scan sees a known value instead of the array
     assign read_data = macro_dout & {16{~test_mode}};
 
-    // No access may be sampled at the edge before, at or after an edge on
-    // which the macro sees BIST_EN change; timing analysis cannot see this.
+    // No access on either port may be sampled at the edge before, at or
+    // after an edge on which the macro sees BIST_EN change. Both ports take
+    // the same BIST_EN, and timing analysis cannot see this rule.
     logic any_men;
 
-    assign any_men = read_enable | bist_men | write_enable | b_bist_men;
+    assign any_men = read_enable | a_bist_men | write_enable | b_bist_men;
 
     // the assertion samples the reset, which builds no logic
     // verilator lint_off SYNCASYNCNET

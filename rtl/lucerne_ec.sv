@@ -116,6 +116,7 @@ module lucerne_ec #(
     logic             bist_men;
     logic             bist_wen;
     logic             bist_ren;
+    logic             bist_port_b;
     logic [7:0]       bist_addr;
     logic             bist_data;
     logic             bist_clear;
@@ -125,9 +126,11 @@ module lucerne_ec #(
     logic [3:0]       stage_men;
     logic [3:0]       stage_wen;
     logic [3:0]       stage_ren;
+    logic [3:0]       stage_port_b;
     logic [3:0][7:0]  stage_addr;
     logic [3:0]       stage_data;
     logic [3:0]       stage_clear;
+    logic [3:0]       line_men;
     logic [67:0]      cfg_stage0;
     logic [50:0]      cfg_stage1;
     logic [33:0]      cfg_stage2;
@@ -172,22 +175,23 @@ module lucerne_ec #(
 
     // memory BIST
     ec_bist_ctrl u_bist (
-        .clk        (clk),
-        .rst_n      (rst_sync_n),
-        .scan_en    (scan_en),
-        .request    (bist_request),
-        .all_idle   (idle_stage[0]),
-        .fail       ({band_fail_stage0, line_fail_stage0}),
-        .hold       (bist_hold),
-        .bist_en    (bist_en),
-        .bist_men   (bist_men),
-        .bist_wen   (bist_wen),
-        .bist_ren   (bist_ren),
-        .bist_addr  (bist_addr),
-        .bist_data  (bist_data),
-        .bist_clear (bist_clear),
-        .done       (bist_done),
-        .pass       (bist_pass)
+        .clk         (clk),
+        .rst_n       (rst_sync_n),
+        .scan_en     (scan_en),
+        .request     (bist_request),
+        .all_idle    (idle_stage[0]),
+        .fail        ({band_fail_stage0, line_fail_stage0}),
+        .hold        (bist_hold),
+        .bist_en     (bist_en),
+        .bist_men    (bist_men),
+        .bist_wen    (bist_wen),
+        .bist_ren    (bist_ren),
+        .bist_port_b (bist_port_b),
+        .bist_addr   (bist_addr),
+        .bist_data   (bist_data),
+        .bist_clear  (bist_clear),
+        .done        (bist_done),
+        .pass        (bist_pass)
     );
 
     // configuration
@@ -231,13 +235,17 @@ module lucerne_ec #(
     // BIST_EN has no reset on purpose. A reset clears MEN at once and BIST_EN
     // follows a cycle later, which keeps the SRAMs' rule around its change.
     always_ff @(posedge clk) begin
-        stage_en    <= {stage_en[2:0], bist_en};
-        stage_wen   <= {stage_wen[2:0], bist_wen};
-        stage_ren   <= {stage_ren[2:0], bist_ren};
-        stage_addr  <= {stage_addr[2:0], bist_addr};
-        stage_data  <= {stage_data[2:0], bist_data};
-        stage_clear <= {stage_clear[2:0], bist_clear};
+        stage_en     <= {stage_en[2:0], bist_en};
+        stage_wen    <= {stage_wen[2:0], bist_wen};
+        stage_ren    <= {stage_ren[2:0], bist_ren};
+        stage_port_b <= {stage_port_b[2:0], bist_port_b};
+        stage_addr   <= {stage_addr[2:0], bist_addr};
+        stage_data   <= {stage_data[2:0], bist_data};
+        stage_clear  <= {stage_clear[2:0], bist_clear};
     end
+
+    // delay lines sit out the port B March
+    assign line_men = stage_men & ~stage_port_b;
 
     // north strip, west to east: band registers
     always_ff @(posedge clk) begin
@@ -335,7 +343,7 @@ module lucerne_ec #(
         .frame_ready   (frame_ready[0]),
         .band_idle     (band_idle[0]),
         .bist_en       (stage_en[0]),
-        .bist_men      (stage_men[0]),
+        .bist_men      (line_men[0]),
         .bist_wen      (stage_wen[0]),
         .bist_ren      (stage_ren[0]),
         .bist_addr     (stage_addr[0]),
@@ -366,6 +374,7 @@ module lucerne_ec #(
         .bist_men       (stage_men[0]),
         .bist_wen       (stage_wen[0]),
         .bist_ren       (stage_ren[0]),
+        .bist_port_b    (stage_port_b[0]),
         .bist_addr      (stage_addr[0]),
         .bist_data      (stage_data[0]),
         .bist_clear     (stage_clear[0]),
@@ -445,7 +454,7 @@ module lucerne_ec #(
         .frame_ready   (frame_ready[1]),
         .band_idle     (band_idle[1]),
         .bist_en       (stage_en[1]),
-        .bist_men      (stage_men[1]),
+        .bist_men      (line_men[1]),
         .bist_wen      (stage_wen[1]),
         .bist_ren      (stage_ren[1]),
         .bist_addr     (stage_addr[1]),
@@ -476,6 +485,7 @@ module lucerne_ec #(
         .bist_men       (stage_men[1]),
         .bist_wen       (stage_wen[1]),
         .bist_ren       (stage_ren[1]),
+        .bist_port_b    (stage_port_b[1]),
         .bist_addr      (stage_addr[1]),
         .bist_data      (stage_data[1]),
         .bist_clear     (stage_clear[1]),
@@ -555,7 +565,7 @@ module lucerne_ec #(
         .frame_ready   (frame_ready[2]),
         .band_idle     (band_idle[2]),
         .bist_en       (stage_en[2]),
-        .bist_men      (stage_men[2]),
+        .bist_men      (line_men[2]),
         .bist_wen      (stage_wen[2]),
         .bist_ren      (stage_ren[2]),
         .bist_addr     (stage_addr[2]),
@@ -586,6 +596,7 @@ module lucerne_ec #(
         .bist_men       (stage_men[2]),
         .bist_wen       (stage_wen[2]),
         .bist_ren       (stage_ren[2]),
+        .bist_port_b    (stage_port_b[2]),
         .bist_addr      (stage_addr[2]),
         .bist_data      (stage_data[2]),
         .bist_clear     (stage_clear[2]),
@@ -665,7 +676,7 @@ module lucerne_ec #(
         .frame_ready   (frame_ready[3]),
         .band_idle     (band_idle[3]),
         .bist_en       (stage_en[3]),
-        .bist_men      (stage_men[3]),
+        .bist_men      (line_men[3]),
         .bist_wen      (stage_wen[3]),
         .bist_ren      (stage_ren[3]),
         .bist_addr     (stage_addr[3]),
@@ -696,6 +707,7 @@ module lucerne_ec #(
         .bist_men       (stage_men[3]),
         .bist_wen       (stage_wen[3]),
         .bist_ren       (stage_ren[3]),
+        .bist_port_b    (stage_port_b[3]),
         .bist_addr      (stage_addr[3]),
         .bist_data      (stage_data[3]),
         .bist_clear     (stage_clear[3]),
