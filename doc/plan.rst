@@ -217,7 +217,8 @@ Outline. The plan's first estimate was 87,000 cells at about 25 um2 each,
 which gave a core of 5,700 x 1,140 um at 52%. The partition came out at about
 16,600 cells and 230,000 um2 after routing, less than half of that estimate,
 and the top at about 4,500 cells. The outline was therefore set from measured
-area at RTL freeze, in flow/common/outline.tcl:
+area at RTL freeze, and its shape from the chip floorplan's 5:1, in
+flow/common/outline.tcl:
 
 ============================== =============== =====================================
 figure                         value           source
@@ -226,37 +227,55 @@ partition cells, routed        230,000 um2     partition route stage (230,108 um
 top cells                      125,000 um2     top synthesis (111,470 um2) plus scan,
                                                tree and repair at the partition's rate
 SRAMs                          1,198,166 um2   LEF outlines
-block core at 52%              4.31 mm2        (4 x 230,000 + 125,000 + 1,198,166) / 0.52
-partition width                1,305.12 um     the two north SRAMs and a 180 um pin
-                                               window, plus margins
-block width                    5,381.28 um     100.32 um west region, four partitions,
+block core at 52%              4.313 mm2       (4 x 230,000 + 125,000 + 1,198,166) / 0.52
+block height                   929.88 um       square root of area / 5, on the row grid
+block width                    4,638.24 um     100.32 um west region, four partitions,
                                                three 20.16 um channels
-block height                   801.36 um       core area over width, on the row grid
-north strip                    151.20 um       delay-line SRAM (118.78 um) and a logic row
+partition width                1,119.36 um     the rest of area / height, in whole sites
+north strip                    166.32 um       delay-line SRAM (118.78 um) and a 45 um
+                                               logic row
 south strip                    30.24 um        output stages
-partition height               619.92 um       the rest
+partition height               733.32 um       the rest
 ============================== =============== =====================================
 
-The block is therefore about 6.7:1 rather than 5:1. The partition's width is
-bound by its SRAM row, which the plan's floorplan fixes (state and power SRAMs
-side by side along the north edge with the pin window between them), so at
-52% the height is what gives. A 5:1 outline would leave the block at about
-36%. The partition's own ratio is about 60%.
+The block is 4.99:1. Its core is 4.313 mm2, within the 4.29 to 4.335 mm2
+that the outline was frozen at. The partition's own ratio is about 59%.
+
+A first cut of the 5:1 outline kept the north strip at 151.20 um. Its 30 um
+logic row then had to carry each feeder's three 32-bit frame buses east-west
+to its partition's pins, and global routing of the top overflowed there
+(3.8% of the die above capacity, up to 245% over the band 0 feeder). The
+detailed route stalled at about 90 markers. The logic row was raised to
+45 um and the partition's north pin window narrowed to 180 um, so the buses
+drop into it rather than spreading along the row. Global routing of the top
+then stayed at 1.5% of the die above capacity, about as much as on the
+earlier outline, and the detailed route closed.
 
 Floorplan. The partitions sit in a row, u_band0 at the west end, all in the
 same orientation, with 20.16 um channels that hold only supply straps. The
 west region holds the TAP, the BIST controller, the decoder and the reset
 entry. The north strip holds each band's delay-line SRAM (R0, pin edge
 facing south) above its partition, with the band's input stages, feeder and
-register stages in a logic row below it. The south strip holds the output
-stages. In a partition the state SRAM sits at the north-west corner and the
-power SRAM at the north-east corner, both R0 so that their pins face south into
-the datapath. The weight SRAM sits at the south-west corner, MX, pins facing
-north. SRAMs are never rotated by 90 degrees, so their vertical Metal4 supply
-pins cross the horizontal Metal5 straps. The partition's north pins lie in the
-window between its two north SRAMs, and its result pins on the south edge
-east of the weight SRAM. flow/lucerne_ec/pin_order.csv gives every pin of the
-block.
+register stages in a logic row below it. Each delay-line SRAM stands as
+close to its partition's north pin window as the band's receive pins (west
+of it), transmit pins (east of it) and the tap columns allow, so the SRAMs
+of bands 2 and 3 sit further west in their slots than those of bands 0 and
+1. The south strip holds the output stages.
+
+At 1,117 um the partition's core is too narrow for the first plan's north
+row, where the state and power SRAMs (702.83 and 419.95 um) stood side by
+side with a pin window between them. The three SRAMs are therefore arranged
+by what their read data feeds. The state SRAM sits at the north-west corner
+(R0, pins facing south) and the weight SRAM at the south-west corner (MX,
+pins facing north), so the DFT, product and error stages that read both lie
+in the datapath between them. The power SRAM stands against the east edge,
+halfway up (R0). Its pins face south, towards the step and weight-update
+logic beside the weight SRAM, which its read data feeds. The partition's
+north pins lie in a 180 um window just east of the state SRAM, where the
+north-east corner leaves them free, and its result pins on the south edge
+east of the weight SRAM. SRAMs are never rotated by 90 degrees, so their
+vertical Metal4 supply pins cross the horizontal Metal5 straps.
+flow/lucerne_ec/pin_order.csv gives every pin of the block.
 
 Power grid. Metal1 rails, Metal5 horizontal straps and TopMetal1 vertical
 straps. A partition routes signals up to Metal5, and its TopMetal1 straps

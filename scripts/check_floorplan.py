@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Hold a placed ec_band layout (DEF) to its floorplan, pin, layer and scan rules."""
+"""Hold the block outline, a placed ec_band layout (DEF) and the top's pin order to the floorplan rules."""
 
 import argparse
+import csv
 import os
 import re
 import subprocess
@@ -16,6 +17,11 @@ LATCH = "sg13g2_dllrq_1"
 
 # Partitions route signals up to Metal5 and carry their supply pins on TopMetal1
 TOP_SIGNAL = "Metal5"
+
+# Block outline
+PARTITIONS = 4
+ASPECT = (4.5, 5.5)
+CHANNEL_MAX = 40.0
 
 
 class Checks:
@@ -215,19 +221,108 @@ def trace_chains(design, masters, count):
     return lengths, problems
 
 
+def check_outline(outline, checks):
+    """Aspect of the block, and its width and height as the sum of its regions."""
+    names = ("block_width", "block_height", "west_width", "channel_width", "partition_width", "partition_height",
+             "north_strip", "south_strip")
+    missing = [name for name in names if not isinstance(outline.get(name), float)]
+    if missing:
+        raise SystemExit(f"check_floorplan: cannot run: the outline gives no {', '.join(missing)}")
+    width, height = outline["block_width"], outline["block_height"]
+    aspect = width / height
+    checks.check("block aspect", width > height and ASPECT[0] <= aspect <= ASPECT[1],
+                 f"{width:.2f} x {height:.2f} um, {aspect:.2f}:1 with the long axis "
+                 f"{'east-west' if width > height else 'north-south'}, wanted east-west from "
+                 f"{ASPECT[0]:g}:1 to {ASPECT[1]:g}:1")
+
+    channel = outline["channel_width"]
+    total = outline["west_width"] + PARTITIONS * outline["partition_width"] + (PARTITIONS - 1) * channel
+    checks.check("block width", abs(total - width) < 1e-3 and 0 <= channel <= CHANNEL_MAX,
+                 f"west region {outline['west_width']:.2f} + {PARTITIONS} x {outline['partition_width']:.2f} + "
+                 f"{PARTITIONS - 1} channels of {channel:.2f} = {total:.2f} um against {width:.2f}, "
+                 f"channels at most {CHANNEL_MAX:g} um")
+
+    total = outline["north_strip"] + outline["partition_height"] + outline["south_strip"]
+    checks.check("block height", abs(total - height) < 1e-3,
+                 f"north strip {outline['north_strip']:.2f} + partition {outline['partition_height']:.2f} + "
+                 f"south strip {outline['south_strip']:.2f} = {total:.2f} um against {height:.2f}")
+
+
+def check_pin_order(path, order_path, outline, checks):
+    """Every top pin on its edge, in the listed order: west to east on north and south, north to south on west."""
+    text = Path(path).read_text()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [float(v) / units for v in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
+    ok = (abs(die[2] - die[0] - outline["block_width"]) < 1e-3
+          and abs(die[3] - die[1] - outline["block_height"]) < 1e-3)
+    checks.check("top outline", ok,
+                 f"{die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um in {path}, the outline's "
+                 f"{outline['block_width']:.2f} x {outline['block_height']:.2f} um")
+
+    pins = {}
+    for words in sections(text).get("PINS", []):
+        if "SPECIAL" in words or "POWER" in words or "GROUND" in words or "LAYER" not in words:
+            continue
+        i = words.index("LAYER")
+        box = [float(words[i + k]) / units for k in (3, 4, 7, 8)]
+        place = next((j for j, w in enumerate(words) if w in ("PLACED", "FIXED", "FIRM")), None)
+        if place is None:
+            pins[words[1]] = None
+            continue
+        x, y = float(words[place + 2]) / units, float(words[place + 3]) / units
+        pins[words[1]] = (x + box[0], y + box[1], x + box[2], y + box[3])
+
+    with open(order_path, newline="") as stream:
+        order = list(csv.DictReader(stream))
+    wrong, unknown, previous = [], [], {}
+    for row in order:
+        edge, name = row["edge"], row["pin"]
+        box = pins.get(name)
+        if box is None:
+            unknown.append(name)
+            continue
+        on_edge = {"north": abs(box[3] - die[3]) < 1e-3, "south": abs(box[1] - die[1]) < 1e-3,
+                   "west": abs(box[0] - die[0]) < 1e-3}.get(edge, False)
+        position = (box[0] + box[2]) / 2 if edge in ("north", "south") else -(box[1] + box[3]) / 2
+        if not on_edge:
+            wrong.append(f"{name} off the {edge} edge")
+        elif edge in previous and position <= previous[edge][1]:
+            wrong.append(f"{name} before {previous[edge][0]} on the {edge} edge")
+        previous[edge] = (name, position)
+    unlisted = sorted(set(pins) - {row["pin"] for row in order})
+    counts = ", ".join(f"{edge} {sum(row['edge'] == edge for row in order)}" for edge in ("north", "south", "west"))
+    problems = ([f"misplaced: {', '.join(wrong[:4])}"] if wrong else []) + \
+               ([f"missing or unplaced in the layout: {', '.join(unknown[:4])}"] if unknown else []) + \
+               ([f"not in {order_path}: {', '.join(unlisted[:4])}"] if unlisted else [])
+    checks.check("pin order", not problems,
+                 f"{len(order)} pins of {order_path} ({counts}), north and south west to east, west north to south"
+                 + (f"; {'; '.join(problems)}" if problems else ""))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--def", dest="def_file", required=True, help="placed or routed ec_band DEF")
+    parser.add_argument("--def", dest="def_file", help="placed or routed ec_band DEF")
     parser.add_argument("--settings", default="flow/ec_band/settings.tcl")
     parser.add_argument("--layers", default="flow/common/layers.tcl")
+    parser.add_argument("--outline", default="flow/common/outline.tcl")
+    parser.add_argument("--top-def", help="lucerne_ec DEF, for its outline and pin order")
+    parser.add_argument("--pin-order", default="flow/lucerne_ec/pin_order.csv")
     args = parser.parse_args()
+
+    checks = Checks()
+    outline = read_settings(args.outline)
+    check_outline(outline, checks)
+    if args.top_def:
+        check_pin_order(args.top_def, args.pin_order, outline, checks)
+    if not args.def_file:
+        print(f"{checks.passed} passed, {checks.failed} failed")
+        return 1 if checks.failed else 0
 
     kit = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2" / "libs.ref"
     lefs = [kit / "sg13g2_stdcell/lef/sg13g2_stdcell.lef"] + sorted((kit / "sg13g2_sram/lef").glob("RM_IHPSG13_*.lef"))
     masters = read_lef(lefs)
     settings = read_settings(args.settings)
     design = read_def(args.def_file)
-    checks = Checks()
 
     die = design["die"]
     core = [min(r[0] for r in design["rows"]), min(r[1] for r in design["rows"]),
@@ -283,8 +378,8 @@ def main():
                  f"{die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, the block's slot "
                  f"{settings['partition_width']:.2f} x {settings['partition_height']:.2f} um")
 
-    # SRAM corners, orientations and grid
-    expected = {"state": ("N", "north-west"), "power": ("N", "north-east"), "weight": ("FS", "south-west")}
+    # SRAM places, orientations and grid
+    expected = {"state": ("N", "north-west"), "power": ("N", "east, halfway up"), "weight": ("FS", "south-west")}
     for role, (orient, corner) in expected.items():
         if role not in srams:
             continue
@@ -292,7 +387,8 @@ def main():
         box = macro_box(component, masters)
         at_corner = {
             "north-west": abs(box[0] - core[0]) < 1e-3 and abs(box[3] - core[3]) < 1e-3,
-            "north-east": abs(box[2] - core[2]) < 1e-3 and abs(box[3] - core[3]) < 1e-3,
+            "east, halfway up": abs(box[2] - core[2]) < 1e-3
+                                and abs((box[1] + box[3]) / 2 - (core[1] + core[3]) / 2) <= row_height,
             "south-west": abs(box[0] - core[0]) < 1e-3 and abs(box[1] - core[1]) < 1e-3,
         }[corner]
         on_grid = all(abs(v * 200 - round(v * 200)) < 1e-6 for v in component["location"])
@@ -300,7 +396,7 @@ def main():
         checks.check(f"sram {role}", ok,
                      f"{srams[role]} {ORIENTATION.get(component['orient'], component['orient'])} at "
                      f"({box[0]:.3f}, {box[1]:.3f}) {component['status']}, wanted {ORIENTATION[orient]} flush "
-                     f"in the {corner} corner on the 0.005 um grid")
+                     f"{corner} on the 0.005 um grid")
 
     # Halos: a blockage over the pin side, no rows beside, no cell inside either
     cells = [(n, c) for n, c in design["components"].items()
@@ -329,7 +425,7 @@ def main():
         state_box = macro_box(design["components"][srams["state"]], masters)
         power_box = macro_box(design["components"][srams["power"]], masters)
         weight_box = macro_box(design["components"][srams["weight"]], masters)
-        north = (state_box[2], power_box[0])
+        north = (state_box[2], core[2])
         south = (weight_box[2], core[2])
         wrong = []
         for name, pin in design["pins"].items():

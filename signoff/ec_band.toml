@@ -61,30 +61,29 @@ reason = "test mode bypasses the synchronizer and the tester holds rst_n still w
 
 [power]
 workload = "test=workload"
-# The top feeds the partition only at the north ends of its TopMetal1 straps.
+# The top feeds the partition only at the north ends of its TopMetal1 straps,
+# whose centres lie at x = 9.68 + 40k um (VDD) and 29.68 + 40k um (VSS).
 sources.VDD = [
-    ["TopMetal1", 8.56, 615.92], ["TopMetal1", 48.56, 615.92], ["TopMetal1", 88.56, 615.92],
-    ["TopMetal1", 128.56, 615.92], ["TopMetal1", 168.56, 615.92], ["TopMetal1", 208.56, 615.92],
-    ["TopMetal1", 248.56, 615.92], ["TopMetal1", 288.56, 615.92], ["TopMetal1", 328.56, 615.92],
-    ["TopMetal1", 368.56, 615.92], ["TopMetal1", 408.56, 615.92], ["TopMetal1", 448.56, 615.92],
-    ["TopMetal1", 488.56, 615.92], ["TopMetal1", 528.56, 615.92], ["TopMetal1", 568.56, 615.92],
-    ["TopMetal1", 608.56, 615.92], ["TopMetal1", 648.56, 615.92], ["TopMetal1", 688.56, 615.92],
-    ["TopMetal1", 728.56, 615.92], ["TopMetal1", 768.56, 615.92], ["TopMetal1", 808.56, 615.92],
-    ["TopMetal1", 848.56, 615.92], ["TopMetal1", 888.56, 615.92], ["TopMetal1", 928.56, 615.92],
-    ["TopMetal1", 968.56, 615.92], ["TopMetal1", 1008.56, 615.92], ["TopMetal1", 1048.56, 615.92],
-    ["TopMetal1", 1088.56, 615.92], ["TopMetal1", 1128.56, 615.92], ["TopMetal1", 1168.56, 615.92],
-    ["TopMetal1", 1208.56, 615.92], ["TopMetal1", 1248.56, 615.92], ["TopMetal1", 1288.56, 615.92],
+    ["TopMetal1", 9.68, 729.32], ["TopMetal1", 49.68, 729.32], ["TopMetal1", 89.68, 729.32],
+    ["TopMetal1", 129.68, 729.32], ["TopMetal1", 169.68, 729.32], ["TopMetal1", 209.68, 729.32],
+    ["TopMetal1", 249.68, 729.32], ["TopMetal1", 289.68, 729.32], ["TopMetal1", 329.68, 729.32],
+    ["TopMetal1", 369.68, 729.32], ["TopMetal1", 409.68, 729.32], ["TopMetal1", 449.68, 729.32],
+    ["TopMetal1", 489.68, 729.32], ["TopMetal1", 529.68, 729.32], ["TopMetal1", 569.68, 729.32],
+    ["TopMetal1", 609.68, 729.32], ["TopMetal1", 649.68, 729.32], ["TopMetal1", 689.68, 729.32],
+    ["TopMetal1", 729.68, 729.32], ["TopMetal1", 769.68, 729.32], ["TopMetal1", 809.68, 729.32],
+    ["TopMetal1", 849.68, 729.32], ["TopMetal1", 889.68, 729.32], ["TopMetal1", 929.68, 729.32],
+    ["TopMetal1", 969.68, 729.32], ["TopMetal1", 1009.68, 729.32], ["TopMetal1", 1049.68, 729.32],
+    ["TopMetal1", 1089.68, 729.32],
 ]
 sources.VSS = [
-    ["TopMetal1", 28.56, 615.92], ["TopMetal1", 68.56, 615.92], ["TopMetal1", 108.56, 615.92],
-    ["TopMetal1", 148.56, 615.92], ["TopMetal1", 188.56, 615.92], ["TopMetal1", 228.56, 615.92],
-    ["TopMetal1", 268.56, 615.92], ["TopMetal1", 308.56, 615.92], ["TopMetal1", 348.56, 615.92],
-    ["TopMetal1", 388.56, 615.92], ["TopMetal1", 428.56, 615.92], ["TopMetal1", 468.56, 615.92],
-    ["TopMetal1", 508.56, 615.92], ["TopMetal1", 548.56, 615.92], ["TopMetal1", 588.56, 615.92],
-    ["TopMetal1", 628.56, 615.92], ["TopMetal1", 668.56, 615.92], ["TopMetal1", 708.56, 615.92],
-    ["TopMetal1", 748.56, 615.92], ["TopMetal1", 788.56, 615.92], ["TopMetal1", 828.56, 615.92],
-    ["TopMetal1", 868.56, 615.92], ["TopMetal1", 908.56, 615.92], ["TopMetal1", 948.56, 615.92],
-    ["TopMetal1", 988.56, 615.92], ["TopMetal1", 1028.56, 615.92], ["TopMetal1", 1068.56, 615.92],
-    ["TopMetal1", 1108.56, 615.92], ["TopMetal1", 1148.56, 615.92], ["TopMetal1", 1188.56, 615.92],
-    ["TopMetal1", 1228.56, 615.92], ["TopMetal1", 1268.56, 615.92],
+    ["TopMetal1", 29.68, 729.32], ["TopMetal1", 69.68, 729.32], ["TopMetal1", 109.68, 729.32],
+    ["TopMetal1", 149.68, 729.32], ["TopMetal1", 189.68, 729.32], ["TopMetal1", 229.68, 729.32],
+    ["TopMetal1", 269.68, 729.32], ["TopMetal1", 309.68, 729.32], ["TopMetal1", 349.68, 729.32],
+    ["TopMetal1", 389.68, 729.32], ["TopMetal1", 429.68, 729.32], ["TopMetal1", 469.68, 729.32],
+    ["TopMetal1", 509.68, 729.32], ["TopMetal1", 549.68, 729.32], ["TopMetal1", 589.68, 729.32],
+    ["TopMetal1", 629.68, 729.32], ["TopMetal1", 669.68, 729.32], ["TopMetal1", 709.68, 729.32],
+    ["TopMetal1", 749.68, 729.32], ["TopMetal1", 789.68, 729.32], ["TopMetal1", 829.68, 729.32],
+    ["TopMetal1", 869.68, 729.32], ["TopMetal1", 909.68, 729.32], ["TopMetal1", 949.68, 729.32],
+    ["TopMetal1", 989.68, 729.32], ["TopMetal1", 1029.68, 729.32], ["TopMetal1", 1069.68, 729.32],
+    ["TopMetal1", 1109.68, 729.32],
 ]

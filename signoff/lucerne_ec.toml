@@ -91,16 +91,16 @@ reason = "the tester releases the TAP reset at least 10 ns away from a rising tc
 workload = "test=workload"
 # The chip's TopMetal2 straps land on the ten tap pads, fed here at their centers.
 sources.VDD = [
-    ["TopMetal1", 532.13, 771.12],
-    ["TopMetal1", 1608.385, 771.12],
-    ["TopMetal1", 2684.64, 771.12],
-    ["TopMetal1", 3760.895, 771.12],
-    ["TopMetal1", 4837.15, 771.12],
+    ["TopMetal1", 457.82, 899.64],
+    ["TopMetal1", 1385.47, 899.64],
+    ["TopMetal1", 2313.12, 899.64],
+    ["TopMetal1", 3240.77, 899.64],
+    ["TopMetal1", 4168.42, 899.64],
 ]
 sources.VSS = [
-    ["TopMetal1", 544.13, 771.12],
-    ["TopMetal1", 1620.385, 771.12],
-    ["TopMetal1", 2696.64, 771.12],
-    ["TopMetal1", 3772.895, 771.12],
-    ["TopMetal1", 4849.15, 771.12],
+    ["TopMetal1", 469.82, 899.64],
+    ["TopMetal1", 1397.47, 899.64],
+    ["TopMetal1", 2325.12, 899.64],
+    ["TopMetal1", 3252.77, 899.64],
+    ["TopMetal1", 4180.42, 899.64],
 ]

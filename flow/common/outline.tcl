@@ -26,32 +26,53 @@ set top_sram_area [expr {4 * 416.64 * 118.78}]
 set sram_area [expr {4 * $band_sram_area + $top_sram_area}]
 set utilization 0.52
 
-# Partition width
-# The two north SRAMs (702.83 and 419.95 um) and the pin window between them
-# bound it. The core sits a little inside the partition's own outline, so that
-# only the TopMetal1 straps reach its edge and become supply pins.
-set pin_window_min 180.0
-set partition_margin_x 0.96
-set partition_margin_y 3.78
-set partition_core_width [snap_up [expr {702.83 + 419.95 + $pin_window_min}] $site_width]
-set partition_width [format %.3f [expr {$partition_core_width + 2 * $partition_margin_x}]]
+# Block outline
+# The whole block, counted flat, is filled to the target ratio, and the chip
+# floorplan asks for about 5:1 with the long axis east-west. The height is
+# taken in whole rows.
+set aspect 5.0
+set block_area [expr {(4 * $band_cell_area + $top_cell_area + $sram_area) / $utilization}]
+set block_height [snap_near [expr {sqrt($block_area / $aspect)}] $row_height]
 
-# Block width
+# Partition width
 # West region, then the four partitions in a row with plain channels between
-# them.
+# them. The partitions take what is left of the width in whole sites. Their
+# core sits a little inside their own outline, so that only the TopMetal1
+# straps reach its edge and become supply pins.
 set west_width [snap_up 100.0 $site_width]
 set channel_width [snap_up 20.0 $site_width]
+set partition_margin_x 0.96
+set partition_margin_y 3.78
+set partition_core_width [snap_near [expr {($block_area / $block_height - $west_width - 3 * $channel_width) / 4 - 2 * $partition_margin_x}] $site_width]
+set partition_width [format %.3f [expr {$partition_core_width + 2 * $partition_margin_x}]]
 set block_width [format %.3f [expr {$west_width + 4 * $partition_width + 3 * $channel_width}]]
 
-# Block height
-# The whole block, counted flat, is filled to the target ratio.
-set block_area [expr {(4 * $band_cell_area + $top_cell_area + $sram_area) / $utilization}]
-set block_height [snap_near [expr {$block_area / $block_width}] $row_height]
+# Pin windows
+# The partition's ports leave beside its SRAMs on the north and south edges.
+# The north window is kept to 180 um, so the feeder's buses drop into it
+# rather than spreading along the logic row above.
+set pin_window_min 180.0
 
 # Strips and partition height
 # The north strip holds the delay-line SRAMs (118.78 um) and a row of logic
-# below them, the south strip the output stages. The partition takes the rest.
-set north_strip [snap_up 150.0 $row_height]
+# below them, 45 um tall, which carries each feeder's 96-bit frame east-west
+# to its partition's pins. The south strip holds the output stages. The
+# partition takes the rest.
+set north_strip [snap_up 165.0 $row_height]
 set south_strip [snap_up 30.0 $row_height]
 set partition_height [format %.3f [expr {$block_height - $north_strip - $south_strip}]]
 set partition_core_height [format %.3f [expr {$partition_height - 2 * $partition_margin_y}]]
+
+# Supply taps
+# The chip's TopMetal2 straps land on five VDD and five VSS pads in the north
+# strip, a VDD pad west and a VSS pad east of x = (2i+1)W/10. Each pad is the
+# top of a TopMetal1 column that runs down to the partitions, so the
+# delay-line SRAMs keep clear of the columns.
+set tap_count 5
+set tap_pad_width 10.0
+set tap_pad_gap 2.0
+set tap_sram_clearance 20.0
+set tap_x {}
+for {set i 0} {$i < $tap_count} {incr i} {
+    lappend tap_x [expr {(2 * $i + 1) * $block_width / (2 * $tap_count)}]
+}

@@ -80,8 +80,9 @@ foreach inst [$block getInsts] {
 set placed_area [expr {($cell_area + $scan_area) * $repair_growth}]
 
 # Outline
-# The partition's outline comes from the block's. Its core must still hold the
-# two north SRAMs and the pin window side by side, in whole rows and sites.
+# The partition's outline comes from the block's. Its core must hold a 256x32
+# SRAM and the pin window side by side, and the three SRAMs stacked with room
+# for the datapath between them, in whole rows and sites.
 set site NULL
 foreach lib [$db getLibs] {
     if {[$lib findSite CoreSite] ne "NULL"} {
@@ -98,9 +99,12 @@ set power_w [microns [[[dict get $srams power] getMaster] getWidth]]
 set core_w $partition_core_width
 set core_h $partition_core_height
 set rows [expr {round($core_h / $row_h)}]
-set width_by_pins [expr {$state_w + $power_w + $pin_window_min}]
+set width_by_pins [expr {max($state_w, $weight_w) + $pin_window_min}]
 if {$width_by_pins > $core_w} {
-    error "core of $core_w um is narrower than the north SRAMs and the pin window ($width_by_pins um)"
+    error "core of $core_w um is narrower than a 256x32 SRAM and the pin window ($width_by_pins um)"
+}
+if {3 * ($sram_h + $halo_pin) > $core_h} {
+    error "core of $core_h um is too low for three SRAMs and their halos"
 }
 if {abs($rows * $row_h - $core_h) > 1e-6 || abs(round($core_w / $site_w) * $site_w - $core_w) > 1e-6} {
     error "core of $core_w x $core_h um is off the site grid"
@@ -121,14 +125,17 @@ set ::scan_level ec_band
 source $::env(SCAN_SWAP_TCL)
 
 # SRAMs
-# The north pair faces its pins south into the datapath; the weight SRAM is
-# mirrored so that its pins face north. None is turned by 90 degrees, so their
-# vertical Metal4 supply pins cross the horizontal Metal5 straps. Each sits
-# flush in a corner of the core.
-set sram_y [expr {$y1 - $sram_h}]
+# The state SRAM sits in the north-west corner with its pins facing south and
+# the weight SRAM in the south-west corner, mirrored so that its pins face
+# north. The datapath that reads both lies between them. The power SRAM stands
+# against the east edge halfway up, with its pins facing south to the step
+# and weight-update logic beside the weight SRAM. None is turned by 90
+# degrees, so their vertical Metal4 supply pins cross the horizontal Metal5
+# straps. The north-east and south-east corners stay free for the pins.
 set power_x [expr {$x1 - $power_w}]
-dict set sram_place state [list $x0 $sram_y R0]
-dict set sram_place power [list $power_x $sram_y R0]
+set power_y [expr {$y0 + round(($core_h - $sram_h) / 2 / $row_h) * $row_h}]
+dict set sram_place state [list $x0 [expr {$y1 - $sram_h}] R0]
+dict set sram_place power [list $power_x $power_y R0]
 dict set sram_place weight [list $x0 $y0 MX]
 dict for {role place} $sram_place {
     lassign $place x y orientation
@@ -163,7 +170,7 @@ dict for {role inst} $srams {
 
 # Pins
 # The result ports leave on the south edge east of the weight SRAM, and every
-# other port on the north edge between the two north SRAMs.
+# other port on the north edge in a window just east of the state SRAM.
 set north_pins {}
 set south_pins {}
 foreach bterm [$block getBTerms] {
@@ -174,8 +181,8 @@ foreach bterm [$block getBTerms] {
         lappend north_pins $name
     }
 }
-set north_x0 [expr {$x0 + $state_w + $pin_inset}]
-set north_x1 [expr {$power_x - $pin_inset}]
+set north_x0 [expr {$x0 + $state_w + $halo_side + $pin_inset}]
+set north_x1 [expr {$north_x0 + $pin_window_min}]
 set south_x0 [expr {$x0 + $weight_w + $halo_side + $pin_inset}]
 set south_x1 [expr {$x1 - $pin_inset}]
 set_io_pin_constraint -pin_names $north_pins -region top:$north_x0-$north_x1
@@ -189,7 +196,7 @@ puts $report "scan swap            $flop_count flops, +[format %.0f $scan_area] 
 puts $report "placed estimate      [format %.0f $placed_area] um2 (repair growth $repair_growth)"
 puts $report "SRAMs                [format %.0f $macro_area] um2"
 puts $report "core height          $rows rows of [format %.2f $row_h] = [format %.2f $core_h] um"
-puts $report "width for pins       [format %.2f $width_by_pins] um (SRAMs and a [format %.0f $pin_window_min] um window)"
+puts $report "width for pins       [format %.2f $width_by_pins] um (an SRAM and a [format %.0f $pin_window_min] um window)"
 puts $report "core                 [format %.2f $core_w] x [format %.2f $core_h] um at ($x0, $y0)"
 puts $report "outline              [format %.2f $die_w] x [format %.2f $die_h] um"
 puts $report "estimated ratio      [format %.1f [expr {100 * ($placed_area + $macro_area) / ($core_w * $core_h)}]]%, [format %.1f [expr {100 * $partition_utilization}]]% by the outline's figures"

@@ -85,7 +85,7 @@ foreach name $bands {
 }
 
 # Partition pin windows
-# The delay-line SRAM of a band sits over its partition's north pin window,
+# The delay-line SRAM of a band sits near its partition's north pin window,
 # and the band's output pins under its partition's result pins.
 proc pin_centre {master patterns} {
     set sum 0.0
@@ -113,21 +113,61 @@ proc pin_centre {master patterns} {
 set north_centre [pin_centre $band_master {frame_* cfg_* bist_*}]
 set south_centre [pin_centre $band_master {result_*}]
 
+# Pin order
+# pin_order.csv lists the north and south edges west to east and the west
+# edge north to south. A band's receive stream lies west of its SRAM and its
+# transmit stream east of it, so the SRAM's pin edge has the feeder below it.
+set pin_pitch 2.88
+set pin_gap 28.80
+set west_pitch 3.36
+set order [open [file join [file dirname [info script]] pin_order.csv]]
+gets $order
+set groups {}
+while {[gets $order line] >= 0} {
+    lassign [split $line ,] edge group pin
+    dict lappend groups "$edge $group" $pin
+}
+close $order
+
 # Delay-line SRAMs
 # R0 puts the pin edge at the bottom, facing the logic row and the partition.
-# The band of each SRAM is the first number in its instance name.
+# The band of each SRAM is the first number in its instance name. Each SRAM
+# goes as close as it can to its partition's north pin window, with room for
+# its receive pins west and its transmit pins east inside the band's slot,
+# and keeps clear of the tap columns, whose current would otherwise take the
+# SRAM's own supply pins as a path.
 set sram_master [[ord::get_db] findMaster $sram]
 set sram_w [microns [$sram_master getWidth]]
 set sram_h [microns [$sram_master getHeight]]
 set sram_y [expr {$core_y1 - [snap_up $sram_h $row_h]}]
+set tap_reach [expr {$tap_pad_gap / 2 + $tap_pad_width + $tap_sram_clearance}]
 foreach name $srams {
     if {![regexp {(\d+)} $name -> b]} {
         error "no band number in SRAM instance $name"
     }
-    set x [expr {[lindex $band_x $b] + $north_centre - $sram_w / 2}]
-    set x [expr {round($x / $site_w) * $site_w}]
-    dict set sram_x $b $x
-    place_macro -macro_name $name -location [list $x $sram_y] -orientation R0 -exact
+    set slot_x0 [lindex $band_x $b]
+    set slot_x1 [expr {$b == 3 ? $core_x1 : $slot_x0 + $band_pitch}]
+    set low [expr {$slot_x0 + $pin_gap + [llength [dict get $groups "north rx$b"]] * $pin_pitch}]
+    set high [expr {$slot_x1 - $sram_w - $pin_gap - [llength [dict get $groups "north tx$b"]] * $pin_pitch}]
+    set wanted [expr {$slot_x0 + $north_centre - $sram_w / 2}]
+    set best ""
+    for {set x [expr {ceil($low / $site_w) * $site_w}]} {$x <= $high} {set x [expr {$x + $site_w}]} {
+        set clear 1
+        foreach tap $tap_x {
+            if {$x < $tap + $tap_reach && $x + $sram_w > $tap - $tap_reach} {
+                set clear 0
+                break
+            }
+        }
+        if {$clear && ($best eq "" || abs($x - $wanted) < abs($best - $wanted))} {
+            set best $x
+        }
+    }
+    if {$best eq ""} {
+        error "no place for SRAM $name in band $b clear of the tap columns"
+    }
+    dict set sram_x $b $best
+    place_macro -macro_name $name -location [list $best $sram_y] -orientation R0 -exact
 }
 
 foreach inst [$block getInsts] {
@@ -149,21 +189,6 @@ for {set b 0} {$b < 3} {incr b} {
 }
 
 # Pins
-# pin_order.csv lists the north and south edges west to east and the west
-# edge north to south. A band's receive stream lies west of its SRAM and its
-# transmit stream east of it, so the SRAM's pin edge has the feeder below it.
-set pin_pitch 2.88
-set pin_gap 28.80
-set west_pitch 3.36
-set order [open [file join [file dirname [info script]] pin_order.csv]]
-gets $order
-set groups {}
-while {[gets $order line] >= 0} {
-    lassign [split $line ,] edge group pin
-    dict lappend groups "$edge $group" $pin
-}
-close $order
-
 dict for {key pins} $groups {
     lassign $key edge group
     set count [llength $pins]

@@ -68,8 +68,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # (5.5 um wide, 0.0038 ohm/um) and, where the partition has pins at the south
 # ends of its straps too, through those. Three Metal5 pairs between its rails
 # carry the current along it between the feeds.
-set pad_w 10.0
-set pad_gap 2.0
+source flow/common/outline.tcl
+set pad_w $tap_pad_width
+set pad_gap $tap_pad_gap
+set column_clearance 3.5
+set foot_min_width 4.0
 set strap_w 2.66
 set tm1_space 2.0
 set edge_space 3.5
@@ -119,25 +122,29 @@ proc supply_box {net x0 y0 x1 y1} {
     odb::dbSBox_create $wire $::tm1 [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1] STRIPE
 }
 
-# Tap pads
-# VDD west and VSS east of x = (2i+1)W/10, where the chip's TopMetal2 lands.
+# Tap pads and columns
+# VDD west and VSS east of each tap, where the chip's TopMetal2 lands. The pad
+# is the top of a TopMetal1 column of its net that runs down to just above
+# the partitions and crosses every bus strap on its way, so the tap's current
+# reaches the whole bus and the partition pins below it without passing
+# through an SRAM's own pins.
 set vdd [$block findNet VDD]
 set vss [$block findNet VSS]
+set column_y0 [expr {$part_y1 + $column_clearance}]
 set pads {}
 foreach {net type} [list $vdd POWER $vss GROUND] {
     $net setSpecial
     set bterm [odb::dbBTerm_create $net [$net getName]]
     $bterm setSigType $type
     $bterm setIoType INOUT
-    for {set i 0} {$i < 5} {incr i} {
-        set x [expr {(2 * $i + 1) * $die_w / 10}]
+    foreach x $tap_x {
         if {$type eq "POWER"} {
             set x0 [expr {$x - $pad_gap / 2 - $pad_w}]
         } else {
             set x0 [expr {$x + $pad_gap / 2}]
         }
         set x1 [expr {$x0 + $pad_w}]
-        supply_box $net $x0 $pad_y0 $x1 $bus_y1
+        supply_box $net $x0 $column_y0 $x1 $bus_y1
         set pin [odb::dbBPin_create $bterm]
         odb::dbBox_create $pin $tm1 [dbu $x0] [dbu $pad_y0] [dbu $x1] [dbu $bus_y1]
         $pin setPlacementStatus FIRM
@@ -146,9 +153,13 @@ foreach {net type} [list $vdd POWER $vss GROUND] {
 }
 
 # Partition supply pins on TopMetal1
-# Each strap that reaches the north edge gets a stub; one that reaches the
-# south edge too is marked for a foot from the south strip.
+# Each strap that reaches the north edge gets a stub, unless a tap column
+# stands over it: a pin of the column's net then gets a foot up into the
+# column where they overlap by at least 4 um, and any other pin there is fed
+# from inside the partition. A strap that reaches the south edge too is
+# marked for a foot from the south strip.
 set stub_pins {}
+set column_feet {}
 set south_ends {}
 foreach band $bands {
     lassign [$band getLocation] origin_x origin_y
@@ -171,9 +182,25 @@ foreach band $bands {
             }
         }
         foreach span [lsort -unique $north] {
-            lappend stub_pins [list $name {*}$span]
-            if {$span in $south} {
-                lappend south_ends [list $name {*}$span]
+            lassign $span x0 x1
+            set column ""
+            foreach pad $pads {
+                lassign $pad pad_net pad_x0 pad_x1
+                if {$x0 < $pad_x1 + $column_clearance && $x1 > $pad_x0 - $column_clearance} {
+                    set column $pad
+                }
+            }
+            if {$column eq ""} {
+                lappend stub_pins [list $name {*}$span]
+                if {$span in $south} {
+                    lappend south_ends [list $name {*}$span]
+                }
+            } elseif {[lindex $column 0] eq $name} {
+                set foot_x0 [expr {max($x0, [lindex $column 1])}]
+                set foot_x1 [expr {min($x1, [lindex $column 2])}]
+                if {$foot_x1 - $foot_x0 >= $foot_min_width} {
+                    lappend column_feet [list $name $foot_x0 $foot_x1]
+                }
             }
         }
     }
@@ -313,6 +340,10 @@ foreach pin $stub_pins {
     set bottom [stub_end $name $x0 north]
     supply_box [$block findNet $name] $x0 [expr {$part_y1 - 1.0}] $x1 [expr {$bottom + 0.5}]
 }
+foreach foot $column_feet {
+    lassign $foot name x0 x1
+    supply_box [$block findNet $name] $x0 [expr {$part_y1 - 1.0}] $x1 [expr {$column_y0 + 0.5}]
+}
 foreach pin $south_ends {
     lassign $pin name x0 x1
     set top [stub_end $name $x0 south]
@@ -335,7 +366,8 @@ foreach pad $pads {
     lassign $pad name x0 x1
     puts $report [format "  %s x %.2f to %.2f" $name $x0 $x1]
 }
-puts $report "stubs          [llength $stub_pins] partition pins at the north edge, [llength $south_ends] at the south edge"
+puts $report [format "tap columns    TopMetal1 %.1f um wide, y %.2f to %.2f" $pad_w $column_y0 $bus_y1]
+puts $report "stubs          [llength $stub_pins] partition pins at the north edge, [llength $column_feet] under tap columns, [llength $south_ends] at the south edge"
 foreach strap $straps {
     lassign $strap x width spacing
     puts $report [format "strap pair     TopMetal1 x %.2f, %.2f um wide, %.2f apart" $x $width $spacing]
