@@ -11,12 +11,15 @@ FOURSTATE_BAND_NETLIST ?= $(BUILD)/ec_band/synth/ec_band.v
 BIST_TOP_NETLIST ?= $(BUILD)/lucerne_ec/final.v
 BIST_BAND_NETLIST ?= $(BUILD)/ec_band/final.v
 
-# The failing BIST run holds bit 17 of word 200 in the DFT state SRAM of
-# band 2 (pass bit 10) at 0.
-BIST_FAULT ?= +fault_sram=10 +fault_address=200 +fault_bit=17 +fault_value=0
+# The failing BIST runs hold bit 17 of word 200 in the DFT state SRAM of
+# band 2 (pass bit 10) at 0, and lose bit 6 of every port B write to word 91
+# of the weight SRAM of band 1 (pass bit 8). Each must clear only its own
+# pass bit.
+BIST_FAULT ?= +fault_sram=10 +fault_address=200 +fault_bit=17 +fault_value=0 +expected_pass=fbff
+BIST_FAULT_PORT_B ?= +fault_sram=8 +fault_kind=bit +fault_address=91 +fault_bit=6 +expected_pass=feff
 
 # Cell and SRAM models
-# The testbench's SRAM models can hold a stuck bit and check the MEN rule
+# The testbench's SRAM models can hold a fault and check the MEN rule
 # around BIST_EN, so BIST needs them. The reset check takes the kit's
 # behavioral models where those are missing.
 NETSIM_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -60,10 +63,11 @@ check-fourstate-netlist: $(FOURSTATE_TOP_NETLIST) $(FOURSTATE_BAND_NETLIST) $(NE
 	$(call netsim_run,fourstate_netlist,fourstate_tb,$(FOURSTATE_SRAMS) \
 		$(FOURSTATE_BAND_NETLIST) $(FOURSTATE_TOP_NETLIST))
 
-# A clean run must pass every SRAM, and the run with the stuck bit must fail
-# exactly that SRAM's pass bit.
+# A clean run, then the two failing runs
 check-bist-netlist: $(BIST_TOP_NETLIST) $(BIST_BAND_NETLIST) $(NETSIM_TB_SRAMS) $(NETSIM_COMMON) \
 		tests/netlist/bist_tb.sv
 	$(call netsim_run,bist_netlist,bist_tb,$(NETSIM_TB_SRAMS) $(BIST_BAND_NETLIST) $(BIST_TOP_NETLIST))
 	$(call netsim_run,bist_netlist_fault,bist_tb,$(NETSIM_TB_SRAMS) $(BIST_BAND_NETLIST) $(BIST_TOP_NETLIST), \
 		$(BIST_FAULT))
+	$(call netsim_run,bist_netlist_port_b,bist_tb,$(NETSIM_TB_SRAMS) $(BIST_BAND_NETLIST) $(BIST_TOP_NETLIST), \
+		$(BIST_FAULT_PORT_B))
