@@ -200,6 +200,16 @@ clearing its SRAMs, or has bist_en high. A read issued with bist_ren high is
 compared against bist_data by the partition itself, after the SRAM's read
 latency, for every bit of the word (16 bits for the power SRAM).
 
+rst_n acts on the partition's outputs at once. frame_ready, result_valid,
+bist_idle and bist_fail are low from the moment rst_n falls, without waiting
+for a clock edge. Counting the first rising edge of clk with rst_n high as
+edge 0, bist_idle is sampled high for the first time at edge 260, and
+frame_ready stays low until then. A frame_valid that reaches the pin in the
+same cycle as bist_en, or later, is not taken until bist_en has fallen and the
+clear that follows it has ended. The top never offers a frame in that window,
+because its BIST controller raises bist_en only after 32 cycles of bist_idle
+with no frame waiting in any feeder.
+
 Memory BIST
 -----------
 
@@ -215,7 +225,8 @@ every read through port A::
     up(wB0); up(rA0,wB1); up(rA1,wB0); down(rA0,wB1); down(rA1,wB0); up(rA0)
 
 0 and 1 are all-zero and all-one words. Each March is 2,560 operations, one
-per cycle. Port B is the port that carries the functional write-back, so the
+per cycle. An up element visits the addresses 0 to 255 in order, and a down
+element 255 to 0. Port B is the port that carries the functional write-back, so the
 second March covers its decoder and write path. The four delay-line SRAMs keep
 every MEN low during the port B March.
 
@@ -312,9 +323,17 @@ reset ends. trst_n is asserted asynchronously. It must be released at least
 
 No port accepts a transfer while the logic behind it is in reset or clearing
 its SRAMs. Every rx and tx tready is low during rst_n and for the clear that
-follows it. They rise at most 270 clk cycles after the first rising edge of clk
-with rst_n high, and a beat offered in that first cycle is accepted. out{b}_tvalid
-is low during rst_n.
+follows it. Counting the first rising edge of clk with rst_n high as edge 0,
+every rx and tx tready is sampled high for the first time at edge 262, and a
+beat offered in that cycle is accepted. out{b}_tvalid is low during rst_n.
+
+Each partition's synchronizer resets both of its stages asynchronously. Only
+the first stage's reset can be seen at the top's ports. If the second stage
+were only clocked, a partition would enter reset one clk edge after rst_n
+falls. The top's own registers are already in reset and ignore that edge,
+every SRAM word written in it is cleared after the release, and the release
+still comes on the second edge. The partition's own outputs do show the
+difference, and the partition's testbench checks them.
 
 Test mode
 ---------
@@ -328,3 +347,9 @@ its chains 2(i%2) and 2(i%2)+1, and out at scan_out[i]. The lockup latch is
 open while clk is low. The TAP's registers, about 50 on tck, are not on the
 chains; the TAP is tested through its own IEEE 1149.1 protocol. In functional
 use both inputs are held at 0 and scan_out is not defined.
+
+Everything else works as in functional use while scan_en is low, writes to
+the SRAMs included. A frame that is paired and finished with test_mode high
+therefore gives e = d, writes zero state, weight and power words for all its
+bins, keeps its transmit sample in the delay line and sets e8 from its own e.
+test_mode must change only while no frame is in flight.

@@ -180,6 +180,14 @@ SRAMs are written with zeros through their functional write ports, all words
 in parallel (256 cycles). The e8 registers and the delay-line pointers are
 cleared at the same time. Frames of every band then count from n = 0.
 
+The clear of e8 cannot be seen at the ports. Frame 0 after a clear reads X = 0
+in every bin, so its weight update e8 x conj(X) is zero whatever e8 holds, and
+frame 0 sets e8 before frame 1 reads it. For the same reason, an e8 register
+that loaded its rounded e in every cycle, rather than at the end of each
+frame, would behave the same, because e changes only at the end of a frame.
+We clear e8 anyway so that a four-state simulation carries no unknown into
+frame 0.
+
 Clocks and modes
 ----------------
 

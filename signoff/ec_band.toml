@@ -59,6 +59,13 @@ from = ["rst_n"]
 modes = ["shift"]
 reason = "test mode bypasses the synchronizer and the tester holds rst_n still while it shifts and captures"
 
+# The partition's own pins, which the top's testbench cannot see: outputs at
+# rst_n, the edge on which bist_idle rises, and a frame offered with bist_en
+[[extra_bench]]
+top = "ec_band_tb"
+files = ["model/ec_model_pkg.sv", "tb/ec_tb_fault_pkg.sv", "tb/ec_tb_pkg.sv", "tb/ec_band_tb.sv"]
+plusargs = ["+test=reset", "+test=bist_select"]
+
 [power]
 workload = "test=workload"
 # The top feeds the partition only at the north ends of its TopMetal1 straps,

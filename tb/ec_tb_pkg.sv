@@ -30,8 +30,11 @@ package ec_tb_pkg;
     localparam real RST_MIN_NS = 200.0;
     localparam real TRST_MIN_NS = 100.0;
     localparam int READY_BOUND_CYCLES = 270;
+    localparam int READY_CYCLES = 262;
+    localparam int PARTITION_IDLE_CYCLES = 260;
     localparam int CLEAR_CYCLES = 256;
-    localparam int MARCH_CYCLES = 2560;
+    localparam int MARCH_CYCLES = 2 * 2560;
+    localparam int RUN_MIN_CYCLES = 5456;
 
     function automatic logic [31:0] command_word(logic [3:0] opcode, logic [7:0] address, logic [15:0] data,
                                                  logic [3:0] reserved = 4'd0);
@@ -149,6 +152,7 @@ package ec_tb_pkg;
         int delay_exact;
         int step_exact;
         int era_low;
+        bit test_mode;
     } ec_tb_frame_t;
 
     // one write and its reply
@@ -290,6 +294,23 @@ package ec_tb_pkg;
             return config_of(delay_writes[delay_index].value, step_writes[step_index].value);
         endfunction
 
+        // With test_mode high every SRAM reads as zero, so the frame sees
+        // cleared state, weights, powers and references. Writes go on as usual.
+        function logic [31:0] play(ec_band_model model, ec_tb_frame_t frame, ec_config_t config_now);
+            if (!frame.test_mode)
+                return model.frame(frame.received, frame.transmitted, config_now);
+            foreach (model.state_i[k]) begin
+                model.state_i[k] = 0;
+                model.state_q[k] = 0;
+                model.weight_i[k] = 0;
+                model.weight_q[k] = 0;
+                model.power[k] = 0;
+            end
+            model.history[model.frame_count & (DELAY_WORDS - 1)] = frame.transmitted;
+            model.frame_count++;
+            return model.compute(frame.received, 32'd0, 32'd0, config_now);
+        endfunction
+
         // BIST runs before the frame was paired
         function int lowest_era(int candidate, ec_tb_frame_t frame);
             return candidate_era[candidate] > frame.era_low ? candidate_era[candidate] : frame.era_low;
@@ -336,7 +357,7 @@ package ec_tb_pkg;
                 end
                 candidate_delay[0] = d;
                 candidate_step[0] = t;
-                last_expected = candidates[0].frame(frame.received, frame.transmitted, settings(d, t));
+                last_expected = play(candidates[0], frame, settings(d, t));
                 update_total += candidates[0].update_sum;
                 update_moves += candidates[0].update_moves;
                 rounding_total += candidates[0].rounding_sum;
@@ -368,7 +389,7 @@ package ec_tb_pkg;
                             trial = candidates[c].copy();
                             if (era > candidate_era[c])
                                 trial.clear();
-                            outcome = trial.frame(frame.received, frame.transmitted, settings(d, t));
+                            outcome = play(trial, frame, settings(d, t));
                             if (!have_expected) begin
                                 last_expected = outcome;
                                 have_expected = 1'b1;
@@ -406,7 +427,7 @@ package ec_tb_pkg;
                 trial = candidates[0].copy();
                 if (era > candidate_era[0])
                     trial.clear();
-                void'(trial.frame(frame.received, frame.transmitted, settings(d, t)));
+                void'(play(trial, frame, settings(d, t)));
                 kept.push_back(trial);
                 kept_delay.push_back(d);
                 kept_step.push_back(t);

@@ -274,6 +274,7 @@ module lucerne_ec_tb;
     int low_run = 0;
     longint bist_end_cycle = -1;
     bit first_offer_missed = 1'b0;
+    longint first_ready_cycle = -1;
 
     bit out_held[BANDS];
     logic [31:0] out_held_data[BANDS];
@@ -382,6 +383,7 @@ module lucerne_ec_tb;
             if (in_reset) begin
                 in_reset = 1'b0;
                 release_cycle = cycle;
+                first_ready_cycle = -1;
                 foreach (ready_seen[s])
                     ready_seen[s] = 1'b0;
             end
@@ -418,6 +420,12 @@ module lucerne_ec_tb;
                 if (stream_ready(s) === 1'b1) begin
                     if (!ready_seen[s] && !stream_valid(s) && stream_queued(s))
                         first_offer_missed = 1'b1;
+                    if (first_ready_cycle < 0) begin
+                        first_ready_cycle = cycle;
+                        if (release_cycle >= 0 && cycle - release_cycle != READY_CYCLES)
+                            fail($sformatf("first tready %0d cycles after reset, not %0d", cycle - release_cycle,
+                                           READY_CYCLES));
+                    end
                     ready_seen[s] = 1'b1;
                 end else if (stream_ready(s) !== 1'b0) begin
                     fail($sformatf("%s%0d_tready is unknown", s < BANDS ? "rx" : "tx", s % BANDS));
@@ -475,6 +483,7 @@ module lucerne_ec_tb;
                     frame.delay_exact = received.delay_index;
                     frame.step_exact = received.step_index;
                     frame.era_low = 0;
+                    frame.test_mode = test_mode;
                     pair_cycles[b].push_back(cycle);
                     if (band_check[b] == null)
                         fail($sformatf("band %0d frame accepted before BINS is known", b));
@@ -697,7 +706,7 @@ module lucerne_ec_tb;
         seen_before = bist_seen;
         bist_request(1'b0);
         bist_request(1'b1);
-        shortest = (MARCH_CYCLES + CLEAR_CYCLES) * period_ns;
+        shortest = RUN_MIN_CYCLES * period_ns;
         bist_status(done, pass);
         if (done)
             fail($sformatf("BISTSTAT shows done %0.0f ns after the start request", $realtime - bist_start_time));
@@ -1075,6 +1084,26 @@ module lucerne_ec_tb;
                 delay[3] = 0;
             end
         end
+        wait_idle();
+
+        // test mode
+        // Every SRAM reads zero with test_mode high, so each frame gives e = d
+        // and writes back zero state, weights and powers. The frames after it
+        // show anything else that was written.
+        wait_cycles(20);
+        test_mode = 1'b1;
+        for (int n = 0; n < 3; n++)
+            for (int b = 0; b < BANDS; b++)
+                send_frame(b, next_random(), next_random());
+        wait_idle();
+        wait_cycles(20);
+        test_mode = 1'b0;
+        for (int n = 0; n < 40; n++)
+            for (int b = 0; b < BANDS; b++) begin
+                logic [31:0] transmitted;
+                transmitted = next_random();
+                send_frame(b, echo_of(b, transmitted, delay[b], 0, bin_count - 1), transmitted);
+            end
         wait_idle();
     endtask
 
@@ -1461,7 +1490,9 @@ module lucerne_ec_tb;
     endtask
 
     // Faults and failing runs
-    task automatic set_fault(string macro, string part_one, string part_two, int address, int bit_index, bit value);
+    task automatic set_fault(string macro, string part_one, string part_two, int address, int bit_index, bit value,
+                             int kind = ec_tb_fault_pkg::STUCK);
+        ec_tb_fault_pkg::kind = kind;
         ec_tb_fault_pkg::macro_name = macro;
         ec_tb_fault_pkg::path_parts.delete();
         ec_tb_fault_pkg::path_parts.push_back(part_one);
@@ -1528,6 +1559,56 @@ module lucerne_ec_tb;
             endcase
             bist_run(16'hFFFF & ~(16'd1 << macro));
         end
+
+        // Port B writes of each two-port macro in turn, a lost word and a
+        // lost bit by turns
+        for (int macro = 4; macro < 16; macro++) begin
+            int kind;
+            string part;
+            kind = macro % 2 == 0 ? ec_tb_fault_pkg::PORT_B_WORD : ec_tb_fault_pkg::PORT_B_BIT;
+            part = $sformatf("u_band%0d", (macro - 4) / 3);
+            case ((macro - 4) % 3)
+                0: set_fault("RM_IHPSG13_2P_256x32_c2_bm_bist", part, "u_state_sram", pick(0, 255), pick(0, 31), 1'b0, kind);
+                1: set_fault("RM_IHPSG13_2P_256x32_c2_bm_bist", part, "u_weight_sram", pick(0, 255), pick(0, 31), 1'b0, kind);
+                default: set_fault("RM_IHPSG13_2P_256x16_c2_bm_bist", part, "u_power_sram", pick(0, 255), pick(0, 15), 1'b0, kind);
+            endcase
+            if (kind == ec_tb_fault_pkg::PORT_B_WORD)
+                note($sformatf("SRAM %0d loses port B writes to word %0d", macro, ec_tb_fault_pkg::address));
+            else
+                note($sformatf("SRAM %0d keeps bit %0d of word %0d on port B writes", macro, ec_tb_fault_pkg::bit_index,
+                               ec_tb_fault_pkg::address));
+            bist_run(16'hFFFF & ~(16'd1 << macro));
+        end
+        ec_tb_fault_pkg::active = 1'b0;
+
+        // Two coupling faults on one victim word in the same SRAM of every
+        // band, with the victim 2^k between aggressors 0 and 2^(k+1). Only
+        // ascending order and its exact reverse find them, so an address bit
+        // visited out of order shows as a pass.
+        for (int pair = 0; pair < 4; pair++) begin
+            int victim;
+            int sram;
+            logic [15:0] expected;
+            victim = 1 << (2 * pair);
+            sram = pair % 3;
+            case (sram)
+                0: set_fault("RM_IHPSG13_2P_256x32_c2_bm_bist", "u_band", "u_state_sram", victim, pick(0, 31), 1'b0,
+                             ec_tb_fault_pkg::COUPLED);
+                1: set_fault("RM_IHPSG13_2P_256x32_c2_bm_bist", "u_band", "u_weight_sram", victim, pick(0, 31), 1'b0,
+                             ec_tb_fault_pkg::COUPLED);
+                default: set_fault("RM_IHPSG13_2P_256x16_c2_bm_bist", "u_band", "u_power_sram", victim, pick(0, 15), 1'b0,
+                                   ec_tb_fault_pkg::COUPLED);
+            endcase
+            ec_tb_fault_pkg::aggressor_low = 0;
+            ec_tb_fault_pkg::aggressor_high = 2 * victim;
+            expected = 16'hFFFF;
+            for (int band = 0; band < BANDS; band++)
+                expected[4 + 3 * band + sram] = 1'b0;
+            note($sformatf("%s bit %0d of word %0d coupled to words 0 and %0d in every band", ec_tb_fault_pkg::path_parts[1],
+                           ec_tb_fault_pkg::bit_index, victim, 2 * victim));
+            bist_run(expected);
+        end
+        ec_tb_fault_pkg::active = 1'b0;
 
         // rst_n after a failing run
         clk_reset();

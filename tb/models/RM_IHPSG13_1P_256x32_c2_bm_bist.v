@@ -39,13 +39,20 @@ module RM_IHPSG13_1P_256x32_c2_bm_bist (
     // The stuck cell shows on reads. A write-through returns the written data.
     function automatic [31:0] with_fault(input [7:0] word_address, input [31:0] word);
         with_fault = word;
-        if (ec_tb_fault_pkg::active && ec_tb_fault_pkg::hits(MACRO, instance_path, word_address))
+        if (ec_tb_fault_pkg::stuck_at(MACRO, instance_path, word_address))
             with_fault[ec_tb_fault_pkg::bit_index] = ec_tb_fault_pkg::stuck_value;
     endfunction
+
+    // coupling into the victim word
+    int coupled;
 
     always @(posedge clock) begin
         if (enable && write) begin
             memory[address] <= (memory[address] & ~mask) | (data & mask);
+            coupled = ec_tb_fault_pkg::coupled_value(MACRO, instance_path, address, memory[address],
+                                                     (memory[address] & ~mask) | (data & mask));
+            if (coupled >= 0)
+                memory[ec_tb_fault_pkg::address][ec_tb_fault_pkg::bit_index] <= coupled[0];
             if (read)
                 read_data <= (memory[address] & ~mask) | (data & mask);
         end else if (enable && read) begin

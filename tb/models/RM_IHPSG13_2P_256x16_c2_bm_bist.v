@@ -66,13 +66,21 @@ module RM_IHPSG13_2P_256x16_c2_bm_bist (
     // The stuck cell shows on reads. A write-through returns the written data.
     function automatic [WIDTH-1:0] with_fault(input [7:0] word_address, input [WIDTH-1:0] word);
         with_fault = word;
-        if (ec_tb_fault_pkg::active && ec_tb_fault_pkg::hits(MACRO, instance_path, word_address))
+        if (ec_tb_fault_pkg::stuck_at(MACRO, instance_path, word_address))
             with_fault[ec_tb_fault_pkg::bit_index] = ec_tb_fault_pkg::stuck_value;
     endfunction
+
+    // coupling into the victim word
+    int coupled_a;
+    int coupled_b;
 
     always @(posedge clock_a) begin
         if (enable_a && write_a) begin
             memory[address_a] <= (memory[address_a] & ~mask_a) | (data_a & mask_a);
+            coupled_a = ec_tb_fault_pkg::coupled_value(MACRO, instance_path, address_a, memory[address_a],
+                                                       (memory[address_a] & ~mask_a) | (data_a & mask_a));
+            if (coupled_a >= 0)
+                memory[ec_tb_fault_pkg::address][ec_tb_fault_pkg::bit_index] <= coupled_a[0];
             if (read_a)
                 read_data_a <= (memory[address_a] & ~mask_a) | (data_a & mask_a);
         end else if (enable_a && read_a) begin
@@ -84,9 +92,18 @@ module RM_IHPSG13_2P_256x16_c2_bm_bist (
         end
     end
 
+    // A port B write fault drops the word or one bit of it, on the
+    // functional and the BIST pins alike.
+    reg [WIDTH-1:0] reach_b;
+
     always @(posedge clock_b) begin
+        reach_b = ec_tb_fault_pkg::port_b_mask(MACRO, instance_path, address_b);
         if (enable_b && write_b) begin
-            memory[address_b] <= (memory[address_b] & ~mask_b) | (data_b & mask_b);
+            memory[address_b] <= (memory[address_b] & ~(mask_b & reach_b)) | (data_b & mask_b & reach_b);
+            coupled_b = ec_tb_fault_pkg::coupled_value(MACRO, instance_path, address_b, memory[address_b],
+                                                       (memory[address_b] & ~mask_b) | (data_b & mask_b));
+            if (coupled_b >= 0)
+                memory[ec_tb_fault_pkg::address][ec_tb_fault_pkg::bit_index] <= coupled_b[0];
             if (read_b)
                 read_data_b <= (memory[address_b] & ~mask_b) | (data_b & mask_b);
         end else if (enable_b && read_b) begin

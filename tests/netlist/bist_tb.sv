@@ -9,6 +9,7 @@ module bist_tb;
     localparam real TRST_LENGTH_NS = 100.0;
     localparam int READY_LIMIT = 270;
     localparam real DONE_LIMIT_NS = 80000.0;
+    localparam int RUN_MIN_CYCLES = 5456;
     localparam logic [3:0] IR_BISTCTRL = 4'b0010;
     localparam logic [3:0] IR_BISTSTAT = 4'b0011;
 
@@ -82,10 +83,12 @@ module bist_tb;
         .tdo    (tdo)
     );
 
-    // Stuck bit
+    // Injected fault
     // +fault_sram=N picks the SRAM of pass bit N, numbered as the BISTSTAT
     // register numbers them. The models match it by parts of its instance
-    // path, which a flat netlist keeps in its escaped names.
+    // path, which a flat netlist keeps in its escaped names. +fault_kind is
+    // stuck (a cell stuck at fault_value), word (a port B write to the word
+    // is lost) or bit (a port B write leaves fault_bit of the word as it was).
     int fault_sram = -1;
     logic [15:0] expected_pass = '1;
 
@@ -93,6 +96,7 @@ module bist_tb;
         int word_address = 37;
         int bit_index = 5;
         int stuck_value = 1;
+        string kind_name = "stuck";
         int band;
 
         if (!$value$plusargs("fault_sram=%d", fault_sram))
@@ -100,6 +104,16 @@ module bist_tb;
         void'($value$plusargs("fault_address=%d", word_address));
         void'($value$plusargs("fault_bit=%d", bit_index));
         void'($value$plusargs("fault_value=%d", stuck_value));
+        void'($value$plusargs("fault_kind=%s", kind_name));
+
+        case (kind_name)
+            "stuck": ec_tb_fault_pkg::kind = ec_tb_fault_pkg::STUCK;
+            "word": ec_tb_fault_pkg::kind = ec_tb_fault_pkg::PORT_B_WORD;
+            "bit": ec_tb_fault_pkg::kind = ec_tb_fault_pkg::PORT_B_BIT;
+            default: $fatal(1, "fault_kind=%s is not stuck, word or bit", kind_name);
+        endcase
+        if (kind_name != "stuck" && (fault_sram < 4 || fault_sram > 15))
+            $fatal(1, "fault_sram=%0d has no port B", fault_sram);
 
         ec_tb_fault_pkg::path_parts.delete();
         if (fault_sram >= 0 && fault_sram < 4) begin
@@ -131,8 +145,16 @@ module bist_tb;
         ec_tb_fault_pkg::stuck_value = stuck_value[0];
         ec_tb_fault_pkg::active = 1'b1;
         expected_pass[fault_sram] = 1'b0;
-        $display("BIST fault: %s %s bit %0d of word %0d stuck at %0d", ec_tb_fault_pkg::macro_name,
-                 $sformatf("%p", ec_tb_fault_pkg::path_parts), bit_index, word_address, stuck_value);
+        case (ec_tb_fault_pkg::kind)
+            ec_tb_fault_pkg::STUCK: $display("BIST fault: %s %p bit %0d of word %0d stuck at %0d",
+                                             ec_tb_fault_pkg::macro_name, ec_tb_fault_pkg::path_parts, bit_index,
+                                             word_address, stuck_value);
+            ec_tb_fault_pkg::PORT_B_WORD: $display("BIST fault: %s %p port B write of word %0d lost",
+                                                   ec_tb_fault_pkg::macro_name, ec_tb_fault_pkg::path_parts,
+                                                   word_address);
+            default: $display("BIST fault: %s %p port B write of word %0d leaves bit %0d", ec_tb_fault_pkg::macro_name,
+                              ec_tb_fault_pkg::path_parts, word_address, bit_index);
+        endcase
     endtask
 
     // Streams must close while BIST runs
@@ -166,6 +188,8 @@ module bist_tb;
         int polls;
 
         set_fault();
+        if ($value$plusargs("expected_pass=%h", expected_pass))
+            $display("BIST expected pass bits %h", expected_pass);
 
         // resets at their minimum, TAP and clk domain together
         #0;
@@ -211,6 +235,8 @@ module bist_tb;
             end
         end
         $display("BIST done read after %0.1f us and %0d polls", ($realtime - start_time) / 1000.0, polls);
+        if (done === 1'b1 && $realtime - start_time < RUN_MIN_CYCLES * CLK_PERIOD_NS)
+            fail($sformatf("done read %0.1f us after the start, shorter than a whole run", ($realtime - start_time) / 1000.0));
 
         if (done === 1'b1) begin
             read_status(done, pass_again);
