@@ -2,7 +2,7 @@
 
 BUILD ?= build
 BINS ?= 64
-THREADS ?= 4
+THREADS ?= 8
 
 .DEFAULT_GOAL := place
 .DELETE_ON_ERROR:
@@ -34,19 +34,21 @@ include $(sort $(wildcard mk/*.mk))
 rtl: rtl/ec_twiddle_rom.sv
 
 $(eval $(call content_stamp,$(BUILD)/rtl.sha,scripts/gen_twiddle.py,BINS=$(BINS)))
+# Both files are written to the build folder first and copied only when they
+# differ, so a new build folder leaves the sources as they are.
 rtl/ec_twiddle_rom.sv: $(BUILD)/rtl.sha
-	python3 scripts/gen_twiddle.py --bins $(BINS) --output $@
+	@mkdir -p $(BUILD)/rtl
+	python3 scripts/gen_twiddle.py --bins $(BINS) --output $(BUILD)/rtl/ec_twiddle_rom.sv
+	@for name in ec_twiddle_rom.sv ec_config_pkg.sv; do \
+		cmp -s $(BUILD)/rtl/$$name rtl/$$name || cp $(BUILD)/rtl/$$name rtl/$$name; \
+	done
+	@touch $@
 
 # Layout, every level
 .PHONY: floorplan pdn place
 floorplan: band-floorplan top-floorplan
 pdn: band-pdn top-pdn
 place: band-place top-place
-
-# Floorplan check on the placed partition
-.PHONY: check-floorplan
-check-floorplan: $(BAND_BUILD)/place.odb
-	python3 scripts/check_floorplan.py --def $(BAND_BUILD)/place.def --settings $(BAND_FLOW)/settings.tcl
 
 # GDS of the partition
 # KLayout streams the final DEF with the kit's cell and SRAM layouts. The SRAM

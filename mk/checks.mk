@@ -36,3 +36,129 @@ checks:
 		$(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status
+
+# Floorplan check on the placed partition, with the block outline
+.PHONY: check-floorplan
+check-floorplan: $(BAND_BUILD)/place.odb
+	python3 scripts/check_floorplan.py --def $(BAND_BUILD)/place.def --settings $(BAND_FLOW)/settings.tcl
+
+# Failure cases
+# Each of the project's checks runs on a bad input from tests/cases and must
+# fail with the message that names the fault. A check that passes there, or
+# fails only for another reason, is a miss. check-cases needs nothing built;
+# check-cases-layout derives its inputs from the final partition netlist and
+# from both sign-off runs.
+CASES ?= $(BUILD)/cases
+FLOORPLAN_CASES := tests/cases/floorplan
+FIGURE_CASES := tests/cases/block_figures
+FIGURE_LEFS := $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef $(FIGURE_CASES)/ec_band.lef
+HANDOFF_CASES := tests/cases/handoff
+comma := ,
+
+# expect_failure NAME,COMMAND,MESSAGE
+define expect_failure
+	@mkdir -p $(CASES)
+	@if $(2) > $(CASES)/$(1).log 2>&1; then \
+		echo "FAIL $(1): the check passed"; exit 1; \
+	elif grep -qF -- '$(3)' $(CASES)/$(1).log; then \
+		echo "PASS $(1): $(3)"; \
+	else \
+		echo "FAIL $(1): the check failed without '$(3)'"; tail -5 $(CASES)/$(1).log; exit 1; \
+	fi
+endef
+
+floorplan_case = python3 scripts/check_floorplan.py --outline $(FLOORPLAN_CASES)/$(1)
+handoff_case = python3 scripts/handoff.py --level lucerne_ec --out $(CASES)/handoff --final-def $(HANDOFF_CASES)/final.def \
+	--taps 5 --signoff $(HANDOFF_CASES)/$(1) --file lucerne_ec.lef=$(HANDOFF_CASES)/$(2)
+figures_case = python3 scripts/block_figures.py --top $(FIGURE_CASES)/$(1) --partition $(FIGURE_CASES)/partition \
+	--lef $(FIGURE_LEFS) --report $(CASES)/$(1).rpt
+
+CASE_STEPS := case-outline-long case-outline-turned case-outline-channel case-outline-sum case-pin-order \
+	case-pin-sides case-figures-aspect case-figures-area case-figures-channel case-handoff-pads case-handoff-free \
+	case-handoff-stale
+CASE_LAYOUT_STEPS := case-scan-cut case-ir-em-current case-tap-currents case-port-timing-parasitics
+
+.PHONY: check-cases check-cases-layout $(CASE_STEPS) $(CASE_LAYOUT_STEPS)
+
+case-outline-long:
+	$(call expect_failure,$@,$(call floorplan_case,outline_long.tcl),FAIL block aspect: 5381.28 x 801.36 um$(comma) 6.72:1)
+
+case-outline-turned:
+	$(call expect_failure,$@,$(call floorplan_case,outline_turned.tcl),0.20:1 with the long axis north-south)
+
+case-outline-channel:
+	$(call expect_failure,$@,$(call floorplan_case,outline_channel.tcl),FAIL block width: west region 100.32 + 4 x 1100.00 + 3 channels of 45.00)
+
+case-outline-sum:
+	$(call expect_failure,$@,$(call floorplan_case,outline_sum.tcl),= 4680.80 um against 4638.24)
+
+case-pin-order:
+	$(call expect_failure,$@,$(call floorplan_case,outline_small.tcl) --top-def $(FLOORPLAN_CASES)/pins_swapped.def \
+		--pin-order $(FLOORPLAN_CASES)/pins_swapped.csv,misplaced: rx0_tdata[1] before rx0_tdata[0] on the north edge)
+
+case-pin-sides:
+	$(call expect_failure,$@,python3 scripts/check_floorplan.py --def $(FLOORPLAN_CASES)/result_north.def \
+		--settings $(BAND_FLOW)/settings.tcl,misplaced: result_data[0] at (900.00$(comma) 747.94))
+
+case-figures-aspect:
+	$(call expect_failure,$@,$(call figures_case,long),aspect 6.72:1 east-west is not 4.5:1 to 5.5:1)
+
+case-figures-area:
+	$(call expect_failure,$@,$(call figures_case,small),die area 4085083 um2 is outside 4290000 to 4335000 um2)
+
+case-figures-channel:
+	$(call expect_failure,$@,$(call figures_case,channel),channel u_band0 to u_band1 is 50.00 um)
+
+case-handoff-pads:
+	$(call expect_failure,$@,$(call handoff_case,signoff,pads.lef),pads.lef: VDD has 4 pads$(comma) 5 wanted)
+
+case-handoff-free:
+	$(call expect_failure,$@,$(call handoff_case,signoff,topmetal2.lef),uses TopMetal2$(comma) which must stay free)
+
+case-handoff-stale:
+	$(call expect_failure,$@,$(call handoff_case,stale,pads.lef),final.def differs from the layout that sign-off ran on)
+
+# Chain 1 of the partition loses its scan input.
+case-scan-cut:
+	@mkdir -p $(CASES)
+	python3 tests/cases/scan/cut_chain.py --netlist $(BAND_BUILD)/final.v --chains $(BAND_BUILD)/reports/scan_chains.tsv \
+		--chain 1 --output $(CASES)/cut_chain.v
+	$(call expect_failure,$@,$(MAKE) --no-print-directory scan-check-ec_band SCAN_BAND_NETLIST=$(CASES)/cut_chain.v \
+		SCAN_BUILD=$(CASES)/scan,scan shift check: 1 of 4 chains failed)
+
+# One TopMetal1 segment of the partition carries a thousand times its current.
+case-ir-em-current:
+	@mkdir -p $(CASES)
+	python3 tests/cases/ir_em/over_limit.py --top $(CHECK_TOP) --partition $(CHECK_BAND) --output $(CASES)/over_limit
+	$(call expect_failure,$@,$(MAKE) --no-print-directory check-ir-em CHECK_TOP=$(CASES)/over_limit/top \
+		CHECK_BAND=$(CASES)/over_limit/partition CHECKS=$(CASES)/ir_em,partition TopMetal1 at)
+
+# Pads of an abstract that the grid analysis did not feed
+case-tap-currents:
+	$(call expect_failure,$@,python3 scripts/tap_currents.py --lef $(HANDOFF_CASES)/pads.lef --signoff $(CHECK_TOP) \
+		--report $(CASES)/tap_currents.txt,VDD pad 0 at x 451.82 carries no current)
+
+# The partition's parasitics cut down to ten nets, at the slow corner
+case-port-timing-parasitics:
+	@mkdir -p $(CASES)
+	python3 tests/cases/port_timing/partial_spef.py --input $(CHECK_BAND)/parasitics/$(CORNER_slow).spef \
+		--output $(CASES)/partial.spef
+	$(call expect_failure,$@,env VIEW=flat CORNER=slow LIBS="$(call port_libs,slow)" \
+		TOP_NETLIST=$(CHECK_TOP)/layout/final.v BAND_NETLIST=$(CHECK_BAND)/layout/final.v \
+		TOP_SPEF=$(CHECK_TOP)/parasitics/$(CORNER_slow).spef BAND_SPEF=$(CASES)/partial.spef \
+		REPORT=$(CASES)/partial.tsv sta -threads $(THREADS) -no_splash -no_init -exit \
+		scripts/port_timing.tcl,loaded drivers have no parasitics)
+
+# Every case runs even when another fails, and the last line counts them.
+run_cases = passed=0; failed=0; \
+	for step in $(1); do \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed = 0
+
+check-cases:
+	@$(call run_cases,$(CASE_STEPS))
+
+check-cases-layout:
+	@$(call run_cases,$(CASE_LAYOUT_STEPS))

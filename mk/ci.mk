@@ -5,7 +5,8 @@
 CI_OUT = $(BUILD)/ci
 comma := ,
 CI_FUNCTION = lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants
-CI_STEPS = ci-function-band ci-function-top ci-band-place ci-floorplan ci-equivalence ci-early-band ci-early-top
+CI_STEPS = ci-function-band ci-function-top ci-band-place ci-floorplan ci-equivalence ci-early-band ci-early-top \
+	ci-cases
 
 .PHONY: ci $(CI_STEPS)
 ci:
@@ -42,6 +43,10 @@ ci-equivalence: ci-band-place
 # gets its generated vias as plain shapes first.
 ci-early-band: ci-band-place
 	$(call ci_step,$@,python3 scripts/def_via_shapes.py --rule viaTop1Array --input $(BUILD)/ec_band/place.def --output $(CI_OUT)/place_shapes.def && signoff run signoff/ec_band.toml --early $(CI_OUT)/place_shapes.def --out $(CI_OUT)/early-ec_band)
+
+# The project's checks on their bad inputs, which need nothing built
+ci-cases:
+	$(call ci_step,$@,$(MAKE) --no-print-directory check-cases)
 
 ci-early-top:
 	$(call ci_step,$@,$(MAKE) --no-print-directory synth-lucerne_ec && signoff run signoff/lucerne_ec.toml --early $(BUILD)/lucerne_ec/synth/lucerne_ec.v --out $(CI_OUT)/early-lucerne_ec)

@@ -4,7 +4,8 @@
 # step runs even when an earlier one fails; the summary counts them.
 
 SIGNOFF_OUT = $(BUILD)/signoff-summary
-SIGNOFF_STEPS = so-build so-ec_band so-lucerne_ec so-scan so-fourstate so-bist-netlist so-flat-timing so-ir-em so-block-figures
+SIGNOFF_STEPS = so-build so-ec_band so-lucerne_ec so-scan so-fourstate so-bist-netlist so-flat-timing so-ir-em so-block-figures \
+	so-handoff
 
 .PHONY: signoff views $(SIGNOFF_STEPS)
 signoff:
@@ -13,7 +14,7 @@ signoff:
 	@-$(MAKE) --no-print-directory -k $(SIGNOFF_STEPS) CI_OUT=$(SIGNOFF_OUT)
 	@python3 scripts/ci_summary.py $(SIGNOFF_OUT) $(SIGNOFF_STEPS)
 
-views: band-views top-views
+views: handoff
 
 so-build:
 	$(call ci_step,$@,$(MAKE) --no-print-directory band-gds band-views top-finish top-views)
@@ -41,6 +42,11 @@ so-ir-em: so-lucerne_ec
 
 so-block-figures: so-lucerne_ec
 	$(call ci_step,$@,$(MAKE) --no-print-directory check-block-figures)
+
+# It comes after so-ir-em in the list, whose maps it collects even when that
+# check fails on its limits.
+so-handoff: so-lucerne_ec
+	$(call ci_step,$@,$(MAKE) --no-print-directory handoff-collect)
 
 # README picture, from the merged GDS of the top
 .PHONY: readme-picture

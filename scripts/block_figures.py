@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
-"""Whole-block utilization counted flat, channels between partitions, and clock figures of each level."""
+"""Outline, whole-block utilization counted flat, channels between partitions, and clock figures of each level."""
 
 import argparse
 import json
 import re
 import sys
+import tomllib
 from pathlib import Path
 
 # The outline is fixed from the area measured at RTL freeze. The clock trees,
@@ -14,6 +15,7 @@ from pathlib import Path
 UTILIZATION_PCT = 52.0
 TOLERANCE_PCT = 2.0
 CHANNEL_UM = 40.0
+ASPECT = (4.5, 5.5)
 CLOCK_FIGURES = ("clock_latency_ns", "clock_skew_ns", "port_skew_ns")
 
 
@@ -78,7 +80,20 @@ def read_def(path, macros, sites):
     if not rows:
         raise CannotRun(f"{path} has no rows")
     core = (min(row[0] for row in rows), min(row[1] for row in rows), max(row[2] for row in rows), max(row[3] for row in rows))
-    return components, core
+    die = re.search(r"^DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \) ;", text, re.M)
+    if not die:
+        raise CannotRun(f"{path} has no rectangular DIEAREA")
+    die = tuple(int(v) / unit for v in die.groups())
+    return components, core, die
+
+
+def die_area_goal(path):
+    """The specification's die area range, from the top's limits."""
+    limits = tomllib.loads(need(path).read_text())
+    for goal in limits.get("goal", []):
+        if goal.get("figure") == "die_area_um2" and "min" in goal and "max" in goal:
+            return float(goal["min"]), float(goal["max"])
+    raise CannotRun(f"{path} has no die_area_um2 goal with a min and a max")
 
 
 def area(components, macros):
@@ -108,18 +123,34 @@ def main():
     parser.add_argument("--partition", required=True, help="sign-off folder of the partition")
     parser.add_argument("--master", default="ec_band", help="the partition's module")
     parser.add_argument("--lef", nargs="+", required=True, help="cell, SRAM and partition LEFs")
+    parser.add_argument("--limits", default="signoff/lucerne_ec.limits.toml", help="the top's limits")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
     macros, sites = read_lef(args.lef)
     if args.master not in macros:
         raise CannotRun(f"no LEF gives the outline of {args.master}")
-    top, top_core = read_def(Path(args.top) / "layout/final.def", macros, sites)
-    band, band_core = read_def(Path(args.partition) / "layout/final.def", macros, sites)
+    area_range = die_area_goal(args.limits)
+    top, top_core, top_die = read_def(Path(args.top) / "layout/final.def", macros, sites)
+    band, band_core, _ = read_def(Path(args.partition) / "layout/final.def", macros, sites)
     copies = sorted((x, y, name) for name, master, x, y, _ in top if master == args.master)
     if len(copies) < 2:
         raise CannotRun(f"the top places {len(copies)} {args.master}, too few for a channel")
     lines, failed = [], []
+
+    # Outline
+    width, height = top_die[2] - top_die[0], top_die[3] - top_die[1]
+    aspect = width / height
+    die_area = width * height
+    lines += ["Outline",
+              f"  die                {width:.2f} x {height:.2f} um",
+              f"  aspect             {aspect:8.2f} :1 (east-west {ASPECT[0]:g} to {ASPECT[1]:g})",
+              f"  die area           {die_area / 1e6:8.4f} mm2 ({area_range[0] / 1e6:g} to {area_range[1] / 1e6:g})", ""]
+    if width <= height or not ASPECT[0] <= aspect <= ASPECT[1]:
+        failed.append(f"aspect {aspect:.2f}:1 {'east-west' if width > height else 'north-south'} is not "
+                      f"{ASPECT[0]:g}:1 to {ASPECT[1]:g}:1 east-west")
+    if not area_range[0] <= die_area <= area_range[1]:
+        failed.append(f"die area {die_area:.0f} um2 is outside {area_range[0]:.0f} to {area_range[1]:.0f} um2")
 
     # Utilization, all levels flat
     band_width, band_height, _ = macros[args.master]

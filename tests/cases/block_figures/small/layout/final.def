@@ -1,0 +1,16 @@
+# Outline at 5.3:1 with 4.09 mm2, under the die area goal
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN lucerne_ec ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 4638240 880740 ) ;
+ROW ROW_0 CoreSite 0 0 N DO 9662 BY 1 STEP 480 0 ;
+ROW ROW_232 CoreSite 0 876960 N DO 9662 BY 1 STEP 480 0 ;
+COMPONENTS 4 ;
+    - u_band0 ec_band + FIXED ( 100320 30240 ) N ;
+    - u_band1 ec_band + FIXED ( 1239840 30240 ) N ;
+    - u_band2 ec_band + FIXED ( 2379360 30240 ) N ;
+    - u_band3 ec_band + FIXED ( 3518880 30240 ) N ;
+END COMPONENTS
+END DESIGN
