@@ -294,6 +294,25 @@ just east of x = (2i+1) W/10 for i = 0 to 4. A Metal5 bus over the delay-line
 SRAMs carries current east-west, and TopMetal1 stubs join it to the north ends
 of the partitions' straps. TopMetal2 belongs to the chip and stays empty.
 
+The tap region is designed from the tap current. At 1.25 times the peak load
+(about 157 mW at 1.2 V) each tap delivers about 33 mA a net, half of it east
+and half west. Each pad is the top of a 10 um TopMetal1 column of its net
+that runs down to just above the partitions and crosses every bus strap, so
+the current enters all of the bus at once and goes straight down into the
+partition straps below (3.3 mA/um in the column against 10.5 allowed, and
+about 0.2 mA a TopVia1 cut against 0.98). The delay-line SRAMs keep at least
+20 um clear of the columns, so no tap current takes an SRAM's own Metal4
+pins as a path, as it did on the earlier outline (84.6% of the limit). Along
+the bus the current density is set by its Metal5: 16.5 mA over nine straps
+of 2.66 um a net is 0.69 mA/um, about 35% of the limit if shared evenly. Any
+rail that joins the grid at two places beside the bus takes a share of that
+current, and because Metal1 has 0.76 times the conductance of Metal5 per um
+of width and half its limit, it runs at about 1.5 times the bus's share of
+its limit (91% against 47.5% on the first layout of this outline). So the
+north strip has no rows within 150 um of a tap, and in their place the bus
+fills every row from the logic row up with Metal5, except over the SRAMs,
+whose routing needs the gaps.
+
 Supply. The limits are 24 mV of static drop (2% of 1.2 V) and 70% of the DC
 current density limit, both at 1.25 times the peak-load power. At the peak
 load itself these become 1.6% (19.2 mV) and 56%. The drop is shared as 1.2%

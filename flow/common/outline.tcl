@@ -67,11 +67,13 @@ set partition_core_height [format %.3f [expr {$partition_height - 2 * $partition
 # The chip's TopMetal2 straps land on five VDD and five VSS pads in the north
 # strip, a VDD pad west and a VSS pad east of x = (2i+1)W/10. Each pad is the
 # top of a TopMetal1 column that runs down to the partitions, so the
-# delay-line SRAMs keep clear of the columns.
+# delay-line SRAMs keep clear of the columns. The north strip has no rows
+# within tap_row_clearance of a tap (flow/lucerne_ec/floorplan.tcl).
 set tap_count 5
 set tap_pad_width 10.0
 set tap_pad_gap 2.0
 set tap_sram_clearance 20.0
+set tap_row_clearance 150.0
 set tap_x {}
 for {set i 0} {$i < $tap_count} {incr i} {
     lappend tap_x [expr {(2 * $i + 1) * $block_width / (2 * $tap_count)}]

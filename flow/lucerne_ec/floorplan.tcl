@@ -180,6 +180,56 @@ foreach inst [$block getInsts] {
 # A 4 um halo keeps cells off the macros' pin edges.
 cut_rows -halo_width_x 4 -halo_width_y 4 -row_min_width 40
 
+# Tap regions
+# Next to a tap the Metal5 bus carries the tap's current east and west, and
+# any rail that joins the grid at two places beside it takes a share in
+# proportion to its conductance: with the bus at 47.5% of its limit, such
+# rails reached 91% of theirs. The north strip therefore has no rows within
+# 150 um of a tap, where the bus current is highest, and the power grid adds
+# Metal5 there in place of the rails.
+set tap_min_row 40.0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[microns [$box yMin]] < $north_y} continue
+    set row_x0 [microns [$box xMin]]
+    set row_x1 [microns [$box xMax]]
+    set pieces [list [list $row_x0 $row_x1]]
+    foreach tap $tap_x {
+        set cut_x0 [expr {floor(($tap - $tap_row_clearance) / $site_w) * $site_w}]
+        set cut_x1 [expr {ceil(($tap + $tap_row_clearance) / $site_w) * $site_w}]
+        set kept {}
+        foreach piece $pieces {
+            lassign $piece x0 x1
+            if {$x1 <= $cut_x0 || $x0 >= $cut_x1} {
+                lappend kept $piece
+                continue
+            }
+            if {$x0 < $cut_x0} {
+                lappend kept [list $x0 $cut_x0]
+            }
+            if {$x1 > $cut_x1} {
+                lappend kept [list $cut_x1 $x1]
+            }
+        }
+        set pieces $kept
+    }
+    if {[llength $pieces] == 1 && [lindex $pieces 0] eq [list $row_x0 $row_x1]} continue
+    set site [$row getSite]
+    set orient [$row getOrient]
+    set name [$row getName]
+    set row_y [lindex [$row getOrigin] 1]
+    odb::dbRow_destroy $row
+    set index 0
+    foreach piece $pieces {
+        lassign $piece x0 x1
+        if {$x1 - $x0 < $tap_min_row} continue
+        set count [expr {round(($x1 - $x0) / $site_w)}]
+        odb::dbRow_create $block ${name}_tap$index $site [expr {round($x0 * $::dbu)}] $row_y $orient HORIZONTAL \
+            $count [$site getWidth]
+        incr index
+    }
+}
+
 # Channels
 # They hold only supply straps, so no cell may be placed there.
 for {set b 0} {$b < 3} {incr b} {

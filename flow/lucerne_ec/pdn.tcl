@@ -107,19 +107,23 @@ set row_y [microns [lindex [$row getOrigin] 1]]
 # Bus straps between the rails of the SRAM row
 set bus_count [expr {round(($core_y1 - $sram_y) / $row_h) / 2}]
 set bus_y0 [expr {$sram_y + ($row_h - $strap_w) / 2}]
+set half [expr {$bus_count / 2}]
 set bus_y1 [expr {$bus_y0 + (2 * $bus_count - 1) * $row_h + $strap_w}]
 set pad_y0 [expr {$bus_y0 + 2 * ($bus_count / 2) * $row_h}]
 
 # Special wires drawn by hand
 # The grid generator adds the vias where these cross its own straps.
-proc supply_box {net x0 y0 x1 y1} {
+proc supply_box {net x0 y0 x1 y1 {layer ""}} {
+    if {$layer eq ""} {
+        set layer $::tm1
+    }
     set wires [$net getSWires]
     if {[llength $wires]} {
         set wire [lindex $wires 0]
     } else {
         set wire [odb::dbSWire_create $net ROUTED]
     }
-    odb::dbSBox_create $wire $::tm1 [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1] STRIPE
+    odb::dbSBox_create $wire $layer [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1] STRIPE
 }
 
 # Tap pads and columns
@@ -149,6 +153,54 @@ foreach {net type} [list $vdd POWER $vss GROUND] {
         odb::dbBox_create $pin $tm1 [dbu $x0] [dbu $pad_y0] [dbu $x1] [dbu $bus_y1]
         $pin setPlacementStatus FIRM
         lappend pads [list [$net getName] $x0 $x1]
+    }
+}
+
+# Metal5 beside the taps
+# The north strip has no rows within 150 um of a tap (floorplan.tcl), so the
+# bus there fills every row's middle from the logic row up, VDD and VSS in
+# turn as in the bus, except over the delay-line SRAMs, whose routing needs
+# the gaps. It carries the tap's current east and west at a lower density
+# and in place of the rails.
+set m5 [$tech findLayer Metal5]
+set sram_spans {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $sram} {
+        set box [$inst getBBox]
+        lappend sram_spans [list [expr {[microns [$box xMin]] - 4.0}] [expr {[microns [$box xMax]] + 4.0}]]
+    }
+}
+set tap_straps 0
+foreach tap $tap_x {
+    set spans [list [list [expr {$tap - $tap_row_clearance + $edge_space}] [expr {$tap + $tap_row_clearance - $edge_space}]]]
+    foreach blocked $sram_spans {
+        lassign $blocked b0 b1
+        set kept {}
+        foreach span $spans {
+            lassign $span x0 x1
+            if {$x1 <= $b0 || $x0 >= $b1} {
+                lappend kept $span
+                continue
+            }
+            if {$x0 < $b0} {
+                lappend kept [list $x0 $b0]
+            }
+            if {$x1 > $b1} {
+                lappend kept [list $b1 $x1]
+            }
+        }
+        set spans $kept
+    }
+    set first [expr {1 - round(($sram_y - $part_y1) / $row_h)}]
+    for {set k $first} {$k < 2 * $half} {incr k} {
+        if {$k == 0 || $k == 1} continue
+        set y0 [expr {$bus_y0 + $k * $row_h}]
+        set net [expr {$k % 2 == 0 ? $vdd : $vss}]
+        foreach span $spans {
+            lassign $span x0 x1
+            supply_box $net $x0 $y0 $x1 [expr {$y0 + $strap_w}] $m5
+            incr tap_straps
+        }
     }
 }
 
@@ -366,6 +418,7 @@ foreach pad $pads {
     lassign $pad name x0 x1
     puts $report [format "  %s x %.2f to %.2f" $name $x0 $x1]
 }
+puts $report "tap Metal5     $tap_straps straps of $strap_w um beside the taps"
 puts $report [format "tap columns    TopMetal1 %.1f um wide, y %.2f to %.2f" $pad_w $column_y0 $bus_y1]
 puts $report "stubs          [llength $stub_pins] partition pins at the north edge, [llength $column_feet] under tap columns, [llength $south_ends] at the south edge"
 foreach strap $straps {
