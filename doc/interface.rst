@@ -180,7 +180,8 @@ port                  dir   width  use
 ``bist_addr``         in    8
 ``bist_data``         in    1      write background, or expected value of a
                                    read, copied to every bit
-``bist_clear``        in    1      clears the three fail flags
+``bist_clear``        in    1      clears the three fail flags; high only
+                                   in the drain of a run
 ``bist_fail``         out   3      sticky miscompare: 0 state, 1 weights,
                                    2 powers
 ``bist_idle``         out   1      out of reset, no clear running, no frame
@@ -260,9 +261,33 @@ SRAM numbering: pass[b] is the delay line of band b; pass[4+3b] the DFT state,
 pass[5+3b] the weights and pass[6+3b] the powers of band b.
 
 From an idle start, a run takes 5,456 cycles (about 39.0 us) from the cycle
-in which the start is accepted to the cycle in which done rises. This is the
-drain of 33 cycles, entry, 5,120 March operations, exit, and the clear. A
-start that finds frames in flight waits longer in the drain.
+in which the start is accepted to the cycle in which done rises:
+
+=================== ======== ==============================================
+part                cycles   what happens
+=================== ======== ==============================================
+drain               32       every band reports bist_idle for 32 cycles
+entry               2        BIST_EN rises with every MEN low
+Marches             5,120    port A March, then the port B March in the
+                             next cycle, one operation a cycle
+exit                1        BIST_EN falls with every MEN low
+finish              300      the 256-cycle clear, the strip's latency and
+                             32 cycles of bist_idle from every band
+done                1        done and the pass bits are registered
+=================== ======== ==============================================
+
+A start that finds frames in flight waits longer in the drain.
+
+The fail flags are cleared only in the drain, never between the two Marches,
+so a miscompare in either March stays until done. The delay-line SRAMs'
+flags are kept the same way, and a delay-line fault is seen by the port A
+March alone.
+
+Port B writes a word on one clock edge and port A may read it on the next,
+at the element boundaries and inside every element of the port B March. The
+macro's two ports work independently and have no conflict handling (the
+kit's datasheet for RM_IHPSG13_2P_256x32_c2_bm_bist, "Introduction"), and
+the March never accesses one word from both ports on the same edge.
 
 TAP
 ---

@@ -279,8 +279,9 @@ pins facing north), so the DFT, product and error stages that read both lie
 in the datapath between them. The power SRAM stands against the east edge,
 halfway up (R0). Its pins face south, towards the step and weight-update
 logic beside the weight SRAM, which its read data feeds. The partition's
-north pins lie in a 180 um window just east of the state SRAM, where the
-north-east corner leaves them free, and its result pins on the south edge
+north pins (138 of them) lie on Metal4 at least two tracks (0.96 um) apart,
+which takes 132 um, in a 180 um window just east of the state SRAM, where the
+north-east corner leaves them free. Its 34 result pins lie on the south edge
 east of the weight SRAM. SRAMs are never rotated by 90 degrees, so their
 vertical Metal4 supply pins cross the horizontal Metal5 straps.
 flow/lucerne_ec/pin_order.csv gives every pin of the block.
@@ -294,31 +295,48 @@ just east of x = (2i+1) W/10 for i = 0 to 4. A Metal5 bus over the delay-line
 SRAMs carries current east-west, and TopMetal1 stubs join it to the north ends
 of the partitions' straps. TopMetal2 belongs to the chip and stays empty.
 
-The tap region is designed from the tap current. At 1.25 times the peak load
-(about 157 mW at 1.2 V) each tap delivers about 33 mA a net, half of it east
-and half west. Each pad is the top of a 10 um TopMetal1 column of its net
-that runs down to just above the partitions and crosses every bus strap, so
-the current enters all of the bus at once and goes straight down into the
-partition straps below (3.3 mA/um in the column against 10.5 allowed, and
-about 0.2 mA a TopVia1 cut against 0.98). The delay-line SRAMs keep at least
-20 um clear of the columns, so no tap current takes an SRAM's own Metal4
-pins as a path, as it did on the earlier outline (84.6% of the limit). Along
-the bus the current density is set by its Metal5: 16.5 mA over nine straps
-of 2.66 um a net is 0.69 mA/um, about 35% of the limit if shared evenly. Any
-rail that joins the grid at two places beside the bus takes a share of that
-current, and because Metal1 has 0.76 times the conductance of Metal5 per um
-of width and half its limit, it runs at about 1.5 times the bus's share of
-its limit (91% against 47.5% on the first layout of this outline). So the
+The tap region is designed from the tap current. The peak load is about
+157 mW, so at 1.25 times that load about 164 mA flow in each net at 1.2 V,
+or 33 mA a tap and net on average (the taps at the block's ends carry a
+little more), half of it east and half west. Each pad is the top of a 10 um
+TopMetal1 column of its net that runs down to just above the partitions and
+crosses every bus strap, so the current enters all of the bus at once. Where
+a partition strap of the column's net lies under the column by at least 4 um,
+a foot joins them directly. Otherwise the column's current reaches the
+partition through the bus and the nearest stubs. The column carries
+3.3 mA/um against 10.5 allowed, and a TopVia1 cut about 0.2 mA against 0.98.
+The delay-line SRAMs keep at least 20 um clear of the columns, so no tap
+current takes an SRAM's own Metal4 pins as a path, as it did on the earlier
+outline (84.6% of the DC limit). All shares here are of the DC limit, whose
+70% is the target.
+
+Along the bus the current density is set by its Metal5: 16.5 mA over nine
+straps of 2.66 um a net is 0.69 mA/um, 35% of the limit if shared evenly.
+Any rail that joins the grid at two places beside the bus takes a share of
+that current. Metal1 has 0.76 times the conductance of Metal5 per um of width
+and half its limit, so such a rail runs at about 1.5 times the bus's share of
+its limit, more where the bus current crowds next to a column. On the first
+layout of this outline the bus reached 47.5% and a rail 91%. Since the bus
+current falls off linearly over the 464 um to the midpoint between taps, a
+rail 150 um from a tap carries about two thirds of that, about 62%. So the
 north strip has no rows within 150 um of a tap, and in their place the bus
-fills every row from the logic row up with Metal5, except over the SRAMs,
-whose routing needs the gaps.
+fills every row from the logic row up with Metal5, except over the
+delay-line SRAMs and in the logic row below them, whose routes need the
+tracks. The composed check then gave 15.7% in the top's rails and 39.8% in
+the bus (runs/README.rst, run 20).
 
 Supply. The limits are 24 mV of static drop (2% of 1.2 V) and 70% of the DC
 current density limit, both at 1.25 times the peak-load power. At the peak
 load itself these become 1.6% (19.2 mV) and 56%. The drop is shared as 1.2%
 (14.4 mV) for the top, from the taps to the partitions' TopMetal1 pins, and
 0.4% (4.8 mV) for a partition, from the north ends of its TopMetal1 straps to
-its cells. The drops of the two levels add.
+its cells. The drops of the two levels add. The bus itself, fed evenly by the stubs
+over the 464 um between a tap and the midpoint to the next, drops about
+13 mA x 4.3 mohm/um x 464 um / 2 = 13 mV at the peak load, most of the top's
+share. Sign-off's analysis of the routed top, at 1.25 times the peak load,
+gave 5.1 mV at the worst partition feed and 6.4 mV composed with the
+partition's own 1.3 mV (run 20), because the partitions' straps and the
+Metal5 next to the taps share the bus's current.
 
 Port budgets. North streams have 2.9 ns of input delay, which leaves 4.04 ns
 of the 7.142 ns period for the input register's path. South streams have

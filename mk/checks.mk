@@ -136,7 +136,7 @@ case-ir-em-current:
 # Pads of an abstract that the grid analysis did not feed
 case-tap-currents:
 	$(call expect_failure,$@,python3 scripts/tap_currents.py --lef $(HANDOFF_CASES)/pads.lef --signoff $(CHECK_TOP) \
-		--report $(CASES)/tap_currents.txt,VDD pad 0 at x 451.82 carries no current)
+		--report $(CASES)/tap_currents.txt,VDD pads carry)
 
 # The partition's parasitics cut down to ten nets, at the slow corner
 case-port-timing-parasitics:

@@ -131,10 +131,122 @@ runs/reports/ keeps short excerpts of the sign-off reports.
      - 0
      - 181,520
      - SIGNOFF PASS
+   * - 12
+     - ec_band
+     - route
+     - 1,119 x 748
+     - +0.347
+     - 0
+     - +0.103
+     - 0
+     - 0
+     - n/a
+     - 5:1 outline, first SRAM arrangement; north window 400 um
+   * - 13
+     - lucerne_ec
+     - detailed route, stopped
+     - 4,638 x 930
+     - n/a
+     - n/a
+     - n/a
+     - 3.8% of die
+     - 87 to 102
+     - n/a
+     - north strip 151.2 um: logic row overflowed under the feeders' buses
+   * - 14
+     - ec_band
+     - route
+     - 1,119 x 733
+     - +0.453
+     - 0
+     - +0.091
+     - 0
+     - 0
+     - n/a
+     - north window 180 um
+   * - 15
+     - lucerne_ec
+     - route
+     - 4,638 x 930
+     - +0.337
+     - 0
+     - +0.094
+     - 1.5% of die
+     - 0
+     - n/a
+     - north strip 166.32 um, tap columns
+   * - 16
+     - both
+     - sign-off
+     - 4,638 x 930
+     - +0.330
+     - 0
+     - +0.098
+     - 0
+     - 0
+     - n/a
+     - FAIL: partition ir (supply points of the old straps); top levels, record
+   * - 17
+     - lucerne_ec
+     - IR and EM check
+     - 4,638 x 930
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Metal1 91.3%, Metal4 46.6%, Metal5 47.5%
+   * - 18
+     - lucerne_ec
+     - detailed route, stopped
+     - 4,638 x 930
+     - n/a
+     - n/a
+     - n/a
+     - 2.5% and 3.4% of die
+     - 170 and 1,350
+     - n/a
+     - more Metal5 in the lower half of the bus over the whole block
+   * - 19
+     - lucerne_ec
+     - route, IR and EM
+     - 4,638 x 930
+     - n/a
+     - n/a
+     - n/a
+     - 1.6% of die
+     - 0
+     - n/a
+     - rails cut into single-feed pieces: Metal1 89.5%
+   * - 20
+     - lucerne_ec
+     - route, IR and EM
+     - 4,638 x 930
+     - +0.265
+     - 0
+     - +0.080
+     - 2.0% of die
+     - 0
+     - n/a
+     - no rows within 150 um of a tap: Metal1 15.7%, Metal5 39.8%, PASS
+   * - 21
+     - both
+     - sign-off, recorded
+     - 4,638 x 930
+     - +0.439
+     - 0
+     - +0.069
+     - 2.0% of die
+     - 0
+     - 182,380 top, 230,380 partition
+     - SIGNOFF PASS at both levels; every project check passes
 
 Hold in runs 1 and 2 is before the clock tree, with ideal clocks, and is
-repaired in the tree stage. Runs 3 to 6 are the flow's or sign-off's own
-figures as named in the records.
+repaired in the tree stage. Runs 3 to 6 and 12 to 20 are the flow's or
+sign-off's own figures as named in the records. Runs 12 to 20 were made with
+8 threads in a scratch build folder, so their figures are not repeated
+exactly by a later build.
 
 1. Partition placement on the plan's outline
 --------------------------------------------
@@ -283,3 +395,167 @@ current partly through the Metal1 rails and an SRAM's own Metal4 pin. The
 next layout should widen the bus straps under and beside each tap, keeping
 the lower half thin for routing, and check the SRAM pin's share. This stays
 open in signoff/pending.
+
+12 to 15. The 5:1 outline
+-------------------------
+
+The chip floorplan asks for about 5:1 at the area frozen at RTL freeze, so
+flow/common/outline.tcl now derives the block's height from the area and
+the aspect and gives the partitions what is left of the width: 4,638.24 x
+929.88 um (4.99:1, 4.313 mm2) with partitions of 1,119.36 um. Their core of
+1,117 um no longer holds the state and power SRAMs side by side, so the
+SRAMs were arranged by what their read data feeds (doc/plan.rst, "Main sizes
+and margins"). The partition routed at once (run 12, +0.347 ns).
+
+The first top on this outline (run 13) kept the 151.2 um north strip. Its
+global route left 3.8% of the die over capacity, up to 245% in the logic
+row under band 0's delay-line SRAM, where the feeder's frame buses run east
+to the partition's 400 um north window::
+
+    [INFO GRT-9011] Tightest area (864.0, 892.8) (892.8, 921.6) um: 245% of
+    what detailed routing can fill; 3.8% of the die is above 100%.
+    [INFO DRT-0199]   Number of violations = 87.
+    [INFO DRT-0199]   Number of violations = 102.
+
+The detailed route did not converge and was stopped. The north strip was
+raised to 166.32 um (a 45 um logic row) and the partition's north window
+narrowed to 180 um, so the buses drop into it. The partition closed at
++0.453 ns (run 14) and the top's global route stayed at 1.5% of the die
+(run 15). One TopMetal1 min-width marker was left where a tap column's foot
+onto a partition pin was only 1.27 um wide; feet narrower than 4 um are no
+longer drawn, and the route closed with no marker.
+
+16 and 17. Sign-off and current density on the new layout
+---------------------------------------------------------
+
+The partition's sign-off failed only ir, because its supply points were
+still those of the old straps::
+
+    error drop/VDD: power.sources: ['TopMetal1', 1128.56, 615.92] lies on no wire of VDD
+
+With the points moved to the new straps' north ends, ``--only ir`` passed.
+The top passed 29 checks, with setup +0.330 ns, hold +0.098 ns and
+156.88 mW, and failed levels (the partition's failed report) and record.
+
+The tap columns took the tap current off the delay-line SRAMs' pins: the
+composed check gave Metal4 46.6% (84.6% before) and Metal5 47.5% (71.7%).
+The Metal1 rails next to the taps stayed over, at 91.3% (106.0%). A rail
+that joins the grid at two places beside the bus carries the bus's gradient,
+and since Metal1 has 0.76 times Metal5's conductance per um and half its
+limit, it runs at about 1.5 times the bus's share of its limit.
+
+18 to 20. The tap region
+------------------------
+
+Three changes were tried against the rails, each through the route and the
+composed check:
+
+================================================ ============ ============ ===============
+change                                           Metal1       Metal5       route
+================================================ ============ ============ ===============
+none (run 17)                                    91.3%        47.5%        0 markers
+lower half of the bus at 4 or 2 rows, whole      n/a          n/a          190% and 378%
+block (run 18)                                                             over SRAM 0,
+                                                                           stopped
+rails cut into pieces with one feed of each      89.5%        69.2%        0 markers
+net, 3,166 cuts (run 19)
+no rows within 150 um of a tap, Metal5 in every  15.7%        39.8%        0 markers
+row there (run 20)
+================================================ ============ ============ ===============
+
+More Metal5 over the whole bus takes the tracks that routes over the
+delay-line SRAMs need. The cut rails rejoined, because rows that lie one
+above the other share their rails, and a row cut by an SRAM's halo has
+other cuts than the row below it. Removing the rows next to the taps leaves
+no rail to share the bus's current, and the Metal5 added in their place
+lowers the bus's own density. The composed drop of run 20 is 6.39 mV (VDD)
+and 6.10 mV (VSS).
+
+Top clock tree
+--------------
+
+The top's tree reaches 4.6 mm of block from the west clk pin. The partitions'
+clk pins must lead the top's registers by the partitions' own insertion
+(0.92 ns at slow), so the registers can be no earlier than that plus the
+time to the farthest partition pin. The tree builder's own tree has 17 to 19
+levels. Its path to the east end showed buf_1 and buf_2 driving 300 um
+stretches and four levels of small buffers that only pad the arrival.
+Trees were built at the tree stage on the placements of runs 15 and 20,
+late arrival at slow in ns:
+
+======================================================= ============== ============== ========
+tree                                                    partition pins registers      levels
+======================================================= ============== ============== ========
+builder's own, run 15 placement                         1.90 to 1.95   2.92 to 3.07   17
+buffers of drive 4 to 16, root buf_16, run 15           1.54 to 1.61   2.48 to 2.67   13
+same, run 20 placement                                  2.59 to 2.64   3.52 to 3.69   21
+builder's own, run 20 placement                         1.87 to 1.91   2.82 to 2.98   19
+H-trunk of buf_16 every 300 um to band taps, local      2.36 to 2.46   3.22 to 4.18   9 + 16
+trees on the taps and the 51 gated nets
+same, buf_16 every 1,200 um                             1.75 to 1.85   2.61 to 3.57   9 + 9
+buf_16 trunk to the middle, builder's tree from there   2.08 to 2.15   3.02 to 3.18   20
+======================================================= ============== ============== ========
+
+The H-trunk reached every band tap through the same nine buffers in about
+1 ns, but the builder grows a tree behind a clock gate only on a net that is
+listed, and does not balance such trees against the rest, so registers behind
+the top's 51 gates came up to 1 ns later than the others. Larger buffers
+helped on one placement and cost 0.7 ns on the next. None of the planned
+trees beat the builder's own across placements, so the top keeps it.
+
+On the final layout (run 21) the tree and the paths across the partition
+pins compare with those of the earlier outline (run 10) as follows, from
+scripts/block_figures.py and from scripts/flat_timing.tcl, which now also
+reports the worst functional path through the partition pins (clock, reset,
+test and scan pins left out):
+
+================================================ =============== ===============
+figure                                           run 10          run 21
+================================================ =============== ===============
+outline                                          5,381 x 801 um  4,638 x 930 um
+top insertion delay at slow, ns                  2.99            2.94
+top skew at slow, ns                             0.364           0.272
+port skew at slow, ns                            0.191           0.136
+into the partitions, setup at slow, ns           +2.159          +1.630
+into the partitions, hold at fast, ns            +0.342          +0.319
+out of the partitions, setup at slow, ns         +2.659          +1.841
+out of the partitions, hold at fast, ns          +0.220          +0.167
+================================================ =============== ===============
+
+The worst path into the partitions is the BIST data broadcast from the
+strip's stage register to a partition's pin register, and the worst path
+out of them the result handshake into an output stage's clock gate. Both
+keep more than 1.6 ns of setup slack at 7.142 ns.
+
+21. Sign-off of the final layout, recorded
+------------------------------------------
+
+The whole flow was rebuilt into an empty build folder with 8 threads, from
+synthesis to GDS at both levels, and each level's sign-off run with
+``--record`` (runs/reports/ec_band_signoff_4.txt,
+runs/reports/lucerne_ec_signoff_5.txt)::
+
+    SIGNOFF PASS ec_band: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS lucerne_ec: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+=============================== ============ ============
+figure                          ec_band      lucerne_ec
+=============================== ============ ============
+setup slack at slow, ns         +0.439       +0.439
+hold slack at fast, ns          +0.092       +0.069
+power on the workload, mW       37.49        156.85
+cell area, um2                  230,380      182,380
+synthesized cells               16,641       4,359
+=============================== ============ ============
+
+The project's checks on the same layout all passed: flat timing in every mode
+and corner (setup +0.437 ns, hold +0.069 ns, runs/reports/flat_timing.txt),
+the composed IR drop and current density (6.33 mV VDD and 6.05 mV VSS at 1.25
+times the peak load, the worst supply segment at 46.4% of its DC limit in a
+delay-line SRAM's Metal4 pin, runs/reports/ir_em.txt), the block figures
+(4.99:1, 4.313 mm2, 53.4% flat, runs/reports/block_figures.txt), the scan
+shift through all eight chains of 679 to 680 flops, the four-state run after
+reset on the RTL and the final netlists, and memory BIST on the final
+netlists with a clean run (ffff), a stuck bit (fbff) and a port B write fault
+(feff) (runs/reports/netlist_checks.txt). The hand-off collection found all
+13 views of the partition and 22 of the top.

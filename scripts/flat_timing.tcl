@@ -163,6 +163,31 @@ foreach check {setup hold} side {max min} {
 report_checks -path_delay max -group_path_count 5 -sort_by_slack -digits 3 > $::env(PATHS)
 report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 3 >> $::env(PATHS)
 
+# Paths across the partition pins, into the partitions and out of them
+# Clock, reset, test and scan pins are left out, so these are the data paths
+# of functional use.
+set across [open $::env(PATHS) a]
+foreach direction {input output} name {"into the partitions" "out of the partitions"} {
+    set pins {}
+    foreach copy $copies {
+        foreach pin [get_pins $copy/* -filter "direction == $direction"] {
+            if {![regexp {^(clk|rst_n|scan_en|test_mode|scan_in.*|scan_out.*)$} [get_name $pin]]} {
+                lappend pins $pin
+            }
+        }
+    }
+    foreach check {setup hold} side {max min} {
+        set path [lindex [find_timing_paths -through $pins -path_delay $side -sort_by_slack] 0]
+        if {$path eq ""} {
+            puts $across [format "across  %-22s %-5s  no timed path" $name $check]
+            continue
+        }
+        puts $across [format "across  %-22s %-5s %8.3f  %s to %s" $name $check [get_property $path slack] \
+            [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
+}
+close $across
+
 set stream [open $::env(REPORT) w]
 puts $stream "$line  [expr {$failed ? "FAIL" : "PASS"}]"
 close $stream

@@ -8,10 +8,10 @@ MACRO lucerne_ec
     USE POWER ;
     PORT
       LAYER TopMetal1 ;
-        RECT  451.82 870 461.82 929.32 ;
-        RECT  1379.47 870 1389.47 929.32 ;
-        RECT  2307.12 870 2317.12 929.32 ;
-        RECT  3234.77 870 3244.77 929.32 ;
+        RECT  452.82 870 462.82 929.32 ;
+        RECT  1380.47 870 1390.47 929.32 ;
+        RECT  2308.12 870 2318.12 929.32 ;
+        RECT  3235.77 870 3245.77 929.32 ;
     END
   END VDD
   PIN VSS
@@ -19,11 +19,11 @@ MACRO lucerne_ec
     USE GROUND ;
     PORT
       LAYER TopMetal1 ;
-        RECT  463.82 870 473.82 929.32 ;
-        RECT  1391.47 870 1401.47 929.32 ;
-        RECT  2319.12 870 2329.12 929.32 ;
-        RECT  3246.77 870 3256.77 929.32 ;
-        RECT  4174.42 870 4184.42 929.32 ;
+        RECT  464.82 870 474.82 929.32 ;
+        RECT  1392.47 870 1402.47 929.32 ;
+        RECT  2320.12 870 2330.12 929.32 ;
+        RECT  3247.77 870 3257.77 929.32 ;
+        RECT  4175.42 870 4185.42 929.32 ;
     END
   END VSS
   OBS
