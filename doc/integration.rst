@@ -8,11 +8,8 @@ netlist. Its ports, registers, TAP and resets are specified in
 doc/interface.rst and are not repeated here.
 
 Every figure names the run that made it (runs/README.rst). Unless a figure
-says otherwise it comes from the layouts of run 7 (partition sign-off 3) and
-run 10 (top sign-off 4), whose outline is 5,381.28 x 801.36 um. The outline in
-flow/common/outline.tcl has since been changed to about 5:1, so the sizes,
-positions and currents below hold for that layout only, until the new one is
-signed off.
+says otherwise it comes from run 21, the recorded sign-off of the final
+layout, in which both levels gave SIGNOFF PASS and every project check passed.
 
 Hand-off views
 --------------
@@ -24,7 +21,8 @@ final DEF differs from the layout that sign-off extracted, when the abstract
 does not match the final DEF, or when the pin order does not match the
 layout. The SPEF, IR and EM views come from ``make signoff``, which must
 have run on the same layouts. ``make handoff-collect`` does the collection
-alone.
+alone. At run 21 it collected all 13 views of the partition and 22 of the
+top, and both manifests end in PASS.
 
 ============== ============================== =====================================
 view           file                           made by
@@ -37,12 +35,14 @@ netlist        ``lucerne_ec.v``               the final stage
 SPEF           ``lucerne_ec_<corner>.spef``   sign-off's extraction, one a corner
 SDC            ``lucerne_ec_<mode>.sdc`` and  constraints/, one file a mode
                ``lucerne_ec.sdc``
-pin order      ``pin_order.csv`` and          flow/lucerne_ec/pin_order.csv, and
-               ``pins.csv``                   the placed coordinates
+pin order      ``pin_order.csv``,             flow/lucerne_ec/pin_order.csv, the
+               ``pins.csv`` and               placed coordinates, and the check of
+               ``pin_order.rpt``              the final DEF against both
 IR and EM      ``ir_map.png``, ``em_map.png`` scripts/ir_em.py on both sign-off
                and ``ir_em.txt``              runs
 tap currents   ``tap_currents.txt``           scripts/tap_currents.py
-port timing    ``port_timing.txt``            scripts/port_timing.tcl
+port timing    ``port_timing.txt`` and        scripts/port_timing.tcl
+               ``port_timing.rst``
 ============== ============================== =====================================
 
 The corners are slow (1.08 V, 125 C), typ (1.2 V, 25 C) and fast (1.32 V,
@@ -59,18 +59,19 @@ budgets its own reference pin, or take the budgets from the Liberty model.
 Outline and pins
 ----------------
 
-The block is 5,381.28 x 801.36 um (run 10), with the long axis east-west. The
-four partitions stand in a row, ``u_band0`` at the west end, with 20.16 um
-channels between them. The west region, 100.32 um wide, holds the TAP, the
-BIST controller, the decoder and the reset entry. The north strip (151.20 um)
-holds the four delay-line SRAMs over a row of logic, and the south strip
-(30.24 um) the output stages.
+The block is 4,638.24 x 929.88 um (4.99:1, 4.313 mm2), with the long axis
+east-west. The four partitions, 1,119.36 x 733.32 um each, stand in a row,
+``u_band0`` at the west end, with 20.16 um channels between them. The west
+region, 100.32 um wide, holds the TAP, the BIST controller, the decoder and
+the reset entry. The north strip (166.32 um) holds the four delay-line SRAMs
+over a 45 um row of logic, and the south strip (30.24 um) the output stages.
 
 ========= ============ ========================================================
 edge      layer        pins
 ========= ============ ========================================================
 north     Metal4       the eight input streams, rx0, tx0, rx1, tx1, rx2, tx2,
-                       rx3, tx3, west to east, each above its partition
+                       rx3, tx3, west to east, the rx stream west and the tx
+                       stream east of their band's delay-line SRAM
 south     Metal4       out0 to out3, west to east, each below its partition
 west      Metal3       clk, rst_n, the TAP and the scan ports
 ========= ============ ========================================================
@@ -80,7 +81,8 @@ The north and south pins are 0.4 x 1.0 um at a 2.88 um pitch, the west pins
 edge and group in the order along the edge, and it is the order in which the
 channelizer must deliver its streams. ``pins.csv`` gives each pin's centre.
 ``make check-pin-order`` holds the final DEF to ``pin_order.csv``, edge by
-edge, and to the outline. Run 10's pins are in the listed order.
+edge, and to the outline. Run 21's 442 pins (276 north, 140 south and 26
+west) are in the listed order.
 
 Layers
 ------
@@ -91,13 +93,15 @@ layer             inside the block                             to the chip
 Metal1 to Metal5  cells, signals and the grid, with partition  obstructed over
                   signals up to Metal5                         the whole block
 TopMetal1         partition supply straps, top straps and tap  obstructed, except
-                  pads, and top signals over the strips        the ten tap pads
+                  pads, and top signals over the strips and    the ten tap pads
+                  the west region
 TopMetal2         nothing                                      free
 ================= ============================================ ==================
 
 The abstract obstructs Metal1 to TopMetal1 over the whole outline, so the
-chip can route over the block on TopMetal2 alone. At run 10 the top used
-9,950 um of TopMetal1 for signals and none of TopMetal2.
+chip can route over the block on TopMetal2 alone. At run 21 the top used
+8,368 um of TopMetal1 for signals, on 176 nets, and none of TopMetal2
+(measured on the final DEF).
 
 Supply taps
 -----------
@@ -105,38 +109,38 @@ Supply taps
 The block's only supply pins are ten TopMetal1 pads in the north strip, a
 VDD pad just west and a VSS pad just east of x = (2i+1) W/10 for i = 0 to 4,
 where W is the block width. Each pad is 10 um wide, 2 um from its partner,
-and runs from y = 741.44 to 800.80 um (run 10). The chip's TopMetal2 straps
+and runs from y = 869.96 to 929.32 um (run 21). The chip's TopMetal2 straps
 must land on all ten. Nothing else feeds the block.
 
-The current of each pad below comes from the top's grid analysis at run 10,
-summed over the segments that leave the pad (``make tap-currents``). Peak
-load is the testbench's sustained run, 154.6 mW at 1.2 V, so 128.8 mA a
-rail. The pads do not share the load evenly, because the east and west pads
-also feed the ends of the block.
+The x positions below are those of the abstract. The current of each pad
+comes from the top's grid analysis, summed over the segments that leave the
+pad (``make tap-currents``). Peak load is the testbench's sustained run,
+156.85 mW at 1.2 V, so 130.7 mA a rail. The pads do not share the load
+evenly, because the east and west pads also feed the ends of the block.
 
-===== ===================== ============ ============
-pad   x (um)                peak (mA)    1.25 x (mA)
-===== ===================== ============ ============
-VDD0  527.13 to 537.13      27.4         34.3
-VDD1  1,603.39 to 1,613.39  24.5         30.7
-VDD2  2,679.64 to 2,689.64  19.8         24.7
-VDD3  3,755.90 to 3,765.90  25.8         32.2
-VDD4  4,832.15 to 4,842.15  31.3         39.2
-VSS0  539.13 to 549.13      29.7         37.2
-VSS1  1,615.39 to 1,625.39  23.0         28.8
-VSS2  2,691.64 to 2,701.64  19.7         24.6
-VSS3  3,767.90 to 3,777.90  23.8         29.7
-VSS4  4,844.15 to 4,854.15  32.7         40.8
-===== ===================== ============ ============
+===== ======================= ============ ============
+pad   x (um)                  peak (mA)    1.25 x (mA)
+===== ======================= ============ ============
+VDD0  452.825 to 462.825      29.73        37.17
+VDD1  1,380.470 to 1,390.470  23.23        29.04
+VDD2  2,308.120 to 2,318.120  21.94        27.43
+VDD3  3,235.770 to 3,245.770  25.53        31.91
+VDD4  4,163.415 to 4,173.415  30.26        37.83
+VSS0  464.825 to 474.825      30.07        37.59
+VSS1  1,392.470 to 1,402.470  21.93        27.42
+VSS2  2,320.120 to 2,330.120  23.25        29.06
+VSS3  3,247.770 to 3,257.770  24.01        30.01
+VSS4  4,175.415 to 4,185.415  31.45        39.31
+===== ======================= ============ ============
 
 The block keeps the specification's 24 mV of static drop a rail, at 1.25
-times peak load, for itself, from the pads inward. It used 7.27 mV on VDD
-and 8.23 mV on VSS (scripts/ir_em.py on runs 7 and 10). The chip's TopMetal2
-and its vias onto the pads must stay within the chip's own share. Note that
-the block is not signed off for current density. Next to the taps a Metal1
-rail carries 106% of its DC limit, a delay-line SRAM's Metal4 supply pin
-84.6% and the Metal5 bus 71.7%, against 70% allowed (signoff/pending, row
-``ir_em``).
+times peak load, for itself, from the pads inward. It used 6.33 mV on VDD
+and 6.05 mV on VSS, the top's grid and a partition's own drop composed
+(scripts/ir_em.py, run 21). The chip's TopMetal2 and its vias onto the pads
+must stay within the chip's own share. At the same load every supply wire
+and via of both levels stays under 70% of its DC limit. The worst is a
+Metal4 supply pin of band 3's delay-line SRAM, next to pads VDD4 and VSS4, at
+46.4%, and the Metal5 bus reaches 39.6%.
 
 Clocks and port budgets
 -----------------------
@@ -145,15 +149,18 @@ Clocks and port budgets
 clock     frequency    insertion delay, slow / typ  skew      port skew
                        / fast (ns)
 ========= ============ ============================ ========= ==========
-clk       140 MHz      2.99 / 1.92 / 1.29           0.364     0.191
-tck       20 MHz       0.51 / 0.32 / 0.21
+clk       140 MHz      2.938 / 1.893 / 1.288        0.272     0.136
+tck       20 MHz       0.615 / 0.387 / 0.259                  0.016
 ========= ============ ============================ ========= ==========
 
 The insertion delay is the mean arrival at the top's registers from the clk
-or tck pin, as sign-off measured it at run 10. A partition's own tree adds
-1.00 / 0.63 / 0.41 ns behind its clk pin (run 7), and the top's tree balances
-the partitions' registers against its own. clk is 25 MHz in scan shift.
-Setup uncertainty is 200 ps and hold uncertainty 50 ps on both clocks.
+or tck pin, as sign-off measured it at run 21. Skew and port skew are the
+worst that sign-off reported at the slow corner. Sign-off gives the tree's
+skew for clk only. A partition's own tree adds 0.989 / 0.621 / 0.411 ns
+behind its clk pin, with 0.114 ns of skew and 0.082 ns of port skew at slow,
+and the top's tree balances the partitions' registers against its own. clk
+is 25 MHz in scan shift. Setup uncertainty is 200 ps and hold uncertainty
+50 ps on both clocks.
 
 Every stream input has 2.9 ns of input delay and every stream output 3.2 ns
 of output delay, tready included. Both count from the mean clock arrival at
@@ -165,7 +172,7 @@ clock.
 
 The Liberty model was compared with flat timing of the routed layout, with
 the same clock, drivers and loads in both, a zero budget at every stream port
-and 5% derates on the flat netlists (``make port-timing`` on runs 7 and 10).
+and 5% derates on the flat netlists (``make port-timing``, run 21).
 Setup is how long before a clk edge at the pin the data must be at its pin,
 so a negative figure means that it may come after the edge. Clock to output
 is from the edge at the clk pin.
@@ -173,30 +180,31 @@ is from the edge at the clk pin.
 ============ ====== =============== ========== ========= ===============
 port group   corner figure          model (ns) flat (ns) difference (ns)
 ============ ====== =============== ========== ========= ===============
-rx inputs    slow   setup           -0.207     -0.365    -0.158
-rx inputs    typ    setup           -0.267     -0.285    -0.018
-rx inputs    fast   setup           -0.259     -0.200    +0.059
-tx inputs    slow   setup           0.266      0.137     -0.129
-tx inputs    typ    setup           0.004      -0.020    -0.024
-tx inputs    fast   setup           -0.109     -0.069    +0.040
-out tready   slow   setup           0.065      -0.016    -0.081
-out tready   typ    setup           -0.077     -0.110    -0.033
-out tready   fast   setup           -0.176     -0.175    +0.001
-out outputs  slow   clock to output 4.708      5.004     +0.296
-out outputs  typ    clock to output 3.084      3.143     +0.059
-out outputs  fast   clock to output 2.138      2.083     -0.055
-rx/tx tready slow   clock to output 4.229      4.495     +0.266
-rx/tx tready typ    clock to output 2.807      2.838     +0.031
-rx/tx tready fast   clock to output 1.971      1.890     -0.081
+rx inputs    slow   setup           0.017      -0.077    -0.094
+rx inputs    typ    setup           -0.118     -0.181    -0.063
+rx inputs    fast   setup           -0.188     -0.218    -0.030
+tx inputs    slow   setup           0.472      0.479     +0.007
+tx inputs    typ    setup           0.164      0.124     -0.040
+tx inputs    fast   setup           -0.014     -0.056    -0.042
+out tready   slow   setup           0.379      0.315     -0.064
+out tready   typ    setup           0.123      0.090     -0.033
+out tready   fast   setup           -0.038     -0.039    -0.001
+out outputs  slow   clock to output 4.281      4.589     +0.308
+out outputs  typ    clock to output 2.810      2.880     +0.070
+out outputs  fast   clock to output 1.974      1.917     -0.057
+rx/tx tready slow   clock to output 4.356      4.673     +0.317
+rx/tx tready typ    clock to output 2.891      2.925     +0.034
+rx/tx tready fast   clock to output 2.021      1.938     -0.083
 ============ ====== =============== ========== ========= ===============
 
-The model is pessimistic on setup at the slow corner, and optimistic on
-clock to output by up to 0.30 ns there. Chip timing with the model should
-therefore keep 0.3 ns in hand on the out and tready outputs at the slow
-corner, or time those paths with the netlist and SPEF. For example, at slow
-out0_tuser leaves 5.00 ns after the edge at the clk pin in flat timing. That
-is 2.01 ns after the mean arrival of 2.99 ns, well inside the 3.94 ns that
-the 3.2 ns output budget leaves the block.
+The model is pessimistic on setup, except at the tx inputs at slow, where
+flat timing asks for 0.007 ns more. It is optimistic on clock to output at
+slow by up to 0.32 ns. Chip timing with the model should therefore keep
+0.32 ns in hand on the out and tready outputs at the slow corner, and 0.01 ns
+on the tx inputs, or time those paths with the netlist and SPEF. For example,
+at slow tx2_tready leaves 4.673 ns after the edge at the clk pin in flat
+timing. That is 1.735 ns after the mean arrival of 2.938 ns, well inside the
+3.94 ns that the 3.2 ns output budget leaves the block.
 
 Modes
 -----
@@ -225,8 +233,9 @@ run, release trst_n away from a rising tck edge, and then release rst_n. The
 two resets are independent, and either may come first. Their minimum lengths
 and what each does alone are given in doc/interface.rst, "Resets". After
 rst_n rises the block clears its 16 SRAMs and then raises every rx and tx
-tready. On the final netlists every tready was high from the 262nd clk edge
-after the release (four-state run, runs/reports/netlist_checks.txt).
+tready. Every tready was high from the 262nd clk edge after the release,
+in four-state runs on the RTL and on run 21's netlists
+(runs/reports/netlist_checks.txt).
 
 Memory BIST through the TAP
 ---------------------------
@@ -244,20 +253,23 @@ BIST". A tester sequence looks like this:
    names the failing SRAM, numbered as in doc/interface.rst.
 5. To run again, shift a 0 and then a 1 into BISTCTRL.
 
-The functional streams stall during a run. On run 10's netlists a clean run
-read done after 22.4 us and 14 polls with all pass bits set, and a stuck bit
-in band 2's DFT state SRAM cleared exactly pass bit 10
-(runs/reports/netlist_checks.txt). Those netlists predate the port B March,
-so a run on the next layout takes longer (doc/interface.rst, "Memory BIST").
+The functional streams stall during a run, which includes the port B March
+and takes 5,456 clk cycles (39.0 us) from an idle start (doc/interface.rst,
+"Memory BIST"). On run 21's netlists a clean run read done after 41.6 us and
+26 polls with all pass bits set. Each poll takes 1.6 us of tck, so done was
+read within one poll of the end of the run. A stuck bit in band 2's DFT state
+SRAM cleared pass bit 10 alone, and a port B write fault in band 1's weight
+SRAM cleared pass bit 8 alone (runs/reports/netlist_checks.txt).
 
 Scan
 ----
 
-The block has eight chains from ``scan_in[i]`` to ``scan_out[i]``, 678 flops
-each and 5,424 in all (run 10). Top chain i runs through a share of the top's
-registers, one lockup latch, and then through chains 2(i%2) and 2(i%2)+1 of
-partition u_band(i/2). The lockup latch is open while clk is low. The shift
-check clocked a pattern through all eight chains at 25 MHz
+The block has eight chains from ``scan_in[i]`` to ``scan_out[i]``, of 679
+flops each except chain 0 with 680, and 5,433 in all (run 21). Each partition
+holds 920 scan flops in four chains. Top chain i runs through a share of the
+top's registers, one lockup latch, and then through chains 2(i%2) and
+2(i%2)+1 of partition u_band(i/2). The lockup latch is open while clk is low.
+The shift check clocked a pattern through all eight chains at 25 MHz
 (runs/reports/netlist_checks.txt). The TAP's registers, on tck, are not on
 the chains. In functional use scan_out is not defined.
 
@@ -267,15 +279,17 @@ Power
 ====== ========================= ===================================
 mode   power                     source
 ====== ========================= ===================================
-func   154.6 mW, of which each   sign-off's power check on the
-       partition takes 36.95 mW  sustained run, typical corner
-                                 (runs 7 and 10)
+func   156.85 mW, of which each  sign-off's power check on the
+       partition takes 37.49 mW  sustained run, typical corner
+                                 (run 21)
 mbist  not measured
 shift  not measured
 ====== ========================= ===================================
 
-The four partitions take 147.8 mW of the 154.6 mW. Within a partition the
-three SRAMs take 19.9 mW of the 36.95 mW.
+Only the functional mode was measured, on the testbench's sustained workload.
+The four partitions take 149.97 mW of the 156.85 mW. Within a partition the
+three SRAMs take 20.11 mW of the 37.49 mW. The activity comes from a
+simulation without cell delays, so glitch power is left out.
 
 Not checked
 -----------
@@ -283,12 +297,10 @@ Not checked
 - Power in mbist and shift.
 - Capture patterns. No ATPG was run, so only the shift through the chains is
   checked.
-- Current density next to the taps, which misses its limit (see Supply taps).
 - Hold figures of the Liberty model against flat timing. Only setup and clock
   to output were compared.
 - The Liberty model is written from the flow's one extraction at every
   corner, not from sign-off's extraction of that corner.
-- The layouts of runs 7 and 10 do not yet hold the port B BIST March.
 - The chip's TopMetal2 straps and their vias onto the pads.
 
 Estimates
@@ -297,9 +309,11 @@ Estimates
 These figures rest on an abstract rather than on the flat netlists and are
 estimates:
 
-- The top's sign-off timing at run 10 used each partition's Liberty view.
-  Flat timing of both levels confirms it (setup +0.379 ns, hold +0.077 ns,
+- The top's sign-off timing at run 21 used each partition's Liberty view.
+  Flat timing of both levels confirms it (setup +0.437 ns, hold +0.069 ns,
   runs/reports/flat_timing.txt).
+- The top's power, which counts each partition at the 37.49 mW of its own
+  run rather than from the top's activity.
 - The tap currents and the top's share of the drop, since each partition
   enters the top's grid analysis as a load at its pins, scaled from its own
   run. The partition's own drop is from its flat analysis.

@@ -305,10 +305,11 @@ a partition strap of the column's net lies under the column by at least 4 um,
 a foot joins them directly. Otherwise the column's current reaches the
 partition through the bus and the nearest stubs. The column carries
 3.3 mA/um against 10.5 allowed, and a TopVia1 cut about 0.2 mA against 0.98.
-The delay-line SRAMs keep at least 20 um clear of the columns, so no tap
-current takes an SRAM's own Metal4 pins as a path, as it did on the earlier
-outline (84.6% of the DC limit). All shares here are of the DC limit, whose
-70% is the target.
+The delay-line SRAMs keep at least 20 um clear of the columns, so far less
+of the tap current takes an SRAM's own Metal4 pins as a path than on the
+earlier outline. The worst such pin reached 84.6% of the DC limit there, and
+46.4% on the final layout, in band 3's SRAM 20 um from tap 4's columns. All
+shares here are of the DC limit, whose 70% is the target.
 
 Along the bus the current density is set by its Metal5: 16.5 mA over nine
 straps of 2.66 um a net is 0.69 mA/um, 35% of the limit if shared evenly.

@@ -241,6 +241,17 @@ runs/reports/ keeps short excerpts of the sign-off reports.
      - 0
      - 182,380 top, 230,380 partition
      - SIGNOFF PASS at both levels; every project check passes
+   * - 22
+     - both
+     - make signoff, clean checkout
+     - 4,638 x 930
+     - +0.439
+     - 0
+     - +0.069
+     - 2.0% of die
+     - 0
+     - 182,380 top, 230,380 partition
+     - SIGNOFF PASS at both levels, 10 of 10 steps; figures equal to run 21
 
 Hold in runs 1 and 2 is before the clock tree, with ideal clocks, and is
 repaired in the tree stage. Runs 3 to 6 and 12 to 20 are the flow's or
@@ -559,3 +570,23 @@ reset on the RTL and the final netlists, and memory BIST on the final
 netlists with a clean run (ffff), a stuck bit (fbff) and a port B write fault
 (feff) (runs/reports/netlist_checks.txt). The hand-off collection found all
 13 views of the partition and 22 of the top.
+
+22. make signoff from a clean checkout
+-------------------------------------
+
+Commit 61b5460 was cloned into a new folder with an empty build folder, and
+``make signoff`` rebuilt both levels from synthesis to GDS with 8 threads,
+ran sign-off on each level and then the project's checks. It took
+17 minutes (04:25 to 04:42 UTC on 2026-12-23), and every step passed
+(runs/reports/make_signoff_22.txt)::
+
+    SIGNOFF PASS ec_band: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS lucerne_ec: 30 passed; not applicable: lock, frozen, rebuilt, faults
+    10 passed, 0 failed
+
+Both sign-offs compared their figures with those that run 21 recorded, and
+every one matched (record, 17 and 18 items), so the build repeats exactly at
+8 threads. lock is not applicable there, because a clean checkout has no copy
+of the specification's locked limits beside it. ``make views`` then
+collected the hand-off views of both levels (13 of the partition, 22 of the
+top) and passed its checks.
