@@ -252,6 +252,17 @@ runs/reports/ keeps short excerpts of the sign-off reports.
      - 0
      - 182,380 top, 230,380 partition
      - SIGNOFF PASS at both levels, 10 of 10 steps; figures equal to run 21
+   * - 23
+     - both
+     - sign-off --release
+     - 4,638 x 930
+     - +0.439
+     - 0
+     - +0.069
+     - n/a
+     - 0
+     - n/a
+     - SIGNOFF PASS at both levels under the release bars
 
 Hold in runs 1 and 2 is before the clock tree, with ideal clocks, and is
 repaired in the tree stage. Runs 3 to 6 and 12 to 20 are the flow's or
@@ -590,3 +601,19 @@ every one matched (record, 17 and 18 items), so the build repeats exactly at
 of the specification's locked limits beside it. ``make views`` then
 collected the hand-off views of both levels (13 of the partition, 22 of the
 top) and passed its checks.
+
+23. Sign-off under the release bars
+-----------------------------------
+
+On run 22's build, ``signoff run --release`` of each level, each into its own
+folder, passed (runs/reports/ec_band_release.txt,
+runs/reports/lucerne_ec_release.txt)::
+
+    SIGNOFF PASS ec_band: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS lucerne_ec: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+Under these bars the partition's own bench does not count, and the
+partition's mutants left two survivors of the control draw (the second
+synchronizer stage never reset, the e8 clear), both equivalent at the ports
+and both within the bars. The top's survivors are the three that README.rst
+lists.
