@@ -28,6 +28,24 @@ read_sdc constraints/lucerne_ec_func.sdc
 rename set_driving_cell {}
 rename set_driving_cell_for_signoff set_driving_cell
 set_propagated_clock [all_clocks]
-read_spef $results/final.spef
+
+# Parasitics of the corner
+# The flow's extraction rules are nominal only. Sign-off takes the slow and
+# fast corners' wires as the nominal capacitance times 1.12 and 0.88, so the
+# view reads a copy of the nominal SPEF with its capacitance unit scaled the
+# same way. Read at nominal, the slow view was up to 0.32 ns optimistic on
+# clock to output against flat timing.
+set capacitance_scale [dict get {slow 1.12 typ 1 fast 0.88} $corner]
+set spef [open $results/final.spef]
+set text [read $spef]
+close $spef
+if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $capacitance_scale PF" text]} {
+    error "final.spef has no *C_UNIT 1 PF line"
+}
+file mkdir $results/views/parasitics
+set spef [open $results/views/parasitics/$corner.spef w]
+puts -nonewline $spef $text
+close $spef
+read_spef $results/views/parasitics/$corner.spef
 
 write_timing_model -library_name lucerne_ec_$cells -cell_name lucerne_ec $results/views/lucerne_ec_$corner.lib
