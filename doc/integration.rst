@@ -10,6 +10,9 @@ doc/interface.rst and are not repeated here.
 Every figure names the run that made it (runs/README.rst). Unless a figure
 says otherwise it comes from run 21, the recorded sign-off of the final
 layout, in which both levels gave SIGNOFF PASS and every project check passed.
+Runs 22 and 24, ``make signoff`` from clean checkouts, rebuilt the same layout
+and repeated every sign-off figure. Run 24 is that of release 1.0, and its
+timing views are those described below.
 
 Hand-off views
 --------------
@@ -172,7 +175,7 @@ clock.
 
 The Liberty model was compared with flat timing of the routed layout, with
 the same clock, drivers and loads in both, a zero budget at every stream port
-and 5% derates on the flat netlists (``make port-timing``, run 21).
+and 5% derates on the flat netlists (``make port-timing``, run 24).
 Setup is how long before a clk edge at the pin the data must be at its pin,
 so a negative figure means that it may come after the edge. Clock to output
 is from the edge at the clk pin.
@@ -180,31 +183,38 @@ is from the edge at the clk pin.
 ============ ====== =============== ========== ========= ===============
 port group   corner figure          model (ns) flat (ns) difference (ns)
 ============ ====== =============== ========== ========= ===============
-rx inputs    slow   setup           0.017      -0.077    -0.094
+rx inputs    slow   setup           0.026      -0.077    -0.103
 rx inputs    typ    setup           -0.118     -0.181    -0.063
-rx inputs    fast   setup           -0.188     -0.218    -0.030
-tx inputs    slow   setup           0.472      0.479     +0.007
+rx inputs    fast   setup           -0.180     -0.218    -0.038
+tx inputs    slow   setup           0.546      0.479     -0.067
 tx inputs    typ    setup           0.164      0.124     -0.040
-tx inputs    fast   setup           -0.014     -0.056    -0.042
-out tready   slow   setup           0.379      0.315     -0.064
+tx inputs    fast   setup           -0.030     -0.056    -0.026
+out tready   slow   setup           0.361      0.315     -0.046
 out tready   typ    setup           0.123      0.090     -0.033
-out tready   fast   setup           -0.038     -0.039    -0.001
-out outputs  slow   clock to output 4.281      4.589     +0.308
+out tready   fast   setup           -0.017     -0.039    -0.022
+out outputs  slow   clock to output 4.483      4.589     +0.106
 out outputs  typ    clock to output 2.810      2.880     +0.070
-out outputs  fast   clock to output 1.974      1.917     -0.057
-rx/tx tready slow   clock to output 4.356      4.673     +0.317
+out outputs  fast   clock to output 1.878      1.917     +0.039
+rx/tx tready slow   clock to output 4.602      4.673     +0.071
 rx/tx tready typ    clock to output 2.891      2.925     +0.034
-rx/tx tready fast   clock to output 2.021      1.938     -0.083
+rx/tx tready fast   clock to output 1.907      1.938     +0.031
 ============ ====== =============== ========== ========= ===============
 
-The model is pessimistic on setup, except at the tx inputs at slow, where
-flat timing asks for 0.007 ns more. It is optimistic on clock to output at
-slow by up to 0.32 ns. Chip timing with the model should therefore keep
-0.32 ns in hand on the out and tready outputs at the slow corner, and 0.01 ns
-on the tx inputs, or time those paths with the netlist and SPEF. For example,
-at slow tx2_tready leaves 4.673 ns after the edge at the clk pin in flat
-timing. That is 1.735 ns after the mean arrival of 2.938 ns, well inside the
-3.94 ns that the 3.2 ns output budget leaves the block.
+The model is pessimistic on setup at every corner, by up to 0.10 ns. It is
+optimistic on clock to output by up to 0.11 ns (the out data at slow) and
+0.07 ns (tready). Chip timing with the model should therefore keep 0.11 ns
+in hand on the out and tready outputs, or time those paths with the netlist
+and SPEF. For example, at slow tx2_tready leaves 4.673 ns after the edge at
+the clk pin in flat timing. That is 1.735 ns after the mean arrival of
+2.938 ns, well inside the 3.94 ns that the 3.2 ns output budget leaves the
+block.
+
+The views are written from the flow's own extraction, whose rules are
+nominal. Each view reads it with its capacitance scaled as sign-off takes the
+corners, by 1.12 at slow and 0.88 at fast. Read at nominal, as in run 21, the
+slow view was 0.32 ns optimistic on tready and 0.31 ns on the out data. The
+partition's views are still read at nominal, which matters little to the
+chip, because the chip sees the partitions only through the top.
 
 Modes
 -----

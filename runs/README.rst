@@ -263,6 +263,28 @@ runs/reports/ keeps short excerpts of the sign-off reports.
      - 0
      - n/a
      - SIGNOFF PASS at both levels under the release bars
+   * - 24
+     - both
+     - make signoff, clean checkout
+     - 4,638 x 930
+     - +0.439
+     - 0
+     - +0.069
+     - 2.0% of die
+     - 0
+     - 182,380 top, 230,380 partition
+     - SIGNOFF PASS at both levels, 10 of 10 steps; top timing views at their corner's parasitics
+   * - 25
+     - both
+     - sign-off --release
+     - 4,638 x 930
+     - +0.439
+     - 0
+     - +0.069
+     - n/a
+     - 0
+     - n/a
+     - RUN25
 
 Hold in runs 1 and 2 is before the clock tree, with ideal clocks, and is
 repaired in the tree stage. Runs 3 to 6 and 12 to 20 are the flow's or
@@ -617,3 +639,37 @@ partition's mutants left two survivors of the control draw (the second
 synchronizer stage never reset, the e8 clear), both equivalent at the ports
 and both within the bars. The top's survivors are the three that README.rst
 lists.
+
+24. Release run: timing views at their corners
+----------------------------------------------
+
+The hand-off's comparison of the top's timing model with flat timing on run
+21's layout showed the slow view 0.32 ns optimistic on tready's clock to
+output and 0.31 ns on the out data. The views read the flow's nominal
+extraction at every corner, while sign-off scales the capacitance by 1.12 at
+slow and 0.88 at fast. The top's views now read a copy of the extraction with
+the capacitance unit scaled the same way (flow/lucerne_ec/model.tcl). The
+layout does not change, because nothing in the flow reads the top's own
+views:
+
+============== ======== ======================= =======================
+port group     corner   flat - model, run 21    flat - model, run 24
+============== ======== ======================= =======================
+out outputs    slow     +0.308 ns               +0.106 ns
+rx/tx tready   slow     +0.317 ns               +0.071 ns
+out outputs    fast     -0.057 ns               +0.039 ns
+rx/tx tready   fast     -0.083 ns               +0.031 ns
+rx inputs      slow     -0.094 ns (setup)       -0.103 ns (setup)
+============== ======== ======================= =======================
+
+A positive difference is the model's optimism. The partition's views still
+read the nominal extraction, which the README lists.
+
+``make signoff`` from a clean checkout of commit 27f0e39, with an empty build
+folder, then passed all ten steps in 16 minutes and gave the same sign-off
+figures as runs 21 and 22, and ``make views`` collected both levels' views
+(runs/reports/make_signoff_24.txt)::
+
+    SIGNOFF PASS ec_band: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS lucerne_ec: 30 passed; not applicable: lock, frozen, rebuilt, faults
+    10 passed, 0 failed
