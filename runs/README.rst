@@ -284,7 +284,7 @@ runs/reports/ keeps short excerpts of the sign-off reports.
      - n/a
      - 0
      - n/a
-     - RUN25
+     - SIGNOFF PASS at both levels under the release bars
 
 Hold in runs 1 and 2 is before the clock tree, with ideal clocks, and is
 repaired in the tree stage. Runs 3 to 6 and 12 to 20 are the flow's or
@@ -628,8 +628,8 @@ top) and passed its checks.
 -----------------------------------
 
 On run 22's build, ``signoff run --release`` of each level, each into its own
-folder, passed (runs/reports/ec_band_release.txt,
-runs/reports/lucerne_ec_release.txt)::
+folder, passed, with the same verdicts as run 25, whose excerpts
+runs/reports/ holds::
 
     SIGNOFF PASS ec_band: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
     SIGNOFF PASS lucerne_ec: 30 passed; not applicable: lock, frozen, rebuilt, faults
@@ -673,3 +673,16 @@ figures as runs 21 and 22, and ``make views`` collected both levels' views
     SIGNOFF PASS ec_band: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
     SIGNOFF PASS lucerne_ec: 30 passed; not applicable: lock, frozen, rebuilt, faults
     10 passed, 0 failed
+
+25. Release bars on the release run
+-----------------------------------
+
+On run 24's build, ``signoff run --release`` passed at both levels again,
+each into its own folder (runs/reports/ec_band_release.txt,
+runs/reports/lucerne_ec_release.txt)::
+
+    SIGNOFF PASS ec_band: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS lucerne_ec: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+CI then passed from a clean clone with an empty HOME: 8 of 8 steps in 5.9
+minutes, with the release sign-off running beside it.
