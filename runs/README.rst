@@ -605,7 +605,7 @@ netlists with a clean run (ffff), a stuck bit (fbff) and a port B write fault
 13 views of the partition and 22 of the top.
 
 22. make signoff from a clean checkout
--------------------------------------
+--------------------------------------
 
 Commit 61b5460 was cloned into a new folder with an empty build folder, and
 ``make signoff`` rebuilt both levels from synthesis to GDS with 8 threads,
