@@ -1,8 +1,36 @@
 # lucerne-ec build
 
-BUILD ?= build
 BINS ?= 64
 THREADS ?= 8
+
+# Speed grades
+# Release 1.0 runs at 140 MHz. GRADE=160 builds the 160 MHz grade from the same
+# sources into a build folder of its own and signs it off with configurations
+# of its own (signoff/*_160.toml). CLK_PERIOD reaches every constraint file
+# through constraints/clk_period.tcl; GRADE_FLOW holds the grade's layout
+# settings, which the layout stages read from the environment.
+GRADE ?= 140
+GRADES := 140 160
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error GRADE=$(GRADE) is not one of $(GRADES))
+endif
+GRADE_PERIOD_140 := 7.142
+GRADE_PERIOD_160 := 6.25
+GRADE_BUILD_140 := build
+GRADE_BUILD_160 := build/g160
+GRADE_SUFFIX_140 :=
+GRADE_SUFFIX_160 := _160
+GRADE_FLOW_140 :=
+GRADE_FLOW_160 := SRAM_CLOCK_LEAD=0.45 TOP_HOLD_MARGIN=0.05 TOP_ECO=1
+BUILD ?= $(GRADE_BUILD_$(GRADE))
+GRADE_SUFFIX := $(GRADE_SUFFIX_$(GRADE))
+GRADE_FLOW := $(GRADE_FLOW_$(GRADE))
+export CLK_PERIOD := $(GRADE_PERIOD_$(GRADE))
+
+# Sign-off configurations and their folders, for this grade
+SIGNOFF_DIR := $(BUILD)/signoff
+SO_BAND := ec_band$(GRADE_SUFFIX)
+SO_TOP := lucerne_ec$(GRADE_SUFFIX)
 
 .DEFAULT_GOAL := place
 .DELETE_ON_ERROR:
@@ -13,11 +41,13 @@ FORCE:
 # A stage depends on its stamp, which holds the sha256 of its inputs and a few
 # words for settings that are not files. The stamp is rewritten only when that
 # content changes, so a touched but unchanged input redoes nothing.
+# Every stamp also holds the grade's period; the layout stages' stamps hold its
+# layout settings too.
 #   $(call content_stamp,STAMP,FILES,WORDS)
 define content_stamp
 $(strip $(1)): $(2) FORCE
 	@mkdir -p $$(@D)
-	@{ sha256sum $(2); echo '$(strip $(3))'; } > $$@.new
+	@{ sha256sum $(2); echo '$(strip $(3))'; echo 'CLK_PERIOD=$(CLK_PERIOD)'; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 

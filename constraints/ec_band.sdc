@@ -2,6 +2,10 @@
 
 # clk
 create_clock -name clk -period $clk_period [get_ports clk]
+
+# Crossings and asynchronous inputs are bounded to one clk period, held to
+# the specification's 7.0 ns bound where the period is longer.
+set clk_bound [expr {min($clk_period, 7.0)}]
 set_clock_uncertainty -setup 0.2 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
@@ -61,6 +65,6 @@ to_top [get_ports {scan_out[*]}]
 # rst_n
 # The raw reset is asserted at any time and released by the partition's own
 # synchronizer, so it is bounded rather than timed against clk.
-set_max_delay 7.0 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $clk_bound -ignore_clock_latency -from [get_ports rst_n]
 # Removal is the synchronizer's job, so the raw reset has no hold check.
 set_false_path -hold -from [get_ports rst_n]

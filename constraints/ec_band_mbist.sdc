@@ -1,5 +1,5 @@
 # ec_band in memory BIST mode
-set clk_period 7.142
+source [file join [file dirname [info script]] clk_period.tcl]
 
 # test_mode is low while BIST runs
 set_case_analysis 0 [get_ports test_mode]

@@ -3,6 +3,10 @@
 
 # clk
 create_clock -name clk -period $clk_period [get_ports clk]
+
+# Crossings and asynchronous inputs are bounded to one clk period, held to
+# the specification's 7.0 ns bound where the period is longer.
+set clk_bound [expr {min($clk_period, 7.0)}]
 set_clock_uncertainty -setup 0.2 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
@@ -71,17 +75,17 @@ set_output_delay {*}$tck_outside -min 0.0 [get_ports {tdo tdo_oe}]
 # bound below would then start at the clock tree's insertion delay.
 set_input_delay 0.0 -clock clk [get_ports rst_n]
 # The bound replaces the setup check on every rst_n path.
-set_max_delay 7.0 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $clk_bound -ignore_clock_latency -from [get_ports rst_n]
 # Removal is the synchronizers' job, so the raw reset has no hold check.
 set_false_path -hold -from [get_ports rst_n]
 # Each partition takes the raw reset to its own synchronizer, so its pin gets
 # the same bound as the top's synchronizer.
-set_max_delay 7.0 -ignore_clock_latency -to [get_pins {u_band*/rst_n}]
+set_max_delay $clk_bound -ignore_clock_latency -to [get_pins {u_band*/rst_n}]
 
 # trst_n
 # The TAP reset is asynchronous to tck, and the tester releases it away from a
 # rising edge, so it is bounded rather than timed.
-set_max_delay 7.0 -ignore_clock_latency -from [get_ports trst_n]
+set_max_delay $clk_bound -ignore_clock_latency -from [get_ports trst_n]
 # The tester keeps the release 10 ns from any rising tck edge, which stands in for removal.
 set_false_path -hold -from [get_ports trst_n]
 
@@ -89,9 +93,9 @@ set_false_path -hold -from [get_ports trst_n]
 # The BIST start toggle and the done flag cross through two-stage
 # synchronizers, and the pass bits are read only while the synchronized done
 # holds them still, so each direction is bounded to one clk period.
-set_max_delay 7.0 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
+set_max_delay $clk_bound -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
 # Bounded from clk to tck for the same reason as the other direction.
-set_max_delay 7.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
+set_max_delay $clk_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
 # Hold across the crossing means nothing, the synchronizers resolve it.
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 # Hold across the crossing means nothing, the synchronizers resolve it.

@@ -1,5 +1,5 @@
 # lucerne_ec in functional mode
-set clk_period 7.142
+source [file join [file dirname [info script]] clk_period.tcl]
 
 # Streams of the abutting neighbours
 set stream_input 2.9

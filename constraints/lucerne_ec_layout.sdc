@@ -1,6 +1,6 @@
 # lucerne_ec for placement, clock tree and routing
-# scan_en and test_mode are left free at 140 MHz, so shift paths get hold repair too.
-set clk_period 7.142
+# scan_en and test_mode are left free at the functional period, so shift paths get hold repair too.
+source [file join [file dirname [info script]] clk_period.tcl]
 
 # Streams of the abutting neighbours
 set stream_input 2.9

@@ -2,8 +2,8 @@
 # Each reads the sign-off runs of both levels and fails when an input is missing.
 
 CHECKS := $(BUILD)/checks
-CHECK_TOP ?= $(BUILD)/signoff/lucerne_ec
-CHECK_BAND ?= $(BUILD)/signoff/ec_band
+CHECK_TOP ?= $(SIGNOFF_DIR)/$(SO_TOP)
+CHECK_BAND ?= $(SIGNOFF_DIR)/$(SO_BAND)
 CHECK_BAND_LEF ?= $(BUILD)/ec_band/views/ec_band.lef
 
 KIT_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2

@@ -20,10 +20,10 @@ so-build:
 	$(call ci_step,$@,$(MAKE) --no-print-directory band-gds band-views top-finish top-views)
 
 so-ec_band: so-build
-	$(call ci_step,$@,signoff run signoff/ec_band.toml)
+	$(call ci_step,$@,signoff run signoff/$(SO_BAND).toml --out $(SIGNOFF_DIR)/$(SO_BAND))
 
 so-lucerne_ec: so-ec_band
-	$(call ci_step,$@,signoff run signoff/lucerne_ec.toml)
+	$(call ci_step,$@,signoff run signoff/$(SO_TOP).toml --out $(SIGNOFF_DIR)/$(SO_TOP))
 
 so-scan: so-build
 	$(call ci_step,$@,$(MAKE) --no-print-directory scan-check)

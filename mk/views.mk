@@ -3,7 +3,7 @@
 # maps from the sign-off run on those same layouts.
 
 HANDOFF ?= $(BUILD)/handoff
-HANDOFF_SIGNOFF ?= $(BUILD)/signoff
+HANDOFF_SIGNOFF ?= $(SIGNOFF_DIR)
 PORT_TIMING ?= $(BUILD)/port_timing
 
 # Corners by their short name, with sign-off's name and the SRAMs' own
@@ -20,14 +20,14 @@ HANDOFF_MODES := func mbist shift
 handoff_views = $(1).gds=$(2)/final.gds $(1).lef=$(2)/views/$(1).lef $(1).v=$(2)/final.v \
 	$(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib=$(2)/views/$(1)_$(corner).lib \
 		$(1)_$(corner).spef=$(HANDOFF_SIGNOFF)/$(1)/parasitics/$(CORNER_$(corner)).spef) \
-	$(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc=constraints/$(1)_$(mode).sdc) $(1).sdc=constraints/$(1).sdc
+	$(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc=$(HANDOFF)/sdc/$(1)_$(mode).sdc) $(1).sdc=constraints/$(1).sdc
 
 TOP_HANDOFF_EXTRA = pin_order.csv=flow/lucerne_ec/pin_order.csv pins.csv=$(TOP_BUILD)/reports/pins.csv \
 	pin_order.rpt=$(HANDOFF)/checks/pin_order.rpt tap_currents.txt=$(HANDOFF)/checks/tap_currents.txt \
 	ir_map.png=$(CHECKS)/ir_map.png em_map.png=$(CHECKS)/em_map.png ir_em.txt=$(CHECKS)/ir_em.rpt \
 	port_timing.txt=$(PORT_TIMING)/port_timing.txt port_timing.rst=$(PORT_TIMING)/port_timing.rst
 
-.PHONY: handoff handoff-collect port-timing check-pin-order tap-currents
+.PHONY: handoff handoff-collect handoff-sdc port-timing check-pin-order tap-currents
 
 # Views of both levels, then the collection
 handoff: band-gds band-views top-finish top-views
@@ -42,20 +42,31 @@ check-pin-order:
 # Current of each tap pad at peak load and 1.25 times
 tap-currents:
 	@mkdir -p $(HANDOFF)/checks
-	python3 scripts/tap_currents.py --lef $(TOP_BUILD)/views/lucerne_ec.lef --signoff $(HANDOFF_SIGNOFF)/lucerne_ec \
+	python3 scripts/tap_currents.py --lef $(TOP_BUILD)/views/lucerne_ec.lef --signoff $(HANDOFF_SIGNOFF)/$(SO_TOP) \
 		--report $(HANDOFF)/checks/tap_currents.txt
 
+# Mode constraints with the grade's clk period written in, in place of the
+# line that reads it from constraints/clk_period.tcl
+handoff-sdc:
+	@mkdir -p $(HANDOFF)/sdc
+	@for level in ec_band lucerne_ec; do for mode in $(HANDOFF_MODES); do \
+		sed 's|^source \[file join \[file dirname \[info script\]\] clk_period.tcl\]$$|set clk_period $(CLK_PERIOD)|' \
+			constraints/$${level}_$${mode}.sdc > $(HANDOFF)/sdc/$${level}_$${mode}.sdc; \
+		if grep -q clk_period.tcl $(HANDOFF)/sdc/$${level}_$${mode}.sdc; then \
+			echo "handoff-sdc: $${level}_$${mode}.sdc still reads clk_period.tcl"; exit 1; fi; \
+	done; done
+
 # Both levels are collected even when one of them fails.
-handoff-collect:
+handoff-collect: handoff-sdc
 	@status=0; \
 	$(MAKE) --no-print-directory check-pin-order || status=1; \
 	$(MAKE) --no-print-directory tap-currents || status=1; \
 	$(MAKE) --no-print-directory port-timing || status=1; \
 	python3 scripts/handoff.py --level ec_band --out $(HANDOFF)/ec_band --final-def $(BAND_BUILD)/final.def \
-		--signoff $(HANDOFF_SIGNOFF)/ec_band $(addprefix --file ,$(call handoff_views,ec_band,$(BAND_BUILD))) \
+		--signoff $(HANDOFF_SIGNOFF)/$(SO_BAND) $(addprefix --file ,$(call handoff_views,ec_band,$(BAND_BUILD))) \
 		|| status=1; \
 	python3 scripts/handoff.py --level lucerne_ec --out $(HANDOFF)/lucerne_ec --final-def $(TOP_BUILD)/final.def \
-		--signoff $(HANDOFF_SIGNOFF)/lucerne_ec --taps 5 \
+		--signoff $(HANDOFF_SIGNOFF)/$(SO_TOP) --taps 5 \
 		$(addprefix --file ,$(call handoff_views,lucerne_ec,$(TOP_BUILD)) $(TOP_HANDOFF_EXTRA)) \
 		--after-signoff ir_map.png em_map.png ir_em.txt || status=1; \
 	if [ $$status = 0 ]; then echo "handoff: PASS"; else echo "handoff: FAIL"; fi; \
@@ -69,9 +80,9 @@ port_libs = $(KIT_PLATFORM)/lib/sg13g2_stdcell_$(CORNER_$(1)).lib \
 
 define port_run
 	env VIEW=$(2) CORNER=$(1) LIBS="$(call port_libs,$(1))" MODEL=$(TOP_BUILD)/views/lucerne_ec_$(1).lib \
-		TOP_NETLIST=$(HANDOFF_SIGNOFF)/lucerne_ec/layout/final.v BAND_NETLIST=$(HANDOFF_SIGNOFF)/ec_band/layout/final.v \
-		TOP_SPEF=$(HANDOFF_SIGNOFF)/lucerne_ec/parasitics/$(CORNER_$(1)).spef \
-		BAND_SPEF=$(HANDOFF_SIGNOFF)/ec_band/parasitics/$(CORNER_$(1)).spef \
+		TOP_NETLIST=$(HANDOFF_SIGNOFF)/$(SO_TOP)/layout/final.v BAND_NETLIST=$(HANDOFF_SIGNOFF)/$(SO_BAND)/layout/final.v \
+		TOP_SPEF=$(HANDOFF_SIGNOFF)/$(SO_TOP)/parasitics/$(CORNER_$(1)).spef \
+		BAND_SPEF=$(HANDOFF_SIGNOFF)/$(SO_BAND)/parasitics/$(CORNER_$(1)).spef \
 		REPORT=$(PORT_TIMING)/$(2).$(1).tsv \
 		sta -threads $(THREADS) -no_splash -no_init -exit scripts/port_timing.tcl > $(PORT_TIMING)/$(2).$(1).log 2>&1 \
 		|| { echo "port timing: $(2) view at $(1) failed"; tail -3 $(PORT_TIMING)/$(2).$(1).log; status=1; };

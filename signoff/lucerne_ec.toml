@@ -1,106 +1,7 @@
-# Top level, with the four partitions as a hardened block
-include = "signoff/lucerne_ec.limits.toml"
-design = "design.json"
+# Top level, release 1.0 at 140 MHz
+include = "signoff/lucerne_ec.common.toml"
 
 [vars]
-band_views = "build/ec_band/views"
-
-[files]
-synth = "build/lucerne_ec/synth/lucerne_ec.v"
-def = "build/lucerne_ec/final.def"
-gds = "build/lucerne_ec/final.gds"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-model = ["tb/models/RM_IHPSG13_1P_256x32_c2_bm_bist.v"]
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-model = ["tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.v"]
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
-model = ["tb/models/RM_IHPSG13_2P_256x16_c2_bm_bist.v"]
-
-# The block's views are those of its routed layout
-[[macro]]
-name = "ec_band"
-lef = "$band_views/ec_band.lef"
-gds = "build/ec_band/final.gds"
-lib = { slow = "$band_views/ec_band_slow.lib", typical = "$band_views/ec_band_typ.lib", fast = "$band_views/ec_band_fast.lib" }
-
-[[mode]]
-name = "func"
-sdc = ["constraints/lucerne_ec_func.sdc"]
-
-[[mode]]
-name = "mbist"
-sdc = ["constraints/lucerne_ec_mbist.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/lucerne_ec_shift.sdc"]
-
-[[inserted]]
-hold = { scan_en = 0, "u_band*/scan_in*" = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the chains are stitched after placement, and scan_en is low in functional use; the partitions' scan_in pins, tied low in the RTL, then feed only their scan multiplexers"
-
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latches where a scan chain passes from the top's clock tree into a partition's"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-to = ["u_reset_sync.meta", "u_reset_sync.held"]
-modes = ["func", "mbist"]
-reason = "the raw reset reaches only the top's two-stage reset synchronizer"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-to = ["u_band*"]
-modes = ["func", "mbist"]
-reason = "each partition takes the raw reset to its own synchronizer, which its own sign-off checks"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "test mode bypasses the synchronizers and the tester holds rst_n still while it shifts and captures"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_tap.bist_request", "u_bist.done"]
-reason = "the BIST start level into clk and the done flag into tck, each through a two-stage synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_bist.pass"]
-reason = "the TAP captures the pass bits only while the synchronized done is high, and they stay still while done is high"
-
-[[crossing]]
-scheme = "other"
-from = ["trst_n"]
-reason = "the tester releases the TAP reset at least 10 ns away from a rising tck edge"
-
-[power]
-workload = "test=workload"
-# The chip's TopMetal2 straps land on the ten tap pads, fed here at their centers.
-sources.VDD = [
-    ["TopMetal1", 457.82, 899.64],
-    ["TopMetal1", 1385.47, 899.64],
-    ["TopMetal1", 2313.12, 899.64],
-    ["TopMetal1", 3240.77, 899.64],
-    ["TopMetal1", 4168.42, 899.64],
-]
-sources.VSS = [
-    ["TopMetal1", 469.82, 899.64],
-    ["TopMetal1", 1397.47, 899.64],
-    ["TopMetal1", 2325.12, 899.64],
-    ["TopMetal1", 3252.77, 899.64],
-    ["TopMetal1", 4180.42, 899.64],
-]
+build = "build"
+period = "7.142"
+band_signoff = "build/signoff/ec_band"
