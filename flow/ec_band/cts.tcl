@@ -8,6 +8,13 @@ source flow/common/constraints.tcl
 source flow/common/rc.tcl
 source flow/common/layers.tcl
 source flow/common/hooks.tcl
+source flow/common/sram_clock.tcl
+
+# SRAM clocks
+# A grade that sets SRAM_CLOCK_LEAD clocks each SRAM that far ahead of its
+# read registers (flow/common/sram_clock.tcl), once the tree is built;
+# release 1.0 leaves the SRAMs where the tree builder puts them.
+set sram_clock_lead [expr {[info exists ::env(SRAM_CLOCK_LEAD)] ? $::env(SRAM_CLOCK_LEAD) : ""}]
 
 # Clock tree
 estimate_parasitics -placement
@@ -20,6 +27,10 @@ report_clock_skew -digits 3 > $results/reports/cts.skew.rpt
 set ::clock_tree_built 1
 source flow/common/constraints.tcl
 set_propagated_clock [all_clocks]
+if {$sram_clock_lead ne ""} {
+    attach_sram_clocks $sram_clock_lead $sram_clock_distance $sram_clock_buffer
+}
+report_sram_clocks $results/reports/cts.sram_clock.rpt
 
 # Repair
 estimate_parasitics -placement

@@ -49,4 +49,6 @@ read_spef $results/final.spef
 
 source flow/common/reports.tcl
 report_stage final extracted
+source flow/common/sram_clock.tcl
+report_sram_clocks $results/reports/final.sram_clock.rpt
 report_grid final

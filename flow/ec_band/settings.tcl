@@ -52,6 +52,11 @@ set place_density 0.65
 set cts_cluster_size 8
 set cts_max_skew 0.10
 
+# SRAM clocks, where a grade sets SRAM_CLOCK_LEAD: each SRAM's own buffer
+# takes its clock from a tree buffer within this distance of its clock pins
+set sram_clock_distance 400.0
+set sram_clock_buffer sg13g2_buf_4
+
 # Timing repair after the tree
 # Hold repair aims 0.1 ns past the limit, the margin that hold into the kit's
 # SRAMs has needed to stay met at sign-off's fast corner.

@@ -4,7 +4,12 @@ source flow/lucerne_ec/views.tcl
 set results $::env(RESULTS)
 set views $results/views
 file mkdir $views
-read_db $results/route.odb
+# The routed database, or the ECO's where the grade runs that stage (TOP_ECO)
+if {[info exists ::env(TOP_ECO)] && $::env(TOP_ECO) eq "1"} {
+    read_db $results/eco.odb
+} else {
+    read_db $results/route.odb
+}
 set ::clock_tree_built 1
 source flow/common/constraints.tcl
 set_propagated_clock [all_clocks]
@@ -50,6 +55,8 @@ read_spef $results/final.spef
 
 source flow/common/reports.tcl
 report_stage final extracted
+source flow/common/sram_clock.tcl
+report_sram_clocks $results/reports/final.sram_clock.rpt
 source flow/lucerne_ec/clock_report.tcl
 report_clock_arrivals $results/reports/final.latency.rpt
 
