@@ -12,12 +12,20 @@ set corners {
     fast {fast_1p32V_m40C fast_1p32V_m55C}
 }
 lassign [dict get $corners $corner] cells srams
-read_liberty $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib
+# The standard cells' Liberty is the one that sign-off and the project's
+# flat timing read, the flow platform's copy of the kit's (revision 0.1.3).
+# The kit's revision 0.1.4, which placement and repair read, is about 3%
+# slower, and a view built from it stood 0.23 ns behind the 160 MHz
+# partition's own sign-off on the same path.
+read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$cells.lib
 foreach master {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist} {
     read_liberty $kit_dir/sg13g2_sram/lib/${master}_$srams.lib
 }
 read_db $results/final.odb
-read_spef $results/final.spef
+
+# Parasitics of the corner (flow/common/corner_spef.tcl)
+source flow/common/corner_spef.tcl
+read_corner_spef $results/views_nominal.spef $corner $results/views/parasitics
 
 # The views' constraints leave the pin drivers out, so the top's own cells
 # drive the pins and no clock driver is counted into every arc. The wires are

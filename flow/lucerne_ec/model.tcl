@@ -12,7 +12,12 @@ set corners {
     fast {fast_1p32V_m40C fast_1p32V_m55C}
 }
 lassign [dict get $corners $corner] cells srams
-read_liberty $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib
+# The standard cells' Liberty is the one that sign-off and the project's
+# flat timing read, the flow platform's copy of the kit's (revision 0.1.3).
+# The kit's revision 0.1.4, which placement and repair read, is about 3%
+# slower, and a view built from it stood 0.23 ns behind the 160 MHz
+# partition's own sign-off on the same path.
+read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$cells.lib
 read_liberty $kit_dir/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_$srams.lib
 read_liberty $::env(BAND_VIEWS)/ec_band_$corner.lib
 read_db $results/final.odb
@@ -29,23 +34,8 @@ rename set_driving_cell {}
 rename set_driving_cell_for_signoff set_driving_cell
 set_propagated_clock [all_clocks]
 
-# Parasitics of the corner
-# The flow's extraction rules are nominal only. Sign-off takes the slow and
-# fast corners' wires as the nominal capacitance times 1.12 and 0.88, so the
-# view reads a copy of the nominal SPEF with its capacitance unit scaled the
-# same way. Read at nominal, the slow view was up to 0.32 ns optimistic on
-# clock to output against flat timing.
-set capacitance_scale [dict get {slow 1.12 typ 1 fast 0.88} $corner]
-set spef [open $results/final.spef]
-set text [read $spef]
-close $spef
-if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $capacitance_scale PF" text]} {
-    error "final.spef has no *C_UNIT 1 PF line"
-}
-file mkdir $results/views/parasitics
-set spef [open $results/views/parasitics/$corner.spef w]
-puts -nonewline $spef $text
-close $spef
-read_spef $results/views/parasitics/$corner.spef
+# Parasitics of the corner (flow/common/corner_spef.tcl)
+source flow/common/corner_spef.tcl
+read_corner_spef $results/views_nominal.spef $corner $results/views/parasitics
 
 write_timing_model -library_name lucerne_ec_$cells -cell_name lucerne_ec $results/views/lucerne_ec_$corner.lib
