@@ -7,7 +7,7 @@ BAND_FLOW := flow/ec_band
 # Inputs from synthesis, constraints and scan
 BAND_NETLIST ?= $(BAND_BUILD)/synth/ec_band.v
 BAND_SDC ?= constraints/ec_band_layout.sdc
-BAND_SDC_FILES ?= $(BAND_SDC) constraints/ec_band.sdc
+BAND_SDC_FILES ?= $(BAND_SDC) constraints/ec_band.sdc constraints/clk_period.tcl
 SCAN_SWAP_TCL ?= flow/scan_swap.tcl
 SCAN_STITCH_TCL ?= flow/scan_stitch.tcl
 
@@ -15,7 +15,7 @@ BAND_COMMON = flow/common/libraries.tcl flow/common/constraints.tcl flow/common/
 	flow/common/outline.tcl flow/common/hooks.tcl tools/pnr_hooks.tcl $(BAND_FLOW)/settings.tcl $(BAND_SDC_FILES)
 
 BAND_ENV = THREADS=$(THREADS) RESULTS=$(BAND_BUILD) NETLIST=$(BAND_NETLIST) SDC=$(BAND_SDC) \
-	SCAN_SWAP_TCL=$(SCAN_SWAP_TCL) SCAN_STITCH_TCL=$(SCAN_STITCH_TCL) PNR_HOOKS=tools/pnr_hooks.tcl
+	SCAN_SWAP_TCL=$(SCAN_SWAP_TCL) SCAN_STITCH_TCL=$(SCAN_STITCH_TCL) PNR_HOOKS=tools/pnr_hooks.tcl $(GRADE_FLOW)
 
 # One stage: laypnr on its script, with its log and run time in the build folder
 #   $(call band_stage,NAME[_VARIANT],[ENVIRONMENT])
@@ -32,33 +32,33 @@ endef
 # Stages, each redone when the content of its inputs changes
 $(eval $(call content_stamp,$(BAND_BUILD)/floorplan.sha, \
 	$(BAND_NETLIST) $(BAND_COMMON) flow/common/tracks.tcl \
-	$(BAND_FLOW)/floorplan.tcl $(SCAN_SWAP_TCL),$(PDK_ROOT)))
+	$(BAND_FLOW)/floorplan.tcl $(SCAN_SWAP_TCL),$(PDK_ROOT) $(GRADE_FLOW)))
 $(BAND_BUILD)/floorplan.odb: $(BAND_BUILD)/floorplan.sha
 	$(call band_stage,floorplan)
 
 $(eval $(call content_stamp,$(BAND_BUILD)/pdn.sha, \
-	$(BAND_BUILD)/floorplan.odb $(BAND_COMMON) $(BAND_FLOW)/pdn.tcl))
+	$(BAND_BUILD)/floorplan.odb $(BAND_COMMON) $(BAND_FLOW)/pdn.tcl,$(GRADE_FLOW)))
 $(BAND_BUILD)/pdn.odb: $(BAND_BUILD)/pdn.sha
 	$(call band_stage,pdn)
 
 $(eval $(call content_stamp,$(BAND_BUILD)/place.sha, \
 	$(BAND_BUILD)/pdn.odb $(BAND_COMMON) flow/common/layers.tcl $(BAND_FLOW)/place.tcl \
-	$(SCAN_STITCH_TCL)))
+	$(SCAN_STITCH_TCL),$(GRADE_FLOW)))
 $(BAND_BUILD)/place.odb: $(BAND_BUILD)/place.sha
 	$(call band_stage,place)
 
 $(eval $(call content_stamp,$(BAND_BUILD)/cts.sha, \
-	$(BAND_BUILD)/place.odb $(BAND_COMMON) flow/common/layers.tcl $(BAND_FLOW)/cts.tcl))
+	$(BAND_BUILD)/place.odb $(BAND_COMMON) flow/common/layers.tcl flow/common/sram_clock.tcl $(BAND_FLOW)/cts.tcl,$(GRADE_FLOW)))
 $(BAND_BUILD)/cts.odb: $(BAND_BUILD)/cts.sha
 	$(call band_stage,cts)
 
 $(eval $(call content_stamp,$(BAND_BUILD)/route.sha, \
-	$(BAND_BUILD)/cts.odb $(BAND_COMMON) flow/common/layers.tcl $(BAND_FLOW)/route.tcl))
+	$(BAND_BUILD)/cts.odb $(BAND_COMMON) flow/common/layers.tcl $(BAND_FLOW)/route.tcl,$(GRADE_FLOW)))
 $(BAND_BUILD)/route.odb: $(BAND_BUILD)/route.sha
 	$(call band_stage,route)
 
 $(eval $(call content_stamp,$(BAND_BUILD)/finish.sha, \
-	$(BAND_BUILD)/route.odb $(BAND_COMMON) $(BAND_FLOW)/finish.tcl scripts/def_via_shapes.py))
+	$(BAND_BUILD)/route.odb $(BAND_COMMON) flow/common/sram_clock.tcl $(BAND_FLOW)/finish.tcl scripts/def_via_shapes.py,$(GRADE_FLOW)))
 $(BAND_BUILD)/final.odb: $(BAND_BUILD)/finish.sha
 	$(call band_stage,finish)
 
@@ -68,8 +68,8 @@ $(BAND_FINAL): $(BAND_BUILD)/final.odb
 
 # Timing views for the top, one corner a session
 BAND_CORNERS := slow typ fast
-$(BAND_BUILD)/views/ec_band_%.lib: $(BAND_BUILD)/final.odb $(BAND_BUILD)/final.spef $(BAND_FLOW)/views.tcl \
-		constraints/ec_band_views.sdc constraints/ec_band.sdc
+$(BAND_BUILD)/views/ec_band_%.lib: $(BAND_BUILD)/final.odb $(BAND_BUILD)/views_nominal.spef $(BAND_FLOW)/views.tcl flow/common/corner_spef.tcl \
+		constraints/ec_band_views.sdc constraints/ec_band.sdc constraints/clk_period.tcl
 	$(call band_stage,views_$*,CORNER=$*)
 
 $(BAND_BUILD)/views/ec_band.%: $(BAND_BUILD)/final.%

@@ -7,7 +7,7 @@ TOP_FLOW := flow/lucerne_ec
 # Inputs from synthesis, constraints, scan and the partition
 TOP_NETLIST ?= $(TOP_BUILD)/synth/lucerne_ec.v
 TOP_SDC ?= constraints/lucerne_ec_layout.sdc
-TOP_SDC_FILES ?= $(TOP_SDC) constraints/lucerne_ec.sdc
+TOP_SDC_FILES ?= $(TOP_SDC) constraints/lucerne_ec.sdc constraints/clk_period.tcl
 # The partition's views stage gives its abstract and a timing view a corner.
 BAND_LEF ?= $(BUILD)/ec_band/views/ec_band.lef
 BAND_LIB_SLOW ?= $(BUILD)/ec_band/views/ec_band_slow.lib
@@ -25,7 +25,7 @@ TOP_TIMING := flow/common/constraints.tcl flow/common/rc.tcl flow/common/layers.
 TOP_ENV = THREADS=$(THREADS) RESULTS=$(TOP_BUILD) NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) \
 	BAND_LEF=$(BAND_LEF) BAND_LIB_SLOW=$(BAND_LIB_SLOW) BAND_LIB_FAST=$(BAND_LIB_FAST) \
 	SCAN_SWAP_TCL=$(SCAN_SWAP_TCL) SCAN_STITCH_TCL=$(SCAN_STITCH_TCL) SCAN_PARTITION_FILE=$(BAND_CHAINS) \
-	BAND_DEF=$(BAND_DEF) BAND_GDS=$(BAND_GDS) BAND_VIEWS=$(BAND_VIEWS_DIR) PNR_HOOKS=tools/pnr_hooks.tcl
+	BAND_DEF=$(BAND_DEF) BAND_GDS=$(BAND_GDS) BAND_VIEWS=$(BAND_VIEWS_DIR) PNR_HOOKS=tools/pnr_hooks.tcl $(GRADE_FLOW)
 
 # One stage: laypnr on its script, with its log and run time in the build folder
 #   $(call top_stage,NAME[_VARIANT],[ENVIRONMENT])
@@ -42,38 +42,50 @@ endef
 # Stages, each redone when the content of its inputs changes
 $(eval $(call content_stamp,$(TOP_BUILD)/floorplan.sha, \
 	$(TOP_NETLIST) $(BAND_LEF) $(TOP_COMMON) flow/common/tracks.tcl \
-	$(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/pin_order.csv $(SCAN_SWAP_TCL),$(PDK_ROOT)))
+	$(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/pin_order.csv $(SCAN_SWAP_TCL),$(PDK_ROOT) $(GRADE_FLOW)))
 $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/floorplan.sha
 	$(call top_stage,floorplan)
 
 $(eval $(call content_stamp,$(TOP_BUILD)/pdn.sha, \
-	$(TOP_BUILD)/floorplan.odb $(TOP_COMMON) $(TOP_FLOW)/pdn.tcl))
+	$(TOP_BUILD)/floorplan.odb $(TOP_COMMON) $(TOP_FLOW)/pdn.tcl,$(GRADE_FLOW)))
 $(TOP_BUILD)/pdn.odb: $(TOP_BUILD)/pdn.sha
 	$(call top_stage,pdn)
 
 $(eval $(call content_stamp,$(TOP_BUILD)/place.sha, \
 	$(TOP_BUILD)/pdn.odb $(TOP_COMMON) $(TOP_TIMING) $(TOP_FLOW)/place.tcl $(TOP_FLOW)/paths.tcl \
-	$(SCAN_STITCH_TCL) $(BAND_CHAINS) $(wildcard $(BAND_DEF))))
+	$(SCAN_STITCH_TCL) $(BAND_CHAINS) $(wildcard $(BAND_DEF)),$(GRADE_FLOW)))
 $(TOP_BUILD)/place.odb: $(TOP_BUILD)/place.sha
 	$(call top_stage,place)
 
 TOP_LATE := $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/clock_report.tcl flow/common/layers.tcl
 
 $(eval $(call content_stamp,$(TOP_BUILD)/cts.sha, \
-	$(TOP_BUILD)/place.odb $(TOP_COMMON) $(TOP_TIMING) $(TOP_LATE) $(TOP_FLOW)/cts.tcl))
+	$(TOP_BUILD)/place.odb $(TOP_COMMON) $(TOP_TIMING) $(TOP_LATE) flow/common/sram_clock.tcl $(TOP_FLOW)/cts.tcl,$(GRADE_FLOW)))
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.sha
 	$(call top_stage,cts)
 
 $(eval $(call content_stamp,$(TOP_BUILD)/route.sha, \
-	$(TOP_BUILD)/cts.odb $(TOP_COMMON) $(TOP_TIMING) $(TOP_LATE) $(TOP_FLOW)/route.tcl))
+	$(TOP_BUILD)/cts.odb $(TOP_COMMON) $(TOP_TIMING) $(TOP_LATE) $(TOP_FLOW)/route.tcl,$(GRADE_FLOW)))
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.sha
 	$(call top_stage,route)
+
+# ECO on the routed database, where the grade sets TOP_ECO=1 (eco.tcl). Its
+# parasitics come from OpenROAD's extraction of route.def (mk/parasitics.mk).
+TOP_ECO_ON := $(filter TOP_ECO=1,$(GRADE_FLOW))
+TOP_FINISH_FROM := $(if $(TOP_ECO_ON),eco,route)
+$(eval $(call content_stamp,$(TOP_BUILD)/eco.sha, \
+	$(TOP_BUILD)/route.odb $(TOP_BUILD)/eco/nominal.spef $(TOP_COMMON) $(TOP_TIMING) $(TOP_FLOW)/eco.tcl \
+	flow/common/corner_spef.tcl scripts/def_via_shapes.py constraints/lucerne_ec_func.sdc $(BAND_VIEWS_DIR)/ec_band_slow.lib \
+	$(BAND_VIEWS_DIR)/ec_band_fast.lib,$(GRADE_FLOW)))
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.sha
+	$(call top_stage,eco_setup,ECO_STEP=setup)
+	$(call top_stage,eco_hold,ECO_STEP=hold)
 
 # The final stage also merges the partition's GDS, and ends after its other
 # outputs while that GDS is missing.
 $(eval $(call content_stamp,$(TOP_BUILD)/finish.sha, \
-	$(TOP_BUILD)/route.odb $(TOP_COMMON) $(TOP_TIMING) $(TOP_FLOW)/clock_report.tcl $(TOP_FLOW)/finish.tcl \
-	$(TOP_FLOW)/merge_gds.py scripts/def_via_shapes.py $(BAND_LEF) $(wildcard $(BAND_GDS))))
+	$(TOP_BUILD)/$(TOP_FINISH_FROM).odb $(TOP_COMMON) $(TOP_TIMING) $(TOP_FLOW)/clock_report.tcl flow/common/sram_clock.tcl $(TOP_FLOW)/finish.tcl \
+	$(TOP_FLOW)/merge_gds.py scripts/def_via_shapes.py $(BAND_LEF) $(wildcard $(BAND_GDS)),$(GRADE_FLOW)))
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/finish.sha
 	$(call top_stage,finish)
 
@@ -84,30 +96,31 @@ $(TOP_FINAL): $(TOP_BUILD)/final.odb
 
 # Timing views for the chip, one corner a session
 TOP_CORNERS := slow typ fast
-$(TOP_BUILD)/views/lucerne_ec_%.lib: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef $(TOP_FLOW)/model.tcl \
-		$(BAND_VIEWS_DIR)/ec_band_%.lib constraints/lucerne_ec_func.sdc constraints/lucerne_ec.sdc
+$(TOP_BUILD)/views/lucerne_ec_%.lib: $(TOP_BUILD)/final.odb $(TOP_BUILD)/views_nominal.spef $(TOP_FLOW)/model.tcl flow/common/corner_spef.tcl \
+		$(BAND_VIEWS_DIR)/ec_band_%.lib constraints/lucerne_ec_func.sdc constraints/lucerne_ec.sdc constraints/clk_period.tcl
 	$(call top_stage,model_$*,CORNER=$*)
 
 TOP_VIEWS := $(TOP_CORNERS:%=$(TOP_BUILD)/views/lucerne_ec_%.lib) $(filter $(TOP_BUILD)/views/%,$(TOP_FINAL))
 
 # Placed timing in the sign-off modes
-# The layout constraints leave scan_en and test_mode free at 140 MHz, which no
+# The layout constraints leave scan_en and test_mode free at the functional period, which no
 # mode does, so the modes' own constraints tell what the placement meets.
 TOP_MODES := func shift
 $(TOP_BUILD)/reports/place_lucerne_ec_%.rpt: $(TOP_BUILD)/place.odb $(TOP_FLOW)/modes.tcl \
-		$(TOP_FLOW)/paths.tcl $(TOP_TIMING) constraints/lucerne_ec_%.sdc
+		$(TOP_FLOW)/paths.tcl $(TOP_TIMING) constraints/lucerne_ec_%.sdc constraints/clk_period.tcl
 	$(call top_stage,modes_$*,SDC=constraints/lucerne_ec_$*.sdc)
 
-.PHONY: top-floorplan top-pdn top-place top-cts top-route top-finish top-views top-clean
+.PHONY: top-floorplan top-pdn top-place top-cts top-route top-eco top-finish top-views top-clean
 top-floorplan: $(TOP_BUILD)/floorplan.odb
 top-pdn: $(TOP_BUILD)/pdn.odb
 top-place: $(TOP_BUILD)/place.odb $(foreach mode,$(TOP_MODES),$(TOP_BUILD)/reports/place_lucerne_ec_$(mode).rpt)
 top-cts: $(TOP_BUILD)/cts.odb
 top-route: $(TOP_BUILD)/route.odb
+top-eco: $(TOP_BUILD)/eco.odb
 top-finish: $(TOP_FINAL)
 top-views: $(TOP_VIEWS)
 
 top-clean:
 	rm -rf $(TOP_BUILD)/floorplan.* $(TOP_BUILD)/pdn.* $(TOP_BUILD)/place.* $(TOP_BUILD)/cts.* \
-		$(TOP_BUILD)/route.* $(TOP_BUILD)/finish.sha $(TOP_BUILD)/final.* $(TOP_BUILD)/final_generated.def \
+		$(TOP_BUILD)/route.* $(TOP_BUILD)/eco.* $(TOP_BUILD)/eco $(TOP_BUILD)/finish.sha $(TOP_BUILD)/final.* $(TOP_BUILD)/final_generated.def \
 		$(TOP_BUILD)/final_pg.v $(TOP_BUILD)/views $(TOP_BUILD)/reports $(TOP_BUILD)/logs

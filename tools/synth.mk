@@ -24,9 +24,9 @@ synth-lucerne_ec: $(SYNTH_TOP)
 
 # Each netlist is redone when the content of its inputs changes.
 $(eval $(call content_stamp,$(BUILD)/ec_band/synth.sha, \
-	tools/synth.tcl constraints/ec_band.sdc constraints/ec_band_layout.sdc designs/ec_band.json $(SYNTH_BAND_RTL),BINS=$(BINS)))
+	tools/synth.tcl constraints/ec_band.sdc constraints/ec_band_layout.sdc constraints/clk_period.tcl designs/ec_band.json $(SYNTH_BAND_RTL),BINS=$(BINS)))
 $(eval $(call content_stamp,$(BUILD)/lucerne_ec/synth.sha, \
-	tools/synth.tcl constraints/lucerne_ec.sdc constraints/lucerne_ec_layout.sdc design.json $(SYNTH_TOP_RTL),BINS=$(BINS)))
+	tools/synth.tcl constraints/lucerne_ec.sdc constraints/lucerne_ec_layout.sdc constraints/clk_period.tcl design.json $(SYNTH_TOP_RTL),BINS=$(BINS)))
 
 $(SYNTH_BAND): $(BUILD)/ec_band/synth.sha
 	rm -rf $(@D) && mkdir -p $(@D)
