@@ -351,3 +351,76 @@ slow corner. With 5% derate, 0.2 ns of uncertainty and the test-mode gate in
 front of the capture register, about 1 ns is left for wire and setup. So the
 read data goes straight into registers, and the SRAM pin edges face the
 logic that they feed.
+
+160 MHz grade
+-------------
+
+The grade is release 1.0's RTL, outline, pins, tap pads and SRAMs, closed at
+6.25 ns in func and mbist. Scan shift stays at 25 MHz. ``make GRADE=160``
+builds it into build/g160 and signs it off with signoff/\*_160.toml. Every
+constraint reads the period from constraints/clk_period.tcl, so the values
+derived from it follow:
+
+============================== =============== ===============
+figure                         1.0 (7.142 ns)  grade (6.25 ns)
+============================== =============== ===============
+partition pin, top's share     4.285 ns        3.750 ns
+partition pin, inside          2.857 ns        2.500 ns
+scan ports (25% of clk)        1.786 ns        1.563 ns
+crossing and reset bounds      7.0 ns          6.25 ns
+north stream input, inside     4.04 ns         3.15 ns
+south stream output, inside    3.94 ns         3.05 ns
+============================== =============== ===============
+
+The crossing and reset bounds are one clk period, held to the
+specification's 7.0 ns where the period is longer. Stream budgets (2.9 ns in,
+3.2 ns out), uncertainties, derates and every other target are as for 1.0.
+
+SRAM clocks. At 6.25 ns the read stage no longer fits. With the SRAM clocked
+with its read registers, 5.4 ns of access time, 5% derate, 0.2 ns of
+uncertainty and the 0.32 ns setup of a scan flop leave nothing for the wire,
+and release 1.0's layout timed at 6.25 ns misses by 0.45 ns on exactly these
+paths: u_feeder1's delay-line SRAM to frame_ref_new[25] at the top and the
+power SRAM to power_read[8] in the partition. The next class at the top,
+recovery from the reset synchronizer, has 1.8 ns to spare.
+
+The grade therefore clocks every SRAM ahead of its read registers. Once the
+tree is built, each SRAM's clock pins move to a buffer of their own, placed
+beside those pins and driven from the tree buffer whose arrival lies closest
+to the read registers' mean arrival less 0.45 ns (flow/common/sram_clock.tcl,
+SRAM_CLOCK_LEAD in the Makefile). The read path gains the lead. The input
+side gives it up from setup slack, which is at least 1.7 ns at the slow
+corner on every SRAM input (B_ADDR of the state SRAM is the least), and gains
+it on hold, where the delay-line SRAM's A_DIN needs 0.88 ns at slow and the
+partition SRAMs' B_DIN had 0.09 ns in hand at fast. Port A and port B of a
+two-port SRAM share the buffer, so a port B write and a port A read keep
+their relation. Each level's cts and final reports (cts.sram_clock.rpt,
+final.sram_clock.rpt) give every SRAM's arrival against its read and input
+registers at both corners.
+
+The tree itself stays the tree builder's, as for 1.0 (runs/README.rst "Top
+clock tree"). Taking the SRAMs off the clock net before the tree was built
+made the builder's partition tree 0.2 ns deeper (1.33 against 1.11 ns of
+insertion), and the top's tree followed it to 3.5 to 3.9 ns, so the SRAMs
+are moved after the tree instead.
+
+Hold margin at the top. Release 1.0 repairs hold at the top 0.1 ns past its
+limit, which hold into the SRAMs needed. With the SRAMs ahead of their input
+registers the grade repairs to 0.05 ns (TOP_HOLD_MARGIN). At 0.1 ns, repair
+put two 0.6 ns delay cells on stream inputs whose hold then stood 0.5 ns
+past its limit at the fast corner, and their setup missed by 0.42 ns.
+
+Timing views. The partition's views are timed as sign-off times the
+partition: OpenROAD's extraction of the final DEF with the kit's rules, its
+capacitance scaled 1.12 at slow and 0.88 at fast, and the flow platform's
+copy of the standard cells' Liberty (revision 0.1.3). The router's own
+extraction reads about 5% more capacitance, and the kit's revision 0.1.4
+about 3% more cell delay, so a view from those stood 0.23 to 0.32 ns behind
+the grade partition's own sign-off, and its minimum period (6.31 ns) failed
+at the top. Both grades use the same views.
+
+ECO. Whatever the routed top still misses is mended on route.odb by a
+scripted stage (flow/lucerne_ec/eco.tcl, ``make top-eco``): sizing and
+buffers only, no placed cell moved, and only the nets whose pins changed
+routed again. Sign-off's [frozen] check compares the result with the routed
+database.
