@@ -6,7 +6,7 @@ CI_OUT = $(BUILD)/ci
 comma := ,
 CI_FUNCTION = lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants
 CI_STEPS = ci-function-band ci-function-top ci-band-place ci-floorplan ci-equivalence ci-early-band ci-early-top \
-	ci-cases
+	ci-cases ci-sram-kit
 
 .PHONY: ci $(CI_STEPS)
 ci:
@@ -50,3 +50,8 @@ ci-cases:
 
 ci-early-top:
 	$(call ci_step,$@,$(MAKE) --no-print-directory synth-lucerne_ec && signoff run signoff/lucerne_ec.toml --early $(BUILD)/lucerne_ec/synth/lucerne_ec.v --out $(CI_OUT)/early-lucerne_ec)
+
+# The kit's two-port SRAM models on a port B write and a port A read of the
+# same word on the next edge, and the bad case that must fail
+ci-sram-kit:
+	$(call ci_step,$@,$(MAKE) --no-print-directory check-sram-kit check-sram-kit-bad)
