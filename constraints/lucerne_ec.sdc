@@ -90,7 +90,7 @@ set_max_delay $clk_bound -ignore_clock_latency -from [get_ports trst_n]
 set_false_path -hold -from [get_ports trst_n]
 
 # Crossings between clk and tck
-# The BIST start toggle and the done flag cross through two-stage
+# The BIST request level and the done flag cross through two-stage
 # synchronizers, and the pass bits are read only while the synchronized done
 # holds them still, so each direction is bounded to one clk period.
 set_max_delay $clk_bound -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]

@@ -76,7 +76,8 @@ figures_case = python3 scripts/block_figures.py --top $(FIGURE_CASES)/$(1) --par
 CASE_STEPS := case-outline-long case-outline-turned case-outline-channel case-outline-sum case-pin-order \
 	case-pin-sides case-figures-aspect case-figures-area case-figures-channel case-handoff-pads case-handoff-free \
 	case-handoff-stale
-CASE_LAYOUT_STEPS := case-scan-cut case-ir-em-current case-tap-currents case-port-timing-parasitics
+CASE_LAYOUT_STEPS := case-scan-cut case-ir-em-current case-tap-currents case-port-timing-parasitics \
+	case-shift-power-period case-sram-clock-gated
 
 .PHONY: check-cases check-cases-layout $(CASE_STEPS) $(CASE_LAYOUT_STEPS)
 
@@ -148,6 +149,15 @@ case-port-timing-parasitics:
 		TOP_SPEF=$(CHECK_TOP)/parasitics/$(CORNER_slow).spef BAND_SPEF=$(CASES)/partial.spef \
 		REPORT=$(CASES)/partial.tsv sta -threads $(THREADS) -no_splash -no_init -exit \
 		scripts/port_timing.tcl,loaded drivers have no parasitics)
+
+# Shift power estimated from the functional constraints, whose clk is not 40 ns
+case-shift-power-period:
+	$(call expect_failure,$@,$(MAKE) --no-print-directory check-shift-power SHIFT_POWER_SDC=constraints/lucerne_ec_func.sdc \
+		CHECKS=$(CASES)/shift_power,in the shift constraints$(comma) not 40 ns)
+
+# A tree buffer behind a clock gate offered as an SRAM's clock tap
+case-sram-clock-gated:
+	$(call expect_failure,$@,$(MAKE) --no-print-directory sram-clock-gated-tap,behind a clock gate$(comma) is not on the ungated clk tree)
 
 # Every case runs even when another fails, and the last line counts them.
 run_cases = passed=0; failed=0; \

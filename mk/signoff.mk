@@ -5,7 +5,7 @@
 
 SIGNOFF_OUT = $(BUILD)/signoff-summary
 SIGNOFF_STEPS = so-build so-ec_band so-lucerne_ec so-scan so-fourstate so-bist-netlist so-flat-timing so-ir-em so-block-figures \
-	so-handoff
+	so-power-mbist so-shift-power so-handoff
 
 .PHONY: signoff views $(SIGNOFF_STEPS)
 signoff:
@@ -42,6 +42,21 @@ so-ir-em: so-lucerne_ec
 
 so-block-figures: so-lucerne_ec
 	$(call ci_step,$@,$(MAKE) --no-print-directory check-block-figures)
+
+# Power in memory BIST, from sign-off's power check on the bench's bist run at
+# the grade's period. The partitions' run comes first, since the top's reads
+# it; each top run counts only the top's own cells.
+POWER_OUT = $(BUILD)/power
+so-power-mbist: so-lucerne_ec
+	$(call ci_step,$@,signoff run signoff/$(SO_BAND).toml --only power -D power_mode=mbist \
+		-D "power_workload=test=bist +period_ns=$(CLK_PERIOD)" --out $(POWER_OUT)/$(SO_BAND)_mbist && \
+		signoff run signoff/$(SO_TOP).toml --only power -D power_mode=mbist \
+		-D "power_workload=test=bist +period_ns=$(CLK_PERIOD)" -D band_signoff=$(POWER_OUT)/$(SO_BAND)_mbist \
+		--out $(POWER_OUT)/$(SO_TOP)_mbist)
+
+# Scan shift power, an estimate (scripts/shift_power.tcl)
+so-shift-power: so-lucerne_ec
+	$(call ci_step,$@,$(MAKE) --no-print-directory check-shift-power)
 
 # It comes after so-ir-em in the list, whose maps it collects even when that
 # check fails on its limits.

@@ -19,7 +19,7 @@ HANDOFF_MODES := func mbist shift
 # handoff_views LEVEL BUILD_FOLDER: NAME=SOURCE for every view of a level
 handoff_views = $(1).gds=$(2)/final.gds $(1).lef=$(2)/views/$(1).lef $(1).v=$(2)/final.v \
 	$(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib=$(2)/views/$(1)_$(corner).lib \
-		$(1)_$(corner).spef=$(HANDOFF_SIGNOFF)/$(1)/parasitics/$(CORNER_$(corner)).spef) \
+		$(1)_$(corner).spef=$(HANDOFF_SIGNOFF)/$(1)$(GRADE_SUFFIX)/parasitics/$(CORNER_$(corner)).spef) \
 	$(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc=$(HANDOFF)/sdc/$(1)_$(mode).sdc) $(1).sdc=constraints/$(1).sdc
 
 TOP_HANDOFF_EXTRA = pin_order.csv=flow/lucerne_ec/pin_order.csv pins.csv=$(TOP_BUILD)/reports/pins.csv \

@@ -71,7 +71,10 @@ files = ["model/ec_model_pkg.sv", "tb/ec_tb_fault_pkg.sv", "tb/ec_tb_pkg.sv", "t
 plusargs = ["+test=reset", "+test=bist_select"]
 
 [power]
-workload = "test=workload"
+# The workload runs clk at the grade's period; power_mode and power_workload
+# give another mode's activity (-D on the command line)
+mode = "$power_mode"
+workload = "$power_workload"
 # The top feeds the partition only at the north ends of its TopMetal1 straps,
 # whose centres lie at x = 9.68 + 40k um (VDD) and 29.68 + 40k um (VSS).
 sources.VDD = [

@@ -4,3 +4,5 @@ include = "signoff/ec_band.common.toml"
 [vars]
 build = "build"
 period = "7.142"
+power_mode = "func"
+power_workload = "test=workload"

@@ -5,6 +5,8 @@ include = "signoff/ec_band.common.toml"
 [vars]
 build = "build/g160"
 period = "6.25"
+power_mode = "func"
+power_workload = "test=workload +period_ns=6.25"
 
 # The grade's target in the main mode, func
 [[goal]]

@@ -90,7 +90,10 @@ from = ["trst_n"]
 reason = "the tester releases the TAP reset at least 10 ns away from a rising tck edge"
 
 [power]
-workload = "test=workload"
+# The workload runs clk at the grade's period; power_mode and power_workload
+# give another mode's activity (-D on the command line)
+mode = "$power_mode"
+workload = "$power_workload"
 # The chip's TopMetal2 straps land on the ten tap pads, fed here at their centers.
 sources.VDD = [
     ["TopMetal1", 457.82, 899.64],

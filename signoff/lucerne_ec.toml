@@ -4,4 +4,6 @@ include = "signoff/lucerne_ec.common.toml"
 [vars]
 build = "build"
 period = "7.142"
+power_mode = "func"
+power_workload = "test=workload"
 band_signoff = "build/signoff/ec_band"

@@ -5,7 +5,9 @@ include = "signoff/lucerne_ec.common.toml"
 [vars]
 build = "build/g160"
 period = "6.25"
-band_signoff = "build/signoff/ec_band_160"
+power_mode = "func"
+power_workload = "test=workload +period_ns=6.25"
+band_signoff = "build/g160/signoff/ec_band_160"
 
 # The grade's target in the main mode, func
 [[goal]]

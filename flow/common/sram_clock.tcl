@@ -141,6 +141,42 @@ proc remove_idle_clock_buffers {} {
     puts "sram_clock: $count clock buffers left without load removed"
 }
 
+# A tap is taken only where the clk port reaches it through tree buffers and
+# inverters alone, never through a clock gate, which would stop the SRAM
+# with its gate's registers.
+proc ungated_tap {block name} {
+    set inst [$block findInst $name]
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set input ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                set input $iterm
+            }
+        }
+        if {$input eq ""} {
+            return 0
+        }
+        set net [$input getNet]
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] eq "clk"} {
+                return 1
+            }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match clkbuf_* [$driver getName]]
+                || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} {
+            return 0
+        }
+        set inst $driver
+    }
+    return 0
+}
+
 # lead: ns ahead of the read registers' mean arrival at the slow corner
 # max_distance: um from a tree buffer to the SRAM's clock pins
 proc attach_sram_clocks {lead max_distance buffer_master} {
@@ -192,6 +228,9 @@ proc attach_sram_clocks {lead max_distance buffer_master} {
             error "sram_clock: no clk tree buffer within $max_distance um of $name"
         }
         lassign $best miss tap_name net estimate distance
+        if {![ungated_tap $block $tap_name]} {
+            error "sram_clock: $tap_name, chosen for $name, is not on the ungated clk tree"
+        }
         # The buffer stands just outside the macro, beside its clock pins
         set inst [$block findInst $name]
         set box [$inst getBBox]

@@ -102,7 +102,19 @@ if {[llength $before] > 0} {
     if {$step eq "setup"} {
         repair_timing -setup -setup_margin $eco_margin -sequence "size buffer" -skip_pin_swap
     } else {
+        # Hold repair would push placed cells aside to make room for its
+        # delay cells, so they are all locked while it runs
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+            }
+        }
         repair_timing -hold -hold_margin $eco_margin
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] eq "LOCKED"} {
+                $inst setPlacementStatus PLACED
+            }
+        }
     }
     # New and resized cells are legalized alone
     set locked {}
