@@ -43,3 +43,21 @@ check-flat-timing:
 		if [ $$status = 0 ]; then echo PASS; else echo FAIL; fi; } >> $(CHECKS)/flat_timing.rpt; \
 	cat $(CHECKS)/flat_timing.rpt; \
 	exit $$status
+
+# Scan shift power, an estimate at the typical corner (scripts/shift_power.tcl)
+SHIFT_POWER_SDC ?= constraints/lucerne_ec_shift.sdc
+.PHONY: check-shift-power
+check-shift-power:
+	@mkdir -p $(CHECKS)
+	@rm -f $(CHECKS)/shift_power.rpt
+	env SDC=$(SHIFT_POWER_SDC) \
+		LIBS="$(KIT_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(foreach name,$(CHECK_SRAMS),$(SRAM_KIT)/lib/$(name)_typ_1p20V_25C.lib)" \
+		TOP_NETLIST=$(CHECK_TOP)/layout/final.v BAND_NETLIST=$(CHECK_BAND)/layout/final.v \
+		TOP_SPEF=$(CHECK_TOP)/parasitics/typ_1p20V_25C.spef BAND_SPEF=$(CHECK_BAND)/parasitics/typ_1p20V_25C.spef \
+		REPORT=$(CHECKS)/shift_power.rpt $(LAYPNR) -threads $(THREADS) -exit -no_init scripts/shift_power.tcl \
+		> $(CHECKS)/shift_power.log 2>&1; status=$$?; tail -3 $(CHECKS)/shift_power.log; exit $$status
+
+# The SRAM clock tap test on the partition's routed database (tests/cases/sram_clock)
+.PHONY: sram-clock-gated-tap
+sram-clock-gated-tap:
+	env ODB=$(BUILD)/ec_band/final.odb $(LAYPNR) -threads 1 -exit -no_init tests/cases/sram_clock/gated_tap.tcl

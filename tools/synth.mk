@@ -24,19 +24,19 @@ synth-lucerne_ec: $(SYNTH_TOP)
 
 # Each netlist is redone when the content of its inputs changes.
 $(eval $(call content_stamp,$(BUILD)/ec_band/synth.sha, \
-	tools/synth.tcl constraints/ec_band.sdc constraints/ec_band_layout.sdc constraints/clk_period.tcl designs/ec_band.json $(SYNTH_BAND_RTL),BINS=$(BINS)))
+	tools/synth.tcl constraints/ec_band.sdc constraints/ec_band_layout.sdc constraints/clk_period.tcl designs/ec_band.json $(SYNTH_BAND_RTL),BINS=$(BINS) $(GRADE_SYNTH)))
 $(eval $(call content_stamp,$(BUILD)/lucerne_ec/synth.sha, \
-	tools/synth.tcl constraints/lucerne_ec.sdc constraints/lucerne_ec_layout.sdc constraints/clk_period.tcl design.json $(SYNTH_TOP_RTL),BINS=$(BINS)))
+	tools/synth.tcl constraints/lucerne_ec.sdc constraints/lucerne_ec_layout.sdc constraints/clk_period.tcl design.json $(SYNTH_TOP_RTL),BINS=$(BINS) $(GRADE_SYNTH)))
 
 $(SYNTH_BAND): $(BUILD)/ec_band/synth.sha
 	rm -rf $(@D) && mkdir -p $(@D)
-	gatesyn tools/synth.tcl ec_band $(BINS) $(@D) constraints/ec_band_layout.sdc $(SYNTH_BAND_RTL) \
+	env $(GRADE_SYNTH) gatesyn tools/synth.tcl ec_band $(BINS) $(@D) constraints/ec_band_layout.sdc $(SYNTH_BAND_RTL) \
 		> $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; false; }
 	@grep -h 'FLOW-040' $(@D)/synth.log
 
 $(SYNTH_TOP): $(BUILD)/lucerne_ec/synth.sha
 	rm -rf $(@D) && mkdir -p $(@D)
-	gatesyn tools/synth.tcl lucerne_ec $(BINS) $(@D) constraints/lucerne_ec_layout.sdc $(SYNTH_TOP_RTL) \
+	env $(GRADE_SYNTH) gatesyn tools/synth.tcl lucerne_ec $(BINS) $(@D) constraints/lucerne_ec_layout.sdc $(SYNTH_TOP_RTL) \
 		> $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; false; }
 	@grep -h 'FLOW-040' $(@D)/synth.log
 

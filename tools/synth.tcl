@@ -72,10 +72,14 @@ set_dont_touch [get_cells -hierarchical *.u_cell]
 read_sdc -read_dir /opt/signoff $sdc
 
 # Paths get 5% of late derate beyond the constraints' own, as room for what
-# placement and repair lose. Buffer trees are still left to placement.
-set_layout_estimate -figures {derate 0.05}
+# placement and repair lose. Buffer trees are still left to placement. A
+# grade may set another share in SYNTH_DERATE.
+set derate [expr {[info exists ::env(SYNTH_DERATE)] ? $::env(SYNTH_DERATE) : 0.05}]
+set_layout_estimate -figures [list derate $derate]
 
-synthesize -stages $out/stages
+# A grade may ask for more effort in SYNTH_EFFORT
+set effort [expr {[info exists ::env(SYNTH_EFFORT)] ? $::env(SYNTH_EFFORT) : "medium"}]
+synthesize -effort $effort -stages $out/stages
 
 write_netlist $out/$level.v
 
