@@ -16,7 +16,7 @@ $(BUILD)/lucerne_ec/views_nominal.spef: $(BUILD)/lucerne_ec/final.def $(BUILD)/e
 	$(call views_extraction,$(BUILD)/ec_band/views/ec_band.lef)
 
 # Parasitics of the routed top for its ECO stage
-$(BUILD)/lucerne_ec/eco/nominal.spef: $(BUILD)/lucerne_ec/route.odb $(BUILD)/ec_band/views/ec_band.lef \
+$(BUILD)/lucerne_ec/eco/nominal1.spef: $(BUILD)/lucerne_ec/route.odb $(BUILD)/ec_band/views/ec_band.lef \
 		flow/common/extract_views.tcl
 	@mkdir -p $(@D)
 	env DEF=$(BUILD)/lucerne_ec/route.def SPEF=$@ LEFS="$(BUILD)/ec_band/views/ec_band.lef" openroad -threads $(THREADS) \

@@ -14,7 +14,11 @@ source flow/common/sram_clock.tcl
 # A grade that sets SRAM_CLOCK_LEAD clocks each SRAM that far ahead of its
 # read registers (flow/common/sram_clock.tcl), once the tree is built;
 # release 1.0 leaves the SRAMs where the tree builder puts them.
+# The top's own lead, where a grade sets one, wins.
 set sram_clock_lead [expr {[info exists ::env(SRAM_CLOCK_LEAD)] ? $::env(SRAM_CLOCK_LEAD) : ""}]
+if {[info exists ::env(TOP_SRAM_CLOCK_LEAD)]} {
+    set sram_clock_lead $::env(TOP_SRAM_CLOCK_LEAD)
+}
 
 set block [ord::get_db_block]
 

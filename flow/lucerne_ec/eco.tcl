@@ -3,9 +3,14 @@
 source flow/lucerne_ec/settings.tcl
 set results $::env(RESULTS)
 # Each corner is timed in a session of its own, as sign-off times it: setup
-# at slow (route.odb to eco_setup.odb), then hold at fast (to eco.odb), which
-# also routes the changed nets and writes reports/eco_record.txt.
+# at slow, then hold at fast, which also routes the changed nets. A second
+# pass repeats both on the first pass's result, extracted again, since the
+# new wires can cost the paths around them a little (ECO_PASS 1: route.odb
+# to eco1.odb, 2: eco1.odb to eco.odb).
 set step $::env(ECO_STEP)
+set pass $::env(ECO_PASS)
+set start_db [dict get {1 route 2 eco1} $pass]
+set end_db [dict get {1 eco1 2 eco} $pass]
 set corner [dict get {setup slow hold fast} $step]
 set check [dict get {setup max hold min} $step]
 set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -17,7 +22,7 @@ set_thread_count $::env(THREADS)
 read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$cells.lib
 read_liberty $kit_dir/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_$srams.lib
 read_liberty $::env(BAND_VIEWS)/ec_band_$corner.lib
-read_db $results/[dict get {setup route.odb hold eco_setup.odb} $step]
+read_db $results/[expr {$step eq "setup" ? "$start_db.odb" : "eco_setup.odb"}]
 set block [ord::get_db_block]
 source flow/common/rc.tcl
 source flow/common/layers.tcl
@@ -27,7 +32,7 @@ set_routing_layers -signal Metal2-$signal_top_layer -clock Metal2-Metal5
 set_global_routing_layer_adjustment $signal_top_layer $tm1_adjustment
 
 source flow/common/corner_spef.tcl
-read_spef [write_corner_spef $results/eco/nominal.spef $corner $results/eco]
+read_spef [write_corner_spef $results/eco/nominal$pass.spef $corner $results/eco]
 set ::clock_tree_built 1
 read_sdc constraints/lucerne_ec_func.sdc
 set_propagated_clock [all_clocks]
@@ -62,8 +67,12 @@ proc read_endpoints {file} {
     return $ends
 }
 
-set report $results/reports/eco_${step}_before.rpt
+set report $results/reports/eco_${pass}_${step}_before.rpt
 write_endpoints $report $check $corner
+report_check_types -max_slew -max_capacitance -violators > $results/reports/eco_${pass}_${step}_drv_before.rpt
+set channel [open $results/reports/eco_${pass}_${step}_drv_before.rpt]
+set drv_before [regexp -all {VIOLATED} [read $channel]]
+close $channel
 set before [read_endpoints $report]
 puts "eco: [llength $before] $step endpoints under the margin at $corner"
 foreach entry $before {
@@ -72,7 +81,7 @@ foreach entry $before {
 
 # Start cells: written by the first step, read by the second
 set start_file $results/eco/start_cells.tsv
-if {$step eq "setup"} {
+if {$step eq "setup" && $pass == 1} {
     # The routed database as the start of sign-off's [frozen] check, with the
     # grid's TopVia1 arrays as plain shapes, as in final.def
     write_def $results/eco/start_generated.def
@@ -92,15 +101,111 @@ foreach line [split [string trim [read $channel]] \n] {
 }
 close $channel
 
+# Every start cell goes back to where it stood, since repair may shift cells
+# as it sizes and buffers
+proc restore_start_places {block start} {
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $start $name]} {
+            lassign [dict get $start $name] - x y orient
+            $inst setOrient $orient
+            $inst setLocation $x $y
+        }
+    }
+}
+
+# Where a resized cell then overlaps another placed cell or leaves its row,
+# it goes back to the size it started with
+proc revert_overlapping_sizes {block masters start} {
+    restore_start_places $block $start
+    set resized {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
+            lappend resized $inst
+        }
+    }
+    set rows {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
+            continue
+        }
+        set box [$inst getBBox]
+        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
+    }
+    set spans {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        dict lappend spans [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+    set reverted {}
+    foreach inst $resized {
+        set name [$inst getName]
+        set box [$inst getBBox]
+        set clash 1
+        if {[dict exists $spans [$box yMin]]} {
+            foreach span [dict get $spans [$box yMin]] {
+                lassign $span x0 x1
+                if {[$box xMin] >= $x0 && [$box xMax] <= $x1} {
+                    set clash 0
+                }
+            }
+        }
+        foreach other [dict get $rows [$box yMin]] {
+            lassign $other x0 x1 other_name
+            if {$other_name ne $name && $x0 < [$box xMax] && $x1 > [$box xMin]} {
+                set clash 1
+                break
+            }
+        }
+        if {$clash} {
+            $inst swapMaster [[ord::get_db] findMaster [dict get $masters $name]]
+            lappend reverted $name
+        }
+    }
+    return $reverted
+}
+
 # Repair, on the endpoints that the report names
 set before_masters {}
 foreach inst [$block getInsts] {
     dict set before_masters [$inst getName] [[$inst getMaster] getName]
 }
-if {[llength $before] > 0} {
+# The cells as this pass found them, for the nets that it routes again
+set pass_file $results/eco/pass${pass}_cells.tsv
+if {$step eq "setup"} {
+    set out [open $pass_file w]
+    dict for {name master} $before_masters {
+        puts $out "$name\t$master"
+    }
+    close $out
+}
+set pass_masters {}
+set channel [open $pass_file]
+foreach line [split [string trim [read $channel]] \n] {
+    lassign [split $line \t] name master
+    dict set pass_masters $name $master
+}
+close $channel
+if {[llength $before] > 0 || $drv_before > 0} {
     remove_fillers
     if {$step eq "setup"} {
-        repair_timing -setup -setup_margin $eco_margin -sequence "size buffer" -skip_pin_swap
+        # A cell that grows must still fit where it stands. Sizes that would
+        # overlap a neighbour are taken back and the cell kept out of the next
+        # round, which buffers around it instead.
+        for {set round 1} {$round <= 3} {incr round} {
+            repair_timing -setup -setup_margin $eco_margin -sequence "size buffer" -skip_pin_swap
+            # Slew and load too, which sign-off holds to Liberty's limits
+            repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+            set reverted [revert_overlapping_sizes $block $before_masters $start]
+            puts "eco: round $round, [llength $reverted] sizes taken back"
+            if {[llength $reverted] == 0} {
+                break
+            }
+            foreach name $reverted {
+                set_dont_touch [get_cells $name]
+            }
+        }
     } else {
         # Hold repair would push placed cells aside to make room for its
         # delay cells, so they are all locked while it runs
@@ -115,12 +220,16 @@ if {[llength $before] > 0} {
                 $inst setPlacementStatus PLACED
             }
         }
+        set reverted [revert_overlapping_sizes $block $before_masters $start]
+        puts "eco: [llength $reverted] hold sizes taken back"
     }
-    # New and resized cells are legalized alone
+    # New cells are legalized alone: every start cell, resized or not, stays
+    # locked where it stood, which the overlap check above has kept legal
     set locked {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {[dict exists $before_masters $name] && [dict get $before_masters $name] eq [[$inst getMaster] getName]
+        if {([dict exists $start $name] || ([dict exists $before_masters $name]
+                && [dict get $before_masters $name] eq [[$inst getMaster] getName]))
                 && [$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
@@ -145,7 +254,6 @@ if {$step eq "setup"} {
 set added {}
 set resized {}
 set moved {}
-set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[string match FILLER_* $name]} {
@@ -153,13 +261,11 @@ foreach inst [$block getInsts] {
     }
     if {![dict exists $start $name]} {
         lappend added $name
-        lappend changed $inst
         continue
     }
     lassign [dict get $start $name] master x y orient
     if {$master ne [[$inst getMaster] getName]} {
         lappend resized $name
-        lappend changed $inst
     }
     if {[list $x $y $orient] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
         lappend moved $name
@@ -172,9 +278,19 @@ dict for {name entry} $start {
     }
 }
 
-# The nets whose pins changed are routed again
+# The nets whose pins changed in this pass are routed again
 set rerouted {}
-foreach inst $changed {
+set pass_changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match FILLER_* $name]} {
+        continue
+    }
+    if {![dict exists $pass_masters $name] || [dict get $pass_masters $name] ne [[$inst getMaster] getName]} {
+        lappend pass_changed $inst
+    }
+}
+foreach inst $pass_changed {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -200,22 +316,25 @@ if {[dict size $rerouted] > 0} {
     check_placement -verbose -report_file_name $results/reports/eco_legality.rpt
 }
 
-write_db $results/eco.odb
-write_def $results/eco.def
+write_db $results/$end_db.odb
+write_def $results/$end_db.def
 
-set out [open $results/reports/eco_record.txt w]
-foreach {name report} [list setup $results/reports/eco_setup_before.rpt hold $report] {
+set out [open $results/reports/eco_record.txt [expr {$pass == 1 ? "w" : "a"}]]
+puts $out "pass $pass"
+foreach {name report} [list setup $results/reports/eco_${pass}_setup_before.rpt hold $report] {
     set ends [read_endpoints $report]
     puts $out "$name endpoints under the ECO margin of $eco_margin ns before: [llength $ends]"
     foreach entry $ends {
         puts $out "  $entry"
     }
 }
-puts $out "cells added: [llength $added] [lrange $added 0 19]"
-puts $out "cells resized: [llength $resized] [lrange $resized 0 19]"
+puts $out "slew and load misses before, setup step: [regexp -all {VIOLATED} [read [set drv [open $results/reports/eco_${pass}_setup_drv_before.rpt]]]]"
+close $drv
+puts $out "cells added since the routed database: [llength $added] [lrange $added 0 19]"
+puts $out "cells resized since the routed database: [llength $resized] [lrange $resized 0 19]"
 puts $out "cells removed: [llength $removed] [lrange $removed 0 19]"
 puts $out "start cells moved: [llength $moved] [lrange $moved 0 19]"
-puts $out "nets rerouted: [dict size $rerouted] [lrange [dict keys $rerouted] 0 19]"
+puts $out "nets rerouted in this pass: [dict size $rerouted] [lrange [dict keys $rerouted] 0 19]"
 close $out
 set channel [open $results/reports/eco_record.txt]
 puts [read $channel]

@@ -27,6 +27,9 @@ set hold_margin [expr {[info exists ::env(TOP_HOLD_MARGIN)] ? $::env(TOP_HOLD_MA
 # repaired up to it, so that sign-off's own extraction of the new wires keeps
 # them met.
 set eco_margin 0.03
+# Slew and load are repaired 10% inside Liberty's limits on sign-off's own
+# parasitics
+set eco_slew_margin 10
 
 # Routing layers
 # Signals may use TopMetal1 over the strips, where the grid leaves it free.
