@@ -74,12 +74,17 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.sha
 TOP_ECO_ON := $(filter TOP_ECO=1,$(GRADE_FLOW))
 TOP_FINISH_FROM := $(if $(TOP_ECO_ON),eco,route)
 $(eval $(call content_stamp,$(TOP_BUILD)/eco.sha, \
-	$(TOP_BUILD)/route.odb $(TOP_BUILD)/eco/nominal.spef $(TOP_COMMON) $(TOP_TIMING) $(TOP_FLOW)/eco.tcl \
+	$(TOP_BUILD)/route.odb $(TOP_BUILD)/eco/nominal1.spef $(TOP_COMMON) $(TOP_TIMING) $(TOP_FLOW)/eco.tcl \
 	flow/common/corner_spef.tcl scripts/def_via_shapes.py constraints/lucerne_ec_func.sdc $(BAND_VIEWS_DIR)/ec_band_slow.lib \
 	$(BAND_VIEWS_DIR)/ec_band_fast.lib,$(GRADE_FLOW)))
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.sha
-	$(call top_stage,eco_setup,ECO_STEP=setup)
-	$(call top_stage,eco_hold,ECO_STEP=hold)
+	$(call top_stage,eco_setup1,ECO_STEP=setup ECO_PASS=1)
+	$(call top_stage,eco_hold1,ECO_STEP=hold ECO_PASS=1)
+	env DEF=$(TOP_BUILD)/eco1.def SPEF=$(TOP_BUILD)/eco/nominal2.spef LEFS="$(BAND_LEF)" openroad -threads $(THREADS) \
+		-exit -no_init flow/common/extract_views.tcl > $(TOP_BUILD)/eco/extraction2.log 2>&1 \
+		|| { tail -20 $(TOP_BUILD)/eco/extraction2.log; exit 1; }
+	$(call top_stage,eco_setup2,ECO_STEP=setup ECO_PASS=2)
+	$(call top_stage,eco_hold2,ECO_STEP=hold ECO_PASS=2)
 
 # The final stage also merges the partition's GDS, and ends after its other
 # outputs while that GDS is missing.
