@@ -14,6 +14,21 @@ ec_band,setup_slack_ns,0.439324
 ec_band,synth_cells,16641
 ec_band,timed_endpoints,7915
 ec_band,wire_length_um,775944
+ec_band_160,bench_bins,64
+ec_band_160,bench_frame_cycles,70
+ec_band_160,cell_area_um2,236796
+ec_band_160,core_area_um2,810993
+ec_band_160,die_area_um2,820849
+ec_band_160,excepted_endpoints,210
+ec_band_160,exceptions,8
+ec_band_160,hold_slack_ns,0.059623
+ec_band_160,max_delays_ns,13.25
+ec_band_160,period_ns,6.25
+ec_band_160,power_mw,43.69
+ec_band_160,setup_slack_ns,0.242007
+ec_band_160,synth_cells,17250
+ec_band_160,timed_endpoints,7915
+ec_band_160,wire_length_um,872778
 lucerne_ec,bench_bins,64
 lucerne_ec,bench_frame_cycles,70
 lucerne_ec,cell_area_um2,182383
@@ -30,3 +45,19 @@ lucerne_ec,setup_slack_ns,0.438727
 lucerne_ec,synth_cells,4359
 lucerne_ec,timed_endpoints,16634
 lucerne_ec,wire_length_um,1.15325e+06
+lucerne_ec_160,bench_bins,64
+lucerne_ec_160,bench_frame_cycles,70
+lucerne_ec_160,cell_area_um2,180085
+lucerne_ec_160,core_area_um2,4.31301e+06
+lucerne_ec_160,die_area_um2,4.31301e+06
+lucerne_ec_160,excepted_endpoints,1216
+lucerne_ec_160,exceptions,15
+lucerne_ec_160,frame_overhead_cycles,6
+lucerne_ec_160,hold_slack_ns,0.055704
+lucerne_ec_160,max_delays_ns,13.25
+lucerne_ec_160,period_ns,6.25
+lucerne_ec_160,power_mw,182.667
+lucerne_ec_160,setup_slack_ns,0.036557
+lucerne_ec_160,synth_cells,4368
+lucerne_ec_160,timed_endpoints,16634
+lucerne_ec_160,wire_length_um,1.16148e+06
