@@ -12,12 +12,7 @@ set corners {
     fast {fast_1p32V_m40C fast_1p32V_m55C}
 }
 lassign [dict get $corners $corner] cells srams
-# The standard cells' Liberty is the one that sign-off and the project's
-# flat timing read, the flow platform's copy of the kit's (revision 0.1.3).
-# The kit's revision 0.1.4, which placement and repair read, is about 3%
-# slower, and a view built from it stood 0.23 ns behind the 160 MHz
-# partition's own sign-off on the same path.
-read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$cells.lib
+read_liberty $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib
 read_liberty $kit_dir/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_$srams.lib
 read_liberty $::env(BAND_VIEWS)/ec_band_$corner.lib
 read_db $results/final.odb
@@ -35,7 +30,12 @@ rename set_driving_cell_for_signoff set_driving_cell
 set_propagated_clock [all_clocks]
 
 # Parasitics of the corner (flow/common/corner_spef.tcl)
+# The chip reads this model in place of flat timing of the block. Built from
+# the router's extraction and the kit's Liberty it was 0.17 ns optimistic on
+# clock to output at slow, and from sign-off's extraction and the platform's
+# Liberty, as the partition's views are built, 0.26 ns, so the top's model
+# keeps the former.
 source flow/common/corner_spef.tcl
-read_corner_spef $results/views_nominal.spef $corner $results/views/parasitics
+read_corner_spef $results/final.spef $corner $results/views/parasitics
 
 write_timing_model -library_name lucerne_ec_$cells -cell_name lucerne_ec $results/views/lucerne_ec_$corner.lib
