@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work began, by
-working concrete cases through it. A second round of cases followed later.
+working concrete cases through it. Later rounds followed for a second
+review, the 5:1 outline and the 160 MHz grade.
 Each row gives the failing case, its severity, the fix now in the
 specification and the test or run that covers it. The "result" column is
 filled in from the run named there.
@@ -347,3 +348,395 @@ west edge of a band's partition slot. The pin window is taken as 704 to
        netlist BIST run (no shorter than 5,456 cycles)
      - passed: 5,456 cycles in every run of a throwaway state trace; bench
        and netlist runs pass
+
+Fourth round: 160 MHz grade
+---------------------------
+
+This round covers the 160 MHz grade. The grade closes at 6.25 ns in func and
+mbist and clocks every SRAM ahead of its read registers from a buffer of its
+own. It also lowers the top's hold margin to 0.05 ns, times the partition
+views as sign-off does, and adds an ECO stage. The round was worked from the
+requirements, the changed specification, the interface and integration
+notes, the constraints and the kit's Liberty and LEF files, without any run
+results, which the result column adds. Liberty figures come from the kit's SRAM models and the flow
+platform's standard cells (revision 0.1.3). Unless a row says otherwise they
+are read at 0.1 ns input slew and loads of 5 to 20 fF. The SRAM lead is
+0.45 ns at slow, as SRAM_CLOCK_LEAD sets it. At fast it is taken as 0.10 to
+0.19 ns, which is 0.45 ns scaled by the tree's fast to slow ratio
+(1.288/2.938) less the SRAM buffer's own delay. Long buffered routes are
+taken at about 0.4 ns/mm at slow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 26 22 10
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - 20
+     - Hold at the read registers at fast, with the SRAM clocked early. In
+       the kit's fast Liberty the earliest A_DOUT change comes 1.82 ns after
+       the clock for the power SRAM (sharp slew, light load). It is 1.84 ns
+       for the delay line and 1.87 ns for the state and weight SRAMs. With
+       0.95 derate and the test-mode gate (0.08 ns), the data reaches the
+       register 1.81 ns after the SRAM's clock edge. Against that stand the
+       lead at fast (0.19 ns at most), up to 0.12 ns of derate on unshared
+       clock branches at the top, 0.05 ns of uncertainty and the scan flop's
+       hold of -0.11 ns. About 1.5 ns remains, so the lead could grow to
+       about 1.4 ns at fast before this check fails.
+     - none
+     - None needed. A_DOUT changes no earlier than 1.8 ns after the SRAM
+       clock at fast, which is far more than any lead that the input side
+       can give.
+     - sign-off slack hold/func/fast_1p32V_m40C and
+       hold/mbist/fast_1p32V_m40C of the grade's top and partition. The
+       fast column of final.sram_clock.rpt
+     - passed: hold at fast +0.060 ns (partition) and +0.056 ns (top) at
+       sign-off; the partition's read registers keep 1.66 ns of hold;
+       leads at fast 0.13 to 0.15 ns in the partition (run 34)
+   * - 21
+     - Hold into the SRAMs at fast. The kit gives the delay-line SRAM's
+       A_DIN a hold of 0.88 ns at slow, but only 0.31 to 0.34 ns at fast
+       with clock and data slews up to 0.06 ns (0.43 ns at 0.6 ns clock
+       slew). The two-port B_DIN needs about 1.0 ns at slow and 0.35 to
+       0.38 ns at fast. The lead gives 0.45 ns at slow but only 0.10 to
+       0.19 ns at fast. Take the launching flop's clock to output (0.37 ns
+       at slow, 0.17 ns at fast), 0.05 ns of uncertainty and the 0.05 ns
+       repair margin. The delay line's A_DIN then needs 0.18 ns of path at
+       slow, and 0.09 to 0.18 ns at fast. In delay cells (dlygate4sd1 is
+       0.12 to 0.14 ns at fast and 0.27 to 0.29 ns at slow) the fast need
+       costs up to 0.4 ns at slow. So the fast corner now sets the hold
+       cells on every SRAM input, where the slow corner set them for 1.0.
+       The plan's "gains it on hold" is true at slow only. The cells fit in
+       the 1.25 ns of setup left after the lead. B_DIN in the partitions
+       goes from 0.09 ns in hand at fast to about 0.2 to 0.28 ns.
+     - minor
+     - The specification gives the lead at both corners and says that hold
+       into the SRAMs is set at fast. Hold repair at each level runs after
+       flow/common/sram_clock.tcl and sees the fast corner, so the delay
+       cells are sized for the lead that exists there.
+     - sign-off slack hold/func/fast_1p32V_m40C (A_DIN, B_DIN, A_ADDR,
+       B_ADDR) and hold/mbist/fast_1p32V_m40C (BIST inputs) of both grade
+       levels. Setup/func/slow_1p08V_125C on the same pins
+     - passed: the partition's SRAM inputs keep 1.22 ns of setup at slow and
+       0.060 ns of hold at fast, its worst hold (weight SRAM
+       A_ADDR[0]); the top's inputs keep at least 2.2 ns of setup
+       (runs 33, 34)
+   * - 22
+     - Read path at slow with the lead as defined. Take the delay line
+       first. A_DOUT takes 5.18 ns (0.1 ns clock slew, 5 fF), or 5.44 ns
+       with derate. Add the test-mode gate (0.20 ns), the scan flop's setup
+       (0.34 ns) and 0.2 ns of uncertainty, and 6.18 ns of the 6.25 ns is
+       gone, which leaves 0.07 ns for wire and clock skew. The state and
+       weight SRAMs (5.31 ns, 5.57 ns with derate) are 0.06 ns short with
+       no wire at all. Release 1.0's layout missed by 0.45 ns on these
+       paths, so its wire and skew took about 0.52 ns there. A lead of
+       0.45 ns therefore leaves no margin even when it is met exactly, and
+       three things keep it from being met. First, the 0.45 ns is measured
+       at the tree buffer, so the SRAM's own buffer (buf_4 or buf_8, 0.13
+       to 0.17 ns at slow into 20 fF) comes off it. Second, a fast lead of
+       0.10 to 0.19 ns times the tree's ratio of 2.28 is only 0.23 to
+       0.43 ns at slow. Third, the buffer is chosen by arrival alone and
+       need not lie on the read registers' clock path. The 5% derates then
+       act on both whole branches. At the top, from a common point at the
+       root, that costs 0.05 x (2.5 + 2.9) = 0.27 ns of the lead on setup,
+       against 0.03 ns when the buffer is the registers' own ancestor. With
+       1.0's wiring the read paths would miss by about 0.05 to 0.5 ns.
+     - serious
+     - The lead is measured at the SRAM's clock pins, its own buffer
+       included, against the mean arrival of its read registers at
+       slow; cts.sram_clock.rpt and final.sram_clock.rpt give it per
+       SRAM at slow and fast. The driver stays the ungated tree buffer
+       whose arrival fits best. The top's lead is raised to 0.65 ns,
+       since its delay-line reads still missed by 0.038 ns after the
+       ECO at 0.45 ns, and the partition keeps 0.45 ns.
+     - cts.sram_clock.rpt and final.sram_clock.rpt of both levels. Sign-off
+       slack setup/func/slow_1p08V_125C and setup/mbist/slow_1p08V_125C of
+       the grade's top and partition on the delay-line, state, weight and
+       power read registers
+     - passed: leads reached 0.37 to 0.41 ns in the partition and, with the
+       top's lead raised to 0.65 ns, 0.56 to 0.73 ns at the top; the
+       partition's reads keep +0.299 ns, the top meets +0.037 ns after
+       the ECO (runs 33, 34)
+   * - 23
+     - The rule takes the tree buffer whose arrival lies closest to the read
+       registers' mean arrival less 0.45 ns, from the whole tree. With clock
+       gating throughout, buffers below a clock gate are candidates too.
+       Suppose the chosen buffer lies below a gate that opens only while a
+       frame is in flight. The SRAM then gets no clock while that gate is
+       closed, and it loses the 256-cycle clear after rst_n, the write-back
+       of the last bins of a frame and the March. Static timing does not see
+       this, because the SRAM pin is still reached by a clock path.
+     - moderate
+     - The driver is taken only where the clk port reaches it through tree
+       buffers and inverters alone (flow/common/sram_clock.tcl stops
+       otherwise), and a bad case in check-cases-layout shows that a
+       buffer behind a clock gate is refused.
+     - four-state run after reset on the grade's final netlists. Bench runs
+       test=reset_clk, test=workload and test=bist on the same netlists.
+       cts.sram_clock.rpt, which names each SRAM's driver
+     - passed: case-sram-clock-gated (check-cases-layout) shows a buffer
+       behind a clock gate refused; every grade tap was on the ungated
+       tree (run 34)
+   * - 24
+     - The top now repairs hold to only 0.05 ns past its limit. That margin
+       is all that covers the difference between the parasitics and
+       Liberty that the flow repairs with and the ones that sign-off times
+       with. By the plan, the router's extraction reads about 5% more
+       capacitance, and the kit's revision 0.1.4 about 3% more cell delay,
+       than sign-off does, and sign-off scales capacitance by 0.88 at fast.
+       If the top's repair runs on the router's extraction and the kit's
+       0.1.4 Liberty, as the views did before, sign-off sees 0.84 of that capacitance (0.88/1.05) and
+       97% of the cell delay. Take a 0.30 ns hold path at fast with a third
+       of its delay set by load. It comes out about 0.025 ns faster at
+       sign-off, which is half the margin, and paths with long wires lose
+       more. The new margin applies to every top endpoint, not only to the
+       SRAM inputs that the lead helps.
+     - moderate
+     - The margin stays 0.05 ns. The ECO stage's hold step times hold with
+       sign-off's extraction and Liberty and repairs every endpoint
+       under 0.03 ns.
+     - sign-off slack hold/func/fast_1p32V_m40C, hold/mbist/fast_1p32V_m40C
+       and hold/shift/fast_1p32V_m40C of the grade's top. make
+       check-flat-timing (hold)
+     - passed: the top's hold at sign-off is +0.056 ns in the grade; the
+       ECO's hold step, timed as sign-off times, found no endpoint
+       under 0.03 ns in its second pass (runs 33, 34)
+   * - 25
+     - The plan moves "each SRAM's clock pins" and has ports A and B share
+       the buffer, but it does not name the BIST clock pins. A delay-line
+       SRAM has A_CLK and A_BIST_CLK, and a two-port macro also has B_CLK
+       and B_BIST_CLK. In the kit's Liberty every BIST input is checked
+       against A_BIST_CLK or B_BIST_CLK, A_DOUT has a single arc (from
+       A_CLK), and A_BIST_EN has no check at all. If the BIST clock pins
+       stayed on the register tree, mbist would check the BIST inputs
+       against a clock 0.45 ns later than the functional one. The macro
+       probably takes its clock from A_BIST_CLK while BIST_EN is high, as
+       the pin names suggest. In that case sign-off times the March reads
+       from the early A_CLK while the macro is really clocked up to 0.45 ns
+       later at slow, and a read path that signs off can fail in use.
+     - moderate
+     - The specification names every clock pin: A_CLK and A_BIST_CLK of a
+       delay line, and also B_CLK and B_BIST_CLK of a two-port macro,
+       all moved to the one buffer (every pin whose name ends in CLK).
+     - cts.sram_clock.rpt and final.sram_clock.rpt, listing every clock
+       pin. Sign-off slack setup/mbist/slow_1p08V_125C and
+       hold/mbist/fast_1p32V_m40C of both grade levels
+     - passed: all clock pins of each SRAM move to its buffer; mbist setup
+       and hold pass at both grade levels (run 34)
+   * - 26
+     - mbist paths at 6.25 ns. The partition's BIST pin registers in the
+       north window drive the BIST pins of all three SRAMs. The farthest is
+       the weight SRAM's pin edge at the south-west corner, about 1.5 mm
+       away along the route. That is about 0.6 ns at slow, plus 0.37 ns of
+       clock to output, against 6.25 - 0.45 (lead) - 0.2 - 0.97 ns
+       (A_BIST_MEN setup at its worst slew) = 4.63 ns, so about 3.6 ns
+       remains. The interface only says that a read is compared "after the
+       SRAM's read latency". A compare taken straight from A_DOUT would need
+       5.57 ns for the access (state or weight SRAM, with derate), 0.21 ns
+       for the XOR, about 0.6 ns to reduce 32 bits and 0.2 ns for the
+       sticky flag. Counted from the SRAM's clock edge, that arrives at
+       6.58 ns against a required 6.16 ns (6.25 + 0.45 - 0.2 - 0.34), so it misses by about 0.4 ns before any
+       wire. Taken from the read registers, the same compare has about
+       4 ns in hand.
+     - minor
+     - None needed in the RTL, whose compare already reads state_read,
+       weight_read and power_read. The interface says so.
+     - sign-off slack setup/mbist/slow_1p08V_125C and
+       hold/mbist/fast_1p32V_m40C of both grade levels. Bench runs test=bist
+       and test=bist_fault on the grade's netlists
+     - passed: mbist slack equals func slack at both grade levels, +0.242 and
+       +0.037 ns at slow (run 34)
+   * - 27
+     - In the port B March, a word that port B writes on one edge is read
+       through port A on the next. Inside every element port B also writes
+       the word that port A read one edge before. With both ports on one
+       buffer the two edges are exactly 6.25 ns apart at the macro. The
+       kit's LEF puts all four clock pins of the two-port 256x32 macro
+       within 30 um of each other (336.6 to 366.2 um along its 702.83 um
+       pin edge, and 195.2 to 224.8 um on the 256x16), so one buffer beside
+       them gives them one arrival. The Liberty has no check between A_CLK
+       and B_CLK, and a read is complete within the cycle (A_DOUT at most
+       5.57 ns at slow against 6.25 ns). The Liberty gives no minimum
+       period for the macro, though, only a 0.4 ns minimum pulse width, so
+       nothing in the timing views shows that the macro can cycle at
+       160 MHz.
+     - minor
+     - None for the relation between the ports. The kit's datasheet for the
+       two-port macro gives a one-cycle access, 5.32 ns clock to data
+       out at the slow corner, a 0.12 ns minimum clock pulse and no
+       minimum cycle, so 6.25 ns rests on the access time alone.
+     - sign-off pulse width checks in mbist. Bench run test=bist with the
+       testbench's SRAM models, and the grade's netlist BIST run
+     - passed: tests/sram_kit, with the kit's own models, returns the word
+       written on the edge before; the missing minimum cycle stays a
+       listed weakness
+   * - 28
+     - Shift hold at 40 ns on the changed tree. test_mode is held at 1,
+       which forces the SRAM read data to zero in front of the read
+       registers. No A_DOUT path is therefore timed in shift, and the lead
+       reaches no scan path. The SRAM inputs are the functional paths in
+       shift too, and they gain the lead on hold. Every chain runs flop to
+       flop on the register tree. The SRAM's own buffer adds one input
+       (0.004 pF for buf_4, 0.009 pF for buf_8) to the tree buffer it hangs
+       on and takes two or four SRAM clock pins of 0.0038 pF off a leaf.
+       That moves nearby flops by a few ps, which hold repair after the
+       move covers. The lockup latch (sg13g2_dllrq_1, open while clk is
+       low) holds its output through the high phase, so the partition's
+       first flop has about 20 ns of setup and of hold whatever the
+       partition's insertion. The tight relation is the last top flop into
+       the latch on the same rising edge. There, 0.16 ns of clock to output
+       at fast meets the latch's hold of -0.05 ns and 0.05 ns of
+       uncertainty, which passes while the skew between the two stays under
+       about 0.16 ns at fast. The top's whole skew is 0.272 ns at slow,
+       about 0.12 ns at fast.
+     - none
+     - None needed. The lead never reaches a flop to flop path, and the
+       latch gives half a 40 ns period on both sides.
+     - sign-off slack hold/shift/fast_1p32V_m40C of both grade levels. The
+       scan shift simulation through every chain on the grade's netlists
+     - passed: shift hold at fast within sign-off's hold (+0.056 ns top,
+       +0.060 ns partition) and the scan shift through every chain on
+       the grade's netlists (run 34)
+   * - 29
+     - Top to partition paths with the new insertion. The top's tree drives
+       each partition's clk pin early by the insertion that the partition's
+       view gives. The plan gives 1.11 ns at slow for the grade, against
+       the 0.989 ns that sign-off measured for 1.0. If the view's figure is
+       0.12 ns above the registers' mean, the partition's registers arrive
+       0.12 ns ahead of the top's at slow and about 0.05 ns ahead at fast.
+       Every partition port is registered at its pin, so this moves little.
+       The longest top to partition path is cfg, from the decoder in the
+       west region to u_band3's pins 4,223 to 4,403 um east. It is about
+       4.5 mm of route, 1.8 ns at slow plus 0.37 ns, and has about 3.5 ns to
+       spare. The 2.5 ns inside (40%) holds a pin register's input buffer
+       and setup, about 0.55 ns. Partition to top hold at fast, from the
+       result pins to the south output stages, loses the 0.05 ns and keeps
+       about 0.2 ns. This would only go wrong if the view took its
+       insertion from the earliest sink. That sink is now an SRAM clock pin
+       at about 0.66 ns at slow, so the partition's registers would land
+       0.45 ns late.
+     - minor
+     - The specification states that the top balances against the mean
+       arrival at the partition's registers, with the SRAM clock pins left
+       out. It gives the grade's figure at each corner next to 1.0's.
+     - make check-flat-timing on the grade (setup and hold across every
+       partition pin). The top's clock tree report of partition pin
+       arrival against the view's insertion
+     - passed: flat timing of the grade across every partition pin, +0.092 ns
+       setup and +0.056 ns hold (run 34)
+   * - 30
+     - Stream inputs at 6.25 ns. The channelizer's data reaches a north pin
+       2.938 + 2.9 = 5.838 ns after the edge at the clk pin (the mean
+       arrival at slow plus the input delay), which leaves 0.412 ns before
+       the next edge. In release 1.0's flat port timing (integration notes)
+       the tx inputs need 0.479 ns of setup at the pin at slow, and out
+       tready needs 0.315 ns. tx misses by 0.07 ns, or by 0.27 ns if that
+       figure does not already hold the 0.2 ns uncertainty. out tready
+       passes, by 0.10 ns, only if it does. rx (-0.077 ns) passes by 0.29 to
+       0.49 ns. The plan says that at 6.25 ns only the SRAM read paths fail
+       and the next class has 1.8 ns to spare, and these figures contradict
+       it. A tx path of about 2.8 ns from pin to register is far more than
+       an input stage needs, which points to hold delay cells. The plan's
+       own example at 0.1 ns shows the repair overshooting by 0.5 ns. It
+       put in two dlygate4sd3 (0.64 to 0.67 ns each at slow, 0.29 to
+       0.31 ns at fast) for a need of about 0.1 ns at fast, and a margin
+       0.05 ns lower does not by itself prevent that.
+     - moderate
+     - The stream inputs are listed with the SRAM reads as paths the grade
+       must close. The ECO stage sizes and buffers them on the routed
+       top, with every placed cell kept where it stood.
+     - sign-off port budgets, with slack setup/func/slow_1p08V_125C and
+       hold/func/fast_1p32V_m40C of the grade's top on rx, tx and out
+       tready. make port-timing on the grade
+     - passed after the ECO: 42 stream-input endpoints under the margin on
+       one placement and 16 on the next were mended without moving a
+       placed cell; the top meets +0.037 ns (runs 30, 33, 34). The
+       delay cells on the inputs remain (README, weaknesses)
+   * - 31
+     - Crossing and reset bounds. Every bound is now 6.25 ns in func and
+       mbist and stays 7.0 ns in shift. rst_n runs from the west edge to
+       the top's synchronizer and to every partition's rst_n pin. The
+       farthest pin is in u_band3's north window, 4,223 to 4,403 um east,
+       about 4.5 to 5 mm of buffered route and near 2 ns at slow. Inside
+       the partition the raw reset also clears frame_ready, result_valid,
+       bist_idle and bist_fail at once. That leaves 6.25 - 3.75 = 2.5 ns
+       from the pin to the south result pins, 733 um away. Recovery from
+       the top's synchronizer has 1.8 ns to spare (specification). The
+       request level (tck to clk), done and the pass bits (clk to tck) stay
+       within the 100.32 um west region. Each takes about 1 ns (0.37 ns of
+       clock to output, a few hundred um and 0.34 ns of setup) against
+       6.25 ns. The first synchronizer stage still has about 5.3 ns to
+       resolve (6.25 - 0.37 - 0.34 - 0.2), against 6.2 ns at 140 MHz. The
+       pass bits are read only after done has passed two tck stages (100 ns
+       at 20 MHz), so they need far less than the bound. rst_n's 200 ns
+       minimum is 32 clk periods and still covers two tck periods.
+     - none
+     - None needed. Every bounded path is short against 6.25 ns, and the tck
+       side is unchanged.
+     - sign-off slack of the max-delay paths from rst_n and trst_n and
+       between clk and tck, in func and mbist at slow. Recovery and removal
+       checks of both grade levels. Sign-off's clock-domain crossing check
+     - passed: every bound and the crossing check in the grade's sign-off
+       (run 34)
+   * - 32
+     - IR and EM at the grade's power. At the same activity per cycle,
+       power rises with the clock. 156.85 mW x 7.142/6.25 = 179.2 mW at the
+       peak load and 224.1 mW at 1.25 times, which is 186.7 mA a net at
+       1.2 V and 37.3 mA a pad on average. Scaled pad by pad, VSS4 goes
+       from 39.31 to 44.9 mA at 1.25 times. That is 4.5 mA/um in its 10 um
+       TopMetal1 column, against 10.5 allowed, and about 0.27 mA in a
+       TopVia1 cut (0.2 mA before), against 0.98 mA. Run 21's composed drop
+       of 6.33 mV (VDD) and 6.05 mV (VSS) becomes 7.2 and 6.9 mV, against
+       24 mV. The top's part (5.1 mV in run 20) becomes 5.8 mV, against its
+       share of 14.4 mV at the peak load (18 mV at 1.25 times), and the
+       partition's 1.3 mV becomes 1.5 mV. The worst current density, on a
+       Metal4 pin of band 3's delay-line SRAM, goes from 46.4% to 53.0%.
+       The Metal5 bus goes to 45.3% (from 39.6%) and the top's rails to
+       17.9%, all under 70%. The plan's own estimates no longer hold,
+       though. The even-feed bus drop of 13 mV at the peak load becomes
+       14.9 mV, over the top's 14.4 mV, and the rail 150 um from a tap
+       becomes 71% (from 62%), over 70%. Memory BIST power is not measured.
+       By the kit's typical Liberty (26.0 pJ a read, 33.4 pJ a write) the
+       March draws less in total. Each delay-line SRAM, though, goes from
+       nearly idle to about 4.8 mW (4 mA), right next to the worst EM
+       point.
+     - minor
+     - None needed for the targets, which the scaled measured figures meet
+       with wide margin. The specification takes the grade's own peak load
+       from sign-off's power check on the sustained run at 6.25 ns. It
+       restates the bus estimate for the grade, rests the 150 um keep-out
+       on the measured rail figure rather than on the estimate, and either
+       says why mbist draws less at the worst EM point or checks it.
+     - sign-off power and static IR of both grade levels at 1.25 times the
+       grade's peak load. make check-ir-em and make tap-currents on the
+       grade
+     - passed: at 1.25 times the grade's 182.67 mW, 7.59 mV VDD and 7.04 mV
+       VSS composed, worst segment 54.1% and Metal5 46.2%; mbist 100.9
+       mW and shift 148.8 mW (estimate) lie below the peak (run 34)
+   * - 33
+     - Several figures outside the grade section do not follow the grade.
+       The interface gives clk as 140 MHz (7.142 ns) and runs March C- at
+       140 MHz, about 39.0 us a run, where 6.25 ns gives 34.1 us.
+       "Clocks and modes" still bounds each crossing at 7.0 ns. The
+       integration notes say that the partition views are read at nominal
+       from the flow's extraction, but the grade section says that both
+       grades use the sign-off style views. The partition's insertion is
+       1.11 ns in the grade section and 0.989 ns in the integration notes,
+       and neither says which measure it is. The stream budgets count the
+       0.2 ns uncertainty on the input side (3.15 ns) but not on the output
+       side (3.05 ns, or 2.85 ns with it). The comment over the crossing
+       bounds in constraints/lucerne_ec.sdc still calls the request a start
+       toggle, which the second round replaced with a level.
+     - minor
+     - The interface and integration notes give the grade's figures next to
+       1.0's, or state that figures in cycles hold for both. The stream
+       budgets use one convention.
+     - bench run test=bist at 6.25 ns (5,456 cycles). make
+       check-flat-timing for the insertion
+     - passed: doc/plan.rst, doc/interface.rst and doc/integration.rst give
+       the grade's figures beside 1.0's, and the SDC comment speaks of
+       the request level

@@ -7,12 +7,13 @@ the north and the demodulator to the south. The chip sees one macro,
 netlist. Its ports, registers, TAP and resets are specified in
 doc/interface.rst and are not repeated here.
 
-Every figure names the run that made it (runs/README.rst). Unless a figure
-says otherwise it comes from run 21, the recorded sign-off of the final
-layout, in which both levels gave SIGNOFF PASS and every project check passed.
-Runs 22 and 24, ``make signoff`` from clean checkouts, rebuilt the same layout
-and repeated every sign-off figure. Run 24 is that of release 1.0, and its
-timing views are those described below.
+The block comes in two speed grades from one RTL: release 1.0 at 140 MHz and
+the 160 MHz grade, with the same outline, pins, tap pads and SRAMs. Every
+figure names the run that made it (runs/README.rst). Unless a figure says
+otherwise it comes from run 31 (release 1.0 as built at release 1.1) or run
+34 (the grade), in which both levels gave SIGNOFF PASS and every project
+check passed, and which run 35, ``make signoff`` of each grade from a clean
+checkout of release 1.1, repeated.
 
 Hand-off views
 --------------
@@ -24,8 +25,11 @@ final DEF differs from the layout that sign-off extracted, when the abstract
 does not match the final DEF, or when the pin order does not match the
 layout. The SPEF, IR and EM views come from ``make signoff``, which must
 have run on the same layouts. ``make handoff-collect`` does the collection
-alone. At run 21 it collected all 13 views of the partition and 22 of the
-top, and both manifests end in PASS.
+alone. Both grades' collections hold all 13 views of the partition and 22
+of the top, and both manifests end in PASS. ``make handoff GRADE=160``
+collects the grade's views into ``build/g160/handoff/``. Each collection's
+mode SDCs have that grade's clk period written in, in place of the line that
+reads it from constraints/clk_period.tcl.
 
 ============== ============================== =====================================
 view           file                           made by
@@ -112,38 +116,40 @@ Supply taps
 The block's only supply pins are ten TopMetal1 pads in the north strip, a
 VDD pad just west and a VSS pad just east of x = (2i+1) W/10 for i = 0 to 4,
 where W is the block width. Each pad is 10 um wide, 2 um from its partner,
-and runs from y = 869.96 to 929.32 um (run 21). The chip's TopMetal2 straps
+and runs from y = 869.96 to 929.32 um. The chip's TopMetal2 straps
 must land on all ten. Nothing else feeds the block.
 
 The x positions below are those of the abstract. The current of each pad
 comes from the top's grid analysis, summed over the segments that leave the
 pad (``make tap-currents``). Peak load is the testbench's sustained run,
-156.85 mW at 1.2 V, so 130.7 mA a rail. The pads do not share the load
-evenly, because the east and west pads also feed the ends of the block.
+157.03 mW at 1.2 V in 1.0 (130.9 mA a rail) and 182.67 mW in the grade
+(152.2 mA a rail). The pads do not share the load evenly, because the east
+and west pads also feed the ends of the block.
 
-===== ======================= ============ ============
-pad   x (um)                  peak (mA)    1.25 x (mA)
-===== ======================= ============ ============
-VDD0  452.825 to 462.825      29.73        37.17
-VDD1  1,380.470 to 1,390.470  23.23        29.04
-VDD2  2,308.120 to 2,318.120  21.94        27.43
-VDD3  3,235.770 to 3,245.770  25.53        31.91
-VDD4  4,163.415 to 4,173.415  30.26        37.83
-VSS0  464.825 to 474.825      30.07        37.59
-VSS1  1,392.470 to 1,402.470  21.93        27.42
-VSS2  2,320.120 to 2,330.120  23.25        29.06
-VSS3  3,247.770 to 3,257.770  24.01        30.01
-VSS4  4,175.415 to 4,185.415  31.45        39.31
-===== ======================= ============ ============
+===== ======================= ========= ========= ========= =========
+pad   x (um)                  1.0 peak  1.0 1.25x grade     grade
+                              (mA)      (mA)      peak (mA) 1.25x (mA)
+===== ======================= ========= ========= ========= =========
+VDD0  452.825 to 462.825      29.84     37.30     34.49     43.12
+VDD1  1,380.470 to 1,390.470  23.25     29.07     27.04     33.80
+VDD2  2,308.120 to 2,318.120  21.94     27.43     25.57     31.97
+VDD3  3,235.770 to 3,245.770  25.50     31.87     29.80     37.25
+VDD4  4,163.415 to 4,173.415  30.33     37.91     35.31     44.14
+VSS0  464.825 to 474.825      30.18     37.72     34.87     43.59
+VSS1  1,392.470 to 1,402.470  21.95     27.44     25.55     31.94
+VSS2  2,320.120 to 2,330.120  23.25     29.06     27.10     33.87
+VSS3  3,247.770 to 3,257.770  23.98     29.98     28.02     35.03
+VSS4  4,175.415 to 4,185.415  31.51     39.39     36.70     45.88
+===== ======================= ========= ========= ========= =========
 
 The block keeps the specification's 24 mV of static drop a rail, at 1.25
-times peak load, for itself, from the pads inward. It used 6.33 mV on VDD
-and 6.05 mV on VSS, the top's grid and a partition's own drop composed
-(scripts/ir_em.py, run 21). The chip's TopMetal2 and its vias onto the pads
+times peak load, for itself, from the pads inward. It used 6.35 mV on VDD
+and 6.07 mV on VSS in 1.0, and 7.59 and 7.04 mV in the grade, the top's grid
+and a partition's own drop composed (scripts/ir_em.py). The chip's TopMetal2 and its vias onto the pads
 must stay within the chip's own share. At the same load every supply wire
 and via of both levels stays under 70% of its DC limit. The worst is a
 Metal4 supply pin of band 3's delay-line SRAM, next to pads VDD4 and VSS4, at
-46.4%, and the Metal5 bus reaches 39.6%.
+46.5% (grade 54.1%), and the Metal5 bus reaches 39.6% (grade 46.2%).
 
 Clocks and port budgets
 -----------------------
@@ -152,16 +158,20 @@ Clocks and port budgets
 clock     frequency    insertion delay, slow / typ  skew      port skew
                        / fast (ns)
 ========= ============ ============================ ========= ==========
-clk       140 MHz      2.938 / 1.893 / 1.288        0.272     0.136
-tck       20 MHz       0.615 / 0.387 / 0.259                  0.016
+clk       140 MHz      2.907 / 1.898 / 1.313        0.486     0.311
+clk       160 MHz      3.435 / 2.192 / 1.481        0.338     0.206
+tck       20 MHz       0.611 / 0.387 / 0.259                  0.016
 ========= ============ ============================ ========= ==========
 
 The insertion delay is the mean arrival at the top's registers from the clk
-or tck pin, as sign-off measured it at run 21. Skew and port skew are the
-worst that sign-off reported at the slow corner. Sign-off gives the tree's
-skew for clk only. A partition's own tree adds 0.989 / 0.621 / 0.411 ns
-behind its clk pin, with 0.114 ns of skew and 0.082 ns of port skew at slow,
-and the top's tree balances the partitions' registers against its own. clk
+or tck pin, as sign-off measured it. Skew and port skew are the worst that
+sign-off reported at the slow corner. Sign-off gives the tree's skew for clk
+only. A partition's own tree adds 0.989 / 0.621 / 0.411 ns behind its clk
+pin in 1.0 (1.010 / 0.632 / 0.415 ns in the grade), with 0.114 ns of skew
+and 0.082 ns of port skew at slow (0.173 and 0.118 ns), and the top's tree
+balances the partitions' registers against its own. In the grade every SRAM
+is clocked ahead of its read registers, by 0.56 to 0.73 ns at the top and
+0.37 to 0.41 ns in the partitions at slow (doc/plan.rst, "160 MHz grade"). clk
 is 25 MHz in scan shift. Setup uncertainty is 200 ps and hold uncertainty
 50 ps on both clocks.
 
@@ -170,51 +180,74 @@ of output delay, tready included. Both count from the mean clock arrival at
 the block's port registers, so the channelizer and the demodulator must count
 from the same edge at their own registers. The TAP inputs get 20% and its
 outputs 30% of the tck period, and the scan and test ports 25% of the clk
-period. rst_n and trst_n are bounded at 7.0 ns rather than timed against a
-clock.
+period. rst_n and trst_n are bounded to one clk period rather than timed
+against a clock, 7.0 ns in 1.0 and 6.25 ns in the grade.
 
 The Liberty model was compared with flat timing of the routed layout, with
 the same clock, drivers and loads in both, a zero budget at every stream port
-and 5% derates on the flat netlists (``make port-timing``, run 24).
+and 5% derates on the flat netlists (``make port-timing``, runs 31 and 34).
 Setup is how long before a clk edge at the pin the data must be at its pin,
 so a negative figure means that it may come after the edge. Clock to output
-is from the edge at the clk pin.
+is from the edge at the clk pin. Release 1.0:
 
 ============ ====== =============== ========== ========= ===============
 port group   corner figure          model (ns) flat (ns) difference (ns)
 ============ ====== =============== ========== ========= ===============
-rx inputs    slow   setup           0.026      -0.077    -0.103
-rx inputs    typ    setup           -0.118     -0.181    -0.063
-rx inputs    fast   setup           -0.180     -0.218    -0.038
-tx inputs    slow   setup           0.546      0.479     -0.067
-tx inputs    typ    setup           0.164      0.124     -0.040
-tx inputs    fast   setup           -0.030     -0.056    -0.026
-out tready   slow   setup           0.361      0.315     -0.046
-out tready   typ    setup           0.123      0.090     -0.033
-out tready   fast   setup           -0.017     -0.039    -0.022
-out outputs  slow   clock to output 4.483      4.589     +0.106
-out outputs  typ    clock to output 2.810      2.880     +0.070
-out outputs  fast   clock to output 1.878      1.917     +0.039
-rx/tx tready slow   clock to output 4.602      4.673     +0.071
-rx/tx tready typ    clock to output 2.891      2.925     +0.034
-rx/tx tready fast   clock to output 1.907      1.938     +0.031
+rx inputs    slow   setup           -0.064     -0.148    -0.084
+rx inputs    typ    setup           -0.161     -0.217    -0.056
+rx inputs    fast   setup           -0.189     -0.231    -0.042
+tx inputs    slow   setup           0.533      0.439     -0.094
+tx inputs    typ    setup           0.166      0.103     -0.063
+tx inputs    fast   setup           -0.002     -0.050    -0.048
+out tready   slow   setup           -0.452     -0.501    -0.049
+out tready   typ    setup           -0.399     -0.435    -0.036
+out tready   fast   setup           -0.365     -0.393    -0.028
+out outputs  slow   clock to output 5.682      5.850     +0.168
+out outputs  typ    clock to output 3.555      3.656     +0.101
+out outputs  fast   clock to output 2.367      2.424     +0.057
+rx/tx tready slow   clock to output 5.507      5.662     +0.155
+rx/tx tready typ    clock to output 3.457      3.546     +0.089
+rx/tx tready fast   clock to output 2.329      2.370     +0.041
 ============ ====== =============== ========== ========= ===============
 
-The model is pessimistic on setup at every corner, by up to 0.10 ns. It is
-optimistic on clock to output by up to 0.11 ns (the out data at slow) and
-0.07 ns (tready). Chip timing with the model should therefore keep 0.11 ns
-in hand on the out and tready outputs, or time those paths with the netlist
-and SPEF. For example, at slow tx2_tready leaves 4.673 ns after the edge at
-the clk pin in flat timing. That is 1.735 ns after the mean arrival of
-2.938 ns, well inside the 3.94 ns that the 3.2 ns output budget leaves the
-block.
+The 160 MHz grade:
 
-The views are written from the flow's own extraction, whose rules are
-nominal. Each view reads it with its capacitance scaled as sign-off takes the
-corners, by 1.12 at slow and 0.88 at fast. Read at nominal, as in run 21, the
-slow view was 0.32 ns optimistic on tready and 0.31 ns on the out data. The
-partition's views are still read at nominal, which matters little to the
-chip, because the chip sees the partitions only through the top.
+============ ====== =============== ========== ========= ===============
+port group   corner figure          model (ns) flat (ns) difference (ns)
+============ ====== =============== ========== ========= ===============
+rx inputs    slow   setup           -0.760     -0.796    -0.036
+rx inputs    typ    setup           -0.520     -0.549    -0.029
+rx inputs    fast   setup           -0.369     -0.394    -0.025
+tx inputs    slow   setup           -0.458     -0.492    -0.034
+tx inputs    typ    setup           -0.378     -0.401    -0.023
+tx inputs    fast   setup           -0.299     -0.320    -0.021
+out tready   slow   setup           -1.131     -1.164    -0.033
+out tready   typ    setup           -0.773     -0.797    -0.024
+out tready   fast   setup           -0.560     -0.580    -0.020
+out outputs  slow   clock to output 5.533      5.705     +0.172
+out outputs  typ    clock to output 3.450      3.557     +0.107
+out outputs  fast   clock to output 2.302      2.370     +0.068
+rx/tx tready slow   clock to output 5.009      5.147     +0.138
+rx/tx tready typ    clock to output 3.124      3.208     +0.084
+rx/tx tready fast   clock to output 2.049      2.100     +0.051
+============ ====== =============== ========== ========= ===============
+
+In both grades the model is pessimistic on setup at every corner, by up to
+0.09 ns, and optimistic on clock to output by up to 0.17 ns (the out data at
+slow). Chip timing with the model should therefore keep 0.17 ns in hand on
+the out and tready outputs, or time those paths with the netlist and SPEF.
+For example, at slow the out data of the grade leave 5.705 ns after the edge
+at the clk pin in flat timing. That is 2.270 ns after the mean arrival of
+3.435 ns, inside the 3.05 ns that the 3.2 ns output budget leaves the block
+at 6.25 ns.
+
+The top's views are written from the flow's own extraction, whose rules are
+nominal, with the kit's Liberty. Each view reads the extraction with its
+capacitance scaled as sign-off takes the corners, by 1.12 at slow and 0.88
+at fast. The partition's views are written as sign-off times the partition,
+from OpenROAD's extraction of its final DEF, scaled the same way, and the
+flow platform's Liberty. Built that way the top's model was 0.26 ns
+optimistic on clock to output, so the top keeps the flow's extraction.
 
 Modes
 -----
@@ -222,8 +255,8 @@ Modes
 ========= ========= ============ ============ ============ ===================
 mode      clk       test_mode    scan_en      BIST select  constraints
 ========= ========= ============ ============ ============ ===================
-func      140 MHz   0            0            free         lucerne_ec_func.sdc
-mbist     140 MHz   0            0            1            lucerne_ec_mbist.sdc
+func      140 / 160 0            0            free         lucerne_ec_func.sdc
+mbist     140 / 160 0            0            1            lucerne_ec_mbist.sdc
 shift     25 MHz    1            free         free         lucerne_ec_shift.sdc
 ========= ========= ============ ============ ============ ===================
 
@@ -286,31 +319,34 @@ the chains. In functional use scan_out is not defined.
 Power
 -----
 
-====== ========================= ===================================
-mode   power                     source
-====== ========================= ===================================
-func   156.85 mW, of which each  sign-off's power check on the
-       partition takes 37.49 mW  sustained run, typical corner
-                                 (run 21)
-mbist  not measured
-shift  not measured
-====== ========================= ===================================
+====== ============ ============ ========================================
+mode   1.0 (mW)     grade (mW)   source
+====== ============ ============ ========================================
+func   157.03       182.67       sign-off's power check on the sustained
+                                 run, typical corner (runs 31, 34)
+mbist  84.2         100.9        sign-off's power check on the bench's
+                                 bist run; the top's own cells plus four
+                                 partition runs
+shift  140.0        148.8        scripts/shift_power.tcl, an estimate
+====== ============ ============ ========================================
 
-Only the functional mode was measured, on the testbench's sustained workload.
-The four partitions take 149.97 mW of the 156.85 mW. Within a partition the
-three SRAMs take 20.11 mW of the 37.49 mW. The activity comes from a
-simulation without cell delays, so glitch power is left out.
+The functional figures are the peak. The four partitions take 149.97 mW of
+the 157.03 mW in 1.0 and 174.76 mW of the 182.67 mW in the grade. The mbist
+figure is averaged over the whole bist run, of which the four BIST runs take
+about three quarters. The shift estimate takes every scan flop output and
+chain input to toggle in half the 25 MHz cycles and propagates that through
+the logic. Activity from simulation has no cell delays, so glitch power is
+left out.
 
 Not checked
 -----------
 
-- Power in mbist and shift.
 - Capture patterns. No ATPG was run, so only the shift through the chains is
   checked.
 - Hold figures of the Liberty model against flat timing. Only setup and clock
   to output were compared.
-- The Liberty model is written from the flow's one extraction at every
-  corner, not from sign-off's extraction of that corner.
+- The top's Liberty model is written from the flow's one extraction, scaled
+  per corner, not from sign-off's extraction.
 - The chip's TopMetal2 straps and their vias onto the pads.
 
 Estimates
@@ -319,11 +355,12 @@ Estimates
 These figures rest on an abstract rather than on the flat netlists and are
 estimates:
 
-- The top's sign-off timing at run 21 used each partition's Liberty view.
-  Flat timing of both levels confirms it (setup +0.437 ns, hold +0.069 ns,
-  runs/reports/flat_timing.txt).
-- The top's power, which counts each partition at the 37.49 mW of its own
-  run rather than from the top's activity.
+- The top's sign-off timing used each partition's Liberty view. Flat timing
+  of both levels confirms it (1.0: setup +0.392 ns, hold +0.072 ns; grade:
+  +0.092 and +0.056 ns; runs/reports/flat_timing*.txt).
+- Scan shift power, from propagated activity rather than a simulation.
+- The top's power, which counts each partition at the power of its own run
+  (37.49 or 43.69 mW) rather than from the top's activity.
 - The tap currents and the top's share of the drop, since each partition
   enters the top's grid analysis as a load at its pins, scaled from its own
   run. The partition's own drop is from its flat analysis.

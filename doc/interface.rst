@@ -15,6 +15,9 @@ port     frequency                                    drives
 ``tck``  20 MHz (50 ns), asynchronous to clk          the TAP
 ======== ============================================ =======================
 
+The 160 MHz grade runs clk at 6.25 ns in functional use and memory BIST.
+Every figure given here in cycles holds for both.
+
 Top ports
 ---------
 
@@ -198,8 +201,9 @@ result is not taken, so result_ready must not wait for result_valid. The
 partition holds at most two unsent results, counting frames in flight, and
 starts no frame that could make a third. frame_ready is low while the partition is in reset, is
 clearing its SRAMs, or has bist_en high. A read issued with bist_ren high is
-compared against bist_data by the partition itself, after the SRAM's read
-latency, for every bit of the word (16 bits for the power SRAM).
+compared against bist_data by the partition itself, from the SRAM's read
+registers (state_read, weight_read, power_read) one cycle after the read, for
+every bit of the word (16 bits for the power SRAM).
 
 rst_n acts on the partition's outputs at once. frame_ready, result_valid,
 bist_idle and bist_fail are low from the moment rst_n falls, without waiting
@@ -214,7 +218,8 @@ with no frame waiting in any feeder.
 Memory BIST
 -----------
 
-The BIST controller runs March C- twice at 140 MHz, inside one BIST_EN window.
+The BIST controller runs March C- twice at the functional clock, inside one
+BIST_EN window.
 The port A March runs on port A of all 16 SRAMs in parallel::
 
     up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)
@@ -260,7 +265,8 @@ Sequence of one run:
 SRAM numbering: pass[b] is the delay line of band b; pass[4+3b] the DFT state,
 pass[5+3b] the weights and pass[6+3b] the powers of band b.
 
-From an idle start, a run takes 5,456 cycles (about 39.0 us) from the cycle
+From an idle start, a run takes 5,456 cycles (about 39.0 us at 140 MHz,
+34.1 us in the 160 MHz grade) from the cycle
 in which the start is accepted to the cycle in which done rises:
 
 =================== ======== ==============================================

@@ -195,17 +195,18 @@ Clocks and modes
 memory BIST, and at 25 MHz during scan shift. ``tck`` clocks the TAP at
 20 MHz and is asynchronous to clk. Two signals cross between them, the BIST
 request level (tck to clk) and the BIST result (clk to tck); both are covered
-in doc/interface.rst. Each crossing is bounded at 7.0 ns in the constraints.
+in doc/interface.rst. Each crossing is bounded to one clk period in the
+constraints, at most 7.0 ns (7.0 ns for 1.0, 6.25 ns for the 160 MHz grade).
 
 Each partition has its own clock tree from its clk pin. The top's tree drives
 the top's registers and SRAMs and the four partition clock pins, balanced
 against the insertion delay that each partition's timing model gives.
 
 ========= ====================== ==================================================
-mode      clk                    held by case analysis
+mode      clk, 1.0 / grade       held by case analysis
 ========= ====================== ==================================================
-func      7.142 ns               test_mode = 0, scan_en = 0; the BIST select is free
-mbist     7.142 ns               test_mode = 0, scan_en = 0, BIST select = 1
+func      7.142 / 6.25 ns        test_mode = 0, scan_en = 0; the BIST select is free
+mbist     7.142 / 6.25 ns        test_mode = 0, scan_en = 0, BIST select = 1
 shift     40 ns                  test_mode = 1; scan_en is free
 ========= ====================== ==================================================
 
@@ -339,7 +340,7 @@ gave 5.1 mV at the worst partition feed and 6.4 mV composed with the
 partition's own 1.3 mV (run 20), because the partitions' straps and the
 Metal5 next to the taps share the bus's current.
 
-Port budgets. North streams have 2.9 ns of input delay, which leaves 4.04 ns
+Port budgets. North streams have 2.9 ns of input delay, which leaves 4.24 ns
 of the 7.142 ns period for the input register's path. South streams have
 3.2 ns of output delay, which leaves 3.94 ns from the clock to the port. Both
 stream directions are registered at the port. A partition port gives 60% of
@@ -368,12 +369,13 @@ partition pin, top's share     4.285 ns        3.750 ns
 partition pin, inside          2.857 ns        2.500 ns
 scan ports (25% of clk)        1.786 ns        1.563 ns
 crossing and reset bounds      7.0 ns          6.25 ns
-north stream input, inside     4.04 ns         3.15 ns
+north stream input, inside     4.24 ns         3.35 ns
 south stream output, inside    3.94 ns         3.05 ns
 ============================== =============== ===============
 
-The crossing and reset bounds are one clk period, held to the
-specification's 7.0 ns where the period is longer. Stream budgets (2.9 ns in,
+The stream figures are before the 0.2 ns of setup uncertainty. The crossing
+and reset bounds are one clk period, held to the specification's 7.0 ns
+where the period is longer. Stream budgets (2.9 ns in,
 3.2 ns out), uncertainties, derates and every other target are as for 1.0.
 
 SRAM clocks. At 6.25 ns the read stage no longer fits. With the SRAM clocked
@@ -385,10 +387,18 @@ power SRAM to power_read[8] in the partition. The next class at the top,
 recovery from the reset synchronizer, has 1.8 ns to spare.
 
 The grade therefore clocks every SRAM ahead of its read registers. Once the
-tree is built, each SRAM's clock pins move to a buffer of their own, placed
-beside those pins and driven from the tree buffer whose arrival lies closest
-to the read registers' mean arrival less 0.45 ns (flow/common/sram_clock.tcl,
-SRAM_CLOCK_LEAD in the Makefile). The read path gains the lead. The input
+tree is built, all clock pins of each SRAM (A_CLK and A_BIST_CLK of a delay
+line, and B_CLK and B_BIST_CLK too on a two-port macro) move to a buffer of
+their own, placed beside those pins. It is driven from the tree buffer whose
+arrival, with the new buffer and its wire, lies closest to the read
+registers' mean arrival at slow less 0.45 ns in the partition and 0.65 ns at
+the top (flow/common/sram_clock.tcl, SRAM_CLOCK_LEAD and TOP_SRAM_CLOCK_LEAD
+in the Makefile). Only buffers that the clk port reaches
+through tree buffers and inverters alone are taken, never one behind a clock
+gate, which would stop the SRAM with the gate's registers. The lead is
+measured at the SRAM's pins. At the fast corner it is smaller, because the
+tree's delays are (0.10 to 0.19 ns where 0.32 to 0.53 ns are reached at
+slow), so hold into the SRAMs is set by the fast corner. The read path gains the lead. The input
 side gives it up from setup slack, which is at least 1.7 ns at the slow
 corner on every SRAM input (B_ADDR of the state SRAM is the least), and gains
 it on hold, where the delay-line SRAM's A_DIN needs 0.88 ns at slow and the
@@ -408,19 +418,53 @@ Hold margin at the top. Release 1.0 repairs hold at the top 0.1 ns past its
 limit, which hold into the SRAMs needed. With the SRAMs ahead of their input
 registers the grade repairs to 0.05 ns (TOP_HOLD_MARGIN). At 0.1 ns, repair
 put two 0.6 ns delay cells on stream inputs whose hold then stood 0.5 ns
-past its limit at the fast corner, and their setup missed by 0.42 ns.
+past its limit at the fast corner, and their setup missed by 0.42 ns. The
+smaller margin is no cure in itself. A later placement still got two such
+cells on tx0's inputs, and the ECO stage below mends what they cost.
 
 Timing views. The partition's views are timed as sign-off times the
 partition: OpenROAD's extraction of the final DEF with the kit's rules, its
 capacitance scaled 1.12 at slow and 0.88 at fast, and the flow platform's
 copy of the standard cells' Liberty (revision 0.1.3). The router's own
 extraction reads about 5% more capacitance, and the kit's revision 0.1.4
-about 3% more cell delay, so a view from those stood 0.23 to 0.32 ns behind
-the grade partition's own sign-off, and its minimum period (6.31 ns) failed
-at the top. Both grades use the same views.
+about 3% more cell delay, so a view from those stood 0.23 ns behind the
+grade partition's own sign-off, and its minimum period (6.31 ns) failed at
+the top. Both grades build the partition's views so. The top's own model,
+which only the chip reads, stays on the router's extraction and the kit's
+Liberty, because that reads closer to flat timing (0.17 ns optimistic on
+clock to output at slow, against 0.26 ns the other way).
+
+Area. The outline is 1.0's, and the grade's faster logic must still fit
+its 2-point allowance over 52%. Synthesized at 6.25 ns with 1.0's extra 5%
+derate and repaired as for 1.0, the partition held 240,769 um2 of cells and
+the block came to 54.30%. The grade's synthesis runs without the extra
+derate (SYNTH_DERATE), since its estimate misses the period anyway, and the
+partition's repair gives slack beyond its target back for area
+(PNR_SPEND_SLACK). The partition then holds 236,796 um2, and the block
+53.92% (runs/README.rst, run 32).
 
 ECO. Whatever the routed top still misses is mended on route.odb by a
-scripted stage (flow/lucerne_ec/eco.tcl, ``make top-eco``): sizing and
-buffers only, no placed cell moved, and only the nets whose pins changed
-routed again. Sign-off's [frozen] check compares the result with the routed
-database.
+scripted stage (flow/lucerne_ec/eco.tcl, ``make top-eco GRADE=160``). It
+times with sign-off's extraction and Liberty, one corner a session, and takes
+as failing every endpoint under 0.03 ns, and every slew or load over 90% of
+its limit. Setup repair may only size cells and add buffers. Every placed
+cell goes back where it stood, and a new size that then overlaps a neighbour
+or leaves its row is taken back. Hold repair runs with every cell locked.
+Only the nets whose pins changed are routed again, and a second pass repeats
+all of it on the first pass's result, extracted afresh. Sign-off's [frozen]
+check compares the result with the routed database (pins, pin order, outline,
+no placed cell moved). The top's SRAMs lead by 0.65 ns rather than 0.45 ns,
+because at 0.45 ns the delay-line reads still missed by 0.038 ns after two
+passes, while their inputs keep at least 2.2 ns of setup at slow.
+
+Power, drop and current density. The grade's peak load is 182.67 mW, 16%
+above 1.0's 157.03 mW (43.69 against 37.49 mW a partition). At 1.25 times
+that load each rail carries 190 mA, or 32 to 46 mA a pad. The composed drop
+is 7.59 mV on VDD and 7.04 mV on VSS against 24 mV, and the worst supply
+segment, the same Metal4 pin of band 3's delay-line SRAM, reaches 54.1% of
+its DC limit against 70% (46.5% in 1.0). The bus's own estimate above scales
+to about 15 mV at the peak load, just over the top's 14.4 mV share, but the
+measured drop stays far below it, because the partitions' straps share the
+current. Memory BIST draws 100.9 mW and scan shift an estimated 148.8 mW,
+both below the functional peak, so the check at 1.25 times the functional
+peak covers them.

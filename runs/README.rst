@@ -285,12 +285,125 @@ runs/reports/ keeps short excerpts of the sign-off reports.
      - 0
      - n/a
      - SIGNOFF PASS at both levels under the release bars
+   * - 26
+     - both
+     - 1.0 layout timed at 6.25 ns
+     - 4,638 x 930
+     - -0.453
+     - -44.22
+     - +0.069
+     - n/a
+     - 0
+     - n/a
+     - SRAM reads fail at both levels; the grade's starting point
+   * - 27
+     - ec_band
+     - route, 6.25 ns
+     - 1,119 x 733
+     - -0.122
+     - -1.36
+     - +0.075
+     - 0
+     - 0
+     - n/a
+     - period alone: only SRAM reads miss
+   * - 28
+     - both
+     - route, 6.25 ns
+     - 4,638 x 930
+     - -0.416
+     - n/a
+     - +0.066
+     - 0
+     - 0
+     - n/a
+     - SRAMs ahead: partition +0.180; top fails on its view and stream inputs
+   * - 29
+     - both
+     - route, 6.25 ns
+     - 4,638 x 930
+     - -0.025
+     - -0.025
+     - +0.035
+     - 0
+     - 0
+     - 240,769 partition
+     - views as sign-off; SRAMs moved after the tree; 1 endpoint left
+   * - 30
+     - lucerne_ec
+     - ECO, 6.25 ns
+     - 4,638 x 930
+     - +0.089
+     - 0
+     - +0.035
+     - n/a
+     - 0
+     - n/a
+     - one cell resized; frozen passes
+   * - 31
+     - both
+     - make signoff, 1.0
+     - 4,638 x 930
+     - +0.401
+     - 0
+     - +0.072
+     - 2.0% of die
+     - 0
+     - 184,993 top, 230,376 partition
+     - 10 of 10 steps; within run 24's record
+   * - 32
+     - ec_band
+     - route, 6.25 ns
+     - 1,119 x 733
+     - +0.242
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 236,796
+     - area: 54.30% flat became 53.92%
+   * - 33
+     - lucerne_ec
+     - ECO, two passes
+     - 4,638 x 930
+     - +0.037
+     - 0
+     - +0.056
+     - n/a
+     - 0
+     - 180,085
+     - top SRAM lead 0.65 ns; no start cell moved
+   * - 34
+     - both
+     - sign-off 6.25 ns, recorded
+     - 4,638 x 930
+     - +0.037
+     - 0
+     - +0.056
+     - n/a
+     - 0
+     - 180,085 top, 236,796 partition
+     - SIGNOFF PASS at both grade levels; every project check passes
+   * - 35
+     - both grades
+     - make signoff, clean checkout
+     - 4,638 x 930
+     - +0.401 / +0.037
+     - 0
+     - +0.072 / +0.056
+     - 2.0% of die
+     - 0
+     - as runs 31 and 34
+     - release 1.1: 12 of 12 steps for each grade; figures equal to runs 31 and 34
 
 Hold in runs 1 and 2 is before the clock tree, with ideal clocks, and is
 repaired in the tree stage. Runs 3 to 6 and 12 to 20 are the flow's or
 sign-off's own figures as named in the records. Runs 12 to 20 were made with
 8 threads in a scratch build folder, so their figures are not repeated
-exactly by a later build.
+exactly by a later build. Runs 26 to 30, 32 and 33 were made while the
+grade's flow changed, and only runs 34 and later repeat from committed
+files. From run 26 on, partition figures are sign-off's where a run reached
+it and the flow's otherwise.
 
 1. Partition placement on the plan's outline
 --------------------------------------------
@@ -686,3 +799,342 @@ runs/reports/lucerne_ec_release.txt)::
 
 CI then passed from a clean clone with an empty HOME: 8 of 8 steps in 5.9
 minutes, with the release sign-off running beside it.
+
+26. Release 1.0 timed at 6.25 ns
+--------------------------------
+
+Before any change for the 160 MHz grade, release 1.0's layout was timed by
+sign-off with the grade's configurations at 6.25 ns (``--only
+sdc,slack,clocks``, with the build folder of 1.0)::
+
+    fail setup/func/slow_1p08V_125C: -0.45268 ns (at least 0), u_power_sram.u_macro/A_DOUT[8] to power_read[8]$_SDFF_PP0_/D; 167 of 2214 endpoints miss, by 25.87 ns in all
+    fail setup/func/slow_1p08V_125C: -0.45327 ns (at least 0), u_feeder1.u_delay_line.u_macro/A_DOUT[25] to u_feeder1.frame_ref_new[25]$_SDFF_PP0_/D; 188 of 4465 endpoints miss, by 44.22 ns in all
+    fail min_period/func/slow_1p08V_125C: -0.43936 ns (at least 0), u_band0/clk; 4 of 4 endpoints miss, by 1.757 ns in all
+
+The worst classes, by slack at slow:
+
+========== ======================================================= =========
+level      path class                                              slack, ns
+========== ======================================================= =========
+partition  power SRAM to power_read                                -0.453
+partition  state SRAM to state_read                                -0.397
+partition  weight update (gradient to weight_new)                  -0.259
+partition  DFT sums to state_new                                   -0.203
+partition  weight SRAM to weight_read                              -0.118
+top        delay-line SRAMs to frame_ref_new and frame_ref_old     -0.453
+top        tx0_tvalid to its skid clock gate                       -0.415
+top        out tready to the output stages' clock gates            -0.251
+========== ======================================================= =========
+
+The SRAMs' access is 5.4 ns at slow, and on 1.0's layout each SRAM's clock
+arrived with its read registers (final.sram_clock.rpt of run 31: the read
+registers' mean arrival was 0.10 ns before to 0.07 ns after the SRAM's). The
+datapath paths had been repaired at 7.142 ns only. The minimum period of the
+partition's view (6.689 ns) is its worst internal path.
+
+27. The grade with its period alone
+-----------------------------------
+
+The partition was built from synthesis at 6.25 ns with 1.0's flow. Repair
+closed the datapath, and only SRAM reads were left::
+
+    fail setup/func/slow_1p08V_125C: -0.12242 ns (at least 0), u_power_sram.u_macro/A_DOUT[8] to power_read[8]$_SDFF_PP0_/D; 26 of 2214 endpoints miss, by 1.355 ns in all
+
+The SRAM clock pin arrived at 1.07 ns, the read register at 0.98 ns, and the
+path was 5.40 ns of access, 0.39 ns of buffer and reset gate, and 0.32 ns of
+setup.
+
+28. SRAM clocks ahead of their read registers
+---------------------------------------------
+
+flow/common/sram_clock.tcl took each SRAM's clock pins off the clock net
+before the tree, and hung them afterwards on a buffer of their own, driven
+from the tree buffer that gave the read registers' mean arrival less
+0.45 ns. The partition closed at once (setup +0.180 ns, hold +0.066 ns at
+sign-off). Its tree, built without the SRAMs, was deeper, though (1.33 ns of
+insertion against 1.11 ns), and its view's minimum period read 6.32 ns, so
+the top failed min_period on every partition pin (-0.074 ns). The top rebuilt
+on that view followed with a tree of 3.5 to 3.9 ns, and its stream inputs
+missed by up to 0.416 ns::
+
+    tx1_tdata[27] (in)  hold4544/X (sg13g2_dlygate4sd3_1) 0.6077  hold4545/X (sg13g2_dlygate4sd3_1) 0.6089  input206/X (sg13g2_buf_1) 0.8780
+    -0.4160   slack (VIOLATED)
+
+Two delay cells from the routing stage's hold repair stood on that input,
+whose hold at fast then stood at +0.505 ns. At the tree stage its hold had
+been +0.096 ns, just under the 0.1 ns margin.
+
+29. Views timed as sign-off times them, SRAMs moved after the tree
+------------------------------------------------------------------
+
+Three causes were taken out in one run:
+
+- The partition's view was 0.23 ns slower than the partition's own sign-off
+  on the same path (state_read[5] to u_power.magnitude[5]: -0.057 ns in the
+  view's session, +0.173 ns at sign-off). The router's extraction read 4.8%
+  more capacitance (median over the nets) than sign-off's OpenROAD extraction
+  from the same rules, and the kit's Liberty revision 0.1.4 about 3% more
+  cell delay than the flow platform's 0.1.3, which sign-off reads. Both
+  levels' views now read OpenROAD's extraction of the final DEF, scaled per
+  corner (flow/common/extract_views.tcl, mk/parasitics.mk), and the
+  platform's Liberty. The partition's minimum period went from 6.31 to
+  6.08 ns, within 3 ps of 6.25 ns less its sign-off slack.
+- The SRAMs stay on the clock net while the tree is built and move to their
+  buffers afterwards, with tree buffers left without load removed. The
+  partition's tree came out as without the SRAMs (1.11 ns).
+- The top repairs hold to 0.05 ns past its limit (TOP_HOLD_MARGIN) instead
+  of 0.1 ns.
+
+=================================== =========== =========== ==========
+figure                              run 28      run 29      unit
+=================================== =========== =========== ==========
+partition setup at sign-off         +0.180      +0.173      ns
+partition hold at sign-off          +0.066      +0.079      ns
+partition view minimum period       6.324       6.080       ns
+top register arrival at slow        3.53-3.93   2.71-3.17   ns
+top setup at sign-off               -0.416      -0.025      ns
+top hold at sign-off                n/a         +0.035      ns
+=================================== =========== =========== ==========
+
+One endpoint of the top was left, the gating check of tx1's main clock gate
+from tx1_tvalid, by 0.025 ns. Its input buffer was a dlygate4sd1_1 that hold
+repair had put in the buffer's place, driving 188 fF.
+
+30. ECO on the routed top
+-------------------------
+
+flow/lucerne_ec/eco.tcl ran on run 29's route.odb, with sign-off's
+extraction and Liberty, one corner a session. The setup step found the one
+endpoint under its 0.03 ns margin (-0.0268 ns there, -0.0246 ns at
+sign-off), and sizing replaced the delay cell by sg13g2_buf_1 in place. The
+hold step found no endpoint under the margin. From reports/eco_record.txt::
+
+    setup endpoints under the ECO margin of 0.03 ns before: 1
+      setup -0.0268 u_tx1.u_main_gate.u_cell/GATE
+    hold endpoints under the ECO margin of 0.03 ns before: 0
+    cells added: 0
+    cells resized: 1 input219
+    cells removed: 0
+    start cells moved: 0
+    nets rerouted: 2 tx1_tvalid net219
+
+The top then met +0.089 ns of setup and +0.035 ns of hold at sign-off, and
+sign-off's [frozen] check against the routed database passed (pins, pin
+order, outline, placement: 4 of 4). The first version of the stage timed
+both corners in one session, where the port budgets' reference arrival mixes
+the corners. It saw the same endpoint at -0.124 ns and could not mend it
+with all cells locked, so each corner now has its own session, and only
+legalization runs with the start cells locked. Run 33 extends the stage.
+
+31. Release 1.0 rebuilt on the grade's commits
+----------------------------------------------
+
+``make signoff`` of release 1.0 (GRADE=140) was run on the build folder after
+the constraints took their period from constraints/clk_period.tcl and both
+levels' views took sign-off's extraction and Liberty. All ten steps passed.
+The partition repeated run 24 to the last digit (setup +0.43932 ns, hold
++0.091978 ns, 37.494 mW). The top was placed again on the new views and
+moved within its record (2% of the period)::
+
+    SIGNOFF PASS ec_band: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS lucerne_ec: 31 passed; not applicable: frozen, rebuilt, faults
+
+=============================== =========== ===========
+figure                          run 24      run 31
+=============================== =========== ===========
+top setup at slow, ns           +0.439      +0.401
+top hold at fast, ns            +0.069      +0.072
+power, mW                       156.85      157.03
+flat timing setup / hold, ns    +0.437 /    +0.392 /
+                                +0.069      +0.072
+composed drop VDD / VSS, mV     6.33 / 6.05 6.35 / 6.07
+worst current density           46.4%       46.5%
+=============================== =========== ===========
+
+32. Area of the grade
+---------------------
+
+On run 30's layout the block figures failed (scripts/block_figures.py)::
+
+    FAIL: utilization 54.30% is not within 2 points of 52%
+
+The outline is 1.0's and stays, so the cells had to shrink. Each partition
+held 240,769 um2 of cells against 230,380 um2 in 1.0: 6,960 um2 more of
+logic from synthesis at 6.25 ns and 4,500 um2 more of repair inverters.
+Three changes were judged on the partition at routing:
+
+========================================================== ============ ===========
+partition flow                                             cell area    route WNS
+                                                           (um2)        (ns)
+========================================================== ============ ===========
+run 30                                                     240,769      +0.052
+synthesis without the extra 5% derate                      239,426      +0.069
+same, and repair margins 0 ns setup and 0.05 ns hold       239,307      +0.078
+synthesis derate off, repair gives spare slack for area    236,796      +0.013
+========================================================== ============ ===========
+
+The synthesis estimate already missed 6.25 ns, so its extra derate only
+bought area. Synthesis at 7.142 ns, with repair left to close 6.25 ns, gave
+247,364 um2 and was dropped. laypnr's setting that gives setup slack beyond
+the target back for area (tools/pnr_hooks.tcl, for the partitions only) took
+the largest share. The grade's synthesis runs without the extra derate
+(SYNTH_DERATE=0.0), and its partitions give spare slack back
+(PNR_SPEND_SLACK=ec_band). The partition then signed off at +0.242 ns of
+setup and +0.060 ns of hold (the flow's own timing, with the kit's slower
+Liberty, reads +0.013 ns), with 43.69 mW.
+
+33. The top on the smaller partition
+------------------------------------
+
+The top placed on the new partition's views missed again on stream inputs,
+by up to 0.41 ns on 42 endpoints of tx0: two dlygate4sd3_1 from hold repair
+at the tree stage on each input (1.26 ns at slow) and a weak a22oi_1 driving
+78 fF. The ECO stage then sized and buffered them, but 49 start cells moved:
+laypnr's repair shifts the cells that it resizes, and the wider ones no
+longer fit where they stood. The stage now puts every start cell back where
+it stood after each repair, takes a new size back where it overlaps another
+cell or leaves its row and tries again with that cell left alone, keeps
+every start cell locked while the new cells are legalized, and also repairs
+slew and load 10% inside Liberty's limits. Its rerouted nets then cost three
+delay-line SRAM reads 0.025 ns, so the stage runs a second pass on its own
+result, extracted again.
+
+After two passes the delay-line reads of u_feeder3 still missed by
+0.038 ns. Their inputs keep at least 2.2 ns of setup at slow, so the top's
+SRAMs now lead by 0.65 ns (TOP_SRAM_CLOCK_LEAD), reaching 0.56 to 0.73 ns:
+
+=============================== =========== =========== ==========
+figure                          run 33, A   run 33, B   unit
+=============================== =========== =========== ==========
+top SRAM lead                   0.45        0.65        ns
+lead reached at slow            0.37-0.54   0.56-0.73   ns
+endpoints under 0.03 ns, ECO    42, then 7  16, then 1
+cells added / resized by ECO    112 / 118   1 / 14
+nets rerouted by ECO            343 + 103   28 + 2
+top setup at sign-off           -0.038      +0.037      ns
+top hold at sign-off            +0.065      +0.056      ns
+=============================== =========== =========== ==========
+
+34. The grade signed off and recorded
+-------------------------------------
+
+Both grade levels were built into build/g160 with 8 threads and signed off
+with ``--record``, which wrote their rows to runs/signoff.csv, and every
+project check ran on the same layout::
+
+    SIGNOFF PASS ec_band_160: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS lucerne_ec_160: 31 passed; not applicable: rebuilt, faults, record
+
+The top's goals include the grade's period (period_ns at most 6.25 ns), and
+its tightened clock entry holds func and mbist to 6.25 ns. [frozen] passed
+against the routed database, and levels found the partition's run passing on
+the same GDS.
+
+=============================== ============ ============ ============ ============
+figure                          ec_band      ec_band_160  lucerne_ec   lucerne_ec_160
+                                (run 31)                  (run 31)
+=============================== ============ ============ ============ ============
+period, ns                      7.142        6.25         7.142        6.25
+setup slack at slow, ns         +0.439       +0.242       +0.401       +0.037
+hold slack at fast, ns          +0.092       +0.060       +0.072       +0.056
+clk insertion at slow, ns       0.989        1.010        2.907        3.435
+clock skew / port skew, ns      0.114/0.082  0.173/0.118  0.486/0.311  0.338/0.206
+power on the workload, mW       37.49        43.69        157.03       182.67
+cell area, um2                  230,376      236,796      184,993      180,085
+synthesized cells               16,641       17,250       4,359        4,368
+=============================== ============ ============ ============ ============
+
+The project's checks on the grade: flat timing in every mode and corner
+(setup +0.092 ns, hold +0.056 ns), the composed drop at 1.25 times the
+grade's peak load (7.59 mV VDD, 7.04 mV VSS against 24 mV), the worst
+supply segment at 54.1% of its DC limit (the Metal4 pin of band 3's
+delay-line SRAM beside tap 4, 46.5% in 1.0) and the Metal5 bus at 46.2%,
+the block figures (53.92% flat, 4.99:1, channels 20.16 um), the scan shift
+through all eight chains of 679 flops, the four-state run after reset on
+the RTL and the final netlists, memory BIST on the final netlists (ffff,
+fbff with a stuck bit, feff with a port B write fault) and the hand-off
+collection (13 views of the partition, 22 of the top). Every SRAM's clock
+arrival against its registers, from final.sram_clock.rpt, in ns at slow
+(read registers' mean arrival less the SRAM's; positive means the SRAM
+first):
+
+==================== ============ ============ ============ ============
+SRAM                 1.0, read    1.0, input   grade, read  grade, input
+==================== ============ ============ ============ ============
+partition, power     +0.019       +0.030       +0.409       +0.362
+partition, state     +0.064       +0.028       +0.373       +0.341
+partition, weight    +0.033       +0.035       +0.393       +0.333
+delay line, band 0   +0.030       +0.031       +0.664       +0.669
+delay line, band 1   +0.049       +0.042       +0.734       +0.701
+delay line, band 2   +0.068       +0.028       +0.660       +0.637
+delay line, band 3   -0.097       +0.039       +0.559       +0.573
+==================== ============ ============ ============ ============
+
+The classes of run 26, at 6.25 ns, before and after (setup at slow, ns):
+
+========== ======================================================= ========= =========
+level      path class                                              run 26    run 34
+========== ======================================================= ========= =========
+partition  power SRAM to power_read                                -0.453    +0.299
+partition  state SRAM to state_read                                -0.397    +0.331
+partition  weight update into the product (weight_new)             -0.259    +0.242
+partition  DFT state into the product (state_new)                  -0.138    +0.283
+partition  weight SRAM to weight_read                              -0.118    +0.313
+top        delay-line SRAMs to frame_ref_new and frame_ref_old     -0.453    +0.092
+top        tx0 data to its output register                         +0.156    +0.037
+top        tx0_tvalid to its skid clock gate                       -0.415    +0.116
+========== ======================================================= ========= =========
+
+At the fast corner the grade's leads are 0.13 to 0.15 ns in the partition
+(0.00 to 0.02 ns in 1.0). The read paths keep +0.299 ns of setup in the
+partition, and the SRAM inputs 1.22 ns of setup at slow and 0.060 ns of
+hold at fast, which is the partition's worst hold.
+
+Power in the other modes, from sign-off's power check on the bench's bist
+run at each grade's period (``make so-power-mbist``; the top's figure counts
+only its own cells, and each partition copy adds its own run) and from the
+shift estimate (scripts/shift_power.tcl: every scan flop output and chain
+input toggling in half the 25 MHz cycles, propagated through the logic at
+the typical corner, an estimate):
+
+=================== ============ ============
+mode                1.0, mW      grade, mW
+=================== ============ ============
+func (peak)         157.03       182.67
+mbist               84.2         100.9
+shift (estimate)    140.0        148.8
+=================== ============ ============
+
+Neither mode draws more than the functional peak, so the drop and current
+density were not run at their power. The bist run's figure is its average
+over the whole bench run, of which the four BIST runs take about three
+quarters, so it understates the March itself somewhat.
+
+35. Release 1.1 from a clean checkout
+-------------------------------------
+
+Commit 3d0ad0a was cloned into a new folder with an empty build folder, and
+``make signoff`` (release 1.0) and then ``make signoff GRADE=160`` each
+rebuilt both levels from synthesis to GDS with 8 threads, ran sign-off on
+each level and then the project's checks. Release 1.0 took 15 minutes
+(08:21 to 08:36 UTC on 2026-12-23) and the grade 15 minutes (08:36 to
+08:52), and every step of each passed (runs/reports/make_signoff_35.txt,
+runs/reports/make_signoff_35_160.txt)::
+
+    SIGNOFF PASS ec_band: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS lucerne_ec: 30 passed; not applicable: lock, frozen, rebuilt, faults
+    12 passed, 0 failed
+    SIGNOFF PASS ec_band_160: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS lucerne_ec_160: 31 passed; not applicable: lock, rebuilt, faults
+    12 passed, 0 failed
+
+Every sign-off compared its figures with runs/signoff.csv (record, 17 and
+18 items for 1.0, against run 24's record, and 17 and 18 for the grade,
+against run 34's), and the project's checks gave run 31's and run 34's
+figures to the last digit. The grade's ECO stage made the same changes as in
+run 34 (1 cell added, 14 resized, none moved), and [frozen], levels and the
+grade's period goal passed. lock is not applicable in a clean checkout,
+which has no copy of the specification's locked files beside it. The
+so-power-mbist step's log holds only the top's run; the partition's figure
+is in its own report (17.69 and 21.52 mW).
+
