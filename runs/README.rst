@@ -975,7 +975,7 @@ synthesis derate off, repair gives spare slack for area    236,796      +0.013
 
 The synthesis estimate already missed 6.25 ns, so its extra derate only
 bought area. Synthesis at 7.142 ns, with repair left to close 6.25 ns, gave
-247,364 um2 and was dropped. laypnr's setting that gives setup slack beyond
+247,364 um2 and was dropped. the router's setting that gives setup slack beyond
 the target back for area (tools/pnr_hooks.tcl, for the partitions only) took
 the largest share. The grade's synthesis runs without the extra derate
 (SYNTH_DERATE=0.0), and its partitions give spare slack back
@@ -990,7 +990,7 @@ The top placed on the new partition's views missed again on stream inputs,
 by up to 0.41 ns on 42 endpoints of tx0: two dlygate4sd3_1 from hold repair
 at the tree stage on each input (1.26 ns at slow) and a weak a22oi_1 driving
 78 fF. The ECO stage then sized and buffered them, but 49 start cells moved:
-laypnr's repair shifts the cells that it resizes, and the wider ones no
+the router's repair shifts the cells that it resizes, and the wider ones no
 longer fit where they stood. The stage now puts every start cell back where
 it stood after each repair, takes a new size back where it overlaps another
 cell or leaves its row and tries again with that cell left alone, keeps
