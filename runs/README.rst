@@ -1138,3 +1138,8 @@ which has no copy of the specification's locked files beside it. The
 so-power-mbist step's log holds only the top's run; the partition's figure
 is in its own report (17.69 and 21.52 mW).
 
+CI then passed from a clean clone of 41f807f with an empty HOME: 9 of 9
+steps in 4.6 minutes, the kit SRAM model test among them. ``make
+check-cases-layout`` on run 31's build passed its 6 cases, the shift power
+check on the functional constraints and a gated clock tap among them.
+
