@@ -119,16 +119,21 @@ All registers are 16 bits. Reset values apply after rst_n.
 ========== ========= ====== ======= ==========================================
 address    name      access reset   fields
 ========== ========= ====== ======= ==========================================
-0x00       ID        RO     0xEC01
+0x00       ID        RO     0xEC02  0xEC01 on parts without CLEAR
 0x01       BINS      RO     BINS
 0x02       STATUS    W1C    0       3:0 stray tuser beat seen on band b (bit 0
                                     is never set)
+0x03       CLEAR     W1S    0       3:0 clear of band b pending or running;
+                                    from release 1.2
 0x10+4b    DELAY_b   RW     0       7:0 bulk delay D in frames, at most
                                     255 - BINS
 0x11+4b    STEP_b    RW     0x0142  3:0 step_shift, 7:4 beta, 8 adapt
 ========== ========= ====== ======= ==========================================
 
-Unused bits read as 0 and writes to them are ignored. DELAY is range-checked
+Unused bits read as 0 and writes to them are ignored. CLEAR is present
+from release 1.2 on the 140 MHz part. Parts without it read ID as 0xEC01,
+report TAP IDCODE version 1, and answer a command to address 0x03 with an
+error reply. DELAY is range-checked
 on bits 7:0 alone. A write to STATUS clears the bits that are 1 in the write
 data. A stray beat that arrives in the same cycle as such a write leaves its
 bit set, and the reply shows it set. The decoder takes a command only while
@@ -147,6 +152,84 @@ the order is free.
 A reply and a sample result both waiting for out0. The order between them is
 free for a testbench. Each leaves exactly once, replies keep their order among
 themselves and samples keep theirs. The design sends the sample first.
+
+Clearing a band
+---------------
+
+A write to CLEAR with bit b set restarts band b's adaptation without touching
+the other bands. Several bits clear several bands together. Bit b reads 1 from
+the write until the band's clear has ended, whether or not pairs are offered.
+For a band whose clear is already pending or running the write has no further
+effect, and that clear goes on. The reply to a write gives CLEAR after the
+write, with the named bands set, also for a band whose clear a BIST run then
+drops.
+
+After its clear, band b behaves exactly as after rst_n, except that DELAY_b
+and STEP_b keep their values. Its weights, powers, DFT state and e8 are
+zero, its delay line of transmit samples is zero, and its frame count
+restarts at n = 0, so the sliding DFT and its delay line restart together.
+
+Sequence for band b:
+
+1. The write is executed. Band b stops pairing at once, and rx{b} and tx{b}
+   tready fall two cycles later. Beats offered before that are accepted and
+   held in the input stages, as in BIST.
+2. Every pair accepted before the write finishes its frame with the old
+   state and gives exactly one result. The band waits until no frame waits
+   in its feeder and it has reported idle for 8 cycles in a row. Results
+   may wait for out{b}_tready and do not hold up the clear, with one
+   exception: while two results wait, the partition takes no frame, so a
+   frame waiting in the feeder holds the clear until out{b}_tready takes a
+   result.
+3. The band's SRAMs and its delay line are cleared (256 cycles), as at the
+   end of a BIST run. Every MEN of the band's macros is low at the edges
+   around the change of their BIST_EN, as in BIST.
+4. Pairing resumes with the beats held in the input stages, which start the
+   new frame count from n = 0, and tready rises a cycle later.
+
+Counted from the cycle in which the decoder takes the write (the cycle after
+rx0 accepts it when no beat waits ahead of it in rx0's input stage), band b
+accepts its first pair 272 cycles later when it was idle. A frame in flight
+adds the cycles until it ends, at most BINS + 10 for band 0 (346 cycles in all
+at 64 bins) and BINS + 14 for bands 1 to 3, whose last pair may still be on
+its way into the partition.
+
+Order against the command. For band 0 the order is exact, as for DELAY and
+STEP: every sample beat of rx0 ahead of the write uses the old state and every
+one behind it the cleared state. For bands 1 to 3 the change happens once,
+between two consecutive pairs: every pair before it uses the old state and
+every pair after it the cleared state. A pair whose rx and tx beats were both
+accepted after the write's reply left on out0 uses the cleared state. For a
+pair with a beat accepted earlier the order is free, since beats held in the
+input stages are paired after the clear. Bands not named in the write go on
+cycle for cycle as without it, except where a BIST run waits for the clear
+(below).
+
+Commands during a clear of band 0. Commands travel on rx0, so rx0's tready is
+low for the whole clear of band 0, about 270 to 350 cycles at 64 bins. The at
+most two beats that rx0 accepted before its tready fell stay in its input
+stage. Command beats among them, up to the first sample beat, are executed and
+replied to during the clear once the reply register is free, and a read of
+CLEAR among them returns bit 0 set if it is executed before the clear ends
+(with out0_tready held low it may be executed later and return 0). A sample
+beat waits for the end of the clear, and so do all beats behind it. Any
+command accepted after rx0's tready has risen again reads bit 0 of CLEAR as 0,
+unless a new clear of band 0 was written.
+
+Clear and BIST. BIST has priority. A clear that has not yet raised the band's
+bist_en when the BIST controller's hold reaches the band (two cycles after the
+start is accepted for band 0, and one more for each band further east) is
+dropped, and its bit reads 0, since every BIST run ends with the same clear of
+all 16 SRAMs. A write to CLEAR while a BIST run holds the band is dropped the
+same way. Once a band's SRAM clear has started, the band reports busy to the
+BIST controller until the clear has ended, so a BIST run that starts meanwhile
+stays in its drain until then and its length grows by the rest of the clear
+(up to about 260 cycles), and the other bands resume that much later. A BIST
+run never sees BIST_EN of a band rise while that band's clear writes are under
+way.
+
+rst_n during a clear ends it at once, and the band then clears after the
+reset as every band does.
 
 Partition ports
 ---------------
@@ -213,7 +296,10 @@ frame_ready stays low until then. A frame_valid that reaches the pin in the
 same cycle as bist_en, or later, is not taken until bist_en has fallen and the
 clear that follows it has ended. The top never offers a frame in that window,
 because its BIST controller raises bist_en only after 32 cycles of bist_idle
-with no frame waiting in any feeder.
+with no frame waiting in any feeder. From release 1.2 a clear of one band
+raises that partition's bist_en alone for a single cycle, with every BIST
+input else as in idle, after 8 cycles of bist_idle with no frame waiting in
+its feeder. The partition then clears its SRAMs as after a BIST run.
 
 Memory BIST
 -----------
@@ -306,7 +392,9 @@ register is 4 bits and loads IDCODE in Test-Logic-Reset. Capture-IR loads
 =========== ====== ===== ====================================================
 instruction code   bits  data register
 =========== ====== ===== ====================================================
-IDCODE      0001   32    0x1EC01001 (version 1, part 0xEC01)
+IDCODE      0001   32    0x2EC01001 (version 2, part 0xEC01) from
+                         release 1.2 on the 140 MHz part, 0x1EC01001
+                         (version 1) on parts without CLEAR
 BISTCTRL    0010   1     start request level; captures its current value,
                          loads the shifted value at Update-DR
 BISTSTAT    0011   17    captures {done, pass[15:0]}, done in bit 16;

@@ -468,3 +468,67 @@ measured drop stays far below it, because the partitions' straps share the
 current. Memory BIST draws 100.9 mW and scan shift an estimated 148.8 mW,
 both below the functional peak, so the check at 1.25 times the functional
 peak covers them.
+
+Per-band clear (release 1.2)
+----------------------------
+
+Release 1.2 adds the CLEAR register (doc/interface.rst, "Clearing a band")
+to release 1.0's routed 140 MHz top as a functional ECO. The partition's
+routed database, views and sign-off are reused unchanged, and the 160 MHz
+grade stays as released in 1.1, without CLEAR.
+
+The partition already does all that a clear needs. Its clear engine
+(ec_band_clear) leaves RUN for TEST while bist_en is high and clears its
+three SRAMs and e8 after bist_en falls, and feeder b clears its delay line
+and restarts its write pointer on the same fall. A single cycle of bist_en,
+with every BIST MEN low, is therefore a clear of band b, and the change is
+made at the top alone.
+
+Logic added at the top:
+
+- the decoder decodes address 0x03, gives one start pulse per band on a
+  write, and returns the sequencers' busy bits on a read; ID becomes 0xEC02
+  and the TAP's IDCODE version 2;
+- one sequencer per band (ec_clear_seq), beside feeder b in the north
+  strip. It holds the feeder from the write on, waits for 8 cycles of the
+  feeder's idle, raises its own clear flop for one cycle and holds the feeder
+  until its idle returns. It has 6 flops;
+- the clear flop is ORed onto band b's bist_en pin and feeder b's BIST
+  select after the strip's registers, and the sequencer's hold onto feeder
+  b's hold. The strip's stage_en and stage_hold are shift registers from band
+  0 to band 3, so a clear put into them would reach the bands further east a
+  cycle and two later;
+- from its pulse to its end, the sequencer takes band b's idle out of the
+  strip's idle chain, so a BIST run that starts meanwhile drains until the
+  clear has ended. A sequencer that has not pulsed yet drops its request when
+  the strip's BIST hold reaches it, since the BIST run ends with the same
+  clear. The pulse needs the hold low, and the hold reaches band b at most
+  b + 2 cycles after the start, so the BIST drain has counted at most 8 of
+  its 32 cycles when the lowered idle reaches the controller.
+
+The hold is raised in the cycle of the write itself, so on band 0 no sample
+beat behind the command is paired before the clear. After its pulse the
+sequencer waits 8 cycles, for the partition's idle to fall behind its pin
+registers and the feeder's delay-line clear to begin, before it waits for
+the idle to return. A request is dropped on the level of the BIST hold, so a
+write that arrives while the hold is high is dropped at once. Commands share rx0 with
+band 0's samples, so a clear of band 0 stalls rx0 for its length; command
+beats already in rx0's input stage ahead of any sample are still executed.
+
+ECO plan. The patched RTL (eco/clear/) is synthesized with release 1.0's
+script and settings. A cone comparison of the released and the patched
+netlists, by random simulation from the registers, ports and macro pins that
+both share, finds the endpoints whose function changed. Each changed cone is
+rebuilt in the routed database from the patched netlist, reusing every net of
+the routed design that carries the same function, so only new logic is
+added. Cells that no longer drive anything are removed. New cells are placed
+at the mean of the pins they join and legalized with every start cell
+locked, new flops become scan flops stitched into the nearest top chain, and
+only the changed nets are routed. Timing, slew and load are then repaired
+as the 160 MHz grade's timing ECO does. The expected change, from the
+patched netlist, is about 120 more cells in the top's logic: 24 flops, some
+80 gates for the sequencers and ORs and the decoder's new decode. The ECO's
+own sign-off goals are bounds with room for repair buffers and for the
+decoder's read multiplexer, which is rebuilt where the patched netlist
+restructured it: at most 400 cells added, 200 removed, 0 start cells moved
+and 1,500 nets rerouted.
