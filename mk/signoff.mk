@@ -5,9 +5,12 @@
 
 SIGNOFF_OUT = $(BUILD)/signoff-summary
 SIGNOFF_STEPS = so-build so-ec_band so-lucerne_ec so-scan so-fourstate so-bist-netlist so-flat-timing so-ir-em so-block-figures \
-	so-power-mbist so-shift-power so-handoff
+	so-power-mbist so-shift-power so-handoff $(SIGNOFF_STEPS_CLEAR_$(GRADE))
+# Release 1.2's clear ECO on release 1.0's top, then every check again on it
+SIGNOFF_STEPS_CLEAR_140 := so-clear-build so-lucerne_ec_clear so-clear-scan so-clear-fourstate so-clear-bist-netlist \
+	so-clear-flat-timing so-clear-ir-em so-clear-block-figures so-clear-power-mbist so-clear-shift-power so-clear-handoff
 
-.PHONY: signoff views $(SIGNOFF_STEPS)
+.PHONY: signoff views $(SIGNOFF_STEPS) $(SIGNOFF_STEPS_CLEAR_140)
 signoff:
 	@rm -rf $(SIGNOFF_OUT)
 	@mkdir -p $(SIGNOFF_OUT)
@@ -67,3 +70,47 @@ so-handoff: so-lucerne_ec
 .PHONY: readme-picture
 readme-picture: $(BUILD)/lucerne_ec/final.gds scripts/gds_picture.py
 	klayout -zz -rd gds=$(BUILD)/lucerne_ec/final.gds -rd png=doc/images/lucerne_ec.png -rd width=1600 -r scripts/gds_picture.py
+
+# The clear ECO's top (tools/top_clear.mk): its build, sign-off, and the
+# project's checks with the ECO'd top in place of release 1.0's
+CLEAR_CHECK_VARS = SO_TOP=lucerne_ec_clear HANDOFF_TOP_BUILD=$(CLEAR_BUILD) CHECKS=$(BUILD)/checks_clear \
+	HANDOFF=$(BUILD)/handoff_clear PORT_TIMING=$(BUILD)/port_timing_clear NETSIM_BUILD=$(BUILD)/netsim_clear \
+	SCAN_BUILD=$(BUILD)/scan_clear/shift SCAN_TOP_NETLIST=$(CLEAR_BUILD)/final.v \
+	SCAN_TOP_CHAINS=$(CLEAR_BUILD)/reports/scan_chains.tsv FOURSTATE_TOP_NETLIST=$(CLEAR_BUILD)/synth/lucerne_ec.v \
+	BIST_TOP_NETLIST=$(CLEAR_BUILD)/final.v NETSIM_RTL="$(CLEAR_RTL)" FOURSTATE_ARGS=+idcode=2EC01001
+
+so-clear-build: so-build
+	$(call ci_step,$@,$(MAKE) --no-print-directory clear-finish clear-views clear-frozen clear-eqcheck)
+
+so-lucerne_ec_clear: so-lucerne_ec so-clear-build
+	$(call ci_step,$@,signoff run signoff/lucerne_ec_clear.toml --out $(SIGNOFF_DIR)/lucerne_ec_clear)
+
+so-clear-scan: so-clear-build
+	$(call ci_step,$@,$(MAKE) --no-print-directory scan-check $(CLEAR_CHECK_VARS))
+
+so-clear-fourstate: so-clear-build
+	$(call ci_step,$@,$(MAKE) --no-print-directory check-fourstate check-fourstate-netlist $(CLEAR_CHECK_VARS) \
+		FOURSTATE_TOP_NETLIST=$(CLEAR_BUILD)/final.v FOURSTATE_BAND_NETLIST=$(BUILD)/ec_band/final.v)
+
+so-clear-bist-netlist: so-clear-build
+	$(call ci_step,$@,$(MAKE) --no-print-directory check-bist-netlist $(CLEAR_CHECK_VARS))
+
+so-clear-flat-timing: so-lucerne_ec_clear
+	$(call ci_step,$@,$(MAKE) --no-print-directory check-flat-timing $(CLEAR_CHECK_VARS))
+
+so-clear-ir-em: so-lucerne_ec_clear
+	$(call ci_step,$@,$(MAKE) --no-print-directory check-ir-em $(CLEAR_CHECK_VARS))
+
+so-clear-block-figures: so-lucerne_ec_clear
+	$(call ci_step,$@,$(MAKE) --no-print-directory check-block-figures $(CLEAR_CHECK_VARS))
+
+so-clear-power-mbist: so-lucerne_ec_clear so-power-mbist
+	$(call ci_step,$@,signoff run signoff/lucerne_ec_clear.toml --only power -D power_mode=mbist \
+		-D "power_workload=test=bist +period_ns=$(CLK_PERIOD)" -D band_signoff=$(POWER_OUT)/$(SO_BAND)_mbist \
+		--out $(POWER_OUT)/lucerne_ec_clear_mbist)
+
+so-clear-shift-power: so-lucerne_ec_clear
+	$(call ci_step,$@,$(MAKE) --no-print-directory check-shift-power $(CLEAR_CHECK_VARS))
+
+so-clear-handoff: so-lucerne_ec_clear
+	$(call ci_step,$@,$(MAKE) --no-print-directory handoff-collect $(CLEAR_CHECK_VARS))

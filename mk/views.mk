@@ -3,6 +3,8 @@
 # maps from the sign-off run on those same layouts.
 
 HANDOFF ?= $(BUILD)/handoff
+# The top whose views are handed off: release 1.0 or 1.1, or the clear ECO's
+HANDOFF_TOP_BUILD ?= $(TOP_BUILD)
 HANDOFF_SIGNOFF ?= $(SIGNOFF_DIR)
 PORT_TIMING ?= $(BUILD)/port_timing
 
@@ -22,7 +24,7 @@ handoff_views = $(1).gds=$(2)/final.gds $(1).lef=$(2)/views/$(1).lef $(1).v=$(2)
 		$(1)_$(corner).spef=$(HANDOFF_SIGNOFF)/$(1)$(GRADE_SUFFIX)/parasitics/$(CORNER_$(corner)).spef) \
 	$(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc=$(HANDOFF)/sdc/$(1)_$(mode).sdc) $(1).sdc=constraints/$(1).sdc
 
-TOP_HANDOFF_EXTRA = pin_order.csv=flow/lucerne_ec/pin_order.csv pins.csv=$(TOP_BUILD)/reports/pins.csv \
+TOP_HANDOFF_EXTRA = pin_order.csv=flow/lucerne_ec/pin_order.csv pins.csv=$(HANDOFF_TOP_BUILD)/reports/pins.csv \
 	pin_order.rpt=$(HANDOFF)/checks/pin_order.rpt tap_currents.txt=$(HANDOFF)/checks/tap_currents.txt \
 	ir_map.png=$(CHECKS)/ir_map.png em_map.png=$(CHECKS)/em_map.png ir_em.txt=$(CHECKS)/ir_em.rpt \
 	port_timing.txt=$(PORT_TIMING)/port_timing.txt port_timing.rst=$(PORT_TIMING)/port_timing.rst
@@ -36,13 +38,13 @@ handoff: band-gds band-views top-finish top-views
 # Pin order and outline against the top's final layout
 check-pin-order:
 	@mkdir -p $(HANDOFF)/checks
-	python3 scripts/check_floorplan.py --top-def $(TOP_BUILD)/final.def --pin-order flow/lucerne_ec/pin_order.csv \
+	python3 scripts/check_floorplan.py --top-def $(HANDOFF_TOP_BUILD)/final.def --pin-order flow/lucerne_ec/pin_order.csv \
 		> $(HANDOFF)/checks/pin_order.rpt 2>&1; status=$$?; cat $(HANDOFF)/checks/pin_order.rpt; exit $$status
 
 # Current of each tap pad at peak load and 1.25 times
 tap-currents:
 	@mkdir -p $(HANDOFF)/checks
-	python3 scripts/tap_currents.py --lef $(TOP_BUILD)/views/lucerne_ec.lef --signoff $(HANDOFF_SIGNOFF)/$(SO_TOP) \
+	python3 scripts/tap_currents.py --lef $(HANDOFF_TOP_BUILD)/views/lucerne_ec.lef --signoff $(HANDOFF_SIGNOFF)/$(SO_TOP) \
 		--report $(HANDOFF)/checks/tap_currents.txt
 
 # Mode constraints with the grade's clk period written in, in place of the
@@ -65,9 +67,9 @@ handoff-collect: handoff-sdc
 	python3 scripts/handoff.py --level ec_band --out $(HANDOFF)/ec_band --final-def $(BAND_BUILD)/final.def \
 		--signoff $(HANDOFF_SIGNOFF)/$(SO_BAND) $(addprefix --file ,$(call handoff_views,ec_band,$(BAND_BUILD))) \
 		|| status=1; \
-	python3 scripts/handoff.py --level lucerne_ec --out $(HANDOFF)/lucerne_ec --final-def $(TOP_BUILD)/final.def \
+	python3 scripts/handoff.py --level lucerne_ec --out $(HANDOFF)/lucerne_ec --final-def $(HANDOFF_TOP_BUILD)/final.def \
 		--signoff $(HANDOFF_SIGNOFF)/$(SO_TOP) --taps 5 \
-		$(addprefix --file ,$(call handoff_views,lucerne_ec,$(TOP_BUILD)) $(TOP_HANDOFF_EXTRA)) \
+		$(addprefix --file ,$(call handoff_views,lucerne_ec,$(HANDOFF_TOP_BUILD)) $(TOP_HANDOFF_EXTRA)) \
 		--after-signoff ir_map.png em_map.png ir_em.txt || status=1; \
 	if [ $$status = 0 ]; then echo "handoff: PASS"; else echo "handoff: FAIL"; fi; \
 	exit $$status
@@ -79,7 +81,7 @@ port_libs = $(KIT_PLATFORM)/lib/sg13g2_stdcell_$(CORNER_$(1)).lib \
 	$(foreach name,$(CHECK_SRAMS),$(SRAM_KIT)/lib/$(name)_$(SRAM_CORNER_$(1)).lib)
 
 define port_run
-	env VIEW=$(2) CORNER=$(1) LIBS="$(call port_libs,$(1))" MODEL=$(TOP_BUILD)/views/lucerne_ec_$(1).lib \
+	env VIEW=$(2) CORNER=$(1) LIBS="$(call port_libs,$(1))" MODEL=$(HANDOFF_TOP_BUILD)/views/lucerne_ec_$(1).lib \
 		TOP_NETLIST=$(HANDOFF_SIGNOFF)/$(SO_TOP)/layout/final.v BAND_NETLIST=$(HANDOFF_SIGNOFF)/$(SO_BAND)/layout/final.v \
 		TOP_SPEF=$(HANDOFF_SIGNOFF)/$(SO_TOP)/parasitics/$(CORNER_$(1)).spef \
 		BAND_SPEF=$(HANDOFF_SIGNOFF)/$(SO_BAND)/parasitics/$(CORNER_$(1)).spef \

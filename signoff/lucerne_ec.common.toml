@@ -1,13 +1,14 @@
 # Top level, with the four partitions as a hardened block, every speed grade
-# Included by signoff/lucerne_ec.toml (release 1.0, 140 MHz) and signoff/lucerne_ec_160.toml
-# (the 160 MHz grade), which set the build folder and the clk period in [vars].
+# Included by signoff/lucerne_ec.toml (release 1.0, 140 MHz), signoff/lucerne_ec_160.toml
+# (the 160 MHz grade) and signoff/lucerne_ec_clear.toml (release 1.2, the clear ECO on
+# release 1.0), which set the design, its layout folder and the clk period in [vars].
 include = "signoff/lucerne_ec.limits.toml"
-design = "design.json"
+design = "$design"
 
 [files]
-synth = "$build/lucerne_ec/synth/lucerne_ec.v"
-def = "$build/lucerne_ec/final.def"
-gds = "$build/lucerne_ec/final.gds"
+synth = "$build/$layout/synth/lucerne_ec.v"
+def = "$build/$layout/final.def"
+gds = "$build/$layout/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"

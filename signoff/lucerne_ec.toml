@@ -2,6 +2,8 @@
 include = "signoff/lucerne_ec.common.toml"
 
 [vars]
+design = "design.json"
+layout = "lucerne_ec"
 build = "build"
 period = "7.142"
 power_mode = "func"

@@ -3,6 +3,8 @@
 include = "signoff/lucerne_ec.common.toml"
 
 [vars]
+design = "design.json"
+layout = "lucerne_ec"
 build = "build/g160"
 period = "6.25"
 power_mode = "func"

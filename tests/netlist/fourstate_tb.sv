@@ -10,7 +10,9 @@ module fourstate_tb;
     localparam int READY_LIMIT = 270;
     localparam int CYCLES_AFTER_READY = 20;
     localparam logic [3:0] IR_IDCODE = 4'b0001;
-    localparam logic [31:0] IDCODE_VALUE = 32'h1EC01001;
+    // IDCODE of the part, version 2 from release 1.2 (+idcode=HEX)
+    logic [31:0] IDCODE_VALUE = 32'h1EC01001;
+    initial void'($value$plusargs("idcode=%h", IDCODE_VALUE));
 
     int errors = 0;
 
