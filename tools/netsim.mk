@@ -54,14 +54,17 @@ endef
 
 .PHONY: check-fourstate check-fourstate-netlist check-bist-netlist
 
+# The part's IDCODE, version 2 on the clear ECO's top
+FOURSTATE_ARGS ?=
+
 check-fourstate: design.json $(NETSIM_RTL) $(NETSIM_COMMON) tests/netlist/fourstate_tb.sv
-	$(call netsim_run,fourstate_rtl,fourstate_tb,$(FOURSTATE_SRAMS) $(NETSIM_RTL))
+	$(call netsim_run,fourstate_rtl,fourstate_tb,$(FOURSTATE_SRAMS) $(NETSIM_RTL),$(FOURSTATE_ARGS))
 
 # Top netlist with the partition's netlist bound to its four instances
 check-fourstate-netlist: $(FOURSTATE_TOP_NETLIST) $(FOURSTATE_BAND_NETLIST) $(NETSIM_COMMON) \
 		tests/netlist/fourstate_tb.sv
 	$(call netsim_run,fourstate_netlist,fourstate_tb,$(FOURSTATE_SRAMS) \
-		$(FOURSTATE_BAND_NETLIST) $(FOURSTATE_TOP_NETLIST))
+		$(FOURSTATE_BAND_NETLIST) $(FOURSTATE_TOP_NETLIST),$(FOURSTATE_ARGS))
 
 # A clean run, then the two failing runs
 check-bist-netlist: $(BIST_TOP_NETLIST) $(BIST_BAND_NETLIST) $(NETSIM_TB_SRAMS) $(NETSIM_COMMON) \
