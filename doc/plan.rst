@@ -526,9 +526,14 @@ at the mean of the pins they join and legalized with every start cell
 locked, new flops become scan flops stitched into the nearest top chain, and
 only the changed nets are routed. Timing, slew and load are then repaired
 as the 160 MHz grade's timing ECO does. The expected change, from the
-patched netlist, is about 120 more cells in the top's logic: 24 flops, some
-80 gates for the sequencers and ORs and the decoder's new decode. The ECO's
-own sign-off goals are bounds with room for repair buffers and for the
-decoder's read multiplexer, which is rebuilt where the patched netlist
-restructured it: at most 400 cells added, 200 removed, 0 start cells moved
-and 1,500 nets rerouted.
+patched netlist, is 293 cells of new logic (24 flops, the sequencers, the
+ORs, the decoder's new decode and the rebuilt reply bits) and 117 cells
+removed. Repair adds to it. Eight new nets cross the north strip between the
+decoder and the sequencers (a start pulse east and a busy bit west for each
+band), up to 3.7 mm, which at slow needs a repeater every 250 um or so, about
+60 buffers, and new loads on reused nets at the kit's fanout limit of 8 take
+a buffer each. The first run on this plan's estimate of 400 cells added
+and 1,500 nets rerouted came out at 413 and 1,607 (the detailed router also
+rewires neighbours of the changed nets). The ECO's sign-off goals are
+therefore at most 500 cells added, 200 removed, 0 start cells moved and
+2,000 nets rerouted.

@@ -26,6 +26,7 @@ SCAN_PINS = {"SCD", "SCE"}
 # Scan wiring that the stitch adds after synthesis, compared by the scan check
 INSERTED = re.compile(r"^(scan_out|scan_in)\[\d+\]$")
 BIG_NET = 24
+FANOUT_LIMIT = 8
 
 
 # Liberty: direction and function of every pin
@@ -545,10 +546,15 @@ def main():
             if points:
                 position[inst] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
 
+    # Loads of each net, for the clock and scan enable leaves below
+    fanout = collections.Counter({net: len(items) for net, items in routed.loads.items()})
+
     def nearest(candidates, point):
-        return min(candidates, key=lambda net: min(
+        chosen = min(candidates, key=lambda net: min(
             (math.hypot(routed.insts[m]["x"] - point[0], routed.insts[m]["y"] - point[1]) for m in net_members(net)),
             default=math.inf))
+        fanout[chosen] += 1
+        return chosen
 
     # Reused nets: the copy nearest to each new pin
     for inst, pins in eco.connections.items():
@@ -583,7 +589,14 @@ def main():
         if master not in SCAN_MASTERS.values():
             continue
         point = position[inst]
-        host = min(hosts, key=lambda name: math.hypot(routed.insts[name]["x"] - point[0], routed.insts[name]["y"] - point[1]))
+        # The clock tree's leaves are held to the kit's fanout of 8 as well
+        roomy = [name for name in hosts if fanout[routed.insts[name]["pins"]["CLK"][0]] < FANOUT_LIMIT
+                 and fanout[routed.insts[name]["pins"]["SCE"][0]] < FANOUT_LIMIT]
+        if not roomy:
+            raise SystemExit(f"eco: no clock leaf with room for {inst}")
+        host = min(roomy, key=lambda name: math.hypot(routed.insts[name]["x"] - point[0], routed.insts[name]["y"] - point[1]))
+        fanout[routed.insts[host]["pins"]["CLK"][0]] += 1
+        fanout[routed.insts[host]["pins"]["SCE"][0]] += 1
         pins = routed.insts[host]["pins"]
         eco.connections[inst]["CLK"] = pins["CLK"][0]
         eco.connections[inst]["SCE"] = pins["SCE"][0]

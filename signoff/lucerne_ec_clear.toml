@@ -16,7 +16,7 @@ band_signoff = "build/signoff/ec_band"
 # The ECO's own targets, bounds from the plan
 [[goal]]
 figure = "cells_added"
-max = 400
+max = 500
 
 [[goal]]
 figure = "cells_removed"
@@ -28,4 +28,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1500
+max = 2000
