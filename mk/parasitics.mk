@@ -1,4 +1,4 @@
-# Nominal parasitics for the partition's timing views, and for the top's ECO
+# Nominal parasitics for the timing views of both levels, and for the top's ECO
 # OpenROAD extracts them from the final DEF as sign-off does
 # (flow/common/extract_views.tcl); each view scales them for its corner.
 
@@ -10,6 +10,14 @@ endef
 
 $(BUILD)/ec_band/views_nominal.spef: $(BUILD)/ec_band/final.def flow/common/extract_views.tcl
 	$(call views_extraction,)
+
+$(BUILD)/lucerne_ec/views_nominal.spef: $(BUILD)/lucerne_ec/final.def $(BUILD)/ec_band/views/ec_band.lef \
+		flow/common/extract_views.tcl
+	$(call views_extraction,$(BUILD)/ec_band/views/ec_band.lef)
+
+$(BUILD)/lucerne_ec_clear/views_nominal.spef: $(BUILD)/lucerne_ec_clear/final.def $(BUILD)/ec_band/views/ec_band.lef \
+		flow/common/extract_views.tcl
+	$(call views_extraction,$(BUILD)/ec_band/views/ec_band.lef)
 
 # Parasitics of the routed top for its ECO stage
 $(BUILD)/lucerne_ec/eco/nominal1.spef: $(BUILD)/lucerne_ec/route.odb $(BUILD)/ec_band/views/ec_band.lef \

@@ -98,19 +98,22 @@ if {$view eq "model"} {
 # Both views get the same clock, drivers and loads, and a zero budget at
 # every stream port, so each slack gives the port's own figure. The clock is
 # propagated in both, so that the model's insertion delay counts as the flat
-# tree's does. No uncertainty is set, since a model carries none, and only
-# the flat view is derated, since the model was written with derates.
+# tree's does. No uncertainty is set, since a model carries none. Both views
+# get sign-off's derates, so that the drivers at the ports count alike, and
+# the model itself is taken off them, since it was written with derates.
 set period 7.142
 create_clock -name clk -period $period [get_ports clk]
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.01 [get_ports {rx*_tready tx*_tready out*_tdata[*] out*_tuser out*_tvalid}]
-if {$view eq "flat"} {
-    set_timing_derate -early 0.95 -cell_delay
-    set_timing_derate -late 1.05 -cell_delay
-    set_timing_derate -early 0.95 -net_delay
-    set_timing_derate -late 1.05 -net_delay
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+if {$view eq "model"} {
+    set_timing_derate -early 1.0 -cell_delay [get_cells u_model]
+    set_timing_derate -late 1.0 -cell_delay [get_cells u_model]
 }
 set_propagated_clock [all_clocks]
 
