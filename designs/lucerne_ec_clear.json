@@ -63,9 +63,11 @@
       "build/lucerne_ec_clear/src/tb/ec_tb_tap.sv",
       "build/lucerne_ec_clear/src/tb/lucerne_ec_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "build/lucerne_ec_clear/src/tb"
+    ],
     "data": [],
-    "seconds": 6,
+    "seconds": 30,
     "plusargs": [
       "+test=workload",
       "+test=cancel",
@@ -77,7 +79,8 @@
       "+test=reset_tap",
       "+test=bist",
       "+test=bist_fault",
-      "+test=review"
+      "+test=review",
+      "+test=clear"
     ]
   },
   "spec": "doc/interface.rst",

@@ -191,8 +191,8 @@ Counted from the cycle in which the decoder takes the write (the cycle after
 rx0 accepts it when no beat waits ahead of it in rx0's input stage), band b
 accepts its first pair 272 cycles later when it was idle. A frame in flight
 adds the cycles until it ends, at most BINS + 10 for band 0 (346 cycles in all
-at 64 bins) and BINS + 14 for bands 1 to 3, whose last pair may still be on
-its way into the partition.
+at 64 bins) and BINS + 17 for bands 1 to 3 (353 cycles at 64 bins), whose last
+pair may still be on its way into the partition.
 
 Order against the command. For band 0 the order is exact, as for DELAY and
 STEP: every sample beat of rx0 ahead of the write uses the old state and every

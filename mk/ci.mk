@@ -5,7 +5,7 @@
 CI_OUT = $(BUILD)/ci
 comma := ,
 CI_FUNCTION = lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants
-CI_STEPS = ci-function-band ci-function-top ci-band-place ci-floorplan ci-equivalence ci-early-band ci-early-top \
+CI_STEPS = ci-function-band ci-function-top ci-function-clear ci-band-place ci-floorplan ci-equivalence ci-early-band ci-early-top \
 	ci-cases ci-sram-kit
 
 .PHONY: ci $(CI_STEPS)
@@ -28,6 +28,11 @@ ci-function-band:
 
 ci-function-top:
 	$(call ci_step,$@,signoff run signoff/lucerne_ec.toml --only $(CI_FUNCTION) --out $(CI_OUT)/signoff-lucerne_ec)
+
+# Release 1.2's patched copy (eco/clear/) with its own bench
+ci-function-clear:
+	$(call ci_step,$@,$(MAKE) --no-print-directory clear-src && \
+		signoff run signoff/lucerne_ec_clear.toml --only $(CI_FUNCTION) --out $(CI_OUT)/signoff-lucerne_ec_clear)
 
 ci-band-place:
 	$(call ci_step,$@,$(MAKE) --no-print-directory band-place)
