@@ -740,3 +740,131 @@ taken at about 0.4 ns/mm at slow.
      - passed: doc/plan.rst, doc/interface.rst and doc/integration.rst give
        the grade's figures beside 1.0's, and the SDC comment speaks of
        the request level
+
+Fifth round
+-----------
+
+This round covers release 1.2, the per-band clear added to release 1.0's
+routed top as a functional ECO. It was worked from the requirements, the
+changed specification (doc/interface.rst, "Clearing a band") and the changed
+plan (doc/plan.rst, "Per-band clear (release 1.2)") alone, by hand traces
+through the documents' own latency chains, with no RTL or run results, which
+the result column adds. W is the cycle in which the decoder takes the write.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 26 22 10
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - 34
+     - A clear sent through the strip's stage_en and stage_hold, as BIST
+       operations travel, reaches bands 1, 2 and 3 one, two and three cycles
+       after band 0. With CLEAR = 0xF each band's clear then depends on the
+       stages of the bands west of it, and a pulse put into stage_en[1]
+       raises BIST_EN on bands 2 and 3 with their MEN high.
+     - high
+     - Each band has its own clear flop, ORed onto its partition's bist_en
+       pin and its feeder's BIST select and hold after the strip's
+       registers.
+     - bench run test=clear (clear_each, clear_all): one bist_en pulse per
+       named band, the wrappers' MEN assertions armed
+     - passed (run 38)
+   * - 35
+     - CLEAR written 33 cycles before a BIST start is accepted. Without a
+       priority rule both commit, and BIST_EN rises on the band's macros
+       while its clear writes are under way.
+     - high
+     - BIST has priority. The sequencer pulses only while its band's BIST
+       hold is low, drops a request that has not pulsed when the hold
+       reaches it, and from its pulse takes its band out of the strip's
+       idle chain, so the BIST drain waits for the clear to end. The hold
+       reaches band b within b + 2 cycles of the start, so the drain has
+       counted at most 8 of its 32 cycles when the lowered idle arrives. The
+       specification exempts such a run from the cycle-for-cycle rule and
+       gives the longer run.
+     - clear_bist: 27 gaps from -40 to +40 cycles, pass bits and MEN
+       assertions
+     - passed: every run 0xFFFF; runs of 5,690 to 5,724 cycles where the
+       clear starts first, about 5,550 to 5,600 where it is dropped
+   * - 36
+     - A start accepted just after the pulse. The specification dropped a
+       clear that had not started its SRAM clear, the plan one that had not
+       pulsed, and the expected run length differs by about 260 cycles.
+     - low
+     - The specification states the plan's boundary: a clear that has not
+       raised the band's bist_en when the hold reaches the band is dropped.
+     - clear_bist, gaps in one-cycle steps from -12 to +4
+     - passed; the boundary lies at a gap of -8 to -9 cycles
+   * - 37
+     - Band 0 clear with a read of CLEAR queued in rx0. rx0's tready is low
+       from W + 2 to W + 273 (up to W + 347 with a frame in flight). With
+       out0_tready held low the queued read can only be executed after the
+       clear and returns 0, where the specification said that it returns
+       bit 0 set.
+     - low
+     - The specification says that such a read returns bit 0 set only when
+       it is executed before the clear ends.
+     - clear_queued
+     - passed: the commands in rx0's input stage are replied 3 and 5 cycles
+       after the write and the read returns bit 0 set; the read behind the
+       held sample is replied after 285 cycles and returns 0
+   * - 38
+     - Order of pairs for bands 1 to 3. At full rate the input stages hold
+       beats accepted before the write, which are paired after the clear
+       with the cleared state, where the specification said that such pairs
+       use the old state.
+     - medium
+     - The specification gives the change as happening once between two
+       consecutive pairs, the cleared state for pairs whose beats were both
+       accepted after the reply left, and a free order for the rest.
+     - clear_each, clear_all and clear_workload with a forked model;
+       clear_stalled
+     - passed in clear_each, clear_all and clear_workload; clear_stalled
+       still checks the first wording and fails (signoff/pending)
+   * - 39
+     - Clear with results held. With out2_tready low, two results unsent
+       and a frame waiting in feeder 2, the partition takes no frame, the
+       sequencer never sees 8 idle cycles, and the clear waits for
+       out2_tready, where the specification said that results do not hold
+       up the clear.
+     - medium
+     - The specification states the exception: a frame waiting in the
+       feeder holds the clear until out{b}_tready takes a result. A feeder
+       that pairs only when the partition has room would be a larger change
+       than the ECO plans.
+     - clear_stalled
+     - fails: the test expects the first wording; the design follows the
+       revised one (about 1,360 cycles with out2 held for 1,000)
+   * - 40
+     - The 346-cycle bound for bands 1 to 3. A pair accepted just before the
+       write has not yet started its frame, so the first pair after the
+       clear comes a few cycles later than for band 0.
+     - low
+     - The specification gives BINS + 17 for bands 1 to 3 (353 cycles at 64
+       bins) and BINS + 10 for band 0.
+     - clear_timing, writes at every phase of a frame on every band
+     - passed: 278 to 353 cycles, 272 from idle on every band
+   * - 41
+     - What bit b of CLEAR reports. "1 until the band accepts pairs again"
+       is 1 for ever when no pairs are offered, and a write that BIST drops
+       shows the bit set in its reply and 0 afterwards.
+     - low
+     - Bit b reads 1 from the write until the band's clear has ended, and
+       the reply shows the named bits set, also for a clear that BIST then
+       drops.
+     - clear_twice, clear_queued, clear_bist
+     - passed
+   * - 42
+     - One ID for two register maps. Software must tell a part with CLEAR
+       from one without.
+     - none
+     - ID 0xEC02 with IDCODE version 2 stands for the map with CLEAR. The
+       140 MHz release 1.0 and the 160 MHz grade keep 0xEC01 and version 1
+       and answer address 0x03 with an error reply.
+     - clear_id on the patched RTL; test=config on release 1.0
+     - passed

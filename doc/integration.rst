@@ -31,6 +31,15 @@ collects the grade's views into ``build/g160/handoff/``. Each collection's
 mode SDCs have that grade's clk period written in, in place of the line that
 reads it from constraints/clk_period.tcl.
 
+Release 1.2 hands off its own top, the clear ECO on release 1.0's routed
+top, with release 1.0's partition. ``make views-clear`` (and the last step
+of ``make signoff``) collects both into ``build/handoff_clear/``:
+``lucerne_ec/`` holds the ECO'd top's views, ``ec_band/`` the released
+partition's, which are the same files as in ``build/handoff/ec_band/``. The
+two collections of release 1.0 and 1.2 hold tops of the same outline, pins
+and pin order that differ in their logic, so a chip takes the whole set of
+one release. The 160 MHz grade has no ECO'd top.
+
 ============== ============================== =====================================
 view           file                           made by
 ============== ============================== =====================================
@@ -185,29 +194,30 @@ against a clock, 7.0 ns in 1.0 and 6.25 ns in the grade.
 
 The Liberty model was compared with flat timing of the routed layout, with
 the same clock, drivers and loads in both, a zero budget at every stream port
-and 5% derates on the flat netlists (``make port-timing``, runs 31 and 34).
-Setup is how long before a clk edge at the pin the data must be at its pin,
-so a negative figure means that it may come after the edge. Clock to output
-is from the edge at the clk pin. Release 1.0:
+and sign-off's 5% derates in both views, with the model's own instance taken
+off them (``make port-timing``, runs 37 and 38). Setup is how long before a
+clk edge at the pin the data must be at its pin, so a negative figure means
+that it may come after the edge. Clock to output is from the edge at the clk
+pin. A positive difference means that the model is optimistic. Release 1.0:
 
 ============ ====== =============== ========== ========= ===============
 port group   corner figure          model (ns) flat (ns) difference (ns)
 ============ ====== =============== ========== ========= ===============
-rx inputs    slow   setup           -0.064     -0.148    -0.084
-rx inputs    typ    setup           -0.161     -0.217    -0.056
-rx inputs    fast   setup           -0.189     -0.231    -0.042
-tx inputs    slow   setup           0.533      0.439     -0.094
-tx inputs    typ    setup           0.166      0.103     -0.063
-tx inputs    fast   setup           -0.002     -0.050    -0.048
-out tready   slow   setup           -0.452     -0.501    -0.049
-out tready   typ    setup           -0.399     -0.435    -0.036
-out tready   fast   setup           -0.365     -0.393    -0.028
-out outputs  slow   clock to output 5.682      5.850     +0.168
-out outputs  typ    clock to output 3.555      3.656     +0.101
-out outputs  fast   clock to output 2.367      2.424     +0.057
-rx/tx tready slow   clock to output 5.507      5.662     +0.155
-rx/tx tready typ    clock to output 3.457      3.546     +0.089
-rx/tx tready fast   clock to output 2.329      2.370     +0.041
+rx inputs    slow   setup           -0.146     -0.148    -0.002
+rx inputs    typ    setup           -0.216     -0.217    -0.001
+rx inputs    fast   setup           -0.230     -0.231    -0.001
+tx inputs    slow   setup           0.442      0.439     -0.003
+tx inputs    typ    setup           0.104      0.103     -0.001
+tx inputs    fast   setup           -0.051     -0.050    +0.001
+out tready   slow   setup           -0.503     -0.501    +0.002
+out tready   typ    setup           -0.436     -0.435    +0.001
+out tready   fast   setup           -0.395     -0.393    +0.002
+out outputs  slow   clock to output 5.885      5.850     -0.035
+out outputs  typ    clock to output 3.679      3.656     -0.023
+out outputs  fast   clock to output 2.442      2.424     -0.018
+rx/tx tready slow   clock to output 5.696      5.662     -0.034
+rx/tx tready typ    clock to output 3.571      3.546     -0.025
+rx/tx tready fast   clock to output 2.389      2.370     -0.019
 ============ ====== =============== ========== ========= ===============
 
 The 160 MHz grade:
@@ -215,39 +225,42 @@ The 160 MHz grade:
 ============ ====== =============== ========== ========= ===============
 port group   corner figure          model (ns) flat (ns) difference (ns)
 ============ ====== =============== ========== ========= ===============
-rx inputs    slow   setup           -0.760     -0.796    -0.036
-rx inputs    typ    setup           -0.520     -0.549    -0.029
-rx inputs    fast   setup           -0.369     -0.394    -0.025
-tx inputs    slow   setup           -0.458     -0.492    -0.034
-tx inputs    typ    setup           -0.378     -0.401    -0.023
-tx inputs    fast   setup           -0.299     -0.320    -0.021
-out tready   slow   setup           -1.131     -1.164    -0.033
-out tready   typ    setup           -0.773     -0.797    -0.024
-out tready   fast   setup           -0.560     -0.580    -0.020
-out outputs  slow   clock to output 5.533      5.705     +0.172
-out outputs  typ    clock to output 3.450      3.557     +0.107
-out outputs  fast   clock to output 2.302      2.370     +0.068
-rx/tx tready slow   clock to output 5.009      5.147     +0.138
-rx/tx tready typ    clock to output 3.124      3.208     +0.084
-rx/tx tready fast   clock to output 2.049      2.100     +0.051
+rx inputs    slow   setup           -0.792     -0.796    -0.004
+rx inputs    typ    setup           -0.546     -0.549    -0.003
+rx inputs    fast   setup           -0.393     -0.394    -0.001
+tx inputs    slow   setup           -0.486     -0.492    -0.006
+tx inputs    typ    setup           -0.397     -0.401    -0.004
+tx inputs    fast   setup           -0.319     -0.320    -0.001
+out tready   slow   setup           -1.158     -1.164    -0.006
+out tready   typ    setup           -0.793     -0.797    -0.004
+out tready   fast   setup           -0.578     -0.580    -0.002
+out outputs  slow   clock to output 5.737      5.705     -0.032
+out outputs  typ    clock to output 3.575      3.557     -0.018
+out outputs  fast   clock to output 2.382      2.370     -0.012
+rx/tx tready slow   clock to output 5.176      5.147     -0.029
+rx/tx tready typ    clock to output 3.226      3.208     -0.018
+rx/tx tready fast   clock to output 2.113      2.100     -0.013
 ============ ====== =============== ========== ========= ===============
 
-In both grades the model is pessimistic on setup at every corner, by up to
-0.09 ns, and optimistic on clock to output by up to 0.17 ns (the out data at
-slow). Chip timing with the model should therefore keep 0.17 ns in hand on
-the out and tready outputs, or time those paths with the netlist and SPEF.
-For example, at slow the out data of the grade leave 5.705 ns after the edge
-at the clk pin in flat timing. That is 2.270 ns after the mean arrival of
-3.435 ns, inside the 3.05 ns that the 3.2 ns output budget leaves the block
-at 6.25 ns.
+The model carries sign-off's derates itself. The tool that writes it leaves
+set_timing_derate out of every arc, so the views are written from copies of
+the Liberty files whose delay tables are scaled by 1.05 for late and 0.95 for
+early timing, with the wire resistance scaled the same way, on sign-off's
+extraction of the final DEF scaled to the corner. Chip timing must therefore
+not derate the block's instance again (set_timing_derate 1.0 on it). Before
+this, the model was up to 0.17 ns optimistic on clock to output at slow in
+both grades. It is now pessimistic on clock to output by 0.012 to 0.035 ns
+and within 0.006 ns of flat timing on setup. In release 1.0 three input
+setups remain optimistic by 0.001 to 0.002 ns (out tready at every corner,
+tx inputs at fast), which lies in the model writer's fit of its tables and
+is listed in signoff/pending. At slow the out data of the grade leave 5.705
+ns after the edge at the clk pin in flat timing, 2.270 ns after the mean
+arrival of 3.435 ns and inside the 3.05 ns that the 3.2 ns output budget
+leaves the block at 6.25 ns.
 
-The top's views are written from the flow's own extraction, whose rules are
-nominal, with the kit's Liberty. Each view reads the extraction with its
-capacitance scaled as sign-off takes the corners, by 1.12 at slow and 0.88
-at fast. The partition's views are written as sign-off times the partition,
-from OpenROAD's extraction of its final DEF, scaled the same way, and the
-flow platform's Liberty. Built that way the top's model was 0.26 ns
-optimistic on clock to output, so the top keeps the flow's extraction.
+The partition's views are written as before, from its own extraction and
+the flow platform's Liberty, with its derates left to the top, which
+applies them to the partition's delay arcs.
 
 Modes
 -----

@@ -113,4 +113,9 @@ so-clear-shift-power: so-lucerne_ec_clear
 	$(call ci_step,$@,$(MAKE) --no-print-directory check-shift-power $(CLEAR_CHECK_VARS))
 
 so-clear-handoff: so-lucerne_ec_clear
-	$(call ci_step,$@,$(MAKE) --no-print-directory handoff-collect $(CLEAR_CHECK_VARS))
+	$(call ci_step,$@,$(MAKE) --no-print-directory views-clear)
+
+# Hand-off of release 1.2: the ECO'd top with the released partition
+.PHONY: views-clear
+views-clear: clear-finish clear-views
+	$(MAKE) --no-print-directory handoff-collect $(CLEAR_CHECK_VARS)

@@ -668,6 +668,11 @@ def main():
             out.write(f"connect\t{host}\tSCD\t{net}\n")
         for inst in removed:
             out.write(f"remove\t{inst}\n")
+        # Clock leaves on the ungated clock with their loads, from which the
+        # layout script takes each new register's once it is placed
+        leaves = sorted({routed.insts[name]["pins"]["CLK"][0] for name in hosts})
+        for net in leaves:
+            out.write(f"leaf\t{net}\t{fanout[net]}\n")
 
     with open(args.chains_out, "w") as out:
         out.write("chain\tlength\tlatches\tfirst\tlast\n")

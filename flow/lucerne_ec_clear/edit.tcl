@@ -44,6 +44,7 @@ proc find_inst {block name} {
 }
 
 set touched {}
+set leaves {}
 set added {}
 set removed {}
 set channel [open $::env(EDITS)]
@@ -79,6 +80,9 @@ foreach line $edits {
             }
             $iterm connect [find_net $block $net_name]
             dict set touched $net_name 1
+        }
+        leaf {
+            dict set leaves [lindex $fields 1] [lindex $fields 2]
         }
         remove {
             set inst [find_inst $block [lindex $fields 1]]
@@ -146,6 +150,102 @@ foreach inst [$block getInsts] {
     }
 }
 global_placement -skip_nesterov_place
+detailed_placement
+
+# Each new register takes the nearest clock leaf with room under the kit's
+# fanout of 8, now that it is placed, so that no leaf wire runs far
+proc net_driver_location {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [[$iterm getInst] getLocation]
+        }
+    }
+    return {}
+}
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    error "eco: net [$net getName] has no driver"
+}
+set leaf_reach [expr {150 * [$block getDbUnitsPerMicron]}]
+set leaf_buffers 0
+set leaf_places {}
+dict for {name count} $leaves {
+    set net [find_net $block $name]
+    dict set leaf_places $name [net_driver_location $net]
+}
+foreach name $added {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    set clock [$inst findITerm CLK]
+    set old [[$clock getNet] getName]
+    set best ""
+    set best_distance 1e18
+    dict for {leaf place} $leaf_places {
+        set count [dict get $leaves $leaf]
+        if {$leaf ne $old} {
+            set count [expr {$count + 1}]
+        }
+        if {$count > 8 || $place eq ""} {
+            continue
+        }
+        lassign $place lx ly
+        set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+        if {$distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    # Far from every leaf with room, the register gets a leaf buffer of its
+    # own beside it, a sibling of the nearest leaf whose parent has room
+    if {$best eq "" || $best_distance > $leaf_reach} {
+        set sibling ""
+        set sibling_distance 1e18
+        dict for {leaf place} $leaf_places {
+            if {$place eq ""} continue
+            set driver [net_driver [find_net $block $leaf]]
+            set parent [[$driver findITerm A] getNet]
+            if {$parent eq "NULL" || [llength [$parent getITerms]] > 8} continue
+            lassign $place lx ly
+            set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+            if {$distance < $sibling_distance} {
+                set sibling $driver
+                set sibling_distance $distance
+            }
+        }
+        if {$sibling eq ""} {
+            error "eco: no clock leaf or parent with room for $name"
+        }
+        set parent [[$sibling findITerm A] getNet]
+        set buffer [odb::dbInst_create $block [$sibling getMaster] eco_clkbuf_[incr leaf_buffers]]
+        set best eco_clknet_$leaf_buffers
+        set leaf_net [odb::dbNet_create $block $best]
+        $leaf_net setSigType CLOCK
+        [$buffer findITerm A] connect $parent
+        [$buffer findITerm X] connect $leaf_net
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        lappend added [$buffer getName]
+        lappend reroute $parent
+        dict set leaves $best 0
+        dict set leaf_places $best [list $x $y]
+    }
+    if {$best ne $old} {
+        $clock disconnect
+        $clock connect [find_net $block $best]
+        dict set leaves $old [expr {[dict get $leaves $old] - 1}]
+        dict set leaves $best [expr {[dict get $leaves $best] + 1}]
+        dict set touched $old 1
+        dict set touched $best 1
+        lappend reroute [find_net $block $old] [find_net $block $best]
+    }
+}
 detailed_placement
 check_placement -verbose -report_file_name $results/reports/edit_legality.rpt
 
