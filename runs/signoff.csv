@@ -61,3 +61,21 @@ lucerne_ec_160,setup_slack_ns,0.036557
 lucerne_ec_160,synth_cells,4368
 lucerne_ec_160,timed_endpoints,16634
 lucerne_ec_160,wire_length_um,1.16148e+06
+lucerne_ec_clear,bench_bins,64
+lucerne_ec_clear,bench_clear_flight_cycles_most,353
+lucerne_ec_clear,bench_clear_idle_cycles,272
+lucerne_ec_clear,bench_frame_cycles,70
+lucerne_ec_clear,cell_area_um2,189480
+lucerne_ec_clear,core_area_um2,4.31301e+06
+lucerne_ec_clear,die_area_um2,4.31301e+06
+lucerne_ec_clear,excepted_endpoints,1264
+lucerne_ec_clear,exceptions,15
+lucerne_ec_clear,frame_overhead_cycles,6
+lucerne_ec_clear,hold_slack_ns,0.056616
+lucerne_ec_clear,max_delays_ns,7
+lucerne_ec_clear,period_ns,7.142
+lucerne_ec_clear,power_mw,157.303
+lucerne_ec_clear,setup_slack_ns,0.102113
+lucerne_ec_clear,synth_cells,4480
+lucerne_ec_clear,timed_endpoints,16874
+lucerne_ec_clear,wire_length_um,1.22625e+06
