@@ -89,9 +89,12 @@ def main():
     # Sign-off records the sha256 of each input, so a layout rebuilt after it shows here.
     if final_def.is_file() and report_path.is_file():
         inputs = json.loads(report_path.read_text()).get("inputs", {})
-        recorded = [digest for key, digest in inputs.items() if key.endswith(f"{args.level}/final.def")]
+        # The layout's folder is the level's own, or the clear ECO's for release 1.2
+        layouts = (f"{args.level}/final.def", f"{final_def.parent.name}/final.def")
+        layout = layouts[0]
+        recorded = [digest for key, digest in inputs.items() if key.endswith(layouts)]
         if not recorded:
-            problems.append(f"{report_path} records no {args.level}/final.def among its inputs")
+            problems.append(f"{report_path} records no {layout} among its inputs")
         elif sha256(final_def) not in recorded:
             problems.append(f"{final_def} differs from the layout that sign-off ran on ({report_path}); "
                             "run sign-off again before the hand-off")
