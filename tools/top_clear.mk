@@ -134,3 +134,7 @@ clear-eqcheck: $(CLEAR_BUILD)/final.v $(CLEAR_BUILD)/synth/lucerne_ec.v tools/eq
 		(cd $$(realpath $(CLEAR_EQ)) && /usr/bin/time -f "eqcheck $$job: %e s" eqcheck --config $$job.yaml > $$job.log 2>&1); \
 		status=$$?; grep -E 'Verdict|: [0-9.]+ s$$' $(CLEAR_EQ)/$$job.log; test $$status = 0 || exit 1; \
 	done
+
+# Under a tool-neutral name for the sign-off steps
+.PHONY: clear-equivalence
+clear-equivalence: clear-eqcheck
