@@ -80,7 +80,7 @@ CLEAR_CHECK_VARS = SO_TOP=lucerne_ec_clear HANDOFF_TOP_BUILD=$(CLEAR_BUILD) CHEC
 	BIST_TOP_NETLIST=$(CLEAR_BUILD)/final.v NETSIM_RTL="$(CLEAR_RTL)" FOURSTATE_ARGS=+idcode=2EC01001
 
 so-clear-build: so-build
-	$(call ci_step,$@,$(MAKE) --no-print-directory clear-finish clear-views clear-frozen clear-eqcheck)
+	$(call ci_step,$@,$(MAKE) --no-print-directory clear-finish clear-views clear-frozen clear-equivalence)
 
 so-lucerne_ec_clear: so-lucerne_ec so-clear-build
 	$(call ci_step,$@,signoff run signoff/lucerne_ec_clear.toml --out $(SIGNOFF_DIR)/lucerne_ec_clear)
