@@ -30,7 +30,7 @@ NETSIM_KIT_SRAMS := +define+FUNCTIONAL $(addprefix -v $(NETSIM_KIT)/sg13g2_sram/
 	RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
 FOURSTATE_SRAMS ?= $(if $(wildcard $(NETSIM_TB_SRAMS)),$(NETSIM_TB_SRAMS),$(NETSIM_KIT_SRAMS))
 
-NETSIM_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' design.json)
+NETSIM_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_DESIGN))
 NETSIM_COMMON := tests/netlist/tap_driver.sv tests/netlist/lucerne_ec_arrays.sv
 
 # netsim_run NAME BENCH SOURCES PLUSARGS
@@ -54,10 +54,10 @@ endef
 
 .PHONY: check-fourstate check-fourstate-netlist check-bist-netlist
 
-# The part's IDCODE, version 2 on the clear ECO's top
+# The part's IDCODE, version 2 on the clear ECO's top and the 3:1 derivative
 FOURSTATE_ARGS ?=
 
-check-fourstate: design.json $(NETSIM_RTL) $(NETSIM_COMMON) tests/netlist/fourstate_tb.sv
+check-fourstate: $(TOP_DESIGN) $(NETSIM_RTL) $(NETSIM_COMMON) tests/netlist/fourstate_tb.sv
 	$(call netsim_run,fourstate_rtl,fourstate_tb,$(FOURSTATE_SRAMS) $(NETSIM_RTL),$(FOURSTATE_ARGS))
 
 # Top netlist with the partition's netlist bound to its four instances

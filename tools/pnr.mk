@@ -12,18 +12,18 @@ SCAN_SWAP_TCL ?= flow/scan_swap.tcl
 SCAN_STITCH_TCL ?= flow/scan_stitch.tcl
 
 BAND_COMMON = flow/common/libraries.tcl flow/common/constraints.tcl flow/common/rc.tcl flow/common/reports.tcl \
-	flow/common/outline.tcl flow/common/hooks.tcl tools/pnr_hooks.tcl $(BAND_FLOW)/settings.tcl $(BAND_SDC_FILES)
+	$(OUTLINE_FILES) flow/common/hooks.tcl tools/pnr_hooks.tcl $(BAND_FLOW)/settings.tcl $(BAND_SDC_FILES)
 
 BAND_ENV = THREADS=$(THREADS) RESULTS=$(BAND_BUILD) NETLIST=$(BAND_NETLIST) SDC=$(BAND_SDC) \
 	SCAN_SWAP_TCL=$(SCAN_SWAP_TCL) SCAN_STITCH_TCL=$(SCAN_STITCH_TCL) PNR_HOOKS=tools/pnr_hooks.tcl $(GRADE_FLOW)
 
 # One stage: laypnr on its script, with its log and run time in the build folder
-#   $(call band_stage,NAME[_VARIANT],[ENVIRONMENT])
+#   $(call band_stage,NAME[_VARIANT],[ENVIRONMENT],[SCRIPT])
 define band_stage
 	@mkdir -p $(BAND_BUILD)/logs
 	@echo "ec_band $(1)"
 	@/usr/bin/time -f "$(1) %e s %M kB" -o $(BAND_BUILD)/logs/$(1).time \
-		env $(BAND_ENV) $(2) $(LAYPNR) -threads $(THREADS) -exit -no_init $(BAND_FLOW)/$(firstword $(subst _, ,$(1))).tcl \
+		env $(BAND_ENV) $(2) $(LAYPNR) -threads $(THREADS) -exit -no_init $(or $(3),$(BAND_FLOW)/$(firstword $(subst _, ,$(1))).tcl) \
 		> $(BAND_BUILD)/logs/$(1).log 2>&1 \
 		|| { tail -20 $(BAND_BUILD)/logs/$(1).log; exit 1; }
 	@cat $(BAND_BUILD)/logs/$(1).time
@@ -32,14 +32,14 @@ endef
 # Stages, each redone when the content of its inputs changes
 $(eval $(call content_stamp,$(BAND_BUILD)/floorplan.sha, \
 	$(BAND_NETLIST) $(BAND_COMMON) flow/common/tracks.tcl \
-	$(BAND_FLOW)/floorplan.tcl $(SCAN_SWAP_TCL),$(PDK_ROOT) $(GRADE_FLOW)))
+	$(BAND_FLOORPLAN) $(SCAN_SWAP_TCL),$(PDK_ROOT) $(GRADE_FLOW)))
 $(BAND_BUILD)/floorplan.odb: $(BAND_BUILD)/floorplan.sha
-	$(call band_stage,floorplan)
+	$(call band_stage,floorplan,,$(BAND_FLOORPLAN))
 
 $(eval $(call content_stamp,$(BAND_BUILD)/pdn.sha, \
-	$(BAND_BUILD)/floorplan.odb $(BAND_COMMON) $(BAND_FLOW)/pdn.tcl,$(GRADE_FLOW)))
+	$(BAND_BUILD)/floorplan.odb $(BAND_COMMON) $(BAND_PDN),$(GRADE_FLOW)))
 $(BAND_BUILD)/pdn.odb: $(BAND_BUILD)/pdn.sha
-	$(call band_stage,pdn)
+	$(call band_stage,pdn,,$(BAND_PDN))
 
 $(eval $(call content_stamp,$(BAND_BUILD)/place.sha, \
 	$(BAND_BUILD)/pdn.odb $(BAND_COMMON) flow/common/layers.tcl $(BAND_FLOW)/place.tcl \

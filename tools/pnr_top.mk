@@ -17,7 +17,7 @@ BAND_DEF ?= $(BUILD)/ec_band/final.def
 BAND_GDS ?= $(BUILD)/ec_band/final.gds
 BAND_VIEWS_DIR ?= $(BUILD)/ec_band/views
 
-TOP_COMMON := flow/common/libraries.tcl flow/common/outline.tcl flow/common/hooks.tcl tools/pnr_hooks.tcl \
+TOP_COMMON := flow/common/libraries.tcl $(OUTLINE_FILES) flow/common/hooks.tcl tools/pnr_hooks.tcl \
 	$(TOP_FLOW)/views.tcl $(BAND_LIB_SLOW) $(BAND_LIB_FAST)
 TOP_TIMING := flow/common/constraints.tcl flow/common/rc.tcl flow/common/layers.tcl flow/common/reports.tcl \
 	$(TOP_SDC_FILES)
@@ -28,12 +28,12 @@ TOP_ENV = THREADS=$(THREADS) RESULTS=$(TOP_BUILD) NETLIST=$(TOP_NETLIST) SDC=$(T
 	BAND_DEF=$(BAND_DEF) BAND_GDS=$(BAND_GDS) BAND_VIEWS=$(BAND_VIEWS_DIR) PNR_HOOKS=tools/pnr_hooks.tcl $(GRADE_FLOW)
 
 # One stage: laypnr on its script, with its log and run time in the build folder
-#   $(call top_stage,NAME[_VARIANT],[ENVIRONMENT])
+#   $(call top_stage,NAME[_VARIANT],[ENVIRONMENT],[SCRIPT])
 define top_stage
 	@mkdir -p $(TOP_BUILD)/logs
 	@echo "lucerne_ec $(1)"
 	@/usr/bin/time -f "$(1) %e s %M kB" -o $(TOP_BUILD)/logs/$(1).time \
-		env $(TOP_ENV) $(2) $(LAYPNR) -threads $(THREADS) -exit -no_init $(TOP_FLOW)/$(firstword $(subst _, ,$(1))).tcl \
+		env $(TOP_ENV) $(2) $(LAYPNR) -threads $(THREADS) -exit -no_init $(or $(3),$(TOP_FLOW)/$(firstword $(subst _, ,$(1))).tcl) \
 		> $(TOP_BUILD)/logs/$(1).log 2>&1 \
 		|| { tail -20 $(TOP_BUILD)/logs/$(1).log; exit 1; }
 	@cat $(TOP_BUILD)/logs/$(1).time
@@ -42,14 +42,14 @@ endef
 # Stages, each redone when the content of its inputs changes
 $(eval $(call content_stamp,$(TOP_BUILD)/floorplan.sha, \
 	$(TOP_NETLIST) $(BAND_LEF) $(TOP_COMMON) flow/common/tracks.tcl \
-	$(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/pin_order.csv $(SCAN_SWAP_TCL),$(PDK_ROOT) $(GRADE_FLOW)))
+	$(TOP_FLOORPLAN) $(TOP_PIN_ORDER) $(SCAN_SWAP_TCL),$(PDK_ROOT) $(GRADE_FLOW)))
 $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/floorplan.sha
-	$(call top_stage,floorplan)
+	$(call top_stage,floorplan,,$(TOP_FLOORPLAN))
 
 $(eval $(call content_stamp,$(TOP_BUILD)/pdn.sha, \
-	$(TOP_BUILD)/floorplan.odb $(TOP_COMMON) $(TOP_FLOW)/pdn.tcl,$(GRADE_FLOW)))
+	$(TOP_BUILD)/floorplan.odb $(TOP_COMMON) $(TOP_PDN),$(GRADE_FLOW)))
 $(TOP_BUILD)/pdn.odb: $(TOP_BUILD)/pdn.sha
-	$(call top_stage,pdn)
+	$(call top_stage,pdn,,$(TOP_PDN))
 
 $(eval $(call content_stamp,$(TOP_BUILD)/place.sha, \
 	$(TOP_BUILD)/pdn.odb $(TOP_COMMON) $(TOP_TIMING) $(TOP_FLOW)/place.tcl $(TOP_FLOW)/paths.tcl \
