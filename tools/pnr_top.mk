@@ -129,3 +129,13 @@ top-clean:
 	rm -rf $(TOP_BUILD)/floorplan.* $(TOP_BUILD)/pdn.* $(TOP_BUILD)/place.* $(TOP_BUILD)/cts.* \
 		$(TOP_BUILD)/route.* $(TOP_BUILD)/eco.* $(TOP_BUILD)/eco $(TOP_BUILD)/finish.sha $(TOP_BUILD)/final.* $(TOP_BUILD)/final_generated.def \
 		$(TOP_BUILD)/final_pg.v $(TOP_BUILD)/views $(TOP_BUILD)/reports $(TOP_BUILD)/logs
+
+# Global-route congestion of the placed top by band and strip, with its
+# picture (scripts/congestion_map.py)
+$(TOP_BUILD)/reports/place_congestion_map.txt: $(TOP_BUILD)/place.odb flow/lucerne_ec/congestion.tcl scripts/congestion_map.py
+	$(call top_stage,congestion,,flow/lucerne_ec/congestion.tcl)
+	python3 scripts/congestion_map.py --congestion $(TOP_BUILD)/reports/place_congestion_cells.rpt \
+		--floorplan $(TOP_BUILD)/reports/floorplan.rpt --report $@ --picture $(TOP_BUILD)/reports/place_congestion_map.png
+
+.PHONY: top-congestion
+top-congestion: $(TOP_BUILD)/reports/place_congestion_map.txt
