@@ -22,8 +22,47 @@ GRADE_SUFFIX_140 :=
 GRADE_SUFFIX_160 := _160
 GRADE_FLOW_140 :=
 GRADE_FLOW_160 := SRAM_CLOCK_LEAD=0.45 TOP_SRAM_CLOCK_LEAD=0.65 TOP_HOLD_MARGIN=0.05 TOP_ECO=1 PNR_SPEND_SLACK=ec_band
-BUILD ?= $(GRADE_BUILD_$(GRADE))
 GRADE_SUFFIX := $(GRADE_SUFFIX_$(GRADE))
+
+# Outlines
+# Releases 1.0 to 1.2 stand on the 5:1 outline (wide). OUTLINE=tall builds
+# release 1.3, the 3:1 derivative, into a build folder of its own: the
+# released partition and the top with the clear patched in, synthesized from
+# the start, laid out with the derivative's own outline, floorplan, pin order
+# and power grid scripts and signed off as ec_band_tall and lucerne_ec_tall.
+# Every other stage script is shared.
+OUTLINE ?= wide
+OUTLINES := wide tall
+ifeq ($(filter $(OUTLINE),$(OUTLINES)),)
+$(error OUTLINE=$(OUTLINE) is not one of $(OUTLINES))
+endif
+ifeq ($(OUTLINE),tall)
+ifneq ($(GRADE),140)
+$(error the 3:1 derivative runs at 140 MHz alone (GRADE=140))
+endif
+BUILD ?= build/tall
+LEVEL_SUFFIX := _tall
+OUTLINE_FILES := flow/common/outline.tcl flow/common/outline_tall.tcl
+BAND_FLOORPLAN := flow/ec_band_tall/floorplan.tcl
+BAND_PDN := flow/ec_band_tall/pdn.tcl
+TOP_FLOORPLAN := flow/lucerne_ec_tall/floorplan.tcl
+TOP_PDN := flow/lucerne_ec_tall/pdn.tcl
+TOP_PIN_ORDER := flow/lucerne_ec_tall/pin_order.csv
+TOP_DESIGN := designs/lucerne_ec_tall.json
+TOP_SOURCES = $(BUILD)/lucerne_ec_clear/src/done
+FOURSTATE_ARGS := +idcode=2EC01001
+else
+BUILD ?= $(GRADE_BUILD_$(GRADE))
+LEVEL_SUFFIX := $(GRADE_SUFFIX)
+OUTLINE_FILES := flow/common/outline.tcl
+BAND_FLOORPLAN := flow/ec_band/floorplan.tcl
+BAND_PDN := flow/ec_band/pdn.tcl
+TOP_FLOORPLAN := flow/lucerne_ec/floorplan.tcl
+TOP_PDN := flow/lucerne_ec/pdn.tcl
+TOP_PIN_ORDER := flow/lucerne_ec/pin_order.csv
+TOP_DESIGN := design.json
+TOP_SOURCES :=
+endif
 GRADE_FLOW := $(GRADE_FLOW_$(GRADE))
 GRADE_SYNTH_140 :=
 GRADE_SYNTH_160 := SYNTH_DERATE=0.0
@@ -32,8 +71,8 @@ export CLK_PERIOD := $(GRADE_PERIOD_$(GRADE))
 
 # Sign-off configurations and their folders, for this grade
 SIGNOFF_DIR := $(BUILD)/signoff
-SO_BAND := ec_band$(GRADE_SUFFIX)
-SO_TOP := lucerne_ec$(GRADE_SUFFIX)
+SO_BAND := ec_band$(LEVEL_SUFFIX)
+SO_TOP := lucerne_ec$(LEVEL_SUFFIX)
 
 .DEFAULT_GOAL := place
 .DELETE_ON_ERROR:
@@ -111,3 +150,9 @@ $(BUILD)/%.png: $(BUILD)/%.def scripts/layout_picture.tcl
 
 .PHONY: picture
 picture: $(BUILD)/ec_band/final.png
+
+# The derivative's top sources are the patched copy, made by clear-src
+ifeq ($(OUTLINE),tall)
+$(SYNTH_TOP_RTL): $(TOP_SOURCES)
+	@test -f $@
+endif

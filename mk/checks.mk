@@ -27,7 +27,7 @@ check-block-figures:
 	@mkdir -p $(CHECKS)
 	@rm -f $(CHECKS)/block_figures.rpt
 	python3 scripts/block_figures.py --top $(CHECK_TOP) --partition $(CHECK_BAND) \
-		--lef $(CHECK_LEFS) --report $(CHECKS)/block_figures.rpt
+		--lef $(CHECK_LEFS) --report $(CHECKS)/block_figures.rpt --floorplan $(OUTLINE)
 
 # All of them, each run even when another fails
 checks:
@@ -40,7 +40,8 @@ checks:
 # Floorplan check on the placed partition, with the block outline
 .PHONY: check-floorplan
 check-floorplan: $(BAND_BUILD)/place.odb
-	python3 scripts/check_floorplan.py --def $(BAND_BUILD)/place.def --settings $(BAND_FLOW)/settings.tcl
+	python3 scripts/check_floorplan.py --def $(BAND_BUILD)/place.def --settings $(BAND_FLOW)/settings.tcl \
+		--outline $(lastword $(OUTLINE_FILES)) --floorplan $(OUTLINE)
 
 # Failure cases
 # Each of the project's checks runs on a bad input from tests/cases and must
@@ -75,9 +76,9 @@ figures_case = python3 scripts/block_figures.py --top $(FIGURE_CASES)/$(1) --par
 
 CASE_STEPS := case-outline-long case-outline-turned case-outline-channel case-outline-sum case-pin-order \
 	case-pin-sides case-figures-aspect case-figures-area case-figures-channel case-handoff-pads case-handoff-free \
-	case-handoff-stale
+	case-handoff-stale case-outline-tall case-figures-tall
 CASE_LAYOUT_STEPS := case-scan-cut case-ir-em-current case-tap-currents case-port-timing-parasitics \
-	case-shift-power-period case-sram-clock-gated
+	case-shift-power-period case-sram-clock-gated case-floorplan-tall
 
 .PHONY: check-cases check-cases-layout $(CASE_STEPS) $(CASE_LAYOUT_STEPS)
 
@@ -100,6 +101,13 @@ case-pin-order:
 case-pin-sides:
 	$(call expect_failure,$@,python3 scripts/check_floorplan.py --def $(FLOORPLAN_CASES)/result_north.def \
 		--settings $(BAND_FLOW)/settings.tcl,misplaced: result_data[0] at (900.00$(comma) 747.94))
+
+# The 5:1 outline held to the 3:1 derivative's rules
+case-outline-tall:
+	$(call expect_failure,$@,python3 scripts/check_floorplan.py --outline flow/common/outline.tcl --floorplan tall,4.99:1 with the long axis east-west$(comma) wanted east-west from 2.9:1 to 3.1:1)
+
+case-figures-tall:
+	$(call expect_failure,$@,$(call figures_case,long) --floorplan tall,aspect 6.72:1 east-west is not 2.9:1 to 3.1:1)
 
 case-figures-aspect:
 	$(call expect_failure,$@,$(call figures_case,long),aspect 6.72:1 east-west is not 4.5:1 to 5.5:1)
@@ -158,6 +166,11 @@ case-shift-power-period:
 # A tree buffer behind a clock gate offered as an SRAM's clock tap
 case-sram-clock-gated:
 	$(call expect_failure,$@,$(MAKE) --no-print-directory sram-clock-gated-tap,behind a clock gate$(comma) is not on the ungated clk tree)
+
+# The 5:1 partition's placement held to the 3:1 derivative's SRAM and pin rules
+case-floorplan-tall:
+	$(call expect_failure,$@,python3 scripts/check_floorplan.py --def build/ec_band/place.def --outline flow/common/outline_tall.tcl \
+		--floorplan tall,FAIL sram state: u_state_sram.u_macro R0 at (0.960$(comma) 592.570) FIXED$(comma) wanted R0 flush east$(comma) below the north zone)
 
 # Every case runs even when another fails, and the last line counts them.
 run_cases = passed=0; failed=0; \

@@ -6,7 +6,7 @@ CI_OUT = $(BUILD)/ci
 comma := ,
 CI_FUNCTION = lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants
 CI_STEPS = ci-function-band ci-function-top ci-function-clear ci-band-place ci-floorplan ci-equivalence ci-early-band ci-early-top \
-	ci-cases ci-sram-kit
+	ci-cases ci-sram-kit ci-tall-band-place ci-tall-floorplan ci-tall-equivalence ci-tall-early-band ci-tall-early-top
 
 .PHONY: ci $(CI_STEPS)
 ci:
@@ -60,3 +60,23 @@ ci-early-top:
 # same word on the next edge, and the bad case that must fail
 ci-sram-kit:
 	$(call ci_step,$@,$(MAKE) --no-print-directory check-sram-kit check-sram-kit-bad)
+
+# The 3:1 derivative (OUTLINE=tall, build/tall): its partition through global
+# placement with the floorplan check and the equivalence of that netlist, and
+# early sign-off of both levels
+TALL = $(MAKE) --no-print-directory OUTLINE=tall
+
+ci-tall-band-place:
+	$(call ci_step,$@,$(TALL) band-place)
+
+ci-tall-floorplan: ci-tall-band-place
+	$(call ci_step,$@,$(TALL) check-floorplan)
+
+ci-tall-equivalence: ci-tall-band-place
+	$(call ci_step,$@,$(TALL) equivalence-placed)
+
+ci-tall-early-band: ci-tall-band-place
+	$(call ci_step,$@,python3 scripts/def_via_shapes.py --rule viaTop1Array --input build/tall/ec_band/place.def --output $(CI_OUT)/tall_place_shapes.def && signoff run signoff/ec_band_tall.toml --early $(CI_OUT)/tall_place_shapes.def --out $(CI_OUT)/early-ec_band_tall)
+
+ci-tall-early-top:
+	$(call ci_step,$@,$(TALL) synth-lucerne_ec && signoff run signoff/lucerne_ec_tall.toml --early build/tall/lucerne_ec/synth/lucerne_ec.v --out $(CI_OUT)/early-lucerne_ec_tall)

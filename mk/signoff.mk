@@ -1,11 +1,13 @@
 # Sign-off of every level from a clean checkout
 # Both levels are built to GDS first, then each level's sign-off runs whole,
 # one at a time, partition first, and then the project's own checks. Every
-# step runs even when an earlier one fails; the summary counts them.
+# step runs even when an earlier one fails; the summary counts them. On the
+# 5:1 outline at 140 MHz the clear ECO's top follows; OUTLINE=tall signs off
+# the derivative's two levels alone.
 
 SIGNOFF_OUT = $(BUILD)/signoff-summary
 SIGNOFF_STEPS = so-build so-ec_band so-lucerne_ec so-scan so-fourstate so-bist-netlist so-flat-timing so-ir-em so-block-figures \
-	so-power-mbist so-shift-power so-handoff $(SIGNOFF_STEPS_CLEAR_$(GRADE))
+	so-power-mbist so-shift-power so-handoff $(if $(filter wide,$(OUTLINE)),$(SIGNOFF_STEPS_CLEAR_$(GRADE)))
 # Release 1.2's clear ECO on release 1.0's top, then every check again on it
 SIGNOFF_STEPS_CLEAR_140 := so-clear-build so-lucerne_ec_clear so-clear-scan so-clear-fourstate so-clear-bist-netlist \
 	so-clear-flat-timing so-clear-ir-em so-clear-block-figures so-clear-power-mbist so-clear-shift-power so-clear-handoff
@@ -67,9 +69,10 @@ so-handoff: so-lucerne_ec
 	$(call ci_step,$@,$(MAKE) --no-print-directory handoff-collect)
 
 # README picture, from the merged GDS of the top
+README_PICTURE := doc/images/lucerne_ec$(if $(filter tall,$(OUTLINE)),_tall).png
 .PHONY: readme-picture
 readme-picture: $(BUILD)/lucerne_ec/final.gds scripts/gds_picture.py
-	klayout -zz -rd gds=$(BUILD)/lucerne_ec/final.gds -rd png=doc/images/lucerne_ec.png -rd width=1600 -r scripts/gds_picture.py
+	klayout -zz -rd gds=$(BUILD)/lucerne_ec/final.gds -rd png=$(README_PICTURE) -rd width=1600 -r scripts/gds_picture.py
 
 # The clear ECO's top (tools/top_clear.mk): its build, sign-off, and the
 # project's checks with the ECO'd top in place of release 1.0's

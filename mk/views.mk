@@ -21,10 +21,10 @@ HANDOFF_MODES := func mbist shift
 # handoff_views LEVEL BUILD_FOLDER: NAME=SOURCE for every view of a level
 handoff_views = $(1).gds=$(2)/final.gds $(1).lef=$(2)/views/$(1).lef $(1).v=$(2)/final.v \
 	$(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib=$(2)/views/$(1)_$(corner).lib \
-		$(1)_$(corner).spef=$(HANDOFF_SIGNOFF)/$(1)$(GRADE_SUFFIX)/parasitics/$(CORNER_$(corner)).spef) \
+		$(1)_$(corner).spef=$(HANDOFF_SIGNOFF)/$(1)$(LEVEL_SUFFIX)/parasitics/$(CORNER_$(corner)).spef) \
 	$(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc=$(HANDOFF)/sdc/$(1)_$(mode).sdc) $(1).sdc=constraints/$(1).sdc
 
-TOP_HANDOFF_EXTRA = pin_order.csv=flow/lucerne_ec/pin_order.csv pins.csv=$(HANDOFF_TOP_BUILD)/reports/pins.csv \
+TOP_HANDOFF_EXTRA = pin_order.csv=$(TOP_PIN_ORDER) pins.csv=$(HANDOFF_TOP_BUILD)/reports/pins.csv \
 	pin_order.rpt=$(HANDOFF)/checks/pin_order.rpt tap_currents.txt=$(HANDOFF)/checks/tap_currents.txt \
 	ir_map.png=$(CHECKS)/ir_map.png em_map.png=$(CHECKS)/em_map.png ir_em.txt=$(CHECKS)/ir_em.rpt \
 	port_timing.txt=$(PORT_TIMING)/port_timing.txt port_timing.rst=$(PORT_TIMING)/port_timing.rst
@@ -38,7 +38,7 @@ handoff: band-gds band-views top-finish top-views
 # Pin order and outline against the top's final layout
 check-pin-order:
 	@mkdir -p $(HANDOFF)/checks
-	python3 scripts/check_floorplan.py --top-def $(HANDOFF_TOP_BUILD)/final.def --pin-order flow/lucerne_ec/pin_order.csv \
+	python3 scripts/check_floorplan.py --top-def $(HANDOFF_TOP_BUILD)/final.def --pin-order $(TOP_PIN_ORDER) \
 		> $(HANDOFF)/checks/pin_order.rpt 2>&1; status=$$?; cat $(HANDOFF)/checks/pin_order.rpt; exit $$status
 
 # Current of each tap pad at peak load and 1.25 times

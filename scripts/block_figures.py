@@ -15,7 +15,8 @@ from pathlib import Path
 UTILIZATION_PCT = 52.0
 TOLERANCE_PCT = 2.0
 CHANNEL_UM = 40.0
-ASPECT = (4.5, 5.5)
+ASPECTS = {"wide": (4.5, 5.5), "tall": (2.9, 3.1)}
+UNTURNED = {"N", "S", "FN", "FS"}
 CLOCK_FIGURES = ("clock_latency_ns", "clock_skew_ns", "port_skew_ns")
 
 
@@ -125,7 +126,10 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="cell, SRAM and partition LEFs")
     parser.add_argument("--limits", default="signoff/lucerne_ec.limits.toml", help="the top's limits")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--floorplan", choices=sorted(ASPECTS), default="wide",
+                        help="the outline: 5:1 (wide) or the 3:1 derivative (tall)")
     args = parser.parse_args()
+    ASPECT = ASPECTS[args.floorplan]
 
     macros, sites = read_lef(args.lef)
     if args.master not in macros:
@@ -180,6 +184,17 @@ def main():
         lines.append(f"  {west} to {east}  {channel:7.2f} um")
         if not 0 <= channel <= CHANNEL_UM:
             failed.append(f"channel {west} to {east} is {channel:.2f} um, limit 0 to {CHANNEL_UM:g}")
+    lines.append("")
+
+    # Macros of both levels, never turned by 90 degrees
+    lines.append("Macro orientation")
+    for name, entries in (("top", top), ("partition", band)):
+        placed = [(entry[0], entry[1], entry[4]) for entry in entries if "BLOCK" in macros[entry[1]][2]]
+        turned = [f"{instance} ({orient})" for instance, _, orient in placed if orient not in UNTURNED]
+        counts = ", ".join(sorted({f"{orient} {sum(1 for p in placed if p[2] == orient)}" for _, _, orient in placed}))
+        lines.append(f"  {name:11} {len(placed)} macros: {counts}")
+        if turned:
+            failed.append(f"{name} macros turned by 90 degrees: {', '.join(turned[:4])}")
     lines.append("")
 
     # Clock figures of each level's sign-off

@@ -19,8 +19,10 @@ LATCH = "sg13g2_dllrq_1"
 TOP_SIGNAL = "Metal5"
 
 # Block outline
+# The 5:1 outline of releases 1.0 to 1.2 and the 3:1 derivative, each about
+# its ratio
 PARTITIONS = 4
-ASPECT = (4.5, 5.5)
+ASPECTS = {"wide": (4.5, 5.5), "tall": (2.9, 3.1)}
 CHANNEL_MAX = 40.0
 
 
@@ -221,7 +223,7 @@ def trace_chains(design, masters, count):
     return lengths, problems
 
 
-def check_outline(outline, checks):
+def check_outline(outline, aspect_range, checks):
     """Aspect of the block, and its width and height as the sum of its regions."""
     names = ("block_width", "block_height", "west_width", "channel_width", "partition_width", "partition_height",
              "north_strip", "south_strip")
@@ -230,10 +232,10 @@ def check_outline(outline, checks):
         raise SystemExit(f"check_floorplan: cannot run: the outline gives no {', '.join(missing)}")
     width, height = outline["block_width"], outline["block_height"]
     aspect = width / height
-    checks.check("block aspect", width > height and ASPECT[0] <= aspect <= ASPECT[1],
+    checks.check("block aspect", width > height and aspect_range[0] <= aspect <= aspect_range[1],
                  f"{width:.2f} x {height:.2f} um, {aspect:.2f}:1 with the long axis "
                  f"{'east-west' if width > height else 'north-south'}, wanted east-west from "
-                 f"{ASPECT[0]:g}:1 to {ASPECT[1]:g}:1")
+                 f"{aspect_range[0]:g}:1 to {aspect_range[1]:g}:1")
 
     channel = outline["channel_width"]
     total = outline["west_width"] + PARTITIONS * outline["partition_width"] + (PARTITIONS - 1) * channel
@@ -307,11 +309,13 @@ def main():
     parser.add_argument("--outline", default="flow/common/outline.tcl")
     parser.add_argument("--top-def", help="lucerne_ec DEF, for its outline and pin order")
     parser.add_argument("--pin-order", default="flow/lucerne_ec/pin_order.csv")
+    parser.add_argument("--floorplan", choices=sorted(ASPECTS), default="wide",
+                        help="the outline's rules: 5:1 (wide) or the 3:1 derivative (tall)")
     args = parser.parse_args()
 
     checks = Checks()
     outline = read_settings(args.outline)
-    check_outline(outline, checks)
+    check_outline(outline, ASPECTS[args.floorplan], checks)
     if args.top_def:
         check_pin_order(args.top_def, args.pin_order, outline, checks)
     if not args.def_file:
@@ -322,6 +326,9 @@ def main():
     lefs = [kit / "sg13g2_stdcell/lef/sg13g2_stdcell.lef"] + sorted((kit / "sg13g2_sram/lef").glob("RM_IHPSG13_*.lef"))
     masters = read_lef(lefs)
     settings = read_settings(args.settings)
+    settings.update(outline)
+    settings["partition_utilization"] = (settings["band_cell_area"] + settings["band_sram_area"]) / (
+        settings["partition_core_width"] * settings["partition_core_height"])
     design = read_def(args.def_file)
 
     die = design["die"]
@@ -379,18 +386,33 @@ def main():
                  f"{settings['partition_width']:.2f} x {settings['partition_height']:.2f} um")
 
     # SRAM places, orientations and grid
-    expected = {"state": ("N", "north-west"), "power": ("N", "east, halfway up"), "weight": ("FS", "south-west")}
+    # On the 3:1 derivative the state SRAM leaves the north zone to the pins,
+    # flush east, and the power SRAM stands flush east halfway between the
+    # weight and state SRAMs.
+    if args.floorplan == "wide":
+        expected = {"state": ("N", "north-west"), "power": ("N", "east, halfway up"), "weight": ("FS", "south-west")}
+    else:
+        expected = {"state": ("N", "east, below the north zone"), "power": ("N", "east, between weight and state"),
+                    "weight": ("FS", "south-west")}
+    boxes = {role: macro_box(design["components"][name], masters) for role, name in srams.items()}
     for role, (orient, corner) in expected.items():
         if role not in srams:
             continue
         component = design["components"][srams[role]]
-        box = macro_box(component, masters)
-        at_corner = {
-            "north-west": abs(box[0] - core[0]) < 1e-3 and abs(box[3] - core[3]) < 1e-3,
-            "east, halfway up": abs(box[2] - core[2]) < 1e-3
-                                and abs((box[1] + box[3]) / 2 - (core[1] + core[3]) / 2) <= row_height,
-            "south-west": abs(box[0] - core[0]) < 1e-3 and abs(box[1] - core[1]) < 1e-3,
-        }[corner]
+        box = boxes[role]
+        if corner == "east, below the north zone":
+            at_corner = (abs(box[2] - core[2]) < 1e-3
+                         and 0 <= core[3] - settings["north_zone"] - box[3] <= row_height + 1e-3)
+        elif corner == "east, between weight and state":
+            middle = (boxes.get("weight", box)[3] + boxes.get("state", box)[1]) / 2
+            at_corner = abs(box[2] - core[2]) < 1e-3 and abs((box[1] + box[3]) / 2 - middle) <= row_height
+        else:
+            at_corner = {
+                "north-west": abs(box[0] - core[0]) < 1e-3 and abs(box[3] - core[3]) < 1e-3,
+                "east, halfway up": abs(box[2] - core[2]) < 1e-3
+                                    and abs((box[1] + box[3]) / 2 - (core[1] + core[3]) / 2) <= row_height,
+                "south-west": abs(box[0] - core[0]) < 1e-3 and abs(box[1] - core[1]) < 1e-3,
+            }[corner]
         on_grid = all(abs(v * 200 - round(v * 200)) < 1e-6 for v in component["location"])
         ok = component["orient"] == orient and at_corner and on_grid and component["status"] in ("FIXED", "FIRM")
         checks.check(f"sram {role}", ok,
@@ -425,7 +447,8 @@ def main():
         state_box = macro_box(design["components"][srams["state"]], masters)
         power_box = macro_box(design["components"][srams["power"]], masters)
         weight_box = macro_box(design["components"][srams["weight"]], masters)
-        north = (state_box[2], core[2])
+        north = (state_box[2], core[2]) if args.floorplan == "wide" else \
+            (settings["pin_window_x0"], settings["pin_window_x1"])
         south = (weight_box[2], core[2])
         wrong = []
         for name, pin in design["pins"].items():

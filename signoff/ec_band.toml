@@ -1,5 +1,5 @@
 # Sub-band partition, release 1.0 at 140 MHz
-include = "signoff/ec_band.common.toml"
+include = ["signoff/ec_band.common.toml", "signoff/ec_band.sources.toml"]
 
 [vars]
 build = "build"

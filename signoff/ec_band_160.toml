@@ -1,6 +1,6 @@
 # Sub-band partition, the 160 MHz speed grade: release 1.0's sources, outline, pins, taps
 # and SRAMs, closed at 6.25 ns in func and mbist; scan shift stays at 25 MHz
-include = "signoff/ec_band.common.toml"
+include = ["signoff/ec_band.common.toml", "signoff/ec_band.sources.toml"]
 
 [vars]
 build = "build/g160"

@@ -1,7 +1,9 @@
-# Top level, with the four partitions as a hardened block, every speed grade
+# Top level, with the four partitions as a hardened block, every speed grade and outline
 # Included by signoff/lucerne_ec.toml (release 1.0, 140 MHz), signoff/lucerne_ec_160.toml
-# (the 160 MHz grade) and signoff/lucerne_ec_clear.toml (release 1.2, the clear ECO on
-# release 1.0), which set the design, its layout folder and the clk period in [vars].
+# (the 160 MHz grade), signoff/lucerne_ec_clear.toml (release 1.2, the clear ECO on
+# release 1.0) and signoff/lucerne_ec_tall.toml (release 1.3, the 3:1 outline), which
+# set the design, its layout folder and the clk period in [vars] and give the supply
+# sources of their outline.
 include = "signoff/lucerne_ec.limits.toml"
 design = "$design"
 
@@ -95,18 +97,3 @@ reason = "the tester releases the TAP reset at least 10 ns away from a rising tc
 # give another mode's activity (-D on the command line)
 mode = "$power_mode"
 workload = "$power_workload"
-# The chip's TopMetal2 straps land on the ten tap pads, fed here at their centers.
-sources.VDD = [
-    ["TopMetal1", 457.82, 899.64],
-    ["TopMetal1", 1385.47, 899.64],
-    ["TopMetal1", 2313.12, 899.64],
-    ["TopMetal1", 3240.77, 899.64],
-    ["TopMetal1", 4168.42, 899.64],
-]
-sources.VSS = [
-    ["TopMetal1", 469.82, 899.64],
-    ["TopMetal1", 1397.47, 899.64],
-    ["TopMetal1", 2325.12, 899.64],
-    ["TopMetal1", 3252.77, 899.64],
-    ["TopMetal1", 4180.42, 899.64],
-]

@@ -1,0 +1,226 @@
+# Partition floorplan of the 3:1 derivative: outline, scan flops, SRAMs, halos and pins
+
+source flow/common/libraries.tcl
+source flow/ec_band/settings.tcl
+source flow/common/outline_tall.tcl
+set partition_utilization [expr {($band_cell_area + $band_sram_area) / ($partition_core_width * $partition_core_height)}]
+set results $::env(RESULTS)
+file mkdir $results/reports
+
+read_verilog $::env(NETLIST)
+link_design ec_band
+source flow/common/constraints.tcl
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+proc microns {value} {
+    expr {double($value) / $::dbu}
+}
+
+proc snap {value grid} {
+    expr {round($value / $grid) * $grid}
+}
+
+proc master_area {master} {
+    expr {[microns [$master getWidth]] * [microns [$master getHeight]]}
+}
+
+# SRAMs by master
+# The two 256x32 macros are told apart by their wrapper's name.
+set srams {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set name [$inst getName]
+    switch -glob -- $master {
+        RM_IHPSG13_2P_256x16_* {
+            dict lappend srams power $inst
+        }
+        RM_IHPSG13_2P_256x32_* {
+            if {[string match -nocase *state* $name]} {
+                dict lappend srams state $inst
+            } elseif {[string match -nocase *weight* $name]} {
+                dict lappend srams weight $inst
+            } else {
+                error "256x32 SRAM $name is neither the state nor the weight memory"
+            }
+        }
+        RM_* {
+            error "unexpected SRAM $name ($master)"
+        }
+    }
+}
+foreach role {state weight power} {
+    if {![dict exists $srams $role] || [llength [dict get $srams $role]] != 1} {
+        error "expected one $role SRAM, found [expr {[dict exists $srams $role] ? [llength [dict get $srams $role]] : 0}]"
+    }
+    dict set srams $role [lindex [dict get $srams $role] 0]
+}
+
+# Measured area
+# Each flop that the scan swap will replace counts with its scan twin.
+set cell_area 0.0
+set scan_area 0.0
+set macro_area 0.0
+set cell_count 0
+set flop_count 0
+set db [ord::get_db]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + [master_area $master]}]
+        continue
+    }
+    set area [master_area $master]
+    set cell_area [expr {$cell_area + $area}]
+    incr cell_count
+    if {[regsub {^sg13g2_(dfrbpq?_\d)$} [$master getName] {sg13g2_s\1} twin]} {
+        set scan_area [expr {$scan_area + [master_area [$db findMaster $twin]] - $area}]
+        incr flop_count
+    }
+}
+set placed_area [expr {($cell_area + $scan_area) * $repair_growth}]
+
+# Outline
+# The partition's outline comes from the block's (flow/common/outline_tall.tcl).
+# Its core must hold the north zone and the three SRAMs stacked with room for
+# the datapath between them, in whole rows and sites, and leave a corridor
+# beside the state SRAM for the frame buses.
+set site NULL
+foreach lib [$db getLibs] {
+    if {[$lib findSite CoreSite] ne "NULL"} {
+        set site [$lib findSite CoreSite]
+    }
+}
+set site_w [microns [$site getWidth]]
+set row_h [microns [$site getHeight]]
+set sram_h [microns [[[dict get $srams state] getMaster] getHeight]]
+set state_w [microns [[[dict get $srams state] getMaster] getWidth]]
+set weight_w [microns [[[dict get $srams weight] getMaster] getWidth]]
+set power_w [microns [[[dict get $srams power] getMaster] getWidth]]
+
+set core_w $partition_core_width
+set core_h $partition_core_height
+set rows [expr {round($core_h / $row_h)}]
+set corridor [expr {$core_w - $state_w - $halo_side}]
+if {$corridor < 100.0} {
+    error "core of $core_w um leaves a corridor of only $corridor um beside the state SRAM"
+}
+if {$north_zone + 3 * ($sram_h + $halo_pin) > $core_h} {
+    error "core of $core_h um is too low for the north zone, three SRAMs and their halos"
+}
+if {abs($rows * $row_h - $core_h) > 1e-6 || abs(round($core_w / $site_w) * $site_w - $core_w) > 1e-6} {
+    error "core of $core_w x $core_h um is off the site grid"
+}
+set x0 $partition_margin_x
+set y0 $partition_margin_y
+set x1 [expr {$x0 + $core_w}]
+set y1 [expr {$y0 + $core_h}]
+set die_w $partition_width
+set die_h $partition_height
+
+initialize_floorplan -site CoreSite -die_area [list 0 0 $die_w $die_h] -core_area [list $x0 $y0 $x1 $y1]
+source flow/common/tracks.tcl
+
+# Scan flops
+# The swap must come before the power grid, which stops it on this kit.
+set ::scan_level ec_band
+source $::env(SCAN_SWAP_TCL)
+
+# SRAMs
+# The pipeline runs north to south: the frames enter at the north window,
+# the state SRAM's read data feeds the DFT and power stages, the power
+# SRAM's the step, and the weight SRAM's the update and the product, whose
+# error leaves as the result at the south edge. The state SRAM stands
+# against the east edge below the north zone with its pins facing south, so
+# the frame buses drop from the window down the corridor west of it. The
+# power SRAM stands against the east edge halfway between the state and
+# weight SRAMs, pins south to the step and weight-update logic, and the
+# weight SRAM in the south-west corner, mirrored so that its pins face north
+# to the product. None is turned by 90 degrees, so their vertical Metal4
+# supply pins cross the horizontal Metal5 straps. The south-east corner stays
+# free for the result pins.
+set state_y [expr {$y0 + floor(($core_h - $north_zone - $sram_h) / $row_h) * $row_h}]
+set gap_y0 [expr {$y0 + $sram_h}]
+set power_y [expr {$gap_y0 + round((($state_y - $gap_y0) - $sram_h) / 2 / $row_h) * $row_h}]
+dict set sram_place state [list [expr {$x1 - $state_w}] $state_y R0]
+dict set sram_place power [list [expr {$x1 - $power_w}] $power_y R0]
+dict set sram_place weight [list $x0 $y0 MX]
+dict for {role place} $sram_place {
+    lassign $place x y orientation
+    set inst [dict get $srams $role]
+    place_macro -macro_name [$inst getName] -location [list [snap $x 0.005] [snap $y 0.005]] \
+        -orientation $orientation -exact
+    $inst setPlacementStatus FIRM
+}
+
+# Halos
+# Rows are cut back by the side halo all round, and a placement blockage
+# covers the pin side.
+cut_rows -halo_width_x $halo_side -halo_width_y $halo_side
+dict for {role inst} $srams {
+    set box [$inst getBBox]
+    set left [microns [$box xMin]]
+    set right [microns [$box xMax]]
+    if {$role eq "weight"} {
+        set right [expr {$right + $halo_side}]
+    } else {
+        set left [expr {$left - $halo_side}]
+    }
+    if {$role eq "weight"} {
+        set bottom [microns [$box yMax]]
+        set top [expr {$bottom + $halo_pin}]
+    } else {
+        set top [microns [$box yMin]]
+        set bottom [expr {$top - $halo_pin}]
+    }
+    create_blockage -region [list $left $bottom $right $top]
+}
+
+# Pins
+# The result ports leave on the south edge east of the weight SRAM, and every
+# other port on the north edge in the window that every band's delay-line
+# SRAM stands over (flow/common/outline_tall.tcl).
+set north_pins {}
+set south_pins {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[string match result_* $name]} {
+        lappend south_pins $name
+    } else {
+        lappend north_pins $name
+    }
+}
+set north_x0 $pin_window_x0
+set north_x1 $pin_window_x1
+set south_x0 [expr {$x0 + $weight_w + $halo_side + $pin_inset}]
+set south_x1 [expr {$x1 - $pin_inset}]
+set_io_pin_constraint -pin_names $north_pins -region top:$north_x0-$north_x1
+set_io_pin_constraint -pin_names $south_pins -region bottom:$south_x0-$south_x1
+place_pins -hor_layers Metal3 -ver_layers $pin_layer -min_distance 2 -min_distance_in_tracks
+
+# Outline report
+set report [open $results/reports/floorplan_outline.rpt w]
+puts $report "netlist cells        $cell_count, [format %.0f $cell_area] um2"
+puts $report "scan swap            $flop_count flops, +[format %.0f $scan_area] um2"
+puts $report "placed estimate      [format %.0f $placed_area] um2 (repair growth $repair_growth)"
+puts $report "SRAMs                [format %.0f $macro_area] um2"
+puts $report "core height          $rows rows of [format %.2f $row_h] = [format %.2f $core_h] um"
+puts $report "north zone           [format %.2f [expr {$y1 - $state_y - $sram_h}]] um, corridor west of the state SRAM [format %.2f $corridor] um"
+puts $report "core                 [format %.2f $core_w] x [format %.2f $core_h] um at ($x0, $y0)"
+puts $report "outline              [format %.2f $die_w] x [format %.2f $die_h] um"
+puts $report "estimated ratio      [format %.1f [expr {100 * ($placed_area + $macro_area) / ($core_w * $core_h)}]]%, [format %.1f [expr {100 * $partition_utilization}]]% by the outline's figures"
+puts $report "pin window north     [format %.2f $north_x0] to [format %.2f $north_x1] um, [llength $north_pins] pins"
+puts $report "pin window south     [format %.2f $south_x0] to [format %.2f $south_x1] um, [llength $south_pins] pins"
+dict for {role inst} $srams {
+    lassign [$inst getLocation] x y
+    puts $report [format "%-20s %s at (%.3f, %.3f) %s" "SRAM $role" [$inst getName] [microns $x] [microns $y] [$inst getOrient]]
+}
+close $report
+
+source flow/common/rc.tcl
+source flow/common/reports.tcl
+report_stage floorplan
+
+write_db $results/floorplan.odb
+write_def $results/floorplan.def
