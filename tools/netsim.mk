@@ -74,3 +74,29 @@ check-bist-netlist: $(BIST_TOP_NETLIST) $(BIST_BAND_NETLIST) $(NETSIM_TB_SRAMS) 
 		$(BIST_FAULT))
 	$(call netsim_run,bist_netlist_port_b,bist_tb,$(NETSIM_TB_SRAMS) $(BIST_BAND_NETLIST) $(BIST_TOP_NETLIST), \
 		$(BIST_FAULT_PORT_B))
+
+# The patched testbench's clear tests on the final netlists of a top with the
+# clear (review row 47: the derivative's clear timing on its final netlist).
+# The bench reaches the design through its ports alone, and the fault
+# package's SRAM models stand in for the kit's.
+CLEAR_BENCH_SRC ?= $(BUILD)/lucerne_ec_clear/src
+CLEAR_BENCH_TOP_NETLIST ?= $(BUILD)/lucerne_ec/final.v
+CLEAR_BENCH_BAND_NETLIST ?= $(BUILD)/ec_band/final.v
+CLEAR_BENCH_TESTS ?= clear
+CLEAR_BENCH_FILES = $(CLEAR_BENCH_SRC)/model/ec_model_pkg.sv $(CLEAR_BENCH_SRC)/tb/ec_tb_fault_pkg.sv \
+	$(CLEAR_BENCH_SRC)/tb/ec_tb_pkg.sv $(CLEAR_BENCH_SRC)/tb/ec_tb_tap.sv
+
+.PHONY: check-clear-netlist
+check-clear-netlist: $(CLEAR_BENCH_SRC)/done $(CLEAR_BENCH_TOP_NETLIST) $(CLEAR_BENCH_BAND_NETLIST)
+	@mkdir -p $(NETSIM_BUILD)
+	@for test in $(CLEAR_BENCH_TESTS); do \
+		echo "netsim clear bench +test=$$test"; \
+		timeout 600 $(POPPY) sim -nospecify --timescale 1ns/1ps --seed 1 --threads $(NETSIM_THREADS) \
+			--build-threads $(NETSIM_THREADS) --top lucerne_ec_tb $(NETSIM_CELLS) \
+			$(addprefix tb/models/,$(addsuffix .v,$(NETSIM_MACROS))) $(CLEAR_BENCH_FILES) \
+			$(CLEAR_BENCH_BAND_NETLIST) $(CLEAR_BENCH_TOP_NETLIST) $(CLEAR_BENCH_SRC)/tb/lucerne_ec_tb.sv \
+			+incdir+$(CLEAR_BENCH_SRC)/tb +test=$$test > $(NETSIM_BUILD)/clear_bench_$$test.log 2>&1; \
+		status=$$?; \
+		grep -E '^(FIGURE|BENCH (PASS|FAIL))|ERROR|Error' $(NETSIM_BUILD)/clear_bench_$$test.log | head -20; \
+		test $$status -eq 0 && grep -q '^BENCH PASS' $(NETSIM_BUILD)/clear_bench_$$test.log || exit 1; \
+	done
