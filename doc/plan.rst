@@ -537,3 +537,121 @@ and 1,500 nets rerouted came out at 413 and 1,607 (the detailed router also
 rewires neighbours of the changed nets). The ECO's sign-off goals are
 therefore at most 500 cells added, 200 removed, 0 start cells moved and
 2,000 nets rerouted.
+
+3:1 derivative (release 1.3)
+----------------------------
+
+A second chip floorplan gives the block a slot about 1,200 um high, with the
+channelizer still to the north and the demodulator to the south. Release 1.3
+is release 1.2's function laid out again for it at both levels, at 140 MHz,
+with the same cells, SRAMs, clocks, modes, ports, port budgets and limits.
+The partition is the released RTL. The top is the released RTL with
+eco/clear/ applied to a copy and synthesized from the start, so its ID reads
+0xEC02 and its IDCODE version is 2. ``make signoff OUTLINE=tall`` builds both
+levels into build/tall and signs them off as ec_band_tall and
+lucerne_ec_tall.
+
+The derivative's outline, floorplan, pin order and power grid scripts are
+files of its own (flow/common/outline_tall.tcl, flow/ec_band_tall/,
+flow/lucerne_ec_tall/). Every other stage script is shared unchanged and
+finds its objects by query. No shared script takes a new variable; make
+picks the derivative's files, and the stage stamps of releases 1.0 and 1.1
+are the same before and after the change.
+
+Outline. The area is the 5:1 layout's, from the same measured cells and
+SRAMs at 52% (4.313 mm2). Only the aspect changes.
+
+============================== =============== =====================================
+figure                         value           source
+============================== =============== =====================================
+block core at 52%              4.313 mm2       as for the 5:1 outline
+block height                   1,198.26 um     square root of area / 3, on the row grid
+block width                    3,599.52 um     100.32 um west region, four partitions,
+                                               three 20.16 um channels
+partition width                859.68 um       the rest of area / height, in whole sites
+north strip                    181.44 um       delay-line SRAM rows (120.96 um) and a
+                                               60 um logic row
+south strip                    30.24 um        output stages
+partition height               986.58 um       the rest
+partition core                 857.76 x 979.02 0.96 um and 3.78 um margins
+============================== =============== =====================================
+
+The block is 3.00:1 and its core 4.313 mm2, inside the 4.29 to 4.335 mm2
+goal. The partition holds its cells and SRAMs at 57% of its core by the
+outline's figures (56.5% placed), against 59% on the 5:1 outline.
+
+Taps and pin window. The taps stay beside x = (2i+1) W/10, now 720 um apart
+at 360, 1,080, 1,800, 2,520 and 3,240 um. In the bands' slots they fall at
+259.6 um (band 0), 99.7 and 819.6 um (band 1), 659.7 um (band 2) and 499.7 um
+(band 3) from the slot's west end. A delay-line SRAM (416.64 um) must keep
+31 um from a tap's centre (half the 2 um pad gap, the 10 um pad and 20 um of
+clearance). The partition is one design, so its north pin window has one
+offset, and each band's SRAM should stand over all of it. Band 0's SRAM can
+start no further west than 290.6 um and band 3's can end no further east than
+468.7 um, so the window lies inside 290.6 to 468.7 um. The 138 north pins take
+132 um at two Metal4 tracks apart, and we give them 160 um. Offsets from 291.4
+to 308.6 um fit all four bands, and flow/common/outline_tall.tcl takes the
+middle, 300 to 460 um. Each SRAM is then placed over the window, clear of the
+taps, with the least of its width over a tap's row-free zone (below), since
+its read registers sit in the logic row under its pin edge. The SRAMs land at
+299.5, 219.4, 123.4 and 44.2 um into their slots. Bands 1 and 2 are clear of
+every zone. Bands 0 and 3 have 80 to 90 um of their SRAM over a zone, which no
+place over the window avoids.
+
+Rows near the taps. The bus next to a tap carries half the tap's current
+either way, whatever the spacing, and it falls linearly to the midpoint to
+the next tap. The 5:1 layout kept rows 150 um from a tap, where the bus still
+carries two thirds of its peak. With the half spacing down from 464 to
+360 um the same fraction is reached at 116 um, so the derivative keeps rows
+120 um from each tap.
+
+North strip. The first cut kept the 5:1 layout's 45 um logic row. The taps'
+zones then take 480 um of band 1's 880 um slot, and the rows left under and
+beside its SRAM held 22,100 um2 against 23,500 um2 of feeder cells with
+padding (the placer stopped on the fence). A 60 um logic row gives band 1
+about 32,500 um2 and more east-west tracks for the register stages that run
+along the strip. The partition gives up the 15 um.
+
+Partition floorplan. At 858 um the core still takes a 702.83 um SRAM, but not
+the state SRAM and the 180 um window side by side, and the window must stay
+at 300 to 460 um. The pipeline therefore runs north to south. The frames
+enter at the north window into a north zone of 150 um. The state SRAM stands
+below it, flush east (R0, pins south), so the frame buses drop down a
+150 um corridor west of it to the DFT and power stages that its read data
+feeds. The power SRAM stands flush east halfway between the state and weight
+SRAMs (R0, pins south) above the step and weight-update logic. The weight SRAM
+sits in the south-west corner (MX, pins north) under the product, and the
+34 result pins leave on the south edge east of it, from 704 to 859 um. None
+is rotated by 90 degrees. The tightest spot at global routing is the
+corridor's foot by the state SRAM's west end (118% of what detailed routing
+can fill, 1.6% of the partition above capacity), which routes clean.
+
+Top floorplan. The partitions, the west region and the south strip keep the
+5:1 layout's arrangement. A band's receive pins lie west of its SRAM and its
+transmit pins east of it, except where the west side lies in a tap's zone
+and the east side does not. That holds for band 0 alone, whose receive
+pins go east ahead of its transmit pins. The north edge is 1,039 um shorter
+for the same 276 stream pins, which now take four Metal4 tracks (1.92 um) a
+pin, and band 3's receive pins reach west past its slot. The order is the
+channelizer's, in flow/lucerne_ec_tall/pin_order.csv. Each band's north fence
+runs from 20 um west of its receive pins or SRAM to 20 um east of its transmit
+pins, so that the input stages sit by their pins.
+
+Power grid. The top's grid is the 5:1 layout's: the same pads, columns, bus
+and stubs, because each tap carries the same current (33 mA a tap and net at
+1.25 times the peak load). The load is spread over 3,600 um instead of
+4,638 um, 44 against 34 uA/um, and each tap feeds 360 um to either side
+instead of 464, so the bus's own drop, which goes as J L^2, is 0.78 times the
+5:1 layout's. The partition's grid is the 5:1 partition's, now 994 um tall.
+Its 22 TopMetal1 straps a net carry about 1.9 mA each at 50 mW, and an 8 um
+strap at 0.021 ohm a square has 2.6 ohm over its length, so its drop with
+the load spread along it is about 2.5 mV. With about 1.5 mV in the rails and
+stacks the partition drops about 4 mV at 50 mW, inside its 0.4% share
+(4.8 mV), and about 3 mV at the 38 mW that it draws.
+
+Clock. clk still enters at the middle of the west edge, and the tree
+builder's own tree now spans 3.6 mm rather than 4.6 mm. We expect its
+insertion delay a little below the 5:1 layout's 2.9 ns at slow, with a
+similar skew, since the tree's depth follows the span and the sinks' count,
+not the aspect. The run record gives both levels' insertion and skew beside
+the 5:1 layouts'.

@@ -78,7 +78,7 @@ CASE_STEPS := case-outline-long case-outline-turned case-outline-channel case-ou
 	case-pin-sides case-figures-aspect case-figures-area case-figures-channel case-handoff-pads case-handoff-free \
 	case-handoff-stale case-outline-tall case-figures-tall
 CASE_LAYOUT_STEPS := case-scan-cut case-ir-em-current case-tap-currents case-port-timing-parasitics \
-	case-shift-power-period case-sram-clock-gated case-floorplan-tall
+	case-shift-power-period case-sram-clock-gated case-floorplan-tall case-clear-netlist-released
 
 .PHONY: check-cases check-cases-layout $(CASE_STEPS) $(CASE_LAYOUT_STEPS)
 
@@ -171,6 +171,12 @@ case-sram-clock-gated:
 case-floorplan-tall:
 	$(call expect_failure,$@,python3 scripts/check_floorplan.py --def build/ec_band/place.def --outline flow/common/outline_tall.tcl \
 		--floorplan tall,FAIL sram state: u_state_sram.u_macro R0 at (0.960$(comma) 592.570) FIXED$(comma) wanted R0 flush east$(comma) below the north zone)
+
+# The clear tests on release 1.0's final netlist, which has no CLEAR register
+case-clear-netlist-released:
+	$(call expect_failure,$@,$(MAKE) --no-print-directory check-clear-netlist CLEAR_BENCH_TESTS=clear_timing \
+		CLEAR_BENCH_SRC=build/lucerne_ec_clear/src CLEAR_BENCH_TOP_NETLIST=build/lucerne_ec/final.v \
+		CLEAR_BENCH_BAND_NETLIST=build/ec_band/final.v NETSIM_BUILD=$(CASES)/clear_netlist,expected 0x1003000 with bits 3:0 set 1000)
 
 # Every case runs even when another fails, and the last line counts them.
 run_cases = passed=0; failed=0; \

@@ -7,12 +7,12 @@
 
 SIGNOFF_OUT = $(BUILD)/signoff-summary
 SIGNOFF_STEPS = so-build so-ec_band so-lucerne_ec so-scan so-fourstate so-bist-netlist so-flat-timing so-ir-em so-block-figures \
-	so-power-mbist so-shift-power so-handoff $(if $(filter wide,$(OUTLINE)),$(SIGNOFF_STEPS_CLEAR_$(GRADE)))
+	so-power-mbist so-shift-power so-handoff $(if $(filter wide,$(OUTLINE)),$(SIGNOFF_STEPS_CLEAR_$(GRADE)),so-clear-netlist)
 # Release 1.2's clear ECO on release 1.0's top, then every check again on it
 SIGNOFF_STEPS_CLEAR_140 := so-clear-build so-lucerne_ec_clear so-clear-scan so-clear-fourstate so-clear-bist-netlist \
 	so-clear-flat-timing so-clear-ir-em so-clear-block-figures so-clear-power-mbist so-clear-shift-power so-clear-handoff
 
-.PHONY: signoff views $(SIGNOFF_STEPS) $(SIGNOFF_STEPS_CLEAR_140)
+.PHONY: signoff views $(SIGNOFF_STEPS) $(SIGNOFF_STEPS_CLEAR_140) so-clear-netlist
 signoff:
 	@rm -rf $(SIGNOFF_OUT)
 	@mkdir -p $(SIGNOFF_OUT)
@@ -62,6 +62,10 @@ so-power-mbist: so-lucerne_ec
 # Scan shift power, an estimate (scripts/shift_power.tcl)
 so-shift-power: so-lucerne_ec
 	$(call ci_step,$@,$(MAKE) --no-print-directory check-shift-power)
+
+# The derivative's clear tests on its final netlists
+so-clear-netlist: so-build
+	$(call ci_step,$@,$(MAKE) --no-print-directory check-clear-netlist)
 
 # It comes after so-ir-em in the list, whose maps it collects even when that
 # check fails on its limits.
