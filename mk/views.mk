@@ -39,6 +39,7 @@ handoff: band-gds band-views top-finish top-views
 check-pin-order:
 	@mkdir -p $(HANDOFF)/checks
 	python3 scripts/check_floorplan.py --top-def $(HANDOFF_TOP_BUILD)/final.def --pin-order $(TOP_PIN_ORDER) \
+		--outline $(lastword $(OUTLINE_FILES)) --floorplan $(OUTLINE) \
 		> $(HANDOFF)/checks/pin_order.rpt 2>&1; status=$$?; cat $(HANDOFF)/checks/pin_order.rpt; exit $$status
 
 # Current of each tap pad at peak load and 1.25 times
