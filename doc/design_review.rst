@@ -868,3 +868,140 @@ the result column adds. W is the cycle in which the decoder takes the write.
        and answer address 0x03 with an error reply.
      - clear_id on the patched RTL; test=config on release 1.0
      - passed
+
+Sixth round: 3:1 derivative
+---------------------------
+
+This round covers release 1.3, release 1.2's function laid out again for a
+3:1 outline (doc/plan.rst, "3:1 derivative (release 1.3)"). Rows 43 to 47 are
+the findings of the review of the derivative's plan, worked from the
+requirements and the plan with the released documents for sizes. Rows 48 to
+52 came from the derivative's first layouts, judged at global placement and
+global routing before any detailed route (runs/README.rst, run 39).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 26 22 10
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - 43
+     - No pin-window offset fits all four bands. The partition's north
+       window has one offset, but the taps fall at about 259 (band 0), 99
+       and 818 (band 1), 659 (band 2) and 499 um (band 3) into the slots. A
+       window at the partition's east end sends band 3's frame buses
+       through tap 4's row-free zone, one at the west end band 0's under
+       tap 0.
+     - medium
+     - The window is derived from all four bands (flow/common/outline_tall.tcl):
+       300 to 460 um, the middle of the offsets that every band's SRAM can
+       stand over. The state SRAM leaves the north edge to it. The rows kept
+       clear of a tap are derived again from the tap spacing (120 um).
+     - global route of the placed top with overflow by band and picture
+       (make top-congestion OUTLINE=tall); floorplan check of the placed
+       partition with the derivative's rules (pin sides, SRAM places)
+     - passed (run 39): every SRAM over the whole window; north strip
+       overflow 685, 98, 16 and 7 tracks in bands 0 to 3 (5:1 layout
+       1,467, 2,194, 1,916 and 94); floorplan check 16 of 16
+   * - 44
+     - An outline variable in the shared outline, pin, grid and tap scripts
+       could move one cell or pin of release 1.0 through rounding, and the
+       clear ECO would run on another start than the one it was signed off
+       on.
+     - medium
+     - The derivative's outline, floorplan, pin order and grid scripts are
+       files of its own, picked by make. No shared stage script changed.
+     - stage stamps of release 1.0 before and after; final DEF hashes of
+       releases 1.0 and 1.1 from the clean runs; make signoff with
+       lucerne_ec_clear's [frozen] check
+     - see runs/README.rst, runs 42 and 43
+   * - 45
+     - The derivative's top timing model could stay optimistic, about
+       0.15 ns against the 3.2 ns output budget, if its views came from a
+       script without sign-off's derates.
+     - low
+     - The derivative's views come from flow/lucerne_ec/model.tcl, which
+       writes the derates into scaled Liberty copies, and the port-timing
+       check compares the model with flat timing on every port arc at
+       every corner.
+     - port-timing check in the derivative's hand-off
+     - passed (run 40): the model is not optimistic on any arc, the
+       largest excess of flat over the model is -0.001 ns (out tready,
+       fast)
+   * - 46
+     - The clear ECO's 0.30 ns loss cannot be attributed on the derivative,
+       which changes the outline, the tree span, the partition shape and
+       the clear's synthesis route at once.
+     - low
+     - No attribution. The run record gives the derivative's figures beside
+       the 5:1 layouts' in one before-and-after table.
+     - the derivative's run record
+     - runs/README.rst, run 44
+   * - 47
+     - The plan's clear timing disagreed with the specification (32 idle
+       cycles, about 300 to 370 cycles, against 8 idle cycles and 272, 346
+       and 353 cycles).
+     - low
+     - The plan follows the specification's figures.
+     - the patched testbench's clear tests in the derivative's sign-off
+       bench and on its final netlists (make check-clear-netlist)
+     - passed (run 40): 272 cycles from idle on every band, 278 to 353 with
+       a frame in flight, on the RTL and on the final netlists
+   * - 48
+     - Band 0's receive pins and the west side of its SRAM lie in tap 0's
+       row-free zone, so its input stage sat beyond the zone, and the pins'
+       wires crossed the SRAM under the full half of the bus (up to 900% of
+       the routing capacity there at global placement).
+     - medium
+     - Where the west side of a band's SRAM lies in a tap's zone and the
+       east side does not, the receive pins go east ahead of the transmit
+       pins (band 0 alone). Each north fence runs from its receive pins or
+       SRAM to its transmit pins.
+     - make top-congestion; pin order check of the final layout
+     - passed (run 39): the receive nets left the SRAM; band 0's north
+       overflow fell from 4,214 to 3,703 tracks, and to 685 with row 50's
+       fix
+   * - 49
+     - Placed by distance to the window's middle, the SRAMs of bands 1 and
+       2 stood partly over a tap's zone, where the logic row under their
+       pin edge has no rows. A read gate of band 2 was pushed 240 um across
+       tap 3's zone, and the delay-line read missed setup by 0.57 ns after
+       routing.
+     - high
+     - Each SRAM takes the place over the window with the least of its
+       width over a tap's zone, then the one nearest the middle. Bands 1
+       and 2 are then clear of every zone.
+     - the top's timing after routing; sign-off timing
+     - passed (run 40): delay-line reads at least +0.46 ns after routing,
+       top setup +0.225 ns at sign-off
+   * - 50
+     - With the 5:1 layout's 45 um logic row, band 1's fence (two taps in
+       its slot, 480 um of zones) held 22,100 um2 of rows against 23,500 um2
+       of feeder cells with padding, and the placer stopped.
+     - high
+     - The north strip is 181.44 um, with a 60 um logic row. The partition
+       gives up 15 um of height.
+     - the top's placement; make top-congestion
+     - passed (run 39): placement legal; overflow 3,844 tracks in all
+       (5:1 layout 7,832), 0.8% of the die above capacity
+   * - 51
+     - North fences over each partition less 100 um leave band 0's feeder
+       700 um2 short and squeeze band 3's input stage beside its SRAM,
+       whose receive pins lie west of its slot (200% at global placement).
+     - medium
+     - Fences follow the pins (row 48).
+     - the top's placement
+     - passed (run 39)
+   * - 52
+     - In the partition, the frame buses come down the corridor west of the
+       state SRAM and turn east under it, the tightest spot of its global
+       route (118% of what detailed routing can fill).
+     - low
+     - None. Every gcell edge over its adjusted capacity still has free
+       tracks, and the detailed route closes.
+     - the partition's detailed route and sign-off drc
+     - passed (run 40): 0 violations

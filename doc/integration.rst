@@ -72,6 +72,17 @@ register clock pin nearest the mean clock arrival as the reference of the
 port budgets. A chip flow without the sign-off tool must give the stream
 budgets its own reference pin, or take the budgets from the Liberty model.
 
+The 3:1 derivative, release 1.3, is a block of its own for a slot about
+1,200 um high. It has release 1.2's function and register map (ID 0xEC02,
+IDCODE version 2) and the same ports, pin order, modes, budgets and
+limits, laid out again at both levels. ``make views OUTLINE=tall`` (and the
+last steps of ``make signoff OUTLINE=tall``) collect its views into
+``build/tall/handoff/``: ``lucerne_ec/`` holds the derivative's top and
+``ec_band/`` the derivative's partition, each with the views of the table
+below and a manifest. None of its files may be mixed with those of releases
+1.0 to 1.2, whose partition has another outline. "The 3:1 derivative" below
+gives its outline, pins and taps.
+
 Outline and pins
 ----------------
 
@@ -159,6 +170,48 @@ must stay within the chip's own share. At the same load every supply wire
 and via of both levels stays under 70% of its DC limit. The worst is a
 Metal4 supply pin of band 3's delay-line SRAM, next to pads VDD4 and VSS4, at
 46.5% (grade 54.1%), and the Metal5 bus reaches 39.6% (grade 46.2%).
+
+The 3:1 derivative
+------------------
+
+The derivative is 3,599.52 x 1,198.26 um (3.00:1, 4.313 mm2). Its
+partitions are 859.68 x 986.58 um, with the same 100.32 um west region and
+20.16 um channels. The north strip is 181.44 um (the delay-line SRAMs over a
+60 um logic row) and the south strip 30.24 um. The pins keep their edges,
+layers and order (``pin_order.csv`` of its collection, the same list as
+release 1.2's), but the north edge is 1,039 um shorter, so the stream pins
+stand 1.92 um apart. Band 0's receive pins lie east of its delay-line SRAM,
+ahead of its transmit pins, and band 3's receive pins reach west past its
+partition. ``pins.csv`` gives every pin's centre, and the check of the final
+DEF against the pin order and outline passes.
+
+The ten tap pads keep their rule, a VDD pad just west and a VSS pad just
+east of x = (2i+1) W/10, now 720 um apart, each 10 um wide and running from
+y = 1,138.34 to 1,197.70 um. Peak load in its sign-off (run 40) was 159.4 mW
+at 1.2 V, 132.8 mA a rail.
+
+===== ======================= ========= ==========
+pad   x (um)                  peak (mA) 1.25x (mA)
+===== ======================= ========= ==========
+VDD0  348.95 to 358.95        29.02     36.28
+VDD1  1,068.86 to 1,078.86    23.70     29.63
+VDD2  1,788.76 to 1,798.76    24.35     30.43
+VDD3  2,508.66 to 2,518.66    25.89     32.36
+VDD4  3,228.57 to 3,238.57    29.87     37.34
+VSS0  360.95 to 370.95        30.25     37.81
+VSS1  1,080.86 to 1,090.86    23.02     28.77
+VSS2  1,800.76 to 1,810.76    22.28     27.85
+VSS3  2,520.66 to 2,530.66    26.77     33.46
+VSS4  3,240.57 to 3,250.57    30.52     38.15
+===== ======================= ========= ==========
+
+At 1.25 times peak load the derivative drops 7.27 mV on VDD and 7.00 mV on
+VSS, the top's grid and a partition's own drop composed, and its worst
+supply segment is again a Metal4 pin of band 3's delay-line SRAM, next to
+tap 4, at 45.8% of its DC limit. Its top model is not optimistic against
+flat timing on any port arc at any corner (the largest excess of flat over
+the model is -0.001 ns, out tready at fast). Budgets, modes, reset, BIST and
+scan are release 1.2's. The eight scan chains are 683, 682 x 7 flops long.
 
 Clocks and port budgets
 -----------------------
