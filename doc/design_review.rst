@@ -824,8 +824,9 @@ the result column adds. W is the cycle in which the decoder takes the write.
        accepted after the reply left, and a free order for the rest.
      - clear_each, clear_all and clear_workload with a forked model;
        clear_stalled
-     - passed in clear_each, clear_all and clear_workload; clear_stalled
-       still checks the first wording and fails (signoff/pending)
+     - passed in clear_each, clear_all and clear_workload; clear_stalled,
+       rewritten to the revised wording, passes (run 41): at least 25 pairs
+       with both beats after the reply match the cleared state
    * - 39
      - Clear with results held. With out2_tready low, two results unsent
        and a frame waiting in feeder 2, the partition takes no frame, the
@@ -838,8 +839,11 @@ the result column adds. W is the cycle in which the decoder takes the write.
        that pairs only when the partition has room would be a larger change
        than the ECO plans.
      - clear_stalled
-     - fails: the test expects the first wording; the design follows the
-       revised one (about 1,360 cycles with out2 held for 1,000)
+     - passed (run 41) with the checker rewritten to the revised wording:
+       the band's first pair exactly 350 cycles after out{b} takes a
+       result, for bands 1 to 3; 272 cycles with results held but no frame
+       waiting. Band 0 has no such case, because the write itself waits
+       behind the stalled samples in rx0
    * - 40
      - The 346-cycle bound for bands 1 to 3. A pair accepted just before the
        write has not yet started its frame, so the first pair after the
@@ -847,8 +851,10 @@ the result column adds. W is the cycle in which the decoder takes the write.
      - low
      - The specification gives BINS + 17 for bands 1 to 3 (353 cycles at 64
        bins) and BINS + 10 for band 0.
-     - clear_timing, writes at every phase of a frame on every band
-     - passed: 278 to 353 cycles, 272 from idle on every band
+     - clear_timing, writes at every phase of a frame on every band, with
+       the exact first pair (take + 272 or the last result + 271)
+     - passed: 278 to 353 cycles with one frame in flight, 272 from idle on
+       every band (run 41); at full rate see row 53
    * - 41
      - What bit b of CLEAR reports. "1 until the band accepts pairs again"
        is 1 for ever when no pairs are offered, and a write that BIST drops
@@ -1005,3 +1011,17 @@ global routing before any detailed route (runs/README.rst, run 39).
        tracks, and the detailed route closes.
      - the partition's detailed route and sign-off drc
      - passed (run 40): 0 violations
+   * - 53
+     - The bound for bands 1 to 3 at full rate. The specification gave at
+       most 353 cycles, but at full rate a second frame can wait in the
+       feeder behind the one in flight, and the clear then waits for it
+       too. The bench's full-rate phases measured up to 416 cycles.
+     - medium
+     - The specification gives the exact rule (the first pair 271 cycles
+       after out{b} takes the last result of a frame in flight, or 272
+       cycles after the take) and 348 to 416 cycles at full rate. The design
+       is unchanged.
+     - clear_timing, ten full-rate phases a band checked against the rule;
+       the range from a probe inside the design, since the bench sees the
+       take only through rx0
+     - passed (run 41)

@@ -174,13 +174,17 @@ Sequence for band b:
 1. The write is executed. Band b stops pairing at once, and rx{b} and tx{b}
    tready fall two cycles later. Beats offered before that are accepted and
    held in the input stages, as in BIST.
-2. Every pair accepted before the write finishes its frame with the old
-   state and gives exactly one result. The band waits until no frame waits
-   in its feeder and it has reported idle for 8 cycles in a row. Results
-   may wait for out{b}_tready and do not hold up the clear, with one
-   exception: while two results wait, the partition takes no frame, so a
-   frame waiting in the feeder holds the clear until out{b}_tready takes a
-   result.
+2. Every pair that the feeder has taken before the write finishes its
+   frame with the old state and gives exactly one result. The band waits
+   until no frame waits in its feeder and it has reported idle for 8 cycles
+   in a row. Results may wait for out{b}_tready and do not hold up the
+   clear, with one exception: while two results wait, the partition takes
+   no frame, so a frame waiting in the feeder holds the clear until
+   out{b}_tready takes a result. That frame then starts, its result comes
+   79 cycles after the take, and the band accepts its first pair exactly
+   350 cycles after the cycle in which out{b} took the result (at 64 bins),
+   271 cycles after the waiting frame's own result as for any frame in
+   flight.
 3. The band's SRAMs and its delay line are cleared (256 cycles), as at the
    end of a BIST run. Every MEN of the band's macros is low at the edges
    around the change of their BIST_EN, as in BIST.
@@ -189,10 +193,26 @@ Sequence for band b:
 
 Counted from the cycle in which the decoder takes the write (the cycle after
 rx0 accepts it when no beat waits ahead of it in rx0's input stage), band b
-accepts its first pair 272 cycles later when it was idle. A frame in flight
-adds the cycles until it ends, at most BINS + 10 for band 0 (346 cycles in all
-at 64 bins) and BINS + 17 for bands 1 to 3 (353 cycles at 64 bins), whose last
-pair may still be on its way into the partition.
+accepts its first pair 272 cycles later when it was idle. With frames in
+flight it accepts its first pair exactly 271 cycles after the cycle in which
+out{b} takes the result of the last of them, when that is later (with
+out{b}_tready high). The band's first pair is the cycle before rx{b}_tready
+and tx{b}_tready are high again. For example, a write to band 2 taken 2
+cycles after rx2 and tx2 gave their pair sees that frame's result 82 cycles
+after the take, so the first pair comes 82 + 271 = 353 cycles after the take.
+One frame in flight adds at most BINS + 10 cycles for band 0 (346 cycles in
+all at 64 bins) and BINS + 17 for bands 1 to 3 (353 cycles), whose last pair
+may still be on its way into the partition. At full rate a second frame of
+bands 1 to 3 can wait in the feeder behind the one in flight, and the clear
+then takes 348 to 416 cycles at 64 bins (2 BINS + 16 more than from idle at
+most), depending on the phase of the write. Band 0 never has a frame waiting
+at the take, because the decoder takes a command only once the sample beats
+ahead of it have started their frames.
+
+A write that rx0 accepts behind a band 0 sample still in rx0's input stage
+reaches the decoder only when that sample starts its frame. rx0_tready and
+tx0_tready then fall two cycles after that later take, as in step 1, and the
+counts above start from it.
 
 Order against the command. For band 0 the order is exact, as for DELAY and
 STEP: every sample beat of rx0 ahead of the write uses the old state and every
