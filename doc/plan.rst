@@ -650,8 +650,9 @@ stacks the partition drops about 4 mV at 50 mW, inside its 0.4% share
 (4.8 mV), and about 3 mV at the 38 mW that it draws.
 
 Clock. clk still enters at the middle of the west edge, and the tree
-builder's own tree now spans 3.6 mm rather than 4.6 mm. We expect its
+builder's own tree now spans 3.6 mm rather than 4.6 mm. We expected its
 insertion delay a little below the 5:1 layout's 2.9 ns at slow, with a
 similar skew, since the tree's depth follows the span and the sinks' count,
-not the aspect. The run record gives both levels' insertion and skew beside
-the 5:1 layouts'.
+not the aspect. It came out at 2.97 ns with 0.30 ns of skew (2.91 and
+0.49 ns on the 5:1 top), and the taller partition's tree at 1.14 ns with
+0.17 ns of skew (0.99 and 0.11 ns), runs/README.rst record 44.
