@@ -100,13 +100,33 @@ bits     field
 31:28    status: 1 written, 2 read data, 14 error
 27:24    0
 23:16    address of the command
-15:0     the register's value after a write, the value read, or 0 on error
+15:0     the register's value after a write, the value read, or on error
+         the cause (below)
 ======== =================================================
 
 A command is malformed when its opcode is not 1 or 2, bits 27:24 are not 0,
 the address is not in the map, a write names a read-only register, or a write
 to DELAY gives a value above 255 - BINS. A malformed command changes nothing
 and gets an error reply.
+
+Error cause. On the 3:1 part from release 1.4 on (the part that reads ID
+0xEC03), bits 2:0 of an error reply give the first of these causes that
+applies, and bits 15:3 are 0:
+
+===== ===========================================================
+cause condition, checked in this order
+===== ===========================================================
+1     opcode not 1 or 2
+2     bits 27:24 not 0
+3     address not in the map
+4     write to a read-only register (ID or BINS)
+5     write to DELAY_b with bits 7:0 above 255 - BINS
+===== ===========================================================
+
+For example, a write with opcode 1, bits 27:24 at 3 and address 0x00 replies
+0xE0000002 (cause 2, although the address is read-only too), and a read of
+address 0x05 replies 0xE0050003. Written and read replies are unchanged.
+Every other part replies 0 in bits 15:0 of an error reply.
 
 A beat with tuser high on rx1, rx2 or rx3 is accepted and dropped. It makes no
 frame, takes no tx beat, gets no reply, and sets the band's bit in STATUS.
@@ -119,7 +139,7 @@ All registers are 16 bits. Reset values apply after rst_n.
 ========== ========= ====== ======= ==========================================
 address    name      access reset   fields
 ========== ========= ====== ======= ==========================================
-0x00       ID        RO     0xEC02  0xEC01 on parts without CLEAR
+0x00       ID        RO     0xEC02  other parts in the table below
 0x01       BINS      RO     BINS
 0x02       STATUS    W1C    0       3:0 stray tuser beat seen on band b (bit 0
                                     is never set)
@@ -131,9 +151,19 @@ address    name      access reset   fields
 ========== ========= ====== ======= ==========================================
 
 Unused bits read as 0 and writes to them are ignored. CLEAR is present
-from release 1.2 on the 140 MHz part. Parts without it read ID as 0xEC01,
-report TAP IDCODE version 1, and answer a command to address 0x03 with an
-error reply. DELAY is range-checked
+from release 1.2 on the 140 MHz part. Parts without it answer a command to
+address 0x03 with an error reply. ID and the TAP's IDCODE tell the parts
+apart:
+
+============================================= ====== ========== ===========
+part                                          ID     IDCODE     error cause
+============================================= ====== ========== ===========
+release 1.0 (140 MHz) and 1.1 (160 MHz grade) 0xEC01 0x1EC01001 no
+release 1.2 (140 MHz, with CLEAR)             0xEC02 0x2EC01001 no
+release 1.3 (3:1) and the 1.4 base (3:1)      0xEC02 0x2EC01001 no
+release 1.4 with the cause ECO (3:1)          0xEC03 0x3EC01001 yes
+============================================= ====== ========== ===========
+ DELAY is range-checked
 on bits 7:0 alone. A write to STATUS clears the bits that are 1 in the write
 data. A stray beat that arrives in the same cycle as such a write leaves its
 bit set, and the reply shows it set. The decoder takes a command only while
@@ -413,8 +443,8 @@ register is 4 bits and loads IDCODE in Test-Logic-Reset. Capture-IR loads
 instruction code   bits  data register
 =========== ====== ===== ====================================================
 IDCODE      0001   32    0x2EC01001 (version 2, part 0xEC01) from
-                         release 1.2 on the 140 MHz part, 0x1EC01001
-                         (version 1) on parts without CLEAR
+                         release 1.2; version 1 or 3 on the parts
+                         named in the ID table under Registers
 BISTCTRL    0010   1     start request level; captures its current value,
                          loads the shifted value at Update-DR
 BISTSTAT    0011   17    captures {done, pass[15:0]}, done in bit 16;
