@@ -1,0 +1,267 @@
+lucerne-ec releases
+===================
+
+Every release of lucerne-ec is the same transform-domain LMS echo canceller
+in IHP SG13G2, a top level ``lucerne_ec`` with four copies of the hardened
+partition ``ec_band``. Release 1.0 runs at 140 MHz on the 5:1 outline.
+Release 1.1 adds a 160 MHz speed grade from the same RTL. Release 1.2 adds a
+per-band clear to release 1.0's routed top as a functional ECO, and release
+1.3 lays release 1.2's function out again on a 3:1 outline for a second
+chip. Every figure names the run that made it (runs/README.rst).
+
+======= ======== ============================================ ===========
+release commit   design                                       runs
+======= ======== ============================================ ===========
+1.0     27f0e39  140 MHz, 5:1 outline                         up to 25
+1.1     3d0ad0a  release 1.0 and the 160 MHz grade            26 to 35
+1.2     69307ad  release 1.0 with CLEAR, as an ECO            36 to 38
+1.3     01235e7  release 1.2's function on a 3:1 outline      39 to 45
+======= ======== ============================================ ===========
+
+RTL freeze
+----------
+
+The RTL was frozen with the outline that 52% whole-block utilization gives
+from the measured area, 4.313 mm2 (flow/common/outline.tcl, doc/plan.rst
+"Main sizes and margins"). After the freeze one change went in for a review
+finding: a second March that tests port B of the twelve two-port SRAMs
+(doc/design_review.rst, third round). The outline kept its area and took the
+chip floorplan's 5:1 shape, 4,638.24 x 929.88 um, with partitions of
+1,119.36 x 733.32 um. The RTL is frozen again with that change. A later RTL
+change needs a reason from a report, a review or a failing test, and goes in
+as an ECO with its own sign-off configuration.
+
+Release 1.0
+-----------
+
+Release 1.0 is the design at commit 27f0e39. Its ``make signoff`` from a
+clean checkout (run 24) gave SIGNOFF PASS for ``ec_band`` and
+``lucerne_ec`` and passed every project check, after which ``make views``
+collected the hand-off views of both levels into build/handoff/ (13 views of
+the partition, 22 of the top, each with its sha256 in manifest.tsv). On the
+same build, ``signoff run --release`` passed at both levels as well (run
+25). The commits up to release 1.1 changed documents and run records only.
+
+Release 1.1
+-----------
+
+Release 1.1 is the design at commit 3d0ad0a: release 1.0 at 140 MHz and the
+160 MHz grade from the same RTL. The grade has the same RTL, outline, pins,
+tap pads and SRAMs, is closed at 6.25 ns in func and mbist, and is built
+with ``GRADE=160`` (doc/plan.rst, "160 MHz grade"). Run 31 is release 1.0
+rebuilt on the commits of the grade, and run 34 is the grade.
+
+From a clean checkout of release 1.1 with an empty build folder,
+``make signoff`` (run 35) and ``make signoff GRADE=160`` each gave SIGNOFF
+PASS at both levels and passed every project check, and each one's
+``so-handoff`` step collected its 13 + 22 hand-off views. Release 1.0's
+figures moved within its record, because its views are now timed as
+sign-off times the partition. The grade changed no RTL, so it needs no patch
+in eco/. Later commits change documents and run records only. CI passed
+from a clean clone with an empty HOME in 4.6 minutes (9 of 9 steps). Nothing
+stood in signoff/pending.
+
+The grade clocks every SRAM ahead of its read registers, by 0.45 ns in the
+partitions and 0.65 ns at the top. Its last setup misses on the routed top,
+on stream inputs and on delay-line SRAM reads, are mended by the scripted
+ECO stage on the routed database (``make top-eco GRADE=160``,
+flow/lucerne_ec/eco.tcl). In two passes it added 1 cell and resized 14,
+with no placed cell moved or removed and 53 nets routed again by sign-off's
+[frozen] count (run 34). Release 1.0 needs no ECO.
+
+The grade's routed top:
+
+.. image:: images/lucerne_ec_160.png
+   :width: 100%
+
+Release 1.2
+-----------
+
+Release 1.2 adds the CLEAR register (doc/interface.rst, "Clearing a band")
+to release 1.0's routed 140 MHz top as a functional ECO, at commit 69307ad.
+The RTL, model and bench change is the patch in eco/clear/, which make
+applies to a copy in the build folder. ``make signoff`` rebuilds release 1.0
+and then runs the ECO on its routed top (tools/top_clear.mk,
+flow/lucerne_ec_clear/, scripts/eco_cone.py). The ECO has 74 changed
+endpoints, adds 437 cells and removes 117, moves none of the start cells and
+routes 1,810 nets again, with the partition's routed database and views
+unchanged (run 36).
+
+The ECO'd top signs off with signoff/lucerne_ec_clear.toml ([frozen] against
+release 1.0's route.odb), at +0.102 ns of setup and +0.057 ns of hold,
+157.3 mW, 6.35 mV of composed drop and 46.6% of the DC current limit at
+1.25 times that load. Run 38 repeated it from a clean checkout, at e530338
+with the hand-off script of 69307ad for its last step. Its views are
+collected by ``make views-clear``. The 160 MHz grade stays as released in
+1.1 and has no CLEAR. Its ID reads 0xEC01 and its IDCODE version is 1. The
+grade has no ECO and was rebuilt in run 37.
+
+The ECO'd top, with the same outline, pins and partitions as release 1.0:
+
+.. image:: images/lucerne_ec_clear.png
+   :width: 100%
+
+Release 1.3
+-----------
+
+Release 1.3 is the 3:1 derivative for a second chip's slot about 1,200 um
+high. It has release 1.2's function (the released RTL with eco/clear/
+applied, synthesized from the start, ID 0xEC02, IDCODE version 2) at
+140 MHz, laid out again at both levels with its own outline, floorplans, pin
+order and power grid (``OUTLINE=tall``, doc/plan.rst "3:1 derivative
+(release 1.3)"). The block is 3,599.52 x 1,198.26 um (3.00:1, 4.313 mm2) at
+53.5% whole-block utilization, with partitions of 859.68 x 986.58 um.
+
+It signs off as ``ec_band_tall`` and ``lucerne_ec_tall`` at +0.225 ns of
+setup and +0.093 ns of hold at the top (partition +0.351 and +0.091 ns),
+159.4 mW, 7.27 mV of composed drop and 45.8% of the DC current limit at
+1.25 times that load, and its top model is not optimistic against flat
+timing on any port arc. Its hand-off views are collected by ``make views
+OUTLINE=tall``. Release 1.3 is commit 01235e7 (run 45), and later commits
+change run records and documents only. Its layouts and first sign-off are
+runs 39 and 40, and its sign-off from a clean checkout is run 44. Runs 42
+to 44 rebuilt the grade, releases 1.0 and 1.2 and the derivative from clean
+checkouts (runs/README.rst, with a before-and-after table against the 5:1
+layouts in record 44).
+
+Release 1.2's two bench items were closed first. The test clear_stalled
+follows the revised specification and runs inside sign-off's +test=clear,
+and the surviving mutant of the sequencer's idle count is killed by an exact
+check of the first pair after a clear at every phase of a frame (run 41).
+
+The derivative's top:
+
+.. image:: images/lucerne_ec_tall.png
+   :width: 100%
+
+Global-route overflow of the placed top by band and strip
+(``make top-congestion``, run 39), on the 3:1 and on the 5:1 outline:
+
+.. image:: images/congestion_tall.png
+   :width: 100%
+
+.. image:: images/congestion_wide.png
+   :width: 100%
+
+Sign-off of the release 1.3 commit
+----------------------------------
+
+Run 45 rebuilt every build, the grade and releases 1.0 and 1.2 among them,
+from one clean checkout of the release 1.3 commit 01235e7 with an empty
+build folder, with the figures of runs 42 to 44, which gave the same layouts
+at earlier commits. Every part gives SIGNOFF PASS from the installed
+``signoff`` command:
+
+============================== ===================================================
+command                        levels
+============================== ===================================================
+``make signoff``               the partition ``ec_band``, release 1.0's top
+                               ``lucerne_ec`` and release 1.2's ECO'd top
+                               ``lucerne_ec_clear``
+``make signoff GRADE=160``     the 160 MHz grade's two levels
+``make signoff OUTLINE=tall``  the 3:1 derivative's ``ec_band_tall`` and
+                               ``lucerne_ec_tall``
+============================== ===================================================
+
+Every project check passes on each top: flat timing in every mode and
+corner, the scan shift through all eight chains, the four-state run after
+reset, memory BIST on the final netlists, the block figures, the composed IR
+drop and current density at 1.25 times the peak load, the mbist power, the
+shift power estimate and the hand-off collection. On the derivative the
+clear tests on its final netlists pass as well.
+
+One item stays open in signoff/pending: 0.002 to 0.003 ns of setup
+optimism of the 5:1 tops' timing model on out{b}_tready. The derivative's
+model is not optimistic on any port arc.
+
+Power in the other modes is below the
+functional peak: 84.2 mW (1.0), 100.9 mW (grade) and 84.9 mW (1.3) on the
+bench's bist run, and an estimated 140.0, 148.8 and 144.6 mW in scan shift
+at 25 MHz (runs 34 and 44).
+
+Supply maps
+-----------
+
+The maps are made by scripts/ir_em.py at 1.25 times the peak load of their
+own build. The IR maps show VDD above VSS, with each supply pin coloured
+from 0 to 24 mV. The current-density maps show both levels, with each
+supply segment coloured from 0 to 70% of its DC limit.
+
+Release 1.0, IR drop and current density:
+
+.. image:: images/ir_map.png
+   :width: 100%
+
+.. image:: images/em_map.png
+   :width: 100%
+
+The 160 MHz grade, IR drop and current density:
+
+.. image:: images/ir_map_160.png
+   :width: 100%
+
+.. image:: images/em_map_160.png
+   :width: 100%
+
+Release 1.2's ECO'd top, current density:
+
+.. image:: images/em_map_clear.png
+   :width: 100%
+
+Known weaknesses
+----------------
+
+Each weakness is listed with its reason.
+
+- The TAP's 50 registers on tck are outside the scan chains. They are tested
+  through the IEEE 1149.1 protocol alone (doc/interface.rst, "Test mode").
+- The March uses solid backgrounds (all-zero and all-one words), so a
+  coupling between bits of one word is found only where it shows against
+  those patterns. Port B's read path is not tested by BIST, because port B is
+  only written in functional use.
+- Three top-level mutants survive (the partition's clear with bist_en, the
+  partition's reset synchronizer, the e8 gate enable). Each is equivalent at
+  the top's ports, and doc/plan.rst and doc/interface.rst say why. The
+  partition's own bench, which catches two of them at the partition's pins,
+  counts in sign-off but not at a release.
+- The top's clock tree is the tree builder's own (2.91 ns of insertion at the
+  slow corner in 1.0, 3.44 ns in the grade). Planned trunks were tried and
+  did not beat it, because the builder does not balance trees behind the
+  top's 51 clock gates (runs/README.rst, "Top clock tree").
+- The top's Liberty model carries the 5% derates in scaled copies of its
+  Liberty tables, because the model writer drops set_timing_derate. It is
+  pessimistic on clock to output by 0.012 to 0.035 ns, but 0.001 to
+  0.002 ns optimistic on three input setups in release 1.0
+  (doc/integration.rst, signoff/pending). The partition's views still leave
+  the partition's derates to the top, which derates its delay arcs but not
+  its check arcs.
+- A clear of band b waits while two results and a waiting frame fill band
+  b's output and feeder, and at full rate a clear of bands 1 to 3 can take
+  up to 416 cycles, which the bench found after release 1.2 and the
+  specification now states. The bench has no held-clear case for band 0,
+  whose write itself waits behind the stalled samples in rx0. The full-rate
+  range was measured with a probe inside the design, since the bench sees
+  the decoder's take only through rx0.
+- The clear ECO's new logic costs the top 0.30 ns of setup slack (+0.102 ns
+  against +0.401 ns), on paths from feeder 2 into its sequencer, and adds
+  nine clock leaf buffers of its own beside the builder's tree.
+- The grade's stream inputs and delay-line SRAM reads come out of routing a
+  few tens of ps short and depend on the ECO stage, whose fixes change from
+  one placement to the next (runs 30 and 33). Hold repair puts 0.6 ns delay
+  cells on stream inputs that need a fraction of that at fast.
+- Power in mbist is averaged over the bench's bist run, of which the March
+  takes about three quarters. Scan shift power is an estimate from
+  propagated activity, not from a simulation.
+- The kit's datasheet gives the two-port SRAMs a one-cycle access and no
+  minimum cycle time, so 6.25 ns rests on the access time alone
+  (doc/design_review.rst, row 27). The kit's model was simulated on a port B
+  write and a port A read on the next edge (tests/sram_kit), which says
+  nothing of the silicon.
+- The derivative's partition routes the frame buses down a 150 um corridor
+  beside its state SRAM, whose foot is its tightest spot at global routing
+  (118%). Bands 0 and 3 of the derivative have 80 to 90 um of their
+  delay-line SRAM over a tap's row-free zone, which no place over the pin
+  window avoids, and their north fences reach past their partitions.
+  The derivative's top clock tree, like the others, is the builder's own.
+- The four partition instances are written out in rtl/lucerne_ec.sv, and the
+  two two-port SRAM wrappers and their models are near copies of each other.
