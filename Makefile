@@ -51,6 +51,9 @@ TOP_PIN_ORDER := flow/lucerne_ec_tall/pin_order.csv
 TOP_DESIGN := designs/lucerne_ec_tall.json
 TOP_SOURCES = $(BUILD)/lucerne_ec_clear/src/done
 FOURSTATE_ARGS := +idcode=2EC01001
+# From release 1.4 the derivative's base carries spare cells at both levels
+BAND_SPARES := flow/ec_band_tall/spares.tcl
+TOP_SPARES := flow/lucerne_ec_tall/spares.tcl
 else
 BUILD ?= $(GRADE_BUILD_$(GRADE))
 LEVEL_SUFFIX := $(GRADE_SUFFIX)
@@ -62,7 +65,10 @@ TOP_PDN := flow/lucerne_ec/pdn.tcl
 TOP_PIN_ORDER := flow/lucerne_ec/pin_order.csv
 TOP_DESIGN := design.json
 TOP_SOURCES :=
+BAND_SPARES :=
+TOP_SPARES :=
 endif
+SPARE_FILES := flow/common/spares.tcl scripts/spare_plan.py
 GRADE_FLOW := $(GRADE_FLOW_$(GRADE))
 GRADE_SYNTH_140 :=
 GRADE_SYNTH_160 := SYNTH_DERATE=0.0

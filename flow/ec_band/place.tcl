@@ -12,6 +12,13 @@ source flow/common/hooks.tcl
 # First placement
 global_placement -timing_driven -density $place_density
 
+# Spare cells, where the outline's flow names them
+# They are placed and fixed ahead of the scan stitch, so the spare flops join
+# the chains and the second placement works round the clusters.
+if {[info exists ::env(SPARES)]} {
+    source $::env(SPARES)
+}
+
 # Scan chains
 # The stitch orders each chain by where its flops now stand, adds the lockup
 # latches and the scan_en tree, and leaves them for the second placement.

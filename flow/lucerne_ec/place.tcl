@@ -28,6 +28,13 @@ set_dont_use {
 set density 0.55
 global_placement -density $density
 
+# Spare cells, where the outline's flow names them
+# They are placed and fixed ahead of the scan stitch, so the spare flops join
+# the chains and the second placement works round the clusters.
+if {[info exists ::env(SPARES)]} {
+    source $::env(SPARES)
+}
+
 # Scan chains, stitched by location
 set ::scan_level lucerne_ec
 set ::scan_chains 8
