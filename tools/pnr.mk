@@ -43,9 +43,9 @@ $(BAND_BUILD)/pdn.odb: $(BAND_BUILD)/pdn.sha
 
 $(eval $(call content_stamp,$(BAND_BUILD)/place.sha, \
 	$(BAND_BUILD)/pdn.odb $(BAND_COMMON) flow/common/layers.tcl $(BAND_FLOW)/place.tcl \
-	$(SCAN_STITCH_TCL),$(GRADE_FLOW)))
+	$(SCAN_STITCH_TCL) $(if $(BAND_SPARES),$(BAND_SPARES) $(SPARE_FILES)),$(GRADE_FLOW)))
 $(BAND_BUILD)/place.odb: $(BAND_BUILD)/place.sha
-	$(call band_stage,place)
+	$(call band_stage,place,$(if $(BAND_SPARES),SPARES=$(BAND_SPARES)))
 
 $(eval $(call content_stamp,$(BAND_BUILD)/cts.sha, \
 	$(BAND_BUILD)/place.odb $(BAND_COMMON) flow/common/layers.tcl flow/common/sram_clock.tcl $(BAND_FLOW)/cts.tcl,$(GRADE_FLOW)))

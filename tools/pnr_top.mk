@@ -53,9 +53,9 @@ $(TOP_BUILD)/pdn.odb: $(TOP_BUILD)/pdn.sha
 
 $(eval $(call content_stamp,$(TOP_BUILD)/place.sha, \
 	$(TOP_BUILD)/pdn.odb $(TOP_COMMON) $(TOP_TIMING) $(TOP_FLOW)/place.tcl $(TOP_FLOW)/paths.tcl \
-	$(SCAN_STITCH_TCL) $(BAND_CHAINS) $(wildcard $(BAND_DEF)),$(GRADE_FLOW)))
+	$(SCAN_STITCH_TCL) $(BAND_CHAINS) $(wildcard $(BAND_DEF)) $(if $(TOP_SPARES),$(TOP_SPARES) $(SPARE_FILES)),$(GRADE_FLOW)))
 $(TOP_BUILD)/place.odb: $(TOP_BUILD)/place.sha
-	$(call top_stage,place)
+	$(call top_stage,place,$(if $(TOP_SPARES),SPARES=$(TOP_SPARES)))
 
 TOP_LATE := $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/clock_report.tcl flow/common/layers.tcl
 
