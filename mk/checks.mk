@@ -42,6 +42,33 @@ checks:
 check-floorplan: $(BAND_BUILD)/place.odb
 	python3 scripts/check_floorplan.py --def $(BAND_BUILD)/place.def --settings $(BAND_FLOW)/settings.tcl \
 		--outline $(lastword $(OUTLINE_FILES)) --floorplan $(OUTLINE)
+ifneq ($(BAND_SPARES),)
+	$(call spare_check,$(BAND_BUILD)/place.def,$(BAND_BUILD),ec_band_placed)
+endif
+
+# Spare cells
+# Counts and reach of each kind, the spares' wiring, and on the final
+# layouts that no spare was moved, resized or removed after placement.
+SPARE_REPORTS = $(BUILD)/spares
+SPARE_LEFS := --lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef --lef $(BAND_BUILD)/views/ec_band.lef
+#   $(call spare_check,DEF,LEVEL_BUILD,REPORT_NAME,[MORE])
+define spare_check
+	@mkdir -p $(SPARE_REPORTS)
+	python3 scripts/check_spares.py --def $(1) --plan $(2)/reports/spares.tsv $(SPARE_LEFS) \
+		--report $(SPARE_REPORTS)/$(3).rpt $(4)
+endef
+
+.PHONY: check-spares
+check-spares: $(BAND_BUILD)/final.def $(TOP_BUILD)/final.def
+	$(call spare_check,$(BAND_BUILD)/final.def,$(BAND_BUILD),ec_band,--start $(BAND_BUILD)/place.def)
+	$(call spare_check,$(TOP_BUILD)/final.def,$(TOP_BUILD),lucerne_ec,--start $(TOP_BUILD)/place.def)
+
+# The frozen base of the 3:1 derivative (release 1.4): a rebuilt base must
+# have the final DEFs whose hashes were recorded at the release
+BASE_HASHES := signoff/tall_base.sha256
+.PHONY: check-base
+check-base: $(BAND_BUILD)/final.def $(TOP_BUILD)/final.def
+	python3 scripts/check_base.py --hashes $(BASE_HASHES) --root $(BUILD)
 
 # Failure cases
 # Each of the project's checks runs on a bad input from tests/cases and must
@@ -78,7 +105,8 @@ CASE_STEPS := case-outline-long case-outline-turned case-outline-channel case-ou
 	case-pin-sides case-figures-aspect case-figures-area case-figures-channel case-handoff-pads case-handoff-free \
 	case-handoff-stale case-outline-tall case-figures-tall
 CASE_LAYOUT_STEPS := case-scan-cut case-ir-em-current case-tap-currents case-port-timing-parasitics \
-	case-shift-power-period case-sram-clock-gated case-floorplan-tall case-clear-netlist-released
+	case-shift-power-period case-sram-clock-gated case-floorplan-tall case-clear-netlist-released \
+	$(if $(BAND_SPARES),case-spares-reach case-base-changed)
 
 .PHONY: check-cases check-cases-layout $(CASE_STEPS) $(CASE_LAYOUT_STEPS)
 
@@ -126,6 +154,21 @@ case-handoff-free:
 
 case-handoff-stale:
 	$(call expect_failure,$@,$(call handoff_case,stale,pads.lef),final.def differs from the layout that sign-off ran on)
+
+# The placed partition without one of its spare clusters
+case-spares-reach:
+	@mkdir -p $(CASES)/spares/reports
+	python3 tests/cases/spares/drop_cluster.py --def $(BAND_BUILD)/place.def --plan $(BAND_BUILD)/reports/spares.tsv \
+		--cluster c05 --output-def $(CASES)/spares/place.def --output-plan $(CASES)/spares/reports/spares.tsv
+	$(call expect_failure,$@,python3 scripts/check_spares.py --def $(CASES)/spares/place.def \
+		--plan $(CASES)/spares/reports/spares.tsv $(SPARE_LEFS) --report $(CASES)/spares/check.rpt,um from the nearest free)
+
+# The base with one byte of its top's DEF changed
+case-base-changed:
+	@mkdir -p $(CASES)/base/ec_band $(CASES)/base/lucerne_ec
+	cp $(BAND_BUILD)/final.def $(CASES)/base/ec_band/final.def
+	sed '1s/^/# changed\n/' $(TOP_BUILD)/final.def > $(CASES)/base/lucerne_ec/final.def
+	$(call expect_failure,$@,python3 scripts/check_base.py --hashes $(BASE_HASHES) --root $(CASES)/base,lucerne_ec/final.def differs)
 
 # Chain 1 of the partition loses its scan input.
 case-scan-cut:

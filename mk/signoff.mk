@@ -7,12 +7,14 @@
 
 SIGNOFF_OUT = $(BUILD)/signoff-summary
 SIGNOFF_STEPS = so-build so-ec_band so-lucerne_ec so-scan so-fourstate so-bist-netlist so-flat-timing so-ir-em so-block-figures \
-	so-power-mbist so-shift-power so-handoff $(if $(filter wide,$(OUTLINE)),$(SIGNOFF_STEPS_CLEAR_$(GRADE)),so-clear-netlist)
+	so-power-mbist so-shift-power so-handoff $(if $(filter wide,$(OUTLINE)),$(SIGNOFF_STEPS_CLEAR_$(GRADE)),$(SIGNOFF_STEPS_TALL))
+# The derivative: the clear tests on its netlists, its spares and its frozen base
+SIGNOFF_STEPS_TALL := so-clear-netlist so-spares so-base
 # Release 1.2's clear ECO on release 1.0's top, then every check again on it
 SIGNOFF_STEPS_CLEAR_140 := so-clear-build so-lucerne_ec_clear so-clear-scan so-clear-fourstate so-clear-bist-netlist \
 	so-clear-flat-timing so-clear-ir-em so-clear-block-figures so-clear-power-mbist so-clear-shift-power so-clear-handoff
 
-.PHONY: signoff views $(SIGNOFF_STEPS) $(SIGNOFF_STEPS_CLEAR_140) so-clear-netlist
+.PHONY: signoff views $(SIGNOFF_STEPS) $(SIGNOFF_STEPS_CLEAR_140) $(SIGNOFF_STEPS_TALL)
 signoff:
 	@rm -rf $(SIGNOFF_OUT)
 	@mkdir -p $(SIGNOFF_OUT)
@@ -66,6 +68,12 @@ so-shift-power: so-lucerne_ec
 # The derivative's clear tests on its final netlists
 so-clear-netlist: so-build
 	$(call ci_step,$@,$(MAKE) --no-print-directory check-clear-netlist)
+
+so-spares: so-build
+	$(call ci_step,$@,$(MAKE) --no-print-directory check-spares)
+
+so-base: so-build
+	$(call ci_step,$@,$(MAKE) --no-print-directory check-base)
 
 # It comes after so-ir-em in the list, whose maps it collects even when that
 # check fails on its limits.
