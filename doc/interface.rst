@@ -163,8 +163,8 @@ release 1.2 (140 MHz, with CLEAR)             0xEC02 0x2EC01001 no
 release 1.3 (3:1) and the 1.4 base (3:1)      0xEC02 0x2EC01001 no
 release 1.4 with the cause ECO (3:1)          0xEC03 0x3EC01001 yes
 ============================================= ====== ========== ===========
- DELAY is range-checked
-on bits 7:0 alone. A write to STATUS clears the bits that are 1 in the write
+
+DELAY is range-checked on bits 7:0 alone. A write to STATUS clears the bits that are 1 in the write
 data. A stray beat that arrives in the same cycle as such a write leaves its
 bit set, and the reply shows it set. The decoder takes a command only while
 its reply register is empty, so at most one command every other cycle.
