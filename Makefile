@@ -54,6 +54,10 @@ FOURSTATE_ARGS := +idcode=2EC01001
 # From release 1.4 the derivative's base carries spare cells at both levels
 BAND_SPARES := flow/ec_band_tall/spares.tcl
 TOP_SPARES := flow/lucerne_ec_tall/spares.tcl
+# With the spares the top's delay-line reads lost 0.4 to 2.4 ns, so its
+# SRAMs are clocked 0.45 ns ahead of their read registers, as the 160 MHz
+# grade's are (doc/plan.rst, "Spare cells and metal-only changes")
+OUTLINE_FLOW := TOP_SRAM_CLOCK_LEAD=0.45
 else
 BUILD ?= $(GRADE_BUILD_$(GRADE))
 LEVEL_SUFFIX := $(GRADE_SUFFIX)
@@ -67,9 +71,10 @@ TOP_DESIGN := design.json
 TOP_SOURCES :=
 BAND_SPARES :=
 TOP_SPARES :=
+OUTLINE_FLOW :=
 endif
 SPARE_FILES := flow/common/spares.tcl scripts/spare_plan.py
-GRADE_FLOW := $(GRADE_FLOW_$(GRADE))
+GRADE_FLOW := $(strip $(GRADE_FLOW_$(GRADE)) $(OUTLINE_FLOW))
 GRADE_SYNTH_140 :=
 GRADE_SYNTH_160 := SYNTH_DERATE=0.0
 GRADE_SYNTH := $(GRADE_SYNTH_$(GRADE))

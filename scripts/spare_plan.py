@@ -5,10 +5,12 @@ Clusters go first beside the logic named as likely to change, then by
 greedy cover until every standard cell and every free stretch of a row
 lies within the reach (less a margin for a cluster's own width) of a
 cluster. Each cluster is one
-row of abutted cells on a free stretch of a row.
+row of abutted cells on a free stretch of a row, away from where the first
+placement packs the rows densely unless nothing else reaches.
 """
 
 import argparse
+import collections
 import re
 import sys
 
@@ -44,7 +46,7 @@ def read_dump(path, widths):
             elif kind == "obstacle":
                 obstacles.append(tuple(map(int, fields[1:5])))
             elif kind == "cell":
-                cells.append((int(fields[1]), int(fields[2]), fields[3]))
+                cells.append((int(fields[1]), int(fields[2]), fields[3], int(fields[4])))
             elif kind == "master":
                 widths[fields[1]] = int(fields[2])
             else:
@@ -85,6 +87,9 @@ def main():
     parser.add_argument("--margin", type=float, required=True, help="um kept for later moves")
     parser.add_argument("--cover", choices=("rows", "cells"), default="rows",
                         help="cover every free stretch of the rows, or the cells alone")
+    parser.add_argument("--density-limit", type=float, default=1.0,
+                        help="no cluster where the first placement fills more of the rows than this")
+    parser.add_argument("--density-window", type=float, default=60.0, help="um, the square that the density is taken over")
     parser.add_argument("--step", type=float, default=10.0, help="um between candidate places")
     parser.add_argument("--hot", action="append", default=[],
                         help="NAME:REGEX:COUNT:FLOPS, extra clusters at the centroid of the matching cells")
@@ -114,10 +119,10 @@ def main():
     # Candidate places: the west end of a free stretch of each row, every step
     step = int(args.step * dbu)
     taken = list(obstacles)
-    names = [name for _, _, name in cells]
+    names = [name for _, _, name, _ in cells]
     # Cells move after this first placement, sparse ones most, so every free
     # stretch of every row is covered, not only where the cells stand now.
-    points = [(x, y) for x, y, _ in cells]
+    points = [(x, y) for x, y, _, _ in cells]
     for row in rows if args.cover == "rows" else []:
         x, y, site, count, height, orient = row
         for low, high in free_spans(row, obstacles):
@@ -128,7 +133,29 @@ def main():
             points.append((high, y + height / 2))
     xy = numpy.array(points, dtype=float)
 
-    def candidates(width):
+    # Cell density of the first placement on a grid of windows
+    window = args.density_window * dbu
+    area = collections.Counter()
+    for x, y, _, cell_area in cells:
+        area[(int(x // window), int(y // window))] += cell_area
+    free_area = collections.Counter()
+    for row in rows:
+        x, y, site, count, height, orient = row
+        for low, high in free_spans(row, obstacles):
+            position = low
+            while position < high:
+                end = min(high, (position // window + 1) * window)
+                free_area[(int(position // window), int((y + height / 2) // window))] += (end - position) * height
+                position = end
+
+    def crowded(x, y, width, height):
+        for cx in range(int(x // window), int((x + width) // window) + 1):
+            key = (cx, int((y + height / 2) // window))
+            if free_area[key] and area[key] > args.density_limit * free_area[key]:
+                return True
+        return False
+
+    def candidates(width, dense=False):
         found = []
         for row in rows:
             x, y, site, count, height, orient = row
@@ -136,15 +163,16 @@ def main():
                 start = snap_up(low, x, site)
                 position = start
                 while position + width <= high:
-                    found.append((position, y, row))
+                    if dense or not crowded(position, y, width, height):
+                        found.append((position, y, row))
                     position = snap_up(position + step, x, site)
         return found
 
     clusters = []
 
-    def place(name, target_x, target_y, flop, why):
+    def place(name, target_x, target_y, flop, why, dense=False):
         width = cluster_width(flop)
-        places = candidates(width)
+        places = candidates(width, dense)
         if not places:
             sys.exit(f"spare plan: no free stretch of {width / dbu:.2f} um for cluster {name}")
         best = min(places, key=lambda p: abs(p[0] + width / 2 - target_x) + abs(p[1] + p[2][4] / 2 - target_y))
@@ -158,11 +186,16 @@ def main():
     no_flop = re.compile(args.no_flop) if args.no_flop else None
     no_flop_xy = xy[[i for i, n in enumerate(names) if no_flop.search(n)]] if no_flop else xy[:0]
 
-    def cover(center):
+    flop_covered = numpy.zeros(len(xy), dtype=bool)
+
+    def cover(center, flop=True):
         distance = numpy.abs(xy[:, 0] - center[0]) + numpy.abs(xy[:, 1] - center[1])
         covered[distance <= reach] = True
+        if flop:
+            flop_covered[distance <= reach] = True
 
     # Clusters beside the logic most likely to change
+    # Each goes to the nearest place that is not crowded.
     index = 0
     for entry in args.hot:
         try:
@@ -175,17 +208,19 @@ def main():
             sys.exit(f"spare plan: no cell matches {pattern} for {label}")
         center = xy[members].mean(axis=0)
         for _ in range(count):
-            cover(place(f"c{index:02d}", center[0], center[1], bool(flops), label))
+            cover(place(f"c{index:02d}", center[0], center[1], bool(flops), label), bool(flops))
             index += 1
 
     # Greedy cover of the rest
-    while not covered.all():
+    # Crowded places are taken only for what no other place reaches.
+    dense = False
+    while not (covered & flop_covered).all():
         width = cluster_width(True)
-        places = candidates(width)
+        places = candidates(width, dense)
         if not places:
             sys.exit(f"spare plan: {int((~covered).sum())} cells beyond reach and no free stretch left")
         centers = numpy.array([(x + width / 2, y + row[4] / 2) for x, y, row in places])
-        open_xy = xy[~covered]
+        open_xy = xy[~(covered & flop_covered)]
         gain = numpy.zeros(len(centers))
         for start in range(0, len(centers), 256):
             part = centers[start:start + 256]
@@ -193,19 +228,43 @@ def main():
                         numpy.abs(part[:, None, 1] - open_xy[None, :, 1]))
             gain[start:start + 256] = (distance <= reach).sum(axis=1)
         best = int(gain.argmax())
+        if gain[best] == 0 and not dense:
+            dense = True
+            continue
         if gain[best] == 0:
             # What no free place reaches (pins, a cell that this first
             # placement left over a macro) is left to the check of the final
             # placement.
-            print(f"spare plan: {int((~covered).sum())} pins, cells or stretches of rows out of every cluster's reach")
+            print(f"spare plan: {int((~(covered & flop_covered)).sum())} pins, cells or stretches of rows out of every cluster's reach")
             break
         center = centers[best]
         flop = True
         if len(no_flop_xy):
             nearest = (numpy.abs(no_flop_xy[:, 0] - center[0]) + numpy.abs(no_flop_xy[:, 1] - center[1])).min()
             flop = nearest > args.no_flop_reach * dbu
-        cover(place(f"c{index:02d}", center[0], center[1], flop, "cover"))
+        cover(place(f"c{index:02d}", center[0], center[1], flop, "cover", dense), flop)
         index += 1
+
+    # Clusters that the later ones made redundant
+    # A cover cluster goes when every point it reaches is still reached by
+    # another cluster, and by another flop where it held the flop.
+    centres = numpy.array([(x + width / 2, y + row[4] / 2) for _, x, y, row, _, _, width in clusters])
+    reach_of = [(numpy.abs(xy[:, 0] - cx) + numpy.abs(xy[:, 1] - cy)) <= reach for cx, cy in centres]
+    count = numpy.sum(reach_of, axis=0)
+    flop_count = numpy.sum([r for r, c in zip(reach_of, clusters) if c[4]], axis=0)
+    kept = [True] * len(clusters)
+    for index in reversed(range(len(clusters))):
+        name, x, y, row, flop, why, width = clusters[index]
+        if why != "cover":
+            continue
+        mine = reach_of[index]
+        if (count[mine] >= 2).all() and (not flop or (flop_count[mine] >= 2).all()):
+            kept[index] = False
+            count -= mine
+            if flop:
+                flop_count -= mine
+    pruned = len(clusters) - sum(kept)
+    clusters = [cluster for cluster, keep in zip(clusters, kept) if keep]
 
     # Cells of each cluster, abutted west to east
     with open(args.output, "w") as out:
@@ -224,7 +283,7 @@ def main():
             for inst, master in members:
                 out.write(f"place\tspare_{name}\t{inst}\t{master}\t{position}\t{y}\t{orient}\n")
                 position += widths[master]
-    print(f"spare plan: {len(clusters)} clusters, {sum(1 for c in clusters if c[4])} with a flop")
+    print(f"spare plan: {len(clusters)} clusters, {sum(1 for c in clusters if c[4])} with a flop, {pruned} redundant ones left out")
 
 
 if __name__ == "__main__":

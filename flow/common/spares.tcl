@@ -1,5 +1,5 @@
 # Spare clusters, placed after the first global placement (reads ::spare_reach, ::spare_margin,
-# ::spare_cover, ::spare_hot, ::spare_no_flop, ::spare_no_flop_reach and $results)
+# ::spare_cover, ::spare_density_limit, ::spare_hot, ::spare_no_flop, ::spare_no_flop_reach and $results)
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -27,14 +27,14 @@ foreach inst [$block getInsts] {
             [expr {[$box xMax] + [lindex $grow 2]}] [expr {[$box yMax] + [lindex $grow 3]}]]]
     } elseif {[$master getType] eq "CORE"} {
         puts $channel [join [list cell [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
-            [string map {" " _} [$inst getName]]]]
+            [string map {" " _} [$inst getName]] [expr {[$box dx] * [$box dy]}]]]
     }
 }
 # Port buffers come later and stand by their pins, so the pins count as cells
 foreach bterm [$block getBTerms] {
     lassign [$bterm getFirstPinLocation] placed x y
     if {$placed && [[$bterm getNet] getSigType] ni {POWER GROUND}} {
-        puts $channel [join [list cell $x $y port_[string map {" " _} [$bterm getName]]]]
+        puts $channel [join [list cell $x $y port_[string map {" " _} [$bterm getName]] 0]]
     }
 }
 foreach blockage [$block getBlockages] {
@@ -55,7 +55,7 @@ foreach entry $::spare_hot {
     lappend hot --hot $entry
 }
 exec python3 scripts/spare_plan.py --dump $dump --output $plan --reach $::spare_reach --margin $::spare_margin \
-    --cover $::spare_cover     {*}$hot --no-flop $::spare_no_flop --no-flop-reach $::spare_no_flop_reach >@ stdout 2>@ stderr
+    --cover $::spare_cover --density-limit $::spare_density_limit     {*}$hot --no-flop $::spare_no_flop --no-flop-reach $::spare_no_flop_reach >@ stdout 2>@ stderr
 
 # Nets the spares join
 # Spare flops take the ungated clock and the synchronized reset, whatever

@@ -7,6 +7,8 @@
 set spare_reach 200.0
 set spare_margin 35.0
 set spare_cover rows
+# No density limit: the partition closes with its clusters anywhere
+set spare_density_limit 100.0
 
 # Extra clusters beside the logic most likely to change
 set spare_hot {
