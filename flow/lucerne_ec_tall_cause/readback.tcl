@@ -1,0 +1,40 @@
+# The spliced DEF read back as the ECO's database, and its checks
+
+set results $::env(RESULTS)
+source flow/common/libraries.tcl
+read_lef $::env(BAND_LEF)
+read_def $results/eco/spliced.def
+set block [ord::get_db_block]
+
+# Spares left untaken stay dont_touch
+set channel [open $results/eco/dont_touch.txt]
+foreach line [split [string trim [read $channel]] \n] {
+    if {$line eq ""} continue
+    regexp {^(\S+) (.*)$} $line - kind name
+    set object [expr {$kind eq "inst" ? [$block findInst $name] : [$block findNet $name]}]
+    if {$object eq "NULL"} {
+        error "readback: no $kind $name"
+    }
+    $object setDoNotTouch 1
+}
+close $channel
+
+write_db $results/eco.odb
+write_def $results/eco/eco.def
+
+# Checks
+drt::check_drc -output_file $results/reports/eco_drc.rpt
+set channel [open $results/reports/eco_drc.rpt]
+set markers [regexp -all -line {^violation type:} [read $channel]]
+close $channel
+set antennas [check_antennas -report_file $results/reports/eco_antenna.rpt]
+# The open check is the router's own command, given by the make include
+if {![info exists ::env(OPEN_CHECK)] || $::env(OPEN_CHECK) eq ""} {
+    error "readback: no open check given (OPEN_CHECK)"
+}
+set opens [eval $::env(OPEN_CHECK)]
+report_floating_nets -verbose
+puts "readback: $markers DRC markers, $antennas antenna violations, $opens wiring faults"
+if {$markers || $antennas || $opens} {
+    error "readback: $markers DRC markers in eco_drc.rpt, $antennas antenna violations in eco_antenna.rpt, $opens wiring faults"
+}
