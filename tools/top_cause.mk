@@ -16,3 +16,79 @@ $(CAUSE_BUILD)/src/done: $(CAUSE_BUILD)/src.sha
 
 .PHONY: cause-src
 cause-src: $(CAUSE_BUILD)/src/done
+
+# Synthesis of the patched sources with the base top's script and settings.
+# The design file names the sources under build/tall, and a BUILD given on
+# the command line takes that folder's place.
+CAUSE_RTL = $(patsubst build/tall/lucerne_ec_tall_cause/%,$(CAUSE_BUILD)/%,$(call json_files,designs/lucerne_ec_tall_cause.json))
+$(eval $(call content_stamp,$(CAUSE_BUILD)/synth.sha, \
+	$(CAUSE_BUILD)/src/done tools/synth.tcl constraints/lucerne_ec.sdc constraints/lucerne_ec_layout.sdc \
+	constraints/clk_period.tcl designs/lucerne_ec_tall_cause.json,BINS=$(BINS) $(GRADE_SYNTH)))
+$(CAUSE_BUILD)/synth/lucerne_ec.v: $(CAUSE_BUILD)/synth.sha
+	rm -rf $(@D) && mkdir -p $(@D)
+	env $(GRADE_SYNTH) gatesyn tools/synth.tcl lucerne_ec $(BINS) $(@D) constraints/lucerne_ec_layout.sdc $(CAUSE_RTL) \
+		> $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; false; }
+	@grep -h 'FLOW-040' $(@D)/synth.log
+
+.PHONY: cause-synth
+cause-synth: $(CAUSE_BUILD)/synth/lucerne_ec.v
+
+# Patch on the base's spare cells
+# laypnr dumps the routed base and the patched netlist, and the patch logic
+# is mapped by gatesyn onto the spare kinds alone, every other cell barred.
+# CAUSE_BASE names the folder of the base's final.odb, the database that the
+# edit starts from.
+CAUSE_BASE ?= $(TOP_BUILD)
+CAUSE_BAND_LEF ?= $(BAND_LEF)
+CAUSE_DUMP := flow/lucerne_ec_clear/dump.tcl
+CAUSE_LIBERTY := $(SYNTH_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+CAUSE_MAP_LIBERTY := $(firstword $(SYNTH_SLOW_LIBS))
+CAUSE_SPARE_CELLS := sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_xor2_1 \
+	sg13g2_mux2_1 sg13g2_buf_4 sg13g2_tiehi sg13g2_tielo
+CAUSE_BARRED = $(filter-out $(CAUSE_SPARE_CELLS),$(shell grep -oE '^ *cell *. *"?sg13g2_[a-z0-9_]+' $(CAUSE_MAP_LIBERTY) \
+	| grep -oE 'sg13g2_[a-z0-9_]+'))
+CAUSE_MAP = gatesyn --top {top} --lib $(CAUSE_MAP_LIBERTY) $(addprefix --dont-use ,$(CAUSE_BARRED)) --threads 4 \
+	-o {netlist} {source}
+
+$(eval $(call content_stamp,$(CAUSE_BUILD)/edits.sha, \
+	$(CAUSE_BASE)/final.odb $(CAUSE_BUILD)/synth/lucerne_ec.v $(CAUSE_BAND_LEF) $(CAUSE_DUMP) scripts/eco_spares.py \
+	scripts/eco_cone.py,$(CAUSE_SPARE_CELLS)))
+$(CAUSE_BUILD)/edits.tsv: $(CAUSE_BUILD)/edits.sha
+	@mkdir -p $(CAUSE_BUILD)/logs $(CAUSE_BUILD)/reports
+	env DB=$(CAUSE_BASE)/final.odb DUMP=$(CAUSE_BUILD)/base.tsv $(LAYPNR) -threads $(THREADS) -exit -no_init $(CAUSE_DUMP) \
+		> $(CAUSE_BUILD)/logs/dump_base.log 2>&1 || { tail -20 $(CAUSE_BUILD)/logs/dump_base.log; false; }
+	env NETLIST=$(CAUSE_BUILD)/synth/lucerne_ec.v BAND_LEF=$(CAUSE_BAND_LEF) DUMP=$(CAUSE_BUILD)/patched.tsv \
+		$(LAYPNR) -threads $(THREADS) -exit -no_init $(CAUSE_DUMP) > $(CAUSE_BUILD)/logs/dump_patched.log 2>&1 \
+		|| { tail -20 $(CAUSE_BUILD)/logs/dump_patched.log; false; }
+	python3 scripts/eco_spares.py --base $(CAUSE_BUILD)/base.tsv --patched $(CAUSE_BUILD)/patched.tsv \
+		--liberty $(CAUSE_LIBERTY) --map-command '$(CAUSE_MAP)' --work $(CAUSE_BUILD)/patch --prefix cause_eco \
+		--edits $@.new --record $(CAUSE_BUILD)/reports/patch.txt --check $(CAUSE_BUILD)/reports/patch_check.txt \
+		> $(CAUSE_BUILD)/logs/spares.log 2>&1 || { tail -20 $(CAUSE_BUILD)/logs/spares.log; false; }
+	mv $@.new $@
+	@grep -E '^(mapped gates|longest new net):' $(CAUSE_BUILD)/reports/patch.txt
+
+.PHONY: cause-edits
+cause-edits: $(CAUSE_BUILD)/edits.tsv
+
+# The final netlist against the patched RTL: the RTL against the patched
+# netlist, then that netlist register by register against the ECO'd one
+CAUSE_EQ := $(CAUSE_BUILD)/eqcheck
+.PHONY: cause-eqcheck cause-equivalence
+cause-eqcheck: $(CAUSE_BUILD)/final.v $(CAUSE_BUILD)/synth/lucerne_ec.v tools/eqcheck/strip_scan.tcl \
+		tools/eqcheck/lucerne_ec.yaml tools/eqcheck/lucerne_ec_layout.yaml
+	rm -rf $(CAUSE_EQ) && mkdir -p $(CAUSE_EQ)/in
+	gatesyn ref --top lucerne_ec $(addprefix --lib ,$(SYNTH_SLOW_LIBS)) --blackbox ec_band --remove-port scan_out \
+		-o $(CAUSE_EQ)/in/ref.v --findings $(CAUSE_EQ)/in/ref.found $(CAUSE_RTL) \
+		> $(CAUSE_EQ)/ref.log 2>&1 || { cat $(CAUSE_EQ)/ref.log; false; }
+	tclsh tools/eqcheck/strip_scan.tcl $(CAUSE_BUILD)/synth/lucerne_ec.v $(CAUSE_EQ)/in/synth.v scan_out
+	tclsh tools/eqcheck/strip_scan.tcl $(CAUSE_BUILD)/synth/lucerne_ec.v $(CAUSE_EQ)/in/layout_synth.v scan_out ec_band/scan_in
+	tclsh tools/eqcheck/strip_scan.tcl $(CAUSE_BUILD)/final.v $(CAUSE_EQ)/in/layout_net.v scan_out ec_band/scan_in
+	cp -r $(CAUSE_BUILD)/synth/stages $(CAUSE_EQ)/in/stages
+	for job in lucerne_ec lucerne_ec_layout; do \
+		sed 's|@KIT@|$(SYNTH_KIT)|g' tools/eqcheck/$$job.yaml > $(CAUSE_EQ)/$$job.yaml; \
+		(cd $$(realpath $(CAUSE_EQ)) && /usr/bin/time -f "eqcheck $$job: %e s" eqcheck --config $$job.yaml > $$job.log 2>&1); \
+		status=$$?; grep -E 'Verdict|: [0-9.]+ s$$' $(CAUSE_EQ)/$$job.log; test $$status = 0 || exit 1; \
+	done
+
+# Under a tool-neutral name for the sign-off steps
+cause-equivalence: cause-eqcheck
