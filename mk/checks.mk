@@ -63,6 +63,17 @@ check-spares: $(BAND_BUILD)/final.def $(TOP_BUILD)/final.def
 	$(call spare_check,$(BAND_BUILD)/final.def,$(BAND_BUILD),ec_band,--start $(BAND_BUILD)/place.def)
 	$(call spare_check,$(TOP_BUILD)/final.def,$(TOP_BUILD),lucerne_ec,--start $(TOP_BUILD)/place.def)
 
+# The ECO'd top's spares, against the base's placement: taken ones are
+# counted, and the free ones must still reach every cell
+.PHONY: check-cause-spares check-cause-netlist
+check-cause-spares: $(CAUSE_BUILD)/final.def
+	$(call spare_check,$(CAUSE_BUILD)/final.def,$(TOP_BUILD),lucerne_ec_tall_cause,--start $(TOP_BUILD)/place.def)
+
+# The cause tests of the patched bench on the ECO'd top's final netlist
+check-cause-netlist: $(CAUSE_BUILD)/final.v
+	$(MAKE) --no-print-directory check-clear-netlist CLEAR_BENCH_TESTS=cause CLEAR_BENCH_SRC=$(CAUSE_BUILD)/src \
+		CLEAR_BENCH_TOP_NETLIST=$(CAUSE_BUILD)/final.v NETSIM_BUILD=$(BUILD)/netsim_cause
+
 # The frozen base of the 3:1 derivative (release 1.4): a rebuilt base must
 # have the final DEFs whose hashes were recorded at the release
 BASE_HASHES := signoff/tall_base.sha256
@@ -106,7 +117,7 @@ CASE_STEPS := case-outline-long case-outline-turned case-outline-channel case-ou
 	case-handoff-stale case-outline-tall case-figures-tall
 CASE_LAYOUT_STEPS := case-scan-cut case-ir-em-current case-tap-currents case-port-timing-parasitics \
 	case-shift-power-period case-sram-clock-gated case-floorplan-tall case-clear-netlist-released \
-	$(if $(BAND_SPARES),case-spares-reach case-base-changed)
+	$(if $(BAND_SPARES),case-spares-reach case-base-changed case-cause-netlist-base)
 
 .PHONY: check-cases check-cases-layout $(CASE_STEPS) $(CASE_LAYOUT_STEPS)
 
@@ -162,6 +173,12 @@ case-spares-reach:
 		--cluster c05 --output-def $(CASES)/spares/place.def --output-plan $(CASES)/spares/reports/spares.tsv
 	$(call expect_failure,$@,python3 scripts/check_spares.py --def $(CASES)/spares/place.def \
 		--plan $(CASES)/spares/reports/spares.tsv $(SPARE_LEFS) --report $(CASES)/spares/check.rpt,um from the nearest free)
+
+# The cause tests on the base's final netlist, which has no cause
+case-cause-netlist-base:
+	$(call expect_failure,$@,$(MAKE) --no-print-directory check-clear-netlist CLEAR_BENCH_TESTS=cause \
+		CLEAR_BENCH_SRC=$(CAUSE_BUILD)/src CLEAR_BENCH_TOP_NETLIST=$(TOP_BUILD)/final.v \
+		NETSIM_BUILD=$(CASES)/cause_netlist,expected 0x3EC01001)
 
 # The base with one byte of its top's DEF changed
 case-base-changed:

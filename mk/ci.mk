@@ -6,7 +6,8 @@ CI_OUT = $(BUILD)/ci
 comma := ,
 CI_FUNCTION = lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants
 CI_STEPS = ci-function-band ci-function-top ci-function-clear ci-band-place ci-floorplan ci-equivalence ci-early-band ci-early-top \
-	ci-cases ci-sram-kit ci-tall-band-place ci-tall-floorplan ci-tall-equivalence ci-tall-early-band ci-tall-early-top
+	ci-cases ci-sram-kit ci-tall-band-place ci-tall-floorplan ci-tall-equivalence ci-tall-early-band ci-tall-early-top \
+	ci-function-cause
 
 .PHONY: ci $(CI_STEPS)
 ci:
@@ -28,6 +29,11 @@ ci-function-band:
 
 ci-function-top:
 	$(call ci_step,$@,signoff run signoff/lucerne_ec.toml --only $(CI_FUNCTION) --out $(CI_OUT)/signoff-lucerne_ec)
+
+# Release 1.4's patched copy (eco/clear/ then eco/cause/) with its own bench
+ci-function-cause:
+	$(call ci_step,$@,$(MAKE) --no-print-directory cause-src OUTLINE=tall && \
+		signoff run signoff/lucerne_ec_tall_cause.toml --only $(CI_FUNCTION) --out $(CI_OUT)/signoff-lucerne_ec_tall_cause)
 
 # Release 1.2's patched copy (eco/clear/) with its own bench
 ci-function-clear:

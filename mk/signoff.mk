@@ -8,13 +8,18 @@
 SIGNOFF_OUT = $(BUILD)/signoff-summary
 SIGNOFF_STEPS = so-build so-ec_band so-lucerne_ec so-scan so-fourstate so-bist-netlist so-flat-timing so-ir-em so-block-figures \
 	so-power-mbist so-shift-power so-handoff $(if $(filter wide,$(OUTLINE)),$(SIGNOFF_STEPS_CLEAR_$(GRADE)),$(SIGNOFF_STEPS_TALL))
-# The derivative: the clear tests on its netlists, its spares and its frozen base
-SIGNOFF_STEPS_TALL := so-clear-netlist so-spares so-base
+# The derivative: the clear tests on its netlists, its spares and its frozen
+# base, then release 1.4's metal-only ECO on it and every check again on the
+# ECO'd top
+SIGNOFF_STEPS_TALL := so-clear-netlist so-spares so-base $(SIGNOFF_STEPS_CAUSE)
+SIGNOFF_STEPS_CAUSE := so-cause-build so-lucerne_ec_tall_cause so-cause-spares so-cause-netlist so-cause-scan \
+	so-cause-fourstate so-cause-bist-netlist so-cause-flat-timing so-cause-ir-em so-cause-block-figures \
+	so-cause-power-mbist so-cause-shift-power so-cause-handoff
 # Release 1.2's clear ECO on release 1.0's top, then every check again on it
 SIGNOFF_STEPS_CLEAR_140 := so-clear-build so-lucerne_ec_clear so-clear-scan so-clear-fourstate so-clear-bist-netlist \
 	so-clear-flat-timing so-clear-ir-em so-clear-block-figures so-clear-power-mbist so-clear-shift-power so-clear-handoff
 
-.PHONY: signoff views $(SIGNOFF_STEPS) $(SIGNOFF_STEPS_CLEAR_140) $(SIGNOFF_STEPS_TALL)
+.PHONY: signoff views $(SIGNOFF_STEPS) $(SIGNOFF_STEPS_CLEAR_140) $(SIGNOFF_STEPS_TALL) $(SIGNOFF_STEPS_CAUSE)
 signoff:
 	@rm -rf $(SIGNOFF_OUT)
 	@mkdir -p $(SIGNOFF_OUT)
@@ -134,3 +139,61 @@ so-clear-handoff: so-lucerne_ec_clear
 .PHONY: views-clear
 views-clear: clear-finish clear-views
 	$(MAKE) --no-print-directory handoff-collect $(CLEAR_CHECK_VARS)
+
+# Release 1.4's cause ECO on the 3:1 base (tools/top_cause.mk,
+# tools/top_cause_route.mk): its build, sign-off, and the project's checks
+# with the ECO'd top in place of the base's. The chains are the base's.
+CAUSE_CHECK_VARS = SO_TOP=lucerne_ec_tall_cause HANDOFF_TOP_BUILD=$(CAUSE_BUILD) CHECKS=$(BUILD)/checks_cause \
+	HANDOFF=$(BUILD)/handoff_cause PORT_TIMING=$(BUILD)/port_timing_cause NETSIM_BUILD=$(BUILD)/netsim_cause \
+	SCAN_BUILD=$(BUILD)/scan_cause/shift SCAN_TOP_NETLIST=$(CAUSE_BUILD)/final.v \
+	SCAN_TOP_CHAINS=$(TOP_BUILD)/reports/scan_chains.tsv FOURSTATE_TOP_NETLIST=$(CAUSE_BUILD)/synth/lucerne_ec.v \
+	BIST_TOP_NETLIST=$(CAUSE_BUILD)/final.v NETSIM_RTL="$(CAUSE_RTL)" FOURSTATE_ARGS=+idcode=3EC01001
+
+so-cause-build: so-build
+	$(call ci_step,$@,$(MAKE) --no-print-directory cause-finish cause-views cause-equivalence)
+
+so-lucerne_ec_tall_cause: so-lucerne_ec so-cause-build
+	$(call ci_step,$@,signoff run signoff/lucerne_ec_tall_cause.toml --out $(SIGNOFF_DIR)/lucerne_ec_tall_cause)
+
+# The spares on the ECO'd top: those taken are counted, the rest still reach
+so-cause-spares: so-cause-build
+	$(call ci_step,$@,$(MAKE) --no-print-directory check-cause-spares)
+
+# The patched bench's cause tests on the ECO'd top's final netlist
+so-cause-netlist: so-cause-build
+	$(call ci_step,$@,$(MAKE) --no-print-directory check-cause-netlist)
+
+so-cause-scan: so-cause-build
+	$(call ci_step,$@,$(MAKE) --no-print-directory scan-check $(CAUSE_CHECK_VARS))
+
+so-cause-fourstate: so-cause-build
+	$(call ci_step,$@,$(MAKE) --no-print-directory check-fourstate check-fourstate-netlist $(CAUSE_CHECK_VARS) \
+		FOURSTATE_TOP_NETLIST=$(CAUSE_BUILD)/final.v FOURSTATE_BAND_NETLIST=$(BUILD)/ec_band/final.v)
+
+so-cause-bist-netlist: so-cause-build
+	$(call ci_step,$@,$(MAKE) --no-print-directory check-bist-netlist $(CAUSE_CHECK_VARS))
+
+so-cause-flat-timing: so-lucerne_ec_tall_cause
+	$(call ci_step,$@,$(MAKE) --no-print-directory check-flat-timing $(CAUSE_CHECK_VARS))
+
+so-cause-ir-em: so-lucerne_ec_tall_cause
+	$(call ci_step,$@,$(MAKE) --no-print-directory check-ir-em $(CAUSE_CHECK_VARS))
+
+so-cause-block-figures: so-lucerne_ec_tall_cause
+	$(call ci_step,$@,$(MAKE) --no-print-directory check-block-figures $(CAUSE_CHECK_VARS))
+
+so-cause-power-mbist: so-lucerne_ec_tall_cause so-power-mbist
+	$(call ci_step,$@,signoff run signoff/lucerne_ec_tall_cause.toml --only power -D power_mode=mbist \
+		-D "power_workload=test=bist +period_ns=$(CLK_PERIOD)" -D band_signoff=$(POWER_OUT)/$(SO_BAND)_mbist \
+		--out $(POWER_OUT)/lucerne_ec_tall_cause_mbist)
+
+so-cause-shift-power: so-lucerne_ec_tall_cause
+	$(call ci_step,$@,$(MAKE) --no-print-directory check-shift-power $(CAUSE_CHECK_VARS))
+
+so-cause-handoff: so-lucerne_ec_tall_cause
+	$(call ci_step,$@,$(MAKE) --no-print-directory views-cause)
+
+# Hand-off of release 1.4's ECO'd top with the base's partition
+.PHONY: views-cause
+views-cause: cause-finish cause-views
+	$(MAKE) --no-print-directory handoff-collect $(CAUSE_CHECK_VARS)
