@@ -448,7 +448,7 @@ def track_in(layer, box, tracks):
     return True
 
 
-def choose_port(entry, kit, kept, drivers, targets, tracks):
+def choose_port(entry, kit, kept, drivers, targets, tracks, anchor=None):
     """The held shape that a net's new branch joins: its layer and box.
 
     The port is a held segment or via pad on Metal2 to Metal4, and the router
@@ -457,7 +457,9 @@ def choose_port(entry, kit, kept, drivers, targets, tracks):
     layer is preferred, so that the branch joins metal that its driver's
     diffusion already protects and adds no antenna to the gates beyond, then
     segments, whose track crossings give the branch more ways in than a via
-    pad, and then the one nearest the new pins.
+    pad, and then the one nearest the new pins. A net that lost its only load
+    and has wire above Metal4 is joined nearest the lost pin (anchor), where
+    that wire ends, so that no dead end with it is left.
     """
     if not targets:
         return None
@@ -469,8 +471,9 @@ def choose_port(entry, kit, kept, drivers, targets, tracks):
         groups = wiring.components(alive, driving)
         protected[level] = {i for group in groups if any(("pin", name) in group for name in driving)
                             for i in group if not isinstance(i, tuple)}
-    x = sum((shape[1] + shape[3]) / 2 for shape in targets) / len(targets)
-    y = sum((shape[2] + shape[4]) / 2 for shape in targets) / len(targets)
+    near = anchor or targets
+    x = sum((shape[1] + shape[3]) / 2 for shape in near) / len(near)
+    y = sum((shape[2] + shape[4]) / 2 for shape in near) / len(near)
     best = None
     for i, shapes in enumerate(wiring.shapes):
         # Patches have no point that a branch could join
@@ -481,7 +484,8 @@ def choose_port(entry, kit, kept, drivers, targets, tracks):
             if not 2 <= level <= 4 or not track_in(layer, (x1, y1, x2, y2), tracks):
                 continue
             gap = max(x1 - x, 0, x - x2) + max(y1 - y, 0, y - y2)
-            cost = gap + (0 if i in protected[level] else 200000) + (5000 if segment(entry.elements[i]) is None else 0)
+            shield = 0 if anchor or i in protected[level] else 200000
+            cost = gap + shield + (5000 if segment(entry.elements[i]) is None else 0)
             if best is None or cost < best[0]:
                 best = (cost, layer, x1, y1, x2, y2)
     return best[1:] if best else None
@@ -576,7 +580,8 @@ def command_trim(arguments):
             if kind == "anchor":
                 targets = [shape for pin in list(net_state["added"]) + rejoin
                            for shape in net_state["added"].get(pin, net_state["kept"].get(pin, []))]
-                port = choose_port(trimmed[name], kit, net_state["kept"], drivers[name], targets, tracks)
+                anchor = [shape for shapes in net_state["removed"].values() for shape in shapes] if late_peel else None
+                port = choose_port(trimmed[name], kit, net_state["kept"], drivers[name], targets, tracks, anchor)
                 if port is None and any(element_shapes(element, kit, entry.rule)[1] >= UPPER_LEVEL
                                         for element in entry.elements):
                     faults.append(f"{name}: no held shape on Metal2 to Metal4 for its new branch to join, "
@@ -833,6 +838,7 @@ def command_splice(arguments):
     spliced = {}
     faults = []
     report = []
+    stubs = []
     branches = 0
     for kind, name in routes:
         base = patched.nets[name]
@@ -853,15 +859,18 @@ def command_splice(arguments):
                 terminals = {**pins[name]["kept"], **pins[name]["added"]}
                 wiring = Wiring(base.replaced(elements + cut), kit, terminals)
                 seeds = set(range(len(elements), len(elements) + len(cut)))
-                peeled = peel(wiring, seeds, sorted(terminals), set(range(len(held))))
+                # Wire above Metal4 stays, so the dead end is peeled back to
+                # its first element there and the rest is left on the driver
+                # as an open stub
+                lower = {i for i in range(len(held)) if wiring.levels[i] < UPPER_LEVEL}
+                peeled = peel(wiring, seeds, sorted(terminals), lower)
                 peeled -= small_metal(wiring, kit, set(range(len(elements))) - peeled, peeled)
-                upper = [elements[i] for i in sorted(peeled) if wiring.levels[i] >= UPPER_LEVEL]
-                if upper:
-                    faults.append(f"{name}: the dead end left by {', '.join(sorted(pins[name]['removed']))} holds "
-                                  f"{len(upper)} elements above Metal4, first '{upper[0]}'")
-                    continue
+                stub = [i for i in range(len(held)) if i not in peeled and i not in lower]
                 elements = [element for i, element in enumerate(elements) if i not in peeled]
-                report.append(f"{name}: {len(peeled)} held elements of the dead end peeled after the branch")
+                report.append(f"{name}: {len(peeled)} held elements of the dead end peeled after the branch"
+                              + (f", the rest kept as a stub from its wire above Metal4" if stub else ""))
+                if stub:
+                    stubs.append(name)
         else:
             added = list(new)
             elements = added
@@ -882,6 +891,8 @@ def command_splice(arguments):
             faults.append(f"{name}: its wiring still touches a pin that it lost")
     report.append(f"nets routed: {len(spliced)}, of them {branches} as branches to held wiring")
     patched.write(arguments.output, spliced)
+    with open(arguments.stubs, "w") as out:
+        out.writelines(f"{name}\n" for name in stubs)
     write_report(arguments.report, report, faults)
     return 1 if faults else 0
 
@@ -994,6 +1005,49 @@ def command_compare(arguments):
     return 1 if faults else 0
 
 
+def command_covered(arguments):
+    """Spare pins that other nets' wiring touches on their layer or overlaps on the layer above."""
+    rows = read_table(arguments.survey)
+    kit = Kit(rows)
+    pins = defaultdict(list)
+    for row in rows:
+        if row[0] == "spare":
+            inst, pin, net, layer = row[1:5]
+            pins[(inst, pin, net)].append((layer, *map(int, row[5:9])))
+    if not pins:
+        raise SystemExit(f"covered: {arguments.survey} lists no spare pin")
+    bucket = 20000
+    index = defaultdict(list)
+    for key, shapes in pins.items():
+        for shape in shapes:
+            for bx in range(shape[1] // bucket, shape[3] // bucket + 1):
+                for by in range(shape[2] // bucket, shape[4] // bucket + 1):
+                    index[(bx, by)].append(key)
+    design = Def(arguments.base)
+    found = defaultdict(set)
+    for name, entry in design.nets.items():
+        for element in entry.elements:
+            shapes, level = element_shapes(element, kit, entry.rule)
+            if min(kit.level.get(shape[0], 99) for shape in shapes) > 3:
+                continue
+            near = set()
+            for shape in shapes:
+                for bx in range(shape[1] // bucket, shape[3] // bucket + 1):
+                    for by in range(shape[2] // bucket, shape[4] // bucket + 1):
+                        near.update(index.get((bx, by), ()))
+            for key in near:
+                # A cluster's own tie nets are trimmed when one of its spares
+                # is taken, so they cover nothing
+                own_tie = name.startswith(key[0][:key[0].index("_", len("spare_c"))] + "_low_")
+                if key[2] != name and not own_tie and over_pins(shapes, pins[key], kit):
+                    found[key].add(name)
+    with open(arguments.output, "w") as out:
+        out.write("spare\tpin\tnets whose wiring lies on it or over it\n")
+        for (inst, pin, net), nets in sorted(found.items()):
+            out.write(f"{inst}\t{pin}\t{' '.join(sorted(nets))}\n")
+    print(f"covered: {len(found)} of {len(pins)} spare pins lie under other nets' wiring")
+
+
 def write_report(path, lines, faults):
     text = "\n".join(lines + [f"FAULT {fault}" for fault in faults]
                      + [f"result: {'FAIL' if faults else 'pass'} ({len(faults)} faults)"]) + "\n"
@@ -1019,7 +1073,12 @@ def main():
     splice.add_argument("--routes", required=True)
     splice.add_argument("--nets", required=True)
     splice.add_argument("--output", required=True)
+    splice.add_argument("--stubs", required=True, help="nets left with an open stub of wire above Metal4")
     splice.add_argument("--report", required=True)
+    covered = commands.add_parser("covered", help="list the spare pins that other nets' wiring covers")
+    covered.add_argument("--base", required=True, help="the base's final DEF")
+    covered.add_argument("--survey", required=True, help="spare pins, layers and vias of the base")
+    covered.add_argument("--output", required=True)
     compare = commands.add_parser("compare", help="hold the ECO's DEF to the base's")
     compare.add_argument("--base", required=True)
     compare.add_argument("--eco", required=True)
@@ -1027,7 +1086,8 @@ def main():
     compare.add_argument("--routes", help="routes.tsv of the trim step, to tell how each net was routed")
     compare.add_argument("--report", required=True)
     arguments = parser.parse_args()
-    handlers = {"trim": command_trim, "splice": command_splice, "compare": command_compare}
+    handlers = {"trim": command_trim, "splice": command_splice, "compare": command_compare,
+                "covered": command_covered}
     sys.exit(handlers[arguments.command](arguments))
 
 

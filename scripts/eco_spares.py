@@ -860,8 +860,12 @@ def map_module(module, command, folder, name):
 
 
 # Spares
-def free_spares(base):
-    """Free spares by kind: output open, every input on a tie net of its own cluster."""
+def free_spares(base, covered=()):
+    """Free spares by kind: output open, every input on a tie net of its own cluster.
+
+    A spare with a pin under another net's wiring is left out, since taking
+    it would mean routing that net again.
+    """
     clusters = collections.defaultdict(list)
     for name in base.insts:
         match = SPARE_NAME.match(plain(name))
@@ -881,9 +885,14 @@ def free_spares(base):
             inputs = [net for net, d in inst["pins"].values() if d == "INPUT"]
             if any(net != "-" for net in outputs) or any(net not in ties for net in inputs):
                 continue
+            if plain(name) in covered:
+                continue
             spares[SPARE_KINDS[inst["master"]]].append({"name": name, "master": inst["master"], "cluster": cluster,
                                                         "x": inst["x"], "y": inst["y"]})
     return spares, len(clusters)
+
+
+LEAVING_WEIGHT = 10
 
 
 def manhattan(first, second):
@@ -911,11 +920,18 @@ class Assignment:
         self.members = {}
 
     def branch(self, copies, point, leaving):
-        """Distance from a new pin to the nearest cell of a base net, and that net."""
+        """Distance from a new pin to the nearest cell of a base net, and that net.
+
+        A pin that leaves the net still has the net's wire up to it, and only
+        a branch that starts there leaves no dead end behind (whose wire above
+        Metal4 could not go), so such a net is measured to its leaving pins.
+        """
         best = None
         for net in copies:
             if (net, tuple(leaving)) not in self.members:
-                self.members[(net, tuple(leaving))] = self.base.members(net, leaving)
+                ends = [(self.base.insts[inst]["x"], self.base.insts[inst]["y"]) for inst, pin in leaving
+                        if inst in self.base.insts and self.base.insts[inst]["pins"].get(pin, ("-",))[0] == net]
+                self.members[(net, tuple(leaving))] = ends or self.base.members(net, leaving)
             for member in self.members[(net, tuple(leaving))]:
                 distance = manhattan(member, point)
                 if best is None or distance < best[0]:
@@ -929,9 +945,12 @@ class Assignment:
             if only is not None and not info["gates"] & only:
                 continue
             if info["base"] is not None:
+                # A net that loses a pin is branched at that pin, and its
+                # branch counts many times over
+                weight = LEAVING_WEIGHT if info["leaving"] else 1
                 for gate in info["loads"]:
                     if gate in self.place:
-                        yield self.branch(info["base"], self.place[gate], info["leaving"])[0]
+                        yield weight * self.branch(info["base"], self.place[gate], info["leaving"])[0]
                 continue
             points = [self.place[g] for g in info["gates"] if g in self.place]
             points += [self.endpoints_at[e] for e in info["endpoints"]]
@@ -1110,6 +1129,7 @@ def main():
     parser.add_argument("--edits", required=True)
     parser.add_argument("--record")
     parser.add_argument("--check", required=True, help="record of the patched base against the patched netlist")
+    parser.add_argument("--covered", help="spare pins under other nets' wiring (scripts/def_splice.py covered)")
     parser.add_argument("--prefix", default="eco_spare", help="start of the new nets' names")
     parser.add_argument("--timeout-ms", type=int, default=60000, help="z3 limit for each question")
     parser.add_argument("--dbu", type=int, default=1000, help="database units per micron")
@@ -1321,7 +1341,16 @@ def main():
             fail(f"new net {net} exists in the base")
 
     # Spares, near the drivers and loads of each gate
-    spares, clusters = free_spares(base)
+    covered = set()
+    if arguments.covered:
+        for number, line in enumerate(open(arguments.covered), 1):
+            fields = line.rstrip("\n").split("\t")
+            if number == 1:
+                continue
+            if len(fields) != 3:
+                fail(f"{arguments.covered}:{number}: unparsed line")
+            covered.add(plain(fields[0]))
+    spares, clusters = free_spares(base, covered)
     if not spares:
         fail("the base holds no free spare cell")
     assignment = Assignment(base, gate_list, nets, points, spares)

@@ -32,9 +32,30 @@ set antennas [check_antennas -report_file $results/reports/eco_antenna.rpt]
 if {![info exists ::env(OPEN_CHECK)] || $::env(OPEN_CHECK) eq ""} {
     error "readback: no open check given (OPEN_CHECK)"
 }
-set opens [eval $::env(OPEN_CHECK)]
+# A net that lost its only load keeps its wire above Metal4, which the
+# change may not touch, as an open stub on its driver; its dead ends are
+# counted apart
+set channel [open $results/eco/stubs.txt]
+set stub_nets [split [string trim [read $channel]] \n]
+close $channel
+set faults [tee -variable wiring $::env(OPEN_CHECK)]
+set opens 0
+set stub_ends 0
+foreach line [split $wiring \n] {
+    if {[regexp {^(DeadEnd|Open|Ring|Loop)\S*\s+(\S+)} $line - kind net]} {
+        if {$kind eq "DeadEnd" && $net in $stub_nets} {
+            incr stub_ends
+        } else {
+            incr opens
+        }
+    }
+}
+if {$opens + $stub_ends != $faults} {
+    error "readback: the wiring check gave $faults faults but [expr {$opens + $stub_ends}] were read"
+}
 report_floating_nets -verbose
-puts "readback: $markers DRC markers, $antennas antenna violations, $opens wiring faults"
+puts "readback: $markers DRC markers, $antennas antenna violations, $opens wiring faults,\
+      $stub_ends dead ends of [llength $stub_nets] stubs ([join $stub_nets { }])"
 if {$markers || $antennas || $opens} {
     error "readback: $markers DRC markers in eco_drc.rpt, $antennas antenna violations in eco_antenna.rpt, $opens wiring faults"
 }
