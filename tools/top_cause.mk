@@ -51,8 +51,8 @@ CAUSE_MAP = gatesyn --top {top} --lib $(CAUSE_MAP_LIBERTY) $(addprefix --dont-us
 	-o {netlist} {source}
 
 $(eval $(call content_stamp,$(CAUSE_BUILD)/edits.sha, \
-	$(CAUSE_BASE)/final.odb $(CAUSE_BUILD)/synth/lucerne_ec.v $(CAUSE_BAND_LEF) $(CAUSE_DUMP) scripts/eco_spares.py \
-	scripts/eco_cone.py,$(CAUSE_SPARE_CELLS)))
+	$(CAUSE_BASE)/final.odb $(CAUSE_BASE)/final.def $(CAUSE_BUILD)/synth/lucerne_ec.v $(CAUSE_BAND_LEF) $(CAUSE_DUMP) \
+	scripts/eco_spares.py scripts/eco_cone.py scripts/def_splice.py flow/lucerne_ec_tall_cause/survey.tcl,$(CAUSE_SPARE_CELLS)))
 $(CAUSE_BUILD)/edits.tsv: $(CAUSE_BUILD)/edits.sha
 	@mkdir -p $(CAUSE_BUILD)/logs $(CAUSE_BUILD)/reports
 	env DB=$(CAUSE_BASE)/final.odb DUMP=$(CAUSE_BUILD)/base.tsv $(LAYPNR) -threads $(THREADS) -exit -no_init $(CAUSE_DUMP) \
@@ -60,7 +60,12 @@ $(CAUSE_BUILD)/edits.tsv: $(CAUSE_BUILD)/edits.sha
 	env NETLIST=$(CAUSE_BUILD)/synth/lucerne_ec.v BAND_LEF=$(CAUSE_BAND_LEF) DUMP=$(CAUSE_BUILD)/patched.tsv \
 		$(LAYPNR) -threads $(THREADS) -exit -no_init $(CAUSE_DUMP) > $(CAUSE_BUILD)/logs/dump_patched.log 2>&1 \
 		|| { tail -20 $(CAUSE_BUILD)/logs/dump_patched.log; false; }
-	python3 scripts/eco_spares.py --base $(CAUSE_BUILD)/base.tsv --patched $(CAUSE_BUILD)/patched.tsv \
+	env BASE_DB=$(CAUSE_BASE)/final.odb SURVEY=$(CAUSE_BUILD)/survey.tsv $(LAYPNR) -exit -no_init \
+		flow/lucerne_ec_tall_cause/survey.tcl > $(CAUSE_BUILD)/logs/survey.log 2>&1 \
+		|| { tail -20 $(CAUSE_BUILD)/logs/survey.log; false; }
+	python3 scripts/def_splice.py covered --base $(CAUSE_BASE)/final.def --survey $(CAUSE_BUILD)/survey.tsv \
+		--output $(CAUSE_BUILD)/reports/covered_spare_pins.tsv
+	python3 scripts/eco_spares.py --covered $(CAUSE_BUILD)/reports/covered_spare_pins.tsv --base $(CAUSE_BUILD)/base.tsv --patched $(CAUSE_BUILD)/patched.tsv \
 		--liberty $(CAUSE_LIBERTY) --map-command '$(CAUSE_MAP)' --work $(CAUSE_BUILD)/patch --prefix cause_eco \
 		--edits $@.new --record $(CAUSE_BUILD)/reports/patch.txt --check $(CAUSE_BUILD)/reports/patch_check.txt \
 		> $(CAUSE_BUILD)/logs/spares.log 2>&1 || { tail -20 $(CAUSE_BUILD)/logs/spares.log; false; }

@@ -63,7 +63,7 @@ $(CAUSE_ECO)/spliced.def: $(CAUSE_ECO)/routed.def $(CAUSE_ECO)/patched.def $(CAU
 	$(call cause_script,splice,python3 scripts/def_splice.py splice --edited $(CAUSE_ECO)/edit.def \
 		--patched $(CAUSE_ECO)/patched.def \
 		--routed $(CAUSE_ECO)/routed.def --routes $(CAUSE_ECO)/routes.tsv --nets $(CAUSE_ECO)/nets.tsv \
-		--output $@ --report $(CAUSE_BUILD)/reports/eco_splice.txt)
+		--output $@ --stubs $(CAUSE_ECO)/stubs.txt --report $(CAUSE_BUILD)/reports/eco_splice.txt)
 
 $(CAUSE_BUILD)/eco.odb: $(CAUSE_ECO)/spliced.def $(CAUSE_ECO)/dont_touch.txt $(CAUSE_FLOW)/readback.tcl \
 		flow/common/libraries.tcl $(BAND_LEF) $(CAUSE_BASE)/final.def scripts/def_via_shapes.py
