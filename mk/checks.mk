@@ -50,12 +50,13 @@ endif
 # Counts and reach of each kind, the spares' wiring, and on the final
 # layouts that no spare was moved, resized or removed after placement.
 SPARE_REPORTS = $(BUILD)/spares
-SPARE_LEFS := --lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef --lef $(BAND_BUILD)/views/ec_band.lef
+SPARE_LEFS := --lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+SPARE_TOP_LEFS := $(SPARE_LEFS) --lef $(BAND_BUILD)/views/ec_band.lef
 #   $(call spare_check,DEF,LEVEL_BUILD,REPORT_NAME,[MORE])
 define spare_check
 	@mkdir -p $(SPARE_REPORTS)
-	python3 scripts/check_spares.py --def $(1) --plan $(2)/reports/spares.tsv $(SPARE_LEFS) \
-		--report $(SPARE_REPORTS)/$(3).rpt $(4)
+	python3 scripts/check_spares.py --def $(1) --plan $(2)/reports/spares.tsv \
+		$(if $(filter $(BAND_BUILD),$(2)),$(SPARE_LEFS),$(SPARE_TOP_LEFS)) --report $(SPARE_REPORTS)/$(3).rpt $(4)
 endef
 
 .PHONY: check-spares

@@ -13,6 +13,8 @@ from pathlib import Path
 # so the final figure may drift by up to 2 points (4% of the block's content)
 # before the outline has to be recomputed.
 UTILIZATION_PCT = 52.0
+# Spare clusters, counted apart from the function
+SPARE = re.compile(r"^spare_c\d+_")
 TOLERANCE_PCT = 2.0
 CHANNEL_UM = 40.0
 ASPECTS = {"wide": (4.5, 5.5), "tall": (2.9, 3.1)}
@@ -98,15 +100,18 @@ def die_area_goal(path):
 
 
 def area(components, macros):
-    """Standard-cell and macro area, with fill, decap and tap cells left out."""
-    cells = blocks = 0.0
-    for _, master, _, _, _ in components:
+    """Standard-cell and macro area, with fill, decap and tap cells left out, and spare cells apart."""
+    cells = blocks = spares = 0.0
+    for name, master, _, _, _ in components:
         width, height, kind = macros[master]
         if kind[0] == "BLOCK":
             blocks += width * height
         elif kind[0] == "CORE" and not set(kind[1:]) & {"SPACER", "WELLTAP", "ENDCAP"}:
-            cells += width * height
-    return cells, blocks
+            if SPARE.match(name):
+                spares += width * height
+            else:
+                cells += width * height
+    return cells, blocks, spares
 
 
 def clock_figures(path):
@@ -158,8 +163,8 @@ def main():
 
     # Utilization, all levels flat
     band_width, band_height, _ = macros[args.master]
-    top_cells, top_blocks = area([entry for entry in top if entry[1] != args.master], macros)
-    band_cells, band_srams = area(band, macros)
+    top_cells, top_blocks, top_spares = area([entry for entry in top if entry[1] != args.master], macros)
+    band_cells, band_srams, band_spares = area(band, macros)
     core = (top_core[2] - top_core[0]) * (top_core[3] - top_core[1])
     own = (band_core[2] - band_core[0]) * (band_core[3] - band_core[1])
     content = top_cells + top_blocks + len(copies) * (band_cells + band_srams)
@@ -171,7 +176,9 @@ def main():
               f"  partition SRAMs    {band_srams / 1e6:8.4f} mm2 x {len(copies)}",
               f"  core               {core / 1e6:8.4f} mm2 ({top_core[2] - top_core[0]:.2f} x {top_core[3] - top_core[1]:.2f} um)",
               f"  block              {utilization:8.2f} %  (target {UTILIZATION_PCT:g} +- {TOLERANCE_PCT:g})",
-              f"  partition alone    {100 * (band_cells + band_srams) / own:8.2f} %  of its own core", ""]
+              f"  partition alone    {100 * (band_cells + band_srams) / own:8.2f} %  of its own core",
+              f"  spares, apart      {top_spares / 1e6:8.4f} mm2 top, {band_spares / 1e6:.4f} mm2 x {len(copies)} partition, "
+              f"{100 * (content + top_spares + len(copies) * band_spares) / core:.2f} % with them", ""]
     if abs(utilization - UTILIZATION_PCT) > TOLERANCE_PCT:
         failed.append(f"utilization {utilization:.2f}% is not within {TOLERANCE_PCT:g} points of {UTILIZATION_PCT:g}%")
 
