@@ -69,6 +69,8 @@ eqcheck-lucerne_ec: $(EQCHECK_TOP_NETLIST) $(SYNTH_TOP) tools/eqcheck/strip_scan
 	$(call eqcheck_job,lucerne_ec,lucerne_ec_layout)
 
 # eqcheck_inputs LEVEL NETLIST SOURCES [REFERENCE OPTIONS] [PINS TO OPEN]
+# A layout netlist of the 3:1 base holds spare flops, which no register of
+# the RTL pairs with (D tied low, Q on the chain alone): they are taken out.
 define eqcheck_inputs
 	rm -rf $(BUILD)/$(1)/eqcheck && mkdir -p $(BUILD)/$(1)/eqcheck/in
 	gatesyn ref --top $(1) $(addprefix --lib ,$(SYNTH_SLOW_LIBS)) $(4) --remove-port scan_out \
@@ -76,7 +78,8 @@ define eqcheck_inputs
 		> $(BUILD)/$(1)/eqcheck/ref.log 2>&1 || { cat $(BUILD)/$(1)/eqcheck/ref.log; false; }
 	tclsh tools/eqcheck/strip_scan.tcl $(BUILD)/$(1)/synth/$(1).v $(BUILD)/$(1)/eqcheck/in/synth.v scan_out
 	tclsh tools/eqcheck/strip_scan.tcl $(BUILD)/$(1)/synth/$(1).v $(BUILD)/$(1)/eqcheck/in/layout_synth.v scan_out $(5)
-	tclsh tools/eqcheck/strip_scan.tcl $(2) $(BUILD)/$(1)/eqcheck/in/layout_net.v scan_out $(5)
+	drop=$$(grep -q 'spare_c[0-9]*_flop_' $(2) && echo 'drop:spare_c*_flop_*'); \
+		tclsh tools/eqcheck/strip_scan.tcl $(2) $(BUILD)/$(1)/eqcheck/in/layout_net.v scan_out $(5) $$drop
 	cp -r $(BUILD)/$(1)/synth/stages $(BUILD)/$(1)/eqcheck/in/stages
 endef
 

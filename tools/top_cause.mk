@@ -76,7 +76,8 @@ $(CAUSE_BUILD)/edits.tsv: $(CAUSE_BUILD)/edits.sha
 cause-edits: $(CAUSE_BUILD)/edits.tsv
 
 # The final netlist against the patched RTL: the RTL against the patched
-# netlist, then that netlist register by register against the ECO'd one
+# netlist, then that netlist register by register against the ECO'd one,
+# without the base's spare flops, which pair with no register
 CAUSE_EQ := $(CAUSE_BUILD)/eqcheck
 .PHONY: cause-eqcheck cause-equivalence
 cause-eqcheck: $(CAUSE_BUILD)/final.v $(CAUSE_BUILD)/synth/lucerne_ec.v tools/eqcheck/strip_scan.tcl \
@@ -87,7 +88,8 @@ cause-eqcheck: $(CAUSE_BUILD)/final.v $(CAUSE_BUILD)/synth/lucerne_ec.v tools/eq
 		> $(CAUSE_EQ)/ref.log 2>&1 || { cat $(CAUSE_EQ)/ref.log; false; }
 	tclsh tools/eqcheck/strip_scan.tcl $(CAUSE_BUILD)/synth/lucerne_ec.v $(CAUSE_EQ)/in/synth.v scan_out
 	tclsh tools/eqcheck/strip_scan.tcl $(CAUSE_BUILD)/synth/lucerne_ec.v $(CAUSE_EQ)/in/layout_synth.v scan_out ec_band/scan_in
-	tclsh tools/eqcheck/strip_scan.tcl $(CAUSE_BUILD)/final.v $(CAUSE_EQ)/in/layout_net.v scan_out ec_band/scan_in
+	tclsh tools/eqcheck/strip_scan.tcl $(CAUSE_BUILD)/final.v $(CAUSE_EQ)/in/layout_net.v scan_out ec_band/scan_in \
+		'drop:spare_c*_flop_*'
 	cp -r $(CAUSE_BUILD)/synth/stages $(CAUSE_EQ)/in/stages
 	for job in lucerne_ec lucerne_ec_layout; do \
 		sed 's|@KIT@|$(SYNTH_KIT)|g' tools/eqcheck/$$job.yaml > $(CAUSE_EQ)/$$job.yaml; \

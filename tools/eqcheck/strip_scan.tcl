@@ -1,14 +1,19 @@
 #!/usr/bin/env tclsh
 # Copy of a flat netlist without the connections that only stitched scan
-# chains make: tclsh strip_scan.tcl IN.v OUT.v PORT.. [CELL/PIN..]
-# Each output PORT becomes a plain wire, and each PIN of every CELL instance
-# is left open.
+# chains make: tclsh strip_scan.tcl IN.v OUT.v PORT.. [CELL/PIN..] [drop:GLOB..]
+# Each output PORT becomes a plain wire, each PIN of every CELL instance is
+# left open, and each instance whose name matches a GLOB is taken out (the
+# spare flops, whose D is tied low and whose Q feeds only the chain), with its
+# Q held at 0, which is all that a reset spare flop gives outside shift.
 
 lassign $argv source target
 set ports {}
 set pins {}
+set drops {}
 foreach word [lrange $argv 2 end] {
-    if {[string match */* $word]} {
+    if {[string match drop:* $word]} {
+        lappend drops [string range $word 5 end]
+    } elseif {[string match */* $word]} {
         lappend pins [split $word /]
     } else {
         lappend ports $word
@@ -64,6 +69,32 @@ foreach pair $pins {
     set text $result$rest
     if {!$opened} {
         puts stderr "strip_scan: $source has no instance of $cell with a connected $pin"
+        exit 1
+    }
+}
+
+# Instances taken out
+foreach glob $drops {
+    set dropped 0
+    set result ""
+    set rest $text
+    while {[regexp -indices {\m([A-Za-z_]\w*)\s+(\S+)\s*\(([^;]*)\)\s*;} $rest whole master name]} {
+        lassign $whole start end
+        set instance [string range $rest {*}$name]
+        append result [string range $rest 0 [expr {$start - 1}]]
+        if {[string match $glob $instance]} {
+            incr dropped
+            if {[regexp {\.Q\s*\(\s*([^()\s]+)\s*\)} [string range $rest $start $end] - q]} {
+                append result "assign $q = 1'b0;"
+            }
+        } else {
+            append result [string range $rest $start $end]
+        }
+        set rest [string range $rest [expr {$end + 1}] end]
+    }
+    set text $result$rest
+    if {!$dropped} {
+        puts stderr "strip_scan: $source has no instance named $glob"
         exit 1
     }
 }
