@@ -656,3 +656,120 @@ similar skew, since the tree's depth follows the span and the sinks' count,
 not the aspect. It came out at 2.97 ns with 0.30 ns of skew (2.91 and
 0.49 ns on the 5:1 top), and the taller partition's tree at 1.14 ns with
 0.17 ns of skew (0.99 and 0.11 ns), runs/README.rst record 44.
+
+Spare cells and metal-only changes (release 1.4)
+------------------------------------------------
+
+Every change so far placed new cells, so no layout of this block could take
+a fix on the metal masks alone. From release 1.4 the 3:1 derivative's base
+carries spare cells at both levels, under the same level names
+(``ec_band_tall``, ``lucerne_ec_tall``), and the first change into that base,
+the cause of an error reply, is made on Metal1 to Metal4 only. The 5:1
+layouts of releases 1.0 to 1.2 and the grade are left exactly as released,
+and release 1.3's layout stays buildable from its own commit.
+
+Cluster. A spare cluster is one row of abutted cells: two inverters
+(inv_1), two NAND2, a NOR2, an AOI21, an OAI21, an XOR2, a 2:1 mux, a
+middle-drive buffer (buf_4), a tie-high and a tie-low cell, and one scan
+flop with asynchronous reset (sdfrbp_1, the design's own). These are the
+kinds that a small change to control logic needs: any function maps onto
+the gates, the buffer mends a slow new net, and the flop takes a new state
+bit. The cluster's 21 inputs sit on three tie-low cells of its own, eight
+loads a cell at most (the kit's fanout limit), and the outputs are open.
+The combinational spares and the ties are dont_touch, so repair leaves
+them. The flop is not, because the tree builder stops on a dont_touch
+flop. It is clocked from the ungated clk net and reset from the level's
+synchronized reset (the mux after ec_reset_sync), whatever its neighbours
+use, with D tied low, and it is stitched into the scan chains, so a flop
+taken into use later is already clocked, reset and scanned (review row
+54). A cluster is 53.8 um long with its flop and 35.5 um without.
+
+Reach and count. Every standard cell of a level must lie within 200 um,
+Manhattan, of a free spare of each kind. Cells still move after the first
+placement, most of all where it left a row empty, so the plan covers every
+free stretch of every row rather than the cells where they first stand,
+each within 200 um less half a cluster's length of a cluster, and of a
+cluster with a flop. A diamond of 165 um covers 0.054 mm2. The partition's
+core is 859.7 x 986.6 um with its SRAMs, and covering a rectangle of that
+size takes about 25 diamonds once its edges are counted; the greedy cover
+(scripts/spare_plan.py) with the three extra clusters places 27, or 351
+spares, 1.9% of the partition's 18,872 function cells. The top's logic lies
+in thin strips, so a cluster reaches only along its strip: the 181 um north
+strip takes a cluster about every 300 um, the 30 um south strip one every
+300 um and the 100 um west strip one every 330 um, and the 17 extra clusters
+come on top. The cover places 49 clusters (a reach of 173 um, since half a
+cluster is 27 um), 635 spares, 8.1% of the top's 7,792 function cells, about
+twice the first estimate of 4%, because the strips hold rows that the first
+placement leaves empty and repair fills with buffers (review row 58). A
+cover cluster that others have made redundant is left out.
+
+Crowding. The north strip's logic row under each delay-line SRAM is where
+the first placement packs the rows most (77 to 84% of a 60 um square), and
+the fences there rose from 83% to 86% with the first spare plan. A cluster
+there pushed the SRAM's read gates past the next tap's row-free zone, and
+the first bases missed setup by up to 2.4 ns on delay-line reads (runs/
+README.rst, run 46). At the top a cluster therefore goes only where the
+first placement fills at most 75% of the rows in a 60 um square, unless
+nothing else reaches, and the top's SRAMs are clocked 0.45 ns ahead of
+their read registers, as the 160 MHz grade's are (review row 63).
+
+Extra clusters stand at the centroid of the logic most likely to change:
+at the top two beside the decoder's reply register and one beside the rest
+of the configuration decoder, one each beside output
+stage 0, the four clear sequencers, the BIST controller and the four
+feeders, and two beside the TAP's data register; in the partition one each beside frame
+control, the error stage and the step registers. The TAP runs on tck and
+trst_n, so its clusters and any cluster within 60 um of its registers hold
+no flop. Spares are placed at the end of the first global placement, legal
+and fixed, before the scan stitch, so CI's partition run, which stops after
+placement, sees them, and the rest of the placement works round them.
+scripts/check_spares.py measures counts, reach per kind and the spares'
+wiring on the placed partition in CI and on both final levels in ``make
+signoff OUTLINE=tall``, where it also checks that no spare was moved,
+resized or removed after placement. Spares are counted apart from the
+function's cells in every figure.
+
+The error cause. Bits 2:0 of an error reply give its first cause
+(doc/interface.rst, "Configuration packets"), ID reads 0xEC03 and the
+IDCODE version is 3. The data field of an error reply is zero today and
+already passes through the decoder's reply register (reply_fields) and
+output stage 0's merge into out0, so the change needs no flop and leaves
+the output stage alone (review row 55). The terms of well_formed exist in
+the base as nets, so the expected patch is:
+
+- the cause encoder from the five terms (opcode, bits 27:24, address,
+  read-only target, DELAY range), about 8 gates;
+- an OR of each cause bit into reply_fields D bits 2:0, the reply
+  register's data inputs, 3 to 6 gates;
+- an OR of the ID select into read-data bit 0 for 0xEC03, 1 or 2 gates;
+- an OR of the IDCODE capture into u_tap.dr bit 28, 1 or 2 gates.
+
+That is 13 to 18 gates at the decoder, against 30 free logic spares in its
+three clusters, and 1 or 2 at the TAP, against 20 in its two. Each new net
+lies within a cluster's reach of its driver or load, so the longest new net
+should be under 200 um. The touched nets are the patch's new nets (about 15),
+the cut nets that gain a load (about 12), the four D nets that change driver,
+and the tie nets of the taken spares (about 8), so the ECO's bound is 80
+rerouted nets.
+
+ECO plan. The patched RTL (eco/clear/ then eco/cause/) is synthesized with
+the base's script and settings. scripts/eco_spares.py compares the routed
+base with it by random simulation from the registers, ports and macro pins
+that both share, finds the changed register inputs, and walks each changed
+cone back until it meets nets proved equal (z3) to nets of the base, cutting
+it there. Only the logic beyond the cut is mapped onto the spare kinds and
+given to free spares near its drivers and loads, and the assignment is
+recorded. A taken spare has dont_touch cleared before it is reconnected. A
+net that gains a load keeps its base wiring and only its new branch is
+routed; new nets are routed whole; both on Metal1 to Metal4, in a session
+where every other net's wiring is held as fixed shapes. The grid's layers
+(Metal5, TopMetal1, TopMetal2 and the vias above Metal4) stay unchanged,
+and the ECO's sign-off compares base_layers, pins, pin order and outline
+with the base's routed top and allows no cell added, removed, moved or
+resized.
+
+Frozen base. Release 1.4's routed base is frozen as the 5:1 releases are:
+the sha256 of both levels' final DEFs is committed in
+signoff/tall_base.sha256, and ``make signoff OUTLINE=tall`` fails (step
+so-base) when a rebuilt base differs from it (review row 57). Every
+metal-only change starts from that base.

@@ -31,19 +31,19 @@ ec_band_160,timed_endpoints,7915
 ec_band_160,wire_length_um,872778
 ec_band_tall,bench_bins,64
 ec_band_tall,bench_frame_cycles,70
-ec_band_tall,cell_area_um2,232459
+ec_band_tall,cell_area_um2,236988
 ec_band_tall,core_area_um2,839764
 ec_band_tall,die_area_um2,848143
-ec_band_tall,excepted_endpoints,210
+ec_band_tall,excepted_endpoints,264
 ec_band_tall,exceptions,8
-ec_band_tall,hold_slack_ns,0.090722
+ec_band_tall,hold_slack_ns,0.070951
 ec_band_tall,max_delays_ns,7
 ec_band_tall,period_ns,7.142
-ec_band_tall,power_mw,38.1023
-ec_band_tall,setup_slack_ns,0.351425
+ec_band_tall,power_mw,38.872
+ec_band_tall,setup_slack_ns,0.331945
 ec_band_tall,synth_cells,16641
-ec_band_tall,timed_endpoints,7915
-ec_band_tall,wire_length_um,924461
+ec_band_tall,timed_endpoints,8104
+ec_band_tall,wire_length_um,927435
 lucerne_ec,bench_bins,64
 lucerne_ec,bench_frame_cycles,70
 lucerne_ec,cell_area_um2,182383
@@ -98,17 +98,17 @@ lucerne_ec_tall,bench_bins,64
 lucerne_ec_tall,bench_clear_flight_cycles_most,353
 lucerne_ec_tall,bench_clear_idle_cycles,272
 lucerne_ec_tall,bench_frame_cycles,70
-lucerne_ec_tall,cell_area_um2,180473
+lucerne_ec_tall,cell_area_um2,187544
 lucerne_ec_tall,core_area_um2,4.31316e+06
 lucerne_ec_tall,die_area_um2,4.31316e+06
-lucerne_ec_tall,excepted_endpoints,1264
+lucerne_ec_tall,excepted_endpoints,1358
 lucerne_ec_tall,exceptions,15
 lucerne_ec_tall,frame_overhead_cycles,6
-lucerne_ec_tall,hold_slack_ns,0.093401
+lucerne_ec_tall,hold_slack_ns,0.07345
 lucerne_ec_tall,max_delays_ns,7
 lucerne_ec_tall,period_ns,7.142
-lucerne_ec_tall,power_mw,159.395
-lucerne_ec_tall,setup_slack_ns,0.224767
+lucerne_ec_tall,power_mw,162.795
+lucerne_ec_tall,setup_slack_ns,0.068243
 lucerne_ec_tall,synth_cells,4480
-lucerne_ec_tall,timed_endpoints,16874
-lucerne_ec_tall,wire_length_um,1.11851e+06
+lucerne_ec_tall,timed_endpoints,17203
+lucerne_ec_tall,wire_length_um,1.07583e+06
