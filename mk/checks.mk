@@ -171,7 +171,7 @@ case-handoff-stale:
 case-spares-reach:
 	@mkdir -p $(CASES)/spares/reports
 	python3 tests/cases/spares/drop_cluster.py --def $(BAND_BUILD)/place.def --plan $(BAND_BUILD)/reports/spares.tsv \
-		--cluster c05 --output-def $(CASES)/spares/place.def --output-plan $(CASES)/spares/reports/spares.tsv
+		--cluster c04 --output-def $(CASES)/spares/place.def --output-plan $(CASES)/spares/reports/spares.tsv
 	$(call expect_failure,$@,python3 scripts/check_spares.py --def $(CASES)/spares/place.def \
 		--plan $(CASES)/spares/reports/spares.tsv $(SPARE_LEFS) --report $(CASES)/spares/check.rpt,um from the nearest free)
 
