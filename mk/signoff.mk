@@ -11,10 +11,10 @@ SIGNOFF_STEPS = so-build so-ec_band so-lucerne_ec so-scan so-fourstate so-bist-n
 # The derivative: the clear tests on its netlists, its spares and its frozen
 # base, then release 1.4's metal-only ECO on it and every check again on the
 # ECO'd top
-SIGNOFF_STEPS_TALL := so-clear-netlist so-spares so-base $(SIGNOFF_STEPS_CAUSE)
 SIGNOFF_STEPS_CAUSE := so-cause-build so-lucerne_ec_tall_cause so-cause-spares so-cause-netlist so-cause-scan \
 	so-cause-fourstate so-cause-bist-netlist so-cause-flat-timing so-cause-ir-em so-cause-block-figures \
 	so-cause-power-mbist so-cause-shift-power so-cause-handoff
+SIGNOFF_STEPS_TALL := so-clear-netlist so-spares so-base $(SIGNOFF_STEPS_CAUSE)
 # Release 1.2's clear ECO on release 1.0's top, then every check again on it
 SIGNOFF_STEPS_CLEAR_140 := so-clear-build so-lucerne_ec_clear so-clear-scan so-clear-fourstate so-clear-bist-netlist \
 	so-clear-flat-timing so-clear-ir-em so-clear-block-figures so-clear-power-mbist so-clear-shift-power so-clear-handoff
