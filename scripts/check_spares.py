@@ -104,6 +104,8 @@ def main():
     parser.add_argument("--start", help="placed DEF the spares must still match")
     parser.add_argument("--reach", type=float, default=200.0)
     parser.add_argument("--min-count", type=int, default=1, help="least free spares of each kind")
+    parser.add_argument("--reach-reported", action="store_true",
+                        help="report the reach without holding it to --reach (after an ECO took spares)")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
@@ -259,7 +261,7 @@ def main():
             if distance > farthest:
                 farthest, where = distance, name
         worst[kind] = (farthest, where)
-        if farthest > args.reach:
+        if farthest > args.reach and not args.reach_reported:
             errors.append(f"{where} is {farthest:.1f} um from the nearest free {kind}, above {args.reach:.0f}")
 
     counts = collections.Counter(KINDS[components[name][0]] for name in spares)

@@ -438,14 +438,14 @@ def trim_net(entry, kit, pins, drivers, peel_back, blocked):
     return [entry.elements[i] for i in sorted(everything - dropped)], dropped, wiring, rejoin
 
 
-def track_in(layer, box, tracks):
-    """True when a box holds a crossing of its layer's tracks."""
+def track_in(layer, box, tracks, either=False):
+    """True when a box holds a crossing of its layer's tracks (or, with either, a track of one axis)."""
+    found = []
     for axis, low, high in (("X", box[0], box[2]), ("Y", box[1], box[3])):
         start, step, count = tracks.get((layer, axis), (0, 1, 0))
         first = max(0, -(-(low - start) // step))
-        if first >= count or start + first * step > high:
-            return False
-    return True
+        found.append(not (first >= count or start + first * step > high))
+    return any(found) if either else all(found)
 
 
 def choose_port(entry, kit, kept, drivers, targets, tracks, anchor=None):
@@ -458,8 +458,10 @@ def choose_port(entry, kit, kept, drivers, targets, tracks, anchor=None):
     diffusion already protects and adds no antenna to the gates beyond, then
     segments, whose track crossings give the branch more ways in than a via
     pad, and then the one nearest the new pins. A net that lost its only load
-    and has wire above Metal4 is joined nearest the lost pin (anchor), where
-    that wire ends, so that no dead end with it is left.
+    is joined nearest that pin instead (anchor), where its wire ends and
+    whatever protected that pin from the wire's antenna protects the new
+    gate, so the whole wire serves the branch; such a port needs a track
+    crossing on one axis only.
     """
     if not targets:
         return None
@@ -481,7 +483,7 @@ def choose_port(entry, kit, kept, drivers, targets, tracks, anchor=None):
             continue
         for layer, x1, y1, x2, y2 in shapes:
             level = kit.level.get(layer, 0)
-            if not 2 <= level <= 4 or not track_in(layer, (x1, y1, x2, y2), tracks):
+            if not 2 <= level <= 4 or not track_in(layer, (x1, y1, x2, y2), tracks, anchor is not None):
                 continue
             gap = max(x1 - x, 0, x - x2) + max(y1 - y, 0, y - y2)
             shield = 0 if anchor or i in protected[level] else 200000
@@ -580,8 +582,7 @@ def command_trim(arguments):
             if kind == "anchor":
                 targets = [shape for pin in list(net_state["added"]) + rejoin
                            for shape in net_state["added"].get(pin, net_state["kept"].get(pin, []))]
-                anchor = [shape for shapes in net_state["removed"].values() for shape in shapes] if late_peel else None
-                port = choose_port(trimmed[name], kit, net_state["kept"], drivers[name], targets, tracks, anchor)
+                port = choose_port(trimmed[name], kit, net_state["kept"], drivers[name], targets, tracks)
                 if port is None and any(element_shapes(element, kit, entry.rule)[1] >= UPPER_LEVEL
                                         for element in entry.elements):
                     faults.append(f"{name}: no held shape on Metal2 to Metal4 for its new branch to join, "

@@ -892,9 +892,6 @@ def free_spares(base, covered=()):
     return spares, len(clusters)
 
 
-LEAVING_WEIGHT = 10
-
-
 def manhattan(first, second):
     return abs(first[0] - second[0]) + abs(first[1] - second[1])
 
@@ -922,16 +919,15 @@ class Assignment:
     def branch(self, copies, point, leaving):
         """Distance from a new pin to the nearest cell of a base net, and that net.
 
-        A pin that leaves the net still has the net's wire up to it, and only
-        a branch that starts there leaves no dead end behind (whose wire above
-        Metal4 could not go), so such a net is measured to its leaving pins.
+        A pin that leaves the net still has the net's wire up to it, so a
+        branch may start there too.
         """
         best = None
         for net in copies:
             if (net, tuple(leaving)) not in self.members:
                 ends = [(self.base.insts[inst]["x"], self.base.insts[inst]["y"]) for inst, pin in leaving
                         if inst in self.base.insts and self.base.insts[inst]["pins"].get(pin, ("-",))[0] == net]
-                self.members[(net, tuple(leaving))] = ends or self.base.members(net, leaving)
+                self.members[(net, tuple(leaving))] = self.base.members(net, leaving) + ends
             for member in self.members[(net, tuple(leaving))]:
                 distance = manhattan(member, point)
                 if best is None or distance < best[0]:
@@ -945,12 +941,9 @@ class Assignment:
             if only is not None and not info["gates"] & only:
                 continue
             if info["base"] is not None:
-                # A net that loses a pin is branched at that pin, and its
-                # branch counts many times over
-                weight = LEAVING_WEIGHT if info["leaving"] else 1
                 for gate in info["loads"]:
                     if gate in self.place:
-                        yield weight * self.branch(info["base"], self.place[gate], info["leaving"])[0]
+                        yield self.branch(info["base"], self.place[gate], info["leaving"])[0]
                 continue
             points = [self.place[g] for g in info["gates"] if g in self.place]
             points += [self.endpoints_at[e] for e in info["endpoints"]]
