@@ -40,6 +40,9 @@ cause-synth: $(CAUSE_BUILD)/synth/lucerne_ec.v
 # edit starts from.
 CAUSE_BASE ?= $(TOP_BUILD)
 CAUSE_BAND_LEF ?= $(BAND_LEF)
+# A size-1 spare gate drives 600 um at most before a spare buffer takes over,
+# which also keeps a whole new net on Metal3 within the antenna ratio
+CAUSE_REPEATER_REACH := 600
 CAUSE_DUMP := flow/lucerne_ec_clear/dump.tcl
 CAUSE_LIBERTY := $(SYNTH_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 CAUSE_MAP_LIBERTY := $(firstword $(SYNTH_SLOW_LIBS))
@@ -52,7 +55,8 @@ CAUSE_MAP = gatesyn --top {top} --lib $(CAUSE_MAP_LIBERTY) $(addprefix --dont-us
 
 $(eval $(call content_stamp,$(CAUSE_BUILD)/edits.sha, \
 	$(CAUSE_BASE)/final.odb $(CAUSE_BASE)/final.def $(CAUSE_BUILD)/synth/lucerne_ec.v $(CAUSE_BAND_LEF) $(CAUSE_DUMP) \
-	scripts/eco_spares.py scripts/eco_cone.py scripts/def_splice.py flow/lucerne_ec_tall_cause/survey.tcl,$(CAUSE_SPARE_CELLS)))
+	scripts/eco_spares.py scripts/eco_cone.py scripts/eco_buffers.py scripts/def_splice.py flow/lucerne_ec_tall_cause/survey.tcl, \
+	$(CAUSE_SPARE_CELLS) $(CAUSE_REPEATER_REACH)))
 $(CAUSE_BUILD)/edits.tsv: $(CAUSE_BUILD)/edits.sha
 	@mkdir -p $(CAUSE_BUILD)/logs $(CAUSE_BUILD)/reports
 	env DB=$(CAUSE_BASE)/final.odb DUMP=$(CAUSE_BUILD)/base.tsv $(LAYPNR) -threads $(THREADS) -exit -no_init $(CAUSE_DUMP) \
@@ -67,10 +71,17 @@ $(CAUSE_BUILD)/edits.tsv: $(CAUSE_BUILD)/edits.sha
 		--output $(CAUSE_BUILD)/reports/covered_spare_pins.tsv
 	python3 scripts/eco_spares.py --covered $(CAUSE_BUILD)/reports/covered_spare_pins.tsv --base $(CAUSE_BUILD)/base.tsv --patched $(CAUSE_BUILD)/patched.tsv \
 		--liberty $(CAUSE_LIBERTY) --map-command '$(CAUSE_MAP)' --work $(CAUSE_BUILD)/patch --prefix cause_eco \
-		--edits $@.new --record $(CAUSE_BUILD)/reports/patch.txt --check $(CAUSE_BUILD)/reports/patch_check.txt \
+		--edits $@.gates --record $(CAUSE_BUILD)/reports/patch.txt --check $(CAUSE_BUILD)/reports/patch_check.txt \
 		> $(CAUSE_BUILD)/logs/spares.log 2>&1 || { tail -20 $(CAUSE_BUILD)/logs/spares.log; false; }
+	python3 scripts/eco_buffers.py --base $(CAUSE_BUILD)/base.tsv --edits $@.gates \
+		--covered $(CAUSE_BUILD)/reports/covered_spare_pins.tsv --reach $(CAUSE_REPEATER_REACH) --output $@.new \
+		--record $(CAUSE_BUILD)/reports/repeaters.txt
+	python3 scripts/eco_spares.py --verify --base $(CAUSE_BUILD)/base.tsv --patched $(CAUSE_BUILD)/patched.tsv \
+		--liberty $(CAUSE_LIBERTY) --edits $@.new --check $(CAUSE_BUILD)/reports/patch_check.txt \
+		> $(CAUSE_BUILD)/logs/verify.log 2>&1 || { tail -20 $(CAUSE_BUILD)/logs/verify.log; false; }
 	mv $@.new $@
 	@grep -E '^(mapped gates|longest new net):' $(CAUSE_BUILD)/reports/patch.txt
+	@head -1 $(CAUSE_BUILD)/reports/repeaters.txt
 
 .PHONY: cause-edits
 cause-edits: $(CAUSE_BUILD)/edits.tsv
