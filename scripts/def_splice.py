@@ -438,17 +438,17 @@ def trim_net(entry, kit, pins, drivers, peel_back, blocked):
     return [entry.elements[i] for i in sorted(everything - dropped)], dropped, wiring, rejoin
 
 
-def track_in(layer, box, tracks, either=False):
-    """True when a box holds a crossing of its layer's tracks (or, with either, a track of one axis)."""
-    found = []
+def track_in(layer, box, tracks):
+    """True when a box holds a crossing of its layer's tracks."""
     for axis, low, high in (("X", box[0], box[2]), ("Y", box[1], box[3])):
         start, step, count = tracks.get((layer, axis), (0, 1, 0))
         first = max(0, -(-(low - start) // step))
-        found.append(not (first >= count or start + first * step > high))
-    return any(found) if either else all(found)
+        if first >= count or start + first * step > high:
+            return False
+    return True
 
 
-def choose_port(entry, kit, kept, drivers, targets, tracks, anchor=None):
+def choose_port(entry, kit, kept, drivers, targets, tracks):
     """The held shape that a net's new branch joins: its layer and box.
 
     The port is a held segment or via pad on Metal2 to Metal4, and the router
@@ -457,11 +457,7 @@ def choose_port(entry, kit, kept, drivers, targets, tracks, anchor=None):
     layer is preferred, so that the branch joins metal that its driver's
     diffusion already protects and adds no antenna to the gates beyond, then
     segments, whose track crossings give the branch more ways in than a via
-    pad, and then the one nearest the new pins. A net that lost its only load
-    is joined nearest that pin instead (anchor), where its wire ends and
-    whatever protected that pin from the wire's antenna protects the new
-    gate, so the whole wire serves the branch; such a port needs a track
-    crossing on one axis only.
+    pad, and then the one nearest the new pins.
     """
     if not targets:
         return None
@@ -473,9 +469,8 @@ def choose_port(entry, kit, kept, drivers, targets, tracks, anchor=None):
         groups = wiring.components(alive, driving)
         protected[level] = {i for group in groups if any(("pin", name) in group for name in driving)
                             for i in group if not isinstance(i, tuple)}
-    near = anchor or targets
-    x = sum((shape[1] + shape[3]) / 2 for shape in near) / len(near)
-    y = sum((shape[2] + shape[4]) / 2 for shape in near) / len(near)
+    x = sum((shape[1] + shape[3]) / 2 for shape in targets) / len(targets)
+    y = sum((shape[2] + shape[4]) / 2 for shape in targets) / len(targets)
     best = None
     for i, shapes in enumerate(wiring.shapes):
         # Patches have no point that a branch could join
@@ -483,11 +478,10 @@ def choose_port(entry, kit, kept, drivers, targets, tracks, anchor=None):
             continue
         for layer, x1, y1, x2, y2 in shapes:
             level = kit.level.get(layer, 0)
-            if not 2 <= level <= 4 or not track_in(layer, (x1, y1, x2, y2), tracks, anchor is not None):
+            if not 2 <= level <= 4 or not track_in(layer, (x1, y1, x2, y2), tracks):
                 continue
             gap = max(x1 - x, 0, x - x2) + max(y1 - y, 0, y - y2)
-            shield = 0 if anchor or i in protected[level] else 200000
-            cost = gap + shield + (5000 if segment(entry.elements[i]) is None else 0)
+            cost = gap + (0 if i in protected[level] else 200000) + (5000 if segment(entry.elements[i]) is None else 0)
             if best is None or cost < best[0]:
                 best = (cost, layer, x1, y1, x2, y2)
     return best[1:] if best else None
