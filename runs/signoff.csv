@@ -112,3 +112,21 @@ lucerne_ec_tall,setup_slack_ns,0.068243
 lucerne_ec_tall,synth_cells,4480
 lucerne_ec_tall,timed_endpoints,17203
 lucerne_ec_tall,wire_length_um,1.07583e+06
+lucerne_ec_tall_cause,bench_bins,64
+lucerne_ec_tall_cause,bench_clear_flight_cycles_most,353
+lucerne_ec_tall_cause,bench_clear_idle_cycles,272
+lucerne_ec_tall_cause,bench_frame_cycles,70
+lucerne_ec_tall_cause,cell_area_um2,187544
+lucerne_ec_tall_cause,core_area_um2,4.31316e+06
+lucerne_ec_tall_cause,die_area_um2,4.31316e+06
+lucerne_ec_tall_cause,excepted_endpoints,1358
+lucerne_ec_tall_cause,exceptions,15
+lucerne_ec_tall_cause,frame_overhead_cycles,6
+lucerne_ec_tall_cause,hold_slack_ns,0.073443
+lucerne_ec_tall_cause,max_delays_ns,7
+lucerne_ec_tall_cause,period_ns,7.142
+lucerne_ec_tall_cause,power_mw,162.798
+lucerne_ec_tall_cause,setup_slack_ns,-1.58276
+lucerne_ec_tall_cause,synth_cells,4486
+lucerne_ec_tall_cause,timed_endpoints,17203
+lucerne_ec_tall_cause,wire_length_um,1.08601e+06
