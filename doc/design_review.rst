@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before design work began, by
 working concrete cases through it. Later rounds followed for a second
-review, the 5:1 outline and the 160 MHz grade.
+review, the 5:1 outline, the 160 MHz grade, the per-band clear, the 3:1
+derivative and the spare cells with the first metal-only change.
 Each row gives the failing case, its severity, the fix now in the
 specification and the test or run that covers it. The "result" column is
 filled in from the run named there.
@@ -1025,3 +1026,180 @@ global routing before any detailed route (runs/README.rst, run 39).
        the range from a probe inside the design, since the bench sees the
        take only through rx0
      - passed (run 41)
+
+Seventh round: spare cells and a metal-only change
+--------------------------------------------------
+
+This round covers release 1.4, the 3:1 base with spare cells and the error
+cause taken into it as a metal-only ECO (doc/plan.rst, "Spare cells and
+metal-only changes (release 1.4)"). Rows 54 to 58 are the findings of the
+review of the plan, worked from the requirements and the released
+documents. Rows 59 to 67 came from building the base and the ECO
+(runs/README.rst, runs 46 to 51).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 26 22 10
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - 54
+     - Spare flops took their neighbours' clock and reset. Beside the
+       decoder the nearest leaf is often a gated one (the STEP registers'
+       gate), so a spare taken as a reply bit would see an edge only on a
+       STEP write. A spare beside the TAP would sit on tck and trst_n inside
+       a clk chain, and one beside a reset synchronizer would take raw rst_n.
+     - serious
+     - Spare flops are clocked from the ungated clk net and reset from the
+       level's synchronized reset, whatever their neighbours use. Clusters
+       beside the TAP, and any within 60 um of its registers, hold no flop.
+     - scripts/check_spares.py (clock traced through buffers alone to clk,
+       reset to the synchronizer's mux, D tied low, on a chain); sign-off's
+       crossings and constrained checks on the base; the scan shift check
+       through every chain with the spares in it
+     - passed (runs 47, 49)
+   * - 55
+     - The change left out output stage 0. The reply register has no bits
+       for 27:24, so out0's merge builds them from constants, and a cause
+       held in new flops would never reach out0_tdata[26:24].
+     - serious
+     - The cause goes into bits 2:0 of the error reply's data field, which
+       is zero on error today and already passes through the reply register
+       and out0's merge. The change takes no flop.
+     - the patched bench's cause tests on the RTL and on the ECO'd final
+       netlist; equivalence against the resynthesized patched RTL
+     - passed (runs 50, 51)
+   * - 56
+     - Whole changed cones need far more spares than stand near the
+       decoder: the ID change alters only read-data bit 0, but its fan-in
+       cone is the whole bit-0 read mux and its decode.
+     - serious
+     - scripts/eco_spares.py cuts each changed cone at base nets proved
+       equal (z3) to nets of the resynthesized design and maps only the
+       logic beyond them onto spare kinds.
+     - the ECO's record of the patch (reports/patch.txt) against the plan;
+       the [frozen] goals
+     - 23 gates, against 52 for the whole cones, and 9 repeaters (run 50)
+   * - 57
+     - The base that the metal-only change is checked against was not
+       pinned, so a later change to a shared setting would rebuild another
+       base and [frozen] would pass against it.
+     - serious
+     - The base's final DEF hashes at both levels are committed in
+       signoff/tall_base.sha256, and make signoff OUTLINE=tall fails
+       (so-base) when a rebuilt base differs.
+     - so-base; case-base-changed (one byte of the top's DEF changed)
+     - passed (runs 49, 51); the case fails as it should
+   * - 58
+     - Lesser: spares placed after global placement would not be seen by
+       CI's partition run; the top's logic lies in thin strips, so reach
+       needs more than the first cut's count; the database refuses to change
+       a dont_touch instance; a touched net routed whole again loses its
+       Metal5 and Via4 shapes.
+     - low
+     - Spares are placed inside the place stage, which CI's partition run
+       ends with, and checked there. The top's count comes from its strips.
+       A taken spare has dont_touch cleared first. A touched net keeps its
+       wiring and only its new branch is routed, on Metal1 to Metal4.
+     - CI's floorplan check on the placed partition; the [frozen] layers
+       check
+     - passed (runs 47, 49)
+   * - 59
+     - Covering only the cells of the first placement left a cell 214 um
+       from the nearest spare after placement, because cells move once the
+       clusters are fixed, most where a row was empty.
+     - medium
+     - The plan covers every free stretch of every row, less half a
+       cluster's length, and the pins, by whose side the port buffers go.
+     - scripts/check_spares.py on the placed partition (CI) and on both
+       final levels
+     - passed: 183.4 um in the partition, 195.4 um at the top (run 47)
+   * - 60
+     - A cluster's 21 inputs on one tie cell break the kit's fanout limit
+       of 8.
+     - low
+     - Each cluster has three tie cells, eight loads each at most, and the
+       check counts them.
+     - scripts/check_spares.py
+     - passed (run 47)
+   * - 61
+     - The top's count. Covering the top's rows takes 49 clusters (8.1% of
+       its function cells), about twice the first estimate of 4%: the
+       strips hold rows that the first placement leaves empty, and repair
+       put a buffer 309 um from the nearest cluster when only cells were
+       covered.
+     - low
+     - None beyond the plan's cover. Spares are counted apart from the
+       function's cells in every figure, and the block figures judge
+       utilization on the function.
+     - block figures, spare check
+     - passed (runs 47, 49)
+   * - 62
+     - The decoder's clusters stood at the centroid of all its registers,
+       460 um from the reply register that the change drives.
+     - low
+     - Two of the three stand at the reply register.
+     - the ECO's record of the patch
+     - not used by this patch: its gates went by the decode logic and the
+       north-west corner, where its inputs are (run 50)
+   * - 63
+     - The first bases with spares missed setup at the top: -1.31 ns at
+       sign-off on rx1_tvalid to u_rx1.ready_q, and -2.40 ns on a
+       delay-line read whose gates were pushed past tap 4's row-free zone
+       through 20 buffers. Clusters in the crowded logic row under the
+       SRAMs raised the north fences from 83% to 86%, and the SRAMs' clock
+       arrived 0.4 ns after their read registers'.
+     - serious
+     - At the top clusters stay out of rows that the first placement fills
+       beyond 75%, unless nothing else reaches, and the SRAMs are clocked
+       0.45 ns ahead of their read registers, as the 160 MHz grade's are.
+     - the top's sign-off on the base
+     - passed (run 47): setup +0.068 ns, hold +0.073 ns
+   * - 64
+     - The router runs wires over a free spare's open pins: 119 spare pins
+       of the base lie under other nets' Metal1 or Metal2, and taking such a
+       spare would mean routing a net that the change leaves alone.
+     - medium
+     - Before the patch is assigned, the base's wiring is surveyed and
+       spares with a covered pin are left out (reports/covered_spare_pins.tsv).
+     - the trim step, which stops on a covered pin
+     - passed (run 50): 119 of 1,997 spare pins left out
+   * - 65
+     - The old D net of reply_fields[0] reaches its pin through a Metal5
+       hop. Once the pin leaves the net, the wire to it is a dead end that
+       holds Metal5, which a metal-only change may not remove.
+     - medium
+     - The dead end is peeled back to its first element above Metal4 and
+       the rest stays on the driver as an open stub. The readback counts the
+       stub's dead ends apart and fails on any other wiring fault.
+     - sign-off's routing and antenna checks and the [frozen] layers check
+       on the ECO'd top
+     - passed (run 50); listed as a weakness
+   * - 66
+     - The opcode decode exists in the base only at rx0's output registers
+       in the north strip, and the reply register lies 1.7 mm away at the
+       south end of the west strip, so the patch's nets run up to 1.6 mm on
+       size-1 spare gates, far above the plan's 200 um: setup missed by
+       3.345 ns, with 5.5 ns of slew on spare inputs and 369 fF on one
+       spare output.
+     - serious
+     - Spare buffers as repeaters, one by each weak driver and one at most
+       every 600 um (scripts/eco_buffers.py, 9 taken). A further attempt put
+       the final ORs at the reply register on the old D wire, but the spare
+       buffers near the decoder ran out.
+     - sign-off's slack and electrical checks on the ECO'd top
+     - electrical passed; setup misses by 1.583 ns (run 50), listed in
+       signoff/pending
+   * - 67
+     - Once the ECO has taken its spares, the free ones no longer reach every
+       cell of the top (a hold buffer 428 um from the nearest free OAI21).
+     - low
+     - None: every change uses up spares. The spare check on the ECO'd top
+       reports the reach that the free spares leave and holds only their
+       places, masters and wiring.
+     - check-cause-spares
+     - reported (run 51)

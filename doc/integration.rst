@@ -83,6 +83,16 @@ below and a manifest. None of its files may be mixed with those of releases
 1.0 to 1.2, whose partition has another outline. "The 3:1 derivative" below
 gives its outline, pins and taps.
 
+From release 1.4 the derivative's base carries spare cells at both levels
+(instances ``spare_c*``), with the same ports, pins, modes and budgets, and
+``make views OUTLINE=tall`` collects the base's views. The ECO'd top with
+the error cause, ``lucerne_ec_tall_cause`` (ID 0xEC03, IDCODE version 3),
+changes only Metal1 to Metal4 of the base's top, and ``make views-cause
+OUTLINE=tall`` collects its views with the base's partition into
+``build/tall/handoff_cause/``. Its setup at slow is 1.583 ns short on the
+reply register's internal paths (signoff/pending), so it is not yet for a
+chip.
+
 Outline and pins
 ----------------
 
@@ -187,31 +197,32 @@ DEF against the pin order and outline passes.
 
 The ten tap pads keep their rule, a VDD pad just west and a VSS pad just
 east of x = (2i+1) W/10, now 720 um apart, each 10 um wide and running from
-y = 1,138.34 to 1,197.70 um. Peak load in its sign-off (run 40) was 159.4 mW
-at 1.2 V, 132.8 mA a rail.
+y = 1,138.34 to 1,197.70 um. Peak load of release 1.4's base in its
+sign-off (run 47) is 162.8 mW at 1.2 V, 135.7 mA a rail.
 
 ===== ======================= ========= ==========
 pad   x (um)                  peak (mA) 1.25x (mA)
 ===== ======================= ========= ==========
-VDD0  348.95 to 358.95        29.02     36.28
-VDD1  1,068.86 to 1,078.86    23.70     29.63
-VDD2  1,788.76 to 1,798.76    24.35     30.43
-VDD3  2,508.66 to 2,518.66    25.89     32.36
-VDD4  3,228.57 to 3,238.57    29.87     37.34
-VSS0  360.95 to 370.95        30.25     37.81
-VSS1  1,080.86 to 1,090.86    23.02     28.77
-VSS2  1,800.76 to 1,810.76    22.28     27.85
-VSS3  2,520.66 to 2,530.66    26.77     33.46
-VSS4  3,240.57 to 3,250.57    30.52     38.15
+VDD0  348.95 to 358.95        29.59     36.99
+VDD1  1,068.86 to 1,078.86    24.19     30.24
+VDD2  1,788.76 to 1,798.76    24.85     31.06
+VDD3  2,508.66 to 2,518.66    26.42     33.03
+VDD4  3,228.57 to 3,238.57    30.61     38.27
+VSS0  360.95 to 370.95        30.83     38.54
+VSS1  1,080.86 to 1,090.86    23.49     29.36
+VSS2  1,800.76 to 1,810.76    22.75     28.44
+VSS3  2,520.66 to 2,530.66    27.34     34.17
+VSS4  3,240.57 to 3,250.57    31.25     39.06
 ===== ======================= ========= ==========
 
-At 1.25 times peak load the derivative drops 7.27 mV on VDD and 7.00 mV on
-VSS, the top's grid and a partition's own drop composed, and its worst
-supply segment is again a Metal4 pin of band 3's delay-line SRAM, next to
-tap 4, at 45.8% of its DC limit. Its top model is not optimistic against
-flat timing on any port arc at any corner (the largest excess of flat over
-the model is -0.001 ns, out tready at fast). Budgets, modes, reset, BIST and
-scan are release 1.2's. The eight scan chains are 683, 682 x 7 flops long.
+At 1.25 times peak load the base drops 7.35 mV on VDD and 7.18 mV on VSS,
+the top's grid and a partition's own drop composed, and its worst supply
+segment is a Metal4 pin of band 3's delay-line SRAM, next to tap 4, at 46.9%
+of its DC limit (release 1.3: 159.4 mW, 7.27 / 7.00 mV, 45.8%, run 40). Its
+top model is not optimistic against flat timing on any port arc at any
+corner (the largest excess of flat over the model is -0.001 ns, out tready
+at typ, run 49). Budgets, modes, reset, BIST and scan are release 1.2's. The
+eight scan chains are 701 and 702 flops long, the spare flops among them.
 
 Clocks and port budgets
 -----------------------
