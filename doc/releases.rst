@@ -7,7 +7,9 @@ partition ``ec_band``. Release 1.0 runs at 140 MHz on the 5:1 outline.
 Release 1.1 adds a 160 MHz speed grade from the same RTL. Release 1.2 adds a
 per-band clear to release 1.0's routed top as a functional ECO, and release
 1.3 lays release 1.2's function out again on a 3:1 outline for a second
-chip. Every figure names the run that made it (runs/README.rst).
+chip. Release 1.4 puts spare cells into the 3:1 derivative's base at both
+levels and takes a first change into it on the metal masks alone. Every
+figure names the run that made it (runs/README.rst).
 
 ======= ======== ============================================ ===========
 release commit   design                                       runs
@@ -16,6 +18,7 @@ release commit   design                                       runs
 1.1     3d0ad0a  release 1.0 and the 160 MHz grade            26 to 35
 1.2     69307ad  release 1.0 with CLEAR, as an ECO            36 to 38
 1.3     01235e7  release 1.2's function on a 3:1 outline      39 to 45
+1.4     4c665e8  3:1 base with spares, cause ECO on metal     46 to 51
 ======= ======== ============================================ ===========
 
 RTL freeze
@@ -141,6 +144,44 @@ Global-route overflow of the placed top by band and strip
    :width: 100%
 
 .. image:: images/congestion_wide.png
+   :width: 100%
+
+Release 1.4
+-----------
+
+Release 1.4 rebuilds the 3:1 derivative's base with spare clusters at both
+levels, under the same level names (``ec_band_tall``, ``lucerne_ec_tall``),
+and freezes it: its final DEF hashes are in signoff/tall_base.sha256, and
+``make signoff OUTLINE=tall`` fails when a rebuilt base differs. A cluster
+holds two inverters, two NAND2, a NOR2, an AOI21, an OAI21, an XOR2, a mux,
+a buf_4, a tie-high, a tie-low and a scan flop (none beside the TAP), with
+its inputs on three tie cells of its own (doc/plan.rst, "Spare cells and
+metal-only changes (release 1.4)"). The partition has 27 clusters (351
+spares, 1.9% of its function cells) and the top 49 (635 spares, 8.1%),
+every kind within 183 and 195 um of every cell (run 47). The base signs off
+at +0.068 ns of setup and +0.073 ns of hold at the top and +0.422 and
++0.064 ns in the partition, 162.8 mW, 7.35 / 7.18 mV of drop and 46.9% of
+the current limit at 1.25 times that load, with every project check
+passing (runs 47 and 49). To close it the top's SRAMs are clocked 0.45 ns
+ahead of their read registers, and clusters keep out of the crowded logic
+rows under the SRAMs where something else reaches (record 46).
+
+The first metal-only change gives an error reply its cause in bits 2:0
+(doc/interface.rst, "Configuration packets"), with ID 0xEC03 and IDCODE
+version 3, as ``lucerne_ec_tall_cause``. It takes 23 spare gates and 9
+spare buffers as repeaters, adds, removes, moves and resizes no cell,
+changes 74 nets on Metal1 to Metal4 and leaves every shape above Metal4 as
+it was. Sign-off's [frozen] check and the ECO's goals pass, and so do the
+equivalence with the patched RTL and the cause tests on the final netlist,
+but setup misses by 1.583 ns on the reply register's paths from rx0's
+opcode bits, which is listed in signoff/pending after three attempts: SIGNOFF
+OPEN (run 50). Release 1.4 is commit 4c665e8; run 51 repeated every build
+from a clean checkout of it, with the 5:1 layouts unchanged and the base
+rebuilt as frozen.
+
+The base's top:
+
+.. image:: images/lucerne_ec_tall_base.png
    :width: 100%
 
 Sign-off of the release 1.3 commit
