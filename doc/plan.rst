@@ -752,6 +752,15 @@ the cut nets that gain a load (about 12), the four D nets that change driver,
 and the tie nets of the taken spares (about 8), so the ECO's bound is 80
 rerouted nets.
 
+Outcome (runs 48 and 50). The patch took 23 spare gates (a21oi 3, inv 6,
+nand2 7, nor2 3, o21ai 3, xor2 1) rather than 13 to 18, because the base
+has no nets for several cause terms (the read opcode, the address miss, the
+read-only target) and an OR costs two gates of these kinds. Its longest new
+net was 1,010.6 um rather than under 200 um: the opcode bits exist only at
+rx0's output registers in the north strip, 1.7 mm from the reply register,
+so 9 spare buffers were taken as repeaters. 74 nets changed, within the
+bound of 80. Setup misses by 1.583 ns on that path (signoff/pending).
+
 ECO plan. The patched RTL (eco/clear/ then eco/cause/) is synthesized with
 the base's script and settings. scripts/eco_spares.py compares the routed
 base with it by random simulation from the registers, ports and macro pins
