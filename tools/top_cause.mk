@@ -1,8 +1,20 @@
 # Release 1.4: the error cause as a metal-only ECO on the 3:1 base's routed top
 # (doc/plan.rst, "Spare cells and metal-only changes (release 1.4)").
 
+# CAUSE_VARIANT=registered builds the registered cause (eco/cause_registered/
+# rtl.patch with the released bench and model patches) into a folder of its
+# own; the released change is the default.
+CAUSE_VARIANT ?= released
+ifeq ($(CAUSE_VARIANT),registered)
+CAUSE_BUILD := $(BUILD)/lucerne_ec_tall_cause_registered
+CAUSE_PATCHES := $(sort $(wildcard eco/clear/*.patch)) eco/cause/model.patch eco/cause/tb.patch \
+	eco/cause_registered/rtl.patch
+else ifeq ($(CAUSE_VARIANT),released)
 CAUSE_BUILD := $(BUILD)/lucerne_ec_tall_cause
 CAUSE_PATCHES := $(sort $(wildcard eco/clear/*.patch)) $(sort $(wildcard eco/cause/*.patch))
+else
+$(error CAUSE_VARIANT is released or registered, not $(CAUSE_VARIANT))
+endif
 CAUSE_SOURCES := $(shell git ls-files rtl model tb 2>/dev/null)
 
 # Patched copy of the sources, eco/clear/ first
@@ -12,7 +24,8 @@ $(CAUSE_BUILD)/src/done: $(CAUSE_BUILD)/src.sha
 	rm -rf $(CAUSE_BUILD)/src && mkdir -p $(CAUSE_BUILD)/src
 	cp -r rtl model tb $(CAUSE_BUILD)/src/
 	for patch in $(CAUSE_PATCHES); do patch -d $(CAUSE_BUILD)/src -p1 --no-backup-if-mismatch < $$patch || exit 1; done
-	touch $@
+	# The stamp carries the patches' hashes, so the stages that hash it see a change
+	cp $(CAUSE_BUILD)/src.sha $@
 
 .PHONY: cause-src
 cause-src: $(CAUSE_BUILD)/src/done
@@ -43,6 +56,8 @@ CAUSE_BAND_LEF ?= $(BAND_LEF)
 # A size-1 spare gate drives 600 um at most before a spare buffer takes over,
 # which also keeps a whole new net on Metal3 within the antenna ratio
 CAUSE_REPEATER_REACH := 600
+# Beyond this a size-1 gate's load is driven through a spare buffer by the gate
+CAUSE_DRIVE_REACH := 600
 CAUSE_DUMP := flow/lucerne_ec_clear/dump.tcl
 CAUSE_LIBERTY := $(SYNTH_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 CAUSE_MAP_LIBERTY := $(firstword $(SYNTH_SLOW_LIBS))
@@ -50,13 +65,29 @@ CAUSE_SPARE_CELLS := sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a21oi_1 sg
 	sg13g2_mux2_1 sg13g2_buf_4 sg13g2_tiehi sg13g2_tielo
 CAUSE_BARRED = $(filter-out $(CAUSE_SPARE_CELLS),$(shell grep -oE '^ *cell *. *"?sg13g2_[a-z0-9_]+' $(CAUSE_MAP_LIBERTY) \
 	| grep -oE 'sg13g2_[a-z0-9_]+'))
+CAUSE_SPARE_OPTIONS :=
+CAUSE_VERIFY_OPTIONS :=
+CAUSE_RENAME :=
+ifeq ($(CAUSE_VARIANT),registered)
+# The cause register goes onto the free spare flops nearest rx0's output
+# registers, its cone is cut only at nets with a cell within 400 um of its
+# flops, and its bits are ORed into the reply register's outputs at their
+# loads in output stage 0. A spare gate drives 600 um before a buffer takes
+# over, and a buffer 1,200 um.
+CAUSE_REPEATER_REACH := 1200
+CAUSE_REWIRES := $(foreach bit,0 1 2,--rewire 'u_decoder.reply_fields[$(bit)]=u_decoder.reply_extra[$(bit)]')
+CAUSE_SPARE_OPTIONS := --registers $(CAUSE_BUILD)/reports/registers.tsv --register-near '^u_rx0\.out_data\[' \
+	--cut-reach 400 --home-weight 1 --home-reach 700 $(CAUSE_REWIRES)
+CAUSE_VERIFY_OPTIONS := --registers $(CAUSE_BUILD)/reports/registers.tsv $(CAUSE_REWIRES)
+CAUSE_RENAME := rename:$(CAUSE_BUILD)/reports/registers.tsv
+endif
 CAUSE_MAP = gatesyn --top {top} --lib $(CAUSE_MAP_LIBERTY) $(addprefix --dont-use ,$(CAUSE_BARRED)) --threads 4 \
 	-o {netlist} {source}
 
 $(eval $(call content_stamp,$(CAUSE_BUILD)/edits.sha, \
 	$(CAUSE_BASE)/final.odb $(CAUSE_BASE)/final.def $(CAUSE_BUILD)/synth/lucerne_ec.v $(CAUSE_BAND_LEF) $(CAUSE_DUMP) \
 	scripts/eco_spares.py scripts/eco_cone.py scripts/eco_buffers.py scripts/def_splice.py flow/lucerne_ec_tall_cause/survey.tcl, \
-	$(CAUSE_SPARE_CELLS) $(CAUSE_REPEATER_REACH)))
+	$(CAUSE_SPARE_CELLS) $(CAUSE_REPEATER_REACH) $(CAUSE_DRIVE_REACH) $(CAUSE_SPARE_OPTIONS)))
 $(CAUSE_BUILD)/edits.tsv: $(CAUSE_BUILD)/edits.sha
 	@mkdir -p $(CAUSE_BUILD)/logs $(CAUSE_BUILD)/reports
 	env DB=$(CAUSE_BASE)/final.odb DUMP=$(CAUSE_BUILD)/base.tsv $(LAYPNR) -threads $(THREADS) -exit -no_init $(CAUSE_DUMP) \
@@ -72,12 +103,15 @@ $(CAUSE_BUILD)/edits.tsv: $(CAUSE_BUILD)/edits.sha
 	python3 scripts/eco_spares.py --covered $(CAUSE_BUILD)/reports/covered_spare_pins.tsv --base $(CAUSE_BUILD)/base.tsv --patched $(CAUSE_BUILD)/patched.tsv \
 		--liberty $(CAUSE_LIBERTY) --map-command '$(CAUSE_MAP)' --work $(CAUSE_BUILD)/patch --prefix cause_eco \
 		--edits $@.gates --record $(CAUSE_BUILD)/reports/patch.txt --check $(CAUSE_BUILD)/reports/patch_check.txt \
+		$(CAUSE_SPARE_OPTIONS) \
 		> $(CAUSE_BUILD)/logs/spares.log 2>&1 || { tail -20 $(CAUSE_BUILD)/logs/spares.log; false; }
 	python3 scripts/eco_buffers.py --base $(CAUSE_BUILD)/base.tsv --edits $@.gates \
-		--covered $(CAUSE_BUILD)/reports/covered_spare_pins.tsv --reach $(CAUSE_REPEATER_REACH) --output $@.new \
+		--covered $(CAUSE_BUILD)/reports/covered_spare_pins.tsv --reach $(CAUSE_REPEATER_REACH) --drive $(CAUSE_DRIVE_REACH) \
+		--output $@.new \
 		--record $(CAUSE_BUILD)/reports/repeaters.txt
 	python3 scripts/eco_spares.py --verify --base $(CAUSE_BUILD)/base.tsv --patched $(CAUSE_BUILD)/patched.tsv \
 		--liberty $(CAUSE_LIBERTY) --edits $@.new --check $(CAUSE_BUILD)/reports/patch_check.txt \
+		$(CAUSE_VERIFY_OPTIONS) \
 		> $(CAUSE_BUILD)/logs/verify.log 2>&1 || { tail -20 $(CAUSE_BUILD)/logs/verify.log; false; }
 	mv $@.new $@
 	@grep -E '^(mapped gates|longest new net):' $(CAUSE_BUILD)/reports/patch.txt
@@ -88,7 +122,8 @@ cause-edits: $(CAUSE_BUILD)/edits.tsv
 
 # The final netlist against the patched RTL: the RTL against the patched
 # netlist, then that netlist register by register against the ECO'd one,
-# without the base's spare flops, which pair with no register
+# without the base's free spare flops, which pair with no register, and with
+# the taken ones under the names of the registers that they hold
 CAUSE_EQ := $(CAUSE_BUILD)/eqcheck
 .PHONY: cause-eqcheck cause-equivalence
 cause-eqcheck: $(CAUSE_BUILD)/final.v $(CAUSE_BUILD)/synth/lucerne_ec.v tools/eqcheck/strip_scan.tcl \
@@ -100,7 +135,7 @@ cause-eqcheck: $(CAUSE_BUILD)/final.v $(CAUSE_BUILD)/synth/lucerne_ec.v tools/eq
 	tclsh tools/eqcheck/strip_scan.tcl $(CAUSE_BUILD)/synth/lucerne_ec.v $(CAUSE_EQ)/in/synth.v scan_out
 	tclsh tools/eqcheck/strip_scan.tcl $(CAUSE_BUILD)/synth/lucerne_ec.v $(CAUSE_EQ)/in/layout_synth.v scan_out ec_band/scan_in
 	tclsh tools/eqcheck/strip_scan.tcl $(CAUSE_BUILD)/final.v $(CAUSE_EQ)/in/layout_net.v scan_out ec_band/scan_in \
-		'drop:spare_c*_flop_*'
+		$(CAUSE_RENAME) 'drop:spare_c*_flop_*'
 	cp -r $(CAUSE_BUILD)/synth/stages $(CAUSE_EQ)/in/stages
 	for job in lucerne_ec lucerne_ec_layout; do \
 		sed 's|@KIT@|$(SYNTH_KIT)|g' tools/eqcheck/$$job.yaml > $(CAUSE_EQ)/$$job.yaml; \

@@ -10,9 +10,12 @@ lassign $argv source target
 set ports {}
 set pins {}
 set drops {}
+set renames {}
 foreach word [lrange $argv 2 end] {
     if {[string match drop:* $word]} {
         lappend drops [string range $word 5 end]
+    } elseif {[string match rename:* $word]} {
+        lappend renames [string range $word 7 end]
     } elseif {[string match */* $word]} {
         lappend pins [split $word /]
     } else {
@@ -70,6 +73,28 @@ foreach pair $pins {
     if {!$opened} {
         puts stderr "strip_scan: $source has no instance of $cell with a connected $pin"
         exit 1
+    }
+}
+
+# Taken spare flops under the names of the registers that they hold, so
+# that registers pair by name; each line of a rename file is SPARE<tab>NAME
+foreach path $renames {
+    set stream [open $path]
+    set lines [split [string trimright [read $stream] "\n"] "\n"]
+    close $stream
+    foreach line $lines {
+        set fields [split $line "\t"]
+        if {[llength $fields] != 2} {
+            puts stderr "strip_scan: $path: unparsed line: $line"
+            exit 1
+        }
+        lassign $fields spare name
+        set name "\\[string map {\\ {}} $name] "
+        set pattern "(\\m\\w+\\s+)[string map {. \\.} $spare](\\s*\\()"
+        if {[regsub -all -- $pattern $text "\\1[string map {\\ \\\\ & \\&} $name]\\2" text] != 1} {
+            puts stderr "strip_scan: $source has no single instance $spare"
+            exit 1
+        }
     }
 }
 
