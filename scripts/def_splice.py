@@ -402,7 +402,7 @@ def small_metal(wiring, kit, alive, peeled):
     return restore
 
 
-def trim_net(entry, kit, pins, drivers, peel_back, blocked):
+def trim_net(entry, kit, pins, drivers, peel_back, blocked, peel_lower=False):
     """Elements of a net that serve its kept pins and the kept pins to join again, or None to route it whole.
 
     What touches a lost pin or a pin that joins another net (blocked), or
@@ -435,6 +435,8 @@ def trim_net(entry, kit, pins, drivers, peel_back, blocked):
         return None, everything, wiring, []
     if peel_back:
         dropped |= peel(wiring, dropped, terminals, everything)
+    elif peel_lower:
+        dropped |= peel(wiring, dropped, terminals, {i for i in everything if wiring.levels[i] < UPPER_LEVEL})
     return [entry.elements[i] for i in sorted(everything - dropped)], dropped, wiring, rejoin
 
 
@@ -519,6 +521,7 @@ def command_trim(arguments):
     report = []
     routes = []
     joins = []
+    stub_nets = []
     added_shapes = defaultdict(list)
     for net, state in pins.items():
         for shapes in state["added"].values():
@@ -557,12 +560,23 @@ def command_trim(arguments):
                 trimmed[name] = entry.replaced([])
                 routes.append(("whole", name))
                 continue
+            kept_stub = False
+            if upper and not late_peel:
+                # The branch runs above Metal4, which must stay: its dead end
+                # is peeled back to its wire there, which stays as an open stub
+                retry = trim_net(entry, kit, net_state, drivers[name], False, blocked, peel_lower=True)
+                if retry[0] is not None and not any(retry[2].levels[i] >= UPPER_LEVEL for i in retry[1]):
+                    elements, dropped, wiring, rejoin = retry
+                    upper = []
+                    kept_stub = True
+                    stub_nets.append(name)
             if upper:
                 faults.append(f"{name}: the branch to {lost} holds {len(upper)} elements above Metal4, first '{upper[0]}'")
                 continue
             trimmed[name] = entry.replaced(elements)
             report.append(f"{name}: lost {lost}, {len(dropped)} of {len(entry.elements)} elements dropped"
                           + (", the dead end is peeled once the branch is in" if late_peel else "")
+                          + (", its dead end kept as an open stub with its wire above Metal4" if kept_stub else "")
                           + (f", {', '.join(rejoin)} cut off and joined again" if rejoin else ""))
         else:
             trimmed[name] = entry

@@ -64,6 +64,9 @@ def main():
     parser.add_argument("--edits", required=True)
     parser.add_argument("--covered", required=True, help="spare pins under other nets' wiring")
     parser.add_argument("--reach", type=float, required=True, help="um from a driver to its farthest load")
+    parser.add_argument("--drive", type=float,
+                        help="um from a spare gate beyond which a load is driven through a buffer by the gate "
+                             "(default: the reach)")
     parser.add_argument("--output", required=True)
     parser.add_argument("--record", required=True)
     parser.add_argument("--dbu", type=int, default=1000)
@@ -73,6 +76,7 @@ def main():
     edits = read_edits(arguments.edits)
     covered = {plain(line.split("\t")[0]) for line in list(open(arguments.covered))[1:]}
     reach = arguments.reach * arguments.dbu
+    drive = (arguments.drive if arguments.drive is not None else arguments.reach) * arguments.dbu
 
     # Connectivity after the edits
     taken = {fields[1] for fields in edits if fields[0] == "take"}
@@ -125,12 +129,12 @@ def main():
             far = []
             for key in new_loads:
                 start = min(anchors, key=lambda point: manhattan(point, where(key)))
-                if manhattan(start, where(key)) > reach:
+                if manhattan(start, where(key)) > drive:
                     far.append((key, start))
             groups = [([key], start) for key, start in far]
         else:
             start = where(drivers[0])
-            far = [key for key in loads if manhattan(start, where(key)) > reach]
+            far = [key for key in loads if manhattan(start, where(key)) > drive]
             groups = [(far, start)] if far else []
         for keys, start in groups:
             # A chain toward the loads' centre, a buffer at most every reach
@@ -138,7 +142,7 @@ def main():
             current_net = net
             point = start
             chain = []
-            while manhattan(point, target) > reach or not chain and any(manhattan(point, where(k)) > reach for k in keys):
+            while manhattan(point, target) > reach or not chain and any(manhattan(point, where(k)) > drive for k in keys):
                 remaining = manhattan(point, target)
                 # The first buffer stands by the weak driver, so that the
                 # long wire is driven by the buffer

@@ -29,6 +29,11 @@ SPARE_KINDS = {
 SPARE_NAME = re.compile(r"^spare_c(\d+)_")
 DELAY_MASTERS = re.compile(r"^sg13g2_dlygate")
 PATCH_TOP = "spare_patch"
+SPARE_FLOP = re.compile(r"^spare_c\d+_flop_\d+$")
+# Taken spare flops under the names of the patched registers that they hold,
+# and back
+ALIAS = {}
+REVERSE = {}
 COPIES = 3
 BASE_TERMS = 5
 RELAX_TRIALS = 400
@@ -381,6 +386,7 @@ class Patch:
         self.by_value = {}
         self.index_version = None
         self.formulas = 0
+        self.reach = float("inf")
 
     # Base nets that may carry a cut
     def index_base(self, rewired):
@@ -441,7 +447,9 @@ class Patch:
                     continue
                 candidates = [(b, False) for b in by_value.get(value, [])] + \
                              [(b, True) for b in by_value.get(~value & MASK, [])]
-                candidates = [c for c in candidates if (net, c) not in self.refuted]
+                candidates = [c for c in candidates if (net, c) not in self.refuted
+                              and (self.preference(c[0], point)[1] <= self.reach
+                                   or self.base.driver[c[0]][0] in REVERSE)]
                 if candidates:
                     candidates.sort(key=lambda c: (c[1],) + self.preference(c[0], point))
                     self.cuts[net] = {"candidates": candidates[:COPIES], "copies": [], "inverted": None}
@@ -770,6 +778,11 @@ class Module:
             self.lines.append(f"    assign {name_of(current)} = {verilog_expression(tree, inputs)};")
         return name_of(root)
 
+    def add_or(self, key, first, second):
+        output = f"out{len(self.outputs)}"
+        self.outputs.append((output, key))
+        self.lines.append(f"    assign {output} = {self.input_for([first])} | {self.input_for([second])};")
+
     def add(self, key, net, plan, old_net):
         output = f"out{len(self.outputs)}"
         self.outputs.append((output, key))
@@ -907,7 +920,7 @@ def bounding(points):
 class Assignment:
     """Mapped gates on free spares of their kind, by total Manhattan wire."""
 
-    def __init__(self, base, gates, nets, endpoints_at, spares):
+    def __init__(self, base, gates, nets, endpoints_at, spares, home_weight=0.0, home_reach=None):
         self.base = base
         self.gates = gates
         self.nets = nets
@@ -915,6 +928,41 @@ class Assignment:
         self.spares = spares
         self.place = {}
         self.members = {}
+        self.home_weight = home_weight
+        self.home_reach = home_reach
+        self.homes = self.find_homes() if home_weight or home_reach else {}
+
+    def allowed(self, gate, spare):
+        home = self.homes.get(gate)
+        return self.home_reach is None or home is None or manhattan((spare["x"], spare["y"]), home) <= self.home_reach
+
+    def find_homes(self):
+        """Centre of the endpoints that each gate's output reaches."""
+        driven = collections.defaultdict(list)
+        for info in self.nets.values():
+            if info["driver"] is not None:
+                driven[info["driver"]].append(info)
+        reached = {}
+
+        def reach(gate, trail=()):
+            if gate in reached:
+                return reached[gate]
+            keys = set()
+            for info in driven[gate]:
+                keys.update(info["endpoints"])
+                for load in info["loads"]:
+                    if load not in trail:
+                        keys |= reach(load, trail + (gate,))
+            reached[gate] = keys
+            return keys
+
+        homes = {}
+        for gate in self.gates:
+            keys = sorted(reach(gate["name"]))
+            if keys:
+                points = [self.endpoints_at[key] for key in keys]
+                homes[gate["name"]] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+        return homes
 
     def branch(self, copies, point, leaving):
         """Distance from a new pin to the nearest cell of a base net, and that net.
@@ -948,6 +996,11 @@ class Assignment:
             points = [self.place[g] for g in info["gates"] if g in self.place]
             points += [self.endpoints_at[e] for e in info["endpoints"]]
             yield bounding(points)
+        # Each gate is drawn toward the endpoints that it serves, so that the
+        # patch is built where its endpoints are, not where its inputs run
+        for gate, home in self.homes.items():
+            if self.home_weight and gate in self.place and (only is None or gate in only):
+                yield self.home_weight * manhattan(self.place[gate], home)
 
     def cost(self, only=None):
         return sum(self.lengths(only))
@@ -970,12 +1023,15 @@ class Assignment:
         for gate in sorted(self.gates, key=lambda g: (-g["anchors"], g["name"])):
             best = None
             for spare in self.spares[gate["kind"]]:
-                if spare["name"] in taken:
+                if spare["name"] in taken or not self.allowed(gate["name"], spare):
                     continue
                 self.place[gate["name"]] = (spare["x"], spare["y"])
                 value = self.cost({gate["name"]})
                 if best is None or value < best[0]:
                     best = (value, spare["name"])
+            if best is None:
+                fail(f"no free {gate['kind']} lies within {self.home_reach / 1000:g} um of the endpoints that "
+                     f"{gate['name']} serves")
             taken[best[1]] = gate["name"]
             spare_of[gate["name"]] = best[1]
             self.place[gate["name"]] = (by_name[best[1]]["x"], by_name[best[1]]["y"])
@@ -994,6 +1050,8 @@ class Assignment:
                         continue
                     other = taken.get(spare["name"])
                     old = by_name[spare_of[name]]
+                    if not self.allowed(name, spare) or other is not None and not self.allowed(other, old):
+                        continue
                     self.place[name] = (spare["x"], spare["y"])
                     if other is not None:
                         self.place[other] = (old["x"], old["y"])
@@ -1019,8 +1077,11 @@ def read_edits(path, base):
     taken = set()
     for number, line in enumerate(open(path), 1):
         fields = line.rstrip("\n").split("\t")
+        real = fields[1] if len(fields) > 1 else ""
+        if len(fields) > 1:
+            fields[1] = ALIAS.get(fields[1], fields[1])
         if fields[0] == "take" and len(fields) == 2:
-            if fields[1] not in base.insts or not SPARE_NAME.match(plain(fields[1])):
+            if fields[1] not in base.insts or not SPARE_NAME.match(plain(real)):
                 fail(f"{path}:{number}: {fields[1]} is no spare of the base")
             if fields[1] in taken:
                 fail(f"{path}:{number}: {fields[1]} is taken twice")
@@ -1029,7 +1090,7 @@ def read_edits(path, base):
             inst, pin = fields[1], fields[2]
             if inst not in base.insts or pin not in base.insts[inst]["pins"]:
                 fail(f"{path}:{number}: the base has no pin {inst}/{pin}")
-            if SPARE_NAME.match(plain(inst)) and inst not in taken:
+            if (SPARE_NAME.match(plain(inst)) or inst in REVERSE) and inst not in taken:
                 fail(f"{path}:{number}: spare {inst} is connected but not taken")
         else:
             fail(f"{path}:{number}: unparsed edit: {line.strip()}")
@@ -1062,8 +1123,9 @@ def verify(arguments, base_records, base, patched, cells):
     """The base with the edits applied against the patched netlist at every
     endpoint, by the vectors and by z3."""
     written, taken = read_edits(arguments.edits, base)
+    rewired = {pin for _, _, _, loads in rewire_specs(base, arguments.rewire) for pin in loads}
     for edit in written:
-        if edit[0] != "connect" or edit[1] in taken:
+        if edit[0] != "connect" or edit[1] in taken or (edit[1], edit[2]) in rewired:
             continue
         inst, pin = edit[1], edit[2]
         kind = base.kind(inst)
@@ -1111,6 +1173,99 @@ def verify(arguments, base_records, base, patched, cells):
     return edited, written
 
 
+# Registers of the patch on spare flops
+def free_flops(base, covered=()):
+    """Spare flops whose D is still on a tie net of their cluster."""
+    found = []
+    for name, inst in base.insts.items():
+        if not SPARE_FLOP.match(plain(name)) or plain(name) in covered:
+            continue
+        net = inst["pins"].get("D", ("-",))[0]
+        if re.fullmatch(r"spare_c\d+_low_\d+", plain(net)):
+            found.append(name)
+    return found
+
+
+def choose_flops(base, patched, added, pattern, covered):
+    """The free spare flops nearest the cells that the pattern names, one a register."""
+    near = [(inst["x"], inst["y"]) for name, inst in base.insts.items() if re.search(pattern, plain(name))]
+    if not near:
+        fail(f"no base cell matches {pattern!r}")
+    centre = (sum(p[0] for p in near) // len(near), sum(p[1] for p in near) // len(near))
+    flops = sorted(free_flops(base, covered), key=lambda n: (manhattan((base.insts[n]["x"], base.insts[n]["y"]), centre), n))
+    if len(flops) < len(added):
+        fail(f"the patch adds {len(added)} registers and {len(flops)} spare flops are free")
+    return dict(zip(flops, added)), centre
+
+
+def rename_records(records, aliases):
+    result = []
+    for fields in records:
+        fields = list(fields)
+        if fields[0] in ("inst", "pin") and fields[1] in aliases:
+            fields[1] = aliases[fields[1]]
+        result.append(fields)
+    return result
+
+
+def read_registers(path):
+    aliases = {}
+    for number, line in enumerate(open(path), 1):
+        fields = line.rstrip("\n").split("\t")
+        if len(fields) != 2:
+            fail(f"{path}:{number}: unparsed line")
+        aliases[fields[0]] = fields[1]
+    return aliases
+
+
+def rewire_specs(base, specs):
+    """Rewired loads: each FIRST=SECOND moves the function loads of FIRST's Q
+    net to a new net carrying FIRST's Q or SECOND's Q."""
+    result = []
+    for spec in specs or []:
+        if spec.count("=") != 1:
+            fail(f"unparsed rewire {spec!r}")
+        first, second = spec.split("=")
+        nets = []
+        for register in (first, second):
+            inst = base.by_register.get(register)
+            if inst is None:
+                fail(f"rewire {spec!r}: the base has no register {register}")
+            net = base.insts[inst]["pins"].get("Q", ("-",))[0]
+            if net == "-":
+                fail(f"rewire {spec!r}: {register} has no Q net")
+            nets.append(net)
+        loads = sorted((inst, pin) for inst, pin in base.loads.get(nets[0], [])
+                       if inst != "port" and pin not in SCAN_PINS)
+        if not loads:
+            fail(f"rewire {spec!r}: {first}'s Q has no function load")
+        result.append(((first, "Q"), nets[0], nets[1], loads))
+    return result
+
+
+def fanout_endpoints(base, pins):
+    """Endpoint keys behind the given input pins, through combinational cells."""
+    keys = set()
+    stack = list(pins)
+    seen = set()
+    while stack:
+        inst, pin = stack.pop()
+        if (inst, pin) in seen:
+            continue
+        seen.add((inst, pin))
+        if inst == "port":
+            keys.add(("port", pin))
+            continue
+        kind = base.kind(inst)
+        if kind in ("sequential", "macro"):
+            keys.add((register_name(inst) if kind == "sequential" else plain(inst), pin))
+            continue
+        for net, direction in base.insts[inst]["pins"].values():
+            if direction == "OUTPUT" and net != "-":
+                stack += base.loads.get(net, [])
+    return keys
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--base", required=True, help="dump of the routed base")
@@ -1127,13 +1282,54 @@ def main():
     parser.add_argument("--timeout-ms", type=int, default=60000, help="z3 limit for each question")
     parser.add_argument("--dbu", type=int, default=1000, help="database units per micron")
     parser.add_argument("--verify", action="store_true", help="only check the edits file against the patched netlist")
+    parser.add_argument("--registers", help="spare flops and the patched registers that they hold (written, or "
+                        "read with --verify)")
+    parser.add_argument("--register-near", help="pattern of the base cells whose spare flops the new registers take")
+    parser.add_argument("--cut-reach", type=float,
+                        help="um from an endpoint within which a cut net must have a cell, so that the patch's "
+                             "inputs are taken where its endpoint is")
+    parser.add_argument("--home-weight", type=float, default=0.0,
+                        help="weight of each gate's distance to the endpoints that it serves, against wire")
+    parser.add_argument("--home-reach", type=float,
+                        help="um from the endpoints that a gate serves within which its spare must lie")
+    parser.add_argument("--rewire", action="append", default=[],
+                        help="FIRST=SECOND: FIRST's Q loads move to a new net of FIRST's Q or SECOND's Q")
     arguments = parser.parse_args()
     dbu = arguments.dbu
 
     cells = read_liberty(arguments.liberty)
-    base_records = read_dump(arguments.base)
-    base = Design(base_records, cells, "base")
+    covered = set()
+    if arguments.covered:
+        for number, line in enumerate(open(arguments.covered), 1):
+            fields = line.rstrip("\n").split("\t")
+            if number == 1:
+                continue
+            if len(fields) != 3:
+                fail(f"{arguments.covered}:{number}: unparsed line")
+            covered.add(plain(fields[0]))
+    raw_records = read_dump(arguments.base)
     patched = Design(read_dump(arguments.patched), cells, "patched")
+    aliases = {}
+    register_centre = None
+    if arguments.verify:
+        if arguments.registers:
+            aliases = read_registers(arguments.registers)
+    else:
+        probe = Design(raw_records, cells, "base")
+        added = [patched.by_register[name] for name in sorted(patched.by_register) if name not in probe.by_register]
+        if added:
+            if not (arguments.register_near and arguments.registers):
+                fail(f"the patched netlist adds registers ({', '.join(plain(n) for n in added[:5])}), and "
+                     "--register-near and --registers are needed to put them on spare flops")
+            aliases, register_centre = choose_flops(probe, patched, added, arguments.register_near, covered)
+            with open(arguments.registers, "w") as out:
+                for real, name in aliases.items():
+                    out.write(f"{real}\t{name}\n")
+        del probe
+    ALIAS.update(aliases)
+    REVERSE.update({name: real for real, name in aliases.items()})
+    base_records = rename_records(raw_records, aliases)
+    base = Design(base_records, cells, "base")
     if arguments.verify:
         verify(arguments, base_records, base, patched, cells)
         return
@@ -1172,7 +1368,14 @@ def main():
     formal_changes = [key for key in agreeing if not verdicts[("endpoint", key)]]
     for key in formal_changes:
         changed[key] = patched_ends[key][2]
-    if not changed:
+    rewires = rewire_specs(base, arguments.rewire)
+    behind = set()
+    for _, _, _, loads in rewires:
+        behind |= fanout_endpoints(base, loads)
+    covered_by_rewire = sorted(key for key in changed if key in behind)
+    for key in covered_by_rewire:
+        del changed[key]
+    if not changed and not rewires:
         fail("no endpoint differs, so there is nothing to patch")
     print(f"eco_spares: {len(patched_ends)} endpoints, {len(agreeing)} equal by the vectors and "
           f"{len(agreeing) - len(formal_changes)} of them proved by z3, {len(changed)} changed")
@@ -1190,10 +1393,17 @@ def main():
         targets[key] = (inst, pin, old_net)
     points = {key: (base.insts[t[0]]["x"], base.insts[t[0]]["y"]) for key, t in targets.items()}
     old_nets = {key: targets[key][2] for key in changed}
+    rewire_loads = {}
+    for key, first, second, loads in rewires:
+        rewire_loads[key] = loads
+        places = [(base.insts[inst]["x"], base.insts[inst]["y"]) for inst, _ in loads]
+        points[key] = (sum(p[0] for p in places) // len(places), sum(p[1] for p in places) // len(places))
 
     prover = Prover(cells, arguments.timeout_ms)
     patch = Patch(base, patched, cells, prover)
-    patch.index_base([(t[0], t[1]) for t in targets.values()])
+    if arguments.cut_reach:
+        patch.reach = arguments.cut_reach * dbu
+    patch.index_base([(t[0], t[1]) for t in targets.values()] + [p for loads in rewire_loads.values() for p in loads])
     # Counterexamples of the endpoints that only z3 found changed
     for key in formal_changes:
         prover.ask(("model", key), equal_formula(prover.net(base, "r", old_nets[key]),
@@ -1204,7 +1414,9 @@ def main():
     # Variants: the direct cone, or the old D net with one new term
     options = {}
     for key in sorted(changed):
-        if old_nets[key] == "-" or old_nets[key] in patch.tainted:
+        tie = base.driver.get(old_nets[key])
+        if old_nets[key] == "-" or old_nets[key] in patch.tainted or \
+                tie and tie[0] != "port" and base.kind(tie[0]) == "tie":
             options[key] = []
             continue
         options[key] = patch.variants(changed[key], old_nets[key], points[key])
@@ -1236,6 +1448,8 @@ def main():
 
     def trial(choice):
         module = Module(patch)
+        for key, first, second, _ in rewires:
+            module.add_or(key, first, second)
         for key in sorted(changed):
             module.add(key, changed[key], choice[key], old_nets[key])
         gates, assigns = map_module(module, arguments.map_command, arguments.work, f"trial{len(trials)}")
@@ -1278,6 +1492,8 @@ def main():
     leaving_of = collections.defaultdict(list)
     for key in changed:
         leaving_of[targets[key][2]].append((targets[key][0], targets[key][1]))
+    for key, first, _, loads in rewires:
+        leaving_of[first] += loads
     nets = {}
     gate_list = []
     for gate in gates:
@@ -1334,23 +1550,15 @@ def main():
             fail(f"new net {net} exists in the base")
 
     # Spares, near the drivers and loads of each gate
-    covered = set()
-    if arguments.covered:
-        for number, line in enumerate(open(arguments.covered), 1):
-            fields = line.rstrip("\n").split("\t")
-            if number == 1:
-                continue
-            if len(fields) != 3:
-                fail(f"{arguments.covered}:{number}: unparsed line")
-            covered.add(plain(fields[0]))
     spares, clusters = free_spares(base, covered)
     if not spares:
         fail("the base holds no free spare cell")
-    assignment = Assignment(base, gate_list, nets, points, spares)
+    assignment = Assignment(base, gate_list, nets, points, spares, arguments.home_weight,
+                            arguments.home_reach * dbu if arguments.home_reach else None)
     placed, rounds = assignment.solve()
 
     # Edits
-    edits = [("take", placed[gate["name"]]["name"]) for gate in gate_list]
+    edits = [("take", real) for real in aliases] + [("take", placed[gate["name"]]["name"]) for gate in gate_list]
     branches = []
     for gate in gate_list:
         spare = placed[gate["name"]]
@@ -1364,12 +1572,13 @@ def main():
             edits.append(("connect", spare["name"], pin, net))
     for name, info in nets.items():
         for key in info["endpoints"]:
-            edits.append(("connect", targets[key][0], targets[key][1], new_names[name]))
+            for inst, pin in rewire_loads.get(key, [targets.get(key, (None, None))[:2]]):
+                edits.append(("connect", inst, pin, new_names[name]))
     for key, net in direct.items():
         edits.append(("connect", targets[key][0], targets[key][1], net))
     with open(arguments.edits, "w") as out:
         for edit in edits:
-            out.write("\t".join(edit) + "\n")
+            out.write("\t".join([edit[0], REVERSE.get(edit[1], edit[1])] + list(edit[2:])) + "\n")
 
     # Check: the base with the edits as written against the patched netlist
     edited, written = verify(arguments, base_records, base, patched, cells)
@@ -1409,7 +1618,20 @@ def main():
             inst, pin, old = targets[key]
             how = "z3" if key in formal_changes else "the vectors"
             out.write(f"  {name_of_key(key)}: base pin {plain(inst)}/{pin} on {old}, found by {how}\n")
-        out.write("\ncut nets (patched net = base net), each proved by z3 over the shared start points:\n")
+        if aliases:
+            out.write(f"\nnew registers on the free spare flops nearest ({register_centre[0] / dbu:.2f}, "
+                      f"{register_centre[1] / dbu:.2f}), the centre of {arguments.register_near}:\n")
+            for real, name in aliases.items():
+                inst = base.insts[name]
+                out.write(f"  {register_name(name)} on {plain(real)} at ({inst['x'] / dbu:.2f}, {inst['y'] / dbu:.2f})\n")
+        for key, first, second, loads in rewires:
+            out.write(f"\nrewired: the loads of {first} ({', '.join(plain(i) + '/' + p for i, p in loads)}) move to "
+                      f"a new net of {first} or {second}\n")
+        if covered_by_rewire:
+            out.write(f"endpoints changed behind the rewired loads, left to them and proved by the check: "
+                      f"{', '.join(name_of_key(k) for k in covered_by_rewire)}\n")
+        reach = f", each with a cell within {arguments.cut_reach:g} um of its endpoint" if arguments.cut_reach else ""
+        out.write(f"\ncut nets (patched net = base net{reach}), each proved by z3 over the shared start points:\n")
         for net in sorted(patch.cuts):
             cut = patch.cuts[net]
             copies = ", ".join(c[0] for c in cut["copies"])
