@@ -1,0 +1,41 @@
+# Diagnosis of release 1.4's cause ECO (runs/README.rst, record 52)
+# Path breakdowns on the base's and the ECO'd top's sign-off netlists and
+# parasitics, one mode and corner a session, and a survey of the base's free
+# spares near rx0 and output stage 0 and of reply_fields[2:0]'s Q nets. Run
+# after make signoff OUTLINE=tall.
+
+DIAGNOSIS := $(BUILD)/diagnosis
+DIAGNOSIS_BAND := $(BUILD)/signoff/ec_band_tall
+DIAGNOSIS_LEFS := $(SPARE_TOP_LEFS) $(foreach name,$(CHECK_SRAMS),--lef $(SRAM_KIT)/lef/$(name).lef)
+
+# diagnosis_run LEVEL MODE CORNER QUERIES REPORT
+define diagnosis_run
+	env MODE=$(2) CORNER=$(CORNER_$(3)) SDC=constraints/lucerne_ec_$(2).sdc LIBS="$(call port_libs,$(3))" \
+		TOP_NETLIST=$(BUILD)/signoff/$(1)/layout/final.v BAND_NETLIST=$(DIAGNOSIS_BAND)/layout/final.v \
+		TOP_SPEF=$(BUILD)/signoff/$(1)/parasitics/$(CORNER_$(3)).spef \
+		BAND_SPEF=$(DIAGNOSIS_BAND)/parasitics/$(CORNER_$(3)).spef QUERIES=$(4) REPORT=$(DIAGNOSIS)/$(5) \
+		sta -threads $(THREADS) -no_init -no_splash -exit scripts/path_breakdown.tcl > $(DIAGNOSIS)/$(5).log 2>&1 \
+		|| { tail -20 $(DIAGNOSIS)/$(5).log; exit 1; }
+endef
+
+.PHONY: cause-diagnosis
+cause-diagnosis:
+	@test $(OUTLINE) = tall || { echo "the diagnosis reads the 3:1 builds (OUTLINE=tall)"; exit 1; }
+	rm -rf $(DIAGNOSIS) && mkdir -p $(DIAGNOSIS)
+	$(call diagnosis_run,lucerne_ec_tall,func,slow,scripts/diagnosis/cause_base_slow.tcl,base_func_slow.rpt)
+	$(call diagnosis_run,lucerne_ec_tall,mbist,slow,scripts/diagnosis/cause_base_slow.tcl,base_mbist_slow.rpt)
+	$(call diagnosis_run,lucerne_ec_tall,func,fast,scripts/diagnosis/cause_base_fast.tcl,base_func_fast.rpt)
+	$(call diagnosis_run,lucerne_ec_tall,func,slow,scripts/diagnosis/cause_base_path.tcl,base_func_slow_path.rpt)
+	$(call diagnosis_run,lucerne_ec_tall_cause,func,slow,scripts/diagnosis/cause_eco.tcl,cause_func_slow.rpt)
+	python3 scripts/spare_survey.py --def $(TOP_BUILD)/final.def $(DIAGNOSIS_LEFS) \
+		--covered $(CAUSE_BUILD)/reports/covered_spare_pins.tsv \
+		--place 'rx0 output registers (out_data[32:0], out_valid)=u_rx0\.(out_data\[\d+\]|out_valid)\$$_DFF_P(N0)?_' \
+		--place 'rx0 handshake flops=u_rx0\.(out_valid|skid_valid|ready_q)\$$_DFF_PN0_' \
+		--place 'decoder reply_fields[2:0]=u_decoder\.reply_fields\[[0-2]\]\$$_DFF_P_' \
+		--place 'decoder reply_valid=u_decoder\.reply_valid\$$_DFF_PN0_' \
+		--place 'out0 out_data/skid_beat (all bits)=u_out0\.(out_data|skid_beat)\[\d+\]\$$_DFF_P(N0)?_' \
+		--near 'rx0 output registers=u_rx0\.(out_data\[\d+\]|out_valid)\$$_DFF_P(N0)?_' \
+		--near 'out0 out_data[2:0]/skid_beat[2:0]=u_out0\.(out_data|skid_beat)\[[0-2]\]\$$_DFF_P(N0)?_' \
+		--net 'u_decoder.reply_fields[0]' --net 'u_decoder.reply_fields[1]' --net 'u_decoder.reply_fields[2]' \
+		> $(DIAGNOSIS)/spare_survey.txt
+	@grep -h "^free spares" $(DIAGNOSIS)/spare_survey.txt
