@@ -1203,3 +1203,100 @@ documents. Rows 59 to 67 came from building the base and the ECO
        places, masters and wiring.
      - check-cause-spares
      - reported (run 51)
+
+Eighth round: closing the cause change
+--------------------------------------
+
+This round covers the attempt to close release 1.4's metal-only cause
+change in timing on the same frozen base by registering the cause beside
+rx0 (doc/plan.rst, "The cause registered beside rx0"). Rows 68 to 72 are
+the findings of the review of that plan, worked from the requirements and
+the released design, documents and run records. Rows 73 and 74 came from
+the diagnosis and the attempt (runs/README.rst, runs 52 and 53). Release
+1.4.1 is not made, so no row is covered by a sign-off yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 26 22 10
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - 68
+     - The new register's enable still carries the long wire. cmd_ready is
+       formed from reply_valid, a flop in the west region, so an accept
+       formed beside rx0 puts that wire, a new gate and a net to three hold
+       muxes in series, the shape that missed in 1.4.
+     - serious
+     - The first cycle is budgeted from the base's arrival of cmd_ready at
+       rx0, read before mapping; the enable is accept (with rx0's TUSER
+       flag), in the RTL and in the patch alike.
+     - the diagnosis's path reports; setup at slow in sign-off
+     - budget read (run 52): cmd_ready reaches rx0 at 5.530 ns, about
+       3.6 ns before the flops' required time; not timed on a layout
+   * - 69
+     - The second cycle ends at output stage 0's registers, not at an OR,
+       and rx0 and out0 lie on opposite strips with the partition between
+       them.
+     - serious
+     - The second cycle is budgeted to out_data[2:0] and skid_beat[2:0] D,
+       and the route and repeaters are chosen before mapping.
+     - the ECO's record of the route; setup, slew and capacitance in
+       sign-off
+     - open: out0's registers lie along the south strip from x = 361 to
+       724 um (run 52); attempt 4's longest new net was 1,769 um and did not
+       route clean (run 53)
+   * - 70
+     - The ID bit would be set on malformed ID reads, so command
+       0x2100_0000 would reply cause 3 in place of cause 2.
+     - serious
+     - The ID bit is set only for a well-formed ID read
+       (eco/cause_registered/rtl.patch: cause OR well_formed and hit_id).
+     - the locked cause tests on the patched RTL and on the ECO'd final
+       netlist
+     - not run on this patch; its edits are proved equal to the
+       resynthesized patched RTL's netlist (run 53)
+   * - 71
+     - Lesser: the enable, the hold mux, the spare count near rx0 and the
+       load on the base decode path.
+     - low
+     - RTL and patch use the same enable and reset; free spares by kind are
+       counted before mapping; the base path is timed again with the
+       branches.
+     - the spare survey and the path report in the ECO's record;
+       equivalence in sign-off
+     - counted (run 52): 26 free logic spares within 400 um of rx0, one of
+       them a nor2, against 25 to 30 gates; the branches of release 1.4
+       cost the base decode 1.98 ns
+   * - 72
+     - Lesser: the Q nets that the ORs cut, and hold of the shortest new
+       paths.
+     - low
+     - The Q nets are surveyed before mapping; hold of the new paths is
+       checked at fast before routing.
+     - the ECO's stub count and nets rerouted; hold at fast in sign-off
+     - surveyed (run 52): all three Q nets climb to Metal5; hold from rx0's
+       valid and TUSER is +0.173 ns with 0.02 ns of skew to the spare
+       flops
+   * - 73
+     - Output stage 0 is not at band 0's east end: its bit 2:0 registers and
+       their a22oi loads lie along the south strip between the west region
+       and band 0, where the placer pulled them toward the reply register.
+     - medium
+     - None in a metal-only change. The OR for each bit goes by its a22oi
+       load, and the flops' Q nets are carried there with spare buffers.
+     - the spare survey and the ECO's record
+     - measured (runs 52, 53)
+   * - 74
+     - The north strip's crowding rule, which keeps clusters out of rows the
+       first placement fills beyond 75%, left too few spares by rx0 for a
+       registered change of this size.
+     - serious
+     - None on this base, which stays frozen. The base's next revision
+       should place the extra clusters beside rx0's output registers and by
+       output stage 0, sized from this change.
+     - the spare survey (run 52)
+     - open; listed as a weakness of the base

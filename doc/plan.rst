@@ -782,3 +782,61 @@ the sha256 of both levels' final DEFs is committed in
 signoff/tall_base.sha256, and ``make signoff OUTLINE=tall`` fails (step
 so-base) when a rebuilt base differs from it (review row 57). Every
 metal-only change starts from that base.
+
+The cause registered beside rx0
+-------------------------------
+
+Release 1.4's change misses setup by 1.583 ns. Its record (runs/README.rst,
+record 52) splits the loss into 1.98 ns of the base's own decode slowed by
+the patch's branches, whose load turns a nand3b_1's slew from 0.13 to
+1.40 ns, 0.18 ns after it, and 1.22 ns of new tail carried north to the
+spares and back. The way to close it on the same frozen base is to take the
+long wire out of the new logic's cycle.
+
+Design. A register of three bits, reply_extra, holds the cause, and bit 0
+also holds ID's new bit for a well-formed read of ID. It loads on accept,
+like the reply register, and resets on the synchronized rst_n that the spare
+flops use. Its Q is ORed into reply_data[2:0] after the reply register,
+whose D logic stays the base's, so ID's value in the decoder stays 0xEC02
+and the OR gives 0xEC03 at the port. The IDCODE change is release 1.4's. The
+patch is eco/cause_registered/rtl.patch, applied after eco/clear/ with the
+released bench and model patches, since no port behaves differently.
+
+Cycles. The first runs from rx0's output registers through the five cause
+terms, the priority and the ID select to three spare flops near rx0. Its
+enable starts from cmd_ready, which reaches rx0 at 5.53 ns at slow, 2.45 ns
+after rx0's clock edge, which leaves about 3.6 ns for the AND, a buf_4 and
+the hold muxes. The second runs from the flops to output stage 0's
+registers through an OR at each bit's first load; reply_fields Q to those
+registers has at least 4.85 ns of slack, so the OR costs the base path
+nothing that matters. Hold is not at risk: rx0's valid and TUSER reach any
+endpoint with 0.173 ns to spare at fast, and the spare flops by rx0 are
+clocked within 0.02 ns of it.
+
+ECO. ``CAUSE_VARIANT=registered`` runs the cause ECO's steps in a build
+folder of its own. The script puts each new register on one of the free
+spare flops nearest rx0's output registers, cuts each cone only at base
+nets with a cell within 400 um of its flop, so that the cause is built from
+rx0's registers and not from the decoder's terms in the west region, keeps
+every gate within 700 um of the endpoints that it serves, and moves the
+function loads of reply_fields[2:0]'s Q nets to new nets that OR in the
+flops' Q. A spare gate drives up to 600 um, and a spare buffer 1,200 um.
+The bound on rerouted nets comes from the edit step, which lists every net
+that the patch touches before routing: 94 for attempt 4 (new nets, base
+nets that gain or lose a pin, and the tie nets that lose spare inputs),
+above release 1.4's 74 and its bound of 80. Since attempt 4 was not routed,
+signoff/lucerne_ec_tall_cause.toml keeps release 1.4's bound.
+
+Outcome (runs 52 and 53). The spares cannot hold this change. Within
+400 um of rx0's output registers stand 26 free logic spares, one nor2 and
+two a21oi among them, against a first cycle of 27 gates and three hold
+muxes, so the mapped cause spread over eight clusters from x = 482 to
+1,466 um. Output stage 0's bit 2:0 registers lie along the south strip from
+x = 361 to 724 um, not at band 0's east end, and the reply register's Q
+nets climb to Metal5 on the way there. The second cycle's longest new net
+was 1,769 um, and the routing session left 79 markers where those nets were
+rewired. Attempt 4 has no timing, and release 1.4's -1.583 ns stays the
+best figure (signoff/pending). The north strip's crowding rule is a known
+weakness of the base for its next revision: extra clusters beside rx0's
+output registers and by output stage 0's bit 2:0 loads, sized from this
+change, would hold it.

@@ -184,6 +184,19 @@ The base's top:
 .. image:: images/lucerne_ec_tall_base.png
    :width: 100%
 
+After release 1.4
+-----------------
+
+Release 1.4.1 was to close the cause change in timing on the same frozen
+base, with the cause held in a register by rx0 and merged at output stage 0
+(doc/plan.rst, "The cause registered beside rx0"). It is not made. The
+diagnosis (run 52) found that half of release 1.4's miss is the load of the
+patch's branches on the base's own decode, and that the spares near rx0
+and output stage 0 are too few for the registered change. The fourth
+attempt (run 53, ``CAUSE_VARIANT=registered``) maps and proves equal, but
+its routing session stops with 79 markers, so it has no timing. The default
+build stays release 1.4's.
+
 Sign-off of the release 1.3 commit
 ----------------------------------
 
@@ -304,5 +317,13 @@ Each weakness is listed with its reason.
   delay-line SRAM over a tap's row-free zone, which no place over the pin
   window avoids, and their north fences reach past their partitions.
   The derivative's top clock tree, like the others, is the builder's own.
+- The 3:1 base's spare plan keeps clusters out of the north strip's crowded
+  rows, so 26 free logic spares (one nor2, two a21oi) stand within 400 um
+  of rx0's output registers, and output stage 0's bit 2:0 loads, which lie
+  along the south strip, have one OR's worth within 200 um. A registered
+  cause does not fit there (runs 52 and 53). The base's next revision
+  should place clusters by both, sized from that change. The reply
+  register's Q nets run on Metal5, so a metal-only change that cuts them
+  leaves stubs.
 - The four partition instances are written out in rtl/lucerne_ec.sv, and the
   two two-port SRAM wrappers and their models are near copies of each other.
