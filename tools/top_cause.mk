@@ -6,7 +6,10 @@
 # own; the released change is the default.
 CAUSE_VARIANT ?= released
 ifeq ($(CAUSE_VARIANT),registered)
-CAUSE_BUILD := $(BUILD)/lucerne_ec_tall_cause_registered
+# CAUSE_OR_AT=reply puts the ORs at the reply register's outputs, in place of
+# its loads in output stage 0
+CAUSE_OR_AT ?= out0
+CAUSE_BUILD := $(BUILD)/lucerne_ec_tall_cause_registered$(if $(filter reply,$(CAUSE_OR_AT)),_reply)
 CAUSE_PATCHES := $(sort $(wildcard eco/clear/*.patch)) eco/cause/model.patch eco/cause/tb.patch \
 	eco/cause_registered/rtl.patch
 else ifeq ($(CAUSE_VARIANT),released)
@@ -75,9 +78,14 @@ ifeq ($(CAUSE_VARIANT),registered)
 # loads in output stage 0. A spare gate drives 600 um before a buffer takes
 # over, and a buffer 1,200 um.
 CAUSE_REPEATER_REACH := 1200
-CAUSE_REWIRES := $(foreach bit,0 1 2,--rewire 'u_decoder.reply_fields[$(bit)]=u_decoder.reply_extra[$(bit)]')
+# At the reply register, bit 1's scan load lies under another net's wire, so
+# that bit keeps its OR at output stage 0
+CAUSE_OR_BITS_REPLY := $(if $(filter reply,$(CAUSE_OR_AT)),0 2)
+CAUSE_HOME_REACH := $(if $(filter reply,$(CAUSE_OR_AT)),900,700)
+CAUSE_REWIRES := $(foreach bit,0 1 2,--rewire$(if $(filter $(bit),$(CAUSE_OR_BITS_REPLY)),-driver) \
+	'u_decoder.reply_fields[$(bit)]=u_decoder.reply_extra[$(bit)]')
 CAUSE_SPARE_OPTIONS := --registers $(CAUSE_BUILD)/reports/registers.tsv --register-near '^u_rx0\.out_data\[' \
-	--cut-reach 400 --home-weight 1 --home-reach 700 $(CAUSE_REWIRES)
+	--cut-reach 400 --home-weight 1 --home-reach $(CAUSE_HOME_REACH) $(CAUSE_REWIRES)
 CAUSE_VERIFY_OPTIONS := --registers $(CAUSE_BUILD)/reports/registers.tsv $(CAUSE_REWIRES)
 CAUSE_RENAME := rename:$(CAUSE_BUILD)/reports/registers.tsv
 endif
