@@ -1124,6 +1124,8 @@ def verify(arguments, base_records, base, patched, cells):
     endpoint, by the vectors and by z3."""
     written, taken = read_edits(arguments.edits, base)
     rewired = {pin for _, _, _, loads in rewire_specs(base, arguments.rewire) for pin in loads}
+    for _, inst, _, _, scan, _ in driver_specs(base, arguments.rewire_driver):
+        rewired |= {(inst, "Q")} | set(scan)
     for edit in written:
         if edit[0] != "connect" or edit[1] in taken or (edit[1], edit[2]) in rewired:
             continue
@@ -1243,6 +1245,34 @@ def rewire_specs(base, specs):
     return result
 
 
+def driver_specs(base, specs):
+    """ORs at a register's output: each FIRST=SECOND moves FIRST's Q, with its
+    scan loads, to a new net, and a spare OR of that net and SECOND's Q
+    drives FIRST's old Q net, whose wiring and function loads stay."""
+    result = []
+    for spec in specs or []:
+        if spec.count("=") != 1:
+            fail(f"unparsed driver rewire {spec!r}")
+        first, second = spec.split("=")
+        insts = []
+        for register in (first, second):
+            inst = base.by_register.get(register)
+            if inst is None:
+                fail(f"driver rewire {spec!r}: the base has no register {register}")
+            insts.append(inst)
+        old_net = base.insts[insts[0]]["pins"].get("Q", ("-",))[0]
+        other = base.insts[insts[1]]["pins"].get("Q", ("-",))[0]
+        if "-" in (old_net, other):
+            fail(f"driver rewire {spec!r}: a register has no Q net")
+        loads = base.loads.get(old_net, [])
+        scan = sorted((inst, pin) for inst, pin in loads if inst != "port" and pin in SCAN_PINS)
+        function = sorted((inst, pin) for inst, pin in loads if inst == "port" or pin not in SCAN_PINS)
+        if not function:
+            fail(f"driver rewire {spec!r}: {first}'s Q has no function load")
+        result.append(((first, "Q"), insts[0], old_net, other, scan, function))
+    return result
+
+
 def fanout_endpoints(base, pins):
     """Endpoint keys behind the given input pins, through combinational cells."""
     keys = set()
@@ -1292,6 +1322,8 @@ def main():
                         help="weight of each gate's distance to the endpoints that it serves, against wire")
     parser.add_argument("--home-reach", type=float,
                         help="um from the endpoints that a gate serves within which its spare must lie")
+    parser.add_argument("--rewire-driver", action="append", default=[],
+                        help="FIRST=SECOND: FIRST's Q net is driven by a spare OR of FIRST's Q and SECOND's Q")
     parser.add_argument("--rewire", action="append", default=[],
                         help="FIRST=SECOND: FIRST's Q loads move to a new net of FIRST's Q or SECOND's Q")
     arguments = parser.parse_args()
@@ -1369,13 +1401,16 @@ def main():
     for key in formal_changes:
         changed[key] = patched_ends[key][2]
     rewires = rewire_specs(base, arguments.rewire)
+    drivers = driver_specs(base, arguments.rewire_driver)
     behind = set()
     for _, _, _, loads in rewires:
         behind |= fanout_endpoints(base, loads)
+    for _, _, _, _, _, function in drivers:
+        behind |= fanout_endpoints(base, function)
     covered_by_rewire = sorted(key for key in changed if key in behind)
     for key in covered_by_rewire:
         del changed[key]
-    if not changed and not rewires:
+    if not changed and not rewires and not drivers:
         fail("no endpoint differs, so there is nothing to patch")
     print(f"eco_spares: {len(patched_ends)} endpoints, {len(agreeing)} equal by the vectors and "
           f"{len(agreeing) - len(formal_changes)} of them proved by z3, {len(changed)} changed")
@@ -1403,7 +1438,10 @@ def main():
     patch = Patch(base, patched, cells, prover)
     if arguments.cut_reach:
         patch.reach = arguments.cut_reach * dbu
-    patch.index_base([(t[0], t[1]) for t in targets.values()] + [p for loads in rewire_loads.values() for p in loads])
+    patch.index_base([(t[0], t[1]) for t in targets.values()] + [p for loads in rewire_loads.values() for p in loads]
+                     + [p for driver in drivers for p in driver[5]])
+    # A net that a spare OR comes to drive is no cut for its old value
+    patch.usable = [net for net in patch.usable if net not in {driver[2] for driver in drivers}]
     # Counterexamples of the endpoints that only z3 found changed
     for key in formal_changes:
         prover.ask(("model", key), equal_formula(prover.net(base, "r", old_nets[key]),
@@ -1545,6 +1583,23 @@ def main():
                 new_names[name] = f"{arguments.prefix}_{safe(key[0])}_{key[1]}"
             else:
                 new_names[name] = f"{arguments.prefix}_n{len(new_names)}"
+    for index, (key, inst, old_net, other, scan, _) in enumerate(drivers):
+        nor, inv = f"driver{index}_nor", f"driver{index}_inv"
+        own, joined, middle, out = (f"driver{index}_{part}" for part in ("q", "other", "or", "out"))
+        leaving = [(inst, "Q")] + scan
+        nets[own] = {"base": None, "gates": {nor}, "loads": [nor], "endpoints": [key], "leaving": [], "driver": None}
+        nets[joined] = {"base": [other], "gates": {nor}, "loads": [nor], "endpoints": [], "leaving": [], "driver": None}
+        nets[middle] = {"base": None, "gates": {nor, inv}, "loads": [inv], "endpoints": [], "leaving": [], "driver": nor}
+        nets[out] = {"base": [old_net], "gates": {inv}, "loads": [inv], "endpoints": [], "leaving": leaving,
+                     "driver": None}
+        gate_list.append({"name": nor, "kind": "nor2", "master": "sg13g2_nor2_1",
+                          "pins": {"A": own, "B": joined, "Y": middle}, "anchors": 1})
+        gate_list.append({"name": inv, "kind": "inv", "master": "sg13g2_inv_1",
+                          "pins": {"A": middle, "Y": out}, "anchors": 1})
+        new_names[own] = f"{arguments.prefix}_{safe(key[0])}_q"
+        new_names[middle] = f"{arguments.prefix}_{safe(key[0])}_or"
+        rewire_loads[key] = leaving
+        points[key] = (base.insts[inst]["x"], base.insts[inst]["y"])
     for net in new_names.values():
         if net in base.driver or net in base.loads:
             fail(f"new net {net} exists in the base")
@@ -1627,6 +1682,10 @@ def main():
         for key, first, second, loads in rewires:
             out.write(f"\nrewired: the loads of {first} ({', '.join(plain(i) + '/' + p for i, p in loads)}) move to "
                       f"a new net of {first} or {second}\n")
+        for key, inst, old_net, other, scan, function in drivers:
+            out.write(f"\nrewired driver: {key[0]}'s Q and its scan loads ({', '.join(plain(i) + '/' + p for i, p in scan)}) "
+                      f"move to a new net, and {old_net}, with its wiring and its loads "
+                      f"({', '.join(plain(i) + '/' + p for i, p in function)}), is driven by a spare OR of it and {other}\n")
         if covered_by_rewire:
             out.write(f"endpoints changed behind the rewired loads, left to them and proved by the check: "
                       f"{', '.join(name_of_key(k) for k in covered_by_rewire)}\n")
