@@ -102,6 +102,14 @@ $(CAUSE_BUILD)/views/lucerne_ec_%.lib: $(CAUSE_BUILD)/final.odb $(CAUSE_BUILD)/v
 
 CAUSE_VIEWS := $(TOP_CORNERS:%=$(CAUSE_BUILD)/views/lucerne_ec_%.lib) $(filter $(CAUSE_BUILD)/views/%,$(CAUSE_FINAL))
 
+# Placement estimates of the patch's paths on the edited base, before routing
+.PHONY: cause-estimate
+cause-estimate: $(CAUSE_ECO)/edit.def $(CAUSE_FLOW)/estimate.tcl
+	$(call cause_stage,estimate,$(CAUSE_FLOW)/estimate.tcl)
+	$(call cause_stage,estimate_base,$(CAUSE_FLOW)/estimate.tcl,ESTIMATE_DB=$(CAUSE_BASE)/final.odb \
+		ESTIMATE_REPORT=$(CAUSE_BUILD)/reports/estimate_base.txt)
+	@grep -hE '^(placement|first|second|the|whole) ' $(CAUSE_BUILD)/reports/estimate.txt $(CAUSE_BUILD)/reports/estimate_base.txt
+
 .PHONY: cause-edit cause-route cause-eco cause-finish cause-views
 cause-edit: $(CAUSE_ECO)/patched.def
 cause-route: $(CAUSE_ECO)/spliced.def
