@@ -1270,7 +1270,8 @@ the diagnosis and the attempt (runs/README.rst, runs 52 and 53). Release
        equivalence in sign-off
      - counted (run 52): 26 free logic spares within 400 um of rx0, one of
        them a nor2, against 25 to 30 gates; the branches of release 1.4
-       cost the base decode 1.98 ns
+       cost the base decode 1.98 ns, and attempt 4's branches would again
+       (run 53, placement estimates: -0.59 ns on the reply register)
    * - 72
      - Lesser: the Q nets that the ORs cut, and hold of the shortest new
        paths.

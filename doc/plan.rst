@@ -835,8 +835,13 @@ muxes, so the mapped cause spread over eight clusters from x = 482 to
 x = 361 to 724 um, not at band 0's east end, and the reply register's Q
 nets climb to Metal5 on the way there. The second cycle's longest new net
 was 1,769 um, and the routing session left 79 markers where those nets were
-rewired. Attempt 4 has no timing, and release 1.4's -1.583 ns stays the
-best figure (signoff/pending). The north strip's crowding rule is a known
+rewired. With the ORs at the reply register's outputs for bits 0 and 2 it left 49.
+Placement estimates of both maps (``make cause-estimate``), read against
+the same estimate of the base and of release 1.4's routed change, say
+that neither would close if it routed: the new branches again load the
+base's decode nets by rx0 (-0.59 and -1.19 ns on the reply register,
+estimated), and the first cycle misses by 0.23 and 0.54 ns. Release 1.4's
+-1.583 ns stays the best figure (signoff/pending). The north strip's crowding rule is a known
 weakness of the base for its next revision: extra clusters beside rx0's
 output registers and by output stage 0's bit 2:0 loads, sized from this
 change, would hold it.
