@@ -39,3 +39,15 @@ cause-diagnosis:
 		--net 'u_decoder.reply_fields[0]' --net 'u_decoder.reply_fields[1]' --net 'u_decoder.reply_fields[2]' \
 		> $(DIAGNOSIS)/spare_survey.txt
 	@grep -h "^free spares" $(DIAGNOSIS)/spare_survey.txt
+
+# The released bench, coverage and mutants on the registered cause's patched
+# copy, through a copy of the ECO'd top's design file that names its sources
+.PHONY: cause-registered-function
+cause-registered-function:
+	@test $(OUTLINE) = tall || { echo "the registered cause is made on the 3:1 base (OUTLINE=tall) alone"; exit 1; }
+	$(MAKE) --no-print-directory cause-src CAUSE_VARIANT=registered
+	sed 's|build/tall/lucerne_ec_tall_cause/|$(BUILD)/lucerne_ec_tall_cause_registered/|g' \
+		designs/lucerne_ec_tall_cause.json > $(BUILD)/lucerne_ec_tall_cause_registered.json
+	grep -q lucerne_ec_tall_cause_registered/src $(BUILD)/lucerne_ec_tall_cause_registered.json
+	signoff run signoff/lucerne_ec_tall_cause.toml --only $(CI_FUNCTION) \
+		-D design=$(BUILD)/lucerne_ec_tall_cause_registered.json --out $(BUILD)/signoff-function-registered
