@@ -1257,8 +1257,9 @@ the diagnosis and the attempt (runs/README.rst, runs 52 and 53). Release
        (eco/cause_registered/rtl.patch: cause OR well_formed and hit_id).
      - the locked cause tests on the patched RTL and on the ECO'd final
        netlist
-     - not run on this patch; its edits are proved equal to the
-       resynthesized patched RTL's netlist (run 53)
+     - passed on the patched RTL (run 53, bench 16 of 16); not run on a
+       netlist, since attempt 4 was not routed; its edits are proved equal
+       to the resynthesized patched RTL's netlist
    * - 71
      - Lesser: the enable, the hold mux, the spare count near rx0 and the
        load on the base decode path.
