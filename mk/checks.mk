@@ -69,7 +69,8 @@ check-spares: $(BAND_BUILD)/final.def $(TOP_BUILD)/final.def
 # since every change uses up spares
 .PHONY: check-cause-spares check-cause-netlist
 check-cause-spares: $(CAUSE_BUILD)/final.def
-	$(call spare_check,$(CAUSE_BUILD)/final.def,$(TOP_BUILD),lucerne_ec_tall_cause,--start $(TOP_BUILD)/place.def --reach-reported)
+	$(call spare_check,$(CAUSE_BUILD)/final.def,$(TOP_BUILD),lucerne_ec_tall_cause,--start $(TOP_BUILD)/place.def --reach-reported \
+		$(if $(CAUSE_RENAME),--taken-flops $(CAUSE_BUILD)/reports/registers.tsv))
 
 # The cause tests of the patched bench on the ECO'd top's final netlist
 check-cause-netlist: $(CAUSE_BUILD)/final.v

@@ -40,14 +40,20 @@ cause-diagnosis:
 		> $(DIAGNOSIS)/spare_survey.txt
 	@grep -h "^free spares" $(DIAGNOSIS)/spare_survey.txt
 
-# The released bench, coverage and mutants on the registered cause's patched
-# copy, through a copy of the ECO'd top's design file that names its sources
-.PHONY: cause-registered-function
-cause-registered-function:
-	@test $(OUTLINE) = tall || { echo "the registered cause is made on the 3:1 base (OUTLINE=tall) alone"; exit 1; }
-	$(MAKE) --no-print-directory cause-src CAUSE_VARIANT=registered
-	sed 's|build/tall/lucerne_ec_tall_cause/|$(BUILD)/lucerne_ec_tall_cause_registered/|g' \
-		designs/lucerne_ec_tall_cause.json > $(BUILD)/lucerne_ec_tall_cause_registered.json
-	grep -q lucerne_ec_tall_cause_registered/src $(BUILD)/lucerne_ec_tall_cause_registered.json
-	signoff run signoff/lucerne_ec_tall_cause.toml --only $(CI_FUNCTION) \
-		-D design=$(BUILD)/lucerne_ec_tall_cause_registered.json --out $(BUILD)/signoff-function-registered
+# The released bench, coverage and mutants on a cause variant's patched copy
+# (registered: attempt 4), through a copy of the ECO'd
+# top's design file that names its sources
+# cause_function VARIANT
+define cause_function
+.PHONY: cause-$(1)-function
+cause-$(1)-function:
+	@test $$(OUTLINE) = tall || { echo "the cause variants are made on the 3:1 base (OUTLINE=tall) alone"; exit 1; }
+	$$(MAKE) --no-print-directory cause-src CAUSE_VARIANT=$(1)
+	sed 's|build/tall/lucerne_ec_tall_cause/|$$(BUILD)/lucerne_ec_tall_cause_$(1)/|g' \
+		designs/lucerne_ec_tall_cause.json > $$(BUILD)/lucerne_ec_tall_cause_$(1).json
+	grep -q lucerne_ec_tall_cause_$(1)/src $$(BUILD)/lucerne_ec_tall_cause_$(1).json
+	signoff run signoff/lucerne_ec_tall_cause.toml --only $$(CI_FUNCTION) \
+		-D design=$$(BUILD)/lucerne_ec_tall_cause_$(1).json --out $$(BUILD)/signoff-function-$(1)
+endef
+$(eval $(call cause_function,registered))
+

@@ -122,11 +122,11 @@ lucerne_ec_tall_cause,die_area_um2,4.31316e+06
 lucerne_ec_tall_cause,excepted_endpoints,1358
 lucerne_ec_tall_cause,exceptions,15
 lucerne_ec_tall_cause,frame_overhead_cycles,6
-lucerne_ec_tall_cause,hold_slack_ns,0.073443
+lucerne_ec_tall_cause,hold_slack_ns,0.073571
 lucerne_ec_tall_cause,max_delays_ns,7
 lucerne_ec_tall_cause,period_ns,7.142
-lucerne_ec_tall_cause,power_mw,162.798
-lucerne_ec_tall_cause,setup_slack_ns,-1.58276
-lucerne_ec_tall_cause,synth_cells,4486
-lucerne_ec_tall_cause,timed_endpoints,17203
-lucerne_ec_tall_cause,wire_length_um,1.08601e+06
+lucerne_ec_tall_cause,power_mw,162.797
+lucerne_ec_tall_cause,setup_slack_ns,0.068221
+lucerne_ec_tall_cause,synth_cells,4516
+lucerne_ec_tall_cause,timed_endpoints,17209
+lucerne_ec_tall_cause,wire_length_um,1.09118e+06

@@ -107,6 +107,7 @@ def main():
     parser.add_argument("--reach-reported", action="store_true",
                         help="report the reach without holding it to --reach (after an ECO took spares)")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--taken-flops", help="spare flops that hold a change's registers (first column of a TSV)")
     args = parser.parse_args()
 
     dbu, components, nets, pins_of = read_def(args.def_file)
@@ -201,6 +202,14 @@ def main():
         return "a loop"
 
     # Free spares and their wiring
+    taken_flops = set()
+    if args.taken_flops:
+        for number, line in enumerate(open(args.taken_flops), 1):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) < 1 or fields[0] not in spares or KINDS[components[fields[0]][0]] != "flop":
+                errors.append(f"{args.taken_flops}:{number}: {fields[0]!r} is no spare flop")
+            else:
+                taken_flops.add(fields[0])
     free = collections.defaultdict(list)
     taken = []
     for name, cluster in sorted(spares.items()):
@@ -212,8 +221,11 @@ def main():
             label, holds_flop = labels.get(f"spare_{cluster}", ("?", False))
             if not holds_flop:
                 errors.append(f"flop {name} in cluster {cluster} ({label}), which holds none")
-            if inputs.get("D") not in tie_nets:
+            held = name in taken_flops
+            if inputs.get("D") not in tie_nets and not held:
                 errors.append(f"flop {name} D is not tied low")
+            elif inputs.get("D") in tie_nets and held:
+                errors.append(f"flop {name} holds a register of the change, but its D is still tied low")
             source = clock_source(inputs.get("CLK"))
             if source != "port clk":
                 errors.append(f"flop {name} is clocked from {source}, not from clk through buffers")
@@ -221,7 +233,7 @@ def main():
                 errors.append(f"flop {name} is reset from {reset_source(inputs.get('RESET_B'))}")
             if inputs.get("SCD") is None or output_net is None:
                 errors.append(f"flop {name} is not on a scan chain")
-            free[kind].append(name)
+            (taken if held else free[kind]).append(name)
             continue
         tied = all(net in tie_nets for pin, net in inputs.items())
         open_output = output_net is None or len(nets[output_net]) == 1

@@ -436,7 +436,11 @@ def trim_net(entry, kit, pins, drivers, peel_back, blocked, peel_lower=False):
     if peel_back:
         dropped |= peel(wiring, dropped, terminals, everything)
     elif peel_lower:
-        dropped |= peel(wiring, dropped, terminals, {i for i in everything if wiring.levels[i] < UPPER_LEVEL})
+        # The stub keeps the metal that its wire above Metal4 lands on at
+        # the minimum area
+        peeled = peel(wiring, dropped, terminals, {i for i in everything if wiring.levels[i] < UPPER_LEVEL})
+        peeled -= small_metal(wiring, kit, everything - dropped - peeled, peeled)
+        dropped |= peeled
     return [entry.elements[i] for i in sorted(everything - dropped)], dropped, wiring, rejoin
 
 
@@ -638,6 +642,9 @@ def command_trim(arguments):
                       f"lies on it or over it ('{element}')")
 
     design.write(arguments.output, trimmed)
+    if arguments.stubs:
+        with open(arguments.stubs, "w") as out:
+            out.writelines(f"{name}\n" for name in stub_nets)
     with open(arguments.keepouts, "w") as handle:
         for net, shape in rule_keepouts(design, kit, trimmed):
             handle.write("\t".join([net, *map(str, shape)]) + "\n")
@@ -900,6 +907,8 @@ def command_splice(arguments):
             faults.append(f"{name}: its wiring still touches a pin that it lost")
     report.append(f"nets routed: {len(spliced)}, of them {branches} as branches to held wiring")
     patched.write(arguments.output, spliced)
+    if arguments.trim_stubs:
+        stubs += [line.strip() for line in open(arguments.trim_stubs) if line.strip() and line.strip() not in stubs]
     with open(arguments.stubs, "w") as out:
         out.writelines(f"{name}\n" for name in stubs)
     write_report(arguments.report, report, faults)
@@ -1075,6 +1084,7 @@ def main():
     trim.add_argument("--routes", required=True, help="nets to route: whole or branch, a line each")
     trim.add_argument("--keepouts", required=True, help="spacing of the non-default rules as shapes to hold")
     trim.add_argument("--report", required=True)
+    trim.add_argument("--stubs", help="nets whose trimmed dead end stays as an open stub of wire above Metal4")
     splice = commands.add_parser("splice", help="take the changed nets' wiring from the routed DEF")
     splice.add_argument("--edited", required=True, help="patched DEF with the base's wiring")
     splice.add_argument("--patched", required=True, help="patched DEF with the branches cut")
@@ -1083,6 +1093,7 @@ def main():
     splice.add_argument("--nets", required=True)
     splice.add_argument("--output", required=True)
     splice.add_argument("--stubs", required=True, help="nets left with an open stub of wire above Metal4")
+    splice.add_argument("--trim-stubs", help="the trim's list of such nets, added to the splice's own")
     splice.add_argument("--report", required=True)
     covered = commands.add_parser("covered", help="list the spare pins that other nets' wiring covers")
     covered.add_argument("--base", required=True, help="the base's final DEF")

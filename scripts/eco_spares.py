@@ -387,9 +387,13 @@ class Patch:
         self.index_version = None
         self.formulas = 0
         self.reach = float("inf")
+        # Cones whose cuts the pattern restricts (the new registers' and the
+        # OR terms'), and the base nets that it allows them
+        self.scoped = set()
+        self.scoped_nets = set()
 
     # Base nets that may carry a cut
-    def index_base(self, rewired):
+    def index_base(self, rewired, pattern=None):
         spare_nets = {net for name, inst in self.base.insts.items() if SPARE_NAME.match(plain(name))
                       for net, direction in inst["pins"].values() if direction == "OUTPUT" and net != "-"}
         # A rewired pin of a gate or partition changes the nets behind it
@@ -411,6 +415,10 @@ class Patch:
             if source[0] != "port" and self.base.kind(source[0]) == "tie":
                 continue
             self.usable.append(net)
+            if pattern and (re.search(pattern, plain(net)) or source[0] in REVERSE):
+                self.scoped_nets.add(net)
+        if pattern and not self.scoped_nets:
+            fail(f"no base net matches the cut pattern {pattern!r}")
 
     def values(self):
         if self.index_version != VECTORS.version:
@@ -428,7 +436,7 @@ class Patch:
         return (delayed, distance, net)
 
     # Cone of a patched net up to the cuts
-    def walk(self, root, point):
+    def walk(self, root, point, scoped=False):
         by_value = self.values()
         cone = []
         stack = [root]
@@ -449,7 +457,8 @@ class Patch:
                              [(b, True) for b in by_value.get(~value & MASK, [])]
                 candidates = [c for c in candidates if (net, c) not in self.refuted
                               and (self.preference(c[0], point)[1] <= self.reach
-                                   or self.base.driver[c[0]][0] in REVERSE)]
+                                   or self.base.driver[c[0]][0] in REVERSE)
+                              and (not scoped or c[0] in self.scoped_nets)]
                 if candidates:
                     candidates.sort(key=lambda c: (c[1],) + self.preference(c[0], point))
                     self.cuts[net] = {"candidates": candidates[:COPIES], "copies": [], "inverted": None}
@@ -511,7 +520,7 @@ class Patch:
     def cones(self, roots, points):
         """Cones of the given patched nets, walked again until every cut is proved."""
         while True:
-            result = {key: self.walk(net, points[key]) for key, net in roots.items()}
+            result = {key: self.walk(net, points[key], key in self.scoped) for key, net in roots.items()}
             if not self.prove_cuts():
                 return result
 
@@ -703,8 +712,12 @@ class Patch:
 
 # Patch logic as a small Verilog module
 class Module:
-    def __init__(self, patch):
+    def __init__(self, patch, keep=None):
         self.patch = patch
+        # Patched nets kept as nets of their own in the mapping, so that the
+        # logic on either side of them is mapped apart
+        self.keep = keep
+        self.kept = set()
         self.inputs = {}
         self.input_copies = {}
         self.wires = {}
@@ -759,6 +772,8 @@ class Module:
             key = (net, context) if is_affected(net) else net
             if key not in self.wires:
                 self.wires[key] = f"w{len(self.wires)}"
+                if self.keep and re.search(self.keep, plain(net)):
+                    self.kept.add(self.wires[key])
             return self.wires[key]
 
         stack = [root]
@@ -806,7 +821,7 @@ class Module:
         body = [f"module {PATCH_TOP} ({', '.join(ports)});"]
         body += [f"    input {name};" for name in self.input_copies]
         body += [f"    output {name};" for name, _ in self.outputs]
-        body += [f"    wire {name};" for name in self.wires.values()]
+        body += [f"    {'(* keep *) ' if name in self.kept else ''}wire {name};" for name in self.wires.values()]
         body += self.lines + ["endmodule", ""]
         return "\n".join(body)
 
@@ -917,6 +932,10 @@ def bounding(points):
     return max(xs) - min(xs) + max(ys) - min(ys)
 
 
+class Infeasible(Exception):
+    """A mapping that the free spares cannot hold."""
+
+
 class Assignment:
     """Mapped gates on free spares of their kind, by total Manhattan wire."""
 
@@ -931,6 +950,8 @@ class Assignment:
         self.home_weight = home_weight
         self.home_reach = home_reach
         self.homes = self.find_homes() if home_weight or home_reach else {}
+        # Base nets that may take no further branch (their fanout limit)
+        self.full = set()
 
     def allowed(self, gate, spare):
         home = self.homes.get(gate)
@@ -950,6 +971,10 @@ class Assignment:
             keys = set()
             for info in driven[gate]:
                 keys.update(info["endpoints"])
+                # A kept net bounds the logic before it, which has a home
+                # only by the endpoints on its own side
+                if info.get("kept"):
+                    continue
                 for load in info["loads"]:
                     if load not in trail:
                         keys |= reach(load, trail + (gate,))
@@ -971,7 +996,10 @@ class Assignment:
         branch may start there too.
         """
         best = None
-        for net in copies:
+        open_copies = [net for net in copies if net not in self.full]
+        if not open_copies:
+            raise Infeasible(f"every copy of base net {copies[0]} is at its fanout limit")
+        for net in open_copies:
             if (net, tuple(leaving)) not in self.members:
                 ends = [(self.base.insts[inst]["x"], self.base.insts[inst]["y"]) for inst, pin in leaving
                         if inst in self.base.insts and self.base.insts[inst]["pins"].get(pin, ("-",))[0] == net]
@@ -1014,7 +1042,8 @@ class Assignment:
         by_kind = collections.Counter(gate["kind"] for gate in self.gates)
         for kind, count in sorted(by_kind.items()):
             if count > len(self.spares.get(kind, [])):
-                fail(f"spare kind {kind} runs out: the patch needs {count}, {len(self.spares.get(kind, []))} are free")
+                raise Infeasible(f"spare kind {kind} runs out: the patch needs {count}, "
+                                 f"{len(self.spares.get(kind, []))} are free")
         by_name = {s["name"]: s for kind in self.spares.values() for s in kind}
 
         # Greedy, gates with most base anchors first
@@ -1030,7 +1059,7 @@ class Assignment:
                 if best is None or value < best[0]:
                     best = (value, spare["name"])
             if best is None:
-                fail(f"no free {gate['kind']} lies within {self.home_reach / 1000:g} um of the endpoints that "
+                raise Infeasible(f"no free {gate['kind']} lies within {self.home_reach / 1000:g} um of the endpoints that "
                      f"{gate['name']} serves")
             taken[best[1]] = gate["name"]
             spare_of[gate["name"]] = best[1]
@@ -1124,7 +1153,7 @@ def verify(arguments, base_records, base, patched, cells):
     endpoint, by the vectors and by z3."""
     written, taken = read_edits(arguments.edits, base)
     rewired = {pin for _, _, _, loads in rewire_specs(base, arguments.rewire) for pin in loads}
-    for _, inst, _, _, scan, _ in driver_specs(base, arguments.rewire_driver):
+    for _, inst, _, _, scan, _, _ in driver_specs(base, arguments.rewire_driver, None, arguments.driver_keeps_scan):
         rewired |= {(inst, "Q")} | set(scan)
     for edit in written:
         if edit[0] != "connect" or edit[1] in taken or (edit[1], edit[2]) in rewired:
@@ -1245,31 +1274,48 @@ def rewire_specs(base, specs):
     return result
 
 
-def driver_specs(base, specs):
+def driver_specs(base, specs, patched=None, keep_scan=False):
     """ORs at a register's output: each FIRST=SECOND moves FIRST's Q, with its
     scan loads, to a new net, and a spare OR of that net and SECOND's Q
-    drives FIRST's old Q net, whose wiring and function loads stay."""
+    drives FIRST's old Q net, whose wiring and function loads stay.
+
+    A SECOND of @NET names a net of the patched netlist, whose cone the patch
+    builds as the OR's second input. With keep_scan the scan loads stay on
+    the old net with the function loads, and only the Q pin moves; the
+    patched design must then hold the second input low in scan shift.
+    """
     result = []
     for spec in specs or []:
         if spec.count("=") != 1:
             fail(f"unparsed driver rewire {spec!r}")
         first, second = spec.split("=")
-        insts = []
-        for register in (first, second):
-            inst = base.by_register.get(register)
-            if inst is None:
-                fail(f"driver rewire {spec!r}: the base has no register {register}")
-            insts.append(inst)
-        old_net = base.insts[insts[0]]["pins"].get("Q", ("-",))[0]
-        other = base.insts[insts[1]]["pins"].get("Q", ("-",))[0]
-        if "-" in (old_net, other):
-            fail(f"driver rewire {spec!r}: a register has no Q net")
+        inst = base.by_register.get(first)
+        if inst is None:
+            fail(f"driver rewire {spec!r}: the base has no register {first}")
+        old_net = base.insts[inst]["pins"].get("Q", ("-",))[0]
+        term = None
+        if second.startswith("@"):
+            other = None
+            if patched is not None:
+                found = [net for net in set(patched.driver) if plain(net) == second[1:]]
+                if len(found) != 1:
+                    fail(f"driver rewire {spec!r}: the patched netlist has {len(found)} nets named {second[1:]}")
+                term = found[0]
+        else:
+            source = base.by_register.get(second)
+            if source is None:
+                fail(f"driver rewire {spec!r}: the base has no register {second}")
+            other = base.insts[source]["pins"].get("Q", ("-",))[0]
+            if other == "-":
+                fail(f"driver rewire {spec!r}: {second} has no Q net")
+        if old_net == "-":
+            fail(f"driver rewire {spec!r}: {first} has no Q net")
         loads = base.loads.get(old_net, [])
-        scan = sorted((inst, pin) for inst, pin in loads if inst != "port" and pin in SCAN_PINS)
-        function = sorted((inst, pin) for inst, pin in loads if inst == "port" or pin not in SCAN_PINS)
+        scan = sorted((i, pin) for i, pin in loads if i != "port" and pin in SCAN_PINS and not keep_scan)
+        function = sorted((i, pin) for i, pin in loads if i == "port" or pin not in SCAN_PINS or keep_scan)
         if not function:
             fail(f"driver rewire {spec!r}: {first}'s Q has no function load")
-        result.append(((first, "Q"), insts[0], old_net, other, scan, function))
+        result.append(((first, "Q"), inst, old_net, other, scan, function, term))
     return result
 
 
@@ -1324,6 +1370,22 @@ def main():
                         help="um from the endpoints that a gate serves within which its spare must lie")
     parser.add_argument("--rewire-driver", action="append", default=[],
                         help="FIRST=SECOND: FIRST's Q net is driven by a spare OR of FIRST's Q and SECOND's Q")
+    parser.add_argument("--map-bar", action="append", default=[],
+                        help="a cell that a further mapping bars; the mapping whose spares lie closest is taken")
+    parser.add_argument("--or-cell", choices=("nor2", "mux2", "nand2"), default="nor2",
+                        help="cells of each --rewire-driver OR: nor2 and inv, one mux2, or (for a second input "
+                             "that comes inverted) inv and nand2")
+    parser.add_argument("--max-fanout", type=int,
+                        help="a base net takes new branches only while its loads stay within this count")
+    parser.add_argument("--or-buffer", action="store_true",
+                        help="each --rewire-driver OR drives the old net through a spare buffer")
+    parser.add_argument("--driver-keeps-scan", action="store_true",
+                        help="with --rewire-driver, the scan loads stay on the ORed net and only the Q pin moves")
+    parser.add_argument("--cut-nets", help="pattern of the base nets that may carry a cut in the cones of the new "
+                        "registers and of the OR terms (full names, brackets plain); the taken spare flops' Q nets "
+                        "always may")
+    parser.add_argument("--keep-nets", help="pattern of the patched nets that the mapping keeps as nets of their own "
+                        "(full names, brackets plain)")
     parser.add_argument("--rewire", action="append", default=[],
                         help="FIRST=SECOND: FIRST's Q loads move to a new net of FIRST's Q or SECOND's Q")
     arguments = parser.parse_args()
@@ -1401,11 +1463,11 @@ def main():
     for key in formal_changes:
         changed[key] = patched_ends[key][2]
     rewires = rewire_specs(base, arguments.rewire)
-    drivers = driver_specs(base, arguments.rewire_driver)
+    drivers = driver_specs(base, arguments.rewire_driver, patched, arguments.driver_keeps_scan)
     behind = set()
     for _, _, _, loads in rewires:
         behind |= fanout_endpoints(base, loads)
-    for _, _, _, _, _, function in drivers:
+    for _, _, _, _, _, function, _ in drivers:
         behind |= fanout_endpoints(base, function)
     covered_by_rewire = sorted(key for key in changed if key in behind)
     for key in covered_by_rewire:
@@ -1439,7 +1501,7 @@ def main():
     if arguments.cut_reach:
         patch.reach = arguments.cut_reach * dbu
     patch.index_base([(t[0], t[1]) for t in targets.values()] + [p for loads in rewire_loads.values() for p in loads]
-                     + [p for driver in drivers for p in driver[5]])
+                     + [p for driver in drivers for p in driver[5]], arguments.cut_nets)
     # A net that a spare OR comes to drive is no cut for its old value
     patch.usable = [net for net in patch.usable if net not in {driver[2] for driver in drivers}]
     # Counterexamples of the endpoints that only z3 found changed
@@ -1447,7 +1509,16 @@ def main():
         prover.ask(("model", key), equal_formula(prover.net(base, "r", old_nets[key]),
                                                  prover.net(patched, "p", changed[key])), model=True)
     prover.run()
-    patch.cones(changed, points)
+    # The second inputs of the ORs that drive old Q nets, built like endpoints
+    terms = {}
+    for key, inst, _, _, _, _, term in drivers:
+        if term is not None:
+            terms[(key[0], "term")] = term
+            points[(key[0], "term")] = (base.insts[inst]["x"], base.insts[inst]["y"])
+    if arguments.cut_nets:
+        new_registers = {register_name(name) for name in REVERSE}
+        patch.scoped = set(terms) | {key for key in changed if key[0] in new_registers}
+    patch.cones({**changed, **terms}, points)
 
     # Variants: the direct cone, or the old D net with one new term
     options = {}
@@ -1485,11 +1556,13 @@ def main():
     trials = []
 
     def trial(choice):
-        module = Module(patch)
+        module = Module(patch, arguments.keep_nets)
         for key, first, second, _ in rewires:
             module.add_or(key, first, second)
         for key in sorted(changed):
             module.add(key, changed[key], choice[key], old_nets[key])
+        for key in sorted(terms):
+            module.add(key, terms[key], None, None)
         gates, assigns = map_module(module, arguments.map_command, arguments.work, f"trial{len(trials)}")
         trials.append((f"trial{len(trials)}", dict(choice), len(gates)))
         return len(gates), module
@@ -1517,100 +1590,193 @@ def main():
                 if count < best[0]:
                     best = (count, candidate, module)
     _, choice, module = best
-    gates, assigns = map_module(module, arguments.map_command, arguments.work, "patch")
 
-    # Nets of the mapped patch
-    def resolve(name):
-        seen = set()
-        while name in assigns and name not in seen:
-            seen.add(name)
-            name = assigns[name]
-        return name
+    def place_mapping(command, label):
+        """The chosen patch mapped by one command, its nets, and their spares."""
+        gates, assigns = map_module(module, command, arguments.work, label)
 
-    leaving_of = collections.defaultdict(list)
-    for key in changed:
-        leaving_of[targets[key][2]].append((targets[key][0], targets[key][1]))
-    for key, first, _, loads in rewires:
-        leaving_of[first] += loads
-    nets = {}
-    gate_list = []
-    for gate in gates:
-        outputs = cells[gate["master"]]["outputs"]
-        for pin in cells[gate["master"]]["inputs"]:
-            if pin not in gate["pins"]:
-                fail(f"mapped gate {gate['name']} leaves its input {pin} open")
-        anchors = 0
-        pins = {}
-        for pin, name in gate["pins"].items():
-            name = resolve(name)
-            pins[pin] = name
-            if name in ("1'b0", "1'b1"):
-                fail(f"mapped gate {gate['name']} has the constant {name} on {pin}")
-            if name not in nets:
-                copies = module.input_copies.get(name)
-                leaving = sorted({p for net in (copies or []) for p in leaving_of.get(net, [])})
-                nets[name] = {"base": copies, "gates": set(), "loads": [], "endpoints": [], "leaving": leaving,
-                              "driver": None}
-            nets[name]["gates"].add(gate["name"])
-            if pin in outputs:
-                if nets[name]["driver"] is not None or nets[name]["base"] is not None:
-                    fail(f"mapped net {name} has two drivers")
-                nets[name]["driver"] = gate["name"]
+        # Nets of the mapped patch
+        def resolve(name):
+            seen = set()
+            while name in assigns and name not in seen:
+                seen.add(name)
+                name = assigns[name]
+            return name
+
+        kept_names = {resolve(name) for name in module.kept}
+
+        leaving_of = collections.defaultdict(list)
+        for key in changed:
+            leaving_of[targets[key][2]].append((targets[key][0], targets[key][1]))
+        for key, first, _, loads in rewires:
+            leaving_of[first] += loads
+        nets = {}
+        gate_list = []
+        for gate in gates:
+            outputs = cells[gate["master"]]["outputs"]
+            for pin in cells[gate["master"]]["inputs"]:
+                if pin not in gate["pins"]:
+                    fail(f"mapped gate {gate['name']} leaves its input {pin} open")
+            anchors = 0
+            pins = {}
+            for pin, name in gate["pins"].items():
+                name = resolve(name)
+                pins[pin] = name
+                if name in ("1'b0", "1'b1"):
+                    fail(f"mapped gate {gate['name']} has the constant {name} on {pin}")
+                if name not in nets:
+                    copies = module.input_copies.get(name)
+                    leaving = sorted({p for net in (copies or []) for p in leaving_of.get(net, [])})
+                    nets[name] = {"base": copies, "gates": set(), "loads": [], "endpoints": [], "leaving": leaving,
+                                  "driver": None, "kept": name in kept_names}
+                nets[name]["gates"].add(gate["name"])
+                if pin in outputs:
+                    if nets[name]["driver"] is not None or nets[name]["base"] is not None:
+                        fail(f"mapped net {name} has two drivers")
+                    nets[name]["driver"] = gate["name"]
+                else:
+                    nets[name]["loads"].append(gate["name"])
+                    anchors += nets[name]["base"] is not None
+            gate_list.append({"name": gate["name"], "kind": SPARE_KINDS[gate["master"]], "master": gate["master"],
+                              "pins": pins, "anchors": anchors})
+        direct = {}
+        for output, key in module.outputs:
+            source = resolve(output)
+            if source in ("1'b0", "1'b1"):
+                fail(f"endpoint {name_of_key(key)} becomes the constant {source[-1]}, which takes a tie cell "
+                     "that this script does not assign")
+            if source in module.input_copies:
+                if key in terms:
+                    fail(f"the OR term of {key[0]} is the base net {module.input_copies[source][0]}, which "
+                         "this script does not join to the OR")
+                direct[key] = module.input_copies[source][0]
+                continue
+            if source not in nets or nets[source]["driver"] is None:
+                fail(f"mapped output {output} has no driver")
+            nets[source]["endpoints"].append(key)
+        new_names = {}
+        for name, info in nets.items():
+            if info["base"] is None:
+                if info["driver"] is None:
+                    fail(f"mapped net {name} has no driver")
+                if info["endpoints"]:
+                    key = info["endpoints"][0]
+                    new_names[name] = f"{arguments.prefix}_{safe(key[0])}_{key[1]}"
+                else:
+                    new_names[name] = f"{arguments.prefix}_n{len(new_names)}"
+        for index, (key, inst, old_net, other, scan, _, term) in enumerate(drivers):
+            # The OR is a nor2 and an inv, or one mux2 selecting its second input
+            # by that input itself (S = A1 = second, A0 = the register's Q)
+            nor, inv = f"driver{index}_nor", f"driver{index}_inv"
+            if arguments.or_cell == "mux2":
+                nor = inv = f"driver{index}_mux"
+            elif arguments.or_cell == "nand2":
+                # The second input comes inverted: Q or not it, as a nand2 of
+                # Q's inverse and it
+                nor, inv = f"driver{index}_inv", f"driver{index}_nand"
+            own, joined, middle, out = (f"driver{index}_{part}" for part in ("q", "other", "or", "out"))
+            leaving = [(inst, "Q")] + scan
+            nets[own] = {"base": None, "gates": {nor}, "loads": [nor], "endpoints": [key], "leaving": [], "driver": None}
+            if term is None:
+                nets[joined] = {"base": [other], "gates": {nor}, "loads": [nor], "endpoints": [], "leaving": [],
+                                "driver": None}
             else:
-                nets[name]["loads"].append(gate["name"])
-                anchors += nets[name]["base"] is not None
-        gate_list.append({"name": gate["name"], "kind": SPARE_KINDS[gate["master"]], "master": gate["master"],
-                          "pins": pins, "anchors": anchors})
-    direct = {}
-    for output, key in module.outputs:
-        source = resolve(output)
-        if source in ("1'b0", "1'b1"):
-            fail(f"endpoint {name_of_key(key)} becomes the constant {source[-1]}, which takes a tie cell "
-                 "that this script does not assign")
-        if source in module.input_copies:
-            direct[key] = module.input_copies[source][0]
-            continue
-        if source not in nets or nets[source]["driver"] is None:
-            fail(f"mapped output {output} has no driver")
-        nets[source]["endpoints"].append(key)
-    new_names = {}
-    for name, info in nets.items():
-        if info["base"] is None:
-            if info["driver"] is None:
-                fail(f"mapped net {name} has no driver")
-            if info["endpoints"]:
-                key = info["endpoints"][0]
-                new_names[name] = f"{arguments.prefix}_{safe(key[0])}_{key[1]}"
+                # The mapped term's net ends at the OR instead of at a pin
+                joined = next(name for name, info in nets.items() if (key[0], "term") in info["endpoints"])
+                # Its endpoint stays for the homes, with no pin to connect
+                rewire_loads[(key[0], "term")] = []
+                nets[joined]["gates"].add(nor)
+                nets[joined]["loads"].append(nor)
+            nets[out] = {"base": [old_net], "gates": {inv}, "loads": [inv], "endpoints": [], "leaving": leaving,
+                         "driver": None}
+            if arguments.or_buffer:
+                # A spare buffer drives the old net's wiring in the OR's place
+                buffer, driven = f"driver{index}_buf", f"driver{index}_drive"
+                nets[out] = {"base": [old_net], "gates": {buffer}, "loads": [buffer], "endpoints": [],
+                             "leaving": leaving, "driver": None}
+                nets[driven] = {"base": None, "gates": {inv, buffer}, "loads": [buffer], "endpoints": [],
+                                "leaving": [], "driver": inv}
+                gate_list.append({"name": buffer, "kind": "buf", "master": "sg13g2_buf_4",
+                                  "pins": {"A": driven, "X": out}, "anchors": 1})
+                new_names[driven] = f"{arguments.prefix}_{safe(key[0])}_drive"
+                out = driven
+            if arguments.or_cell == "mux2":
+                gate_list.append({"name": nor, "kind": "mux2", "master": "sg13g2_mux2_1",
+                                  "pins": {"A0": own, "A1": joined, "S": joined, "X": out}, "anchors": 1})
+            elif arguments.or_cell == "nand2":
+                nets[joined]["gates"].discard(nor)
+                nets[joined]["gates"].add(inv)
+                nets[joined]["loads"] = [inv if g == nor else g for g in nets[joined]["loads"]]
+                nets[middle] = {"base": None, "gates": {nor, inv}, "loads": [inv], "endpoints": [], "leaving": [],
+                                "driver": nor}
+                gate_list.append({"name": nor, "kind": "inv", "master": "sg13g2_inv_1",
+                                  "pins": {"A": own, "Y": middle}, "anchors": 1})
+                gate_list.append({"name": inv, "kind": "nand2", "master": "sg13g2_nand2_1",
+                                  "pins": {"A": middle, "B": joined, "Y": out}, "anchors": 1})
+                new_names[middle] = f"{arguments.prefix}_{safe(key[0])}_qn"
             else:
-                new_names[name] = f"{arguments.prefix}_n{len(new_names)}"
-    for index, (key, inst, old_net, other, scan, _) in enumerate(drivers):
-        nor, inv = f"driver{index}_nor", f"driver{index}_inv"
-        own, joined, middle, out = (f"driver{index}_{part}" for part in ("q", "other", "or", "out"))
-        leaving = [(inst, "Q")] + scan
-        nets[own] = {"base": None, "gates": {nor}, "loads": [nor], "endpoints": [key], "leaving": [], "driver": None}
-        nets[joined] = {"base": [other], "gates": {nor}, "loads": [nor], "endpoints": [], "leaving": [], "driver": None}
-        nets[middle] = {"base": None, "gates": {nor, inv}, "loads": [inv], "endpoints": [], "leaving": [], "driver": nor}
-        nets[out] = {"base": [old_net], "gates": {inv}, "loads": [inv], "endpoints": [], "leaving": leaving,
-                     "driver": None}
-        gate_list.append({"name": nor, "kind": "nor2", "master": "sg13g2_nor2_1",
-                          "pins": {"A": own, "B": joined, "Y": middle}, "anchors": 1})
-        gate_list.append({"name": inv, "kind": "inv", "master": "sg13g2_inv_1",
-                          "pins": {"A": middle, "Y": out}, "anchors": 1})
-        new_names[own] = f"{arguments.prefix}_{safe(key[0])}_q"
-        new_names[middle] = f"{arguments.prefix}_{safe(key[0])}_or"
-        rewire_loads[key] = leaving
-        points[key] = (base.insts[inst]["x"], base.insts[inst]["y"])
-    for net in new_names.values():
-        if net in base.driver or net in base.loads:
-            fail(f"new net {net} exists in the base")
+                nets[middle] = {"base": None, "gates": {nor, inv}, "loads": [inv], "endpoints": [], "leaving": [],
+                                "driver": nor}
+                gate_list.append({"name": nor, "kind": "nor2", "master": "sg13g2_nor2_1",
+                                  "pins": {"A": own, "B": joined, "Y": middle}, "anchors": 1})
+                gate_list.append({"name": inv, "kind": "inv", "master": "sg13g2_inv_1",
+                                  "pins": {"A": middle, "Y": out}, "anchors": 1})
+                new_names[middle] = f"{arguments.prefix}_{safe(key[0])}_or"
+            new_names[own] = f"{arguments.prefix}_{safe(key[0])}_q"
+            rewire_loads[key] = leaving
+            points[key] = (base.insts[inst]["x"], base.insts[inst]["y"])
+        for net in new_names.values():
+            if net in base.driver or net in base.loads:
+                fail(f"new net {net} exists in the base")
 
-    # Spares, near the drivers and loads of each gate
-    spares, clusters = free_spares(base, covered)
-    if not spares:
-        fail("the base holds no free spare cell")
-    assignment = Assignment(base, gate_list, nets, points, spares, arguments.home_weight,
-                            arguments.home_reach * dbu if arguments.home_reach else None)
-    placed, rounds = assignment.solve()
+        # Spares, near the drivers and loads of each gate
+        spares, clusters = free_spares(base, covered)
+        if not spares:
+            fail("the base holds no free spare cell")
+        # A base net that would pass the fanout limit with its new branches
+        # takes none, and the spares are placed again
+        full = set()
+        for _ in range(20):
+            assignment = Assignment(base, gate_list, nets, points, spares, arguments.home_weight,
+                                    arguments.home_reach * dbu if arguments.home_reach else None)
+            assignment.full = set(full)
+            placed, rounds = assignment.solve()
+            if not arguments.max_fanout:
+                break
+            gained = collections.Counter()
+            for gate in gate_list:
+                for pin, name in gate["pins"].items():
+                    if nets[name]["base"] is not None and pin not in cells[gate["master"]]["outputs"]:
+                        gained[assignment.branch(nets[name]["base"], assignment.place[gate["name"]],
+                                                 nets[name]["leaving"])[1]] += 1
+            over = {net for net, count in gained.items()
+                    if len([p for p in base.loads.get(net, []) if p[0] != "port"]) + count > arguments.max_fanout}
+            if not over:
+                break
+            full |= over
+        else:
+            raise Infeasible(f"the fanout limit of {arguments.max_fanout} is still passed on {sorted(over)[:5]}")
+        return nets, gate_list, new_names, direct, assignment, placed, rounds, spares, clusters
+
+    # The mapping as given, and with each further kind barred, since the
+    # clusters by a patch may hold too few of the kinds that it leans on; the
+    # one whose spares lie closest wins
+    mappings = [(arguments.map_command, "patch", None)] + \
+        [(f"{arguments.map_command} --dont-use {kind}", f"patch_no_{kind}", kind) for kind in arguments.map_bar]
+    placements = []
+    refused = []
+    for command, label, kind in mappings:
+        try:
+            placements.append((place_mapping(command, label), label, kind))
+        except Infeasible as error:
+            refused.append((label, str(error)))
+    if not placements:
+        fail("no mapping fits the free spares: " + "; ".join(f"{label}: {error}" for label, error in refused))
+    scores = [(result[4].score(), index) for index, (result, _, _) in enumerate(placements)]
+    best_index = min(scores)[1]
+    (nets, gate_list, new_names, direct, assignment, placed, rounds, spares, clusters), map_label, map_kind = \
+        placements[best_index]
+    map_scores = [(placements[i][1], score) for score, i in scores]
 
     # Edits
     edits = [("take", real) for real in aliases] + [("take", placed[gate["name"]]["name"]) for gate in gate_list]
@@ -1682,10 +1848,11 @@ def main():
         for key, first, second, loads in rewires:
             out.write(f"\nrewired: the loads of {first} ({', '.join(plain(i) + '/' + p for i, p in loads)}) move to "
                       f"a new net of {first} or {second}\n")
-        for key, inst, old_net, other, scan, function in drivers:
+        for key, inst, old_net, other, scan, function, term in drivers:
+            second = other if term is None else f"the patch's net for {plain(term)}"
             out.write(f"\nrewired driver: {key[0]}'s Q and its scan loads ({', '.join(plain(i) + '/' + p for i, p in scan)}) "
                       f"move to a new net, and {old_net}, with its wiring and its loads "
-                      f"({', '.join(plain(i) + '/' + p for i, p in function)}), is driven by a spare OR of it and {other}\n")
+                      f"({', '.join(plain(i) + '/' + p for i, p in function)}), is driven by a spare OR of it and {second}\n")
         if covered_by_rewire:
             out.write(f"endpoints changed behind the rewired loads, left to them and proved by the check: "
                       f"{', '.join(name_of_key(k) for k in covered_by_rewire)}\n")
@@ -1720,6 +1887,12 @@ def main():
             else:
                 old = f"not {plan[2]}" if plan[2] else old_nets[key]
                 out.write(f"  {name_of_key(key)}: old D net ({old}) {plan[0].upper()} {describe(plan[1])}\n")
+        if len(map_scores) + len(refused) > 1:
+            out.write("\nmappings tried (total new wire and longest new net of their spares, um):\n")
+            for label, score in map_scores:
+                out.write(f"  {label}: {score[0] / dbu:.1f}, {score[1] / dbu:.1f}{'  (taken)' if label == map_label else ''}\n")
+        for label, error in refused:
+            out.write(f"  {label}: does not fit, {error}\n")
         out.write(f"\nmapped gates: {len(gate_list)} ({', '.join(f'{k} {n}' for k, n in sorted(kinds.items()))})\n")
         for gate in gate_list:
             pins = " ".join(f"{p}={n}" for p, n in sorted(gate["pins"].items()))

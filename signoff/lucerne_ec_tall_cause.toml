@@ -1,5 +1,6 @@
-# Top level, release 1.4: the error cause as a metal-only ECO on the 3:1 base's
-# routed top (doc/plan.rst, "Spare cells and metal-only changes (release 1.4)").
+# Top level, releases 1.4 and 1.4.1: the error cause as a metal-only ECO on the
+# 3:1 base's routed top (doc/plan.rst, "Spare cells and metal-only changes
+# (release 1.4)" and "The cause split at the reply register (release 1.4.1)").
 # The design is the copy of the sources with eco/clear/ and eco/cause/ applied;
 # the partition is the base's, with its views and sign-off.
 include = ["signoff/lucerne_ec.common.toml", "signoff/lucerne_ec_tall.sources.toml"]
@@ -39,6 +40,9 @@ max = 0
 figure = "cells_resized"
 max = 0
 
+# The nets that the edits change, counted before routing (reports/eco_edit.txt
+# of release 1.4.1's patch: 45 new nets and 53 of the base's that gain or lose
+# pins); the routing session may touch no other
 [[goal]]
 figure = "nets_rerouted"
-max = 80
+max = 98

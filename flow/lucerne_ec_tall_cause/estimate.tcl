@@ -11,7 +11,13 @@ read_db $database
 source flow/common/constraints.tcl
 source flow/common/rc.tcl
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+# ESTIMATE_SPEF gives a routed database's own extraction in place of the
+# placement estimate, for a first look at a routed patch in a sign-off mode
+if {[info exists ::env(ESTIMATE_SPEF)]} {
+    read_spef $::env(ESTIMATE_SPEF)
+} else {
+    estimate_parasitics -placement
+}
 
 set block [ord::get_db_block]
 # Each pattern is a glob for get_pins and a regular expression that the full
@@ -53,7 +59,7 @@ set groups [list \
     "the TAP's IDCODE bit" [list u_tap.dr*/D {^u_tap\.dr\\?\[28\\?\]}]]
 
 set out [open $report w]
-puts $out "placement estimates on $database, setup at slow, hold at fast"
+puts $out "[expr {[info exists ::env(ESTIMATE_SPEF)] ? "extraction $::env(ESTIMATE_SPEF)" : "placement estimates"}] on $database, constraints $::env(SDC), setup at slow, hold at fast"
 foreach {label patterns} $groups {
     if {![llength $patterns]} {
         continue
