@@ -1,9 +1,11 @@
-# Release 1.4: the error cause as a metal-only ECO on the 3:1 base's routed top
-# (doc/plan.rst, "Spare cells and metal-only changes (release 1.4)").
+# Releases 1.4 and 1.4.1: the error cause as a metal-only ECO on the 3:1 base's
+# routed top (doc/plan.rst, "Spare cells and metal-only changes (release 1.4)"
+# and "The cause split at the reply register (release 1.4.1)").
 
-# CAUSE_VARIANT=registered builds the registered cause (eco/cause_registered/
-# rtl.patch with the released bench and model patches) into a folder of its
-# own; the released change is the default.
+# The released change (eco/cause/) is the default. CAUSE_VARIANT=registered
+# builds attempt 4's registered cause (eco/cause_registered/rtl.patch) and
+# CAUSE_VARIANT=1.4 release 1.4's change (eco/cause_1_4/rtl.patch), each with
+# the released bench and model patches, into a folder of its own.
 CAUSE_VARIANT ?= released
 ifeq ($(CAUSE_VARIANT),registered)
 # CAUSE_OR_AT=reply puts the ORs at the reply register's outputs, in place of
@@ -12,11 +14,15 @@ CAUSE_OR_AT ?= out0
 CAUSE_BUILD := $(BUILD)/lucerne_ec_tall_cause_registered$(if $(filter reply,$(CAUSE_OR_AT)),_reply)
 CAUSE_PATCHES := $(sort $(wildcard eco/clear/*.patch)) eco/cause/model.patch eco/cause/tb.patch \
 	eco/cause_registered/rtl.patch
+else ifeq ($(CAUSE_VARIANT),1.4)
+CAUSE_BUILD := $(BUILD)/lucerne_ec_tall_cause_1_4
+CAUSE_PATCHES := $(sort $(wildcard eco/clear/*.patch)) eco/cause/model.patch eco/cause/tb.patch \
+	eco/cause_1_4/rtl.patch
 else ifeq ($(CAUSE_VARIANT),released)
 CAUSE_BUILD := $(BUILD)/lucerne_ec_tall_cause
 CAUSE_PATCHES := $(sort $(wildcard eco/clear/*.patch)) $(sort $(wildcard eco/cause/*.patch))
 else
-$(error CAUSE_VARIANT is released or registered, not $(CAUSE_VARIANT))
+$(error CAUSE_VARIANT is released, registered or 1.4, not $(CAUSE_VARIANT))
 endif
 CAUSE_SOURCES := $(shell git ls-files rtl model tb 2>/dev/null)
 
@@ -49,7 +55,8 @@ $(CAUSE_BUILD)/synth/lucerne_ec.v: $(CAUSE_BUILD)/synth.sha
 .PHONY: cause-synth
 cause-synth: $(CAUSE_BUILD)/synth/lucerne_ec.v
 
-# Patch on the base's spare cells
+# Patch on the base's spare cells (the stamp takes the options without their
+# quotes, which its own echo would break)
 # laypnr dumps the routed base and the patched netlist, and the patch logic
 # is mapped by gatesyn onto the spare kinds alone, every other cell barred.
 # CAUSE_BASE names the folder of the base's final.odb, the database that the
@@ -71,6 +78,8 @@ CAUSE_BARRED = $(filter-out $(CAUSE_SPARE_CELLS),$(shell grep -oE '^ *cell *. *"
 CAUSE_SPARE_OPTIONS :=
 CAUSE_VERIFY_OPTIONS :=
 CAUSE_RENAME :=
+CAUSE_MAP_BARRED :=
+CAUSE_AVOID_BOXES :=
 ifeq ($(CAUSE_VARIANT),registered)
 # The cause register goes onto the free spare flops nearest rx0's output
 # registers, its cone is cut only at nets with a cell within 400 um of its
@@ -89,13 +98,37 @@ CAUSE_SPARE_OPTIONS := --registers $(CAUSE_BUILD)/reports/registers.tsv --regist
 CAUSE_VERIFY_OPTIONS := --registers $(CAUSE_BUILD)/reports/registers.tsv $(CAUSE_REWIRES)
 CAUSE_RENAME := rename:$(CAUSE_BUILD)/reports/registers.tsv
 endif
-CAUSE_MAP = gatesyn --top {top} --lib $(CAUSE_MAP_LIBERTY) $(addprefix --dont-use ,$(CAUSE_BARRED)) --threads 4 \
+ifeq ($(CAUSE_VARIANT),released)
+# Release 1.4.1, the cause split at the reply register (eco/cause/rtl.patch):
+# the command's two checks are registered beside the reply register, and the
+# other causes are decoded from its fields in the cycle after.
+# The two registers go onto the free spare flops nearest reply_valid, the
+# patch is cut only at register outputs (rx0's command bits, the reply
+# register, reply_valid) and scan enable, so that no branch loads the base's
+# decode, and each merge is an OR driving the reply register's old Q net,
+# whose scan loads stay on it (the merge is low in scan shift). No base net
+# passes sign-off's fanout limit of 8 with its new branches.
+CAUSE_REPEATER_REACH := 1200
+CAUSE_REWIRES := --driver-keeps-scan $(foreach bit,0 1 2,--rewire-driver 'u_decoder.reply_fields[$(bit)]=@u_decoder.reply_merge_n[$(bit)]')
+CAUSE_SPARE_OPTIONS := --registers $(CAUSE_BUILD)/reports/registers.tsv --register-near '^u_decoder\.reply_valid\$$' \
+	--cut-nets '^(u_rx0\.out_data\[\d+\]|u_decoder\.reply_fields\[\d+\]|u_decoder\.reply_valid|scan_en(_\d+)*)$$' \
+	--keep-nets '^u_decoder\.(command_(bad_opcode|reserved_ok)|reply_merge_n\[\d\])$$' --or-cell nand2 --home-reach 750 --max-fanout 8 \
+	--map-bar sg13g2_nor2_1 --map-bar sg13g2_nand2_1 $(CAUSE_REWIRES)
+CAUSE_VERIFY_OPTIONS := --registers $(CAUSE_BUILD)/reports/registers.tsv $(CAUSE_REWIRES)
+CAUSE_RENAME := rename:$(CAUSE_BUILD)/reports/registers.tsv
+# Output stage 0's stretch of the south strip, where the first routed map of
+# this patch left 145 of its 159 markers, takes none of its spares
+CAUSE_AVOID_BOXES := 300,0,1000,40
+endif
+CAUSE_COVERED := $(CAUSE_BUILD)/reports/$(if $(CAUSE_AVOID_BOXES),avoided,covered)_spare_pins.tsv
+CAUSE_MAP = gatesyn --top {top} --lib $(CAUSE_MAP_LIBERTY) $(addprefix --dont-use ,$(CAUSE_BARRED) $(CAUSE_MAP_BARRED)) --threads 4 \
 	-o {netlist} {source}
 
 $(eval $(call content_stamp,$(CAUSE_BUILD)/edits.sha, \
 	$(CAUSE_BASE)/final.odb $(CAUSE_BASE)/final.def $(CAUSE_BUILD)/synth/lucerne_ec.v $(CAUSE_BAND_LEF) $(CAUSE_DUMP) \
-	scripts/eco_spares.py scripts/eco_cone.py scripts/eco_buffers.py scripts/def_splice.py flow/lucerne_ec_tall_cause/survey.tcl, \
-	$(CAUSE_SPARE_CELLS) $(CAUSE_REPEATER_REACH) $(CAUSE_DRIVE_REACH) $(CAUSE_SPARE_OPTIONS)))
+	scripts/eco_spares.py scripts/eco_cone.py scripts/eco_buffers.py scripts/def_splice.py flow/lucerne_ec_tall_cause/survey.tcl \
+	$(if $(CAUSE_AVOID_BOXES),scripts/spare_avoid.py), \
+	$(CAUSE_SPARE_CELLS) $(CAUSE_REPEATER_REACH) $(CAUSE_DRIVE_REACH) $(subst ',,$(CAUSE_SPARE_OPTIONS)) $(CAUSE_MAP_BARRED) $(CAUSE_AVOID_BOXES)))
 $(CAUSE_BUILD)/edits.tsv: $(CAUSE_BUILD)/edits.sha
 	@mkdir -p $(CAUSE_BUILD)/logs $(CAUSE_BUILD)/reports
 	env DB=$(CAUSE_BASE)/final.odb DUMP=$(CAUSE_BUILD)/base.tsv $(LAYPNR) -threads $(THREADS) -exit -no_init $(CAUSE_DUMP) \
@@ -108,13 +141,15 @@ $(CAUSE_BUILD)/edits.tsv: $(CAUSE_BUILD)/edits.sha
 		|| { tail -20 $(CAUSE_BUILD)/logs/survey.log; false; }
 	python3 scripts/def_splice.py covered --base $(CAUSE_BASE)/final.def --survey $(CAUSE_BUILD)/survey.tsv \
 		--output $(CAUSE_BUILD)/reports/covered_spare_pins.tsv
-	python3 scripts/eco_spares.py --covered $(CAUSE_BUILD)/reports/covered_spare_pins.tsv --base $(CAUSE_BUILD)/base.tsv --patched $(CAUSE_BUILD)/patched.tsv \
+	$(if $(CAUSE_AVOID_BOXES),python3 scripts/spare_avoid.py --base $(CAUSE_BUILD)/base.tsv \
+		--covered $(CAUSE_BUILD)/reports/covered_spare_pins.tsv $(addprefix --box ,$(CAUSE_AVOID_BOXES)) --output $(CAUSE_COVERED))
+	python3 scripts/eco_spares.py --covered $(CAUSE_COVERED) --base $(CAUSE_BUILD)/base.tsv --patched $(CAUSE_BUILD)/patched.tsv \
 		--liberty $(CAUSE_LIBERTY) --map-command '$(CAUSE_MAP)' --work $(CAUSE_BUILD)/patch --prefix cause_eco \
 		--edits $@.gates --record $(CAUSE_BUILD)/reports/patch.txt --check $(CAUSE_BUILD)/reports/patch_check.txt \
 		$(CAUSE_SPARE_OPTIONS) \
 		> $(CAUSE_BUILD)/logs/spares.log 2>&1 || { tail -20 $(CAUSE_BUILD)/logs/spares.log; false; }
 	python3 scripts/eco_buffers.py --base $(CAUSE_BUILD)/base.tsv --edits $@.gates \
-		--covered $(CAUSE_BUILD)/reports/covered_spare_pins.tsv --reach $(CAUSE_REPEATER_REACH) --drive $(CAUSE_DRIVE_REACH) \
+		--covered $(CAUSE_COVERED) --reach $(CAUSE_REPEATER_REACH) --drive $(CAUSE_DRIVE_REACH) \
 		--output $@.new \
 		--record $(CAUSE_BUILD)/reports/repeaters.txt
 	python3 scripts/eco_spares.py --verify --base $(CAUSE_BUILD)/base.tsv --patched $(CAUSE_BUILD)/patched.tsv \

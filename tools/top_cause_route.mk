@@ -48,7 +48,7 @@ $(CAUSE_ECO)/nets.tsv $(CAUSE_ECO)/dont_touch.txt: $(CAUSE_ECO)/edit.def
 $(CAUSE_ECO)/patched.def: $(CAUSE_ECO)/edit.def $(CAUSE_ECO)/nets.tsv scripts/def_splice.py
 	$(call cause_script,trim,python3 scripts/def_splice.py trim --input $(CAUSE_ECO)/edit.def \
 		--nets $(CAUSE_ECO)/nets.tsv --output $@ --routes $(CAUSE_ECO)/routes.tsv \
-		--keepouts $(CAUSE_ECO)/keepouts.tsv --report $(CAUSE_BUILD)/reports/eco_trim.txt)
+		--keepouts $(CAUSE_ECO)/keepouts.tsv --report $(CAUSE_BUILD)/reports/eco_trim.txt --stubs $(CAUSE_ECO)/trim_stubs.txt)
 $(CAUSE_ECO)/routes.tsv $(CAUSE_ECO)/keepouts.tsv: $(CAUSE_ECO)/patched.def
 	@test -f $@ && touch $@
 
@@ -63,7 +63,8 @@ $(CAUSE_ECO)/spliced.def: $(CAUSE_ECO)/routed.def $(CAUSE_ECO)/patched.def $(CAU
 	$(call cause_script,splice,python3 scripts/def_splice.py splice --edited $(CAUSE_ECO)/edit.def \
 		--patched $(CAUSE_ECO)/patched.def \
 		--routed $(CAUSE_ECO)/routed.def --routes $(CAUSE_ECO)/routes.tsv --nets $(CAUSE_ECO)/nets.tsv \
-		--output $@ --stubs $(CAUSE_ECO)/stubs.txt --report $(CAUSE_BUILD)/reports/eco_splice.txt)
+		--output $@ --stubs $(CAUSE_ECO)/stubs.txt --trim-stubs $(CAUSE_ECO)/trim_stubs.txt \
+		--report $(CAUSE_BUILD)/reports/eco_splice.txt)
 
 $(CAUSE_BUILD)/eco.odb: $(CAUSE_ECO)/spliced.def $(CAUSE_ECO)/dont_touch.txt $(CAUSE_FLOW)/readback.tcl \
 		flow/common/libraries.tcl $(BAND_LEF) $(CAUSE_BASE)/final.def scripts/def_via_shapes.py
@@ -109,6 +110,19 @@ cause-estimate: $(CAUSE_ECO)/edit.def $(CAUSE_FLOW)/estimate.tcl
 	$(call cause_stage,estimate_base,$(CAUSE_FLOW)/estimate.tcl,ESTIMATE_DB=$(CAUSE_BASE)/final.odb \
 		ESTIMATE_REPORT=$(CAUSE_BUILD)/reports/estimate_base.txt)
 	@grep -hE '^(placement|first|second|the|whole) ' $(CAUSE_BUILD)/reports/estimate.txt $(CAUSE_BUILD)/reports/estimate_base.txt
+
+# The same paths on the routed change with the finish stage's extraction, in
+# the functional mode's constraints: a first look before sign-off
+.PHONY: cause-routed-timing
+cause-routed-timing: $(CAUSE_BUILD)/final.odb $(CAUSE_FLOW)/estimate.tcl
+	$(call cause_stage,routed_timing,$(CAUSE_FLOW)/estimate.tcl,ESTIMATE_DB=$(CAUSE_BUILD)/final.odb \
+		ESTIMATE_SPEF=$(CAUSE_BUILD)/final.spef SDC=constraints/lucerne_ec_func.sdc \
+		ESTIMATE_REPORT=$(CAUSE_BUILD)/reports/routed_func.txt)
+	$(call cause_stage,routed_timing_base,$(CAUSE_FLOW)/estimate.tcl,ESTIMATE_DB=$(CAUSE_BASE)/final.odb \
+		ESTIMATE_SPEF=$(CAUSE_BASE)/final.spef SDC=constraints/lucerne_ec_func.sdc \
+		ESTIMATE_REPORT=$(CAUSE_BUILD)/reports/routed_func_base.txt)
+	@grep -hE '^(extraction|first|second|the|whole) ' $(CAUSE_BUILD)/reports/routed_func.txt \
+		$(CAUSE_BUILD)/reports/routed_func_base.txt
 
 .PHONY: cause-edit cause-route cause-eco cause-finish cause-views
 cause-edit: $(CAUSE_ECO)/patched.def
