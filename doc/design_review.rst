@@ -1212,8 +1212,7 @@ change in timing on the same frozen base by registering the cause beside
 rx0 (doc/plan.rst, "The cause registered beside rx0"). Rows 68 to 72 are
 the findings of the review of that plan, worked from the requirements and
 the released design, documents and run records. Rows 73 and 74 came from
-the diagnosis and the attempt (runs/README.rst, runs 52 and 53). Release
-1.4.1 is not made, so no row is covered by a sign-off yet.
+the diagnosis and the attempt (runs/README.rst, runs 52 and 53). Rows 75 to 81 came from attempt 5 and release 1.4.1 (runs 54 and 55).
 
 .. list-table::
    :header-rows: 1
@@ -1236,7 +1235,10 @@ the diagnosis and the attempt (runs/README.rst, runs 52 and 53). Release
        flag), in the RTL and in the patch alike.
      - the diagnosis's path reports; setup at slow in sign-off
      - budget read (run 52): cmd_ready reaches rx0 at 5.530 ns, about
-       3.6 ns before the flops' required time; not timed on a layout
+       3.6 ns before the flops' required time. Release 1.4.1 takes the
+       enable from reply_valid's own Q beside the registers by the reply
+       register, so no long wire feeds it: first cycle +1.792 ns at slow
+       (run 54, sign-off's extraction; SIGNOFF PASS in run 55)
    * - 69
      - The second cycle ends at output stage 0's registers, not at an OR,
        and rx0 and out0 lie on opposite strips with the partition between
@@ -1246,9 +1248,10 @@ the diagnosis and the attempt (runs/README.rst, runs 52 and 53). Release
        and the route and repeaters are chosen before mapping.
      - the ECO's record of the route; setup, slew and capacitance in
        sign-off
-     - open: out0's registers lie along the south strip from x = 361 to
-       724 um (run 52); attempt 4's longest new net was 1,769 um and did not
-       route clean (run 53)
+     - closed in release 1.4.1: the second cycle ends at out_data[2:0] and
+       skid_beat[2:0] D through ORs on the reply register's Q in the west
+       region, +0.326 ns at slow (run 54), slew and capacitance within
+       sign-off's electrical check (run 55)
    * - 70
      - The ID bit would be set on malformed ID reads, so command
        0x2100_0000 would reply cause 3 in place of cause 2.
@@ -1257,9 +1260,10 @@ the diagnosis and the attempt (runs/README.rst, runs 52 and 53). Release
        (eco/cause_registered/rtl.patch: cause OR well_formed and hit_id).
      - the locked cause tests on the patched RTL and on the ECO'd final
        netlist
-     - passed on the patched RTL (run 53, bench 16 of 16); not run on a
-       netlist, since attempt 4 was not routed; its edits are proved equal
-       to the resynthesized patched RTL's netlist
+     - passed on the patched RTL (run 53, bench 16 of 16). Release 1.4.1
+       sets the bit for a reply on address 0 that is no error, which only a
+       well-formed read of ID gives; the cause tests pass on its RTL and on
+       its ECO'd final netlist (runs 54 and 55)
    * - 71
      - Lesser: the enable, the hold mux, the spare count near rx0 and the
        load on the base decode path.
@@ -1272,7 +1276,10 @@ the diagnosis and the attempt (runs/README.rst, runs 52 and 53). Release
      - counted (run 52): 26 free logic spares within 400 um of rx0, one of
        them a nor2, against 25 to 30 gates; the branches of release 1.4
        cost the base decode 1.98 ns, and attempt 4's branches would again
-       (run 53, placement estimates: -0.59 ns on the reply register)
+       (run 53, placement estimates: -0.59 ns on the reply register).
+       Release 1.4.1 takes six gates at rx0 and branches only from rx0's
+       flop outputs: the base's decode keeps +0.898 ns (run 54);
+       equivalence passes in sign-off (run 55)
    * - 72
      - Lesser: the Q nets that the ORs cut, and hold of the shortest new
        paths.
@@ -1282,7 +1289,9 @@ the diagnosis and the attempt (runs/README.rst, runs 52 and 53). Release
      - the ECO's stub count and nets rerouted; hold at fast in sign-off
      - surveyed (run 52): all three Q nets climb to Metal5; hold from rx0's
        valid and TUSER is +0.173 ns with 0.02 ns of skew to the spare
-       flops
+       flops. Release 1.4.1 keeps each Q net whole and drives it from its OR;
+       one stub (reply_fields[2]'s old Q landing) stays above Metal4; hold
+       +0.184 ns at the new registers and +0.208 ns at out0 (run 54)
    * - 73
      - Output stage 0 is not at band 0's east end: its bit 2:0 registers and
        their a22oi loads lie along the south strip between the west region
@@ -1302,3 +1311,62 @@ the diagnosis and the attempt (runs/README.rst, runs 52 and 53). Release
        output stage 0, sized from this change.
      - the spare survey (run 52)
      - open; listed as a weakness of the base
+   * - 75
+     - The cause need not be registered where its inputs are: the reply
+       register already holds the code and the address, and only the
+       opcode and reserved-field checks are lost after the accept.
+     - serious
+     - Two registers beside the reply register hold those two checks; the
+       other causes and ID's bit are decoded from the reply register's
+       fields in the cycle after (eco/cause/rtl.patch).
+     - the locked cause tests on the RTL and the final netlist; sign-off
+     - closed: SIGNOFF PASS for lucerne_ec_tall_cause (runs 54, 55)
+   * - 76
+     - The merge on the reply register's Q nets carries their scan loads,
+       so a cause bit set in shift would corrupt the chain; attempt 4's
+       rewires moved hold2852, on reply_fields[2]'s scan path, onto its OR.
+     - serious
+     - The merge is held low with scan_en, and each OR drives the old Q
+       net with all its loads.
+     - scan shift on the ECO'd top with the taken flops in the chains
+     - passed (runs 54, 55); attempt 4's fault found by reasoning, never
+       routed
+   * - 77
+     - Output stage 0's stretch of the south strip cannot take new
+       wiring: the first routed map left 145 of its 159 markers there.
+     - medium
+     - No spare between x = 300 and 1,000 um in the south strip is taken
+       (scripts/spare_avoid.py).
+     - the routing session's markers
+     - closed: 0 markers (run 54)
+   * - 78
+     - New branches can pass sign-off's fanout limit of 8 on base nets
+       that already drive 8 loads (the IDCODE edit's term, scan enable).
+     - medium
+     - The assignment keeps every branched base net within 8 loads.
+     - sign-off's electrical check
+     - closed (runs 54, 55)
+   * - 79
+     - A trimmed net that keeps loads but loses its driver's pin keeps an
+       open stub above Metal4 that the read-back did not know, and its
+       Metal4 landing fell under the minimum area.
+     - medium
+     - The trim lists its stubs for the read-back and keeps the landing
+       metal.
+     - the read-back and sign-off's DRC
+     - closed: one listed stub, 0 markers (runs 54, 55)
+   * - 80
+     - The project's spare check took every spare flop to be free.
+     - low
+     - It takes the list of flops that hold a change's registers and checks
+       their clocks, resets and chains as before.
+     - make check-cause-spares
+     - closed (run 55)
+   * - 81
+     - The merge's terms hold only for the replies that can be pending
+       (codes 14, 1 and 2), which equivalence against this RTL cannot see.
+     - low
+     - The RTL says so; the locked cause tests cover each cause alone and
+       every pair that can occur.
+     - the cause tests on the RTL and the final netlist
+     - passed (runs 54, 55); listed as a weakness

@@ -845,3 +845,79 @@ estimated), and the first cycle misses by 0.23 and 0.54 ns. Release 1.4's
 weakness of the base for its next revision: extra clusters beside rx0's
 output registers and by output stage 0's bit 2:0 loads, sized from this
 change, would hold it.
+
+The cause split at the reply register (release 1.4.1)
+-----------------------------------------------------
+
+Attempt 4 registered the whole cause beside rx0 and failed on two counts
+that run 52 measured: rx0's neighbourhood holds 26 free logic spares against
+a first cycle of about 27 gates, and every map branched from the base's
+decode nets by rx0, whose load cost release 1.4 1.98 ns. Attempt 5 changes
+the design of the change so that it needs neither.
+
+Design. Most of the cause is already held by the base after the accept: the
+reply register keeps the reply code (14 for an error, 1 for a write, 2 for a
+read) and the address. Of the five causes only two depend on bits that it
+drops, the opcode and the reserved field. So two registers beside the reply
+register hold those two checks (reply_bad_opcode, reply_reserved_ok), and the
+rest is decoded from the reply register's fields in the cycle after:
+
+- an error reply whose opcode and reserved field are good names no register
+  (cause 3), writes ID or BINS (cause 4), or else writes a delay above
+  DELAY_MAX (cause 5), and these follow from the address alone;
+- a reply that is no error and whose address is 0 is a well-formed read of
+  ID, whose value's low bit is set here, so ID reads 0xEC03;
+- bit 27 alone marks an error, since the codes are 14, 1 and 2.
+
+The terms hold for every reply that can be pending, which the locked cause
+tests exercise cause by cause and in pairs. The two registers load on every
+cycle in which the reply register can load (no reply pending) and hold while
+a reply is pending, with the asynchronous reset of the synchronized rst_n
+that the spare flops use. The merge is reply_fields[2:0] OR the cause, held
+low in scan shift so that the reply register's scan order survives it. The
+patch is eco/cause/rtl.patch; release 1.4's change moves to
+eco/cause_1_4/rtl.patch (``CAUSE_VARIANT=1.4`` rebuilds it, to the same
+final DEF as in 1.4), and the bench and model patches are unchanged.
+
+Cycles. The first runs from rx0's output registers out_data[31:24] through
+two small checks (six gates at rx0) and a spare buffer chain to the two
+flops' hold muxes in the west region, with no reply pending as the enable,
+which reply_valid's own Q gives beside the flops. It starts from flop
+outputs, which have strong drivers, and not from the decode, so the base's
+decode path keeps its branches off its slow nets. The second runs from the
+reply register's Q and the two flops through about twenty gates beside the
+reply register to an OR on each bit's Q. The base's path from the reply
+register to output stage 0 had 4.85 ns or more of slack (run 52).
+
+ECO. The script takes the two registers on the free spare flops nearest
+reply_valid, cuts the cones of the registers and of the OR terms only at
+register outputs (rx0's command bits, the reply register, reply_valid) and
+scan enable, keeps the two checks and the three OR terms as nets of their
+own in the mapping, so that each side maps apart and the first cycle's
+checks are built at rx0, and puts each OR on the reply register's Q: the
+flop's Q moves to a new net, and a spare inv and nand2 drive its old net,
+wiring, function loads and scan loads included. Every gate of the second
+cycle stays within 750 um of the reply register, and no spare in output
+stage 0's stretch of the south strip (x = 300 to 1,000 um) is taken, since
+the first routed map left 145 of its 159 markers there. The mapping is
+tried as given and with nor2 or nand2 barred, and the one whose spares lie
+closest is taken.
+
+Bound on rerouted nets. The edit step lists the nets that the patch
+changes before routing: 98 (45 new nets and 53 of the base's that gain or
+lose a pin, the tie nets of the taken spares among them). That count is the
+bound in signoff/lucerne_ec_tall_cause.toml, so the routing session may
+touch no other net.
+
+Outcome (runs 54 and 55). The change routes and signs off. Its 39 gates,
+2 flops and 6 buffers stand at rx0 (the first cycle's six gates) and in
+the west region within 750 um of the reply register; the first routed map
+left 145 of its 159 routing markers in output stage 0's stretch of the
+south strip, so no spare there is taken. Two base nets would have passed
+sign-off's fanout limit of 8 with their new branches, so no branched base
+net may. On sign-off's extraction the first cycle has +1.792 ns, the
+second +0.326 ns and the base's decode +0.898 ns (+1.262 ns before the
+change), and the ECO'd top's worst setup path is the base's own at
++0.068 ns. The north strip's crowding rule stays a weakness of the base:
+the change had to move its registers to the reply register to find
+spares.
