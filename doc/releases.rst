@@ -184,18 +184,44 @@ The base's top:
 .. image:: images/lucerne_ec_tall_base.png
    :width: 100%
 
-After release 1.4
------------------
+Release 1.4.1
+-------------
 
-Release 1.4.1 was to close the cause change in timing on the same frozen
-base, with the cause held in a register by rx0 and merged at output stage 0
-(doc/plan.rst, "The cause registered beside rx0"). It is not made. The
-diagnosis (run 52) found that half of release 1.4's miss is the load of the
-patch's branches on the base's own decode, and that the spares near rx0
-and output stage 0 are too few for the registered change. The fourth
-attempt (run 53, ``CAUSE_VARIANT=registered``) maps and proves equal, but
-its routing session stops with 79 markers, so it has no timing. The default
-build stays release 1.4's.
+Release 1.4.1 closes the cause change in timing on the same frozen base
+(doc/plan.rst, "The cause split at the reply register (release 1.4.1)").
+The diagnosis (run 52) found that half of release 1.4's miss was the load
+of the patch's branches on the base's own decode, and that the spares near
+rx0 and output stage 0 are too few for a registered change there. The
+fourth attempt, the whole cause registered by rx0 (run 53,
+``CAUSE_VARIANT=registered``), mapped and proved equal but stopped in
+routing. The fifth (run 54) registers only the command's opcode and
+reserved-field checks, beside the reply register, and decodes the other
+causes and ID's bit from the reply register's code and address in the cycle
+after, merging them with an OR on each of its bit 2:0 outputs. It branches
+from rx0's flop outputs alone, so the base's decode keeps +0.898 ns, and the
+ECO'd top's worst setup path is the base's own. Release 1.4's change is kept
+as eco/cause_1_4/rtl.patch, and ``CAUSE_VARIANT=1.4`` rebuilds it to
+release 1.4's final DEF.
+
+Release 1.4.1's code is commit 1f29d9b. From one clean checkout of it with
+an empty build folder (run 55), ``make signoff``, ``make signoff GRADE=160``
+and ``make signoff OUTLINE=tall`` give SIGNOFF PASS at all eight levels
+(``ec_band``, ``lucerne_ec``, ``lucerne_ec_clear``, ``ec_band_160``,
+``lucerne_ec_160``, ``ec_band_tall``, ``lucerne_ec_tall`` and
+``lucerne_ec_tall_cause``), with every project check passing; the 5:1
+layouts and the 3:1 base are release 1.4's, file for file. The ECO'd top's
+worst setup path is the base's (+0.068 ns); the change's first cycle has
++1.792 ns, its second +0.326 ns, and the base's decode +0.898 ns. The
+pending row lucerne_ec_tall_cause:slack is gone.
+
+The change over the die (``make cause-picture OUTLINE=tall``; new nets
+blue, new branches of the base's nets green, taken spares red, the spare
+clusters grey): the first cycle at rx0 in the north strip, its two nets
+along the north strip and down the west region, and the second cycle and
+the ORs beside the reply register at the west region's south end.
+
+.. image:: images/lucerne_ec_tall_cause.png
+   :width: 100%
 
 Sign-off of the release 1.3 commit
 ----------------------------------
@@ -324,6 +350,16 @@ Each weakness is listed with its reason.
   cause does not fit there (runs 52 and 53). The base's next revision
   should place clusters by both, sized from that change. The reply
   register's Q nets run on Metal5, so a metal-only change that cuts them
-  leaves stubs.
+  leaves stubs. Release 1.4.1's change found its spares by the reply
+  register instead, leaves one stub (reply_fields[2]'s old Q landing) and
+  takes none in output stage 0's stretch of the south strip, where routing
+  could not fit new wire.
+- Release 1.4.1's merge terms hold for the replies that can be pending (codes
+  14, 1 and 2, a bad opcode or reserved field always an error), which the
+  locked cause tests cover; equivalence compares against that RTL and does
+  not see it. The merge is held low with scan_en, so the reply register's
+  scan order passes through it. The scripts' bad-input checks of release
+  1.4.1 (scripts/spare_avoid.py, the cut pattern, scripts/eco_picture.py)
+  were run by hand (runs/README.rst, record 54) and are not CI cases.
 - The four partition instances are written out in rtl/lucerne_ec.sv, and the
   two two-port SRAM wrappers and their models are near copies of each other.
