@@ -95,6 +95,7 @@ FLOORPLAN_CASES := tests/cases/floorplan
 FIGURE_CASES := tests/cases/block_figures
 FIGURE_LEFS := $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef $(FIGURE_CASES)/ec_band.lef
 HANDOFF_CASES := tests/cases/handoff
+SPARE_CASES := tests/cases/spares
 comma := ,
 
 # expect_failure NAME,COMMAND,MESSAGE
@@ -112,12 +113,17 @@ endef
 floorplan_case = python3 scripts/check_floorplan.py --outline $(FLOORPLAN_CASES)/$(1)
 handoff_case = python3 scripts/handoff.py --level lucerne_ec --out $(CASES)/handoff --final-def $(HANDOFF_CASES)/final.def \
 	--taps 5 --signoff $(HANDOFF_CASES)/$(1) --file lucerne_ec.lef=$(HANDOFF_CASES)/$(2)
+taken_case = python3 scripts/check_spares.py --def $(SPARE_CASES)/taken.def --plan $(SPARE_CASES)/plan.tsv $(SPARE_LEFS) \
+	--reach-reported --report $(CASES)/$(1).rpt
+avoid_case = python3 scripts/spare_avoid.py --base $(SPARE_CASES)/$(1) --covered $(SPARE_CASES)/$(2) --output $(CASES)/$(3).tsv
 figures_case = python3 scripts/block_figures.py --top $(FIGURE_CASES)/$(1) --partition $(FIGURE_CASES)/partition \
 	--lef $(FIGURE_LEFS) --report $(CASES)/$(1).rpt
 
 CASE_STEPS := case-outline-long case-outline-turned case-outline-channel case-outline-sum case-pin-order \
 	case-pin-sides case-figures-aspect case-figures-area case-figures-channel case-handoff-pads case-handoff-free \
-	case-handoff-stale case-outline-tall case-figures-tall
+	case-handoff-stale case-outline-tall case-figures-tall case-spares-flop-unlisted case-spares-flop-no-list \
+	case-spares-flop-tied case-spares-flop-other case-avoid-empty-box case-avoid-box case-avoid-base-line \
+	case-avoid-covered-line
 CASE_LAYOUT_STEPS := case-scan-cut case-ir-em-current case-tap-currents case-port-timing-parasitics \
 	case-shift-power-period case-sram-clock-gated case-floorplan-tall case-clear-netlist-released \
 	$(if $(BAND_SPARES),case-spares-reach case-base-changed case-cause-netlist-base)
@@ -168,6 +174,34 @@ case-handoff-free:
 
 case-handoff-stale:
 	$(call expect_failure,$@,$(call handoff_case,stale,pads.lef),final.def differs from the layout that sign-off ran on)
+
+# Spare flops that hold a change's registers, on a hand-made cluster whose
+# flops 1 and 2 are wired and flop 0 is free
+case-spares-flop-unlisted:
+	$(call expect_failure,$@,$(call taken_case,$@) --taken-flops $(SPARE_CASES)/taken_short.tsv,flop spare_c00_flop_2 D is not tied low)
+
+case-spares-flop-no-list:
+	$(call expect_failure,$@,$(call taken_case,$@),flop spare_c00_flop_1 D is not tied low)
+
+case-spares-flop-tied:
+	$(call expect_failure,$@,$(call taken_case,$@) --taken-flops $(SPARE_CASES)/taken_tied.tsv,flop spare_c00_flop_0 holds a register of the change$(comma) but its D is still tied low)
+
+case-spares-flop-other:
+	$(call expect_failure,$@,$(call taken_case,$@) --taken-flops $(SPARE_CASES)/taken_other.tsv,is no spare flop)
+
+# Spares that a patch must leave alone, on the same cluster's dump
+case-avoid-empty-box:
+	$(call expect_failure,$@,$(call avoid_case,base.tsv,covered.tsv,$@) --box 0$(comma)0$(comma)30$(comma)4 \
+		--box 100$(comma)0$(comma)120$(comma)8,box 100$(comma)0$(comma)120$(comma)8 holds no spare)
+
+case-avoid-box:
+	$(call expect_failure,$@,$(call avoid_case,base.tsv,covered.tsv,$@) --box 300$(comma)0$(comma)1000,unparsed box)
+
+case-avoid-base-line:
+	$(call expect_failure,$@,$(call avoid_case,base_short.tsv,covered.tsv,$@) --box 0$(comma)0$(comma)30$(comma)4,base_short.tsv:4: unparsed inst line)
+
+case-avoid-covered-line:
+	$(call expect_failure,$@,$(call avoid_case,base.tsv,covered_spaces.tsv,$@) --box 0$(comma)0$(comma)30$(comma)4,covered_spaces.tsv:3: unparsed line)
 
 # The placed partition without one of its spare clusters
 case-spares-reach:

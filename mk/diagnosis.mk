@@ -1,32 +1,57 @@
 # Diagnosis of release 1.4's cause ECO (runs/README.rst, record 52)
-# Path breakdowns on the base's and the ECO'd top's sign-off netlists and
-# parasitics, one mode and corner a session, and a survey of the base's free
-# spares near rx0 and output stage 0 and of reply_fields[2:0]'s Q nets. Run
-# after make signoff OUTLINE=tall.
+# Path breakdowns on the base's and release 1.4's ECO'd top's sign-off
+# netlists and parasitics, one mode and corner a session, and a survey of the
+# base's free spares near rx0 and output stage 0 and of reply_fields[2:0]'s
+# Q nets. Run after make signoff OUTLINE=tall and
+# make cause-finish OUTLINE=tall CAUSE_VARIANT=1.4.
 
 DIAGNOSIS := $(BUILD)/diagnosis
 DIAGNOSIS_BAND := $(BUILD)/signoff/ec_band_tall
 DIAGNOSIS_LEFS := $(SPARE_TOP_LEFS) $(foreach name,$(CHECK_SRAMS),--lef $(SRAM_KIT)/lef/$(name).lef)
 
-# diagnosis_run LEVEL MODE CORNER QUERIES REPORT
+# diagnosis_run SIGNOFF_FOLDER MODE CORNER QUERIES REPORT
 define diagnosis_run
 	env MODE=$(2) CORNER=$(CORNER_$(3)) SDC=constraints/lucerne_ec_$(2).sdc LIBS="$(call port_libs,$(3))" \
-		TOP_NETLIST=$(BUILD)/signoff/$(1)/layout/final.v BAND_NETLIST=$(DIAGNOSIS_BAND)/layout/final.v \
-		TOP_SPEF=$(BUILD)/signoff/$(1)/parasitics/$(CORNER_$(3)).spef \
+		TOP_NETLIST=$(1)/layout/final.v BAND_NETLIST=$(DIAGNOSIS_BAND)/layout/final.v \
+		TOP_SPEF=$(1)/parasitics/$(CORNER_$(3)).spef \
 		BAND_SPEF=$(DIAGNOSIS_BAND)/parasitics/$(CORNER_$(3)).spef QUERIES=$(4) REPORT=$(DIAGNOSIS)/$(5) \
 		sta -threads $(THREADS) -no_init -no_splash -exit scripts/path_breakdown.tcl > $(DIAGNOSIS)/$(5).log 2>&1 \
 		|| { tail -20 $(DIAGNOSIS)/$(5).log; exit 1; }
 endef
 
-.PHONY: cause-diagnosis
+DIAGNOSIS_BASE := $(BUILD)/signoff/lucerne_ec_tall
+DIAGNOSIS_REPORTS := base_func_slow base_mbist_slow base_func_fast base_func_slow_path cause_func_slow
+
+# Release 1.4's top was signed off under the released name, which release
+# 1.4.1 now holds. The diagnosis therefore extracts the CAUSE_VARIANT=1.4
+# build again with sign-off's parasitics check, so that its netlist and SPEF
+# are the ones record 52 read.
+.PHONY: cause-diagnosis cause-diagnosis-1.4
 cause-diagnosis:
 	@test $(OUTLINE) = tall || { echo "the diagnosis reads the 3:1 builds (OUTLINE=tall)"; exit 1; }
-	rm -rf $(DIAGNOSIS) && mkdir -p $(DIAGNOSIS)
-	$(call diagnosis_run,lucerne_ec_tall,func,slow,scripts/diagnosis/cause_base_slow.tcl,base_func_slow.rpt)
-	$(call diagnosis_run,lucerne_ec_tall,mbist,slow,scripts/diagnosis/cause_base_slow.tcl,base_mbist_slow.rpt)
-	$(call diagnosis_run,lucerne_ec_tall,func,fast,scripts/diagnosis/cause_base_fast.tcl,base_func_fast.rpt)
-	$(call diagnosis_run,lucerne_ec_tall,func,slow,scripts/diagnosis/cause_base_path.tcl,base_func_slow_path.rpt)
-	$(call diagnosis_run,lucerne_ec_tall_cause,func,slow,scripts/diagnosis/cause_eco.tcl,cause_func_slow.rpt)
+	$(MAKE) --no-print-directory cause-diagnosis-1.4 CAUSE_VARIANT=1.4
+
+cause-diagnosis-1.4:
+	@test $(OUTLINE) = tall && test $(CAUSE_VARIANT) = 1.4 \
+		|| { echo "run make cause-diagnosis OUTLINE=tall, which reads release 1.4's change"; exit 1; }
+	@test -f $(CAUSE_BUILD)/final.def \
+		|| { echo "$(CAUSE_BUILD)/final.def is missing: make cause-finish OUTLINE=tall CAUSE_VARIANT=1.4"; exit 1; }
+	mkdir -p $(DIAGNOSIS)
+	rm -f $(foreach name,$(DIAGNOSIS_REPORTS),$(DIAGNOSIS)/$(name).rpt $(DIAGNOSIS)/$(name).rpt.log) \
+		$(DIAGNOSIS)/spare_survey.txt
+
+	sed 's|build/tall/lucerne_ec_tall_cause/|$(CAUSE_BUILD)/|g' \
+		designs/lucerne_ec_tall_cause.json > $(DIAGNOSIS)/lucerne_ec_tall_cause_1_4.json
+	grep -q $(CAUSE_BUILD)/src $(DIAGNOSIS)/lucerne_ec_tall_cause_1_4.json
+	signoff run signoff/lucerne_ec_tall_cause.toml --only parasitics -D layout=$(notdir $(CAUSE_BUILD)) \
+		-D design=$(DIAGNOSIS)/lucerne_ec_tall_cause_1_4.json --out $(DIAGNOSIS)/signoff-1.4
+
+	$(call diagnosis_run,$(DIAGNOSIS_BASE),func,slow,scripts/diagnosis/cause_base_slow.tcl,base_func_slow.rpt)
+	$(call diagnosis_run,$(DIAGNOSIS_BASE),mbist,slow,scripts/diagnosis/cause_base_slow.tcl,base_mbist_slow.rpt)
+	$(call diagnosis_run,$(DIAGNOSIS_BASE),func,fast,scripts/diagnosis/cause_base_fast.tcl,base_func_fast.rpt)
+	$(call diagnosis_run,$(DIAGNOSIS_BASE),func,slow,scripts/diagnosis/cause_base_path.tcl,base_func_slow_path.rpt)
+	$(call diagnosis_run,$(DIAGNOSIS)/signoff-1.4,func,slow,scripts/diagnosis/cause_eco.tcl,cause_func_slow.rpt)
+
 	python3 scripts/spare_survey.py --def $(TOP_BUILD)/final.def $(DIAGNOSIS_LEFS) \
 		--covered $(CAUSE_BUILD)/reports/covered_spare_pins.tsv \
 		--place 'rx0 output registers (out_data[32:0], out_valid)=u_rx0\.(out_data\[\d+\]|out_valid)\$$_DFF_P(N0)?_' \
@@ -73,7 +98,7 @@ cause-picture: $(CAUSE_BUILD)/final.def $(CAUSE_BUILD)/edits.tsv scripts/eco_pic
 cause-timing:
 	@test $(OUTLINE) = tall || { echo "the cause change is made on the 3:1 base (OUTLINE=tall) alone"; exit 1; }
 	mkdir -p $(DIAGNOSIS)
-	$(call diagnosis_run,lucerne_ec_tall_cause,func,slow,scripts/diagnosis/cause_split_slow.tcl,cause141_func_slow.rpt)
-	$(call diagnosis_run,lucerne_ec_tall_cause,mbist,slow,scripts/diagnosis/cause_split_slow.tcl,cause141_mbist_slow.rpt)
-	$(call diagnosis_run,lucerne_ec_tall_cause,func,fast,scripts/diagnosis/cause_split_fast.tcl,cause141_func_fast.rpt)
+	$(call diagnosis_run,$(BUILD)/signoff/lucerne_ec_tall_cause,func,slow,scripts/diagnosis/cause_split_slow.tcl,cause141_func_slow.rpt)
+	$(call diagnosis_run,$(BUILD)/signoff/lucerne_ec_tall_cause,mbist,slow,scripts/diagnosis/cause_split_slow.tcl,cause141_mbist_slow.rpt)
+	$(call diagnosis_run,$(BUILD)/signoff/lucerne_ec_tall_cause,func,fast,scripts/diagnosis/cause_split_fast.tcl,cause141_func_fast.rpt)
 	@grep -h "^slack" $(DIAGNOSIS)/cause141_*.rpt
