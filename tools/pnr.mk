@@ -32,7 +32,7 @@ endef
 # Stages, each redone when the content of its inputs changes
 $(eval $(call content_stamp,$(BAND_BUILD)/floorplan.sha, \
 	$(BAND_NETLIST) $(BAND_COMMON) flow/common/tracks.tcl \
-	$(BAND_FLOORPLAN) $(SCAN_SWAP_TCL),$(PDK_ROOT) $(GRADE_FLOW)))
+	$(BAND_FLOORPLAN) $(SCAN_SWAP_TCL) $(BAND_PIN_FILES),$(PDK_ROOT) $(GRADE_FLOW)))
 $(BAND_BUILD)/floorplan.odb: $(BAND_BUILD)/floorplan.sha
 	$(call band_stage,floorplan,,$(BAND_FLOORPLAN))
 

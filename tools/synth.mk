@@ -13,7 +13,7 @@ SYNTH_TOP := $(BUILD)/lucerne_ec/synth/lucerne_ec.v
 
 # Sources, as the design files list them
 json_files = $(if $(wildcard $(1)),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1)))
-SYNTH_BAND_RTL = $(call json_files,designs/ec_band.json)
+SYNTH_BAND_RTL = $(call json_files,$(BAND_DESIGN))
 SYNTH_TOP_RTL = $(call json_files,$(TOP_DESIGN))
 
 # Synthesis
@@ -24,7 +24,7 @@ synth-lucerne_ec: $(SYNTH_TOP)
 
 # Each netlist is redone when the content of its inputs changes.
 $(eval $(call content_stamp,$(BUILD)/ec_band/synth.sha, \
-	tools/synth.tcl constraints/ec_band.sdc constraints/ec_band_layout.sdc constraints/clk_period.tcl designs/ec_band.json $(SYNTH_BAND_RTL),BINS=$(BINS) $(GRADE_SYNTH)))
+	tools/synth.tcl constraints/ec_band.sdc constraints/ec_band_layout.sdc constraints/clk_period.tcl $(BAND_DESIGN) $(SYNTH_BAND_RTL),BINS=$(BINS) $(GRADE_SYNTH)))
 $(eval $(call content_stamp,$(BUILD)/lucerne_ec/synth.sha, \
 	tools/synth.tcl constraints/lucerne_ec.sdc constraints/lucerne_ec_layout.sdc constraints/clk_period.tcl $(TOP_DESIGN) $(TOP_SOURCES) $(SYNTH_TOP_RTL),BINS=$(BINS) $(GRADE_SYNTH)))
 
