@@ -24,6 +24,22 @@ GRADE_FLOW_140 :=
 GRADE_FLOW_160 := SRAM_CLOCK_LEAD=0.45 TOP_SRAM_CLOCK_LEAD=0.65 TOP_HOLD_MARGIN=0.05 TOP_ECO=1 PNR_SPEND_SLACK=ec_band
 GRADE_SUFFIX := $(GRADE_SUFFIX_$(GRADE))
 
+# Power
+# POWER=low builds release 1.5, the low-power partition for the 5:1 chip at
+# 140 MHz, into a build folder of its own and signs it off as ec_band_lp and
+# lucerne_ec_lp (mk/lowpower.mk). The partition is built again from the
+# released RTL with eco/power/ applied, and its repairs are timed by the
+# sign-off modes. The top is release 1.2's ECO'd top as built, with the new
+# partition in place (tools/top_lowpower.mk).
+POWER ?= normal
+POWERS := normal low
+ifeq ($(filter $(POWER),$(POWERS)),)
+$(error POWER=$(POWER) is not one of $(POWERS))
+endif
+ifeq ($(POWER),low)
+BUILD ?= build/lp
+endif
+
 # Outlines
 # Releases 1.0 to 1.2 stand on the 5:1 outline (wide). OUTLINE=tall builds
 # release 1.3, the 3:1 derivative, into a build folder of its own: the
@@ -74,7 +90,28 @@ TOP_SPARES :=
 OUTLINE_FLOW :=
 endif
 SPARE_FILES := flow/common/spares.tcl scripts/spare_plan.py
-GRADE_FLOW := $(strip $(GRADE_FLOW_$(GRADE)) $(OUTLINE_FLOW))
+# The low-power partition's layout: its repairs time setup in the functional
+# view and hold with scan_en and test_mode free (LAYOUT_MODES), the routed
+# design is repaired once more on its extraction (ROUTED_REPAIR, setup and
+# hold margins in ns), and its pins are release 1.0's, to which the top was
+# routed (doc/plan.rst, "Power recovery (release 1.5)")
+ifeq ($(POWER),low)
+ifneq ($(GRADE)$(OUTLINE),140wide)
+$(error the low-power block is built for the 5:1 outline at 140 MHz alone (GRADE=140 OUTLINE=wide))
+endif
+LEVEL_SUFFIX := _lp
+BAND_DESIGN := designs/ec_band_lp.json
+TOP_DESIGN := designs/lucerne_ec_lp.json
+FOURSTATE_ARGS := +idcode=2EC01001
+PIN_REFERENCE := build/ec_band/floorplan.def
+BAND_PIN_FILES := flow/common/pins_from_def.tcl $(PIN_REFERENCE)
+POWER_FLOW := LAYOUT_MODES=1 PIN_REFERENCE=$(PIN_REFERENCE) ROUTED_REPAIR=0.20,0.10
+else
+BAND_DESIGN := designs/ec_band.json
+BAND_PIN_FILES :=
+POWER_FLOW :=
+endif
+GRADE_FLOW := $(strip $(GRADE_FLOW_$(GRADE)) $(OUTLINE_FLOW) $(POWER_FLOW))
 GRADE_SYNTH_140 :=
 GRADE_SYNTH_160 := SYNTH_DERATE=0.0
 GRADE_SYNTH := $(GRADE_SYNTH_$(GRADE))

@@ -123,7 +123,7 @@ CASE_STEPS := case-outline-long case-outline-turned case-outline-channel case-ou
 	case-pin-sides case-figures-aspect case-figures-area case-figures-channel case-handoff-pads case-handoff-free \
 	case-handoff-stale case-outline-tall case-figures-tall case-spares-flop-unlisted case-spares-flop-no-list \
 	case-spares-flop-tied case-spares-flop-other case-avoid-empty-box case-avoid-box case-avoid-base-line \
-	case-avoid-covered-line
+	case-avoid-covered-line case-power-breakdown case-insertion-moved
 CASE_LAYOUT_STEPS := case-scan-cut case-ir-em-current case-tap-currents case-port-timing-parasitics \
 	case-shift-power-period case-sram-clock-gated case-floorplan-tall case-clear-netlist-released \
 	$(if $(BAND_SPARES),case-spares-reach case-base-changed case-cause-netlist-base)
@@ -288,3 +288,7 @@ check-cases:
 
 check-cases-layout:
 	@$(call run_cases,$(CASE_LAYOUT_STEPS))
+
+# A partition whose port registers are clocked 0.064 ns later than release 1.0's
+case-insertion-moved:
+	$(call expect_failure,$@,python3 scripts/check_insertion.py --signoff tests/cases/insertion/moved $(INSERTION_REFERENCE),FAIL slow: mean port-register arrival 1.0530 ns against 0.9886 ns)

@@ -6,8 +6,11 @@
 # the derivative's two levels alone.
 
 SIGNOFF_OUT = $(BUILD)/signoff-summary
-SIGNOFF_STEPS = so-build so-ec_band so-lucerne_ec so-scan so-fourstate so-bist-netlist so-flat-timing so-ir-em so-block-figures \
-	so-power-mbist so-shift-power so-handoff $(if $(filter wide,$(OUTLINE)),$(SIGNOFF_STEPS_CLEAR_$(GRADE)),$(SIGNOFF_STEPS_TALL))
+SIGNOFF_STEPS_BASE = so-build so-ec_band so-lucerne_ec so-scan so-fourstate so-bist-netlist so-flat-timing so-ir-em \
+	so-block-figures so-power-mbist so-shift-power so-handoff \
+	$(if $(filter wide,$(OUTLINE)),$(SIGNOFF_STEPS_CLEAR_$(GRADE)),$(SIGNOFF_STEPS_TALL))
+# The low-power block (mk/lowpower.mk) has steps of its own
+SIGNOFF_STEPS = $(if $(filter low,$(POWER)),$(SIGNOFF_STEPS_LP),$(SIGNOFF_STEPS_BASE))
 # The derivative: the clear tests on its netlists, its spares and its frozen
 # base, then release 1.4's metal-only ECO on it and every check again on the
 # ECO'd top
@@ -17,9 +20,10 @@ SIGNOFF_STEPS_CAUSE := so-cause-build so-lucerne_ec_tall_cause so-cause-spares s
 SIGNOFF_STEPS_TALL := so-clear-netlist so-spares so-base $(SIGNOFF_STEPS_CAUSE)
 # Release 1.2's clear ECO on release 1.0's top, then every check again on it
 SIGNOFF_STEPS_CLEAR_140 := so-clear-build so-lucerne_ec_clear so-clear-scan so-clear-fourstate so-clear-bist-netlist \
-	so-clear-flat-timing so-clear-ir-em so-clear-block-figures so-clear-power-mbist so-clear-shift-power so-clear-handoff
+	so-clear-flat-timing so-clear-ir-em so-clear-block-figures so-clear-power-mbist so-clear-shift-power so-clear-handoff \
+	so-power-idle so-power-breakdown
 
-.PHONY: signoff views $(SIGNOFF_STEPS) $(SIGNOFF_STEPS_CLEAR_140) $(SIGNOFF_STEPS_TALL) $(SIGNOFF_STEPS_CAUSE)
+.PHONY: signoff views $(SIGNOFF_STEPS) $(SIGNOFF_STEPS_CLEAR_140) so-power-idle so-power-breakdown $(SIGNOFF_STEPS_TALL) $(SIGNOFF_STEPS_CAUSE)
 signoff:
 	@rm -rf $(SIGNOFF_OUT)
 	@mkdir -p $(SIGNOFF_OUT)
@@ -128,6 +132,14 @@ so-clear-power-mbist: so-lucerne_ec_clear so-power-mbist
 	$(call ci_step,$@,signoff run signoff/lucerne_ec_clear.toml --only power -D power_mode=mbist \
 		-D "power_workload=test=bist +period_ns=$(CLK_PERIOD)" -D band_signoff=$(POWER_OUT)/$(SO_BAND)_mbist \
 		--out $(POWER_OUT)/lucerne_ec_clear_mbist)
+
+# Power with the clocks running and no samples, and the breakdown of release
+# 1.2's partition and top in func, idle and mbist (mk/power.mk)
+so-power-idle: so-lucerne_ec_clear
+	$(call ci_step,$@,$(MAKE) --no-print-directory power-idle)
+
+so-power-breakdown: so-power-idle so-clear-power-mbist
+	$(call ci_step,$@,$(MAKE) --no-print-directory power-breakdown)
 
 so-clear-shift-power: so-lucerne_ec_clear
 	$(call ci_step,$@,$(MAKE) --no-print-directory check-shift-power $(CLEAR_CHECK_VARS))

@@ -4,7 +4,7 @@
 # which set the build folder and the clk period in [vars] and give the supply
 # sources of their outline.
 include = "signoff/ec_band.limits.toml"
-design = "designs/ec_band.json"
+design = "$band_design"
 
 [files]
 synth = "$build/ec_band/synth/ec_band.v"

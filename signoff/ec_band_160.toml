@@ -3,6 +3,7 @@
 include = ["signoff/ec_band.common.toml", "signoff/ec_band.sources.toml"]
 
 [vars]
+band_design = "designs/ec_band.json"
 build = "build/g160"
 period = "6.25"
 power_mode = "func"

@@ -3,6 +3,7 @@
 include = ["signoff/ec_band.common.toml"]
 
 [vars]
+band_design = "designs/ec_band.json"
 build = "build/tall"
 period = "7.142"
 power_mode = "func"

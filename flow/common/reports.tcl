@@ -1,5 +1,13 @@
 # Stage reports
 
+# The view of setup or hold, where the stage's constraints define views
+# (flow/common/constraints.tcl)
+proc report_view {kind} {
+    if {[info commands layout_view] ne ""} {
+        layout_view $kind
+    }
+}
+
 # Parasitics come from the placement, the global routes, or an extraction that
 # the caller has already read.
 proc report_stage {stage {parasitics placement}} {
@@ -26,24 +34,32 @@ proc report_stage {stage {parasitics placement}} {
     tee -file $file -append {report_design_area}
     tee -file $file -append {report_cell_usage}
 
-    # Slack by corner
+    # Slack by corner, setup and hold each in its own view (layout_view)
+    foreach kind {setup hold} {
+        report_view $kind
+        foreach corner {slow fast} {
+            set worst($kind,$corner) [sta::worst_slack -[expr {$kind eq "setup" ? "max" : "min"}] -corner $corner]
+            set total($kind,$corner) [sta::total_negative_slack -[expr {$kind eq "setup" ? "max" : "min"}] -corner $corner]
+        }
+    }
     set channel [open $file a]
     puts $channel [format "%-8s %10s %10s %10s %10s" corner "setup WNS" "setup TNS" "hold WNS" "hold TNS"]
     foreach corner {slow fast} {
         puts $channel [format "%-8s %10.3f %10.3f %10.3f %10.3f" $corner \
-            [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
-            [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
+            $worst(setup,$corner) $total(setup,$corner) $worst(hold,$corner) $total(hold,$corner)]
     }
     close $channel
+    report_view setup
     tee -file $file -append {report_worst_slack -max -digits 3}
     tee -file $file -append {report_tns -max -digits 3}
-    tee -file $file -append {report_worst_slack -min -digits 3}
-    tee -file $file -append {report_tns -min -digits 3}
-
-    # Paths and design rules
     report_checks -path_delay max -corner slow -group_path_count 5 -sort_by_slack -fields {slew capacitance fanout} \
         -digits 3 > $reports/$stage.setup.rpt
+    report_view hold
+    tee -file $file -append {report_worst_slack -min -digits 3}
+    tee -file $file -append {report_tns -min -digits 3}
     report_checks -path_delay min -corner fast -group_path_count 5 -sort_by_slack -digits 3 > $reports/$stage.hold.rpt
+
+    # Design rules
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/$stage.drv.rpt
 }
 

@@ -35,7 +35,9 @@ report_sram_clocks $results/reports/cts.sram_clock.rpt
 # Repair
 estimate_parasitics -placement
 repair_design
+layout_view setup
 repair_timing -setup -setup_margin $setup_margin
+layout_view hold
 repair_timing -hold -hold_margin $hold_margin
 
 # Chains of rebuffers
@@ -80,7 +82,9 @@ set chained [lsort -unique $chained]
 puts "rebuffer chains: [llength $chained] cells in chains of six or more"
 if {[llength $chained] > 0} {
     remove_buffers {*}$chained
+    layout_view setup
     repair_timing -setup -setup_margin $setup_margin -skip_buffering
+    layout_view hold
     repair_timing -hold -hold_margin $hold_margin
 }
 

@@ -47,7 +47,9 @@ global_route -congestion_report_file $results/reports/route_congestion.rpt -verb
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
+layout_view setup
 repair_timing -setup -setup_margin $setup_margin
+layout_view hold
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $results/reports/route_congestion_repair.rpt
@@ -62,6 +64,19 @@ check_antennas -report_file $results/reports/route_antenna_global.rpt
 # Signals stay on Metal2 to Metal5.
 detailed_route -output_drc $results/reports/route_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
     -droute_end_iter $route_iterations -verbose 1
+
+# Repair on the extracted routes
+# Where ROUTED_REPAIR gives a setup and a hold margin, the routed design is
+# repaired on its own extraction in the functional view (repair_on_routes,
+# with the router's settings). The gated branches' insertion moves by up to
+# 0.2 ns between the global routes and the extraction, which the repairs on
+# the global routes cannot see.
+if {[info exists ::env(ROUTED_REPAIR)]} {
+    lassign [split $::env(ROUTED_REPAIR) ,] routed_setup_margin routed_hold_margin
+    layout_view setup
+    repair_on_routes $routed_setup_margin $routed_hold_margin
+    layout_view hold
+}
 
 # Antennas after detailed routing
 check_antennas -report_file $results/reports/route_antenna.rpt
