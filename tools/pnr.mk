@@ -32,7 +32,7 @@ endef
 # Stages, each redone when the content of its inputs changes
 $(eval $(call content_stamp,$(BAND_BUILD)/floorplan.sha, \
 	$(BAND_NETLIST) $(BAND_COMMON) flow/common/tracks.tcl \
-	$(BAND_FLOORPLAN) $(SCAN_SWAP_TCL) $(BAND_PIN_FILES),$(PDK_ROOT) $(GRADE_FLOW)))
+	$(BAND_FLOORPLAN) $(SCAN_SWAP_TCL),$(PDK_ROOT) $(GRADE_FLOW)))
 $(BAND_BUILD)/floorplan.odb: $(BAND_BUILD)/floorplan.sha
 	$(call band_stage,floorplan,,$(BAND_FLOORPLAN))
 
@@ -52,10 +52,19 @@ $(eval $(call content_stamp,$(BAND_BUILD)/cts.sha, \
 $(BAND_BUILD)/cts.odb: $(BAND_BUILD)/cts.sha
 	$(call band_stage,cts)
 
+ifeq ($(POWER),low)
+# Release 1.5: release 1.0's routed partition with eco/power/ as a functional
+# ECO (flow/ec_band/eco_power.tcl)
+$(eval $(call content_stamp,$(BAND_BUILD)/route.sha, \
+	$(BAND_ECO_START) $(BAND_COMMON) flow/common/layers.tcl $(BAND_FLOW)/eco_power.tcl,$(GRADE_FLOW)))
+$(BAND_BUILD)/route.odb: $(BAND_BUILD)/route.sha
+	$(call band_stage,eco_power,START_DB=$(BAND_ECO_START),$(BAND_FLOW)/eco_power.tcl)
+else
 $(eval $(call content_stamp,$(BAND_BUILD)/route.sha, \
 	$(BAND_BUILD)/cts.odb $(BAND_COMMON) flow/common/layers.tcl $(BAND_FLOW)/route.tcl,$(GRADE_FLOW)))
 $(BAND_BUILD)/route.odb: $(BAND_BUILD)/route.sha
 	$(call band_stage,route)
+endif
 
 $(eval $(call content_stamp,$(BAND_BUILD)/finish.sha, \
 	$(BAND_BUILD)/route.odb $(BAND_COMMON) flow/common/sram_clock.tcl $(BAND_FLOW)/finish.tcl scripts/def_via_shapes.py,$(GRADE_FLOW)))
