@@ -90,11 +90,9 @@ TOP_SPARES :=
 OUTLINE_FLOW :=
 endif
 SPARE_FILES := flow/common/spares.tcl scripts/spare_plan.py
-# The low-power partition's layout: its repairs time setup in the functional
-# view and hold with scan_en and test_mode free (LAYOUT_MODES), the routed
-# design is repaired once more on its extraction (ROUTED_REPAIR, setup and
-# hold margins in ns), and its pins are release 1.0's, to which the top was
-# routed (doc/plan.rst, "Power recovery (release 1.5)")
+# The low-power partition is release 1.0's routed partition with the power
+# patch as a functional ECO (BAND_ECO_START), reported in the sign-off modes'
+# views (LAYOUT_MODES; doc/plan.rst, "Power recovery (release 1.5)")
 ifeq ($(POWER),low)
 ifneq ($(GRADE)$(OUTLINE),140wide)
 $(error the low-power block is built for the 5:1 outline at 140 MHz alone (GRADE=140 OUTLINE=wide))
@@ -103,12 +101,10 @@ LEVEL_SUFFIX := _lp
 BAND_DESIGN := designs/ec_band_lp.json
 TOP_DESIGN := designs/lucerne_ec_lp.json
 FOURSTATE_ARGS := +idcode=2EC01001
-PIN_REFERENCE := build/ec_band/floorplan.def
-BAND_PIN_FILES := flow/common/pins_from_def.tcl $(PIN_REFERENCE)
-POWER_FLOW := LAYOUT_MODES=1 PIN_REFERENCE=$(PIN_REFERENCE) ROUTED_REPAIR=0.20,0.10
+BAND_ECO_START := build/ec_band/route.odb
+POWER_FLOW := LAYOUT_MODES=1
 else
 BAND_DESIGN := designs/ec_band.json
-BAND_PIN_FILES :=
 POWER_FLOW :=
 endif
 GRADE_FLOW := $(strip $(GRADE_FLOW_$(GRADE)) $(OUTLINE_FLOW) $(POWER_FLOW))

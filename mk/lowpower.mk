@@ -27,9 +27,9 @@ $(sort $(SYNTH_BAND_RTL) $(SYNTH_TOP_RTL)): $(POWER_SRC)/done
 .PHONY: power-src
 power-src: $(POWER_SRC)/done
 
-# Release 1.0's partition floorplan, whose pins the new partition takes
-$(PIN_REFERENCE): FORCE
-	$(MAKE) --no-print-directory POWER=normal BUILD=build GRADE=140 OUTLINE=wide band-floorplan
+# Release 1.0's routed partition, on which the ECO starts
+$(BAND_ECO_START): FORCE
+	$(MAKE) --no-print-directory POWER=normal BUILD=build GRADE=140 OUTLINE=wide band-route
 
 # The project's checks on the low-power levels
 LP_CHECK_VARS = SO_TOP=lucerne_ec_lp HANDOFF_TOP_BUILD=$(LP_TOP) SCAN_TOP_NETLIST=$(LP_TOP)/final.v \

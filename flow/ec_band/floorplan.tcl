@@ -187,14 +187,7 @@ set south_x0 [expr {$x0 + $weight_w + $halo_side + $pin_inset}]
 set south_x1 [expr {$x1 - $pin_inset}]
 set_io_pin_constraint -pin_names $north_pins -region top:$north_x0-$north_x1
 set_io_pin_constraint -pin_names $south_pins -region bottom:$south_x0-$south_x1
-# A partition built again under a top that stands (PIN_REFERENCE) takes the
-# pins of the layout that the top was routed to.
-if {[info exists ::env(PIN_REFERENCE)]} {
-    source flow/common/pins_from_def.tcl
-    place_pins_from_def $::env(PIN_REFERENCE)
-} else {
-    place_pins -hor_layers Metal3 -ver_layers $pin_layer -min_distance 2 -min_distance_in_tracks
-}
+place_pins -hor_layers Metal3 -ver_layers $pin_layer -min_distance 2 -min_distance_in_tracks
 
 # Outline report
 set report [open $results/reports/floorplan_outline.rpt w]
