@@ -7,7 +7,7 @@ comma := ,
 CI_FUNCTION = lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants
 CI_STEPS = ci-function-band ci-function-top ci-function-clear ci-band-place ci-floorplan ci-equivalence ci-early-band ci-early-top \
 	ci-cases ci-sram-kit ci-tall-band-place ci-tall-floorplan ci-tall-equivalence ci-tall-early-band ci-tall-early-top \
-	ci-function-cause ci-function-power ci-lp-band-place ci-lp-floorplan ci-lp-equivalence ci-lp-early-band
+	ci-function-cause ci-function-power ci-lp-equivalence ci-lp-early-band
 
 .PHONY: ci $(CI_STEPS)
 ci:
@@ -88,24 +88,17 @@ ci-tall-early-top:
 	$(call ci_step,$@,$(TALL) synth-lucerne_ec && signoff run signoff/lucerne_ec_tall.toml --early build/tall/lucerne_ec/synth/lucerne_ec.v --out $(CI_OUT)/early-lucerne_ec_tall)
 
 # Release 1.5's low-power partition (POWER=low, build/lp): the patched copy's
-# bench, coverage and mutants, and the partition through global placement
-# with the floorplan check, the equivalence of that netlist and early
-# sign-off. Its pins come from release 1.0's floorplan, which ci-band-place
-# has made.
+# bench, coverage and mutants, the equivalence of its synthesized netlist and
+# early sign-off on that netlist. Its layout is release 1.0's routed
+# partition with a functional ECO, which only make signoff POWER=low builds.
 LOWPOWER = $(MAKE) --no-print-directory POWER=low
 
 ci-function-power:
 	$(call ci_step,$@,$(LOWPOWER) power-src && \
 		signoff run signoff/ec_band_lp.toml --only $(CI_FUNCTION) --out $(CI_OUT)/signoff-ec_band_lp)
 
-ci-lp-band-place: ci-band-place
-	$(call ci_step,$@,$(LOWPOWER) band-place)
+ci-lp-equivalence:
+	$(call ci_step,$@,$(LOWPOWER) eqcheck-ec_band)
 
-ci-lp-floorplan: ci-lp-band-place
-	$(call ci_step,$@,$(LOWPOWER) check-floorplan)
-
-ci-lp-equivalence: ci-lp-band-place
-	$(call ci_step,$@,$(LOWPOWER) equivalence-placed)
-
-ci-lp-early-band: ci-lp-band-place
-	$(call ci_step,$@,python3 scripts/def_via_shapes.py --rule viaTop1Array --input build/lp/ec_band/place.def --output $(CI_OUT)/lp_place_shapes.def && signoff run signoff/ec_band_lp.toml --early $(CI_OUT)/lp_place_shapes.def --out $(CI_OUT)/early-ec_band_lp)
+ci-lp-early-band: ci-lp-equivalence
+	$(call ci_step,$@,signoff run signoff/ec_band_lp.toml --early build/lp/ec_band/synth/ec_band.v --out $(CI_OUT)/early-ec_band_lp)
