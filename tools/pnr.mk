@@ -59,6 +59,7 @@ $(eval $(call content_stamp,$(BAND_BUILD)/route.sha, \
 	$(BAND_ECO_START) $(BAND_COMMON) flow/common/layers.tcl $(BAND_FLOW)/eco_power.tcl,$(GRADE_FLOW)))
 $(BAND_BUILD)/route.odb: $(BAND_BUILD)/route.sha
 	$(call band_stage,eco_power,START_DB=$(BAND_ECO_START),$(BAND_FLOW)/eco_power.tcl)
+	cp $(dir $(BAND_ECO_START))reports/scan_chains.tsv $(BAND_BUILD)/reports/scan_chains.tsv
 else
 $(eval $(call content_stamp,$(BAND_BUILD)/route.sha, \
 	$(BAND_BUILD)/cts.odb $(BAND_COMMON) flow/common/layers.tcl $(BAND_FLOW)/route.tcl,$(GRADE_FLOW)))
