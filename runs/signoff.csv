@@ -33,19 +33,19 @@ ec_band_lp,bench_bins,64
 ec_band_lp,bench_clear_flight_cycles_most,353
 ec_band_lp,bench_clear_idle_cycles,272
 ec_band_lp,bench_frame_cycles,70
-ec_band_lp,cell_area_um2,232365
+ec_band_lp,cell_area_um2,230403
 ec_band_lp,core_area_um2,810993
 ec_band_lp,die_area_um2,820849
 ec_band_lp,excepted_endpoints,210
 ec_band_lp,exceptions,8
-ec_band_lp,hold_slack_ns,0.13358
+ec_band_lp,hold_slack_ns,0.091969
 ec_band_lp,max_delays_ns,7
 ec_band_lp,period_ns,7.142
-ec_band_lp,power_mw,37.8189
-ec_band_lp,setup_slack_ns,0.285945
+ec_band_lp,power_mw,37.0749
+ec_band_lp,setup_slack_ns,0.4372
 ec_band_lp,synth_cells,16538
 ec_band_lp,timed_endpoints,7915
-ec_band_lp,wire_length_um,809966
+ec_band_lp,wire_length_um,775895
 ec_band_tall,bench_bins,64
 ec_band_tall,bench_frame_cycles,70
 ec_band_tall,cell_area_um2,236988
@@ -124,8 +124,8 @@ lucerne_ec_lp,frame_overhead_cycles,6
 lucerne_ec_lp,hold_slack_ns,0.056616
 lucerne_ec_lp,max_delays_ns,7
 lucerne_ec_lp,period_ns,7.142
-lucerne_ec_lp,power_mw,158.596
-lucerne_ec_lp,setup_slack_ns,0.101728
+lucerne_ec_lp,power_mw,155.628
+lucerne_ec_lp,setup_slack_ns,0.102113
 lucerne_ec_lp,synth_cells,4480
 lucerne_ec_lp,timed_endpoints,16874
 lucerne_ec_lp,wire_length_um,1.22625e+06

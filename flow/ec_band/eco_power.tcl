@@ -40,7 +40,7 @@ foreach sram {u_state_sram u_weight_sram u_power_sram} {
     }
 
     set name ${sram}_bist_wen
-    set gate [odb::dbInst_create $block $gate_master $name]
+    set gate [odb::dbInst_create $block $gate_master ${name}_gate]
     set gated [odb::dbNet_create $block $name]
     [$gate findITerm A] connect $write_enable
     [$gate findITerm B] connect $bist_enable
@@ -54,7 +54,7 @@ foreach sram {u_state_sram u_weight_sram u_power_sram} {
     set pin [[lindex $enables 0] getBBox]
     $gate setLocation [$pin xMin] [$pin yMin]
     $gate setPlacementStatus PLACED
-    lappend added $name
+    lappend added ${name}_gate
     lappend reroute $write_enable $bist_enable $gated
 }
 global_connect
