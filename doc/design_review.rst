@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements before design work began, by
 working concrete cases through it. Later rounds followed for a second
 review, the 5:1 outline, the 160 MHz grade, the per-band clear, the 3:1
-derivative and the spare cells with the first metal-only change.
+derivative, the spare cells with the first metal-only change, and the
+power recovery of the 5:1 block.
 Each row gives the failing case, its severity, the fix now in the
 specification and the test or run that covers it. The "result" column is
 filled in from the run named there.
@@ -1370,3 +1371,100 @@ the diagnosis and the attempt (runs/README.rst, runs 52 and 53). Rows 75 to 81 c
        every pair that can occur.
      - the cause tests on the RTL and the final netlist
      - passed (runs 54, 55); listed as a weakness
+
+Ninth round: power recovery of the 5:1 block
+--------------------------------------------
+
+Rows 82 to 86 are the plan review's rows 26 to 30 for release 1.5, and rows
+87 to 89 came up in its runs (runs/README.rst, runs 56 to 60).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 26 22 10
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - 82
+     - The partition and top targets did not add up: 4 x 35.6 + 7.33 mW is
+       149.7 mW, over the top's 149.4 mW, and the top's own cells cannot be
+       sized down at +0.102 ns of setup.
+     - serious
+     - The targets are derived together: the partition at most 35.5 mW with
+       the top's own cells unchanged.
+     - both power_mw goals in make signoff POWER=low
+     - open: 37.08 mW and 155.63 mW (run 60), in signoff/pending
+   * - 83
+     - A change to the partition's tree moves the top's, which is balanced
+       to the partition's insertion with 2 ps of setup and 6 ps of flat hold
+       above the floors.
+     - serious
+     - The release is a functional ECO on release 1.0's routed partition,
+       whose tree and clock arrivals stay as they were; the build holds the
+       mean arrival at the port registers within 0.05 ns of release 1.0's.
+     - so-lp-insertion; the top's sign-off and flat timing
+     - passed: 0.9885 and 0.4108 ns against 0.9886 and 0.4108 ns (run 60)
+   * - 84
+     - The top's idle and mbist figures would leave the partitions out.
+     - serious
+     - Idle and mbist at the top are the top's own cells plus four copies of
+       the partition's run over the same mode and window. For idle, the top's
+       configuration also sets power.macro_mw to the partition's idle figure,
+       since its band_signoff alone gave the partitions their Liberty power.
+     - make power-idle and make power-breakdown
+     - closed (run 56)
+   * - 85
+     - A saving per fix is smaller than a rebuild's scatter.
+     - serious
+     - Each fix carries the breakdown's estimate. New layouts of the patched
+       partition drew 37.18 to 37.82 mW (run 58), so the release changes
+       release 1.0's layout by a functional ECO, and its measured saving is
+       the fix's alone.
+     - the before-and-after table in the release record
+     - closed (runs 58, 60)
+   * - 86
+     - Glitches, clock-pin and per-port power, hold cells, shift and mbist
+       against the new peak, CI time.
+     - low
+     - Savings are stated on the glitch-free figure; clock-pin and per-port
+       figures are Liberty estimates so marked; the release recovers no
+       slack, so no hold cell moves (shift hold is sign-off's); shift and
+       mbist are compared with the new peak; the plan says which low-power
+       steps run in CI.
+     - run 56's record; sign-off's hold in shift; the IR and EM record;
+       CI's time
+     - closed (runs 56, 60; CI 17.6 minutes)
+   * - 87
+     - A new layout of the patched partition moves its pins, since the pin
+       placement follows the netlist, so release 1.2's top no longer lands
+       on them.
+     - serious
+     - The release keeps release 1.0's layout; the build compares the new
+       abstract with release 1.0's, but for the pins' antenna figures,
+       before it merges the top's GDS.
+     - the abstract check in the low-power build
+     - closed: the abstracts are identical (run 60)
+   * - 88
+     - On new layouts the gated branches' insertion moved by up to 0.2 ns
+       between the global routes and the extraction, which left +0.007 ns
+       of setup and +0.044 ns of hold at one finish stage.
+     - medium
+     - No new layout in the release. Attempt 2's layouts took a repair on
+       the extraction.
+     - run 58
+     - closed (run 58)
+   * - 89
+     - Sign-off's power check takes an SRAM's MEN, WEN and REN as
+       independent. That is exact for the partition's two-port SRAMs, whose
+       WEN and REN are tied, but it counts each of the top's delay lines at
+       0.012 mW where their access rates and the kit's energies give about
+       0.22 mW.
+     - low
+     - None: the top's figure is sign-off's, and about 0.85 mW of fixed
+       delay-line traffic is missing from it (estimate).
+     - run 56
+     - listed as a weakness
+

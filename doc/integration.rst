@@ -89,9 +89,21 @@ From release 1.4 the derivative's base carries spare cells at both levels
 the error cause, ``lucerne_ec_tall_cause`` (ID 0xEC03, IDCODE version 3),
 changes only Metal1 to Metal4 of the base's top, and ``make views-cause
 OUTLINE=tall`` collects its views with the base's partition into
-``build/tall/handoff_cause/``. Its setup at slow is 1.583 ns short on the
-reply register's internal paths (signoff/pending), so it is not yet for a
-chip.
+``build/tall/handoff_cause/``. It signs off from release 1.4.1 (run 55).
+
+Release 1.5 is the 5:1 block at lower power with release 1.2's function
+(ID 0xEC02, IDCODE version 2). Its partition is release 1.0's layout with
+three gates added, and its top is release 1.2's ECO'd top, so it keeps
+release 1.2's outline, pins, pin order, taps, modes, budgets and timing
+arcs, and its partition abstract is release 1.0's. ``make signoff
+POWER=low`` collects its views into ``build/lp/handoff/``: ``lucerne_ec/``
+holds the top with the new partition merged into its GDS and its Liberty
+models written on the new partition's views, and ``ec_band/`` the new
+partition. A new 5:1 integration takes release 1.5's collection, which
+draws 1.68 mW less at peak load than release 1.2's (155.6 against
+157.3 mW). A chip that holds release 1.2 can take it without a new top
+floorplan or budget, but its GDS, netlist and Liberty models must all come
+from the one collection, since only the partition's contents differ.
 
 Outline and pins
 ----------------
@@ -396,16 +408,21 @@ the chains. In functional use scan_out is not defined.
 Power
 -----
 
-====== ============ ============ ========================================
-mode   1.0 (mW)     grade (mW)   source
-====== ============ ============ ========================================
-func   157.03       182.67       sign-off's power check on the sustained
-                                 run, typical corner (runs 31, 34)
-mbist  84.2         100.9        sign-off's power check on the bench's
-                                 bist run; the top's own cells plus four
-                                 partition runs
-shift  140.0        148.8        scripts/shift_power.tcl, an estimate
-====== ============ ============ ========================================
+====== ========== ========== ========== ========================================
+mode   1.0 (mW)   grade (mW) 1.5 (mW)   source
+====== ========== ========== ========== ========================================
+func   157.03     182.67     155.63     sign-off's power check on the sustained
+                                        run, typical corner (runs 31, 34, 60)
+mbist  84.2       100.9      76.1       sign-off's power check on the bench's
+                                        bist run; the top's own cells plus four
+                                        partition runs
+shift  140.0      148.8      139.3      scripts/shift_power.tcl, an estimate
+====== ========== ========== ========== ========================================
+
+Release 1.5's figures, and release 1.2's 157.30 mW in func, are taken apart
+by unit, SRAM and tree level in runs/README.rst (runs 56 and 60). With the
+clocks running and no samples (a window of the bench's bist_fault run) the
+block draws 17.52 mW in 1.5 and 19.20 mW in 1.2.
 
 The functional figures are the peak. The four partitions take 149.97 mW of
 the 157.03 mW in 1.0 and 174.76 mW of the 182.67 mW in the grade. The mbist

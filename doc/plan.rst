@@ -921,3 +921,129 @@ change), and the ECO'd top's worst setup path is the base's own at
 +0.068 ns. The north strip's crowding rule stays a weakness of the base:
 the change had to move its registers to the reply register to find
 spares.
+
+Power recovery (release 1.5)
+----------------------------
+
+Release 1.5 is release 1.2's function for the 5:1 chip at 140 MHz, at lower
+power, with the same outline, pins, pin order, taps, grid, clocks and
+margins. ``make signoff POWER=low`` builds it into build/lp and signs off
+``ec_band_lp`` and ``lucerne_ec_lp``, whose configurations include the
+locked limits and add goals on power_mw. Releases 1.0 to 1.4.1 build as
+before, with the same final DEFs.
+
+Targets. Power is sign-off's figure on the workload at the typical corner,
+which counts no glitches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - derivation
+   * - partition power_mw
+     - at most 35.5 mW
+     - the top's target less its own 7.33 mW, over four copies
+   * - top power_mw
+     - at most 149.4 mW
+     - 5% below release 1.2's 157.3 mW (run 38)
+   * - setup at slow, hold at fast
+     - at least +0.10 ns and +0.05 ns
+     - at both levels, in every mode and flat
+   * - the partition's clock at its port registers
+     - within 0.05 ns of release 1.0's at slow (0.9886 ns) and fast
+       (0.4108 ns)
+     - the top's tree is balanced to it; means from run 55's sign-off
+
+Where the power goes. Run 56 took release 1.2's signed-off partition and
+ECO'd top apart (scripts/power_breakdown.py, ``make power-breakdown``). Of
+the partition's 37.49 mW the three SRAMs draw 20.11 mW, 19.26 mW of it on
+the algorithm's own reads and writes (Liberty estimate). The datapath units
+draw the next 12.7 mW (DFT 5.70, product and sum 4.32, weight update
+2.73 mW), most of it in their multipliers, whose registers already load
+only on their stage's valid bit, 64 cycles of 70. The clock tree and gates
+draw 1.84 mW, and the registers' clock pins about 2.65 mW of the registers'
+5.68 mW (estimate). The top's own 7.33 mW is mostly its tree (3.70 mW) and
+491 registers clocked on every cycle (2.82 mW).
+
+The change. The SRAM wrappers hold the macros' BIST write enables low
+outside BIST (eco/power/rtl.patch, applied after eco/clear/ to a copy in
+build/lp/src). The kit's Liberty charges 0.50 pJ on every BIST clock edge
+while BIST_WEN is high, even with BIST_MEN low, and the BIST controller
+idles with bist_wen high, so each partition paid 0.42 mW for nothing.
+BIST_WEN counts only while BIST_EN is high, where it is unchanged, so every
+port behaves as before, cycle for cycle.
+
+Layout. The partition is release 1.0's routed partition with the patch as a
+functional ECO (flow/ec_band/eco_power.tcl): one and2 beside each SRAM's
+BIST write-enable pins, every other cell locked, and only the eight changed
+nets routed again. Its pins, abstract, tree and clock arrivals are release
+1.0's, so release 1.2's ECO'd top takes it as it stands: build/lp copies
+that top, merges its GDS with the new partition's and writes its timing
+models again on the new partition's views. We did not lay the partition out
+again, because a new layout of the same design moved the figure by up to
+0.6 mW (run 58), more than any change that the breakdown names.
+
+Layout constraints. The layout SDC leaves scan_en and test_mode free at the
+functional period, which times paths that no sign-off mode has (test_mode
+to the result registers, -1.4 ns before repair). Run 58 laid the patched
+partition out three ways: repairs and placement in one view, repairs timed
+by the sign-off modes (setup with scan_en and test_mode low, hold with both
+free; LAYOUT_MODES), and placement in the modes' view as well. They drew
+37.18, 37.33 and 37.76 mW for 480,570, 480,180 and 479,575 um2 of cells.
+So the single view costs no power, and 390 to 995 um2 of cells (0.1 to
+0.2%) on paths that no mode times. The released layouts keep it, since
+their final DEFs stay as released. LAYOUT_MODES stays in the flow for a
+partition laid out anew, and the stage reports of the low-power build give
+setup and hold each in its own view.
+
+Attempts and outcome. Each attempt differs in design, and each partition
+figure is sign-off's power check on a routed layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - design
+     - partition power
+     - setup, hold
+     - runs
+   * - 1
+     - the router's own power pricing of the workload's port activity, slack
+       spent for power and recovered on the global routes above 0.25 ns, on
+       a new layout
+     - 37.50 mW
+     - -0.26 ns after extraction
+     - 57
+   * - 2
+     - SRAM BIST write enables held low; new layouts (run 58), then the
+       release's functional ECO on release 1.0's layout
+     - 37.18 to 37.82 mW new, 37.08 mW as an ECO
+     - +0.437 ns, +0.092 ns as an ECO; the top +0.102 ns, +0.057 ns
+     - 58, 60
+   * - 3
+     - the DFT's rotation on three multipliers instead of four (the product
+       c(a+b) shared, exact), on a new layout
+     - 38.16 mW
+     - -0.317 ns
+     - 59
+
+Attempt 2 as an ECO is the release. It takes 0.41 mW off the SRAM row and
+nothing else moves, but both power targets stay missed (37.08 and
+155.63 mW) and are listed in signoff/pending. What limits them: the
+SRAMs' 19.70 mW are the algorithm's own accesses, the multipliers run on
+full-scale uncorrelated noise behind registers that load only with valid
+data, attempt 3's shared product cost more in registers than it saved, and
+the remaining candidates of run 56 add up to about 0.6 mW a partition by
+estimate (registers clocked on every cycle in BIST and the clear engine
+0.18 mW, the tied read and write enables 0.03 mW, the repair's buffers and
+sizes on paths with slack 0.4 mW, a smaller tree within the insertion
+bound). The top's own candidates (its configuration and BIST strips clocked
+on every cycle, 1.8 mW, and its delay lines' BIST write enables, 0.28 mW)
+need a new top, whose +0.102 ns of setup leaves no room, and would still
+leave the block near 151 mW.
+
+CI. The patched copy's bench, coverage and mutants (``ci-function-power``),
+the equivalence of the patched partition's synthesized netlist and early
+sign-off on it (``ci-lp-*``) run in CI. The ECO, both sign-offs and every
+other check run only in ``make signoff POWER=low``.

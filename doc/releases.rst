@@ -223,6 +223,29 @@ the ORs beside the reply register at the west region's south end.
 .. image:: images/lucerne_ec_tall_cause.png
    :width: 100%
 
+Release 1.5
+-----------
+
+Release 1.5 is release 1.2's function for the 5:1 chip at lower power
+(doc/plan.rst, "Power recovery (release 1.5)"). Run 56 took release 1.2's
+power apart: of the partition's 37.49 mW the SRAMs' own accesses draw
+19.26 mW, the datapath 12.7 mW on full-scale noise behind registers that
+load only with valid data, and the clock tree 1.84 mW. Three attempts that
+differ in design followed (runs 57 to 59). The one released holds the
+SRAMs' BIST write enables low outside BIST (eco/power/rtl.patch), which the
+kit's Liberty charges on every BIST clock edge, and goes in as a functional
+ECO on release 1.0's routed partition, since a new layout moved the figure
+by up to 0.6 mW. Three and2 cells are added and nothing else moves, so the
+top is release 1.2's ECO'd top with the new partition in place.
+
+``make signoff POWER=low`` builds both levels into build/lp. The partition
+draws 37.08 mW (release 1.2: 37.49 mW) and the block 155.63 mW
+(157.30 mW); idle falls from 19.20 to 17.52 mW and mbist from 84.45 to
+76.11 mW. Both power goals (35.5 and 149.4 mW) stay missed, so
+``ec_band_lp`` and ``lucerne_ec_lp`` sign off OPEN on power_mw alone, with
+their rows in signoff/pending. Timing, clock arrivals, IR drop and current
+density are release 1.2's (runs/README.rst, run 60).
+
 Sign-off of the release 1.3 commit
 ----------------------------------
 
@@ -358,8 +381,17 @@ Each weakness is listed with its reason.
   14, 1 and 2, a bad opcode or reserved field always an error), which the
   locked cause tests cover; equivalence compares against that RTL and does
   not see it. The merge is held low with scan_en, so the reply register's
-  scan order passes through it. The scripts' bad-input checks of release
-  1.4.1 (scripts/spare_avoid.py, the cut pattern, scripts/eco_picture.py)
-  were run by hand (runs/README.rst, record 54) and are not CI cases.
+  scan order passes through it. The bad inputs of release 1.4.1's spare
+  check and spare-box script are check cases now; those of the ECO mapping
+  and the picture script, which are no checks, were run by hand (record 54).
+- Release 1.5 misses its power targets: 37.08 mW a partition against
+  35.5 mW and 155.63 mW for the block against 149.4 mW. The SRAMs' own
+  accesses and the datapath on full-scale noise leave about 0.6 mW a
+  partition to the remaining candidates, by estimate, and a new layout
+  scatters the figure by more. The top's own candidates (registers clocked
+  on every cycle in its configuration and BIST strips, 1.8 mW, and its delay
+  lines' BIST write enables, 0.28 mW) need a new top. Sign-off's power check
+  takes an SRAM's enables as independent, so it counts the top's delay lines
+  at about 0.85 mW less than their access rates give (estimate, run 56).
 - The four partition instances are written out in rtl/lucerne_ec.sv, and the
   two two-port SRAM wrappers and their models are near copies of each other.
