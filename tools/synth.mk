@@ -108,3 +108,8 @@ early-lucerne_ec: $(EARLY_TOP)
 .PHONY: equivalence-placed
 equivalence-placed:
 	$(MAKE) --no-print-directory eqcheck-ec_band EQCHECK_BAND_NETLIST=$(BUILD)/ec_band/place.v
+
+# Equivalence of the synthesized partition against its RTL, for CI
+.PHONY: equivalence-synth
+equivalence-synth:
+	$(MAKE) --no-print-directory eqcheck-ec_band
