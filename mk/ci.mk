@@ -98,7 +98,7 @@ ci-function-power:
 		signoff run signoff/ec_band_lp.toml --only $(CI_FUNCTION) --out $(CI_OUT)/signoff-ec_band_lp)
 
 ci-lp-equivalence:
-	$(call ci_step,$@,$(LOWPOWER) eqcheck-ec_band)
+	$(call ci_step,$@,$(LOWPOWER) equivalence-synth)
 
 ci-lp-early-band: ci-lp-equivalence
 	$(call ci_step,$@,signoff run signoff/ec_band_lp.toml --early build/lp/ec_band/synth/ec_band.v --out $(CI_OUT)/early-ec_band_lp)
