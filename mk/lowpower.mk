@@ -41,8 +41,10 @@ SIGNOFF_STEPS_LP := so-lp-build so-ec_band_lp so-lp-insertion so-lucerne_ec_lp s
 	so-lp-handoff so-lp-idle so-lp-breakdown
 .PHONY: $(SIGNOFF_STEPS_LP)
 
+# The patched copy and its synthesis serve sign-off's checks of the RTL and
+# the netlists; the layout is the ECO on release 1.0's
 so-lp-build:
-	$(call ci_step,$@,$(MAKE) --no-print-directory band-gds band-views lp-top)
+	$(call ci_step,$@,$(MAKE) --no-print-directory power-src synth-ec_band band-gds band-views lp-top)
 
 so-ec_band_lp: so-lp-build
 	$(call ci_step,$@,signoff run signoff/ec_band_lp.toml --out $(SIGNOFF_DIR)/ec_band_lp)
