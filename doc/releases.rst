@@ -244,7 +244,11 @@ draws 37.08 mW (release 1.2: 37.49 mW) and the block 155.63 mW
 76.11 mW. Both power goals (35.5 and 149.4 mW) stay missed, so
 ``ec_band_lp`` and ``lucerne_ec_lp`` sign off OPEN on power_mw alone, with
 their rows in signoff/pending. Timing, clock arrivals, IR drop and current
-density are release 1.2's (runs/README.rst, run 60).
+density are release 1.2's (runs/README.rst, run 60). Release 1.5's code is
+commit 2c4d853. From one clean checkout of it with an empty build folder
+(run 61) the three other builds give SIGNOFF PASS at their eight levels with
+unchanged final DEFs, and ``POWER=low`` gives SIGNOFF OPEN at its two levels
+on power_mw alone, with every project check passing.
 
 Sign-off of the release 1.3 commit
 ----------------------------------
