@@ -5,7 +5,7 @@ LAYPNR ?= laypnr
 
 # Modes and their constraints as the top's sign-off configuration declares them,
 # each as NAME=SDC[,SDC]
-FLAT_MODES = $(shell python3 -c 'import sys, tomllib; print(*(m["name"] + "=" + ",".join(m["sdc"]) for m in tomllib.load(open(sys.argv[1], "rb"))["mode"]))' signoff/lucerne_ec.common.toml)
+FLAT_MODES = $(shell python3 -c 'import sys, tomllib; print(*(m["name"] + "=" + ",".join(m["sdc"]) for m in tomllib.load(open(sys.argv[1], "rb"))["mode"]))' signoff/lucerne_ec.checks.toml)
 
 # Corners: the kit names the SRAMs' fast corner after -55 C
 FLAT_CORNERS := slow_1p08V_125C fast_1p32V_m40C
@@ -31,7 +31,7 @@ endef
 check-flat-timing:
 	@mkdir -p $(CHECKS)/flat_timing
 	@rm -f $(CHECKS)/flat_timing.rpt $(CHECKS)/flat_timing/*
-	@test -n "$(FLAT_MODES)" || { echo "check-flat-timing: no mode read from signoff/lucerne_ec.common.toml"; exit 1; }
+	@test -n "$(FLAT_MODES)" || { echo "check-flat-timing: no mode read from signoff/lucerne_ec.checks.toml"; exit 1; }
 	@printf '%-6s %-16s  %-5s %8s %10s  %-5s %8s %10s\n' mode corner check wns tns check wns tns > $(CHECKS)/flat_timing.rpt
 	@status=0; \
 	for entry in $(FLAT_MODES); do \
