@@ -24,7 +24,7 @@ BIST_FAULT_PORT_B ?= +fault_sram=8 +fault_kind=bit +fault_address=91 +fault_bit=
 # behavioral models where those are missing.
 NETSIM_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 NETSIM_CELLS := $(addprefix -v $(NETSIM_KIT)/sg13g2_stdcell/verilog/,sg13g2_udp.v sg13g2_stdcell.v)
-NETSIM_MACROS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
+NETSIM_MACROS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist $(SYNTH_MACROS)
 NETSIM_TB_SRAMS := tb/ec_tb_fault_pkg.sv $(addprefix tb/models/,$(addsuffix .v,$(NETSIM_MACROS)))
 NETSIM_KIT_SRAMS := +define+FUNCTIONAL $(addprefix -v $(NETSIM_KIT)/sg13g2_sram/verilog/,$(addsuffix .v,$(NETSIM_MACROS)) \
 	RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)

@@ -14,7 +14,8 @@ SCAN_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SCAN_MODELS := $(addprefix $(SCAN_KIT)/sg13g2_stdcell/verilog/,sg13g2_udp.v sg13g2_stdcell.v) \
 	$(addprefix $(SCAN_KIT)/sg13g2_sram/verilog/RM_IHPSG13_, \
 		1P_256x32_c2_bm_bist.v 2P_256x32_c2_bm_bist.v 2P_256x16_c2_bm_bist.v \
-		1P_core_behavioral_bm_bist.v 2P_core_behavioral_bm_bist_ideal.v)
+		1P_core_behavioral_bm_bist.v 2P_core_behavioral_bm_bist_ideal.v) \
+	$(addprefix $(SCAN_KIT)/sg13g2_sram/verilog/,$(addsuffix .v,$(SYNTH_MACROS)))
 
 # scan_shift LEVEL TOP NETLISTS TABLES
 # The kit's cells and SRAMs run without their timing (-nospecify), from an unknown start.

@@ -5,7 +5,7 @@ BINS ?= 64
 
 SYNTH_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SYNTH_SLOW_LIBS := $(SYNTH_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-	$(foreach macro,RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist, \
+	$(foreach macro,RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist $(SYNTH_MACROS), \
 		$(SYNTH_KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 
 SYNTH_BAND := $(BUILD)/ec_band/synth/ec_band.v

@@ -15,6 +15,10 @@ set macros {
     RM_IHPSG13_2P_256x32_c2_bm_bist
     RM_IHPSG13_2P_256x16_c2_bm_bist
 }
+# The single-port derivative's partition SRAMs
+if {[info exists ::env(SYNTH_MACROS)]} {
+    lappend macros {*}$::env(SYNTH_MACROS)
+}
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach macro $macros {
     read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
