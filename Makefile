@@ -40,6 +40,22 @@ ifeq ($(POWER),low)
 BUILD ?= build/lp
 endif
 
+# Memories
+# MEMORY=sp builds release 1.6, the derivative whose partitions hold three
+# single-port 64x64 SRAMs in place of the two-port ones, into a build folder
+# of its own and signs it off as ec_band_sp and lucerne_ec_sp (mk/memory.mk).
+# Both levels are synthesized from a copy of the sources with eco/clear/,
+# eco/power/ and eco/sp/ applied, and laid out on an outline of their own
+# (flow/common/outline_sp.tcl) with the 5:1 top's edges, pin order and grid.
+MEMORY ?= dp
+MEMORIES := dp sp
+ifeq ($(filter $(MEMORY),$(MEMORIES)),)
+$(error MEMORY=$(MEMORY) is not one of $(MEMORIES))
+endif
+ifeq ($(MEMORY),sp)
+BUILD ?= build/sp
+endif
+
 # Outlines
 # Releases 1.0 to 1.2 stand on the 5:1 outline (wide). OUTLINE=tall builds
 # release 1.3, the 3:1 derivative, into a build folder of its own: the
@@ -107,10 +123,33 @@ else
 BAND_DESIGN := designs/ec_band.json
 POWER_FLOW :=
 endif
-GRADE_FLOW := $(strip $(GRADE_FLOW_$(GRADE)) $(OUTLINE_FLOW) $(POWER_FLOW))
+# The single-port derivative: its own partition floorplan and grid, the 5:1
+# top's scripts on its own outline, and repairs timed by the sign-off modes
+# (LAYOUT_MODES) as for any partition laid out anew
+ifeq ($(MEMORY),sp)
+ifneq ($(GRADE)$(OUTLINE)$(POWER),140widenormal)
+$(error the single-port derivative is built for the 5:1 outline at 140 MHz alone (GRADE=140 OUTLINE=wide POWER=normal))
+endif
+LEVEL_SUFFIX := _sp
+BAND_DESIGN := designs/ec_band_sp.json
+TOP_DESIGN := designs/lucerne_ec_sp.json
+FOURSTATE_ARGS := +idcode=2EC01001
+OUTLINE_FILES := flow/common/outline.tcl flow/common/outline_sp.tcl
+BAND_FLOORPLAN := flow/ec_band_sp/floorplan.tcl
+BAND_PDN := flow/ec_band_sp/pdn.tcl
+TOP_SOURCES = $(BUILD)/src/done
+MEMORY_FLOW := LAYOUT_MODES=1 SP_SRAMS=RM_IHPSG13_1P_64x64_c2_bm_bist OUTLINE_DERIVATIVE=flow/common/outline_sp.tcl
+else
+MEMORY_FLOW :=
+endif
+GRADE_FLOW := $(strip $(GRADE_FLOW_$(GRADE)) $(OUTLINE_FLOW) $(POWER_FLOW) $(MEMORY_FLOW))
 GRADE_SYNTH_140 :=
 GRADE_SYNTH_160 := SYNTH_DERATE=0.0
 GRADE_SYNTH := $(GRADE_SYNTH_$(GRADE))
+ifeq ($(MEMORY),sp)
+SYNTH_MACROS := RM_IHPSG13_1P_64x64_c2_bm_bist
+GRADE_SYNTH += SYNTH_MACROS=$(SYNTH_MACROS)
+endif
 export CLK_PERIOD := $(GRADE_PERIOD_$(GRADE))
 
 # Sign-off configurations and their folders, for this grade
@@ -171,7 +210,7 @@ place: band-place top-place
 # layouts hold placeholder cells that are empty by design.
 GDS_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 GDS_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
-BAND_SRAMS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
+BAND_SRAMS := $(if $(filter sp,$(MEMORY)),RM_IHPSG13_1P_64x64_c2_bm_bist,RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist)
 
 $(BAND_BUILD)/final.gds: $(BAND_BUILD)/final.def scripts/def_to_gds.py
 	python3 scripts/def_to_gds.py --def $< --top ec_band --map $(GDS_MAP) --output $@ \

@@ -4,7 +4,7 @@
 
 define views_extraction
 	@mkdir -p $(@D)/logs
-	env DEF=$< SPEF=$@ LEFS="$(1)" openroad -threads $(THREADS) -exit -no_init flow/common/extract_views.tcl \
+	env DEF=$< SPEF=$@ LEFS="$(1)" $(filter SP_SRAMS=%,$(GRADE_FLOW)) openroad -threads $(THREADS) -exit -no_init flow/common/extract_views.tcl \
 		> $(@D)/logs/views_extraction.log 2>&1 || { tail -20 $(@D)/logs/views_extraction.log; exit 1; }
 endef
 

@@ -3,7 +3,12 @@
 set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 read_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-foreach master {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist} {
+# The single-port derivative's SRAMs join the list where the flow names them
+set masters {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist}
+if {[info exists ::env(SP_SRAMS)]} {
+    lappend masters {*}$::env(SP_SRAMS)
+}
+foreach master $masters {
     read_lef $kit_dir/sg13g2_sram/lef/$master.lef
 }
 foreach lef [split [string trim $::env(LEFS)]] {

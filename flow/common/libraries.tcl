@@ -8,6 +8,9 @@ set sram_masters {
     RM_IHPSG13_2P_256x32_c2_bm_bist
     RM_IHPSG13_2P_256x16_c2_bm_bist
 }
+if {[info exists ::env(SP_SRAMS)]} {
+    lappend sram_masters {*}$::env(SP_SRAMS)
+}
 
 # LEF views travel inside the database once the floorplan exists
 if {[[ord::get_db] getTech] eq "NULL"} {

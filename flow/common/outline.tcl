@@ -78,3 +78,8 @@ set tap_x {}
 for {set i 0} {$i < $tap_count} {incr i} {
     lappend tap_x [expr {(2 * $i + 1) * $block_width / (2 * $tap_count)}]
 }
+
+# A derivative with an outline of its own names its derivation here
+if {[info exists ::env(OUTLINE_DERIVATIVE)]} {
+    source $::env(OUTLINE_DERIVATIVE)
+}

@@ -18,7 +18,12 @@ lassign [dict get $corners $corner] cells srams
 # slower, and a view built from it stood 0.23 ns behind the 160 MHz
 # partition's own sign-off on the same path.
 read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$cells.lib
-foreach master {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist} {
+# The single-port derivative's SRAMs join the list where the flow names them
+set masters {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist}
+if {[info exists ::env(SP_SRAMS)]} {
+    lappend masters {*}$::env(SP_SRAMS)
+}
+foreach master $masters {
     read_liberty $kit_dir/sg13g2_sram/lib/${master}_$srams.lib
 }
 read_db $results/final.odb

@@ -1,0 +1,38 @@
+# Release 1.6, the single-port memory derivative (MEMORY=sp)
+# Both levels are synthesized from a copy of the sources with eco/clear/,
+# eco/power/ and eco/sp/ applied, laid out anew and signed off with their own
+# configurations. Every project check runs on them as on release 1.0.
+
+ifeq ($(MEMORY),sp)
+SP_SRC := $(BUILD)/src
+SP_PATCHES := $(sort $(wildcard eco/clear/*.patch)) $(sort $(wildcard eco/power/*.patch)) $(sort $(wildcard eco/sp/*.patch))
+SP_SOURCES := $(shell git ls-files rtl model tb 2>/dev/null)
+
+# Patched copy of the sources
+$(eval $(call content_stamp,$(SP_SRC).sha,$(SP_PATCHES) $(SP_SOURCES)))
+$(SP_SRC)/done: $(SP_SRC).sha
+	rm -rf $(SP_SRC) && mkdir -p $(SP_SRC)
+	cp -r rtl model tb $(SP_SRC)/
+	for patch in $(SP_PATCHES); do patch -d $(SP_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	touch $@
+
+$(sort $(SYNTH_BAND_RTL) $(SYNTH_TOP_RTL)): $(SP_SRC)/done
+	@test -f $@
+
+.PHONY: sp-src
+sp-src: $(SP_SRC)/done
+
+# The project's checks on the derivative's levels
+SP_CHECK_VARS = NETSIM_RTL="$(SYNTH_TOP_RTL)"
+
+SIGNOFF_STEPS_SP := so-build so-ec_band so-lucerne_ec so-scan so-fourstate so-bist-netlist so-sp-clear-netlist \
+	so-flat-timing so-ir-em so-block-figures so-power-mbist so-shift-power so-handoff so-power-idle so-power-breakdown
+
+so-build: sp-src
+
+# The clear tests of release 1.2's bench on both final netlists
+.PHONY: so-sp-clear-netlist
+so-sp-clear-netlist: so-build
+	$(call ci_step,$@,$(MAKE) --no-print-directory check-clear-netlist CLEAR_BENCH_SRC=$(SP_SRC) \
+		CLEAR_BENCH_TOP_NETLIST=$(TOP_BUILD)/final.v CLEAR_BENCH_BAND_NETLIST=$(BAND_BUILD)/final.v)
+endif

@@ -1,0 +1,37 @@
+# Top level, release 1.6: the single-port memory derivative, laid out on its
+# own outline with release 1.0's edges, pin order, bands and grid (MEMORY=sp).
+# The design is the copy of the sources with eco/clear/, eco/power/ and eco/sp/
+# applied. Its limits are the derivative's alone.
+include = ["signoff/lucerne_ec_sp.limits.toml", "signoff/lucerne_ec.checks.toml"]
+
+[vars]
+design = "designs/lucerne_ec_sp.json"
+layout = "lucerne_ec"
+build = "build/sp"
+period = "7.142"
+power_mode = "func"
+power_workload = "test=workload"
+band_signoff = "build/sp/signoff/ec_band_sp"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_64x64_c2_bm_bist.v"]
+
+[power]
+# The chip's TopMetal2 straps land on the ten tap pads, a VDD pad west and a
+# VSS pad east of x = (2i+1)W/10 on the derivative's 4,252.32 um outline, fed
+# here at their centers.
+sources.VDD = [
+    ["TopMetal1", 419.230, 820.26],
+    ["TopMetal1", 1269.695, 820.26],
+    ["TopMetal1", 2120.160, 820.26],
+    ["TopMetal1", 2970.625, 820.26],
+    ["TopMetal1", 3821.090, 820.26],
+]
+sources.VSS = [
+    ["TopMetal1", 431.230, 820.26],
+    ["TopMetal1", 1281.695, 820.26],
+    ["TopMetal1", 2132.160, 820.26],
+    ["TopMetal1", 2982.625, 820.26],
+    ["TopMetal1", 3833.090, 820.26],
+]
