@@ -38,8 +38,9 @@ handoff: band-gds band-views top-finish top-views
 # Pin order and outline against the top's final layout
 check-pin-order:
 	@mkdir -p $(HANDOFF)/checks
-	python3 scripts/check_floorplan.py --top-def $(HANDOFF_TOP_BUILD)/final.def --pin-order $(TOP_PIN_ORDER) \
-		--outline $(lastword $(OUTLINE_FILES)) --floorplan $(OUTLINE) \
+	$(if $(filter sp,$(MEMORY)),env OUTLINE_DERIVATIVE=$(lastword $(OUTLINE_FILES))) python3 scripts/check_floorplan.py \
+		--top-def $(HANDOFF_TOP_BUILD)/final.def --pin-order $(TOP_PIN_ORDER) \
+		--outline $(lastword $(OUTLINE_FILES)) --floorplan $(if $(filter sp,$(MEMORY)),sp,$(OUTLINE)) \
 		> $(HANDOFF)/checks/pin_order.rpt 2>&1; status=$$?; cat $(HANDOFF)/checks/pin_order.rpt; exit $$status
 
 # Current of each tap pad at peak load and 1.25 times

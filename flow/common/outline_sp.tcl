@@ -24,6 +24,13 @@ set partition_height [format %.3f [expr {$block_height - $north_strip - $south_s
 set partition_core_height [format %.3f [expr {$partition_height - 2 * $partition_margin_y}]]
 
 # Supply taps at x = (2i+1)W/10 of the new width
+# Rows stay clear of a tap where the Metal5 bus carries most current. The
+# bus current falls linearly from the tap to halfway to the next one, 425 um
+# here against 464 um, and the block draws about 8% less (144.5 mW against
+# 157 mW), so the bus carries at 112 um what the 5:1 layout's carried at
+# 150 um: 0.92 x (1 - 112 / 425) = 1 - 150 / 464. We round up to 120 um, as
+# the 3:1 derivative does.
+set tap_row_clearance 120.0
 set tap_x {}
 for {set i 0} {$i < $tap_count} {incr i} {
     lappend tap_x [expr {(2 * $i + 1) * $block_width / (2 * $tap_count)}]
