@@ -8,7 +8,7 @@ CHECK_BAND_LEF ?= $(BUILD)/ec_band/views/ec_band.lef
 
 KIT_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-CHECK_SRAMS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
+CHECK_SRAMS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist $(SYNTH_MACROS)
 CHECK_TECH_LEF ?= $(KIT_PLATFORM)/lef/sg13g2_tech.lef
 CHECK_LEFS = $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef $(foreach name,$(CHECK_SRAMS),$(SRAM_KIT)/lef/$(name).lef) \
 	$(CHECK_BAND_LEF)
@@ -27,7 +27,8 @@ check-block-figures:
 	@mkdir -p $(CHECKS)
 	@rm -f $(CHECKS)/block_figures.rpt
 	python3 scripts/block_figures.py --top $(CHECK_TOP) --partition $(CHECK_BAND) \
-		--lef $(CHECK_LEFS) --report $(CHECKS)/block_figures.rpt --floorplan $(OUTLINE)
+		--lef $(CHECK_LEFS) --report $(CHECKS)/block_figures.rpt --floorplan $(OUTLINE) \
+		$(if $(filter sp,$(MEMORY)),--limits signoff/lucerne_ec_sp.limits.toml)
 
 # All of them, each run even when another fails
 checks:
@@ -38,10 +39,13 @@ checks:
 	exit $$status
 
 # Floorplan check on the placed partition, with the block outline
+# The single-port derivative's outline is read through flow/common/outline.tcl,
+# which sources the file that OUTLINE_DERIVATIVE names.
 .PHONY: check-floorplan
 check-floorplan: $(BAND_BUILD)/place.odb
-	python3 scripts/check_floorplan.py --def $(BAND_BUILD)/place.def --settings $(BAND_FLOW)/settings.tcl \
-		--outline $(lastword $(OUTLINE_FILES)) --floorplan $(OUTLINE)
+	$(if $(filter sp,$(MEMORY)),env OUTLINE_DERIVATIVE=$(lastword $(OUTLINE_FILES))) python3 scripts/check_floorplan.py \
+		--def $(BAND_BUILD)/place.def --settings $(BAND_FLOW)/settings.tcl \
+		--outline $(lastword $(OUTLINE_FILES)) --floorplan $(if $(filter sp,$(MEMORY)),sp,$(OUTLINE))
 ifneq ($(BAND_SPARES),)
 	$(call spare_check,$(BAND_BUILD)/place.def,$(BAND_BUILD),ec_band_placed)
 endif
@@ -111,6 +115,8 @@ define expect_failure
 endef
 
 floorplan_case = python3 scripts/check_floorplan.py --outline $(FLOORPLAN_CASES)/$(1)
+sp_floorplan_case = env OUTLINE_DERIVATIVE=flow/common/outline_sp.tcl python3 scripts/check_floorplan.py \
+	--outline flow/common/outline_sp.tcl --floorplan sp --def $(FLOORPLAN_CASES)/$(1)
 handoff_case = python3 scripts/handoff.py --level lucerne_ec --out $(CASES)/handoff --final-def $(HANDOFF_CASES)/final.def \
 	--taps 5 --signoff $(HANDOFF_CASES)/$(1) --file lucerne_ec.lef=$(HANDOFF_CASES)/$(2)
 taken_case = python3 scripts/check_spares.py --def $(SPARE_CASES)/taken.def --plan $(SPARE_CASES)/plan.tsv $(SPARE_LEFS) \
@@ -123,7 +129,13 @@ CASE_STEPS := case-outline-long case-outline-turned case-outline-channel case-ou
 	case-pin-sides case-figures-aspect case-figures-area case-figures-channel case-handoff-pads case-handoff-free \
 	case-handoff-stale case-outline-tall case-figures-tall case-spares-flop-unlisted case-spares-flop-no-list \
 	case-spares-flop-tied case-spares-flop-other case-avoid-empty-box case-avoid-box case-avoid-base-line \
-	case-avoid-covered-line case-power-breakdown case-insertion-moved
+	case-avoid-covered-line case-power-breakdown case-insertion-moved case-power-count-good case-power-count-line \
+	case-power-count-missing case-power-count-condition case-power-count-liberty case-power-count-instance \
+	case-power-count-window case-power-count-test case-power-count-zero case-power-count-duty case-power-count-source \
+	case-power-count-partition case-power-count-blocks
+CASE_STEPS += case-sp-outline-area case-sp-outline-long case-sp-outline-alone case-sp-outline-figures case-sp-srams \
+	case-sp-rotated case-sp-power-facing case-sp-pin-band case-sp-channels case-sp-corridor case-sp-window case-sp-halo \
+	case-sp-utilization
 CASE_LAYOUT_STEPS := case-scan-cut case-ir-em-current case-tap-currents case-port-timing-parasitics \
 	case-shift-power-period case-sram-clock-gated case-floorplan-tall case-clear-netlist-released \
 	$(if $(BAND_SPARES),case-spares-reach case-base-changed case-cause-netlist-base)
@@ -153,6 +165,51 @@ case-pin-sides:
 # The 5:1 outline held to the 3:1 derivative's rules
 case-outline-tall:
 	$(call expect_failure,$@,python3 scripts/check_floorplan.py --outline flow/common/outline.tcl --floorplan tall,4.99:1 with the long axis east-west$(comma) wanted east-west from 2.9:1 to 3.1:1)
+
+# The single-port derivative's outline rules
+case-sp-outline-area:
+	$(call expect_failure,$@,$(call floorplan_case,sp_outline_small.tcl) --floorplan sp,FAIL block die area: 4120.32 x 824.04 um is 3.395 mm2$(comma) wanted 3.55 to 3.90 mm2)
+
+case-sp-outline-long:
+	$(call expect_failure,$@,$(call floorplan_case,outline_long.tcl) --floorplan sp,6.72:1 with the long axis east-west$(comma) wanted east-west from 4.5:1 to 5.5:1)
+
+# The derivative's outline read alone, without the base that it extends
+case-sp-outline-alone:
+	$(call expect_failure,$@,env -u OUTLINE_DERIVATIVE python3 scripts/check_floorplan.py --outline flow/common/outline_sp.tcl \
+		--floorplan sp,cannot read flow/common/outline_sp.tcl)
+
+# The derivative's partition against release 1.0's outline figures
+case-sp-outline-figures:
+	$(call expect_failure,$@,env -u OUTLINE_DERIVATIVE python3 scripts/check_floorplan.py --outline flow/common/outline.tcl \
+		--floorplan sp --def $(FLOORPLAN_CASES)/sp_partition.def,FAIL sram area: 151467 um2 of SRAMs in the layout$(comma) 250054 um2)
+
+# The single-port derivative's SRAM, corridor and utilization rules, on cut-down partitions
+case-sp-srams:
+	$(call expect_failure,$@,$(call sp_floorplan_case,sp_two_port.def),not a RM_IHPSG13_1P_64x64 of one role: u_power_sram.u_macro (RM_IHPSG13_2P_256x16_c2_bm_bist))
+
+case-sp-rotated:
+	$(call expect_failure,$@,$(call sp_floorplan_case,sp_rotated.def),FAIL sram orientation: state u_state_sram.u_macro R0$(comma) power u_power_sram.u_macro R90)
+
+case-sp-power-facing:
+	$(call expect_failure,$@,$(call sp_floorplan_case,sp_power_r0.def),FAIL pin edge power: u_power_sram.u_macro R0 with its pins facing south)
+
+case-sp-pin-band:
+	$(call expect_failure,$@,$(call sp_floorplan_case,sp_power_high.def),FAIL pin edge power: u_power_sram.u_macro MX with its pins facing north$(comma) 18.90 um to u_state_sram.u_macro with 0 cells between)
+
+case-sp-channels:
+	$(call expect_failure,$@,$(call sp_floorplan_case,sp_weight_raised.def),; too wide: south edge to weight)
+
+case-sp-corridor:
+	$(call expect_failure,$@,$(call sp_floorplan_case,sp_corridor_narrow.def),FAIL corridor: 171.48 um wide from x 850.44)
+
+case-sp-window:
+	$(call expect_failure,$@,$(call sp_floorplan_case,sp_window_west.def),north pin window 400.32 to 500.16 um (99.84 um of at most 180)$(comma) not above the corridor)
+
+case-sp-halo:
+	$(call expect_failure,$@,$(call sp_floorplan_case,sp_halo_missing.def),FAIL halo power: pin side 15 um blocked: False)
+
+case-sp-utilization:
+	$(call expect_failure,$@,$(call sp_floorplan_case,sp_partition.def),FAIL utilization: 23.0% of the 1020.96 x 646.38 um core (15 um2 of cells$(comma) 151467 um2 of SRAMs))
 
 case-figures-tall:
 	$(call expect_failure,$@,$(call figures_case,long) --floorplan tall,aspect 6.72:1 east-west is not 2.9:1 to 3.1:1)

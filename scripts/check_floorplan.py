@@ -19,11 +19,30 @@ LATCH = "sg13g2_dllrq_1"
 TOP_SIGNAL = "Metal5"
 
 # Block outline
-# The 5:1 outline of releases 1.0 to 1.2 and the 3:1 derivative, each about
-# its ratio
+# The 5:1 outline of releases 1.0 to 1.2, the 3:1 derivative and the
+# single-port memory derivative, each about its ratio. The single-port
+# derivative also holds its die area to the 52% band of its estimate.
 PARTITIONS = 4
-ASPECTS = {"wide": (4.5, 5.5), "tall": (2.9, 3.1)}
+ASPECTS = {"wide": (4.5, 5.5), "tall": (2.9, 3.1), "sp": (4.5, 5.5)}
+DIE_AREAS = {"sp": (3.55, 3.90)}
 CHANNEL_MAX = 40.0
+
+# Single-port derivative
+# Each role's macro, where its pins must face, and which edges are turned to
+# where by each DEF orientation
+SP_SRAM = "RM_IHPSG13_1P_64x64"
+SP_ROLES = ("state", "power", "weight")
+SP_FACING = {"state": "south", "power": "north", "weight": "north"}
+TURNED = {
+    "N": {"south": "south", "north": "north", "west": "west", "east": "east"},
+    "FS": {"south": "north", "north": "south", "west": "west", "east": "east"},
+    "S": {"south": "north", "north": "south", "west": "east", "east": "west"},
+    "FN": {"south": "south", "north": "north", "west": "east", "east": "west"},
+    "W": {"south": "east", "north": "west", "west": "south", "east": "north"},
+    "E": {"south": "west", "north": "east", "west": "north", "east": "south"},
+    "FW": {"south": "west", "north": "east", "west": "south", "east": "north"},
+    "FE": {"south": "east", "north": "west", "west": "north", "east": "south"},
+}
 
 
 class Checks:
@@ -72,6 +91,44 @@ def read_lef(paths):
             elif words[:1] == ["END"] and words[1:2] == [name]:
                 name = None
     return masters
+
+
+def read_pin_edges(paths):
+    """Edges of each macro's outline that its signal pins touch, as placed at R0."""
+    edges = {}
+    for path in paths:
+        macro = None
+        size = (0.0, 0.0)
+        skipped = False
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if words[:1] == ["MACRO"] and len(words) == 2:
+                macro = words[1]
+                edges[macro] = set()
+            elif macro and words[:1] == ["SIZE"]:
+                size = (float(words[1]), float(words[3]))
+            elif macro and words[:1] == ["PIN"]:
+                skipped = False
+            elif macro and words[:1] in (["USE"], ["OBS"]):
+                skipped = words[0] == "OBS" or words[1].rstrip(";") in ("POWER", "GROUND")
+            elif macro and words[:1] == ["RECT"] and not skipped:
+                x0, y0, x1, y1 = (float(v) for v in words[1:5])
+                width, height = size
+                edges[macro] |= {edge for edge, touches in (("south", y0 < 1e-3), ("north", y1 > height - 1e-3),
+                                                            ("west", x0 < 1e-3), ("east", x1 > width - 1e-3))
+                                 if touches}
+            elif words[:1] == ["END"] and words[1:2] == [macro]:
+                macro = None
+    return edges
+
+
+def read_outline(path):
+    """The outline's variables. A derivative named by OUTLINE_DERIVATIVE is read
+    through outline.tcl beside it, which sources it at its end."""
+    derivative = os.environ.get("OUTLINE_DERIVATIVE")
+    if derivative and Path(derivative).resolve() == Path(path).resolve():
+        path = Path(path).with_name("outline.tcl")
+    return read_settings(path)
 
 
 def sections(text):
@@ -223,8 +280,8 @@ def trace_chains(design, masters, count):
     return lengths, problems
 
 
-def check_outline(outline, aspect_range, checks):
-    """Aspect of the block, and its width and height as the sum of its regions."""
+def check_outline(outline, aspect_range, checks, die_range=None):
+    """Aspect of the block, its width and height as the sum of its regions, and its die area where bounded."""
     names = ("block_width", "block_height", "west_width", "channel_width", "partition_width", "partition_height",
              "north_strip", "south_strip")
     missing = [name for name in names if not isinstance(outline.get(name), float)]
@@ -248,6 +305,12 @@ def check_outline(outline, aspect_range, checks):
     checks.check("block height", abs(total - height) < 1e-3,
                  f"north strip {outline['north_strip']:.2f} + partition {outline['partition_height']:.2f} + "
                  f"south strip {outline['south_strip']:.2f} = {total:.2f} um against {height:.2f}")
+
+    if die_range:
+        area = width * height / 1e6
+        checks.check("block die area", die_range[0] <= area <= die_range[1],
+                     f"{width:.2f} x {height:.2f} um is {area:.3f} mm2, wanted {die_range[0]:.2f} to "
+                     f"{die_range[1]:.2f} mm2")
 
 
 def check_pin_order(path, order_path, outline, checks):
@@ -301,6 +364,97 @@ def check_pin_order(path, order_path, outline, checks):
                  + (f"; {'; '.join(problems)}" if problems else ""))
 
 
+def check_stack(design, masters, srams, boxes, cells, core, settings, checks):
+    """Orientation, pin edges, channels and corridor of the single-port derivative's stacked SRAMs.
+    Returns the corridor's west edge."""
+    kit = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2" / "libs.ref" / "sg13g2_sram" / "lef"
+    edges = read_pin_edges(sorted(kit.glob(f"{SP_SRAM}_*.lef")))
+    components = {role: design["components"][srams[role]] for role in SP_ROLES if role in srams}
+
+    # Orientation
+    # A turn by 90 degrees would lay the macros' Metal4 supply pins along the
+    # Metal5 straps instead of across them.
+    named = [f"{role} {srams[role]} {ORIENTATION.get(c['orient'], c['orient'])}" for role, c in components.items()]
+    checks.check("sram orientation", all(c["orient"] in ("N", "FS") for c in components.values()),
+                 f"{', '.join(named)}, wanted R0 or MX only")
+
+    # Pin edges
+    # Each pin edge must face the band of logic that its data feeds: the
+    # distance to the next SRAM or core edge in front of it must be more than
+    # a channel, and placed cells must stand there.
+    facing = {}
+    for role, component in components.items():
+        box = boxes[role]
+        facing[role] = {TURNED[component["orient"]][edge] for edge in edges.get(component["master"], set())}
+        if len(facing[role]) != 1:
+            checks.check(f"pin edge {role}", False,
+                         f"{srams[role]} has pins on {sorted(facing[role]) or 'no'} edges, wanted one edge facing "
+                         f"{SP_FACING[role]}")
+            continue
+        edge = next(iter(facing[role]))
+        axis, sign = {"north": (1, 1), "south": (1, -1), "east": (0, 1), "west": (0, -1)}[edge]
+        start = box[axis + 2] if sign > 0 else box[axis]
+        limit = core[axis + 2] if sign > 0 else core[axis]
+        obstacle = f"the {edge} core edge"
+        across = 1 - axis
+        for other, other_box in boxes.items():
+            shared = min(box[across + 2], other_box[across + 2]) - max(box[across], other_box[across])
+            if other == role or shared <= 1e-6:
+                continue
+            near = other_box[axis] if sign > 0 else other_box[axis + 2]
+            if (near - start) * sign >= -1e-6 and (near - limit) * sign < 0:
+                limit, obstacle = near, srams[other]
+        depth = (limit - start) * sign
+        band = list(box)
+        band[axis], band[axis + 2] = sorted((start, limit))
+        count = sum(overlap(band, [c["location"][0], c["location"][1],
+                                   c["location"][0] + masters[c["master"]]["size"][0],
+                                   c["location"][1] + masters[c["master"]]["size"][1]]) for _, c in cells)
+        ok = edge == SP_FACING[role] and depth > CHANNEL_MAX and count > 0
+        checks.check(f"pin edge {role}", ok,
+                     f"{srams[role]} {ORIENTATION.get(component['orient'], component['orient'])} with its pins "
+                     f"facing {edge}, {depth:.2f} um to {obstacle} with {count} cells between, wanted facing "
+                     f"{SP_FACING[role]} into a band of logic over {CHANNEL_MAX:g} um deep")
+
+    # Channels
+    # Sides that no pin faces stand against the west edge, the core's north
+    # and south edges or each other, so any gap there is a plain channel.
+    gaps = [(f"west edge to {role}", boxes[role][0] - core[0], "west" in facing[role]) for role in components]
+    stack = sorted(boxes, key=lambda role: boxes[role][1])
+    below = [("south edge", core[1], False)] + [(role, boxes[role][3], "north" in facing[role]) for role in stack]
+    above = [(role, boxes[role][1], "south" in facing[role]) for role in stack] + [("north edge", core[3], False)]
+    for (lower, top, lower_faces), (upper, bottom, upper_faces) in zip(below, above):
+        gaps.append((f"{lower} to {upper}", bottom - top, lower_faces or upper_faces))
+    channels = [(name, gap) for name, gap, faced in gaps if not faced]
+    too_wide = [name for name, gap in channels if gap > CHANNEL_MAX + 1e-6]
+    overlapping = [name for name, gap, _ in gaps if gap < -1e-6]
+    checks.check("sram channels", not too_wide and not overlapping,
+                 ", ".join(f"{name} {gap:.2f}" + (" (a pin side)" if faced else "") for name, gap, faced in gaps)
+                 + f" um, plain channels at most {CHANNEL_MAX:g} um"
+                 + (f"; too wide: {', '.join(too_wide)}" if too_wide else "")
+                 + (f"; overlapping: {', '.join(overlapping)}" if overlapping else ""))
+
+    # Corridor
+    # The strip east of every SRAM, halo and placement blockage carries the
+    # buses between north and south, and the north pin window must lie above it.
+    sram_east = max(box[2] for box in boxes.values())
+    corridor_x0 = max([sram_east + settings["halo_side"]] + [b[2] for b in design["blockages"]])
+    width = core[2] - corridor_x0
+    needed = settings["pin_window_min"] + settings["pin_inset"]
+    north_x = [p["origin"][0] for n, p in design["pins"].items()
+               if not p["special"] and p["origin"] and not n.startswith("result_")]
+    window = (min(north_x), max(north_x)) if north_x else None
+    above_corridor = window is not None and corridor_x0 <= window[0] and window[1] <= core[2] \
+        and window[1] - window[0] <= settings["pin_window_min"] + 1e-6
+    checks.check("corridor", width >= needed - 1e-6 and above_corridor,
+                 f"{width:.2f} um wide from x {corridor_x0:.2f} to the core edge at {core[2]:.2f} (SRAMs end at "
+                 f"{sram_east:.2f}), at least {needed:.2f} wanted; north pin window "
+                 + (f"{window[0]:.2f} to {window[1]:.2f} um ({window[1] - window[0]:.2f} um of at most "
+                    f"{settings['pin_window_min']:g})" if window else "empty")
+                 + ("" if above_corridor else ", not above the corridor"))
+    return corridor_x0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", help="placed or routed ec_band DEF")
@@ -310,12 +464,13 @@ def main():
     parser.add_argument("--top-def", help="lucerne_ec DEF, for its outline and pin order")
     parser.add_argument("--pin-order", default="flow/lucerne_ec/pin_order.csv")
     parser.add_argument("--floorplan", choices=sorted(ASPECTS), default="wide",
-                        help="the outline's rules: 5:1 (wide) or the 3:1 derivative (tall)")
+                        help="the outline's rules: 5:1 (wide), the 3:1 derivative (tall) or the single-port "
+                             "memory derivative (sp)")
     args = parser.parse_args()
 
     checks = Checks()
-    outline = read_settings(args.outline)
-    check_outline(outline, ASPECTS[args.floorplan], checks)
+    outline = read_outline(args.outline)
+    check_outline(outline, ASPECTS[args.floorplan], checks, DIE_AREAS.get(args.floorplan))
     if args.top_def:
         check_pin_order(args.top_def, args.pin_order, outline, checks)
     if not args.def_file:
@@ -338,15 +493,25 @@ def main():
     core[3] = max(r[1] for r in design["rows"]) + row_height
 
     # SRAMs by master and name
+    # The derivative's three macros are alike, so only the instance name tells
+    # their roles apart, and any other macro is out of place.
     srams = {}
+    strangers = []
     for name, component in design["components"].items():
         master = component["master"]
-        if master.startswith("RM_IHPSG13_2P_256x16"):
+        if args.floorplan == "sp":
+            role = next((r for r in SP_ROLES if r in name.lower()), None)
+            if master.startswith(SP_SRAM) and role:
+                srams.setdefault(role, []).append(name)
+            elif master.startswith("RM_") or masters.get(master, {}).get("class", "").startswith("BLOCK"):
+                strangers.append(f"{name} ({master})")
+        elif master.startswith("RM_IHPSG13_2P_256x16"):
             srams.setdefault("power", []).append(name)
         elif master.startswith("RM_IHPSG13_2P_256x32"):
             srams.setdefault("state" if "state" in name.lower() else "weight", []).append(name)
-    checks.check("srams", all(len(srams.get(role, [])) == 1 for role in ("state", "weight", "power")),
-                 ", ".join(f"{role} {srams.get(role, [])}" for role in ("state", "weight", "power")))
+    checks.check("srams", all(len(srams.get(role, [])) == 1 for role in ("state", "weight", "power")) and not strangers,
+                 ", ".join(f"{role} {srams.get(role, [])}" for role in ("state", "weight", "power"))
+                 + (f"; not a {SP_SRAM} of one role: {', '.join(strangers)}" if strangers else ""))
     srams = {role: names[0] for role, names in srams.items() if names}
 
     # Utilization
@@ -385,12 +550,22 @@ def main():
                  f"{die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, the block's slot "
                  f"{settings['partition_width']:.2f} x {settings['partition_height']:.2f} um")
 
+    # The outline must count the SRAMs that the layout holds, or the targets
+    # above come from another floorplan's figures.
+    if args.floorplan == "sp":
+        checks.check("sram area", abs(sram_area - settings["band_sram_area"]) < 1.0,
+                     f"{sram_area:.0f} um2 of SRAMs in the layout, {settings['band_sram_area']:.0f} um2 in the "
+                     f"outline {args.outline}")
+
     # SRAM places, orientations and grid
     # On the 3:1 derivative the state SRAM leaves the north zone to the pins,
     # flush east, and the power SRAM stands flush east halfway between the
     # weight and state SRAMs.
+    # The single-port derivative stacks its three against the west edge.
     if args.floorplan == "wide":
         expected = {"state": ("N", "north-west"), "power": ("N", "east, halfway up"), "weight": ("FS", "south-west")}
+    elif args.floorplan == "sp":
+        expected = {"state": ("N", "north-west"), "power": ("FS", "west, halfway up"), "weight": ("FS", "south-west")}
     else:
         expected = {"state": ("N", "east, below the north zone"), "power": ("N", "east, between weight and state"),
                     "weight": ("FS", "south-west")}
@@ -410,6 +585,8 @@ def main():
             at_corner = {
                 "north-west": abs(box[0] - core[0]) < 1e-3 and abs(box[3] - core[3]) < 1e-3,
                 "east, halfway up": abs(box[2] - core[2]) < 1e-3
+                                    and abs((box[1] + box[3]) / 2 - (core[1] + core[3]) / 2) <= row_height,
+                "west, halfway up": abs(box[0] - core[0]) < 1e-3
                                     and abs((box[1] + box[3]) / 2 - (core[1] + core[3]) / 2) <= row_height,
                 "south-west": abs(box[0] - core[0]) < 1e-3 and abs(box[1] - core[1]) < 1e-3,
             }[corner]
@@ -442,13 +619,20 @@ def main():
                      f"rows within {side:.0f} um: {rows_inside}, cells inside: {len(intruders)}"
                      + (f" ({intruders[0]})" if intruders else ""))
 
+    if args.floorplan == "sp" and srams:
+        corridor_x0 = check_stack(design, masters, srams, boxes, cells, core, settings, checks)
+
     # Pin sides and layers
     if all(r in srams for r in ("state", "power", "weight")):
         state_box = macro_box(design["components"][srams["state"]], masters)
         power_box = macro_box(design["components"][srams["power"]], masters)
         weight_box = macro_box(design["components"][srams["weight"]], masters)
-        north = (state_box[2], core[2]) if args.floorplan == "wide" else \
-            (settings["pin_window_x0"], settings["pin_window_x1"])
+        if args.floorplan == "wide":
+            north = (state_box[2], core[2])
+        elif args.floorplan == "sp":
+            north = (corridor_x0, core[2])
+        else:
+            north = (settings["pin_window_x0"], settings["pin_window_x1"])
         south = (weight_box[2], core[2])
         wrong = []
         for name, pin in design["pins"].items():

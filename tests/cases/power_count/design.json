@@ -1,0 +1,11 @@
+{
+  "top": "ec_band",
+  "files": [
+    "rtl/ec_band.sv"
+  ],
+  "bench": {
+    "top": "case_tb",
+    "instance": "dut",
+    "files": []
+  }
+}
