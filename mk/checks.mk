@@ -132,7 +132,7 @@ CASE_STEPS := case-outline-long case-outline-turned case-outline-channel case-ou
 	case-avoid-covered-line case-power-breakdown case-insertion-moved case-power-count-good case-power-count-line \
 	case-power-count-missing case-power-count-condition case-power-count-liberty case-power-count-instance \
 	case-power-count-window case-power-count-test case-power-count-zero case-power-count-duty case-power-count-source \
-	case-power-count-partition case-power-count-blocks
+	case-power-count-partition case-power-count-blocks case-power-count-goal
 CASE_STEPS += case-sp-outline-area case-sp-outline-long case-sp-outline-alone case-sp-outline-figures case-sp-srams \
 	case-sp-rotated case-sp-power-facing case-sp-pin-band case-sp-channels case-sp-corridor case-sp-window case-sp-halo \
 	case-sp-utilization

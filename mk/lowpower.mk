@@ -38,7 +38,7 @@ LP_CHECK_VARS = SO_TOP=lucerne_ec_lp HANDOFF_TOP_BUILD=$(LP_TOP) SCAN_TOP_NETLIS
 
 SIGNOFF_STEPS_LP := so-lp-build so-ec_band_lp so-lp-insertion so-lucerne_ec_lp so-lp-scan so-lp-fourstate so-lp-bist-netlist \
 	so-lp-clear-netlist so-lp-flat-timing so-lp-ir-em so-lp-block-figures so-lp-power-mbist so-lp-shift-power \
-	so-lp-handoff so-lp-idle so-lp-breakdown
+	so-lp-handoff so-lp-idle so-lp-breakdown so-power-count
 .PHONY: $(SIGNOFF_STEPS_LP)
 
 # The patched copy and its synthesis serve sign-off's checks of the RTL and

@@ -26,7 +26,7 @@ sp-src: $(SP_SRC)/done
 SP_CHECK_VARS = NETSIM_RTL="$(SYNTH_TOP_RTL)"
 
 SIGNOFF_STEPS_SP := so-build so-ec_band so-lucerne_ec so-scan so-fourstate so-bist-netlist so-sp-clear-netlist \
-	so-flat-timing so-ir-em so-block-figures so-power-mbist so-shift-power so-handoff so-power-idle so-power-breakdown
+	so-flat-timing so-ir-em so-block-figures so-power-mbist so-shift-power so-handoff so-power-idle so-power-breakdown so-power-count
 
 so-build: sp-src
 

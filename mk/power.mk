@@ -119,18 +119,25 @@ $(POWER_COUNT_OUT)/%.f: FORCE
 		--list $@ --map $(POWER_COUNT_OUT)/$*.sources
 
 #   $(call power_count_level,LEVEL,[MORE])
+# The derivative's levels have their own figures held to their power goals
+# as well. Release 1.5's goals stand in signoff/pending on sign-off's figure.
+POWER_COUNT_GOAL_ec_band_sp := signoff/ec_band_sp.limits.toml
+POWER_COUNT_GOAL_lucerne_ec_sp := signoff/lucerne_ec_sp.limits.toml
 power_count_level = python3 scripts/power_count.py count --signoff $(POWER_COUNT_SIGNOFF)/$(1) \
 	--counts $(POWER_COUNT_OUT)/$(1).counts --sources $(POWER_COUNT_OUT)/$(1).sources \
-	$(addprefix --liberty ,$(POWER_COUNT_LIBERTY)) --output $(POWER_COUNT_OUT)/power_count_$(1).txt $(2)
+	$(addprefix --liberty ,$(POWER_COUNT_LIBERTY)) --output $(POWER_COUNT_OUT)/power_count_$(1).txt \
+	$(addprefix --limits ,$(POWER_COUNT_GOAL_$(1))) $(2)
 
 # The partition first, then the top with each partition copy at the
 # partition's own figure
 .PHONY: power-count
 power-count: $(POWER_COUNT_OUT)/$(POWER_COUNT_BAND).counts $(POWER_COUNT_OUT)/$(POWER_COUNT_TOP).counts
-	$(call power_count_level,$(POWER_COUNT_BAND))
+	@status=0; \
+	$(call power_count_level,$(POWER_COUNT_BAND)) || status=1; \
 	$(call power_count_level,$(POWER_COUNT_TOP),--partition $(POWER_COUNT_SIGNOFF)/$(POWER_COUNT_BAND) \
 		--partition-counts $(POWER_COUNT_OUT)/$(POWER_COUNT_BAND).counts \
-		--partition-sources $(POWER_COUNT_OUT)/$(POWER_COUNT_BAND).sources)
+		--partition-sources $(POWER_COUNT_OUT)/$(POWER_COUNT_BAND).sources) || status=1; \
+	exit $$status
 
 # The count's cases, each on a hand-made level of one single-port SRAM whose
 # reads and writes take turns on every edge (tests/cases/power_count)
@@ -146,7 +153,7 @@ count_top_case = $(call count_case,top,top.counts) --partition $(COUNT_CASES)/$(
 COUNT_CASE_STEPS := case-power-count-good case-power-count-line case-power-count-missing case-power-count-condition \
 	case-power-count-liberty case-power-count-instance case-power-count-window case-power-count-test \
 	case-power-count-zero case-power-count-duty case-power-count-source case-power-count-partition \
-	case-power-count-blocks
+	case-power-count-blocks case-power-count-goal
 .PHONY: $(COUNT_CASE_STEPS)
 
 # Sign-off weighs the alternating port at (56.80 + 50.50 + 39.05 + 0) / 4 =
@@ -201,3 +208,6 @@ case-power-count-partition:
 
 case-power-count-blocks:
 	$(call expect_failure,$@,$(call count_case,top,top.counts),the level holds hardened blocks)
+
+case-power-count-goal:
+	$(call expect_failure,$@,$(call count_case,band,band.counts) --limits $(COUNT_CASES)/goal_low.toml,own 8.338 mW$(comma) sign-off 7.191 mW (+1.146); goal 8.0 mW ($(COUNT_CASES)/goal_low.toml) MISSED on the own count)

@@ -22,9 +22,9 @@ SIGNOFF_STEPS_TALL := so-clear-netlist so-spares so-base $(SIGNOFF_STEPS_CAUSE)
 # Release 1.2's clear ECO on release 1.0's top, then every check again on it
 SIGNOFF_STEPS_CLEAR_140 := so-clear-build so-lucerne_ec_clear so-clear-scan so-clear-fourstate so-clear-bist-netlist \
 	so-clear-flat-timing so-clear-ir-em so-clear-block-figures so-clear-power-mbist so-clear-shift-power so-clear-handoff \
-	so-power-idle so-power-breakdown
+	so-power-idle so-power-breakdown so-power-count
 
-.PHONY: signoff views $(SIGNOFF_STEPS) $(SIGNOFF_STEPS_CLEAR_140) so-power-idle so-power-breakdown $(SIGNOFF_STEPS_TALL) $(SIGNOFF_STEPS_CAUSE)
+.PHONY: signoff views $(SIGNOFF_STEPS) $(SIGNOFF_STEPS_CLEAR_140) so-power-idle so-power-breakdown so-power-count $(SIGNOFF_STEPS_TALL) $(SIGNOFF_STEPS_CAUSE)
 signoff:
 	@rm -rf $(SIGNOFF_OUT)
 	@mkdir -p $(SIGNOFF_OUT)
@@ -141,6 +141,12 @@ so-power-idle: so-lucerne_ec_clear
 
 so-power-breakdown: so-power-idle so-clear-power-mbist
 	$(call ci_step,$@,$(MAKE) --no-print-directory power-breakdown)
+
+# The own power count, each SRAM charged by its enable states on every edge
+# of the workload (mk/power.mk), at the partition and at the top whose
+# breakdown is taken
+so-power-count: $(if $(filter low,$(POWER)),so-lucerne_ec_lp,$(if $(filter sp,$(MEMORY)),so-lucerne_ec,so-lucerne_ec_clear))
+	$(call ci_step,$@,$(MAKE) --no-print-directory power-count)
 
 so-clear-shift-power: so-lucerne_ec_clear
 	$(call ci_step,$@,$(MAKE) --no-print-directory check-shift-power $(CLEAR_CHECK_VARS))

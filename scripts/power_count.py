@@ -8,6 +8,7 @@ import json
 import re
 import shlex
 import sys
+import tomllib
 from collections import defaultdict
 from pathlib import Path
 
@@ -543,7 +544,7 @@ def table(result, part=None, blocks=()):
     lines += [f"Note: {note}" for note in (part["notes"] if part else []) + result["notes"]]
     summary = (f"power_count {result['name']}: own {own_total:.3f} mW, sign-off {result['power_mw']:.3f} mW "
                f"({own_total - result['power_mw']:+.3f})")
-    return lines, summary
+    return lines, summary, own_total
 
 
 def without_blocks(result):
@@ -551,6 +552,18 @@ def without_blocks(result):
     if abs(outside) > TOLERANCE_MW:
         raise CannotRun(f"sign-off counted {outside:.3f} mW outside its instance table in {result['folder']}, so "
                         f"the level holds hardened blocks; give their run with --partition")
+
+
+def power_goal(path):
+    """The power_mw goal's maximum in a limits file."""
+    limits_file = Path(path)
+    if not limits_file.is_file():
+        raise CannotRun(f"{path} is missing")
+    goals = [goal for goal in tomllib.loads(limits_file.read_text()).get("goal", [])
+             if goal.get("figure") == "power_mw"]
+    if len(goals) != 1 or "max" not in goals[0]:
+        raise CannotRun(f"{path} has no single power_mw goal with a max")
+    return float(goals[0]["max"])
 
 
 def count(args):
@@ -593,6 +606,7 @@ def main():
     level_parser.add_argument("--partition-counts")
     level_parser.add_argument("--partition-sources")
     level_parser.add_argument("--output", help="write the table here and print only its summary")
+    level_parser.add_argument("--limits", help="a limits file whose power_mw goal the own figure must meet")
     args = parser.parse_args()
     try:
         if args.command == "monitor":
@@ -601,17 +615,22 @@ def main():
         if args.command == "sources":
             write_sources(args)
             return 0
-        lines, summary = count(args)
+        lines, summary, own_total = count(args)
+        goal = power_goal(args.limits) if args.limits else None
     except CannotRun as error:
         print(f"power_count: {error}", file=sys.stderr)
         return 1
+    missed = goal is not None and own_total > goal
+    if goal is not None:
+        summary += (f"; goal {goal:.1f} mW ({args.limits}) "
+                    f"{'MISSED' if missed else 'met'} on the own count")
     text = "\n".join(lines + [summary]) + "\n"
     if args.output:
         Path(args.output).write_text(text)
         print(summary)
     else:
         print(text, end="")
-    return 0
+    return 1 if missed else 0
 
 
 if __name__ == "__main__":
