@@ -1047,3 +1047,287 @@ CI. The patched copy's bench, coverage and mutants (``ci-function-power``),
 the equivalence of the patched partition's synthesized netlist and early
 sign-off on it (``ci-lp-*``) run in CI. The ECO, both sign-offs and every
 other check run only in ``make signoff POWER=low``.
+
+Single-port memory derivative (release 1.6)
+-------------------------------------------
+
+Release 1.6 is release 1.2's function in a partition whose three two-port
+SRAMs are replaced by three ``RM_IHPSG13_1P_64x64_c2_bm_bist`` macros
+(``u_state_sram``, ``u_weight_sram`` and ``u_power_sram``, each inside an
+``ec_sram_1p_64x64`` wrapper as ``u_macro``). A 64-bit word holds two bins of
+the DFT state or the weights, or four powers, so one read and one write-back
+serve a pair or a quad of bins, where the two-port macros took a read and a
+write for every bin. The top keeps its four delay-line SRAMs. Both SRAM
+wrappers of the derivative hold the macro's BIST write enable low outside
+BIST, as release 1.5 does for the partition. The RTL is the released RTL
+with eco/clear/, eco/power/ and eco/sp/ applied to a copy, and
+``make signoff MEMORY=sp`` builds ``ec_band_sp`` and ``lucerne_ec_sp`` into
+build/sp.
+
+Every port of both levels, its cycle timing, the reset-to-ready time
+(bist_idle first high at edge 260, every tready at edge 262), the
+CLEAR-to-idle time, the BIST run of 5,456 cycles, the register map, ID
+0xEC02 and IDCODE 0x2EC01001 are release 1.2's. The locked testbench with
+the clear bench patch runs on the derivative with only its SRAM model,
+instance names and fault positions changed. Inside the partition two things differ from
+doc/interface.rst's account of the partition pins: bist_port_b is no longer
+used, because both Marches run on the single port, and BIST read data is
+compared at the macro outputs, 64 bits wide, rather than in the read
+registers. Neither is visible at the top's ports.
+
+Memory map
+~~~~~~~~~~
+
+Each half or quarter of a word keeps the released bit layout of one bin (I
+in the low half of a complex value).
+
+============ ================ ====================================== ==============
+macro        word j holds     bits                                   words used
+============ ================ ====================================== ==============
+state        X of bins 2j,    2j in 31:0, 2j+1 in 63:32              ceil(BINS/2)
+             2j+1
+weights      w of bins 2j,    2j in 31:0, 2j+1 in 63:32              ceil(BINS/2)
+             2j+1
+powers       P of bins 4j to  4j+i in 16i+15:16i, i = 0 to 3         ceil(BINS/4)
+             4j+3
+============ ================ ====================================== ==============
+
+With 64 bins the state and weight macros use words 0 to 31 and the power
+macro words 0 to 15. The other words are cleared and tested like the rest
+but hold no bin.
+
+Access schedule
+~~~~~~~~~~~~~~~
+
+Bin k of a frame taken in cycle A is in stage s in cycle A + 1 + k + s
+(section "Frame schedule and pipeline"). A word is read in the stage of its
+first bin and written back whole in the stage of its last bin. The macro
+samples an access at the clock edge that ends the cycle given here.
+
+======== ============================ ============ ============================ ============
+macro    read                         cycle        write-back                   cycle
+======== ============================ ============ ============================ ============
+state    R0 of bin 2j                 A + 1 + 2j   P1 of bin 2j+1               A + 8 + 2j
+weights  U1 of bin 2j                 A + 3 + 2j   P1 of bin 2j+1               A + 8 + 2j
+powers   U1 of bin 4j                 A + 3 + 4j   U4 of bin 4j+3               A + 9 + 4j
+======== ============================ ============ ============================ ============
+
+State and weight reads fall on odd offsets from A and their write-backs on
+even ones. Power reads fall on offsets of 3 mod 4 and write-backs on 1 mod 4.
+So no macro reads and writes in one cycle within a frame. A last word that
+BINS leaves part empty is written at the frame's last bin instead (P1 of bin
+BINS-1 in cycle A + BINS + 6 for the state and weights, U4 of bin BINS-1 in
+A + BINS + 5 for the powers), after every read of its frame. The next frame
+is taken in cycle A' >= A + BINS + 6, so its first state read (A' + 1) and
+its first weight and power reads (A' + 3) come after the last write-back of
+this frame, at any pitch of BINS + 6 cycles or more. The next frame reads
+word j at least BINS - 1 cycles after this frame wrote it.
+
+A macro's output holds the last word read until its next read, because a
+write-back keeps REN low. Each bin's part is therefore taken straight from
+the macro output by the register that took it before, and no path needs a
+multicycle constraint. For the state word of pair j, state_read takes bits
+31:0 in R1 of bin 2j (cycle A + 2 + 2j) and bits 63:32 in R1 of bin 2j+1
+(A + 3 + 2j), the cycle that ends with the read of pair j+1. power_read
+takes quarter i in U2 of bin 4j+i (A + 4 + 4j + i), and the next quad is read
+at the end of A + 7 + 4j. Each capture lies one to four cycles after the read
+edge, with nothing launched in between, so timing analysis, which assumes a
+launch at every edge, checks a tighter case than the real one. The selects
+cost the read stage one 2:1 or 4:1 multiplexer level of its 1 ns for wire and
+setup (section "Main sizes and margins").
+
+The weight stage
+~~~~~~~~~~~~~~~~
+
+At the released stages the weight macro would be read in U2 of bin 2j
+(A + 4 + 2j), the cycle in which pair j-2 is written back. The weight read
+therefore moves one stage earlier, to U1 of bin 2j. The update still finds w
+in weight_read in U4, as before. weight_read takes bits 31:0 straight from
+the macro in U3 of bin 2j (A + 5 + 2j), the cycle that ends with the read of
+pair j+1. Bits 63:32 are needed one cycle later, after that read has changed
+the output, so weight_odd_read (32 registers) takes them in the same cycle,
+which is U2 of bin 2j+1, and passes them to weight_read in U3 of bin 2j+1.
+It loads at odd bins only. Moving the write-back to P2 instead would cost as
+many registers (the even w' held one stage longer) and give the weight macro
+a write cycle of its own. With the earlier read the state and weight macros
+share their write enable and address.
+
+Write staging
+~~~~~~~~~~~~~
+
+The state keeps its released register: X' of every bin goes into state_new
+in U4, and the product in P1 reads it there. In P1 of an even bin X' also
+moves into state_held, so that in P1 of the odd bin after it the pair's word
+is {state_new, state_held}. A first layout with X' going straight into two
+registers by parity (and the product reading them through a 2:1
+multiplexer) missed setup by 0.32 ns on the rotation's path, whose end then
+lay at 64 registers spread along the state macro's data pins and on a
+gated clock 0.2 ns early. w' of an even bin and of the odd bin after it go
+into registers of their own in U4, and P' of each bin of a quad into one of
+four registers in U3. Together with state_new and state_held these
+registers are the macros' data inputs, so every bit of a word being written
+back is present in the write cycle and a data pin changes at most once per
+write-back. The weight registers replace weight_new, so the product reads
+w' through a 2:1 multiplexer whose select has a register of its own, so that
+the select's fan-out to 32 multiplexers does not start the product's path
+late.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - bits
+     - loads in
+     - feeds
+   * - state_new (u_dft), as released
+     - 32
+     - U4 of every bin
+     - the product in P1, state word bits 63:32 (31:0 for the last word of an
+       odd BINS)
+   * - state_held (u_dft)
+     - 32
+     - P1 of even bins
+     - state word bits 31:0 (63:32 for the last word of an odd BINS)
+   * - weight_even, weight_odd (u_weight)
+     - 32 each
+     - U4 of even bins, U4 of odd bins
+     - the product in P1, weight word bits 31:0 and 63:32
+   * - power slot i (u_power, g_slot[i].value)
+     - 16 each
+     - U3 of bins 4j+i
+     - power word bits 16i+15:16i
+   * - weight_odd_read
+     - 32
+     - U2 of odd bins
+     - weight_read in U3
+   * - stage6_odd (u_dft)
+     - 1
+     - every cycle, with the parity of the bin in P1
+     - state_held's clock gate, the last word's halves
+   * - operand_odd (u_weight)
+     - 1
+     - every cycle, with the parity of the bin in U4
+     - the product's weight select
+   * - group flags (u_bist, each comparator)
+     - 16 each
+     - the cycle after each enabled BIST read
+     - the comparator's fail flag
+
+Every staging register loads only on its bin's valid bit, so each weight
+register is clocked on 32 of 70 cycles at 64 bins, a power slot on 16,
+state_new on 64 and state_held on 32. The weight and power units clock as
+many registers per bin as weight_new and power_new did, and the state 16
+more on average. The partition gains 190 registers in all, 146 in the
+datapath and 44 for BIST, against release 1.2's 920. Outside write-backs and the
+clear the macro's data pins change only when a staging register loads, and
+when no frame is in flight MEN, WEN, REN and the address stay where they
+are.
+
+Bin counts
+~~~~~~~~~~
+
+The partition takes BINS from 48 to 96 as before, and an elaboration check
+in ec_band stops a build with any other value. For an odd BINS the last
+state and weight words hold one bin in bits 31:0, and for a BINS that is not
+a multiple of 4 the last power word holds one to three bins. The unused part
+of such a word is written with what its staging register holds. For the
+powers and the weights that is the same slot's value from the previous word
+of the same frame. For the state it is state_held, which holds the X' of bin
+BINS-3, the even slot of the previous word. For example, with
+BINS = 50 the last power word (word 12) holds P' of bins 48 and 49 in bits
+31:0 and P' of bins 46 and 47 in bits 63:32. The unused part is zero after a
+clear until frame 0 writes its last word, and no bin ever reads it.
+
+Memory clear
+~~~~~~~~~~~~
+
+The clear engine (ec_band_clear) keeps its released 256-cycle count after
+every release of rst_n and every fall of bist_en, and writes zero to words
+0 to 63 of all three macros in the first 64 cycles of it. The other 192
+cycles make no access. Because the count is unchanged, the partition is idle
+from edge 260 and tready first high at edge 262 as released, and the
+CLEAR-to-idle time (272 cycles from idle at 64 bins) and the BIST run's
+length stay release 1.2's to the cycle. With a clear of only 64 cycles the
+delay lines' clear would be the longest, so tready would first be high at
+edge 260 rather than 262, and a CLEAR and a BIST run would end about three
+cycles early, which the locked testbench rejects.
+
+Memory BIST
+~~~~~~~~~~~
+
+The BIST controller still sweeps 256 addresses and runs its March twice.
+In the partition both Marches run on the single port, so every bit of every
+macro, its read path included, is tested twice. A 64x64 macro's BIST MEN is
+enabled only for bist_addr[7:6] = 0, decided at the partition's pin
+registers, and addresses 64 to 255 make no access. Wiring bist_addr[5:0]
+alone would fail a good macro, because up(r0,w1) at address 64 reads word 0,
+which that element has already set to one. A read is compared only when it
+was enabled, since a compare at address 255 of a down element would see the
+output still holding word 63's ones.
+
+The compare covers all 64 bits of every word read, after the test-mode gate,
+in 16 groups of 4 bits registered in the cycle after the read. The fail flag
+takes them one cycle later, so a miscompare reaches the flag as late as it
+did in release 1.2. The pass bits, their order (pass[4+3b] the state,
+pass[5+3b] the weights and pass[6+3b] the powers of band b), the TAP access
+and the run's length are release 1.2's. A stuck bit in either half or any
+quarter of a word, a lost write and a bit that no write reaches (as a stuck
+bit-mask pin would leave it) each clear only their macro's own pass bit.
+
+CLEAR, BIST entry, reset and test_mode
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A pair or a quad is staged only inside a frame, between its first bin's
+load and its write-back, and every frame's last write-back is in a stage
+that the partition's stage valid bits cover.
+
+- A per-band CLEAR pulses bist_en only after the partition has reported
+  bist_idle for 8 cycles, and bist_idle needs every stage valid bit low. So
+  the frame's last pair and quad have been written when the clear starts,
+  and the clear then writes zero over every word.
+- A BIST entry waits for 32 cycles of bist_idle in every band, so no pair or
+  quad is staged when BIST_EN rises. The clear after the run writes every
+  word again.
+- A reset in mid-frame clears the stage valid bits at once, so no write-back
+  of that frame follows and its staged bins are dropped with the frame,
+  whose result is never given. A write-back that the macro samples as the
+  reset asserts may be left corrupt, but the clear after the reset writes
+  zero to every word before a frame is taken, so nothing of the old state
+  survives. The staging registers have no reset, and every one of them is
+  loaded again before a write-back uses it.
+- test_mode changes only while no frame is in flight (doc/interface.rst,
+  "Test mode"), so nothing is staged at the change. With test_mode high and
+  scan_en low, pairs and quads are staged and written whole as in functional
+  use, from read data forced to zero. A scan shift loads the staging
+  registers from the chains like every other register, and the stage valid
+  bits it shifts in can write any word, so the SRAMs hold no defined state
+  after a shift until a release of rst_n has cleared them.
+
+Checks in the RTL
+~~~~~~~~~~~~~~~~~
+
+The RTL holds five checks. The three new ones that act during simulation are
+$error calls inside ``ifndef SYNTHESIS`` rather than assert statements, so
+that they also act in a simulation built without assertions, as sign-off's
+bench is. Each check was seen to fail on a changed copy of the RTL (a weight
+read in U2, a pair written at its even bin, a quad written at its third bin,
+the clear engine's settle cycle left out, BINS = 40).
+
+========================= ======================= ==================================================
+check                     where                   what it requires
+========================= ======================= ==================================================
+``read_and_write_apart``  ec_sram_1p_64x64        no macro is asked to read and write in one cycle
+``bist_en_change_quiet``  ec_sram_1p_64x64        no access at the edge before, at or after a
+                                                  change of BIST_EN (an assert statement, as in
+                                                  the released wrappers)
+``pair_whole``            ec_band                 each bin of a state or weight word written back
+                                                  was staged for that word since the macro's
+                                                  previous write-back
+``quad_whole``            ec_band                 the same for the four bins of a power word
+``g_bins_check``          ec_band, elaboration    BINS lies between 48 and 96
+========================= ======================= ==================================================
+
+Floorplan
+~~~~~~~~~
+
+(to follow)
