@@ -12,3 +12,12 @@ if {[info exists ::env(PNR_SPEND_SLACK)] && [file tail $::env(RESULTS)] in [spli
     set_opt_config -spend_slack 1
 }
 
+
+# Repair on the extracted routes, for a stage that asks for it: the router
+# extracts, repairs setup, hold and limits, routes the changes and extracts
+# again, and takes back a round that made things worse.
+proc repair_on_routes {setup_margin hold_margin} {
+    repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+        -extract_args [list -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules] \
+        -route_args [list -bottom_routing_layer Metal2 -top_routing_layer Metal5]
+}
