@@ -138,7 +138,7 @@ OUTLINE_FILES := flow/common/outline.tcl flow/common/outline_sp.tcl
 BAND_FLOORPLAN := flow/ec_band_sp/floorplan.tcl
 BAND_PDN := flow/ec_band_sp/pdn.tcl
 TOP_SOURCES = $(BUILD)/src/done
-MEMORY_FLOW := LAYOUT_MODES=1 SP_SRAMS=RM_IHPSG13_1P_64x64_c2_bm_bist OUTLINE_DERIVATIVE=flow/common/outline_sp.tcl
+MEMORY_FLOW := LAYOUT_MODES=1 SP_SRAMS=RM_IHPSG13_1P_64x64_c2_bm_bist OUTLINE_DERIVATIVE=flow/common/outline_sp.tcl ROUTED_REPAIR=0.10,0.10
 else
 MEMORY_FLOW :=
 endif

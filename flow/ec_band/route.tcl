@@ -65,6 +65,20 @@ check_antennas -report_file $results/reports/route_antenna_global.rpt
 detailed_route -output_drc $results/reports/route_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
     -droute_end_iter $route_iterations -verbose 1
 
+# Repair on the extracted routes
+# Where ROUTED_REPAIR gives a setup and a hold margin, the routed design is
+# repaired on its own extraction (repair_on_routes, with the router's
+# settings) in the functional view, with scan_en and test_mode low. Hold in
+# shift keeps the repair made on the global routes with both free. The
+# derivative's partition read 0.26 to 0.38 ns worse once extracted than on
+# its global routes, which the repairs there cannot see.
+if {[info exists ::env(ROUTED_REPAIR)]} {
+    lassign [split $::env(ROUTED_REPAIR) ,] routed_setup_margin routed_hold_margin
+    layout_view setup
+    repair_on_routes $routed_setup_margin $routed_hold_margin
+    layout_view hold
+}
+
 # Antennas after detailed routing
 check_antennas -report_file $results/reports/route_antenna.rpt
 

@@ -60,7 +60,9 @@ set sram_clock_buffer sg13g2_buf_4
 # Timing repair after the tree
 # Hold repair aims 0.1 ns past the limit, the margin that hold into the kit's
 # SRAMs has needed to stay met at sign-off's fast corner.
-set setup_margin 0.05
+# A build may set a larger setup margin in BAND_SETUP_MARGIN, where its
+# extracted timing stands further behind the global route's estimate.
+set setup_margin [expr {[info exists ::env(BAND_SETUP_MARGIN)] ? $::env(BAND_SETUP_MARGIN) : 0.05}]
 set hold_margin 0.10
 
 # Routing

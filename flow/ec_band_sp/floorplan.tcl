@@ -126,7 +126,7 @@ source $::env(SCAN_SWAP_TCL)
 
 # SRAMs
 # The three macros are stacked against the west edge, each 784 um wide in a
-# core of about 1,020 um, and the east side is left as a corridor for the
+# core of about 1,060 um, and the east side is left as a corridor for the
 # buses between north and south. The state SRAM sits on the north edge with
 # its pins facing south into the transform (R0 puts a macro's pin edge at the
 # bottom). The power SRAM stands halfway down, mirrored so that its pins face

@@ -28,9 +28,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # each net at 1.2 V, fed only at the north ends of the TopMetal1 straps, with
 # the partition's share of the drop at 0.4% (4.8 mV a rail) and every wire
 # and via under 56% of DCCURRENTDENSITY. The derivative's partition draws
-# less (about 34 mW on the workload) on a core of about 1,021 x 646 um, so 25
-# straps a net each carry about 1.7 mA at 50 mW over 646 um. A strap of 8 um
-# at 0.021 ohm/sq has 1.7 ohm, and with its load spread along it the drop is
+# less (about 34 mW on the workload) on a core of about 1,061 x 677 um, so 26
+# straps a net each carry about 1.6 mA at 50 mW over 677 um. A strap of 8 um
+# at 0.021 ohm/sq has 1.8 ohm, and with its load spread along it the drop is
 # I R / 2 = 1.4 mV, about as on the 5:1 partition (1.1 mV over 612 um). The
 # rails and the stacks up to TopMetal1 take about 1.5 mV as before, so the
 # partition should drop about 3 mV at 50 mW.
