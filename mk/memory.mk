@@ -22,13 +22,17 @@ $(sort $(SYNTH_BAND_RTL) $(SYNTH_TOP_RTL)): $(SP_SRC)/done
 .PHONY: sp-src
 sp-src: $(SP_SRC)/done
 
-# The project's checks on the derivative's levels
-SP_CHECK_VARS = NETSIM_RTL="$(SYNTH_TOP_RTL)"
 
-SIGNOFF_STEPS_SP := so-build so-ec_band so-lucerne_ec so-scan so-fourstate so-bist-netlist so-sp-clear-netlist \
+SIGNOFF_STEPS_SP := so-build so-ec_band so-lucerne_ec so-scan so-fourstate so-sp-bist-netlist so-sp-clear-netlist \
 	so-flat-timing so-ir-em so-block-figures so-power-mbist so-shift-power so-handoff so-power-idle so-power-breakdown so-power-count
 
 so-build: sp-src
+
+# BIST on the final netlists, with a stuck bit in either half of a state or
+# weight word, in each quarter of a power word and a bit-mask fault
+.PHONY: so-sp-bist-netlist
+so-sp-bist-netlist: so-build
+	$(call ci_step,$@,$(MAKE) --no-print-directory check-bist-netlist-sp)
 
 # The clear tests of release 1.2's bench on both final netlists
 .PHONY: so-sp-clear-netlist

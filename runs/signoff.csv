@@ -46,6 +46,23 @@ ec_band_lp,setup_slack_ns,0.4372
 ec_band_lp,synth_cells,16538
 ec_band_lp,timed_endpoints,7915
 ec_band_lp,wire_length_um,775895
+ec_band_sp,bench_bins,64
+ec_band_sp,bench_clear_flight_cycles_most,353
+ec_band_sp,bench_clear_idle_cycles,272
+ec_band_sp,bench_frame_cycles,70
+ec_band_sp,cell_area_um2,256924
+ec_band_sp,core_area_um2,718083
+ec_band_sp,die_area_um2,727420
+ec_band_sp,excepted_endpoints,202
+ec_band_sp,exceptions,8
+ec_band_sp,hold_slack_ns,0.13515
+ec_band_sp,max_delays_ns,7
+ec_band_sp,period_ns,7.142
+ec_band_sp,power_mw,31.141
+ec_band_sp,setup_slack_ns,0.087187
+ec_band_sp,synth_cells,17205
+ec_band_sp,timed_endpoints,9534
+ec_band_sp,wire_length_um,898250
 ec_band_tall,bench_bins,64
 ec_band_tall,bench_frame_cycles,70
 ec_band_tall,cell_area_um2,236988

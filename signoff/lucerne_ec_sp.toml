@@ -19,19 +19,19 @@ model = ["tb/models/RM_IHPSG13_1P_64x64_c2_bm_bist.v"]
 
 [power]
 # The chip's TopMetal2 straps land on the ten tap pads, a VDD pad west and a
-# VSS pad east of x = (2i+1)W/10 on the derivative's 4,252.32 um outline, fed
+# VSS pad east of x = (2i+1)W/10 on the derivative's 4,413.60 um outline, fed
 # here at their centers.
 sources.VDD = [
-    ["TopMetal1", 419.230, 820.26],
-    ["TopMetal1", 1269.695, 820.26],
-    ["TopMetal1", 2120.160, 820.26],
-    ["TopMetal1", 2970.625, 820.26],
-    ["TopMetal1", 3821.090, 820.26],
+    ["TopMetal1", 435.36, 850.50],
+    ["TopMetal1", 1318.08, 850.50],
+    ["TopMetal1", 2200.80, 850.50],
+    ["TopMetal1", 3083.52, 850.50],
+    ["TopMetal1", 3966.24, 850.50],
 ]
 sources.VSS = [
-    ["TopMetal1", 431.230, 820.26],
-    ["TopMetal1", 1281.695, 820.26],
-    ["TopMetal1", 2132.160, 820.26],
-    ["TopMetal1", 2982.625, 820.26],
-    ["TopMetal1", 3833.090, 820.26],
+    ["TopMetal1", 447.36, 850.50],
+    ["TopMetal1", 1330.08, 850.50],
+    ["TopMetal1", 2212.80, 850.50],
+    ["TopMetal1", 3095.52, 850.50],
+    ["TopMetal1", 3978.24, 850.50],
 ]
