@@ -75,6 +75,32 @@ check-bist-netlist: $(BIST_TOP_NETLIST) $(BIST_BAND_NETLIST) $(NETSIM_TB_SRAMS) 
 	$(call netsim_run,bist_netlist_port_b,bist_tb,$(NETSIM_TB_SRAMS) $(BIST_BAND_NETLIST) $(BIST_TOP_NETLIST), \
 		$(BIST_FAULT_PORT_B))
 
+# The single-port derivative: a clean run, then a stuck bit in the low half
+# of a state word and in the high half of a weight word, one in each quarter
+# of a power word (a band each), and a write that leaves one bit of a state
+# word as it was, as a bit-mask pin that never asserts would. Each clears only
+# its own pass bit (4 + 3b + 0 state, 1 weights, 2 powers).
+BIST_SP_FAULTS := \
+	state_low:+fault_sram=4+fault_address=5+fault_bit=3+fault_value=1+expected_pass=ffef \
+	weight_high:+fault_sram=8+fault_address=40+fault_bit=50+fault_value=0+expected_pass=feff \
+	power_q0:+fault_sram=12+fault_address=10+fault_bit=7+fault_value=1+expected_pass=efff \
+	power_q1:+fault_sram=15+fault_address=63+fault_bit=20+fault_value=0+expected_pass=7fff \
+	power_q2:+fault_sram=6+fault_address=0+fault_bit=40+fault_value=1+expected_pass=ffbf \
+	power_q3:+fault_sram=9+fault_address=33+fault_bit=61+fault_value=0+expected_pass=fdff \
+	bit_mask:+fault_sram=10+fault_kind=bit+fault_address=17+fault_bit=44+expected_pass=fbff
+
+.PHONY: check-bist-netlist-sp
+check-bist-netlist-sp: $(BIST_TOP_NETLIST) $(BIST_BAND_NETLIST) $(NETSIM_TB_SRAMS) $(NETSIM_COMMON) \
+		tests/netlist/bist_tb.sv
+	$(call netsim_run,bist_netlist_sp,bist_tb,$(NETSIM_TB_SRAMS) $(BIST_BAND_NETLIST) $(BIST_TOP_NETLIST),+band_srams=1p64)
+	$(foreach fault,$(BIST_SP_FAULTS),$(call netsim_run,bist_netlist_sp_$(firstword $(subst :, ,$(fault))),bist_tb, \
+		$(NETSIM_TB_SRAMS) $(BIST_BAND_NETLIST) $(BIST_TOP_NETLIST),+band_srams=1p64 $(subst +, +,$(lastword $(subst :, ,$(fault)))))$(netsim_newline))
+
+define netsim_newline
+
+
+endef
+
 # The patched testbench's clear tests on the final netlists of a top with the
 # clear (review row 47: the derivative's clear timing on its final netlist).
 # The bench reaches the design through its ports alone, and the fault
