@@ -89,6 +89,8 @@ module bist_tb;
     // path, which a flat netlist keeps in its escaped names. +fault_kind is
     // stuck (a cell stuck at fault_value), word (a port B write to the word
     // is lost) or bit (a port B write leaves fault_bit of the word as it was).
+    // +band_srams=1p64 takes the partitions of the single-port derivative,
+    // whose one port takes the write faults and whose words are 64 bits.
     int fault_sram = -1;
     logic [15:0] expected_pass = '1;
 
@@ -97,6 +99,9 @@ module bist_tb;
         int bit_index = 5;
         int stuck_value = 1;
         string kind_name = "stuck";
+        string band_srams = "";
+        string wide_sram;
+        string narrow_sram;
         int band;
 
         if (!$value$plusargs("fault_sram=%d", fault_sram))
@@ -105,6 +110,8 @@ module bist_tb;
         void'($value$plusargs("fault_bit=%d", bit_index));
         void'($value$plusargs("fault_value=%d", stuck_value));
         void'($value$plusargs("fault_kind=%s", kind_name));
+        if ($value$plusargs("band_srams=%s", band_srams) && band_srams != "1p64")
+            $fatal(1, "band_srams=%s is not 1p64", band_srams);
 
         case (kind_name)
             "stuck": ec_tb_fault_pkg::kind = ec_tb_fault_pkg::STUCK;
@@ -115,6 +122,8 @@ module bist_tb;
         if (kind_name != "stuck" && (fault_sram < 4 || fault_sram > 15))
             $fatal(1, "fault_sram=%0d has no port B", fault_sram);
 
+        wide_sram = band_srams == "1p64" ? "RM_IHPSG13_1P_64x64_c2_bm_bist" : "RM_IHPSG13_2P_256x32_c2_bm_bist";
+        narrow_sram = band_srams == "1p64" ? "RM_IHPSG13_1P_64x64_c2_bm_bist" : "RM_IHPSG13_2P_256x16_c2_bm_bist";
         ec_tb_fault_pkg::path_parts.delete();
         if (fault_sram >= 0 && fault_sram < 4) begin
             ec_tb_fault_pkg::macro_name = "RM_IHPSG13_1P_256x32_c2_bm_bist";
@@ -125,15 +134,15 @@ module bist_tb;
             ec_tb_fault_pkg::path_parts.push_back($sformatf("u_band%0d", band));
             case ((fault_sram - 4) % 3)
                 0: begin
-                    ec_tb_fault_pkg::macro_name = "RM_IHPSG13_2P_256x32_c2_bm_bist";
+                    ec_tb_fault_pkg::macro_name = wide_sram;
                     ec_tb_fault_pkg::path_parts.push_back("u_state_sram");
                 end
                 1: begin
-                    ec_tb_fault_pkg::macro_name = "RM_IHPSG13_2P_256x32_c2_bm_bist";
+                    ec_tb_fault_pkg::macro_name = wide_sram;
                     ec_tb_fault_pkg::path_parts.push_back("u_weight_sram");
                 end
                 default: begin
-                    ec_tb_fault_pkg::macro_name = "RM_IHPSG13_2P_256x16_c2_bm_bist";
+                    ec_tb_fault_pkg::macro_name = narrow_sram;
                     ec_tb_fault_pkg::path_parts.push_back("u_power_sram");
                 end
             endcase
