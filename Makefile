@@ -125,7 +125,10 @@ POWER_FLOW :=
 endif
 # The single-port derivative: its own partition floorplan and grid, the 5:1
 # top's scripts on its own outline, and repairs timed by the sign-off modes
-# (LAYOUT_MODES) as for any partition laid out anew
+# (LAYOUT_MODES) as for any partition laid out anew. Its partition is
+# repaired on its extracted routes (ROUTED_REPAIR), and its tree may spread
+# the registers' arrivals by 0.20 ns, which drew 0.26 mW less than 0.10 ns
+# (doc/plan.rst, "Single-port memory derivative (release 1.6)").
 ifeq ($(MEMORY),sp)
 ifneq ($(GRADE)$(OUTLINE)$(POWER),140widenormal)
 $(error the single-port derivative is built for the 5:1 outline at 140 MHz alone (GRADE=140 OUTLINE=wide POWER=normal))
@@ -138,7 +141,8 @@ OUTLINE_FILES := flow/common/outline.tcl flow/common/outline_sp.tcl
 BAND_FLOORPLAN := flow/ec_band_sp/floorplan.tcl
 BAND_PDN := flow/ec_band_sp/pdn.tcl
 TOP_SOURCES = $(BUILD)/src/done
-MEMORY_FLOW := LAYOUT_MODES=1 SP_SRAMS=RM_IHPSG13_1P_64x64_c2_bm_bist OUTLINE_DERIVATIVE=flow/common/outline_sp.tcl ROUTED_REPAIR=0.10,0.10
+MEMORY_FLOW := LAYOUT_MODES=1 SP_SRAMS=RM_IHPSG13_1P_64x64_c2_bm_bist OUTLINE_DERIVATIVE=flow/common/outline_sp.tcl ROUTED_REPAIR=0.10,0.10 \
+	BAND_CTS_MAX_SKEW=0.20
 else
 MEMORY_FLOW :=
 endif

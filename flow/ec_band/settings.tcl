@@ -50,7 +50,8 @@ set place_density 0.65
 # cluster of sinks is larger. The skew bound keeps the port registers close to
 # the mean arrival that the port budgets count from.
 set cts_cluster_size 8
-set cts_max_skew 0.10
+# A build may give the bound in BAND_CTS_MAX_SKEW.
+set cts_max_skew [expr {[info exists ::env(BAND_CTS_MAX_SKEW)] ? $::env(BAND_CTS_MAX_SKEW) : 0.10}]
 
 # SRAM clocks, where a grade sets SRAM_CLOCK_LEAD: each SRAM's own buffer
 # takes its clock from a tree buffer within this distance of its clock pins
@@ -60,10 +61,9 @@ set sram_clock_buffer sg13g2_buf_4
 # Timing repair after the tree
 # Hold repair aims 0.1 ns past the limit, the margin that hold into the kit's
 # SRAMs has needed to stay met at sign-off's fast corner.
-# A build may set a larger setup margin in BAND_SETUP_MARGIN, where its
-# extracted timing stands further behind the global route's estimate.
+# A build may set other margins in BAND_SETUP_MARGIN and BAND_HOLD_MARGIN.
 set setup_margin [expr {[info exists ::env(BAND_SETUP_MARGIN)] ? $::env(BAND_SETUP_MARGIN) : 0.05}]
-set hold_margin 0.10
+set hold_margin [expr {[info exists ::env(BAND_HOLD_MARGIN)] ? $::env(BAND_HOLD_MARGIN) : 0.10}]
 
 # Routing
 # Fill is plain filler cells. The kit's decap cells break rule M1.b once they
