@@ -4,16 +4,32 @@
 
 CI_OUT = $(BUILD)/ci
 comma := ,
-CI_FUNCTION = lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants
+CI_FUNCTION = lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants -j $(THREADS)
 CI_STEPS = ci-function-band ci-function-top ci-function-clear ci-band-place ci-floorplan ci-equivalence ci-early-band ci-early-top \
 	ci-cases ci-sram-kit ci-tall-band-place ci-tall-floorplan ci-tall-equivalence ci-tall-early-band ci-tall-early-top \
-	ci-function-cause ci-function-power ci-lp-equivalence ci-lp-early-band
+	ci-function-cause ci-function-power ci-lp-equivalence ci-lp-early-band \
+	ci-function-sp-band ci-function-sp-top ci-sp-band-place ci-sp-floorplan ci-sp-equivalence ci-sp-early-band ci-sp-early-top
+
+# Lanes
+# The steps run in four lanes side by side, each at the pinned thread count.
+# A lane runs its steps one after another, and the steps that write one build
+# folder share a lane, since their content stamps are rewritten in place.
+CI_LANE_1 := ci-function-band ci-function-top
+CI_LANE_2 := ci-band-place ci-floorplan ci-equivalence ci-early-band ci-early-top ci-cases ci-sram-kit \
+	ci-tall-band-place ci-tall-floorplan ci-tall-equivalence ci-tall-early-band ci-function-cause ci-tall-early-top
+CI_LANE_3 := ci-function-sp-band ci-function-sp-top ci-sp-band-place ci-sp-floorplan ci-sp-equivalence ci-sp-early-band \
+	ci-sp-early-top
+CI_LANE_4 := ci-function-power ci-lp-equivalence ci-lp-early-band ci-function-clear
+CI_LANES := 1 2 3 4
+ifneq ($(sort $(CI_STEPS)),$(sort $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))))
+$(error the CI lanes do not hold exactly the CI steps)
+endif
 
 .PHONY: ci $(CI_STEPS)
 ci:
 	@rm -rf $(CI_OUT)
 	@mkdir -p $(CI_OUT)
-	@-$(MAKE) --no-print-directory -k $(CI_STEPS)
+	@$(foreach lane,$(CI_LANES),$(MAKE) --no-print-directory -k $(CI_LANE_$(lane)) & ) wait
 	@python3 scripts/ci_summary.py $(CI_OUT) $(CI_STEPS)
 
 # run STEP, COMMAND: records pass or fail of one step
@@ -102,3 +118,31 @@ ci-lp-equivalence:
 
 ci-lp-early-band: ci-lp-equivalence
 	$(call ci_step,$@,signoff run signoff/ec_band_lp.toml --early build/lp/ec_band/synth/ec_band.v --out $(CI_OUT)/early-ec_band_lp)
+
+# Release 1.6's single-port derivative (MEMORY=sp, build/sp): the patched
+# copy's bench, coverage and mutants at both levels, its partition through
+# global placement with the floorplan check and the equivalence of that
+# netlist, and early sign-off of both levels
+SPMEM = $(MAKE) --no-print-directory MEMORY=sp
+
+ci-function-sp-band:
+	$(call ci_step,$@,$(SPMEM) sp-src && \
+		signoff run signoff/ec_band_sp.toml --only $(CI_FUNCTION) --out $(CI_OUT)/signoff-ec_band_sp)
+
+ci-function-sp-top: ci-function-sp-band
+	$(call ci_step,$@,signoff run signoff/lucerne_ec_sp.toml --only $(CI_FUNCTION) --out $(CI_OUT)/signoff-lucerne_ec_sp)
+
+ci-sp-band-place: ci-function-sp-band
+	$(call ci_step,$@,$(SPMEM) band-place)
+
+ci-sp-floorplan: ci-sp-band-place
+	$(call ci_step,$@,$(SPMEM) check-floorplan)
+
+ci-sp-equivalence: ci-sp-band-place
+	$(call ci_step,$@,$(SPMEM) equivalence-placed)
+
+ci-sp-early-band: ci-sp-band-place
+	$(call ci_step,$@,python3 scripts/def_via_shapes.py --rule viaTop1Array --input build/sp/ec_band/place.def --output $(CI_OUT)/sp_place_shapes.def && signoff run signoff/ec_band_sp.toml --early $(CI_OUT)/sp_place_shapes.def --out $(CI_OUT)/early-ec_band_sp)
+
+ci-sp-early-top: ci-sp-band-place
+	$(call ci_step,$@,$(SPMEM) synth-lucerne_ec && signoff run signoff/lucerne_ec_sp.toml --early build/sp/lucerne_ec/synth/lucerne_ec.v --out $(CI_OUT)/early-lucerne_ec_sp)
