@@ -22,6 +22,18 @@ check-ir-em:
 	python3 scripts/ir_em.py --top $(CHECK_TOP) --partition $(CHECK_BAND) \
 		--lef $(CHECK_TECH_LEF) $(CHECK_LEFS) --report $(CHECKS)/ir_em.rpt --pictures $(CHECKS)
 
+# The same at scan shift's peak where it lies above the functional one: the
+# functional run's drops and currents scaled to the shift estimate
+# (scripts/shift_power.tcl), itself an estimate
+.PHONY: check-ir-em-shift
+check-ir-em-shift:
+	@mkdir -p $(CHECKS)/ir_em_shift
+	@rm -f $(CHECKS)/ir_em_shift.rpt
+	load=$$(awk '$$1 == "Total" && NF == 6 {printf "%.3f", $$5 * 1e3}' $(CHECKS)/shift_power.rpt) && \
+		test -n "$$load" || { echo "check-ir-em-shift: no total in $(CHECKS)/shift_power.rpt"; exit 1; }; \
+	python3 scripts/ir_em.py --top $(CHECK_TOP) --partition $(CHECK_BAND) --load-mw $$load --load-name "scan shift" \
+		--lef $(CHECK_TECH_LEF) $(CHECK_LEFS) --report $(CHECKS)/ir_em_shift.rpt --pictures $(CHECKS)/ir_em_shift
+
 # Flat utilization, channels and clock figures
 check-block-figures:
 	@mkdir -p $(CHECKS)
@@ -136,7 +148,7 @@ CASE_STEPS := case-outline-long case-outline-turned case-outline-channel case-ou
 CASE_STEPS += case-sp-outline-area case-sp-outline-long case-sp-outline-alone case-sp-outline-figures case-sp-srams \
 	case-sp-rotated case-sp-power-facing case-sp-pin-band case-sp-channels case-sp-corridor case-sp-window case-sp-halo \
 	case-sp-utilization
-CASE_LAYOUT_STEPS := case-scan-cut case-ir-em-current case-tap-currents case-port-timing-parasitics \
+CASE_LAYOUT_STEPS := case-scan-cut case-ir-em-current case-ir-em-load case-tap-currents case-port-timing-parasitics \
 	case-shift-power-period case-sram-clock-gated case-floorplan-tall case-clear-netlist-released \
 	$(if $(BAND_SPARES),case-spares-reach case-base-changed case-cause-netlist-base)
 
@@ -295,6 +307,14 @@ case-ir-em-current:
 	python3 tests/cases/ir_em/over_limit.py --top $(CHECK_TOP) --partition $(CHECK_BAND) --output $(CASES)/over_limit
 	$(call expect_failure,$@,$(MAKE) --no-print-directory check-ir-em CHECK_TOP=$(CASES)/over_limit/top \
 		CHECK_BAND=$(CASES)/over_limit/partition CHECKS=$(CASES)/ir_em,partition TopMetal1 at)
+
+# A load forty times the functional one breaks the current limit
+case-ir-em-load:
+	@mkdir -p $(CASES)/ir_em_load
+	$(call expect_failure,$@,python3 scripts/ir_em.py --top $(CHECK_TOP) --partition $(CHECK_BAND) \
+		--load-mw $$(python3 -c 'import json,sys; print(40 * json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
+		$(CHECK_TOP)/report.json) --load-name test --lef $(CHECK_TECH_LEF) $(CHECK_LEFS) \
+		--report $(CASES)/ir_em_load/ir_em.rpt --pictures $(CASES)/ir_em_load,FAIL)
 
 # Pads of an abstract that the grid analysis did not feed
 case-tap-currents:

@@ -407,6 +407,10 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="technology LEF, then macro LEFs")
     parser.add_argument("--report", required=True)
     parser.add_argument("--pictures", required=True, help="folder for ir_map.png and em_map.png")
+    parser.add_argument("--load-mw", type=float,
+                        help="a higher peak in another mode: the functional run's drops and currents are scaled "
+                             "by this load over the top's power_mw, an estimate")
+    parser.add_argument("--load-name", default="another mode's", help="the mode of --load-mw, for the report")
     args = parser.parse_args()
 
     layers, lef_vias, macros = read_lef(args.lef)
@@ -435,8 +439,20 @@ def main():
         raise CannotRun(f"{top}/power/instances.tsv lacks {', '.join(sorted(set(copies) - set(copy_mw)))}")
     scale = {name: copy_mw[name] / band_mw for name in copies}
 
+    # Another mode's peak, by scaling the functional run
+    global LOAD
+    heading = "Loads are 1.25 times the peak-load power."
+    if args.load_mw is not None:
+        top_report = top / "report.json"
+        top_mw = figure(json.loads(need(top_report).read_text()), "power_mw", top_report)
+        if args.load_mw <= 0:
+            raise CannotRun(f"--load-mw {args.load_mw} is no load")
+        LOAD = 1.25 * args.load_mw / top_mw
+        heading = (f"Loads are 1.25 times the {args.load_name} peak of {args.load_mw:.2f} mW, an estimate: the "
+                   f"functional run's drops and currents ({top_mw:.2f} mW) scaled by {args.load_mw / top_mw:.4f}.")
+
     # Drops, each level in its own run at 1.0 times load
-    lines = [f"Loads are 1.25 times the peak-load power. Partition run {band_mw:.2f} mW, copies at the top "
+    lines = [f"{heading} Partition run {band_mw:.2f} mW, copies at the top "
              + ", ".join(f"{name} {copy_mw[name]:.2f} mW" for name in copies) + ".", ""]
     lines.append(f"{'rail':6}{'top cells':>11}{'worst feed':>12}{'partition':>11}{'composed':>10}{'limit':>8}  worst at")
     failed, ir_panels = [], []
