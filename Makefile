@@ -127,8 +127,10 @@ endif
 # top's scripts on its own outline, and repairs timed by the sign-off modes
 # (LAYOUT_MODES) as for any partition laid out anew. Its partition is
 # repaired on its extracted routes (ROUTED_REPAIR), and its tree may spread
-# the registers' arrivals by 0.20 ns, which drew 0.26 mW less than 0.10 ns
-# (doc/plan.rst, "Single-port memory derivative (release 1.6)").
+# the registers' arrivals by 0.20 ns, which drew 0.26 mW less than 0.10 ns.
+# The top takes the timing ECO on its routed database (TOP_ECO), since the
+# hold cells of its stream inputs cost it up to 0.29 ns of setup (doc/plan.rst,
+# "Single-port memory derivative (release 1.6)").
 ifeq ($(MEMORY),sp)
 ifneq ($(GRADE)$(OUTLINE)$(POWER),140widenormal)
 $(error the single-port derivative is built for the 5:1 outline at 140 MHz alone (GRADE=140 OUTLINE=wide POWER=normal))
@@ -142,7 +144,7 @@ BAND_FLOORPLAN := flow/ec_band_sp/floorplan.tcl
 BAND_PDN := flow/ec_band_sp/pdn.tcl
 TOP_SOURCES = $(BUILD)/src/done
 MEMORY_FLOW := LAYOUT_MODES=1 SP_SRAMS=RM_IHPSG13_1P_64x64_c2_bm_bist OUTLINE_DERIVATIVE=flow/common/outline_sp.tcl ROUTED_REPAIR=0.10,0.10 \
-	BAND_CTS_MAX_SKEW=0.20
+	BAND_CTS_MAX_SKEW=0.20 TOP_ECO=1
 else
 MEMORY_FLOW :=
 endif

@@ -24,7 +24,7 @@ sp-src: $(SP_SRC)/done
 
 
 SIGNOFF_STEPS_SP := so-build so-ec_band so-lucerne_ec so-scan so-fourstate so-sp-bist-netlist so-sp-clear-netlist \
-	so-flat-timing so-ir-em so-block-figures so-power-mbist so-shift-power so-handoff so-power-idle so-power-breakdown so-power-count
+	so-flat-timing so-ir-em so-block-figures so-power-mbist so-shift-power so-sp-ir-em-shift so-handoff so-sp-idle so-sp-breakdown so-power-count
 
 so-build: sp-src
 
@@ -33,6 +33,22 @@ so-build: sp-src
 .PHONY: so-sp-bist-netlist
 so-sp-bist-netlist: so-build
 	$(call ci_step,$@,$(MAKE) --no-print-directory check-bist-netlist-sp)
+
+# Scan shift's estimate (158.8 mW) lies above the derivative's functional
+# peak, so IR drop and current density are held at it too, scaled from the
+# functional run (an estimate)
+.PHONY: so-sp-ir-em-shift
+so-sp-ir-em-shift: so-shift-power
+	$(call ci_step,$@,$(MAKE) --no-print-directory check-ir-em-shift)
+
+# Power with the clocks running and no samples, and the breakdown in func,
+# idle and mbist (mk/power.mk)
+.PHONY: so-sp-idle so-sp-breakdown
+so-sp-idle: so-lucerne_ec
+	$(call ci_step,$@,$(MAKE) --no-print-directory power-idle)
+
+so-sp-breakdown: so-sp-idle so-power-mbist
+	$(call ci_step,$@,$(MAKE) --no-print-directory power-breakdown)
 
 # The clear tests of release 1.2's bench on both final netlists
 .PHONY: so-sp-clear-netlist

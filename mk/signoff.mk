@@ -36,11 +36,14 @@ views: handoff
 so-build:
 	$(call ci_step,$@,$(MAKE) --no-print-directory band-gds band-views top-finish top-views)
 
+# SIGNOFF_RECORD=--record writes both levels' figures to runs/signoff.csv,
+# for a build whose layout has changed on purpose
+SIGNOFF_RECORD ?=
 so-ec_band: so-build
-	$(call ci_step,$@,signoff run signoff/$(SO_BAND).toml --out $(SIGNOFF_DIR)/$(SO_BAND))
+	$(call ci_step,$@,signoff run signoff/$(SO_BAND).toml --out $(SIGNOFF_DIR)/$(SO_BAND) $(SIGNOFF_RECORD))
 
 so-lucerne_ec: so-ec_band
-	$(call ci_step,$@,signoff run signoff/$(SO_TOP).toml --out $(SIGNOFF_DIR)/$(SO_TOP))
+	$(call ci_step,$@,signoff run signoff/$(SO_TOP).toml --out $(SIGNOFF_DIR)/$(SO_TOP) $(SIGNOFF_RECORD))
 
 so-scan: so-build
 	$(call ci_step,$@,$(MAKE) --no-print-directory scan-check)

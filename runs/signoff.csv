@@ -50,19 +50,19 @@ ec_band_sp,bench_bins,64
 ec_band_sp,bench_clear_flight_cycles_most,353
 ec_band_sp,bench_clear_idle_cycles,272
 ec_band_sp,bench_frame_cycles,70
-ec_band_sp,cell_area_um2,256924
+ec_band_sp,cell_area_um2,254970
 ec_band_sp,core_area_um2,718083
 ec_band_sp,die_area_um2,727420
 ec_band_sp,excepted_endpoints,202
 ec_band_sp,exceptions,8
-ec_band_sp,hold_slack_ns,0.13515
+ec_band_sp,hold_slack_ns,0.14386
 ec_band_sp,max_delays_ns,7
 ec_band_sp,period_ns,7.142
-ec_band_sp,power_mw,31.141
-ec_band_sp,setup_slack_ns,0.087187
+ec_band_sp,power_mw,30.8806
+ec_band_sp,setup_slack_ns,0.078368
 ec_band_sp,synth_cells,17205
 ec_band_sp,timed_endpoints,9534
-ec_band_sp,wire_length_um,898250
+ec_band_sp,wire_length_um,909237
 ec_band_tall,bench_bins,64
 ec_band_tall,bench_frame_cycles,70
 ec_band_tall,cell_area_um2,236988
@@ -146,6 +146,24 @@ lucerne_ec_lp,setup_slack_ns,0.102113
 lucerne_ec_lp,synth_cells,4480
 lucerne_ec_lp,timed_endpoints,16874
 lucerne_ec_lp,wire_length_um,1.22625e+06
+lucerne_ec_sp,bench_bins,64
+lucerne_ec_sp,bench_clear_flight_cycles_most,353
+lucerne_ec_sp,bench_clear_idle_cycles,272
+lucerne_ec_sp,bench_frame_cycles,70
+lucerne_ec_sp,cell_area_um2,191896
+lucerne_ec_sp,core_area_um2,3.88723e+06
+lucerne_ec_sp,die_area_um2,3.88723e+06
+lucerne_ec_sp,excepted_endpoints,1264
+lucerne_ec_sp,exceptions,15
+lucerne_ec_sp,frame_overhead_cycles,6
+lucerne_ec_sp,hold_slack_ns,0.097441
+lucerne_ec_sp,max_delays_ns,7
+lucerne_ec_sp,period_ns,7.142
+lucerne_ec_sp,power_mw,130.771
+lucerne_ec_sp,setup_slack_ns,0.057532
+lucerne_ec_sp,synth_cells,4498
+lucerne_ec_sp,timed_endpoints,16862
+lucerne_ec_sp,wire_length_um,1.17389e+06
 lucerne_ec_tall,bench_bins,64
 lucerne_ec_tall,bench_clear_flight_cycles_most,353
 lucerne_ec_tall,bench_clear_idle_cycles,272
