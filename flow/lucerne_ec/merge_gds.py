@@ -84,6 +84,13 @@ def main():
     if missing:
         sys.exit(f"{len(missing)} cells have no layout, {sorted(missing)[0]} among them")
 
+    # Cells that a block's GDS brought in under a name the top already held
+    # are left without a parent, and go
+    for cell in list(layout.top_cells()):
+        if cell.cell_index() != top.cell_index():
+            print(f"dropped {cell.name}, placed nowhere")
+            layout.prune_cell(cell.cell_index(), -1)
+
     layout.write(args.output)
     print(f"wrote {args.output}: {len(list(top.called_cells()))} cells below {args.top}")
     return 0
