@@ -1468,3 +1468,134 @@ Rows 82 to 86 are the plan review's rows 26 to 30 for release 1.5, and rows
      - run 56
      - listed as a weakness
 
+
+Tenth round: the single-port memory derivative
+----------------------------------------------
+
+Rows 90 to 94 are the plan review's rows 31 to 35 for release 1.6, and rows
+95 to 100 came up in its runs (runs/README.rst, runs 62 to 67). The
+derivative's tests are named in the covering column: sp_clear_phase,
+sp_reset_frame, sp_bist_entry and sp_bist_words run inside the bench's
+clear, reset_clk, bist and bist_fault runs (eco/sp/tb_tests.patch), and the
+SRAM model checks the access rules at the macro pins in every run
+(tb/models/RM_IHPSG13_1P_64x64_c2_bm_bist.v).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 26 22 10
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - 90
+     - A 64-word clear would move reset-to-ready, CLEAR and BIST timing at
+       the ports (tready at edge 260, a CLEAR's first pair 3 cycles early).
+     - serious
+     - The clear engine keeps its 256-cycle count and writes the 64 words in
+       its first 64 cycles.
+     - the locked bench (READY_CYCLES, CLEAR_IDLE_CYCLES, the clear tests,
+       RUN_MIN_CYCLES) and the clear bench on the RTL and on both final
+       netlists (so-sp-clear-netlist); sp_reset_frame (a reset in each cycle
+       of a frame, 262 cycles to ready after each); sp_clear_phase (a CLEAR
+       in each cycle of a frame, 69 of them with a pair or quad staged); the
+       model's clear rule
+     - closed (run 67)
+   * - 91
+     - The saving left out the new macro's pin energy and the added
+       registers.
+     - serious
+     - The saving was recomputed with every pin and register, the target is
+       34.0 mW, and the staging registers load only on their bin's valid
+       bit.
+     - the derivative's breakdown beside releases 1.2 and 1.5; power_mw and
+       the own count at both levels
+     - open on the own count: 30.881 mW by sign-off, 35.251 mW counted (run
+       67), in signoff/pending
+   * - 92
+     - The block target used sign-off's figure for the top's own cells.
+     - serious
+     - Both targets are set on the own count, which make signoff MEMORY=sp
+       runs (so-power-count) and the README gives beside sign-off's.
+     - so-power-count
+     - open on the own count (run 67), in signoff/pending
+   * - 93
+     - The 256-address BIST sweep over a 64-word macro fails a good macro
+       unless MEN and the compare are gated, and a 32-bit compare cannot see
+       a whole word.
+     - low
+     - MEN and the compare act only for bist_addr[7:6] = 0, and the compare
+       covers all 64 bits.
+     - sp_bist_entry (BIST started 12 ways around the last frame, all pass
+       bits high); sp_bist_words (a stuck bit in each half and quarter and a
+       bit no write reaches, each clearing only its own pass bit); the same
+       seven faults and a clean run on the final netlists
+       (check-bist-netlist-sp)
+     - closed (run 67)
+   * - 94
+     - The shared configurations include the base's locked goals, which the
+       derivative cannot meet.
+     - low
+     - The checks moved to ec_band.checks.toml and lucerne_ec.checks.toml;
+       the common files add the base limits and two-port SRAMs, and the
+       derivative's configurations the _sp limits alone.
+     - signoff lock; every released sign-off unchanged; the derivative's
+       sign-off
+     - closed (runs 67, 68)
+   * - 95
+     - Sign-off weighs each SRAM enable alone, which reads an alternating
+       single-port macro low (24% on the state macro) and the top's delay
+       lines at a twentieth.
+     - serious
+     - The project's own count charges each clock edge the energy of the
+       state its enables hold in the workload run and keeps every other
+       figure of sign-off's; it runs on releases 1.2 and 1.5 too.
+     - make power-count; 14 cases on bad input (make check-cases)
+     - closed: 1.2 and 1.5 partitions as sign-off gives them, tops 0.839 mW
+       above (run 66)
+   * - 96
+     - X' written straight into two parity registers missed setup by
+       0.32 ns: the rotation's path ended at 64 registers along the state
+       macro's data pins on a gated clock 0.2 ns early.
+     - serious
+     - X' stays in state_new as released, and the even bin's copy moves to
+       state_held in P1.
+     - the partition's sign-off slack
+     - closed (runs 63, 64)
+   * - 97
+     - The derivative's partition read 0.26 to 0.38 ns worse once extracted
+       than on its global routes.
+     - medium
+     - The partition's route stage repairs on its own extraction to 0.10 ns
+       (ROUTED_REPAIR).
+     - the partition's sign-off slack
+     - closed (runs 65, 67)
+   * - 98
+     - On the smaller outline the north strip's rows kept 150 um from each
+       tap were 20% shorter than on the 5:1 outline, and a trial top started
+       detailed routing with 10,700 violations.
+     - medium
+     - Rows come within 120 um of a tap, from the bus current at the taps'
+       new spacing and the block's lower draw (doc/plan.rst).
+     - the top's routing and its current density at sign-off
+     - closed (runs 62, 67)
+   * - 99
+     - The locked clear bench holds 64-bin constants (CLEAR_AFTER_STALL =
+       350), so its clear run fails at BINS 48, 50 and 96, and sign-off runs
+       64 bins alone.
+     - low
+     - None in the bench, which stays as locked. Every other run passes at
+       48, 50 and 96 in the simulator, and sp_clear_phase alone passes at 96.
+     - the simulator runs at other BINS (runs/README.rst, run 63)
+     - listed as a miss
+   * - 100
+     - At an odd BINS the state's unused half of the last word holds the
+       previous word's even bin, not the same slot, since the held copy is
+       the even bin's.
+     - low
+     - The specification says so, and the SRAM model's rule follows it.
+     - the model's unused-slot rule on the workload run at BINS 63 in the
+       simulator
+     - closed (run 67)

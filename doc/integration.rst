@@ -105,6 +105,25 @@ draws 1.68 mW less at peak load than release 1.2's (155.6 against
 floorplan or budget, but its GDS, netlist and Liberty models must all come
 from the one collection, since only the partition's contents differ.
 
+Release 1.6 is the single-port memory derivative: release 1.2's function
+(ID 0xEC02, IDCODE version 2) with every port, its cycle timing, the modes,
+the port budgets and the register map unchanged, on a smaller outline of
+its own. The block is 4,413.60 x 880.74 um (5.01:1, 3.887 mm2) against
+4,638.24 x 929.88 um. It keeps release 1.0's edges and their pin order
+(flow/lucerne_ec/pin_order.csv), the bands' order, the 100.32 um west
+region, the 166.32 um north strip and 30.24 um south strip, so every pin
+keeps its edge, its neighbours and the release's pitch; only its position
+along the edge follows the shorter edges, as the hand-off's pins.csv lists.
+The ten TopMetal1 supply pads stand at x = (2i+1) W/10 of the new width, a
+VDD pad west and a VSS pad east of 441.36, 1,324.08, 2,206.80, 3,089.52 and
+3,972.24 um, with the grid's layers and widths as released. ``make signoff
+MEMORY=sp`` collects its views (GDS, LEF, Liberty a corner, netlist, SPEF a
+corner and SDC a mode, with a manifest and the model's check against flat
+timing) into ``build/sp/handoff/``. A chip that holds release 1.2 needs a new
+floorplan slot and new pin positions for it, but no new budget or timing
+arc. Its power on the workload is lower by sign-off and by the project's
+own count (README, "Targets and results").
+
 Outline and pins
 ----------------
 

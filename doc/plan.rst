@@ -1330,4 +1330,114 @@ check                     where                   what it requires
 Floorplan
 ~~~~~~~~~
 
-(to follow)
+Outline. The outline was fixed from the cells and SRAMs of the derivative's
+first full pass to GDS at 52% whole-block utilization counted flat, with
+release 1.0's derivation (flow/common/outline.tcl), strips, west region and
+channels (flow/common/outline_sp.tcl).
+
+============================== =============== =====================================
+figure                         value           source
+============================== =============== =====================================
+partition cells                257,850 um2     first full pass, routed, without fill
+                                               and diodes
+top's own cells                186,170 um2     the same pass (release 1.0's top held
+                                               184,008 um2 against an estimate of
+                                               125,000 um2)
+SRAMs                          803,823 um2     twelve 64x64 (784.48 x 64.36 um) and
+                                               four 256x32 delay lines
+block core at 52%              3.887 mm2       (4 x 257,850 + 186,170 + 803,823) / 0.52
+block height                   880.74 um       square root of area / 5, on the row grid
+block width                    4,413.60 um     100.32 um west region, four partitions,
+                                               three 20.16 um channels
+partition width                1,063.20 um     the rest of area / height, in whole sites
+north strip                    166.32 um       release 1.0's
+south strip                    30.24 um        release 1.0's
+partition height               684.18 um       the rest
+partition core                 1,061.28 x      0.96 um and 3.78 um margins
+                               676.62 um
+============================== =============== =====================================
+
+The block is 5.01:1 and 3.887 mm2, inside the 3.55 to 3.90 mm2 goal, and
+the partition holds its cells and SRAMs at 57% of its core by the outline's
+figures.
+
+Partition. The data flow decides where the macros face. The transform reads
+the state in R0 and writes it back in P1, and the power estimate reads and
+writes the powers in U1 and U4, both from the DFT's X'. The weight update
+and the product read w and X' and write w' in P1. So the state macro sits
+on the north edge at R0 with its pin edge facing south, and the power macro
+halfway down, mirrored (MX) so that its pin edge faces north into the same
+band, which holds the transform, the twiddle table and the power estimate.
+The weight macro sits on the south edge, mirrored to face north into the
+weight update, the product and the error. The frame comes in at the north
+pin window and the results leave on the south edge, so the three macros are
+stacked against the west edge (x 0.96 to 785.44 um) and the east side is a
+corridor 271.8 um wide (x 790.44 to 1,062.24 um) that runs the whole height.
+The north pin window (138 pins in 180 um, x 795.44 to 975.44 um) and the
+south result pins (34 pins, x 795.44 to 1,057.24 um) stand over its ends.
+Each band of logic is 241.7 um tall between a pin halo of 15 um and the
+next macro. No macro is turned by 90 degrees, and no plain channel is left
+between a macro and the core edge.
+
+Corridor. Metal3 and Metal5 run east-west and the macros block Metal1 to
+Metal4, so every north-south wire between the two bands passes through the
+corridor beside the power macro on Metal2 or Metal4. In the routed partition
+of run 63, 230 nets cross the line through the power macro's middle
+(y = 342.14 um) inside the corridor, 69 on Metal2 and 161 on Metal4, five of
+them clock nets (scripts/corridor_wires.py). The corridor has about 560
+tracks on each of the two layers, so the buses take about a fifth of them,
+and the cells placed in the corridor take the rest. Global routing after
+repair left 20 tracks of overflow on 13 gcell edges, the tightest gcell at
+103% in the corridor beside the power macro's south edge, and detailed
+routing ended clean.
+
+Top. The top keeps release 1.0's edges, pin order (flow/lucerne_ec/pin_order.csv),
+band order, west region, north and south strips, the ten supply taps at
+x = (2i+1) W/10 (441.36 to 3,972.24 um for the VDD and VSS pads' centre
+line) and the grid's layers and widths, all from release 1.0's scripts on
+the new outline. Only the rows' clearance from a tap changes, 120 um for
+150 um: the bus current falls linearly from a tap to halfway to the next,
+441 um here against 464 um, and the block draws about 8% less, so the bus
+carries at 117 um what release 1.0's carried at 150 um
+(0.92 x (1 - 117 / 441) = 1 - 150 / 464). With 150 um the north strip's rows
+were 20% shorter than on the 5:1 outline and a trial top started detailed
+routing with 10,700 violations; with 120 um it started with 2,800 and
+routed clean. The top takes release 1.0's 160 MHz timing ECO on its routed
+database (eco.tcl, TOP_ECO): with the released partition the hold cells on
+tx0_tvalid's input path cost 0.29 ns of setup at sign-off, and the ECO left
++0.058 ns of setup and +0.097 ns of hold.
+
+Power
+~~~~~
+
+The limits hold each level's power on the workload at the typical corner
+to 34.0 mW a partition and 144.5 mW for the block, on sign-off's power_mw
+and on the project's own count (scripts/power_count.py, make power-count),
+which charges each SRAM clock edge the Liberty energy of the state that its
+enables hold in the workload run, where sign-off weighs each enable alone.
+For the single-port macros, which take a read on one edge and a write on
+another, sign-off reads 1.2 to 4.3 mW an SRAM where the count gives 2.8 to
+5.7 mW, so the partition's SRAMs are 10.98 mW by sign-off and 15.35 mW by
+the count, close to the 14.3 mW derived above.
+
+The rest of the partition draws about 20 mW against release 1.5's 17.4 mW,
+1.2 mW more than the plan's 1.6 mW for the new pins and registers. The
+clock tree grew from 1.84 to 2.69 mW (33 clock gates and a tree of seven
+levels from the port, where release 1.0 had 23 and six), and the setup
+repair's buffers and sizes from 1.75 to 2.54 mW. Five variants of the
+partition were laid out on the fixed outline with the same flow (runs 64
+and 65):
+
+=============================================== ============ ===========
+variant                                         sign-off     own count
+=============================================== ============ ===========
+X' and w' staged by parity, product through a   32.164 mW    36.535 mW
+2:1 select
+X' held in state_new and state_held             31.141 mW    35.512 mW
+X' and w' both held                             31.241 mW    not counted
+X' held, hold margins 0.05 and 0.03 ns          31.146 mW    35.517 mW
+X' held, tree skew bound 0.20 ns (released)     30.881 mW    35.251 mW
+=============================================== ============ ===========
+
+The release takes the last. Sign-off's figures meet both goals, and the own
+count misses them (signoff/pending, under power_count).

@@ -8,7 +8,10 @@ Release 1.1 adds a 160 MHz speed grade from the same RTL. Release 1.2 adds a
 per-band clear to release 1.0's routed top as a functional ECO, and release
 1.3 lays release 1.2's function out again on a 3:1 outline for a second
 chip. Release 1.4 puts spare cells into the 3:1 derivative's base at both
-levels and takes a first change into it on the metal masks alone. Every
+levels and takes a first change into it on the metal masks alone, which
+release 1.4.1 closes in timing. Release 1.5 recovers power on the 5:1
+block, and release 1.6 is a derivative whose partitions hold single-port
+SRAMs, on a smaller outline. Every
 figure names the run that made it (runs/README.rst).
 
 ======= ======== ============================================ ===========
@@ -19,6 +22,9 @@ release commit   design                                       runs
 1.2     69307ad  release 1.0 with CLEAR, as an ECO            36 to 38
 1.3     01235e7  release 1.2's function on a 3:1 outline      39 to 45
 1.4     4c665e8  3:1 base with spares, cause ECO on metal     46 to 51
+1.4.1   1f29d9b  the cause ECO closed in timing               52 to 55
+1.5     2c4d853  release 1.2's function at lower power        56 to 61
+1.6     d046432  single-port partition memories, 3.887 mm2    62 to 68
 ======= ======== ============================================ ===========
 
 RTL freeze
@@ -249,6 +255,45 @@ commit 2c4d853. From one clean checkout of it with an empty build folder
 (run 61) the three other builds give SIGNOFF PASS at their eight levels with
 unchanged final DEFs, and ``POWER=low`` gives SIGNOFF OPEN at its two levels
 on power_mw alone, with every project check passing.
+
+Release 1.6
+-----------
+
+Release 1.6 is the single-port memory derivative: release 1.2's function at
+every port, to the cycle, with each partition's three two-port SRAMs
+replaced by three 64x64 single-port macros, on a smaller outline of its own
+(doc/plan.rst, "Single-port memory derivative (release 1.6)"). A word holds
+two bins of the state or the weights, or four powers, and is read at its
+first bin and written back whole at its last, so no macro reads and writes
+in one cycle. The weight read moves one stage earlier, the clear engine
+keeps its 256-cycle count and writes the 64 words inside it, and BIST's MEN
+and compare act only for addresses below 64, over all 64 bits. X' stays in
+state_new as released and the even bin's copy is held for the pair's
+write-back, since staging X' by parity missed setup by 0.32 ns (run 63).
+
+``make signoff MEMORY=sp`` builds ``ec_band_sp`` and ``lucerne_ec_sp`` into
+build/sp. The outline was fixed from the first full pass at 52%: 4,413.60 x
+880.74 um (3.887 mm2, 5.01:1), partitions of 1,063.20 x 684.18 um with the
+macros stacked against the west edge and a bus corridor east of them, and
+the top with release 1.0's edges, pin order, strips, taps and grid. Both
+levels give SIGNOFF PASS (run 67): setup +0.078 ns and hold +0.144 ns in
+the partition, +0.058 ns and +0.097 ns at the top, flat timing +0.057 and
++0.047 ns, 51.9% whole-block utilization, IR drop 5.26 mV and current
+density 42.3% of the limit at 1.25 times the functional peak (6.39 mV and
+51.4% at scan shift's higher estimated peak). The partition draws 30.88 mW
+and the block 130.77 mW by sign-off, against release 1.5's 37.08 and
+155.63 mW. On the project's own count, which charges each SRAM edge by its
+enables' state (scripts/power_count.py), they are 35.25 and 149.09 mW, so
+both power goals (34.0 and 144.5 mW) are missed on that count after five
+variants (run 66) and stand in signoff/pending under power_count. The same
+count gives releases 1.2 and 1.5 their sign-off figures at the partition
+and 0.839 mW more at the top.
+
+Weaknesses: the locked clear bench holds 64-bin constants, so the bench's
+clear run fails at BINS 48, 50 and 96 in the simulator while every other run
+passes (run 63); sign-off runs 64 bins alone. The scan shift peak and its IR
+drop and current density are estimates. The shift estimate (158.8 mW) now
+lies above the functional peak.
 
 Sign-off of the release 1.3 commit
 ----------------------------------
