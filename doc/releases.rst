@@ -287,7 +287,12 @@ enables' state (scripts/power_count.py), they are 35.25 and 149.09 mW, so
 both power goals (34.0 and 144.5 mW) are missed on that count after five
 variants (run 66) and stand in signoff/pending under power_count. The same
 count gives releases 1.2 and 1.5 their sign-off figures at the partition
-and 0.839 mW more at the top.
+and 0.839 mW more at the top. Release 1.6's code is commit d046432. From
+one clean checkout of it with an empty build folder (run 68) ``make
+signoff``, ``GRADE=160``, ``OUTLINE=tall`` and ``MEMORY=sp`` give SIGNOFF
+PASS at ten levels and ``POWER=low`` gives SIGNOFF OPEN at its two on
+power_mw alone, with every released final DEF unchanged and every project
+check passing but the derivative's own-count goals.
 
 Weaknesses: the locked clear bench holds 64-bin constants, so the bench's
 clear run fails at BINS 48, 50 and 96 in the simulator while every other run
