@@ -101,7 +101,7 @@ $(TOP_FINAL): $(TOP_BUILD)/final.odb
 
 # Timing views for the chip, one corner a session
 TOP_CORNERS := slow typ fast
-$(TOP_BUILD)/views/lucerne_ec_%.lib: $(TOP_BUILD)/final.odb $(TOP_BUILD)/views_nominal.spef $(TOP_FLOW)/model.tcl flow/common/corner_spef.tcl \
+$(TOP_BUILD)/views/lucerne_ec_%.lib $(TOP_BUILD)/views/min/lucerne_ec_%.lib: $(TOP_BUILD)/final.odb $(TOP_BUILD)/views_nominal.spef $(TOP_FLOW)/model.tcl $(TOP_FLOW)/model_views.py flow/common/corner_spef.tcl \
 		$(BAND_VIEWS_DIR)/ec_band_%.lib constraints/lucerne_ec_func.sdc constraints/lucerne_ec.sdc constraints/clk_period.tcl
 	$(call top_stage,model_$*,CORNER=$*)
 

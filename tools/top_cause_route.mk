@@ -96,7 +96,7 @@ $(CAUSE_FINAL): $(CAUSE_BUILD)/final.odb
 $(CAUSE_BUILD)/views_nominal.spef: $(CAUSE_BUILD)/final.def $(BAND_LEF) flow/common/extract_views.tcl
 	$(call views_extraction,$(BAND_LEF))
 
-$(CAUSE_BUILD)/views/lucerne_ec_%.lib: $(CAUSE_BUILD)/final.odb $(CAUSE_BUILD)/views_nominal.spef $(TOP_FLOW)/model.tcl \
+$(CAUSE_BUILD)/views/lucerne_ec_%.lib $(CAUSE_BUILD)/views/min/lucerne_ec_%.lib: $(CAUSE_BUILD)/final.odb $(CAUSE_BUILD)/views_nominal.spef $(TOP_FLOW)/model.tcl $(TOP_FLOW)/model_views.py \
 		flow/common/corner_spef.tcl $(BAND_VIEWS_DIR)/ec_band_%.lib constraints/lucerne_ec_func.sdc constraints/lucerne_ec.sdc \
 		constraints/clk_period.tcl
 	$(call cause_stage,model_$*,$(TOP_FLOW)/model.tcl,CORNER=$*)

@@ -95,7 +95,7 @@ CLEAR_FINAL := $(addprefix $(CLEAR_BUILD)/,final.def final.v final_pg.v final.sd
 $(CLEAR_FINAL): $(CLEAR_BUILD)/final.odb
 	@test -f $@ && touch $@
 
-$(CLEAR_BUILD)/views/lucerne_ec_%.lib: $(CLEAR_BUILD)/final.odb $(CLEAR_BUILD)/views_nominal.spef $(TOP_FLOW)/model.tcl \
+$(CLEAR_BUILD)/views/lucerne_ec_%.lib $(CLEAR_BUILD)/views/min/lucerne_ec_%.lib: $(CLEAR_BUILD)/final.odb $(CLEAR_BUILD)/views_nominal.spef $(TOP_FLOW)/model.tcl $(TOP_FLOW)/model_views.py \
 		flow/common/corner_spef.tcl $(BAND_VIEWS_DIR)/ec_band_%.lib constraints/lucerne_ec_func.sdc constraints/lucerne_ec.sdc \
 		constraints/clk_period.tcl
 	$(call clear_stage,model_$*,$(TOP_FLOW)/model.tcl,CORNER=$*)

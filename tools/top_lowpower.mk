@@ -40,7 +40,7 @@ $(LP_TOP)/final.gds: $(LP_TOP)/copied $(BAND_BUILD)/final.gds $(BAND_LEF) flow/l
 		--output $@ > $(LP_TOP)/logs/merge_gds.log 2>&1 || { tail -20 $(LP_TOP)/logs/merge_gds.log; exit 1; }
 	cp $@ $(LP_TOP)/views/lucerne_ec.gds
 
-$(LP_TOP)/views/lucerne_ec_%.lib: $(LP_TOP)/copied $(BAND_VIEWS_DIR)/ec_band_%.lib $(TOP_FLOW)/model.tcl \
+$(LP_TOP)/views/lucerne_ec_%.lib $(LP_TOP)/views/min/lucerne_ec_%.lib: $(LP_TOP)/copied $(BAND_VIEWS_DIR)/ec_band_%.lib $(TOP_FLOW)/model.tcl $(TOP_FLOW)/model_views.py \
 		flow/common/corner_spef.tcl constraints/lucerne_ec_func.sdc constraints/lucerne_ec.sdc constraints/clk_period.tcl
 	@echo "lucerne_ec_lp model_$*"
 	@/usr/bin/time -f "model_$* %e s %M kB" -o $(LP_TOP)/logs/model_$*.time \
