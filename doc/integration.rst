@@ -25,7 +25,7 @@ final DEF differs from the layout that sign-off extracted, when the abstract
 does not match the final DEF, or when the pin order does not match the
 layout. The SPEF, IR and EM views come from ``make signoff``, which must
 have run on the same layouts. ``make handoff-collect`` does the collection
-alone. Both grades' collections hold all 13 views of the partition and 22
+alone. Both grades' collections hold all 13 views of the partition and 27
 of the top, and both manifests end in PASS. ``make handoff GRADE=160``
 collects the grade's views into ``build/g160/handoff/``. Each collection's
 mode SDCs have that grade's clk period written in, in place of the line that
@@ -40,26 +40,28 @@ two collections of release 1.0 and 1.2 hold tops of the same outline, pins
 and pin order that differ in their logic, so a chip takes the whole set of
 one release. The 160 MHz grade has no ECO'd top.
 
-============== ============================== =====================================
-view           file                           made by
-============== ============================== =====================================
-GDS            ``lucerne_ec.gds``             the final stage, partitions merged in
-LEF abstract   ``lucerne_ec.lef``             the final stage
-Liberty        ``lucerne_ec_<corner>.lib``    one session a corner, from the
-                                              functional constraints
-netlist        ``lucerne_ec.v``               the final stage
-SPEF           ``lucerne_ec_<corner>.spef``   sign-off's extraction, one a corner
-SDC            ``lucerne_ec_<mode>.sdc`` and  constraints/, one file a mode
+============== ================================ =====================================
+view           file                             made by
+============== ================================ =====================================
+GDS            ``lucerne_ec.gds``               the final stage, partitions merged in
+LEF abstract   ``lucerne_ec.lef``               the final stage
+Liberty        ``lucerne_ec_<corner>_max.lib``  one session a corner, from the
+               and ``_min.lib``, with           functional constraints, split
+               ``guard_bands.tsv`` and          into late and early views and
+               ``port_arcs.tsv``                banded (see below)
+netlist        ``lucerne_ec.v``                 the final stage
+SPEF           ``lucerne_ec_<corner>.spef``     sign-off's extraction, one a corner
+SDC            ``lucerne_ec_<mode>.sdc`` and    constraints/, one file a mode
                ``lucerne_ec.sdc``
-pin order      ``pin_order.csv``,             flow/lucerne_ec/pin_order.csv, the
-               ``pins.csv`` and               placed coordinates, and the check of
-               ``pin_order.rpt``              the final DEF against both
-IR and EM      ``ir_map.png``, ``em_map.png`` scripts/ir_em.py on both sign-off
-               and ``ir_em.txt``              runs
-tap currents   ``tap_currents.txt``           scripts/tap_currents.py
-port timing    ``port_timing.txt`` and        scripts/port_timing.tcl
+pin order      ``pin_order.csv``,               flow/lucerne_ec/pin_order.csv, the
+               ``pins.csv`` and                 placed coordinates, and the check of
+               ``pin_order.rpt``                the final DEF against both
+IR and EM      ``ir_map.png``, ``em_map.png``   scripts/ir_em.py on both sign-off
+               and ``ir_em.txt``                runs
+tap currents   ``tap_currents.txt``             scripts/tap_currents.py
+port timing    ``port_timing.txt`` and          scripts/port_timing.tcl
                ``port_timing.rst``
-============== ============================== =====================================
+============== ================================ =====================================
 
 The corners are slow (1.08 V, 125 C), typ (1.2 V, 25 C) and fast (1.32 V,
 -40 C, with the SRAMs' -55 C views). The partition's folder holds the same
@@ -287,75 +289,319 @@ outputs 30% of the tck period, and the scan and test ports 25% of the clk
 period. rst_n and trst_n are bounded to one clk period rather than timed
 against a clock, 7.0 ns in 1.0 and 6.25 ns in the grade.
 
-The Liberty model was compared with flat timing of the routed layout, with
-the same clock, drivers and loads in both, a zero budget at every stream port
-and sign-off's 5% derates in both views, with the model's own instance taken
-off them (``make port-timing``, runs 37 and 38). Setup is how long before a
-clk edge at the pin the data must be at its pin, so a negative figure means
-that it may come after the edge. Clock to output is from the edge at the clk
-pin. A positive difference means that the model is optimistic. Release 1.0:
-
-============ ====== =============== ========== ========= ===============
-port group   corner figure          model (ns) flat (ns) difference (ns)
-============ ====== =============== ========== ========= ===============
-rx inputs    slow   setup           -0.146     -0.148    -0.002
-rx inputs    typ    setup           -0.216     -0.217    -0.001
-rx inputs    fast   setup           -0.230     -0.231    -0.001
-tx inputs    slow   setup           0.442      0.439     -0.003
-tx inputs    typ    setup           0.104      0.103     -0.001
-tx inputs    fast   setup           -0.051     -0.050    +0.001
-out tready   slow   setup           -0.503     -0.501    +0.002
-out tready   typ    setup           -0.436     -0.435    +0.001
-out tready   fast   setup           -0.395     -0.393    +0.002
-out outputs  slow   clock to output 5.885      5.850     -0.035
-out outputs  typ    clock to output 3.679      3.656     -0.023
-out outputs  fast   clock to output 2.442      2.424     -0.018
-rx/tx tready slow   clock to output 5.696      5.662     -0.034
-rx/tx tready typ    clock to output 3.571      3.546     -0.025
-rx/tx tready fast   clock to output 2.389      2.370     -0.019
-============ ====== =============== ========== ========= ===============
-
-The 160 MHz grade:
-
-============ ====== =============== ========== ========= ===============
-port group   corner figure          model (ns) flat (ns) difference (ns)
-============ ====== =============== ========== ========= ===============
-rx inputs    slow   setup           -0.792     -0.796    -0.004
-rx inputs    typ    setup           -0.546     -0.549    -0.003
-rx inputs    fast   setup           -0.393     -0.394    -0.001
-tx inputs    slow   setup           -0.486     -0.492    -0.006
-tx inputs    typ    setup           -0.397     -0.401    -0.004
-tx inputs    fast   setup           -0.319     -0.320    -0.001
-out tready   slow   setup           -1.158     -1.164    -0.006
-out tready   typ    setup           -0.793     -0.797    -0.004
-out tready   fast   setup           -0.578     -0.580    -0.002
-out outputs  slow   clock to output 5.737      5.705     -0.032
-out outputs  typ    clock to output 3.575      3.557     -0.018
-out outputs  fast   clock to output 2.382      2.370     -0.012
-rx/tx tready slow   clock to output 5.176      5.147     -0.029
-rx/tx tready typ    clock to output 3.226      3.208     -0.018
-rx/tx tready fast   clock to output 2.113      2.100     -0.013
-============ ====== =============== ========== ========= ===============
-
-The model carries sign-off's derates itself. The tool that writes it leaves
-set_timing_derate out of every arc, so the views are written from copies of
-the Liberty files whose delay tables are scaled by 1.05 for late and 0.95 for
-early timing, with the wire resistance scaled the same way, on sign-off's
-extraction of the final DEF scaled to the corner. Chip timing must therefore
-not derate the block's instance again (set_timing_derate 1.0 on it). Before
-this, the model was up to 0.17 ns optimistic on clock to output at slow in
-both grades. It is now pessimistic on clock to output by 0.012 to 0.035 ns
-and within 0.006 ns of flat timing on setup. In release 1.0 three input
-setups remain optimistic by 0.001 to 0.002 ns (out tready at every corner,
-tx inputs at fast), which lies in the model writer's fit of its tables and
-is listed in signoff/pending. At slow the out data of the grade leave 5.705
-ns after the edge at the clk pin in flat timing, 2.270 ns after the mean
-arrival of 3.435 ns and inside the 3.05 ns that the 3.2 ns output budget
-leaves the block at 6.25 ns.
+The top's Liberty views and the check of every arc against flat timing are
+described in "Timing views and guard bands" below. At slow the out data of
+the 160 MHz grade leave 5.705 ns after the edge at the clk pin in flat
+timing, 2.270 ns after the mean arrival of 3.435 ns and inside the 3.05 ns
+that the 3.2 ns output budget leaves the block at 6.25 ns.
 
 The partition's views are written as before, from its own extraction and
 the flow platform's Liberty, with its derates left to the top, which
 applies them to the partition's delay arcs.
+
+Timing views and guard bands
+----------------------------
+
+Every top hands off two Liberty views a corner, a max view for setup and a
+min view for hold. Both carry the same ports, pin capacitances, limits,
+clock-tree insertion and setup and hold tables, and they differ in clock to
+output, which is the late arrival in the max view and the early arrival in
+the min view. A chip reads the two as the late and the early library of the
+same corner and never uses one alone for both. In OpenSTA, for instance:
+
+.. code-block:: tcl
+
+   read_liberty -max lucerne_ec_fast_max.lib
+   read_liberty -min lucerne_ec_fast_min.lib
+
+or ``define_scene -liberty_max`` and ``-liberty_min`` where each corner is a
+scene of its own.
+
+=============================== =================================================
+file                            contents
+=============================== =================================================
+``lucerne_ec_<corner>_max.lib`` late clock to output, setup and hold, with the
+                                corner's setup, hold and late bands added
+``lucerne_ec_<corner>_min.lib`` early clock to output less the corner's early
+                                band, setup and hold with their bands added
+``guard_bands.tsv``             the bands of each corner, in ns
+``port_timing.txt`` and         the check of the banded views against flat
+``port_timing.rst``             timing, with the worst arc of each kind and port
+                                group
+``port_arcs.tsv``               every arc before and after the bands
+=============================== =================================================
+
+How the views are written
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model writer runs once a corner on the final database, with sign-off's
+extraction scaled to the corner and with copies of the cell, SRAM and
+partition Liberty whose delay tables carry sign-off's 5% derates (1.05 for
+late and 0.95 for early timing), since the writer leaves set_timing_derate out
+of its arcs. It gives each clock-to-output arc twice: the late arrival, and
+the early arrival in a second group that is marked only by an ``sdf_cond``.
+Liberty does not say how a tool must read two such groups, and a tool that
+keeps the unmarked group alone times hold on the late arrival. In release
+1.0 at fast that is 2.416 ns for ``out0_tdata[17]`` where flat timing's
+early arrival is 2.173 ns, 0.243 ns optimistic, and 0.293 ns on
+``scan_out[4]``. We therefore split the written file into the two views
+(flow/lucerne_ec/model_views.py): the max view keeps the unmarked groups and
+the min view the marked ones, without the mark. OpenSTA takes the smaller of
+the two groups for min timing, and in release 1.0 at fast the two views read
+together gave every arc's slack within 0.000001 ns of the written file.
+
+The port check
+~~~~~~~~~~~~~~
+
+``make port-timing`` (part of ``make handoff-collect``) times each top's
+views against flat timing of the routed netlists with sign-off's extraction,
+pin by pin, at slow, typ and fast. It covers every pin that the views time,
+874 arcs a corner:
+
+- setup and hold at the 284 inputs of the streams (rx, tx and out tready),
+  the scan inputs and the TAP, except hold at rst_n and trst_n, which the
+  functional constraints do not check;
+- late and early clock to output at the 154 outputs of the streams (out data,
+  rx and tx tready), the scan outputs, tdo and tdo_oe.
+
+Both views get the same clocks (propagated, no uncertainty), a zero budget at
+every port, sign-off's 5% derates (taken off the model's own instance, which
+already carries them) and test_mode and scan_en held at 0. Each arc's slack
+is then compared directly: a larger slack in the model means that the model
+is less pessimistic than flat timing, for every kind of arc. An arc is
+optimistic when that excess, rounded to 0.001 ns, is above zero.
+
+The model's error grows with the output load and with the weakness of the
+drivers. In release 1.0 at fast the worst early clock to output was 0.008 ns
+optimistic at the budgets' loads, 0.009 ns at 0.05 pF with sg13g2_buf_1
+drivers, 0.010 ns at 0.15 pF and 0.011 ns at 0.3 pF. Every view is
+therefore timed twice:
+
+======= ======================== ==========================================
+set     drivers at every input   loads
+======= ======================== ==========================================
+budget  sg13g2_buf_4             0.01 pF on the stream outputs, 0.02 pF on
+                                 the others (the functional constraints)
+limit   sg13g2_buf_1             0.3 pF on every output, the views'
+                                 max_capacitance
+======= ======================== ==========================================
+
+The check fails on any optimistic arc of the banded views and names the worst
+arc of each kind at each corner. It also fails when a file, a corner, a pin
+or an arc is missing, when a line cannot be read, when an arc is timed on
+another clock than expected, or when a band did not move every arc of its
+kind by its own size. Two cases hold it to that on release 1.0's figures
+(``make case-port-timing-unbanded case-port-timing-pin``, part of
+``make check-cases``): the views handed off without their bands, which fails
+on ``scan_out[1]`` at fast by 0.008 ns, and a pin taken out of flat
+timing's file at typ.
+
+Guard bands
+~~~~~~~~~~~
+
+Each band is sized by its own largest excess over flat timing, measured on
+the views without bands over both sets of loads and rounded up to 0.001 ns,
+and is zero where the views are pessimistic already. It is then applied in
+the sense that makes the views more pessimistic:
+
+============= ============================================= ==============
+band          applied to                                    sense
+============= ============================================= ==============
+setup         setup and recovery tables, both views         added
+hold          hold and removal tables, both views           added
+late          clock to output of the max view               added
+early         clock to output of the min view               subtracted
+============= ============================================= ==============
+
+A constant added to a constraint or delay table moves the arc's figure by
+exactly that constant at any slew and load, so each banded arc comes out at
+its excess less the band. The bands are taken per corner rather than across
+corners. A chip times each corner with that corner's views alone, and the
+model's error differs by corner: in release 1.0 the early band is 0.030 ns at
+slow and 0.012 ns at fast, so one band across corners would put 0.018 ns of
+needless hold pessimism on the fast view, where the chip's hold is decided.
+
+In every top each hold arc came out at least 0.001 ns pessimistic, so no
+hold band was needed. Late clock to output is pessimistic at the budgets'
+loads in every top and needs a band only for the limit loads (tdo and tdo_oe
+in the 160 MHz grade and the 3:1 tops, out1_tdata[27] of release 1.6 at
+fast). The largest bands fall on the scan outputs' early clock to output and
+the scan inputs' setup. On the stream ports alone the views were at most
+0.004 ns optimistic on setup and 0.010 ns on early clock to output before
+the bands (release 1.0 at slow).
+
+Derates at the chip
+~~~~~~~~~~~~~~~~~~~
+
+The views already carry sign-off's 5% derates inside the block, and the
+guard bands on top of them. The chip must not derate the block's instance
+(here ``u_lucerne_ec``) again:
+
+.. code-block:: tcl
+
+   set_timing_derate -early 1.0 -cell_delay [get_cells u_lucerne_ec]
+   set_timing_derate -late 1.0 -cell_delay [get_cells u_lucerne_ec]
+
+The chip's own derates stay on its own cells and wires, the wires to and
+from the block's pins included, since the views end at the pins. The chip
+also adds its own clock uncertainty and hold margin at the channelizer and
+the demodulator, and its own clock latency up to the clk pin, to which the
+views' min and max clock-tree arcs add the block's insertion. The bands cover
+only the views' error against flat timing of the block as laid out, between
+the budgets' loads and the views' limits. They are no margin for the chip's
+variation, crosstalk or IR drop.
+
+For example, ``out0_tdata[17]`` of release 1.0 at fast changes no earlier
+than 2.164 ns after the clk edge in the min view (2.176 ns less the 0.012 ns
+early band, at the budgets' load and with the check's sg13g2_buf_4 on clk),
+where flat timing gives 2.173 ns. The chip's hold check at the demodulator
+adds its own wire and clock skew to the 2.164 ns and holds the sum against
+its register's hold time and its own hold margin.
+
+Results
+~~~~~~~
+
+Every released top's views were built again from its final database and
+timed against flat timing of its released layout (the final DEFs are
+unchanged). Each table gives the bands of one top and the worst arc of each
+kind before and after them, with the loads at which it was found. Positive
+figures are optimistic. Releases 1.2 and 1.5 share one table, because their
+tops are one layout and their port arcs agree within 0.0001 ns.
+
+Releases 1.0 and 1.1, the 5:1 block at 140 MHz
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+====== ===================== ========= =================== =========== =================== ==========
+corner arc                   band (ns) worst before        before (ns) worst after         after (ns)
+====== ===================== ========= =================== =========== =================== ==========
+slow   setup                 0.009     scan_in[3] (budget) +0.008      scan_in[3] (budget) -0.001
+slow   hold                  0.000     tdi (limit)         -0.002      tdi (limit)         -0.002
+slow   late clock to output  0.000     tdo_oe (limit)      -0.001      tdo_oe (limit)      -0.001
+slow   early clock to output 0.030     scan_out[3] (limit) +0.029      scan_out[3] (limit) -0.001
+typ    setup                 0.003     scan_in[2] (limit)  +0.002      scan_in[2] (limit)  -0.001
+typ    hold                  0.000     tdi (limit)         -0.002      tdi (limit)         -0.002
+typ    late clock to output  0.000     tdo_oe (limit)      -0.001      tdo_oe (limit)      -0.001
+typ    early clock to output 0.016     scan_out[1] (limit) +0.015      scan_out[1] (limit) -0.001
+fast   setup                 0.003     scan_in[1] (budget) +0.003      scan_in[1] (budget) -0.000
+fast   hold                  0.000     tdi (budget)        -0.001      tdi (budget)        -0.001
+fast   late clock to output  0.000     tdo_oe (limit)      -0.000      tdo_oe (limit)      -0.000
+fast   early clock to output 0.012     scan_out[1] (limit) +0.011      scan_out[1] (limit) -0.001
+====== ===================== ========= =================== =========== =================== ==========
+
+Releases 1.2 (the clear ECO'd top) and 1.5 (that top with the low-power partition)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+====== ===================== ========= =================== =========== =================== ==========
+corner arc                   band (ns) worst before        before (ns) worst after         after (ns)
+====== ===================== ========= =================== =========== =================== ==========
+slow   setup                 0.008     scan_in[3] (budget) +0.008      scan_in[3] (budget) -0.000
+slow   hold                  0.000     tdi (limit)         -0.002      tdi (limit)         -0.002
+slow   late clock to output  0.000     tdo_oe (limit)      -0.001      tdo_oe (limit)      -0.001
+slow   early clock to output 0.027     scan_out[7] (limit) +0.026      scan_out[7] (limit) -0.001
+typ    setup                 0.003     scan_in[2] (limit)  +0.002      scan_in[2] (limit)  -0.001
+typ    hold                  0.000     tdi (limit)         -0.002      tdi (limit)         -0.002
+typ    late clock to output  0.000     tdo_oe (limit)      -0.001      tdo_oe (limit)      -0.001
+typ    early clock to output 0.017     scan_out[3] (limit) +0.017      scan_out[3] (limit) -0.000
+fast   setup                 0.003     scan_in[2] (budget) +0.003      scan_in[2] (budget) -0.000
+fast   hold                  0.000     tdi (budget)        -0.001      tdi (budget)        -0.001
+fast   late clock to output  0.000     tdo_oe (limit)      -0.000      tdo_oe (limit)      -0.000
+fast   early clock to output 0.013     scan_out[1] (limit) +0.012      scan_out[1] (limit) -0.001
+====== ===================== ========= =================== =========== =================== ==========
+
+The 160 MHz grade
+^^^^^^^^^^^^^^^^^
+
+====== ===================== ========= ====================== =========== ====================== ==========
+corner arc                   band (ns) worst before           before (ns) worst after            after (ns)
+====== ===================== ========= ====================== =========== ====================== ==========
+slow   setup                 0.003     tx2_tdata[23] (limit)  +0.003      tx2_tdata[23] (limit)  -0.000
+slow   hold                  0.000     tdi (limit)            -0.001      tdi (limit)            -0.001
+slow   late clock to output  0.004     tdo_oe (limit)         +0.004      tdo_oe (limit)         -0.000
+slow   early clock to output 0.024     scan_out[3] (limit)    +0.023      scan_out[3] (limit)    -0.001
+typ    setup                 0.001     tms (budget)           +0.001      tms (budget)           -0.000
+typ    hold                  0.000     tdi (limit)            -0.001      tdi (limit)            -0.001
+typ    late clock to output  0.005     tdo_oe (limit)         +0.005      tdo_oe (limit)         -0.000
+typ    early clock to output 0.012     scan_out[3] (limit)    +0.011      scan_out[3] (limit)    -0.001
+fast   setup                 0.001     tx2_tdata[21] (budget) +0.001      tx2_tdata[21] (budget) -0.000
+fast   hold                  0.000     tdi (budget)           -0.001      tdi (budget)           -0.001
+fast   late clock to output  0.006     tdo_oe (limit)         +0.005      tdo_oe (limit)         -0.001
+fast   early clock to output 0.009     scan_out[3] (limit)    +0.008      scan_out[3] (limit)    -0.001
+====== ===================== ========= ====================== =========== ====================== ==========
+
+Release 1.3, the 3:1 base (with release 1.4's spares)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+====== ===================== ========= ===================== =========== ===================== ==========
+corner arc                   band (ns) worst before          before (ns) worst after           after (ns)
+====== ===================== ========= ===================== =========== ===================== ==========
+slow   setup                 0.003     out0_tready (budget)  +0.002      out0_tready (budget)  -0.001
+slow   hold                  0.000     tms (limit)           -0.002      tms (limit)           -0.002
+slow   late clock to output  0.004     tdo_oe (limit)        +0.004      tdo_oe (limit)        -0.000
+slow   early clock to output 0.010     scan_out[3] (limit)   +0.009      scan_out[3] (limit)   -0.001
+typ    setup                 0.002     out0_tready (budget)  +0.002      out0_tready (budget)  -0.000
+typ    hold                  0.000     tdi (budget)          -0.002      tdi (budget)          -0.002
+typ    late clock to output  0.005     tdo_oe (limit)        +0.004      tdo_oe (limit)        -0.001
+typ    early clock to output 0.008     scan_out[2] (limit)   +0.007      scan_out[2] (limit)   -0.001
+fast   setup                 0.002     out0_tready (limit)   +0.002      out0_tready (limit)   -0.000
+fast   hold                  0.000     tdi (budget)          -0.001      tdi (budget)          -0.001
+fast   late clock to output  0.006     tdo_oe (limit)        +0.005      tdo_oe (limit)        -0.001
+fast   early clock to output 0.007     out1_tdata[1] (limit) +0.007      out1_tdata[1] (limit) -0.000
+====== ===================== ========= ===================== =========== ===================== ==========
+
+Release 1.4, the 3:1 cause ECO
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+====== ===================== ========= ===================== =========== ===================== ==========
+corner arc                   band (ns) worst before          before (ns) worst after           after (ns)
+====== ===================== ========= ===================== =========== ===================== ==========
+slow   setup                 0.003     out0_tready (budget)  +0.002      out0_tready (budget)  -0.001
+slow   hold                  0.000     tms (limit)           -0.002      tms (limit)           -0.002
+slow   late clock to output  0.004     tdo_oe (limit)        +0.003      tdo_oe (limit)        -0.001
+slow   early clock to output 0.010     scan_out[3] (limit)   +0.009      scan_out[3] (limit)   -0.001
+typ    setup                 0.002     out0_tready (budget)  +0.002      out0_tready (budget)  -0.000
+typ    hold                  0.000     tdi (budget)          -0.002      tdi (budget)          -0.002
+typ    late clock to output  0.005     tdo_oe (limit)        +0.004      tdo_oe (limit)        -0.001
+typ    early clock to output 0.008     scan_out[2] (limit)   +0.007      scan_out[2] (limit)   -0.001
+fast   setup                 0.002     out0_tready (limit)   +0.002      out0_tready (limit)   -0.000
+fast   hold                  0.000     tdi (budget)          -0.001      tdi (budget)          -0.001
+fast   late clock to output  0.006     tdo_oe (limit)        +0.005      tdo_oe (limit)        -0.001
+fast   early clock to output 0.007     out1_tdata[1] (limit) +0.007      out1_tdata[1] (limit) -0.000
+====== ===================== ========= ===================== =========== ===================== ==========
+
+Release 1.6, the single-port derivative
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+====== ===================== ========= ====================== =========== ====================== ==========
+corner arc                   band (ns) worst before           before (ns) worst after            after (ns)
+====== ===================== ========= ====================== =========== ====================== ==========
+slow   setup                 0.005     tdi (budget)           +0.004      tdi (budget)           -0.001
+slow   hold                  0.000     tms (limit)            -0.003      tms (limit)            -0.003
+slow   late clock to output  0.000     tdo (limit)            -0.004      tdo (limit)            -0.004
+slow   early clock to output 0.020     scan_out[1] (limit)    +0.019      scan_out[1] (limit)    -0.001
+typ    setup                 0.004     tdi (budget)           +0.003      tdi (budget)           -0.001
+typ    hold                  0.000     tms (limit)            -0.002      tms (limit)            -0.002
+typ    late clock to output  0.000     tdo (limit)            -0.003      tdo (limit)            -0.003
+typ    early clock to output 0.014     scan_out[7] (limit)    +0.014      scan_out[7] (limit)    -0.000
+fast   setup                 0.003     tdi (limit)            +0.002      tdi (limit)            -0.001
+fast   hold                  0.000     tms (limit)            -0.002      tms (limit)            -0.002
+fast   late clock to output  0.002     out1_tdata[27] (limit) +0.001      out1_tdata[27] (limit) -0.001
+fast   early clock to output 0.009     scan_out[1] (limit)    +0.009      scan_out[1] (limit)    -0.000
+====== ===================== ========= ====================== =========== ====================== ==========
+
+Not checked
+~~~~~~~~~~~
+
+- Loads above the views' max_capacitance of 0.3 pF and input slews beyond
+  those of an sg13g2_buf_1, which the views do not cover. Between the two
+  sets of loads the error was measured at 0.05 and 0.15 pF for release 1.0 at
+  fast only, where it lay between the two ends.
+- Arcs of the scan shift and memory BIST modes. The views are written from
+  the functional constraints, with test_mode and scan_en at 0.
+- The partition's views, which are handed off as written, for rebuilding the
+  top only, and carry no bands.
+- Crosstalk, which neither the views nor flat timing include.
+- Release 1.3 as first laid out. Its 3:1 base was laid out again with spare
+  cells in release 1.4, and only that base can be built now.
 
 Modes
 -----
@@ -456,8 +702,6 @@ Not checked
 
 - Capture patterns. No ATPG was run, so only the shift through the chains is
   checked.
-- Hold figures of the Liberty model against flat timing. Only setup and clock
-  to output were compared.
 - The top's Liberty model is written from the flow's one extraction, scaled
   per corner, not from sign-off's extraction.
 - The chip's TopMetal2 straps and their vias onto the pads.

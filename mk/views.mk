@@ -19,15 +19,20 @@ SRAM_CORNER_fast := fast_1p32V_m55C
 HANDOFF_MODES := func mbist shift
 
 # handoff_views LEVEL BUILD_FOLDER: NAME=SOURCE for every view of a level
+# The top hands off its banded max and min views of each corner, the
+# partition its views as written.
 handoff_views = $(1).gds=$(2)/final.gds $(1).lef=$(2)/views/$(1).lef $(1).v=$(2)/final.v \
-	$(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib=$(2)/views/$(1)_$(corner).lib \
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_libs_$(1),$(corner),$(2)) \
 		$(1)_$(corner).spef=$(HANDOFF_SIGNOFF)/$(1)$(LEVEL_SUFFIX)/parasitics/$(CORNER_$(corner)).spef) \
 	$(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc=$(HANDOFF)/sdc/$(1)_$(mode).sdc) $(1).sdc=constraints/$(1).sdc
+handoff_libs_ec_band = ec_band_$(1).lib=$(2)/views/ec_band_$(1).lib
+handoff_libs_lucerne_ec = $(foreach side,max min,lucerne_ec_$(1)_$(side).lib=$(PORT_TIMING)/views/lucerne_ec_$(1)_$(side).lib)
 
 TOP_HANDOFF_EXTRA = pin_order.csv=$(TOP_PIN_ORDER) pins.csv=$(HANDOFF_TOP_BUILD)/reports/pins.csv \
 	pin_order.rpt=$(HANDOFF)/checks/pin_order.rpt tap_currents.txt=$(HANDOFF)/checks/tap_currents.txt \
 	ir_map.png=$(CHECKS)/ir_map.png em_map.png=$(CHECKS)/em_map.png ir_em.txt=$(CHECKS)/ir_em.rpt \
-	port_timing.txt=$(PORT_TIMING)/port_timing.txt port_timing.rst=$(PORT_TIMING)/port_timing.rst
+	port_timing.txt=$(PORT_TIMING)/port_timing.txt port_timing.rst=$(PORT_TIMING)/port_timing.rst \
+	port_arcs.tsv=$(PORT_TIMING)/port_arcs.tsv guard_bands.tsv=$(PORT_TIMING)/bands.tsv
 
 .PHONY: handoff handoff-collect handoff-sdc port-timing check-pin-order tap-currents
 
@@ -76,26 +81,62 @@ handoff-collect: handoff-sdc
 	if [ $$status = 0 ]; then echo "handoff: PASS"; else echo "handoff: FAIL"; fi; \
 	exit $$status
 
-# Stream ports, timing model against flat timing
-# Each view and corner is timed in a session of its own. The flat view reads
-# the netlists and parasitics that sign-off extracted from the final layouts.
+# Port arcs, timing views against flat timing
+# Each view, corner and set of drivers and loads is timed in a session of
+# its own. The flat view reads the netlists and parasitics that sign-off
+# extracted from the final layouts. The views as written give the guard bands
+# of each corner, and the banded views, which are handed off, must then be
+# optimistic on no arc.
 port_libs = $(KIT_PLATFORM)/lib/sg13g2_stdcell_$(CORNER_$(1)).lib \
 	$(foreach name,$(CHECK_SRAMS),$(SRAM_KIT)/lib/$(name)_$(SRAM_CORNER_$(1)).lib)
+PORT_LOADS := budget limit
+PORT_VIEWS = $(HANDOFF_TOP_BUILD)/views
+PORT_BANDED = $(PORT_TIMING)/views
 
+#   $(call port_run,CORNER,REPORT,VIEW,[MAX_VIEW],[MIN_VIEW])
 define port_run
-	env VIEW=$(2) CORNER=$(1) LIBS="$(call port_libs,$(1))" MODEL=$(HANDOFF_TOP_BUILD)/views/lucerne_ec_$(1).lib \
+	$(foreach loads,$(PORT_LOADS),env VIEW=$(3) CORNER=$(1) LOADS=$(loads) CLK_PERIOD=$(CLK_PERIOD) LIBS="$(call port_libs,$(1))" \
+		MODEL_MAX=$(4) MODEL_MIN=$(5) \
 		TOP_NETLIST=$(HANDOFF_SIGNOFF)/$(SO_TOP)/layout/final.v BAND_NETLIST=$(HANDOFF_SIGNOFF)/$(SO_BAND)/layout/final.v \
 		TOP_SPEF=$(HANDOFF_SIGNOFF)/$(SO_TOP)/parasitics/$(CORNER_$(1)).spef \
 		BAND_SPEF=$(HANDOFF_SIGNOFF)/$(SO_BAND)/parasitics/$(CORNER_$(1)).spef \
-		REPORT=$(PORT_TIMING)/$(2).$(1).tsv \
-		sta -threads $(THREADS) -no_splash -no_init -exit scripts/port_timing.tcl > $(PORT_TIMING)/$(2).$(1).log 2>&1 \
-		|| { echo "port timing: $(2) view at $(1) failed"; tail -3 $(PORT_TIMING)/$(2).$(1).log; status=1; };
+		REPORT=$(PORT_TIMING)/$(2).$(loads).$(1).tsv \
+		sta -threads $(THREADS) -no_splash -no_init -exit scripts/port_timing.tcl > $(PORT_TIMING)/$(2).$(loads).$(1).log 2>&1 \
+		|| { echo "port timing: $(2) at $(1) with the $(loads) loads failed"; tail -3 $(PORT_TIMING)/$(2).$(loads).$(1).log; exit 1; };)
+endef
+
+define port_band
+	python3 $(TOP_FLOW)/model_views.py band --view $(2) --side $(3) --bands $(PORT_TIMING)/bands.tsv --corner $(1) \
+		--output $(PORT_BANDED)/lucerne_ec_$(1)_$(3).lib || exit 1;
 endef
 
 port-timing:
 	@mkdir -p $(PORT_TIMING)
-	@rm -f $(PORT_TIMING)/*.tsv $(PORT_TIMING)/port_timing.*
-	@status=0; \
-	$(foreach corner,$(HANDOFF_CORNERS),$(call port_run,$(corner),model) $(call port_run,$(corner),flat)) \
-	test $$status = 0 && python3 scripts/port_table.py --folder $(PORT_TIMING) \
-		--text $(PORT_TIMING)/port_timing.txt --rst $(PORT_TIMING)/port_timing.rst
+	@rm -rf $(PORT_TIMING)/*.tsv $(PORT_TIMING)/*.log $(PORT_TIMING)/*.v $(PORT_TIMING)/port_timing.* $(PORT_BANDED)
+	@$(foreach corner,$(HANDOFF_CORNERS),$(call port_run,$(corner),flat,flat) \
+		$(call port_run,$(corner),unbanded,model,$(PORT_VIEWS)/lucerne_ec_$(corner).lib,$(PORT_VIEWS)/min/lucerne_ec_$(corner).lib))
+	@python3 scripts/port_table.py bands --model $(PORT_TIMING)/unbanded --flat $(PORT_TIMING)/flat --loads $(PORT_LOADS) \
+		--output $(PORT_TIMING)/bands.tsv
+	@$(foreach corner,$(HANDOFF_CORNERS),$(call port_band,$(corner),$(PORT_VIEWS)/lucerne_ec_$(corner).lib,max) \
+		$(call port_band,$(corner),$(PORT_VIEWS)/min/lucerne_ec_$(corner).lib,min) \
+		$(call port_run,$(corner),banded,model,$(PORT_BANDED)/lucerne_ec_$(corner)_max.lib,$(PORT_BANDED)/lucerne_ec_$(corner)_min.lib))
+	@python3 scripts/port_table.py check --model $(PORT_TIMING)/banded --before $(PORT_TIMING)/unbanded \
+		--flat $(PORT_TIMING)/flat --loads $(PORT_LOADS) --bands $(PORT_TIMING)/bands.tsv --text $(PORT_TIMING)/port_timing.txt \
+		--rst $(PORT_TIMING)/port_timing.rst --arcs $(PORT_TIMING)/port_arcs.tsv
+
+# The check on views handed off without their bands, and with a pin lost,
+# on release 1.0's figures at the budgets' loads
+PORT_CASES := tests/cases/port_timing_bands
+port_check_case = python3 scripts/port_table.py check --model $(1)/unbanded --before $(1)/unbanded --flat $(1)/flat \
+	--loads budget --bands $(PORT_CASES)/bands.tsv --text $(CASES)/$(2).txt --rst $(CASES)/$(2).rst
+CASE_STEPS += case-port-timing-unbanded case-port-timing-pin
+.PHONY: case-port-timing-unbanded case-port-timing-pin
+
+case-port-timing-unbanded:
+	$(call expect_failure,$@,$(call port_check_case,$(PORT_CASES),$@),optimistic early clock to output at fast: scan_out[1] by 0.008 ns)
+
+case-port-timing-pin:
+	@mkdir -p $(CASES)/port_timing_pin
+	cp $(PORT_CASES)/*.tsv $(CASES)/port_timing_pin/
+	awk -F'\t' '$$1 != "out2_tdata[5]"' $(PORT_CASES)/flat.budget.typ.tsv > $(CASES)/port_timing_pin/flat.budget.typ.tsv
+	$(call expect_failure,$@,$(call port_check_case,$(CASES)/port_timing_pin,$@),flat.budget.typ.tsv: 2 arcs missing$(comma) among them out2_tdata[5] late)

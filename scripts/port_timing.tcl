@@ -1,4 +1,4 @@
-# Stream port figures of lucerne_ec at one corner, from its timing model or flat from the routed netlists
+# Port arcs of lucerne_ec at one corner, pin by pin, from its timing views or flat from the routed netlists
 
 proc fail {text} {
     puts stderr "port_timing: $text"
@@ -27,29 +27,45 @@ foreach lib $::env(LIBS) {
     read_liberty [need $lib]
 }
 
+# Ports of the top
+set stream [open [need $::env(TOP_NETLIST)]]
+set header [read $stream 200000]
+close $stream
+set declarations {}
+set connections {}
+set ports {}
+set buses {}
+foreach {- direction range name} [regexp -all -inline -line {^\s*(input|output)\s+(\[\d+:\d+\])?\s*(\w+)\s*;} $header] {
+    lappend declarations "  $direction $range $name;"
+    lappend connections ".$name\($name\)"
+    lappend ports $name
+    if {$range ne ""} {
+        lappend buses $name
+    }
+}
+if {[llength $connections] < 10} {
+    fail "$::env(TOP_NETLIST) declares only [llength $connections] ports"
+}
+
 # Design
 # The model is linked inside a wrapper with the top's own ports, so that both
-# views are timed under the same constraints.
+# views are timed under the same constraints. The late view serves max timing
+# and the early view min timing, as a chip reads them.
 if {$view eq "model"} {
-    if {![info exists ::env(MODEL)]} {
-        fail "MODEL is not set"
+    foreach name {MODEL_MAX MODEL_MIN} {
+        if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
+            fail "$name is not set"
+        }
     }
-    read_liberty [need $::env(MODEL)]
-    set stream [open [need $::env(TOP_NETLIST)]]
-    set header [read $stream 200000]
-    close $stream
-    set declarations {}
-    set connections {}
-    foreach {- direction range name} [regexp -all -inline -line {^\s*(input|output)\s+(\[\d+:\d+\])?\s*(\w+)\s*;} $header] {
-        lappend declarations "  $direction $range $name;"
-        lappend connections ".$name\($name\)"
-    }
-    if {[llength $connections] < 10} {
-        fail "$::env(TOP_NETLIST) declares only [llength $connections] ports"
+    if {[file normalize $::env(MODEL_MAX)] eq [file normalize $::env(MODEL_MIN)]} {
+        read_liberty [need $::env(MODEL_MAX)]
+    } else {
+        read_liberty -max [need $::env(MODEL_MAX)]
+        read_liberty -min [need $::env(MODEL_MIN)]
     }
     set wrapper [file rootname $::env(REPORT)].wrapper.v
     set stream [open $wrapper w]
-    puts $stream "module lucerne_ec_model ([join [lmap c $connections {string range [lindex [split $c (] 0] 1 end}] {, }]);"
+    puts $stream "module lucerne_ec_model ([join $ports {, }]);"
     puts $stream [join $declarations \n]
     puts $stream "  lucerne_ec u_model ([join $connections {, }]);"
     puts $stream "endmodule"
@@ -65,7 +81,7 @@ if {$view eq "model"} {
             fail "$name is not set"
         }
     }
-    read_verilog [need $::env(TOP_NETLIST)]
+    read_verilog $::env(TOP_NETLIST)
     read_verilog [need $::env(BAND_NETLIST)]
     link_design lucerne_ec
     set copies [get_cells -filter "ref_name == ec_band" *]
@@ -95,18 +111,35 @@ if {$view eq "model"} {
 }
 
 # Constraints
-# Both views get the same clock, drivers and loads, and a zero budget at
-# every stream port, so each slack gives the port's own figure. The clock is
+# Both views get the same clocks, drivers and loads, and a zero budget at
+# every port, so that each slack gives the arc's own figure. The clocks are
 # propagated in both, so that the model's insertion delay counts as the flat
 # tree's does. No uncertainty is set, since a model carries none. Both views
 # get sign-off's derates, so that the drivers at the ports count alike, and
 # the model itself is taken off them, since it was written with derates.
-set period 7.142
+set period [expr {[info exists ::env(CLK_PERIOD)] ? $::env(CLK_PERIOD) : 7.142}]
 create_clock -name clk -period $period [get_ports clk]
+create_clock -name tck -period 50.0 [get_ports tck]
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
-set_load 0.01 [get_ports {rx*_tready tx*_tready out*_tdata[*] out*_tuser out*_tvalid}]
+
+# Drivers and loads
+# The model's error grows with the load and the weakness of the drivers
+# (early clock to output at fast, 0.008 ns at the budgets' loads, 0.011 ns
+# with the smallest buffer driving every input and 0.3 pF on every output),
+# so each view is timed at both ends: the functional constraints' drivers and
+# loads, and the weakest buffer with the views' largest output load.
+set loads [expr {[info exists ::env(LOADS)] ? $::env(LOADS) : "budget"}]
+if {$loads eq "budget"} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+    set_load 0.02 [all_outputs]
+    set_load 0.01 [get_ports {rx*_tready tx*_tready out*_tdata[*] out*_tuser out*_tvalid}]
+} elseif {$loads eq "limit"} {
+    set_driving_cell -lib_cell sg13g2_buf_1 -pin X [all_inputs]
+    set_load 0.3 [all_outputs]
+} else {
+    fail "LOADS is $loads, not budget or limit"
+}
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
@@ -117,39 +150,110 @@ if {$view eq "model"} {
 }
 set_propagated_clock [all_clocks]
 
-set groups {
-    "rx inputs"      setup   {rx*_tdata[*] rx*_tuser rx*_tvalid}
-    "tx inputs"      setup   {tx*_tdata[*] tx*_tvalid}
-    "out tready"     setup   {out*_tready}
-    "out outputs"    output  {out*_tdata[*] out*_tuser out*_tvalid}
-    "rx/tx tready"   output  {rx*_tready tx*_tready}
-}
-foreach {group kind patterns} $groups {
-    if {$kind eq "setup"} {
-        set_input_delay 0.0 -clock clk [get_ports $patterns]
-    } else {
-        set_output_delay 0.0 -clock clk [get_ports $patterns]
+# The TAP's ports run on tck, every other port on clk. The resets are not
+# held after the edge, as in the functional constraints.
+set tap_ports {tdi tms trst_n tdo tdo_oe}
+set untimed {clk tck test_mode scan_en}
+set no_hold {rst_n trst_n}
+foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {$name in $untimed} {
+        continue
     }
+    set clock [expr {$name in $tap_ports ? "tck" : "clk"}]
+    if {[get_property $port direction] eq "input"} {
+        set_input_delay 0.0 -clock $clock $port
+    } else {
+        set_output_delay 0.0 -clock $clock $port
+    }
+}
+set_false_path -hold -from [get_ports $no_hold]
+
+# Figures of one pin
+# Setup is how long before the capturing edge at the clock pin the data must
+# be at its pin, and hold how long after it the data must stay. Clock to
+# output runs from the launching edge at the clock pin. Each comes from the
+# path's own times, so that an edge other than the next rising one counts.
+proc launch_edge {port delay} {
+    with_output_to_variable text [list report_checks -to $port -path_delay $delay -format full]
+    if {![regexp -line {^\s*[-\d.]+\s+([-\d.]+)\s+clock \S+ \((rise|fall) edge\)} $text - time]} {
+        fail "no launching edge in the report of the $delay path to [get_full_name $port]"
+    }
+    return $time
 }
 
-# Figures
-# With a zero budget, setup at an input is the period less the worst slack of
-# the paths from it, and clock to output is the period less the worst slack
-# at the output.
-set report [open $::env(REPORT) w]
-foreach {group kind patterns} $groups {
-    set ports [get_ports $patterns]
-    if {$kind eq "setup"} {
-        set paths [find_timing_paths -from $ports -path_delay max]
+proc arc_rows {port} {
+    set name [get_full_name $port]
+    set rows {}
+    if {[get_property $port direction] eq "input"} {
+        set kinds {setup max hold min}
     } else {
-        set paths [find_timing_paths -to $ports -path_delay max]
+        set kinds {late max early min}
     }
-    if {![llength $paths]} {
-        fail "no timed path at the $group"
+    foreach {kind delay} $kinds {
+        if {$kind eq "hold" && $name in $::no_hold} {
+            continue
+        }
+        if {$kind in {setup hold}} {
+            set ends [find_timing_paths -from $port -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+        } else {
+            set ends [find_timing_paths -to $port -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+        }
+        set worst ""
+        foreach path_end $ends {
+            if {$kind in {setup hold} && ![$path_end is_check]} {
+                fail "$name reaches [get_full_name [$path_end pin]], an output, in the $delay paths"
+            }
+            if {$worst eq "" || [$path_end slack] < [$worst slack]} {
+                set worst $path_end
+            }
+        }
+        if {$worst eq ""} {
+            lappend rows [list $name $kind - - - -]
+            continue
+        }
+        set ns 1e9
+        set slack [expr {[$worst slack] * $ns}]
+        set arrival [expr {[$worst data_arrival_time] * $ns}]
+        set clock_delay [expr {[$worst target_clk_delay] * $ns}]
+        set margin [expr {[$worst margin] * $ns}]
+        set side [expr {$kind in {setup hold} ? "endpoint" : "startpoint"}]
+        set other [get_full_name [get_property $worst $side]]
+        set clock [get_name [$worst target_clk]]
+        # The report below searches again, which frees the path ends found above.
+        switch $kind {
+            setup {
+                set figure [expr {$arrival - $clock_delay + $margin}]
+            }
+            hold {
+                set figure [expr {$clock_delay + $margin - $arrival}]
+            }
+            default {
+                set figure [expr {$arrival - [launch_edge $port $delay]}]
+            }
+        }
+        lappend rows [list $name $kind $clock [format %.6f $slack] [format %.6f $figure] $other]
     }
-    set path [lindex $paths 0]
-    set side [expr {$kind eq "setup" ? "startpoint" : "endpoint"}]
-    puts $report [format "%s\t%s\t%s\t%.3f\t%s" $group $corner $kind \
-        [expr {$period - [get_property $path slack]}] [get_full_name [get_property $path $side]]]
+    return $rows
+}
+
+# Every timed port, in the netlist's order
+set report [open $::env(REPORT) w]
+puts $report [join {pin kind clock slack figure path} \t]
+set count 0
+foreach base $ports {
+    if {$base in $untimed} {
+        continue
+    }
+    foreach port [get_ports [expr {$base in $buses ? "$base\[*\]" : $base}]] {
+        foreach row [arc_rows $port] {
+            puts $report [join $row \t]
+            incr count
+        }
+    }
 }
 close $report
+if {$count < 10} {
+    fail "only $count arcs written"
+}
+puts "port_timing: $count arcs of the $view view at $corner with the $loads loads in $::env(REPORT)"

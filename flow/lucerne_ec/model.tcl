@@ -93,4 +93,14 @@ foreach {side factor} $derates {
     read_spef -$side $scratch/$side.spef
 }
 
-write_timing_model -library_name lucerne_ec_$cells -cell_name lucerne_ec $results/views/lucerne_ec_$corner.lib
+write_timing_model -library_name lucerne_ec_$cells -cell_name lucerne_ec $scratch/lucerne_ec_$corner.lib
+
+# Max and min views
+# The model writer gives each clock-to-output arc twice, the late arrival and,
+# in a group marked only by an sdf_cond, the early one. Liberty does not say
+# how a tool must read such a pair, and one that keeps the unmarked group
+# alone times hold on the late arrival, up to 0.29 ns after flat timing's
+# early one at fast. The max view keeps the late groups and the min view the
+# early ones.
+exec python3 flow/lucerne_ec/model_views.py split --model $scratch/lucerne_ec_$corner.lib \
+    --max $results/views/lucerne_ec_$corner.lib --min $results/views/min/lucerne_ec_$corner.lib
