@@ -369,3 +369,68 @@ check-cases-layout:
 # A partition whose port registers are clocked 0.064 ns later than release 1.0's
 case-insertion-moved:
 	$(call expect_failure,$@,python3 scripts/check_insertion.py --signoff tests/cases/insertion/moved $(INSERTION_REFERENCE),FAIL slow: mean port-register arrival 1.0530 ns against 0.9886 ns)
+
+# Release 1.6's floorplan
+# Release 1.7 keeps release 1.6's outline, pins, macros, rows, taps and grid
+# at both levels, so that a chip takes it without a floorplan change. Each
+# level's DEF is held to a fingerprint of release 1.6's final DEF;
+# FLOORPLAN_STAGE=place holds the placed DEFs instead. The DEFs are read as
+# they are, so the layout must have run first.
+FLOORPLAN_STAGE ?= final
+FLOORPLAN_BAND_PRINT := signoff/sp_floorplan_ec_band.json
+FLOORPLAN_TOP_PRINT := signoff/sp_floorplan_lucerne_ec.json
+.PHONY: check-floorplan-same floorplan-fingerprint
+check-floorplan-same:
+	@status=0; \
+	python3 scripts/floorplan_fingerprint.py compare --def $(BAND_BUILD)/$(FLOORPLAN_STAGE).def \
+		--fingerprint $(FLOORPLAN_BAND_PRINT) || status=1; \
+	python3 scripts/floorplan_fingerprint.py compare --def $(TOP_BUILD)/$(FLOORPLAN_STAGE).def \
+		--fingerprint $(FLOORPLAN_TOP_PRINT) || status=1; \
+	exit $$status
+
+# The fingerprints were written by make floorplan-fingerprint MEMORY=sp from
+# release 1.6's final DEFs, whose sha256 each file's first line gives.
+# FINGERPRINT_BUILD names another folder that holds that build.
+FINGERPRINT_BUILD ?= $(BUILD)
+floorplan-fingerprint:
+	python3 scripts/floorplan_fingerprint.py write --def $(FINGERPRINT_BUILD)/ec_band/final.def \
+		--output $(FLOORPLAN_BAND_PRINT) --command 'make floorplan-fingerprint MEMORY=$(MEMORY)'
+	python3 scripts/floorplan_fingerprint.py write --def $(FINGERPRINT_BUILD)/lucerne_ec/final.def \
+		--output $(FLOORPLAN_TOP_PRINT) --command 'make floorplan-fingerprint MEMORY=$(MEMORY)'
+
+# The fingerprint's cases, on a cut-down partition and its own fingerprint
+# (tests/cases/floorplan_same), each bad input one change from it
+SAME_CASES := tests/cases/floorplan_same
+same_case = python3 scripts/floorplan_fingerprint.py compare --fingerprint $(SAME_CASES)/partition.json \
+	--def $(SAME_CASES)/$(1)
+SAME_CASE_STEPS := case-floorplan-same-good case-floorplan-same-sram case-floorplan-same-pin \
+	case-floorplan-same-stripe case-floorplan-same-section case-floorplan-same-macros case-floorplan-same-unparsed \
+	case-floorplan-same-missing
+CASE_STEPS += $(SAME_CASE_STEPS)
+.PHONY: $(SAME_CASE_STEPS)
+
+case-floorplan-same-good:
+	@mkdir -p $(CASES)
+	@$(call same_case,partition.def) > $(CASES)/$@.log 2>&1 || { echo "FAIL $@: the check failed"; tail -5 $(CASES)/$@.log; exit 1; }
+	@echo "PASS $@: partition.def matches its own fingerprint"
+
+case-floorplan-same-sram:
+	$(call expect_failure,$@,$(call same_case,sram_moved.def),macro u_power_sram.u_macro (RM_IHPSG13_1P_64x64_c2_bm_bist) at (1.440$(comma) 309.960) FS$(comma) fingerprint (0.960$(comma) 309.960) FS)
+
+case-floorplan-same-pin:
+	$(call expect_failure,$@,$(call same_case,pin_moved.def),pin frame_rx[0] at (862.560$(comma) 683.820) N$(comma) fingerprint (862.080$(comma) 683.820) N)
+
+case-floorplan-same-stripe:
+	$(call expect_failure,$@,$(call same_case,stripe_changed.def),grid VSS Metal5 STRIPE wires: 1 in x 10.840 to 791.600$(comma) y 58.780 to 58.780 as in the fingerprint$(comma) but placed or sized otherwise)
+
+case-floorplan-same-section:
+	$(call expect_failure,$@,$(call same_case,no_grid.def),no_grid.def has no SPECIALNETS section)
+
+case-floorplan-same-macros:
+	$(call expect_failure,$@,$(call same_case,no_macros.def),no_macros.def has no macros)
+
+case-floorplan-same-unparsed:
+	$(call expect_failure,$@,$(call same_case,pin_garbled.def),pin_garbled.def:46: unparsed PINS statement)
+
+case-floorplan-same-missing:
+	$(call expect_failure,$@,$(call same_case,absent.def),absent.def is missing)
