@@ -109,6 +109,7 @@ CLEAR_BENCH_SRC ?= $(BUILD)/lucerne_ec_clear/src
 CLEAR_BENCH_TOP_NETLIST ?= $(BUILD)/lucerne_ec/final.v
 CLEAR_BENCH_BAND_NETLIST ?= $(BUILD)/ec_band/final.v
 CLEAR_BENCH_TESTS ?= clear
+CLEAR_BENCH_DEFINES ?=
 CLEAR_BENCH_FILES = $(CLEAR_BENCH_SRC)/model/ec_model_pkg.sv $(CLEAR_BENCH_SRC)/tb/ec_tb_fault_pkg.sv \
 	$(CLEAR_BENCH_SRC)/tb/ec_tb_pkg.sv $(CLEAR_BENCH_SRC)/tb/ec_tb_tap.sv
 
@@ -121,8 +122,29 @@ check-clear-netlist: $(CLEAR_BENCH_SRC)/done $(CLEAR_BENCH_TOP_NETLIST) $(CLEAR_
 			--build-threads $(NETSIM_THREADS) --top lucerne_ec_tb $(NETSIM_CELLS) \
 			$(addprefix tb/models/,$(addsuffix .v,$(NETSIM_MACROS))) $(CLEAR_BENCH_FILES) \
 			$(CLEAR_BENCH_BAND_NETLIST) $(CLEAR_BENCH_TOP_NETLIST) $(CLEAR_BENCH_SRC)/tb/lucerne_ec_tb.sv \
-			+incdir+$(CLEAR_BENCH_SRC)/tb +test=$$test > $(NETSIM_BUILD)/clear_bench_$$test.log 2>&1; \
+			+incdir+$(CLEAR_BENCH_SRC)/tb $(CLEAR_BENCH_DEFINES) +test=$$test > $(NETSIM_BUILD)/clear_bench_$$test.log 2>&1; \
 		status=$$?; \
 		grep -E '^(FIGURE|BENCH (PASS|FAIL))|ERROR|Error' $(NETSIM_BUILD)/clear_bench_$$test.log | head -20; \
 		test $$status -eq 0 && grep -q '^BENCH PASS' $(NETSIM_BUILD)/clear_bench_$$test.log || exit 1; \
+	done
+
+# Release 1.7's strip tests on the patched RTL. They watch the partitions'
+# pins, which sign-off's bench may not reach, so they are built with
+# EC_TB_STRIP_PROBES and run here and on the final netlists
+# (check-clear-netlist with CLEAR_BENCH_DEFINES).
+STRIP_TESTS := strip_config strip_clear strip_bist strip_reset_bist
+STRIP_PROBES := +define+EC_TB_STRIP_PROBES
+.PHONY: check-strips-rtl
+check-strips-rtl: $(CLEAR_BENCH_SRC)/done
+	@mkdir -p $(NETSIM_BUILD)
+	@for test in $(STRIP_TESTS); do \
+		echo "strip tests on the RTL +test=$$test"; \
+		timeout 600 $(POPPY) sim --timescale 1ns/1ps --seed 1 --threads $(NETSIM_THREADS) \
+			--build-threads $(NETSIM_THREADS) --top lucerne_ec_tb $(NETSIM_CELLS) \
+			$(addprefix tb/models/,$(addsuffix .v,$(NETSIM_MACROS))) $(NETSIM_RTL) $(CLEAR_BENCH_FILES) \
+			$(CLEAR_BENCH_SRC)/tb/lucerne_ec_tb.sv +incdir+$(CLEAR_BENCH_SRC)/tb $(STRIP_PROBES) +test=$$test \
+			> $(NETSIM_BUILD)/strips_rtl_$$test.log 2>&1; \
+		status=$$?; \
+		grep -E '^(BENCH (PASS|FAIL))|ERROR|Error' $(NETSIM_BUILD)/strips_rtl_$$test.log | head -20; \
+		test $$status -eq 0 && grep -q '^BENCH PASS' $(NETSIM_BUILD)/strips_rtl_$$test.log || exit 1; \
 	done
