@@ -36,6 +36,24 @@ POWERS := normal low
 ifeq ($(filter $(POWER),$(POWERS)),)
 $(error POWER=$(POWER) is not one of $(POWERS))
 endif
+# With MEMORY=sp, POWER=low builds release 1.7 instead, the power revision
+# of the single-port derivative, into a build folder of its own and signs it
+# off as ec_band_sp_lp and lucerne_ec_sp_lp. Release 1.5's flow takes no part
+# in it, so POWER goes back to normal inside and SP_POWER marks the revision
+# (mk/memory.mk).
+ifeq ($(POWER)$(MEMORY),lowsp)
+SP_POWER := low
+override POWER := normal
+BUILD ?= build/splp
+endif
+# The revision's partition packs its datapath to 70% where it stands, since
+# in the derivative's 242 um logic bands the placer stretched the multipliers
+# along the SRAMs and their wires drew about 1 mW more than release 1.5's.
+# Its top's tree may spread the registers' arrivals by 0.40 ns, the room that
+# the tree builder reports it keeps for routing: at 0.15 ns the tree drew
+# 3.41 mW, at 0.40 ns 2.60 mW with more slack (doc/plan.rst, "Power closure
+# of the single-port derivative (release 1.7)").
+SP_POWER_FLOW := BAND_PLACE_DENSITY=0.70 TOP_CTS_MAX_SKEW=0.40
 ifeq ($(POWER),low)
 BUILD ?= build/lp
 endif
@@ -135,16 +153,16 @@ ifeq ($(MEMORY),sp)
 ifneq ($(GRADE)$(OUTLINE)$(POWER),140widenormal)
 $(error the single-port derivative is built for the 5:1 outline at 140 MHz alone (GRADE=140 OUTLINE=wide POWER=normal))
 endif
-LEVEL_SUFFIX := _sp
-BAND_DESIGN := designs/ec_band_sp.json
-TOP_DESIGN := designs/lucerne_ec_sp.json
+LEVEL_SUFFIX := _sp$(if $(SP_POWER),_lp)
+BAND_DESIGN := designs/ec_band$(LEVEL_SUFFIX).json
+TOP_DESIGN := designs/lucerne_ec$(LEVEL_SUFFIX).json
 FOURSTATE_ARGS := +idcode=2EC01001
 OUTLINE_FILES := flow/common/outline.tcl flow/common/outline_sp.tcl
 BAND_FLOORPLAN := flow/ec_band_sp/floorplan.tcl
 BAND_PDN := flow/ec_band_sp/pdn.tcl
 TOP_SOURCES = $(BUILD)/src/done
 MEMORY_FLOW := LAYOUT_MODES=1 SP_SRAMS=RM_IHPSG13_1P_64x64_c2_bm_bist OUTLINE_DERIVATIVE=flow/common/outline_sp.tcl ROUTED_REPAIR=0.10,0.10 \
-	BAND_CTS_MAX_SKEW=0.20 TOP_ECO=1
+	BAND_CTS_MAX_SKEW=0.20 TOP_ECO=1 $(if $(SP_POWER),$(SP_POWER_FLOW))
 else
 MEMORY_FLOW :=
 endif

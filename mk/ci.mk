@@ -8,10 +8,12 @@ CI_FUNCTION = lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants -j 
 CI_STEPS = ci-function-band ci-function-top ci-function-clear ci-band-place ci-floorplan ci-equivalence ci-early-band ci-early-top \
 	ci-cases ci-sram-kit ci-tall-band-place ci-tall-floorplan ci-tall-equivalence ci-tall-early-band ci-tall-early-top \
 	ci-function-cause ci-function-power ci-lp-equivalence ci-lp-early-band \
-	ci-function-sp-band ci-function-sp-top ci-sp-band-place ci-sp-floorplan ci-sp-equivalence ci-sp-early-band ci-sp-early-top
+	ci-function-sp-band ci-function-sp-top ci-sp-band-place ci-sp-floorplan ci-sp-equivalence ci-sp-early-band ci-sp-early-top \
+	ci-function-splp-band ci-function-splp-top ci-splp-strips ci-splp-band-place ci-splp-floorplan ci-splp-equivalence \
+	ci-splp-early-band ci-splp-early-top
 
 # Lanes
-# The steps run in four lanes side by side, each at the pinned thread count.
+# The steps run in five lanes side by side, each at the pinned thread count.
 # A lane runs its steps one after another, and the steps that write one build
 # folder share a lane, since their content stamps are rewritten in place.
 CI_LANE_1 := ci-function-band ci-function-top
@@ -20,7 +22,9 @@ CI_LANE_2 := ci-band-place ci-floorplan ci-equivalence ci-early-band ci-early-to
 CI_LANE_3 := ci-function-sp-band ci-function-sp-top ci-sp-band-place ci-sp-floorplan ci-sp-equivalence ci-sp-early-band \
 	ci-sp-early-top
 CI_LANE_4 := ci-function-power ci-lp-equivalence ci-lp-early-band ci-function-clear
-CI_LANES := 1 2 3 4
+CI_LANE_5 := ci-function-splp-band ci-function-splp-top ci-splp-strips ci-splp-band-place ci-splp-floorplan \
+	ci-splp-equivalence ci-splp-early-band ci-splp-early-top
+CI_LANES := 1 2 3 4 5
 ifneq ($(sort $(CI_STEPS)),$(sort $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))))
 $(error the CI lanes do not hold exactly the CI steps)
 endif
@@ -146,3 +150,34 @@ ci-sp-early-band: ci-sp-band-place
 
 ci-sp-early-top: ci-sp-band-place
 	$(call ci_step,$@,$(SPMEM) synth-lucerne_ec && signoff run signoff/lucerne_ec_sp.toml --early build/sp/lucerne_ec/synth/lucerne_ec.v --out $(CI_OUT)/early-lucerne_ec_sp)
+
+# Release 1.7, the single-port derivative's power revision (MEMORY=sp
+# POWER=low, build/splp): the same steps on its patched copy, with the
+# floorplan held to release 1.6's
+SPLP = $(MAKE) --no-print-directory MEMORY=sp POWER=low
+
+ci-function-splp-band:
+	$(call ci_step,$@,$(SPLP) sp-src && \
+		signoff run signoff/ec_band_sp_lp.toml --only $(CI_FUNCTION) --out $(CI_OUT)/signoff-ec_band_sp_lp)
+
+ci-function-splp-top: ci-function-splp-band
+	$(call ci_step,$@,signoff run signoff/lucerne_ec_sp_lp.toml --only $(CI_FUNCTION) --out $(CI_OUT)/signoff-lucerne_ec_sp_lp)
+
+ci-splp-strips: ci-function-splp-band
+	$(call ci_step,$@,$(SPLP) check-strips-rtl CLEAR_BENCH_SRC=build/splp/src)
+
+ci-splp-band-place: ci-function-splp-band
+	$(call ci_step,$@,$(SPLP) band-place)
+
+ci-splp-floorplan: ci-splp-band-place
+	$(call ci_step,$@,$(SPLP) check-floorplan && python3 scripts/floorplan_fingerprint.py compare \
+		--def build/splp/ec_band/place.def --fingerprint signoff/sp_floorplan_ec_band.json)
+
+ci-splp-equivalence: ci-splp-band-place
+	$(call ci_step,$@,$(SPLP) equivalence-placed)
+
+ci-splp-early-band: ci-splp-band-place
+	$(call ci_step,$@,python3 scripts/def_via_shapes.py --rule viaTop1Array --input build/splp/ec_band/place.def --output $(CI_OUT)/splp_place_shapes.def && signoff run signoff/ec_band_sp_lp.toml --early $(CI_OUT)/splp_place_shapes.def --out $(CI_OUT)/early-ec_band_sp_lp)
+
+ci-splp-early-top: ci-splp-band-place
+	$(call ci_step,$@,$(SPLP) synth-lucerne_ec && signoff run signoff/lucerne_ec_sp_lp.toml --early build/splp/lucerne_ec/synth/lucerne_ec.v --out $(CI_OUT)/early-lucerne_ec_sp_lp)

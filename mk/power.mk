@@ -123,6 +123,8 @@ $(POWER_COUNT_OUT)/%.f: FORCE
 # as well. Release 1.5's goals stand in signoff/pending on sign-off's figure.
 POWER_COUNT_GOAL_ec_band_sp := signoff/ec_band_sp.limits.toml
 POWER_COUNT_GOAL_lucerne_ec_sp := signoff/lucerne_ec_sp.limits.toml
+POWER_COUNT_GOAL_ec_band_sp_lp := signoff/ec_band_sp.limits.toml
+POWER_COUNT_GOAL_lucerne_ec_sp_lp := signoff/lucerne_ec_sp.limits.toml
 power_count_level = python3 scripts/power_count.py count --signoff $(POWER_COUNT_SIGNOFF)/$(1) \
 	--counts $(POWER_COUNT_OUT)/$(1).counts --sources $(POWER_COUNT_OUT)/$(1).sources \
 	$(addprefix --liberty ,$(POWER_COUNT_LIBERTY)) --output $(POWER_COUNT_OUT)/power_count_$(1).txt \

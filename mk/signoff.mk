@@ -94,7 +94,7 @@ so-handoff: so-lucerne_ec
 	$(call ci_step,$@,$(MAKE) --no-print-directory handoff-collect)
 
 # README picture, from the merged GDS of the top
-README_PICTURE := doc/images/lucerne_ec$(if $(filter tall,$(OUTLINE)),_tall)$(if $(filter sp,$(MEMORY)),_sp).png
+README_PICTURE := doc/images/lucerne_ec$(if $(filter tall,$(OUTLINE)),_tall)$(if $(filter sp,$(MEMORY)),_sp$(if $(SP_POWER),_lp)).png
 .PHONY: readme-picture
 readme-picture: $(BUILD)/lucerne_ec/final.gds scripts/gds_picture.py
 	klayout -zz -rd gds=$(BUILD)/lucerne_ec/final.gds -rd png=$(README_PICTURE) -rd width=1600 -r scripts/gds_picture.py

@@ -42,8 +42,9 @@ set stack_columns 8
 
 # Placement
 # The datapath is packed to 65% where it stands, so that its wires stay short.
-# The partition as a whole is far emptier.
-set place_density 0.65
+# The partition as a whole is far emptier. A build may give another target in
+# BAND_PLACE_DENSITY.
+set place_density [expr {[info exists ::env(BAND_PLACE_DENSITY)] ? $::env(BAND_PLACE_DENSITY) : 0.65}]
 
 # Clock tree
 # The kit's Liberty allows a fanout of 8, which binds the tree too, so no

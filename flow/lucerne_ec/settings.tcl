@@ -3,9 +3,10 @@
 # Clock tree
 # The kit's Liberty allows a fanout of 8, which binds the tree too, so no
 # cluster of sinks is larger. The skew bound keeps the port registers close to
-# the mean arrival that the port budgets count from.
+# the mean arrival that the port budgets count from. A build may give the
+# bound in TOP_CTS_MAX_SKEW.
 set cts_cluster_size 8
-set cts_max_skew 0.15
+set cts_max_skew [expr {[info exists ::env(TOP_CTS_MAX_SKEW)] ? $::env(TOP_CTS_MAX_SKEW) : 0.15}]
 
 # SRAM clocks, where a grade sets SRAM_CLOCK_LEAD: each SRAM's own buffer
 # takes its clock from a tree buffer within this distance of its clock pins
