@@ -1599,3 +1599,76 @@ SRAM model checks the access rules at the macro pins in every run
      - the model's unused-slot rule on the workload run at BINS 63 in the
        simulator
      - closed (run 67)
+
+Eleventh round: power closure of the single-port derivative
+-----------------------------------------------------------
+
+Rows 101 to 105 are the plan review's rows 36 to 40 for release 1.7. The
+strip tests named in the covering column (strip_config, strip_clear,
+strip_bist and strip_reset_bist, eco/sp_strips/tb_tests.patch) watch the
+partitions' pins, so sign-off's bench leaves them out; they run on the
+patched RTL (check-strips-rtl) and on both final netlists
+(so-sp-clear-netlist) in ``make signoff MEMORY=sp POWER=low``, and on the
+RTL in CI.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 26 22 10
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - 101
+     - A successful recovery takes the fixed outline under the utilization
+       window: a partition back at release 1.5's 230,376 um2 gives 49.3%.
+     - serious
+     - The outline governs; a utilization under 50% stands in
+       signoff/pending with its figure and reason.
+     - the block figures at the release (so-block-figures)
+     - closed: the partition keeps 254,590 um2 of cells and the block stays
+       inside the window (runs 73, 74)
+   * - 102
+     - The hand-off model is optimistic for hold: the model writer's late
+       clock-to-output table read alone gives 2.416 ns where the early flat
+       arrival is 2.173 ns; the port check timed max paths only.
+     - serious
+     - Max and min views a corner, the min view's clock to output from the
+       early arrival, guard bands of each corner's own largest excess with
+       the sign of their use, and a port check of every arc, min and max,
+       pin by pin at every corner.
+     - the port check on every top's banded views (make port-timing, in
+       so-handoff); case-port-timing-unbanded and case-port-timing-pin
+     - closed (runs 72, 74)
+   * - 103
+     - The top's budget counted a saving that release 1.6 already has (the
+       delay lines' BIST write enables).
+     - low
+     - The top's row is 6.7 mW; release 1.6's top is taken apart first and
+       the clear sequencers are the next candidate.
+     - the breakdown of release 1.6's top (run 69) and the before-and-after
+       table (run 74)
+     - closed (runs 69, 71)
+   * - 104
+     - Two clock candidates are already in release 1.6, and a 0.5 mW margin
+       does not cover a new layout's scatter of up to 0.7 mW.
+     - low
+     - The clock row is ranked from run 68's rows by level and gate, and the
+       partition is budgeted at 33.3 mW.
+     - the release's before-and-after table by row
+     - the partition misses 34.0 mW on the own count (run 70), listed in
+       signoff/pending
+   * - 105
+     - A gated strip stage can settle too late after a reset: a stage_en that
+       loads only on a release pulse reaches band 3 near edge 4, so after a
+       reset in mid-BIST band 3's first clear writes meet BIST_EN high.
+     - low
+     - A stage without its own reset loads on every cycle while the
+       synchronized reset is low, and stage_en stays one cycle behind
+       stage_men.
+     - strip_reset_bist on the RTL and on both final netlists, with each
+       band's first clear writes at its SRAM pins; the strips' side-by-side
+       run against release 1.6 and the k-induction proof (run 71)
+     - closed (runs 71, 74)

@@ -1441,3 +1441,267 @@ X' held, tree skew bound 0.20 ns (released)     30.881 mW    35.251 mW
 
 The release takes the last. Sign-off's figures meet both goals, and the own
 count misses them (signoff/pending, under power_count).
+
+
+Power closure of the single-port derivative (release 1.7)
+---------------------------------------------------------
+
+Release 1.7 is release 1.6 with less power, for a chip that has integrated
+release 1.6: the outline (4,413.60 x 880.74 um), the pin order and pin
+positions, the band order, every macro's place and orientation, the taps
+and the grid are release 1.6's at both levels, and so are every port and
+its cycle timing, the register map, ID, IDCODE 0x2EC01001, reset-to-ready
+(262 edges), CLEAR-to-idle (272) and the BIST run (5,456 cycles). The RTL is
+release 1.6's with eco/sp_strips/ applied after eco/sp/, and
+``make signoff MEMORY=sp POWER=low`` builds ``ec_band_sp_lp`` and
+``lucerne_ec_sp_lp`` into build/splp. The partition's RTL is release 1.6's;
+its layout is new on release 1.6's floorplan. ``make check-floorplan-same``
+holds both levels' DEFs to fingerprints of release 1.6's final DEFs
+(signoff/sp_floorplan_*.json, scripts/floorplan_fingerprint.py).
+
+Where the power went
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.6 counts 35.25 mW a partition and 149.09 mW for the block against
+goals of 34.0 and 144.5 mW. Its SRAMs draw what the schedule gives (15.37 mW
+counted), and the rest of the partition draws 19.88 mW against release
+1.5's 17.39 mW. Taken apart instance by instance (runs/README.rst, run 69),
+0.47 mW of that is the single port's staging registers, 0.27 mW their clock
+tree and gates, and about 1.6 mW wires: the toggling wire capacitance
+grew from 3.6 to 4.7 mW by estimate, almost all of it inside the product's
+and the DFT's multipliers. Each logic band is 242 um tall between 784 um
+wide SRAMs, and the placer stretched the multipliers along them. The
+timing repair is not the cause. The partition's worst setup path after
+placement is +0.287 ns and after the tree +0.166 ns before any repair, and
+the repair after the tree sized more cells down than up; the 2,000
+placement buffers come from the timing-driven placer's own sizing pass.
+
+The top's own 8.09 mW is release 1.2's top. Its clock tree draws 3.89 mW,
+since the top's registers are clocked 2.2 to 3.3 ns after the port across
+4.4 mm to meet the partitions' own insertion, and 473 registers that are
+clocked on every cycle draw 2.80 mW, of which the configuration, BIST and
+fail strips and the clear sequencers take 1.88 mW.
+
+Partition
+~~~~~~~~~
+
+The partition's accesses, registers and logic cannot change, so the
+revision takes its datapath closer together. The placer packs it to 70%
+where it stands (BAND_PLACE_DENSITY, from 65%): 0.55 drew 2.5 mW more, and
+0.70 to 0.80 lay within the 0.3 mW that one layout differs from the next
+(run 70). Regions that hold a unit to one band, synthesis priced for power
+with the workload's activity and gated BIST pin registers were tried and
+drew more or the same. The partition draws 30.33 mW by sign-off and 34.70 mW
+on the own count, 0.70 mW over the goal (signoff/pending).
+
+Top
+~~~
+
+The strips and the clear sequencers load only on an enable that follows the
+value (below), which takes 1.79 mW of register power off. The top's tree
+draws the rest: its registers reach 2.2 to 3.3 ns of insertion across the
+die, and under the 0.15 ns skew bound the tree builder kept 383 ps back for
+routing and filled the balance with delay cells. With the bound at 0.40 ns
+(TOP_CTS_MAX_SKEW), about what the builder reports that it needs, the tree
+draws 2.60 mW against 3.41 mW, the insertion falls to 1.6 to 2.8 ns, and
+the top's setup improves from +0.083 to +0.282 ns at sign-off (run 71). The
+top's own cells draw 4.26 mW by sign-off.
+
+Clock-gated strips of the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The north strip of the top carries the band registers and the BIST
+controller's operation from the west end to the bands, one register stage
+per band, and brings each band's stray and fail flags back west the same
+way. In release 1.6 all of these stages were clocked on every cycle,
+although their inputs change only after a configuration write, during a
+BIST run and in reset. In release 1.7 each stage sits behind a clock gate
+(``ec_clock_gate``) that opens only when the stage's input may differ from
+the value it holds. A closed stage therefore already holds its input, and
+every register of the strip has, on every cycle, the value that a stage
+clocked on every cycle would have. The values at the partition and feeder
+pins, the ports and the register map are those of release 1.6 cycle for
+cycle, and so are the reset-to-ready time (262 edges), the CLEAR-to-idle
+time (272 cycles) and the BIST run (5,456 cycles).
+
+The clear sequencers (``gen_clear``) hold their state between requests, so
+they are gated the same way. The strips' register names, reset values and
+scan chains are unchanged, and so is the mbist constraint on ``stage_en``.
+
+Enables
+^^^^^^^
+
+The west-to-east stages of band b (``cfg_stage<b>`` and bit b of every
+``stage_*`` register) share one gate, because both take their value from
+stage b-1 in the same cycle. Stage 0 takes the decoder's band registers and
+the controller's operation. The band registers change only on an edge that
+ends a cycle in which a command was taken, and the operation changes only
+on an edge next to a cycle in which the controller is out of idle, which is
+bist_hold or its copy in stage_hold[0]. Every later stage loads in the cycle
+after the stage west of it loaded, so the enable runs down the strip one
+stage a cycle behind the value.
+
+The east-to-west stage of band b (``line_fail_stage<b>``,
+``band_fail_stage<b>`` and ``stray_stage<b>``) takes band b's own flags and
+stage b+1. Band b's partition fail flags and its stray flag are compared
+with their copy in stage b, which needs no knowledge of when they change.
+The feeder's fail flag has no reset and is unknown until the first BIST
+run, so a compare would give an unknown enable in four-state simulation
+and could leave the stage unknown on a netlist. It is covered instead by
+the strip's BIST hold or clear at band b in the previous cycle, since the
+feeder changes the flag only on an edge after a cycle in which a BIST clear
+or a BIST read compare reached it, and both lie inside the run's hold. The
+idle chain (``idle_stage``) follows the traffic and stays on the
+free-running clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - registers
+     - open in a cycle with
+   * - ``gen_strip[0]``
+     - cfg_stage0, stage_*[0] (84)
+     - command_taken, bist_hold or stage_hold[0] high, or rst_sync_n low
+   * - ``gen_strip[b]``, b = 1 to 3
+     - cfg_stage<b>, stage_*[b] (67, 50, 33)
+     - strip_follow[b] high (gate b-1 open in the previous cycle), or
+       rst_sync_n low
+   * - ``gen_flag[b]``
+     - line_fail_stage<b>, band_fail_stage<b>, stray_stage<b>
+       (19, 15, 10, 5)
+     - band b's partition fail flags or stray flag unlike their copy,
+       stage_hold or stage_clear at band b in the previous cycle
+       (hold_before[b]), flag_follow[b] high (gate b+1 open in the previous
+       cycle, b = 0 to 2), or rst_sync_n low
+   * - ``gen_clear[b].u_gate``
+     - the sequencer of band b (6)
+     - clear_start[b] or clear_busy[b] high, or rst_sync_n low
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - bits
+     - loads
+     - holds
+   * - command_taken
+     - 1
+     - every cycle
+     - a command was taken in the previous cycle
+   * - strip_follow
+     - 3
+     - every cycle
+     - the enables of west-to-east stages 0 to 2 in the previous cycle
+   * - flag_follow
+     - 3
+     - every cycle
+     - the enables of east-to-west stages 1 to 3 in the previous cycle
+   * - hold_east
+     - 1
+     - every cycle
+     - stage_hold[3] or stage_clear[3] high, or rst_sync_n low, in the
+       previous cycle
+
+All four have no reset. Each gate's enable is ORed with the inverse of
+rst_sync_n, so no enable is unknown from the first edge in reset on, and
+each new register holds a known value after that edge.
+
+Reset
+^^^^^
+
+Every strip stage and every sequencer loads on every edge while rst_sync_n
+is low. stage_hold, stage_men, stray_stage and the sequencers' registers
+clear at once as before, and the gates open in reset so that a simulator
+that acts on clock edges alone still applies the reset values. stage_en,
+the band registers' copies and the fail copies have no reset of their own
+and take their reset-time inputs by shifting: stage b of the west-to-east
+strip by the (b+1)-th edge with rst_sync_n low, and stage b of the
+east-to-west strip by the (4-b)-th. The synchronizer keeps rst_sync_n low
+on edges 0 and 1 after the release, and rst_n lasts at least 200 ns
+(28 edges at 140 MHz, 5 at the 25 MHz shift clock), so every stage has
+settled long before the release and before the partitions' clear engines
+start. stage_en stays one cycle behind stage_men, so a reset in mid-BIST
+drops MEN at once and BIST_EN one edge later at every band, as in release
+1.6. After the release, west-to-east stage b keeps loading for b more edges
+(strip_follow). East-to-west stage 3 loads on one more edge (hold_east) and
+stage b on 4-b more (flag_follow), which covers a BIST clear or compare
+that was still on its way to a feeder when the reset came.
+
+In functional mode the strips match release 1.6 after a reset of any
+length. With test_mode high the synchronizers are bypassed, and the
+east-to-west strip matches only when rst_n stays low over at least two
+rising edges of clk, which the minimum length gives.
+
+Arrival at the bands
+^^^^^^^^^^^^^^^^^^^^
+
+Edges are counted from the edge E that takes the event at the strip's
+source. A value is seen at band b's pins from edge E + 1 + b on, one edge
+per band, exactly as in release 1.6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event at edge E
+     - band b's pins
+   * - configuration write taken (band register loads at E)
+     - cfg_step_shift, cfg_beta, cfg_adapt and the feeder's delay from
+       E + 1 + b
+   * - BIST start accepted (controller leaves idle at E)
+     - hold from E + 1 + b, so every tready falls 3 (band 0) to 6 (band 3)
+       cycles after the start
+   * - BIST entry (controller enters ENTRY at E)
+     - bist_en from E + 1 + b, bist_men two edges later
+   * - BIST exit (controller leaves EXIT at E)
+     - bist_men low from E + b, bist_en low from E + 1 + b
+   * - BIST finish (controller returns to idle at E)
+     - hold low from E + 1 + b
+   * - CLEAR written (taken at E)
+     - the sequencer's hold from the cycle of the write, its bist_en
+       pulse from E + 8 at the earliest (band and feeder idle), for one
+       cycle; the strip does not carry it
+   * - rst_n falls
+     - hold and bist_men low at once, every other strip pin at its reset
+       value from the (b+1)-th edge in reset
+
+A flag that band b raises on an edge reaches stage 0, and so the BIST
+controller, b + 1 edges later, as in release 1.6.
+
+Test mode and scan
+^^^^^^^^^^^^^^^^^^
+
+Every new gate takes scan_en as its test enable, as the partition's gates
+do, so a shift clocks every strip register and every sequencer register on
+its chain. In capture, with scan_en low, the strips load as in functional
+use. A shift leaves the strips holding shifted values that need not match
+their inputs, and they match again after the next reset, which the SRAMs
+need after a shift anyway.
+
+Checks in the RTL
+^^^^^^^^^^^^^^^^^
+
+``strip_steady`` (lucerne_ec, inside ``ifndef SYNTHESIS``) reports every
+cycle, from the first reset after any shift on, in which a strip stage
+whose gate is closed does not hold its input. It was seen to fail on
+changed copies of the RTL (stage_hold[0] left out of stage 0's enable, the
+hold term left out of the east-to-west enables, band 3's stray compare left
+out).
+
+Cost
+^^^^
+
+The change adds 8 registers and 12 clock gates to the top's 1,827
+registers and 51 gates, and 1,195 um2 of cells by synthesis. On the
+workload each new gate is open on about 35 of 21,334 cycles (the reset and
+two commands). Laid out, the top's registers draw 1.28 mW against 3.07 mW
+with release 1.6's RTL on the same partition (run 71).
+
+Timing views
+~~~~~~~~~~~~
+
+Each top hands off a max and a min Liberty view a corner, with guard bands
+from the views' own largest excess over flat timing (doc/integration.rst,
+"Timing views and guard bands"). The port check compares min and max arcs
+pin by pin at every corner, and no arc of any released top's views or of
+release 1.7's is optimistic.

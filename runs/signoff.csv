@@ -63,6 +63,23 @@ ec_band_sp,setup_slack_ns,0.078368
 ec_band_sp,synth_cells,17205
 ec_band_sp,timed_endpoints,9534
 ec_band_sp,wire_length_um,909237
+ec_band_sp_lp,bench_bins,64
+ec_band_sp_lp,bench_clear_flight_cycles_most,353
+ec_band_sp_lp,bench_clear_idle_cycles,272
+ec_band_sp_lp,bench_frame_cycles,70
+ec_band_sp_lp,cell_area_um2,254588
+ec_band_sp_lp,core_area_um2,718083
+ec_band_sp_lp,die_area_um2,727420
+ec_band_sp_lp,excepted_endpoints,202
+ec_band_sp_lp,exceptions,8
+ec_band_sp_lp,hold_slack_ns,0.128956
+ec_band_sp_lp,max_delays_ns,7
+ec_band_sp_lp,period_ns,7.142
+ec_band_sp_lp,power_mw,30.3309
+ec_band_sp_lp,setup_slack_ns,0.204722
+ec_band_sp_lp,synth_cells,17205
+ec_band_sp_lp,timed_endpoints,9534
+ec_band_sp_lp,wire_length_um,882812
 ec_band_tall,bench_bins,64
 ec_band_tall,bench_frame_cycles,70
 ec_band_tall,cell_area_um2,236988
@@ -164,6 +181,24 @@ lucerne_ec_sp,setup_slack_ns,0.057532
 lucerne_ec_sp,synth_cells,4498
 lucerne_ec_sp,timed_endpoints,16862
 lucerne_ec_sp,wire_length_um,1.17389e+06
+lucerne_ec_sp_lp,bench_bins,64
+lucerne_ec_sp_lp,bench_clear_flight_cycles_most,353
+lucerne_ec_sp_lp,bench_clear_idle_cycles,272
+lucerne_ec_sp_lp,bench_frame_cycles,70
+lucerne_ec_sp_lp,cell_area_um2,184878
+lucerne_ec_sp_lp,core_area_um2,3.88723e+06
+lucerne_ec_sp_lp,die_area_um2,3.88723e+06
+lucerne_ec_sp_lp,excepted_endpoints,1302
+lucerne_ec_sp_lp,exceptions,15
+lucerne_ec_sp_lp,frame_overhead_cycles,6
+lucerne_ec_sp_lp,hold_slack_ns,0.072736
+lucerne_ec_sp_lp,max_delays_ns,7
+lucerne_ec_sp_lp,period_ns,7.142
+lucerne_ec_sp_lp,power_mw,125.588
+lucerne_ec_sp_lp,setup_slack_ns,0.282076
+lucerne_ec_sp_lp,synth_cells,4554
+lucerne_ec_sp_lp,timed_endpoints,16966
+lucerne_ec_sp_lp,wire_length_um,1.19575e+06
 lucerne_ec_tall,bench_bins,64
 lucerne_ec_tall,bench_clear_flight_cycles_most,353
 lucerne_ec_tall,bench_clear_idle_cycles,272
