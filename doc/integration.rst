@@ -126,6 +126,21 @@ floorplan slot and new pin positions for it, but no new budget or timing
 arc. Its power on the workload is lower by sign-off and by the project's
 own count (README, "Targets and results").
 
+Release 1.7 takes release 1.6's place with nothing changed in the
+floorplan: the outline, every pin's edge, position, layer and shape, the
+band order, the delay-line SRAMs' places, the ten supply pads and the grid
+are release 1.6's, which make check-floorplan-same checks against
+fingerprints of release 1.6's final DEFs. Ports, cycle timing, budgets,
+modes, register map and IDCODE are unchanged. ``make signoff MEMORY=sp
+POWER=low`` collects its views into ``build/splp/handoff/``. What changes
+for the chip is the views' content: the top's clock tree is new (tree
+latency 1.6 to 2.8 ns from the port against 1.9 to 3.1 ns), so its Liberty
+arcs move by a few tens of ps, the block draws 125.6 mW against 130.8 mW
+by sign-off (143.9 against 149.1 mW on the own count), and the tap currents
+and IR maps follow. The Liberty views come as a max and a min view a
+corner with guard bands (below); a chip that read release 1.6's single
+view reads both.
+
 Outline and pins
 ----------------
 

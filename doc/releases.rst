@@ -10,8 +10,9 @@ per-band clear to release 1.0's routed top as a functional ECO, and release
 chip. Release 1.4 puts spare cells into the 3:1 derivative's base at both
 levels and takes a first change into it on the metal masks alone, which
 release 1.4.1 closes in timing. Release 1.5 recovers power on the 5:1
-block, and release 1.6 is a derivative whose partitions hold single-port
-SRAMs, on a smaller outline. Every
+block, release 1.6 is a derivative whose partitions hold single-port
+SRAMs, on a smaller outline, and release 1.7 is that derivative at lower
+power on the same floorplan. Every
 figure names the run that made it (runs/README.rst).
 
 ======= ======== ============================================ ===========
@@ -25,6 +26,7 @@ release commit   design                                       runs
 1.4.1   1f29d9b  the cause ECO closed in timing               52 to 55
 1.5     2c4d853  release 1.2's function at lower power        56 to 61
 1.6     d046432  single-port partition memories, 3.887 mm2    62 to 68
+1.7     0de5092  release 1.6 at lower power, same floorplan   69 to 74
 ======= ======== ============================================ ===========
 
 RTL freeze
@@ -299,6 +301,43 @@ clear run fails at BINS 48, 50 and 96 in the simulator while every other run
 passes (run 63); sign-off runs 64 bins alone. The scan shift peak and its IR
 drop and current density are estimates. The shift estimate (158.8 mW) now
 lies above the functional peak.
+
+Release 1.7
+-----------
+
+Release 1.7 is release 1.6 with less power, for a chip that has integrated
+release 1.6: the same outline, pin order and pin positions, band order,
+macro places, taps and grid at both levels, held to fingerprints of release
+1.6's final DEFs (make check-floorplan-same), and the same function at
+every port, to the cycle (doc/plan.rst, "Power closure of the single-port
+derivative (release 1.7)"). The north strip's stages and the clear
+sequencers load only on an enable that follows the value down the strip
+(eco/sp_strips/rtl.patch), the top's clock tree is built with a 0.40 ns
+skew bound, and the partition, whose RTL is release 1.6's, is placed at a
+density of 0.70. ``make signoff MEMORY=sp POWER=low`` builds
+``ec_band_sp_lp`` and ``lucerne_ec_sp_lp`` into build/splp, and both give
+SIGNOFF PASS (run 73): setup +0.205 / +0.282 ns and hold +0.129 / +0.073
+ns at the partition and the top, flat +0.200 / +0.073 ns, 51.63%
+utilization, IR drop 4.96 / 5.01 mV and current density at most 41.1% of
+the limit. The block draws 125.59 mW by sign-off and 143.91 mW on the own
+count, under its 144.5 mW goal on both, and the partition 30.33 and 34.70
+mW, so the partition's 34.0 mW goal is missed on the own count after four
+attempts that differ in design (run 70) and stands in signoff/pending.
+
+Every top now hands off a max and a min Liberty view a corner, the min
+view's clock to output from the early arrival, with guard bands from each
+corner's own largest excess, and the port check compares every arc, min
+and max, pin by pin at every corner. No arc of any released top's views is
+optimistic, and model_port_timing has left signoff/pending (runs 72, 74).
+
+@@RELEASE@@
+
+Weaknesses: the partition's multipliers stay stretched along the 242 um
+logic bands, about 0.6 mW over release 1.5's in every layout tried, and a
+new layout of the same RTL moves its figure by up to 0.3 mW. The strip
+tests reach the partitions' pins, so they run outside sign-off's bench, on
+the RTL and on both final netlists. The views are checked at loads up to
+0.3 pF.
 
 Sign-off of the release 1.3 commit
 ----------------------------------
