@@ -330,7 +330,13 @@ corner's own largest excess, and the port check compares every arc, min
 and max, pin by pin at every corner. No arc of any released top's views is
 optimistic, and model_port_timing has left signoff/pending (runs 72, 74).
 
-@@RELEASE@@
+From one clean checkout of it with an empty build folder (run 74),
+``make signoff MEMORY=sp POWER=low`` gives SIGNOFF PASS at both revision
+levels with every project check passing but the partition's own-count
+goal; ``make signoff``, ``GRADE=160``, ``OUTLINE=tall`` and ``MEMORY=sp``
+give SIGNOFF PASS at their ten levels with release 1.6 as released, and
+``POWER=low`` gives SIGNOFF OPEN at its two on power_mw alone, with every
+released final DEF unchanged and the port check passing on every top.
 
 Weaknesses: the partition's multipliers stay stretched along the 242 um
 logic bands, about 0.6 mW over release 1.5's in every layout tried, and a
