@@ -842,21 +842,23 @@ the result column adds. W is the cycle in which the decoder takes the write.
        than the ECO plans.
      - clear_stalled
      - passed (run 41) with the checker rewritten to the revised wording:
-       the band's first pair exactly 350 cycles after out{b} takes a
-       result, for bands 1 to 3; 272 cycles with results held but no frame
-       waiting. Band 0 has no such case, because the write itself waits
-       behind the stalled samples in rx0
+       the band's first pair 271 cycles after the waiting frame's result,
+       within the 350 or 351 cycles after out{b} takes a result, for bands 1
+       to 3; 272 cycles with results held but no frame waiting. Band 0 has no
+       such case, because the write itself waits behind the stalled samples
+       in rx0
    * - 40
      - The 346-cycle bound for bands 1 to 3. A pair accepted just before the
        write has not yet started its frame, so the first pair after the
        clear comes a few cycles later than for band 0.
      - low
-     - The specification gives BINS + 17 for bands 1 to 3 (353 cycles at 64
+     - The specification gives BINS + 18 for bands 1 to 3 (354 cycles at 64
        bins) and BINS + 10 for band 0.
      - clear_timing, writes at every phase of a frame on every band, with
        the exact first pair (take + 272 or the last result + 271)
-     - passed: 278 to 353 cycles with one frame in flight, 272 from idle on
-       every band (run 41); at full rate see row 53
+     - passed: 278 to 353 cycles with one frame in flight, within the bound
+       of 354, and 272 from idle on every band (run 41); at full rate see
+       row 53
    * - 41
      - What bit b of CLEAR reports. "1 until the band accepts pairs again"
        is 1 for ever when no pairs are offered, and a write that BIST drops
@@ -958,7 +960,8 @@ global routing before any detailed route (runs/README.rst, run 39).
      - the patched testbench's clear tests in the derivative's sign-off
        bench and on its final netlists (make check-clear-netlist)
      - passed (run 40): 272 cycles from idle on every band, 278 to 353 with
-       a frame in flight, on the RTL and on the final netlists
+       a frame in flight, within the bound of 354, on the RTL and on the
+       final netlists
    * - 48
      - Band 0's receive pins and the west side of its SRAM lie in tap 0's
        row-free zone, so its input stage sat beyond the zone, and the pins'
@@ -1021,7 +1024,7 @@ global routing before any detailed route (runs/README.rst, run 39).
      - medium
      - The specification gives the exact rule (the first pair 271 cycles
        after out{b} takes the last result of a frame in flight, or 272
-       cycles after the take) and 348 to 416 cycles at full rate. The design
+       cycles after the take) and 347 to 416 cycles at full rate. The design
        is unchanged.
      - clear_timing, ten full-rate phases a band checked against the rule;
        the range from a probe inside the design, since the bench sees the

@@ -12,11 +12,13 @@ Clocks
 port     frequency                                    drives
 ======== ============================================ =======================
 ``clk``  140 MHz (7.142 ns); 25 MHz (40 ns) in shift  everything but the TAP
-``tck``  20 MHz (50 ns), asynchronous to clk          the TAP
+``tck``  1 MHz to 20 MHz (1 us to 50 ns),             the TAP
+         asynchronous to clk
 ======== ============================================ =======================
 
 The 160 MHz grade runs clk at 6.25 ns in functional use and memory BIST.
-Every figure given here in cycles holds for both.
+Every figure given here in cycles holds for both, and every figure holds for
+tck anywhere in its range.
 
 Top ports
 ---------
@@ -68,9 +70,14 @@ BINS + 6 cycles. With all inputs valid and all outputs ready, each band
 accepts exactly one pair every BINS + 6 cycles once its input stages are full.
 
 For every frame, one beat leaves on ``out{b}`` with tuser low, carrying e of
-that frame. Results of a band leave in frame order. With out{b}_tready low,
-band b stops taking pairs once its internal buffers are full and no result is
-lost.
+that frame. Results of a band leave in frame order. With empty input stages
+and out{b}_tready high, a frame whose rx and tx beats are accepted in the same
+cycle has its result leave on out{b} 84 cycles later (at 64 bins), on every
+band.
+
+With out{b}_tready low, band b stops taking pairs once its internal buffers
+are full and no result is lost. The stall holds band b alone (and, on out0,
+the replies). The other bands keep their cadence.
 
 Output beats hold tdata and tuser stable while tvalid is high and tready low.
 
@@ -190,36 +197,41 @@ A write to CLEAR with bit b set restarts band b's adaptation without touching
 the other bands. Several bits clear several bands together. Bit b reads 1 from
 the write until the band's clear has ended, whether or not pairs are offered.
 For a band whose clear is already pending or running the write has no further
-effect, and that clear goes on. The reply to a write gives CLEAR after the
-write, with the named bands set, also for a band whose clear a BIST run then
-drops.
+effect, and that clear goes on. The clear ends in the cycle before the
+band's first pair. A read of CLEAR executed in that cycle returns bit b at 0,
+and a write of bit b taken in it starts a new clear. The reply to a write
+gives CLEAR after the write, with the named bands set, also for a band whose
+clear a BIST run then drops.
 
-After its clear, band b behaves exactly as after rst_n, except that DELAY_b
-and STEP_b keep their values. Its weights, powers, DFT state and e8 are
-zero, its delay line of transmit samples is zero, and its frame count
+After its clear, band b behaves as after rst_n, except that DELAY_b, STEP_b
+and bit b of STATUS keep their values. Its weights, powers, DFT state and e8
+are zero, its delay line of transmit samples is zero, and its frame count
 restarts at n = 0, so the sliding DFT and its delay line restart together.
 
 Sequence for band b:
 
-1. The write is executed. Band b stops pairing at once, and rx{b} and tx{b}
-   tready fall two cycles later. Beats offered before that are accepted and
-   held in the input stages, as in BIST.
+1. The write is executed. Band b can still take a pair in that cycle and
+   takes none after it. rx{b} and tx{b} tready fall two cycles later. Beats
+   offered before that are accepted and held in the input stages, as in
+   BIST.
 2. Every pair that the feeder has taken before the write finishes its
    frame with the old state and gives exactly one result. The band waits
    until no frame waits in its feeder and it has reported idle for 8 cycles
    in a row. Results may wait for out{b}_tready and do not hold up the
    clear, with one exception: while two results wait, the partition takes
    no frame, so a frame waiting in the feeder holds the clear until
-   out{b}_tready takes a result. That frame then starts, its result comes
-   79 cycles after the take, and the band accepts its first pair exactly
-   350 cycles after the cycle in which out{b} took the result (at 64 bins),
-   271 cycles after the waiting frame's own result as for any frame in
+   out{b}_tready takes a result. That frame then starts. Counted from the
+   cycle in which out{b} took the result, the frame's own result comes 79
+   or 80 cycles later and the band accepts its first pair 350 or 351 cycles
+   later (at 64 bins), depending on the phase of that take against the
+   partition's result offer, which repeats every two cycles. The first pair
+   is always 271 cycles after the frame's own result, as for any frame in
    flight.
 3. The band's SRAMs and its delay line are cleared (256 cycles), as at the
    end of a BIST run. Every MEN of the band's macros is low at the edges
    around the change of their BIST_EN, as in BIST.
 4. Pairing resumes with the beats held in the input stages, which start the
-   new frame count from n = 0, and tready rises a cycle later.
+   new frame count from n = 0, and rx{b}_tready rises a cycle later.
 
 Counted from the cycle in which the decoder takes the write (the cycle after
 rx0 accepts it when no beat waits ahead of it in rx0's input stage), band b
@@ -227,14 +239,16 @@ accepts its first pair 272 cycles later when it was idle. With frames in
 flight it accepts its first pair exactly 271 cycles after the cycle in which
 out{b} takes the result of the last of them, when that is later (with
 out{b}_tready high). The band's first pair is the cycle before rx{b}_tready
-and tx{b}_tready are high again. For example, a write to band 2 taken 2
-cycles after rx2 and tx2 gave their pair sees that frame's result 82 cycles
-after the take, so the first pair comes 82 + 271 = 353 cycles after the take.
+is high again. tx{b}_tready rises with it, or a cycle later when tx{b}'s
+input stage holds two beats, because the tx beat of a pair leaves its stage a
+cycle after the rx beat. For example, a write to band 2 taken 2 cycles after
+rx2 and tx2 gave their pair sees that frame's result 82 cycles after the
+take, so the first pair comes 82 + 271 = 353 cycles after the take.
 One frame in flight adds at most BINS + 10 cycles for band 0 (346 cycles in
-all at 64 bins) and BINS + 17 for bands 1 to 3 (353 cycles), whose last pair
-may still be on its way into the partition. At full rate a second frame of
-bands 1 to 3 can wait in the feeder behind the one in flight, and the clear
-then takes 348 to 416 cycles at 64 bins (2 BINS + 16 more than from idle at
+all at 64 bins) and BINS + 18 for bands 1 to 3 (354 cycles), whose last pair
+can be taken in the cycle of the write. At full rate a second frame of bands
+1 to 3 can wait in the feeder behind the one in flight, and the clear then
+takes 347 to 416 cycles at 64 bins (2 BINS + 16 more than from idle at
 most), depending on the phase of the write. Band 0 never has a frame waiting
 at the take, because the decoder takes a command only once the sample beats
 ahead of it have started their frames.
@@ -384,7 +398,10 @@ Sequence of one run:
    the start is accepted. Beats offered in that window are accepted and held.
    Pairing stops. The controller waits until no pair is being processed and
    no frame waits in any feeder, and every partition has reported bist_idle
-   for 32 cycles in a row. Beats held in the input stages are paired after
+   for 32 cycles in a row. Results waiting for out{b}_tready do not hold up
+   the run, and they leave unchanged after it. Command beats held in rx0's
+   input stage ahead of the first sample beat are executed and replied to
+   at once, during the run. Beats held in the input stages are paired after
    the run, as frames of the new count from n = 0.
 3. BIST_EN of every SRAM rises. Every MEN of a macro, functional and BIST, on
    both ports, is low at the clock edge before, at and after the edge on which
@@ -395,8 +412,9 @@ Sequence of one run:
 5. BIST_EN falls, with the same MEN rule.
 6. All 16 SRAMs are cleared (256 cycles).
 7. done rises. pass[i] is 1 when SRAM i completed both Marches with no
-   miscompare, or the port A March alone for a delay-line SRAM. Every tready
-   may rise again.
+   miscompare, or the port A March alone for a delay-line SRAM. From an
+   idle start, rx{b}_tready and tx{b}_tready are high again 5,458 + b cycles
+   after the start is accepted, counted as their fall in step 2.
 
 SRAM numbering: pass[b] is the delay line of band b; pass[4+3b] the DFT state,
 pass[5+3b] the weights and pass[6+3b] the powers of band b.
@@ -459,15 +477,21 @@ edge inside the state. The difference cannot be seen at the pins.
 
 Starting BIST. The request level is reset to 0 by trst_n and by
 Test-Logic-Reset. The clk domain synchronizes the level and starts a run on
-its rise from 0 to 1. While the clk domain is in reset its copy of the level
-follows the level, so a level that is already high when rst_n ends does not
-start a run. A rise while a run is going on is ignored. To start again, write
-0 and then 1.
+its rise from 0 to 1. rx0_tready and tx0_tready are first low on the seventh
+rising edge of clk after the tck edge that raises the level (the eighth when
+the clk domain's synchronizer catches the change one edge late), and one edge
+later for each band further east. The start counts as accepted 3 cycles
+before rx0_tready is first low. While the clk domain is in reset its copy of
+the level follows the level, so a level that is already high when rst_n ends
+does not start a run. A rise while a run is going on is ignored. To start
+again, write 0 and then 1.
 
 Reading the result. BISTSTAT reports done as 0 from the Update-DR that raises
 the request until the TAP has seen the synchronized done low, so a poll that
-comes right after a start never returns the previous run's result. pass bits
-are only meaningful with done at 1. They stay static while done is 1.
+comes right after a start never returns the previous run's result. trst_n
+also ends that period. BISTSTAT then shows done, through the TAP's two-stage
+synchronizer, and the pass bits as the clk domain has them. The pass bits
+read 0 while done reads 0, and they stay static while done is 1.
 
 Resets
 ------
@@ -485,16 +509,17 @@ reset       minimum  what it does alone
 =========== ======== ===================================================================
 
 rst_n is asserted asynchronously and released through a two-stage synchronizer
-on clk at the top and in each partition. Its minimum length covers two tck
-periods, so that the TAP's synchronized copy of done has fallen before the
-reset ends. trst_n is asserted asynchronously. It must be released at least
+on clk at the top and in each partition. Its minimum length is 200 ns or two
+tck periods, whichever is longer, so that the TAP's synchronized copy of done
+has fallen before the reset ends. trst_n is asserted asynchronously. It must be released at least
 10 ns away from a rising edge of tck.
 
 No port accepts a transfer while the logic behind it is in reset or clearing
 its SRAMs. Every rx and tx tready is low during rst_n and for the clear that
 follows it. Counting the first rising edge of clk with rst_n high as edge 0,
-every rx and tx tready is sampled high for the first time at edge 262, and a
-beat offered in that cycle is accepted. out{b}_tvalid is low during rst_n.
+every rx and tx tready is sampled high for the first time at edge 262 (edge
+260 with test_mode high, which bypasses the reset synchronizers), and a beat
+offered in that cycle is accepted. out{b}_tvalid is low during rst_n.
 
 Each partition's synchronizer resets both of its stages asynchronously. Only
 the first stage's reset can be seen at the top's ports. If the second stage
