@@ -491,7 +491,10 @@ the request until the TAP has seen the synchronized done low, so a poll that
 comes right after a start never returns the previous run's result. trst_n
 also ends that period. BISTSTAT then shows done, through the TAP's two-stage
 synchronizer, and the pass bits as the clk domain has them. The pass bits
-read 0 while done reads 0, and they stay static while done is 1.
+read 0 while done reads 0, and they stay static while done is 1. An rst_n
+fall inside the setup and hold window of the capture flip-flops at a
+Capture-DR edge leaves that one capture undetermined, as with any
+asynchronous reset, so the poll must be repeated.
 
 Resets
 ------
@@ -502,17 +505,19 @@ reset       minimum  what it does alone
 ``rst_n``   200 ns   Resets the clk domain at once, top and partitions alike. Frames,
                      results and replies in flight are lost, registers return to their
                      reset values, a BIST run stops, done and every pass bit clear. After
-                     release all SRAMs are cleared. The TAP is not affected.
+                     release all SRAMs are cleared. In the TAP it clears the synchronized
+                     copy of done at once, so BISTSTAT reads done and every pass bit as 0
+                     until a new run finishes. The rest of the TAP is not affected.
 ``trst_n``  100 ns   Resets the TAP: Test-Logic-Reset, IDCODE selected, request level 0.
                      The clk domain is not affected. A BIST run that is going on
                      completes, and no run starts.
 =========== ======== ===================================================================
 
 rst_n is asserted asynchronously and released through a two-stage synchronizer
-on clk at the top and in each partition. Its minimum length is 200 ns or two
-tck periods, whichever is longer, so that the TAP's synchronized copy of done
-has fallen before the reset ends. trst_n is asserted asynchronously. It must be released at least
-10 ns away from a rising edge of tck.
+on clk at the top and in each partition. Its minimum holds at every tck rate
+in the clock table, since done is held at 0 in the clk domain when rst_n
+releases the TAP's copy. trst_n is asserted asynchronously. It must be
+released at least 10 ns away from a rising edge of tck.
 
 No port accepts a transfer while the logic behind it is in reset or clearing
 its SRAMs. Every rx and tx tready is low during rst_n and for the clear that

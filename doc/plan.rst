@@ -1705,3 +1705,82 @@ from the views' own largest excess over flat timing (doc/integration.rst,
 "Timing views and guard bands"). The port check compares min and max arcs
 pin by pin at every corner, and no arc of any released top's views or of
 release 1.7's is optimistic.
+
+BISTSTAT during rst_n
+---------------------
+
+The TAP reads the BIST result through its own two-stage copy of done
+(u_done_sync on tck) and masks the pass bits with it. In releases 1.0 to
+1.7 that copy is reset by trst_n alone, while rst_n clears done and the pass
+bits in the clk domain at once. For the next two rising tck edges the TAP
+still holds done at 1 and pairs it with cleared pass bits, so a Capture-DR
+of BISTSTAT in that window reads done 1 with every pass bit 0 (0x10000),
+which a tester takes for a finished run with all 16 SRAMs failed. At 20 MHz
+the window is the last 95 ns before the capture edge, and with a slower tck
+the first capture after a minimum rst_n can fall in it too.
+
+The repair (eco/biststat/rtl.patch) resets the copy of done by trst_n or
+rst_n, through a kit AND cell (u_tap.u_done_rst) so that synthesis keeps
+the reset path to one gate. rst_n reaches the AND straight from its port,
+ahead of the clk domain's reset synchronizer and its tree, so the TAP's
+done falls before any pass bit does. The release needs no synchronizer of
+its own: done is held 0 in the clk domain when rst_n rises, so both stages
+of the copy have 0 at their inputs as they leave reset. The existing bound
+on rst_n paths (constraints/lucerne_ec.sdc) already covers the new path,
+and its hold exemption is right for it for the same reason. With the
+repair, rst_n's minimum of 200 ns holds at every tck rate from 1 to 20 MHz.
+
+Every top that make signoff builds has the same TAP apart from its IDCODE,
+so each takes the repair, on its own routed database and with its own
+partitions unchanged:
+
+====================== ============================== ====================
+top                    start                          change
+====================== ============================== ====================
+release 1.0            routed top (route.odb)         functional ECO
+release 1.2            its ECO'd top (eco.odb)        functional ECO
+160 MHz grade          its ECO'd top (eco.odb)        functional ECO
+3:1 base (1.4)         final top                      metal-only, spares
+release 1.4.1          its cause ECO's final top      metal-only, spares
+release 1.5            release 1.2's repaired top     copy, as in 1.5
+releases 1.6 and 1.7   their ECO'd tops (eco.odb)     functional ECO
+====================== ============================== ====================
+
+Functional ECO. The patched RTL is synthesized with the top's own script
+and settings, and the cone comparison of release 1.2 (scripts/eco_cone.py)
+finds the two changed endpoints, the reset pins of the copy's stages. It
+rebuilds their cone from routed nets that carry trst_n and rst_n, which
+adds the AND cell alone. The cell is placed and legalized with every start
+cell locked, and only its three nets are routed again. The change adds no
+path that the start does not time, so the edit runs no repair
+(EDIT_REPAIR=0): on the estimated parasitics the repair had buffered the
+start's own paths, 77 buffers on release 1.2's top, which the routed
+timing meets without them. The goals are at most 10 cells added, none
+removed or moved, and 20 nets rerouted.
+
+Metal-only ECO. The 3:1 tops keep their base layers, so the repair is
+mapped onto spare kinds (scripts/eco_spares.py) as release 1.4.1's cause
+was. The mapping takes a NAND2, an inverter and a buffer and branches of
+the trst_n and rst_n nets. On the base the spares lie within 30 um of the
+TAP's synchronizer, and on release 1.4.1's top the nearest free NAND2 and
+inverter lie 110 um from it. There the two cause registers stand on spare
+flops, which the mapping reads as held (--held-registers), and the cause
+change's stub above Metal4 stays. The goals are those of release 1.4.1, with at most 8 nets, the three
+new ones and five of the start's that gain or lose pins.
+
+Tests. The bench's reset_tap run (eco/biststat/tb.patch) ends with two
+cases, each after a passing BIST run with BISTSTAT selected. At 20 MHz, rst_n
+falls 5, 25, 45, 65, 85, 95 and 99 ns before the capture edge of a BISTSTAT
+shift, and the capture must read 0x1FFFF or 0x00000. With tck at its
+slowest, 1 MHz, a 200 ns rst_n lies inside Capture-DR, so that the capture
+edge is the first rising tck edge after the release, and the capture must
+read 0x00000. Without the repair each of the eight captures reads 0x10000.
+The tck period of the bench's TAP master can be set for this (set_period),
+changing on a falling edge so that no phase is cut short.
+
+Each repaired top is signed off with its own configuration
+(signoff/*_biststat.toml) under the limits of the top it repairs, with a
+[frozen] table against its start, and every project check runs on it as on
+that top (mk/biststat.mk). The tops as released keep their configurations,
+and their pass bits' crossing now gives the fault as its reason
+(signoff/lucerne_ec.pass.toml).

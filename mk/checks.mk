@@ -145,12 +145,14 @@ CASE_STEPS := case-outline-long case-outline-turned case-outline-channel case-ou
 	case-power-count-missing case-power-count-condition case-power-count-liberty case-power-count-instance \
 	case-power-count-window case-power-count-test case-power-count-zero case-power-count-duty case-power-count-source \
 	case-power-count-partition case-power-count-blocks case-power-count-goal
+CASE_STEPS += case-biststat-record case-lp-biststat-frozen
 CASE_STEPS += case-sp-outline-area case-sp-outline-long case-sp-outline-alone case-sp-outline-figures case-sp-srams \
 	case-sp-rotated case-sp-power-facing case-sp-pin-band case-sp-channels case-sp-corridor case-sp-window case-sp-halo \
 	case-sp-utilization
 CASE_LAYOUT_STEPS := case-scan-cut case-ir-em-current case-ir-em-load case-tap-currents case-port-timing-parasitics \
 	case-shift-power-period case-sram-clock-gated case-floorplan-tall case-clear-netlist-released \
-	$(if $(BAND_SPARES),case-spares-reach case-base-changed case-cause-netlist-base)
+	$(if $(BAND_SPARES),case-spares-reach case-base-changed case-cause-netlist-base) \
+	$(if $(filter widenormaldp,$(OUTLINE)$(POWER)$(MEMORY)),case-biststat-frozen)
 
 .PHONY: check-cases check-cases-layout $(CASE_STEPS) $(CASE_LAYOUT_STEPS)
 

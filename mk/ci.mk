@@ -10,20 +10,22 @@ CI_STEPS = ci-function-band ci-function-top ci-function-clear ci-band-place ci-f
 	ci-function-cause ci-function-power ci-lp-equivalence ci-lp-early-band \
 	ci-function-sp-band ci-function-sp-top ci-sp-band-place ci-sp-floorplan ci-sp-equivalence ci-sp-early-band ci-sp-early-top \
 	ci-function-splp-band ci-function-splp-top ci-splp-strips ci-splp-band-place ci-splp-floorplan ci-splp-equivalence \
-	ci-splp-early-band ci-splp-early-top
+	ci-splp-early-band ci-splp-early-top \
+	ci-function-biststat ci-function-biststat-clear ci-function-biststat-cause ci-function-biststat-sp ci-function-biststat-splp
 
 # Lanes
 # The steps run in five lanes side by side, each at the pinned thread count.
 # A lane runs its steps one after another, and the steps that write one build
 # folder share a lane, since their content stamps are rewritten in place.
-CI_LANE_1 := ci-function-band ci-function-top
+CI_LANE_1 := ci-function-band ci-function-top ci-function-biststat
 CI_LANE_2 := ci-band-place ci-floorplan ci-equivalence ci-early-band ci-early-top ci-cases ci-sram-kit \
-	ci-tall-band-place ci-tall-floorplan ci-tall-equivalence ci-tall-early-band ci-function-cause ci-tall-early-top
+	ci-tall-band-place ci-tall-floorplan ci-tall-equivalence ci-tall-early-band ci-function-cause ci-tall-early-top \
+	ci-function-biststat-cause
 CI_LANE_3 := ci-function-sp-band ci-function-sp-top ci-sp-band-place ci-sp-floorplan ci-sp-equivalence ci-sp-early-band \
-	ci-sp-early-top
-CI_LANE_4 := ci-function-power ci-lp-equivalence ci-lp-early-band ci-function-clear
+	ci-sp-early-top ci-function-biststat-sp
+CI_LANE_4 := ci-function-power ci-lp-equivalence ci-lp-early-band ci-function-clear ci-function-biststat-clear
 CI_LANE_5 := ci-function-splp-band ci-function-splp-top ci-splp-strips ci-splp-band-place ci-splp-floorplan \
-	ci-splp-equivalence ci-splp-early-band ci-splp-early-top
+	ci-splp-equivalence ci-splp-early-band ci-splp-early-top ci-function-biststat-splp
 CI_LANES := 1 2 3 4 5
 ifneq ($(sort $(CI_STEPS)),$(sort $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))))
 $(error the CI lanes do not hold exactly the CI steps)
@@ -181,3 +183,27 @@ ci-splp-early-band: ci-splp-band-place
 
 ci-splp-early-top: ci-splp-band-place
 	$(call ci_step,$@,$(SPLP) synth-lucerne_ec && signoff run signoff/lucerne_ec_sp_lp.toml --early build/splp/lucerne_ec/synth/lucerne_ec.v --out $(CI_OUT)/early-lucerne_ec_sp_lp)
+
+# The BISTSTAT repair's patched copies with the bench's reset_tap cases
+# (mk/biststat.mk): releases 1.0, 1.2, 1.4.1, 1.6 and 1.7. Release 1.2's
+# copy is also the 3:1 base's, and release 1.5's top is release 1.2's.
+ci-function-biststat:
+	$(call ci_step,$@,$(MAKE) --no-print-directory biststat-src && \
+		signoff run signoff/lucerne_ec_biststat.toml --only $(CI_FUNCTION) --out $(CI_OUT)/signoff-lucerne_ec_biststat)
+
+ci-function-biststat-clear:
+	$(call ci_step,$@,$(MAKE) --no-print-directory biststat-src BISTSTAT_OF=clear && \
+		signoff run signoff/lucerne_ec_clear_biststat.toml --only $(CI_FUNCTION) --out $(CI_OUT)/signoff-lucerne_ec_clear_biststat)
+
+ci-function-biststat-cause: ci-function-cause
+	$(call ci_step,$@,$(MAKE) --no-print-directory cause-src OUTLINE=tall CAUSE_VARIANT=cause_biststat && \
+		signoff run signoff/lucerne_ec_tall_cause_biststat.toml --only $(CI_FUNCTION) \
+		--out $(CI_OUT)/signoff-lucerne_ec_tall_cause_biststat)
+
+ci-function-biststat-sp: ci-function-sp-top
+	$(call ci_step,$@,$(SPMEM) biststat-src && \
+		signoff run signoff/lucerne_ec_sp_biststat.toml --only $(CI_FUNCTION) --out $(CI_OUT)/signoff-lucerne_ec_sp_biststat)
+
+ci-function-biststat-splp: ci-function-splp-top
+	$(call ci_step,$@,$(SPLP) biststat-src && \
+		signoff run signoff/lucerne_ec_sp_lp_biststat.toml --only $(CI_FUNCTION) --out $(CI_OUT)/signoff-lucerne_ec_sp_lp_biststat)

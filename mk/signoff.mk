@@ -10,8 +10,10 @@ SIGNOFF_STEPS_BASE = so-build so-ec_band so-lucerne_ec so-scan so-fourstate so-b
 	so-block-figures so-power-mbist so-shift-power so-handoff \
 	$(if $(filter wide,$(OUTLINE)),$(SIGNOFF_STEPS_CLEAR_$(GRADE)),$(SIGNOFF_STEPS_TALL))
 # The low-power block (mk/lowpower.mk) and the single-port derivative
-# (mk/memory.mk) have steps of their own
-SIGNOFF_STEPS = $(if $(filter low,$(POWER)),$(SIGNOFF_STEPS_LP),$(if $(filter sp,$(MEMORY)),$(SIGNOFF_STEPS_SP),$(SIGNOFF_STEPS_BASE)))
+# (mk/memory.mk) have steps of their own, and every top's BISTSTAT repair
+# follows (mk/biststat.mk)
+SIGNOFF_STEPS = $(if $(filter low,$(POWER)),$(SIGNOFF_STEPS_LP),$(if $(filter sp,$(MEMORY)),$(SIGNOFF_STEPS_SP),$(SIGNOFF_STEPS_BASE))) \
+	$(SIGNOFF_STEPS_BISTSTAT)
 # The derivative: the clear tests on its netlists, its spares and its frozen
 # base, then release 1.4's metal-only ECO on it and every check again on the
 # ECO'd top

@@ -34,6 +34,8 @@ SPARE_FLOP = re.compile(r"^spare_c\d+_flop_\d+$")
 # and back
 ALIAS = {}
 REVERSE = {}
+# Registers that an earlier ECO put on spare flops of the base
+HELD = {}
 COPIES = 3
 BASE_TERMS = 5
 RELAX_TRIALS = 400
@@ -1360,6 +1362,8 @@ def main():
     parser.add_argument("--verify", action="store_true", help="only check the edits file against the patched netlist")
     parser.add_argument("--registers", help="spare flops and the patched registers that they hold (written, or "
                         "read with --verify)")
+    parser.add_argument("--held-registers", help="spare flops to which an earlier ECO of the base gave registers, "
+                        "with those registers, as --registers writes them")
     parser.add_argument("--register-near", help="pattern of the base cells whose spare flops the new registers take")
     parser.add_argument("--cut-reach", type=float,
                         help="um from an endpoint within which a cut net must have a cell, so that the patch's "
@@ -1401,7 +1405,13 @@ def main():
             if len(fields) != 3:
                 fail(f"{arguments.covered}:{number}: unparsed line")
             covered.add(plain(fields[0]))
-    raw_records = read_dump(arguments.base)
+    if arguments.held_registers:
+        held = read_registers(arguments.held_registers)
+        ALIAS.update(held)
+        HELD.update({name: real for real, name in held.items()})
+        raw_records = rename_records(read_dump(arguments.base), held)
+    else:
+        raw_records = read_dump(arguments.base)
     patched = Design(read_dump(arguments.patched), cells, "patched")
     aliases = {}
     register_centre = None
@@ -1799,7 +1809,7 @@ def main():
         edits.append(("connect", targets[key][0], targets[key][1], net))
     with open(arguments.edits, "w") as out:
         for edit in edits:
-            out.write("\t".join([edit[0], REVERSE.get(edit[1], edit[1])] + list(edit[2:])) + "\n")
+            out.write("\t".join([edit[0], REVERSE.get(edit[1], HELD.get(edit[1], edit[1]))] + list(edit[2:])) + "\n")
 
     # Check: the base with the edits as written against the patched netlist
     edited, written = verify(arguments, base_records, base, patched, cells)

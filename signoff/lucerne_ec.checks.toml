@@ -1,7 +1,9 @@
 # Top level: the checks of every speed grade, outline and memory
 # Included by signoff/lucerne_ec.common.toml (partitions with two-port SRAMs) and
 # signoff/lucerne_ec_sp.toml (the single-port derivative), which add the limits and
-# the partitions' SRAMs.
+# the partitions' SRAMs. The pass bits' crossing is given by
+# signoff/lucerne_ec.pass.toml for the tops as released and by
+# signoff/lucerne_ec_biststat.checks.toml for those with the BISTSTAT repair.
 design = "$design"
 
 [files]
@@ -70,11 +72,6 @@ reason = "test mode bypasses the synchronizers and the tester holds rst_n still 
 scheme = "synchroniser"
 from = ["u_tap.bist_request", "u_bist.done"]
 reason = "the BIST start level into clk and the done flag into tck, each through a two-stage synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_bist.pass"]
-reason = "the TAP captures the pass bits only while the synchronized done is high, and they stay still while done is high"
 
 [[crossing]]
 scheme = "other"

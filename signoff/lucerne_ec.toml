@@ -1,5 +1,5 @@
 # Top level, release 1.0 at 140 MHz
-include = ["signoff/lucerne_ec.common.toml", "signoff/lucerne_ec.sources.toml"]
+include = ["signoff/lucerne_ec.common.toml", "signoff/lucerne_ec.pass.toml", "signoff/lucerne_ec.sources.toml"]
 
 [vars]
 design = "design.json"

@@ -1,6 +1,6 @@
 # Top level, the 160 MHz speed grade: release 1.0's sources, outline, pins, taps
 # and SRAMs, closed at 6.25 ns in func and mbist; scan shift stays at 25 MHz
-include = ["signoff/lucerne_ec.common.toml", "signoff/lucerne_ec.sources.toml"]
+include = ["signoff/lucerne_ec.common.toml", "signoff/lucerne_ec.pass.toml", "signoff/lucerne_ec.sources.toml"]
 
 [vars]
 design = "design.json"

@@ -2,7 +2,7 @@
 # 1.0's routed top (doc/plan.rst, "Per-band clear (release 1.2)"). The design
 # is the copy of the sources with eco/clear/ applied; the partition is release
 # 1.0's, with its views and sign-off.
-include = ["signoff/lucerne_ec.common.toml", "signoff/lucerne_ec_clear.frozen.toml", "signoff/lucerne_ec.sources.toml"]
+include = ["signoff/lucerne_ec.common.toml", "signoff/lucerne_ec.pass.toml", "signoff/lucerne_ec_clear.frozen.toml", "signoff/lucerne_ec.sources.toml"]
 
 [vars]
 design = "designs/lucerne_ec_clear.json"

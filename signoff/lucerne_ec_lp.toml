@@ -1,7 +1,7 @@
 # Top level, release 1.5: release 1.2's ECO'd top as built, with the low-power
 # partition in its four places (doc/plan.rst, "Power recovery (release 1.5)").
 # The design is the copy of the sources with eco/clear/ and eco/power/ applied.
-include = ["signoff/lucerne_ec.common.toml", "signoff/lucerne_ec.sources.toml"]
+include = ["signoff/lucerne_ec.common.toml", "signoff/lucerne_ec.pass.toml", "signoff/lucerne_ec.sources.toml"]
 
 [vars]
 design = "designs/lucerne_ec_lp.json"

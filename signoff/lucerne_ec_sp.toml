@@ -2,7 +2,7 @@
 # own outline with release 1.0's edges, pin order, bands and grid (MEMORY=sp).
 # The design is the copy of the sources with eco/clear/, eco/power/ and eco/sp/
 # applied. Its limits are the derivative's alone.
-include = ["signoff/lucerne_ec_sp.limits.toml", "signoff/lucerne_ec.checks.toml"]
+include = ["signoff/lucerne_ec_sp.limits.toml", "signoff/lucerne_ec.checks.toml", "signoff/lucerne_ec.pass.toml"]
 
 [vars]
 design = "designs/lucerne_ec_sp.json"

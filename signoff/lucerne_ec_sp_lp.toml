@@ -3,7 +3,7 @@
 # POWER=low). The design is the copy of the sources with eco/clear/,
 # eco/power/, eco/sp/ and the revision's patches applied. Its limits are the
 # derivative's alone.
-include = ["signoff/lucerne_ec_sp.limits.toml", "signoff/lucerne_ec.checks.toml"]
+include = ["signoff/lucerne_ec_sp.limits.toml", "signoff/lucerne_ec.checks.toml", "signoff/lucerne_ec.pass.toml"]
 
 [vars]
 design = "designs/lucerne_ec_sp_lp.json"

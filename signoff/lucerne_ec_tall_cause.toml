@@ -3,7 +3,7 @@
 # (release 1.4)" and "The cause split at the reply register (release 1.4.1)").
 # The design is the copy of the sources with eco/clear/ and eco/cause/ applied;
 # the partition is the base's, with its views and sign-off.
-include = ["signoff/lucerne_ec.common.toml", "signoff/lucerne_ec_tall.sources.toml"]
+include = ["signoff/lucerne_ec.common.toml", "signoff/lucerne_ec.pass.toml", "signoff/lucerne_ec_tall.sources.toml"]
 
 [vars]
 design = "designs/lucerne_ec_tall_cause.json"

@@ -250,14 +250,18 @@ detailed_placement
 check_placement -verbose -report_file_name $results/reports/edit_legality.rpt
 
 # Long new wires are buffered, and the new paths repaired, on estimated
-# parasitics. Start cells keep their sizes.
-estimate_parasitics -placement
-set start_cells [get_cells $start_names]
-set_dont_touch $start_cells
-repair_design -slew_margin 30 -cap_margin 30
-repair_timing -setup -setup_margin $setup_margin -sequence "size buffer" -skip_pin_swap
-detailed_placement
-unset_dont_touch $start_cells
+# parasitics. Start cells keep their sizes. A change that adds no path of its
+# own takes no repair (EDIT_REPAIR=0), since the estimates then only buffer
+# the start's paths, which the routed timing meets.
+if {![info exists ::env(EDIT_REPAIR)] || $::env(EDIT_REPAIR) ne "0"} {
+    estimate_parasitics -placement
+    set start_cells [get_cells $start_names]
+    set_dont_touch $start_cells
+    repair_design -slew_margin 30 -cap_margin 30
+    repair_timing -setup -setup_margin $setup_margin -sequence "size buffer" -skip_pin_swap
+    detailed_placement
+    unset_dont_touch $start_cells
+}
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }

@@ -38,6 +38,12 @@ if {![info exists ::env(OPEN_CHECK)] || $::env(OPEN_CHECK) eq ""} {
 set channel [open $results/eco/stubs.txt]
 set stub_nets [split [string trim [read $channel]] \n]
 close $channel
+# A base that an earlier change left with stubs keeps them
+if {[info exists ::env(BASE_STUBS)] && $::env(BASE_STUBS) ne ""} {
+    set channel [open $::env(BASE_STUBS)]
+    lappend stub_nets {*}[split [string trim [read $channel]] \n]
+    close $channel
+}
 set faults [tee -variable wiring $::env(OPEN_CHECK)]
 set opens 0
 set stub_ends 0
