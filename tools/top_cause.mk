@@ -6,6 +6,9 @@
 # builds attempt 4's registered cause (eco/cause_registered/rtl.patch) and
 # CAUSE_VARIANT=1.4 release 1.4's change (eco/cause_1_4/rtl.patch), each with
 # the released bench and model patches, into a folder of its own.
+# CAUSE_VARIANT=biststat puts the BISTSTAT reset repair (eco/biststat/) on the
+# base's spares, and CAUSE_VARIANT=cause_biststat on those that release
+# 1.4.1's ECO'd top left (doc/plan.rst, "BISTSTAT during rst_n").
 CAUSE_VARIANT ?= released
 ifeq ($(CAUSE_VARIANT),registered)
 # CAUSE_OR_AT=reply puts the ORs at the reply register's outputs, in place of
@@ -21,8 +24,21 @@ CAUSE_PATCHES := $(sort $(wildcard eco/clear/*.patch)) eco/cause/model.patch eco
 else ifeq ($(CAUSE_VARIANT),released)
 CAUSE_BUILD := $(BUILD)/lucerne_ec_tall_cause
 CAUSE_PATCHES := $(sort $(wildcard eco/clear/*.patch)) $(sort $(wildcard eco/cause/*.patch))
+else ifeq ($(CAUSE_VARIANT),biststat)
+# The BISTSTAT reset repair (eco/biststat/) on the base's spares
+CAUSE_BUILD := $(BUILD)/lucerne_ec_tall_biststat
+CAUSE_PATCHES := $(sort $(wildcard eco/clear/*.patch)) $(sort $(wildcard eco/biststat/*.patch))
+CAUSE_DESIGN := designs/lucerne_ec_tall_biststat.json
+CAUSE_PREFIX := biststat_eco
+else ifeq ($(CAUSE_VARIANT),cause_biststat)
+# The same repair on release 1.4.1's ECO'd top, on the spares that it left
+CAUSE_BUILD := $(BUILD)/lucerne_ec_tall_cause_biststat
+CAUSE_PATCHES := $(sort $(wildcard eco/clear/*.patch)) $(sort $(wildcard eco/cause/*.patch)) $(sort $(wildcard eco/biststat/*.patch))
+CAUSE_DESIGN := designs/lucerne_ec_tall_cause_biststat.json
+CAUSE_PREFIX := biststat_eco
+CAUSE_BASE := $(BUILD)/lucerne_ec_tall_cause
 else
-$(error CAUSE_VARIANT is released, registered or 1.4, not $(CAUSE_VARIANT))
+$(error CAUSE_VARIANT is released, registered, 1.4, biststat or cause_biststat, not $(CAUSE_VARIANT))
 endif
 CAUSE_SOURCES := $(shell git ls-files rtl model tb 2>/dev/null)
 
@@ -42,10 +58,12 @@ cause-src: $(CAUSE_BUILD)/src/done
 # Synthesis of the patched sources with the base top's script and settings.
 # The design file names the sources under build/tall, and a BUILD given on
 # the command line takes that folder's place.
-CAUSE_RTL = $(patsubst build/tall/lucerne_ec_tall_cause/%,$(CAUSE_BUILD)/%,$(call json_files,designs/lucerne_ec_tall_cause.json))
+CAUSE_DESIGN ?= designs/lucerne_ec_tall_cause.json
+CAUSE_PREFIX ?= cause_eco
+CAUSE_RTL = $(patsubst build/tall/lucerne_ec_tall_cause/%,$(CAUSE_BUILD)/%,$(call json_files,$(CAUSE_DESIGN)))
 $(eval $(call content_stamp,$(CAUSE_BUILD)/synth.sha, \
 	$(CAUSE_BUILD)/src/done tools/synth.tcl constraints/lucerne_ec.sdc constraints/lucerne_ec_layout.sdc \
-	constraints/clk_period.tcl designs/lucerne_ec_tall_cause.json,BINS=$(BINS) $(GRADE_SYNTH)))
+	constraints/clk_period.tcl $(CAUSE_DESIGN),BINS=$(BINS) $(GRADE_SYNTH)))
 $(CAUSE_BUILD)/synth/lucerne_ec.v: $(CAUSE_BUILD)/synth.sha
 	rm -rf $(@D) && mkdir -p $(@D)
 	env $(GRADE_SYNTH) gatesyn tools/synth.tcl lucerne_ec $(BINS) $(@D) constraints/lucerne_ec_layout.sdc $(CAUSE_RTL) \
@@ -120,6 +138,15 @@ CAUSE_RENAME := rename:$(CAUSE_BUILD)/reports/registers.tsv
 # this patch left 145 of its 159 markers, takes none of its spares
 CAUSE_AVOID_BOXES := 300,0,1000,40
 endif
+ifeq ($(CAUSE_VARIANT),cause_biststat)
+# Release 1.4.1's two cause registers stand on spare flops of the base
+CAUSE_HELD := $(CAUSE_BASE)/reports/registers.tsv
+CAUSE_SPARE_OPTIONS := --held-registers $(CAUSE_HELD)
+CAUSE_VERIFY_OPTIONS := --held-registers $(CAUSE_HELD)
+CAUSE_RENAME := rename:$(CAUSE_HELD)
+# and its stub above Metal4 stays
+CAUSE_BASE_STUBS := $(CAUSE_BASE)/eco/stubs.txt
+endif
 CAUSE_COVERED := $(CAUSE_BUILD)/reports/$(if $(CAUSE_AVOID_BOXES),avoided,covered)_spare_pins.tsv
 CAUSE_MAP = gatesyn --top {top} --lib $(CAUSE_MAP_LIBERTY) $(addprefix --dont-use ,$(CAUSE_BARRED) $(CAUSE_MAP_BARRED)) --threads 4 \
 	-o {netlist} {source}
@@ -128,7 +155,7 @@ $(eval $(call content_stamp,$(CAUSE_BUILD)/edits.sha, \
 	$(CAUSE_BASE)/final.odb $(CAUSE_BASE)/final.def $(CAUSE_BUILD)/synth/lucerne_ec.v $(CAUSE_BAND_LEF) $(CAUSE_DUMP) \
 	scripts/eco_spares.py scripts/eco_cone.py scripts/eco_buffers.py scripts/def_splice.py flow/lucerne_ec_tall_cause/survey.tcl \
 	$(if $(CAUSE_AVOID_BOXES),scripts/spare_avoid.py), \
-	$(CAUSE_SPARE_CELLS) $(CAUSE_REPEATER_REACH) $(CAUSE_DRIVE_REACH) $(subst ',,$(CAUSE_SPARE_OPTIONS)) $(CAUSE_MAP_BARRED) $(CAUSE_AVOID_BOXES)))
+	$(CAUSE_SPARE_CELLS) $(CAUSE_REPEATER_REACH) $(CAUSE_DRIVE_REACH) $(subst ',,$(CAUSE_SPARE_OPTIONS)) $(CAUSE_MAP_BARRED) $(CAUSE_AVOID_BOXES) $(filter-out cause_eco,$(CAUSE_PREFIX))))
 $(CAUSE_BUILD)/edits.tsv: $(CAUSE_BUILD)/edits.sha
 	@mkdir -p $(CAUSE_BUILD)/logs $(CAUSE_BUILD)/reports
 	env DB=$(CAUSE_BASE)/final.odb DUMP=$(CAUSE_BUILD)/base.tsv $(LAYPNR) -threads $(THREADS) -exit -no_init $(CAUSE_DUMP) \
@@ -144,7 +171,7 @@ $(CAUSE_BUILD)/edits.tsv: $(CAUSE_BUILD)/edits.sha
 	$(if $(CAUSE_AVOID_BOXES),python3 scripts/spare_avoid.py --base $(CAUSE_BUILD)/base.tsv \
 		--covered $(CAUSE_BUILD)/reports/covered_spare_pins.tsv $(addprefix --box ,$(CAUSE_AVOID_BOXES)) --output $(CAUSE_COVERED))
 	python3 scripts/eco_spares.py --covered $(CAUSE_COVERED) --base $(CAUSE_BUILD)/base.tsv --patched $(CAUSE_BUILD)/patched.tsv \
-		--liberty $(CAUSE_LIBERTY) --map-command '$(CAUSE_MAP)' --work $(CAUSE_BUILD)/patch --prefix cause_eco \
+		--liberty $(CAUSE_LIBERTY) --map-command '$(CAUSE_MAP)' --work $(CAUSE_BUILD)/patch --prefix $(CAUSE_PREFIX) \
 		--edits $@.gates --record $(CAUSE_BUILD)/reports/patch.txt --check $(CAUSE_BUILD)/reports/patch_check.txt \
 		$(CAUSE_SPARE_OPTIONS) \
 		> $(CAUSE_BUILD)/logs/spares.log 2>&1 || { tail -20 $(CAUSE_BUILD)/logs/spares.log; false; }

@@ -68,7 +68,7 @@ $(CAUSE_ECO)/spliced.def: $(CAUSE_ECO)/routed.def $(CAUSE_ECO)/patched.def $(CAU
 
 $(CAUSE_BUILD)/eco.odb: $(CAUSE_ECO)/spliced.def $(CAUSE_ECO)/dont_touch.txt $(CAUSE_FLOW)/readback.tcl \
 		flow/common/libraries.tcl $(BAND_LEF) $(CAUSE_BASE)/final.def scripts/def_via_shapes.py
-	$(call cause_stage,readback,$(CAUSE_FLOW)/readback.tcl,OPEN_CHECK="$(CAUSE_OPEN_CHECK)")
+	$(call cause_stage,readback,$(CAUSE_FLOW)/readback.tcl,OPEN_CHECK="$(CAUSE_OPEN_CHECK)" BASE_STUBS=$(CAUSE_BASE_STUBS))
 	@grep -h 'DRT-9801' $(CAUSE_BUILD)/logs/readback.log || echo "no metal inside the spacing of a non-default rule"
 	python3 scripts/def_via_shapes.py --rule viaTop1Array --input $(CAUSE_ECO)/eco.def --output $(CAUSE_ECO)/eco_shapes.def
 	$(call cause_script,compare,python3 scripts/def_splice.py compare --base $(CAUSE_BASE)/final.def \

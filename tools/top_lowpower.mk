@@ -4,16 +4,26 @@
 # and laypnr writes the timing model of each corner on the new partition's
 # views. Release 1.2's top is built first where it is missing.
 
+# LP_OF=biststat builds release 1.5's top with the BISTSTAT reset repair from
+# release 1.2's repaired top in the same way (lucerne_ec_lp_biststat).
+LP_OF ?= clear
 ifeq ($(POWER),low)
+ifeq ($(LP_OF),biststat)
+LP_TOP := $(BUILD)/lucerne_ec_lp_biststat
+LP_TOP_FROM := build/lucerne_ec_clear_biststat
+LP_TOP_TARGETS := BISTSTAT_OF=clear biststat-finish biststat-views
+else
 LP_TOP := $(BUILD)/lucerne_ec_lp
 LP_TOP_FROM := build/lucerne_ec_clear
+LP_TOP_TARGETS := clear-finish clear-views
+endif
 LP_TOP_FILES := final.def final.odb final.v final_pg.v final.sdc final.spef views_nominal.spef synth/lucerne_ec.v \
 	reports/scan_chains.tsv reports/pins.csv views/lucerne_ec.lef views/lucerne_ec.v views/lucerne_ec.sdc views/lucerne_ec.spef
 
 .PHONY: lp-top-source lp-top
 # Release 1.2's top, in its own build folder and with its own settings
 lp-top-source:
-	$(MAKE) --no-print-directory POWER=normal BUILD=build GRADE=140 OUTLINE=wide clear-finish clear-views
+	$(MAKE) --no-print-directory POWER=normal BUILD=build GRADE=140 OUTLINE=wide $(LP_TOP_TARGETS)
 
 $(LP_TOP)/copied: lp-top-source
 	@mkdir -p $(LP_TOP)/synth $(LP_TOP)/reports $(LP_TOP)/views $(LP_TOP)/logs
@@ -49,4 +59,18 @@ $(LP_TOP)/views/lucerne_ec_%.lib $(LP_TOP)/views/min/lucerne_ec_%.lib: $(LP_TOP)
 		|| { tail -20 $(LP_TOP)/logs/model_$*.log; exit 1; }
 
 lp-top: $(LP_TOP)/final.gds $(TOP_CORNERS:%=$(LP_TOP)/views/lucerne_ec_%.lib)
+
+# The repaired top's copy of the sources: eco/clear/, eco/power/, then the repair
+ifeq ($(LP_OF),biststat)
+LP_BISTSTAT_PATCHES := $(sort $(wildcard eco/clear/*.patch)) $(sort $(wildcard eco/power/*.patch)) \
+	$(sort $(wildcard eco/biststat/*.patch))
+$(eval $(call content_stamp,$(LP_TOP)/src.sha,$(LP_BISTSTAT_PATCHES) $(shell git ls-files rtl model tb 2>/dev/null)))
+$(LP_TOP)/src/done: $(LP_TOP)/src.sha
+	rm -rf $(LP_TOP)/src && mkdir -p $(LP_TOP)/src
+	cp -r rtl model tb $(LP_TOP)/src/
+	for patch in $(LP_BISTSTAT_PATCHES); do patch -d $(LP_TOP)/src -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	cp $(LP_TOP)/src.sha $@
+
+lp-top: $(LP_TOP)/src/done
+endif
 endif
