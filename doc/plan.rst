@@ -1750,7 +1750,9 @@ Functional ECO. The patched RTL is synthesized with the top's own script
 and settings, and the cone comparison of release 1.2 (scripts/eco_cone.py)
 finds the two changed endpoints, the reset pins of the copy's stages. It
 rebuilds their cone from routed nets that carry trst_n and rst_n, which
-adds the AND cell alone. The cell is placed and legalized with every start
+adds the AND cell alone. It takes rst_n behind the port's input buffer
+(--behind-ports), since a new load on the port's own net fails sign-off's
+check that every port meets a buffer first. The cell is placed and legalized with every start
 cell locked, and only its three nets are routed again. The change adds no
 path that the start does not time, so the edit runs no repair
 (EDIT_REPAIR=0): on the estimated parasitics the repair had buffered the

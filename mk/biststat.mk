@@ -55,7 +55,7 @@ so-$(1)-build: $(10)
 	$$(call ci_step,$$@,$$(MAKE) --no-print-directory $(5) $(2))
 
 so-$(3): $(11) so-$(1)-build
-	$$(call ci_step,$$@,signoff run signoff/$(3).toml --out $$(SIGNOFF_DIR)/$(3))
+	$$(call ci_step,$$@,signoff run signoff/$(3).toml --out $$(SIGNOFF_DIR)/$(3) $$(BISTSTAT_SIGNOFF_RECORD))
 
 so-$(1)-scan: so-$(1)-build
 	$$(call ci_step,$$@,$$(MAKE) --no-print-directory scan-check $$(BISTSTAT_CHECK_VARS_$(1)))
@@ -88,6 +88,9 @@ so-$(1)-handoff: so-$(3)
 	$$(call ci_step,$$@,$$(MAKE) --no-print-directory handoff-collect $$(BISTSTAT_CHECK_VARS_$(1)))
 endef
 
+# BISTSTAT_SIGNOFF_RECORD=--record writes the repaired tops' figures to
+# runs/signoff.csv, as SIGNOFF_RECORD does for the others
+BISTSTAT_SIGNOFF_RECORD ?=
 BISTSTAT_BUILD_TARGETS := biststat-finish biststat-views biststat-frozen biststat-equivalence
 BISTSTAT_RTL_OF = $(call json_files,designs/$(1).json)
 SIGNOFF_STEPS_BISTSTAT :=

@@ -456,6 +456,9 @@ def main():
     parser.add_argument("--chains-out", required=True, help="scan chain table after the ECO")
     parser.add_argument("--frozen", required=True, help="sign-off's [frozen] table for the ECO")
     parser.add_argument("--start", required=True, help="start database of the [frozen] table")
+    parser.add_argument("--behind-ports", action="store_true",
+                        help="take a port's function from the net behind its input buffer where one exists, so that "
+                        "no new load sits on a port's own net")
     parser.add_argument("--frozen-target", default="clear-frozen", help="make target that compares the [frozen] table")
     parser.add_argument("--frozen-reason", default="the cells in except drove only the cones that the patched netlist "
                         "rebuilt (the decoder's reply value and code, the feeders' clear, hold and pointer logic, the "
@@ -555,6 +558,8 @@ def main():
     fanout = collections.Counter({net: len(items) for net, items in routed.loads.items()})
 
     def nearest(candidates, point):
+        if args.behind_ports:
+            candidates = [net for net in candidates if routed.driver[net][0] != "port"] or candidates
         chosen = min(candidates, key=lambda net: min(
             (math.hypot(routed.insts[m]["x"] - point[0], routed.insts[m]["y"] - point[1]) for m in net_members(net)),
             default=math.inf))
