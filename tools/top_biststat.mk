@@ -81,7 +81,7 @@ $(BISTSTAT_BUILD)/edits.tsv: $(BISTSTAT_BUILD)/edits.sha
 		--liberty $(BISTSTAT_LIBERTY) --chains $(TOP_BUILD)/reports/scan_chains.rpt --edits $@.new \
 		--record $(BISTSTAT_BUILD)/reports/cone_record.txt --chains-out $(BISTSTAT_BUILD)/cone/scan_chains.tsv \
 		--frozen $(BISTSTAT_BUILD)/reports/frozen.toml --start '$$build/$(BISTSTAT_FOLDER)/start/start.def' \
-		--frozen-target biststat-frozen --frozen-reason '$(BISTSTAT_REASON)' \
+		--frozen-target biststat-frozen --frozen-reason '$(BISTSTAT_REASON)' --behind-ports \
 		> $(BISTSTAT_BUILD)/logs/cone.log 2>&1 || { tail -20 $(BISTSTAT_BUILD)/logs/cone.log; false; }
 	$(MAKE) --no-print-directory check-biststat-record BISTSTAT_RECORD=$(BISTSTAT_BUILD)/reports/cone_record.txt
 	cp $(BISTSTAT_START)/reports/scan_chains.tsv $(BISTSTAT_BUILD)/reports/scan_chains.tsv
