@@ -33,6 +33,11 @@ case-lp-biststat-frozen:
 	$(call expect_failure,$@,$(MAKE) --no-print-directory lp-biststat-frozen \
 		LP_BISTSTAT_FROZEN=signoff/lucerne_ec_clear_biststat.frozen.toml,differs from the table of release 1.2 with the repair)
 
+# The port check of release 1.0's repaired top without --tap-reset
+case-port-timing-tap-reset:
+	$(call expect_failure,$@,python3 scripts/port_table.py bands --model $(BUILD)/port_timing_lucerne_ec_biststat/unbanded \
+		--flat $(BUILD)/port_timing_lucerne_ec_biststat/flat --output $(CASES)/tap_reset_bands.tsv,rst_n setup is timed on tck$(comma) not clk)
+
 case-biststat-frozen:
 	@mkdir -p $(CASES)
 	sed 's|/start/start.def|/start/old.def|' $(BISTSTAT_BUILD)/reports/frozen.toml > $(CASES)/biststat_frozen.toml
@@ -41,51 +46,51 @@ case-biststat-frozen:
 # biststat_steps TAG, SELECT, LEVEL, FOLDER, BUILD_TARGETS, RTL, FOURSTATE, BIST_CHECK,
 #                CHAINS, AFTER, BAND_STEP, BAND_MBIST, BAND_MBIST_STEP
 define biststat_steps
-BISTSTAT_CHECK_VARS_$(1) = SO_TOP=$(3) HANDOFF_TOP_BUILD=$(4) CHECKS=$(BUILD)/checks_$(3) \
-	HANDOFF=$(BUILD)/handoff_$(3) PORT_TIMING=$(BUILD)/port_timing_$(3) NETSIM_BUILD=$(BUILD)/netsim_$(3) \
-	SCAN_BUILD=$(BUILD)/scan_$(3)/shift SCAN_TOP_NETLIST=$(4)/final.v SCAN_TOP_CHAINS=$(9) \
-	FOURSTATE_TOP_NETLIST=$(4)/synth/lucerne_ec.v BIST_TOP_NETLIST=$(4)/final.v NETSIM_RTL="$(6)" \
-	FOURSTATE_ARGS=$(7)
-SIGNOFF_STEPS_BISTSTAT += so-$(1)-build so-$(3) so-$(1)-scan so-$(1)-fourstate so-$(1)-bist-netlist so-$(1)-flat-timing \
-	so-$(1)-ir-em so-$(1)-block-figures so-$(1)-power-mbist so-$(1)-shift-power so-$(1)-handoff
-.PHONY: so-$(1)-build so-$(3) so-$(1)-scan so-$(1)-fourstate so-$(1)-bist-netlist so-$(1)-flat-timing \
-	so-$(1)-ir-em so-$(1)-block-figures so-$(1)-power-mbist so-$(1)-shift-power so-$(1)-handoff
+BISTSTAT_CHECK_VARS_$(strip $(1)) = SO_TOP=$(strip $(3)) HANDOFF_TOP_BUILD=$(strip $(4)) CHECKS=$(BUILD)/checks_$(strip $(3)) \
+	HANDOFF=$(BUILD)/handoff_$(strip $(3)) PORT_TIMING=$(BUILD)/port_timing_$(strip $(3)) NETSIM_BUILD=$(BUILD)/netsim_$(strip $(3)) \
+	SCAN_BUILD=$(BUILD)/scan_$(strip $(3))/shift SCAN_TOP_NETLIST=$(strip $(4))/final.v SCAN_TOP_CHAINS=$(strip $(9)) \
+	FOURSTATE_TOP_NETLIST=$(strip $(4))/synth/lucerne_ec.v BIST_TOP_NETLIST=$(strip $(4))/final.v NETSIM_RTL="$(strip $(6))" \
+	FOURSTATE_ARGS=$(strip $(7)) PORT_TABLE_OPTIONS=--tap-reset
+SIGNOFF_STEPS_BISTSTAT += so-$(strip $(1))-build so-$(strip $(3)) so-$(strip $(1))-scan so-$(strip $(1))-fourstate so-$(strip $(1))-bist-netlist so-$(strip $(1))-flat-timing \
+	so-$(strip $(1))-ir-em so-$(strip $(1))-block-figures so-$(strip $(1))-power-mbist so-$(strip $(1))-shift-power so-$(strip $(1))-handoff
+.PHONY: so-$(strip $(1))-build so-$(strip $(3)) so-$(strip $(1))-scan so-$(strip $(1))-fourstate so-$(strip $(1))-bist-netlist so-$(strip $(1))-flat-timing \
+	so-$(strip $(1))-ir-em so-$(strip $(1))-block-figures so-$(strip $(1))-power-mbist so-$(strip $(1))-shift-power so-$(strip $(1))-handoff
 
-so-$(1)-build: $(10)
-	$$(call ci_step,$$@,$$(MAKE) --no-print-directory $(5) $(2))
+so-$(strip $(1))-build: $(strip $(10))
+	$$(call ci_step,$$@,$$(MAKE) --no-print-directory $(strip $(5)) $(strip $(2)))
 
-so-$(3): $(11) so-$(1)-build
-	$$(call ci_step,$$@,signoff run signoff/$(3).toml --out $$(SIGNOFF_DIR)/$(3) $$(BISTSTAT_SIGNOFF_RECORD))
+so-$(strip $(3)): $(strip $(11)) so-$(strip $(1))-build
+	$$(call ci_step,$$@,signoff run signoff/$(strip $(3)).toml --out $$(SIGNOFF_DIR)/$(strip $(3)) $$(BISTSTAT_SIGNOFF_RECORD))
 
-so-$(1)-scan: so-$(1)-build
-	$$(call ci_step,$$@,$$(MAKE) --no-print-directory scan-check $$(BISTSTAT_CHECK_VARS_$(1)))
+so-$(strip $(1))-scan: so-$(strip $(1))-build
+	$$(call ci_step,$$@,$$(MAKE) --no-print-directory scan-check $$(BISTSTAT_CHECK_VARS_$(strip $(1))))
 
-so-$(1)-fourstate: so-$(1)-build
-	$$(call ci_step,$$@,$$(MAKE) --no-print-directory check-fourstate check-fourstate-netlist $$(BISTSTAT_CHECK_VARS_$(1)) \
-		FOURSTATE_TOP_NETLIST=$(4)/final.v FOURSTATE_BAND_NETLIST=$$(BAND_BUILD)/final.v)
+so-$(strip $(1))-fourstate: so-$(strip $(1))-build
+	$$(call ci_step,$$@,$$(MAKE) --no-print-directory check-fourstate check-fourstate-netlist $$(BISTSTAT_CHECK_VARS_$(strip $(1))) \
+		FOURSTATE_TOP_NETLIST=$(strip $(4))/final.v FOURSTATE_BAND_NETLIST=$$(BAND_BUILD)/final.v)
 
-so-$(1)-bist-netlist: so-$(1)-build
-	$$(call ci_step,$$@,$$(MAKE) --no-print-directory $(8) $$(BISTSTAT_CHECK_VARS_$(1)))
+so-$(strip $(1))-bist-netlist: so-$(strip $(1))-build
+	$$(call ci_step,$$@,$$(MAKE) --no-print-directory $(strip $(8)) $$(BISTSTAT_CHECK_VARS_$(strip $(1))))
 
-so-$(1)-flat-timing: so-$(3)
-	$$(call ci_step,$$@,$$(MAKE) --no-print-directory check-flat-timing $$(BISTSTAT_CHECK_VARS_$(1)))
+so-$(strip $(1))-flat-timing: so-$(strip $(3))
+	$$(call ci_step,$$@,$$(MAKE) --no-print-directory check-flat-timing $$(BISTSTAT_CHECK_VARS_$(strip $(1))))
 
-so-$(1)-ir-em: so-$(3)
-	$$(call ci_step,$$@,$$(MAKE) --no-print-directory check-ir-em $$(BISTSTAT_CHECK_VARS_$(1)))
+so-$(strip $(1))-ir-em: so-$(strip $(3))
+	$$(call ci_step,$$@,$$(MAKE) --no-print-directory check-ir-em $$(BISTSTAT_CHECK_VARS_$(strip $(1))))
 
-so-$(1)-block-figures: so-$(3)
-	$$(call ci_step,$$@,$$(MAKE) --no-print-directory check-block-figures $$(BISTSTAT_CHECK_VARS_$(1)))
+so-$(strip $(1))-block-figures: so-$(strip $(3))
+	$$(call ci_step,$$@,$$(MAKE) --no-print-directory check-block-figures $$(BISTSTAT_CHECK_VARS_$(strip $(1))))
 
-so-$(1)-power-mbist: so-$(3) $(13)
-	$$(call ci_step,$$@,signoff run signoff/$(3).toml --only power -D power_mode=mbist \
-		-D "power_workload=test=bist +period_ns=$$(CLK_PERIOD)" -D band_signoff=$(12) \
-		--out $$(POWER_OUT)/$(3)_mbist)
+so-$(strip $(1))-power-mbist: so-$(strip $(3)) $(strip $(13))
+	$$(call ci_step,$$@,signoff run signoff/$(strip $(3)).toml --only power -D power_mode=mbist \
+		-D "power_workload=test=bist +period_ns=$$(CLK_PERIOD)" -D band_signoff=$(strip $(12)) \
+		--out $$(POWER_OUT)/$(strip $(3))_mbist)
 
-so-$(1)-shift-power: so-$(3)
-	$$(call ci_step,$$@,$$(MAKE) --no-print-directory check-shift-power $$(BISTSTAT_CHECK_VARS_$(1)))
+so-$(strip $(1))-shift-power: so-$(strip $(3))
+	$$(call ci_step,$$@,$$(MAKE) --no-print-directory check-shift-power $$(BISTSTAT_CHECK_VARS_$(strip $(1))))
 
-so-$(1)-handoff: so-$(3)
-	$$(call ci_step,$$@,$$(MAKE) --no-print-directory handoff-collect $$(BISTSTAT_CHECK_VARS_$(1)))
+so-$(strip $(1))-handoff: so-$(strip $(3))
+	$$(call ci_step,$$@,$$(MAKE) --no-print-directory handoff-collect $$(BISTSTAT_CHECK_VARS_$(strip $(1))))
 endef
 
 # BISTSTAT_SIGNOFF_RECORD=--record writes the repaired tops' figures to

@@ -152,7 +152,7 @@ CASE_STEPS += case-sp-outline-area case-sp-outline-long case-sp-outline-alone ca
 CASE_LAYOUT_STEPS := case-scan-cut case-ir-em-current case-ir-em-load case-tap-currents case-port-timing-parasitics \
 	case-shift-power-period case-sram-clock-gated case-floorplan-tall case-clear-netlist-released \
 	$(if $(BAND_SPARES),case-spares-reach case-base-changed case-cause-netlist-base) \
-	$(if $(filter widenormaldp,$(OUTLINE)$(POWER)$(MEMORY)),case-biststat-frozen)
+	$(if $(filter widenormaldp,$(OUTLINE)$(POWER)$(MEMORY)),case-biststat-frozen case-port-timing-tap-reset)
 
 .PHONY: check-cases check-cases-layout $(CASE_STEPS) $(CASE_LAYOUT_STEPS)
 

@@ -115,14 +115,17 @@ port-timing:
 	@rm -rf $(PORT_TIMING)/*.tsv $(PORT_TIMING)/*.log $(PORT_TIMING)/*.v $(PORT_TIMING)/port_timing.* $(PORT_BANDED)
 	@$(foreach corner,$(HANDOFF_CORNERS),$(call port_run,$(corner),flat,flat) \
 		$(call port_run,$(corner),unbanded,model,$(PORT_VIEWS)/lucerne_ec_$(corner).lib,$(PORT_VIEWS)/min/lucerne_ec_$(corner).lib))
-	@python3 scripts/port_table.py bands --model $(PORT_TIMING)/unbanded --flat $(PORT_TIMING)/flat --loads $(PORT_LOADS) \
+	@python3 scripts/port_table.py bands $(PORT_TABLE_OPTIONS) --model $(PORT_TIMING)/unbanded --flat $(PORT_TIMING)/flat --loads $(PORT_LOADS) \
 		--output $(PORT_TIMING)/bands.tsv
 	@$(foreach corner,$(HANDOFF_CORNERS),$(call port_band,$(corner),$(PORT_VIEWS)/lucerne_ec_$(corner).lib,max) \
 		$(call port_band,$(corner),$(PORT_VIEWS)/min/lucerne_ec_$(corner).lib,min) \
 		$(call port_run,$(corner),banded,model,$(PORT_BANDED)/lucerne_ec_$(corner)_max.lib,$(PORT_BANDED)/lucerne_ec_$(corner)_min.lib))
-	@python3 scripts/port_table.py check --model $(PORT_TIMING)/banded --before $(PORT_TIMING)/unbanded \
+	@python3 scripts/port_table.py check $(PORT_TABLE_OPTIONS) --model $(PORT_TIMING)/banded --before $(PORT_TIMING)/unbanded \
 		--flat $(PORT_TIMING)/flat --loads $(PORT_LOADS) --bands $(PORT_TIMING)/bands.tsv --text $(PORT_TIMING)/port_timing.txt \
 		--rst $(PORT_TIMING)/port_timing.rst --arcs $(PORT_TIMING)/port_arcs.tsv
+
+# A top whose rst_n also resets the TAP (mk/biststat.mk) gives --tap-reset
+PORT_TABLE_OPTIONS ?=
 
 # The check on views handed off without their bands, and with a pin lost,
 # on release 1.0's figures at the budgets' loads

@@ -20,8 +20,13 @@ GROUPS = (
 )
 
 
+# With the BISTSTAT repair rst_n also resets the TAP's copy of done, so its
+# setup may be timed on tck (--tap-reset)
+TAP_RESET = False
+
+
 def expected_arcs():
-    """Every (pin, kind) that the views must time, with its clock."""
+    """Every (pin, kind) that the views must time, with its clocks."""
     inputs, outputs = [], []
     for band in range(4):
         for stream, fields in (("rx", ("tuser", "tvalid")), ("tx", ("tvalid",))):
@@ -35,10 +40,10 @@ def expected_arcs():
     for pin in inputs:
         # The resets are not held after the edge (functional constraints)
         for kind in ("setup",) if pin in ("rst_n", "trst_n") else ("setup", "hold"):
-            arcs[(pin, kind)] = "tck" if pin in TAP else "clk"
+            arcs[(pin, kind)] = ("tck",) if pin in TAP else ("clk", "tck") if pin == "rst_n" and TAP_RESET else ("clk",)
     for pin in outputs:
         for kind in ("late", "early"):
-            arcs[(pin, kind)] = "tck" if pin in TAP else "clk"
+            arcs[(pin, kind)] = ("tck",) if pin in TAP else ("clk",)
     return arcs
 
 
@@ -87,8 +92,8 @@ def read(path, problems):
         except ValueError:
             problems.append(f"{path}:{number}: cannot read '{line}'")
             continue
-        if clock != expected[(pin, kind)]:
-            problems.append(f"{path}:{number}: {pin} {kind} is timed on {clock}, not {expected[(pin, kind)]}")
+        if clock not in expected[(pin, kind)]:
+            problems.append(f"{path}:{number}: {pin} {kind} is timed on {clock}, not {' or '.join(expected[(pin, kind)])}")
     missing = [f"{pin} {kind}" for pin, kind in expected if (pin, kind) not in arcs]
     if missing:
         problems.append(f"{path}: {len(missing)} arcs missing, among them {', '.join(missing[:3])}")
@@ -249,6 +254,8 @@ def main():
         command.add_argument("--model", required=True, help="prefix of the views' PREFIX.LOADS.CORNER.tsv")
         command.add_argument("--flat", required=True, help="prefix of flat timing's PREFIX.LOADS.CORNER.tsv")
         command.add_argument("--loads", nargs="+", default=["budget", "limit"], help="drivers and loads timed")
+        command.add_argument("--tap-reset", action="store_true",
+                             help="rst_n also resets the TAP (the BISTSTAT repair), so its setup may be timed on tck")
     bands.add_argument("--output", required=True)
     checking.add_argument("--before", required=True, help="prefix of the views without bands")
     checking.add_argument("--bands", required=True)
@@ -256,6 +263,8 @@ def main():
     checking.add_argument("--rst", required=True)
     checking.add_argument("--arcs", help="TSV of every arc")
     args = parser.parse_args()
+    global TAP_RESET
+    TAP_RESET = args.tap_reset
     return measure(args) if args.command == "bands" else check(args)
 
 
