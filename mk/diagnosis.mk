@@ -83,13 +83,14 @@ endef
 $(eval $(call cause_function,registered))
 
 
-# Picture of the cause change over the die (doc/images/lucerne_ec_tall_cause.png):
-# new nets blue, new branches of base nets green, taken spares red
+# Picture of the cause change over the die (doc/images/lucerne_ec_tall_cause.png,
+# or the variant's folder name): new nets blue, new branches of base nets
+# green, taken spares red
 .PHONY: cause-picture
 cause-picture: $(CAUSE_BUILD)/final.def $(CAUSE_BUILD)/edits.tsv scripts/eco_picture.py
 	@test $(OUTLINE) = tall || { echo "the cause change is made on the 3:1 base (OUTLINE=tall) alone"; exit 1; }
-	python3 scripts/eco_picture.py --base $(TOP_BUILD)/final.def --eco $(CAUSE_BUILD)/final.def \
-		--edits $(CAUSE_BUILD)/edits.tsv $(DIAGNOSIS_LEFS) --png doc/images/lucerne_ec_tall_cause.png
+	python3 scripts/eco_picture.py --base $(CAUSE_BASE)/final.def --eco $(CAUSE_BUILD)/final.def \
+		--edits $(CAUSE_BUILD)/edits.tsv $(DIAGNOSIS_LEFS) --png doc/images/$(notdir $(CAUSE_BUILD)).png
 
 # Both cycles of release 1.4.1's cause change and the base's decode path, on
 # the ECO'd top's sign-off netlist and parasitics (runs/README.rst, record 54).
