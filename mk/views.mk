@@ -20,10 +20,11 @@ HANDOFF_MODES := func mbist shift
 
 # handoff_views LEVEL BUILD_FOLDER: NAME=SOURCE for every view of a level
 # The top hands off its banded max and min views of each corner, the
-# partition its views as written.
+# partition its views as written. The parasitics are those of the sign-off
+# run of the level handed off (SO_TOP, SO_BAND).
 handoff_views = $(1).gds=$(2)/final.gds $(1).lef=$(2)/views/$(1).lef $(1).v=$(2)/final.v \
 	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_libs_$(1),$(corner),$(2)) \
-		$(1)_$(corner).spef=$(HANDOFF_SIGNOFF)/$(1)$(LEVEL_SUFFIX)/parasitics/$(CORNER_$(corner)).spef) \
+		$(1)_$(corner).spef=$(HANDOFF_SIGNOFF)/$(if $(filter lucerne_ec,$(1)),$(SO_TOP),$(SO_BAND))/parasitics/$(CORNER_$(corner)).spef) \
 	$(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc=$(HANDOFF)/sdc/$(1)_$(mode).sdc) $(1).sdc=constraints/$(1).sdc
 handoff_libs_ec_band = ec_band_$(1).lib=$(2)/views/ec_band_$(1).lib
 handoff_libs_lucerne_ec = $(foreach side,max min,lucerne_ec_$(1)_$(side).lib=$(PORT_TIMING)/views/lucerne_ec_$(1)_$(side).lib)
