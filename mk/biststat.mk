@@ -44,16 +44,18 @@ case-biststat-frozen:
 	$(call expect_failure,$@,$(MAKE) --no-print-directory biststat-frozen BISTSTAT_FROZEN=$(CASES)/biststat_frozen.toml,differs from the table of this build)
 
 # biststat_steps TAG, SELECT, LEVEL, FOLDER, BUILD_TARGETS, RTL, FOURSTATE, BIST_CHECK,
-#                CHAINS, AFTER, BAND_STEP, BAND_MBIST, BAND_MBIST_STEP
+#                CHAINS, AFTER, BAND_STEP, BAND_MBIST, BAND_MBIST_STEP, NETLIST_TESTS, DEFINES
 define biststat_steps
 BISTSTAT_CHECK_VARS_$(strip $(1)) = SO_TOP=$(strip $(3)) HANDOFF_TOP_BUILD=$(strip $(4)) CHECKS=$(BUILD)/checks_$(strip $(3)) \
 	HANDOFF=$(BUILD)/handoff_$(strip $(3)) PORT_TIMING=$(BUILD)/port_timing_$(strip $(3)) NETSIM_BUILD=$(BUILD)/netsim_$(strip $(3)) \
 	SCAN_BUILD=$(BUILD)/scan_$(strip $(3))/shift SCAN_TOP_NETLIST=$(strip $(4))/final.v SCAN_TOP_CHAINS=$(strip $(9)) \
 	FOURSTATE_TOP_NETLIST=$(strip $(4))/synth/lucerne_ec.v BIST_TOP_NETLIST=$(strip $(4))/final.v NETSIM_RTL="$(strip $(6))" \
 	FOURSTATE_ARGS=$(strip $(7)) PORT_TABLE_OPTIONS=--tap-reset
-SIGNOFF_STEPS_BISTSTAT += so-$(strip $(1))-build so-$(strip $(3)) so-$(strip $(1))-scan so-$(strip $(1))-fourstate so-$(strip $(1))-bist-netlist so-$(strip $(1))-flat-timing \
+SIGNOFF_STEPS_BISTSTAT += so-$(strip $(1))-build so-$(strip $(3)) so-$(strip $(1))-scan so-$(strip $(1))-fourstate so-$(strip $(1))-bist-netlist \
+	so-$(strip $(1))-netlist-tests so-$(strip $(1))-flat-timing \
 	so-$(strip $(1))-ir-em so-$(strip $(1))-block-figures so-$(strip $(1))-power-mbist so-$(strip $(1))-shift-power so-$(strip $(1))-handoff
-.PHONY: so-$(strip $(1))-build so-$(strip $(3)) so-$(strip $(1))-scan so-$(strip $(1))-fourstate so-$(strip $(1))-bist-netlist so-$(strip $(1))-flat-timing \
+.PHONY: so-$(strip $(1))-build so-$(strip $(3)) so-$(strip $(1))-scan so-$(strip $(1))-fourstate so-$(strip $(1))-bist-netlist \
+	so-$(strip $(1))-netlist-tests so-$(strip $(1))-flat-timing \
 	so-$(strip $(1))-ir-em so-$(strip $(1))-block-figures so-$(strip $(1))-power-mbist so-$(strip $(1))-shift-power so-$(strip $(1))-handoff
 
 so-$(strip $(1))-build: $(strip $(10))
@@ -71,6 +73,13 @@ so-$(strip $(1))-fourstate: so-$(strip $(1))-build
 
 so-$(strip $(1))-bist-netlist: so-$(strip $(1))-build
 	$$(call ci_step,$$@,$$(MAKE) --no-print-directory $(strip $(8)) $$(BISTSTAT_CHECK_VARS_$(strip $(1))))
+
+# The bench's reset_tap run, with the repair's cases, and the top's own
+# netlist tests on the final netlists, in four states
+so-$(strip $(1))-netlist-tests: so-$(strip $(1))-build
+	$$(call ci_step,$$@,$$(MAKE) --no-print-directory check-clear-netlist CLEAR_BENCH_SRC=$(strip $(4))/src \
+		CLEAR_BENCH_TOP_NETLIST=$(strip $(4))/final.v CLEAR_BENCH_BAND_NETLIST=$$(BAND_BUILD)/final.v \
+		CLEAR_BENCH_TESTS="$(strip $(14))" CLEAR_BENCH_DEFINES="$(strip $(15))" NETSIM_BUILD=$(BUILD)/netsim_$(strip $(3)))
 
 so-$(strip $(1))-flat-timing: so-$(strip $(3))
 	$$(call ci_step,$$@,$$(MAKE) --no-print-directory check-flat-timing $$(BISTSTAT_CHECK_VARS_$(strip $(1))))
@@ -104,11 +113,12 @@ SIGNOFF_STEPS_BISTSTAT :=
 ifeq ($(OUTLINE)$(POWER)$(MEMORY),widenormaldp)
 $(eval $(call biststat_steps,biststat,BISTSTAT_OF=top,lucerne_ec$(LEVEL_SUFFIX)_biststat,$(BUILD)/lucerne_ec_biststat, \
 	$(BISTSTAT_BUILD_TARGETS),$(call BISTSTAT_RTL_OF,lucerne_ec$(LEVEL_SUFFIX)_biststat),,check-bist-netlist, \
-	$(TOP_BUILD)/reports/scan_chains.tsv,so-build,so-ec_band,$$(POWER_OUT)/$(SO_BAND)_mbist,so-power-mbist))
+	$(TOP_BUILD)/reports/scan_chains.tsv,so-build,so-ec_band,$$(POWER_OUT)/$(SO_BAND)_mbist,so-power-mbist,reset_tap))
 ifeq ($(GRADE),140)
 $(eval $(call biststat_steps,biststat-clear,BISTSTAT_OF=clear,lucerne_ec_clear_biststat,$(BUILD)/lucerne_ec_clear_biststat, \
 	$(BISTSTAT_BUILD_TARGETS),$(call BISTSTAT_RTL_OF,lucerne_ec_clear_biststat),+idcode=2EC01001,check-bist-netlist, \
-	$(BUILD)/lucerne_ec_clear/reports/scan_chains.tsv,so-clear-build,so-ec_band,$$(POWER_OUT)/$(SO_BAND)_mbist,so-power-mbist))
+	$(BUILD)/lucerne_ec_clear/reports/scan_chains.tsv,so-clear-build,so-ec_band,$$(POWER_OUT)/$(SO_BAND)_mbist,so-power-mbist, \
+	reset_tap clear))
 endif
 endif
 
@@ -116,23 +126,27 @@ endif
 ifeq ($(OUTLINE),tall)
 $(eval $(call biststat_steps,biststat,CAUSE_VARIANT=biststat,lucerne_ec_tall_biststat,$(BUILD)/lucerne_ec_tall_biststat, \
 	cause-finish cause-views cause-equivalence,$(call BISTSTAT_RTL_OF,lucerne_ec_tall_biststat),+idcode=2EC01001, \
-	check-bist-netlist,$(TOP_BUILD)/reports/scan_chains.tsv,so-build,so-ec_band,$$(POWER_OUT)/$(SO_BAND)_mbist,so-power-mbist))
+	check-bist-netlist,$(TOP_BUILD)/reports/scan_chains.tsv,so-build,so-ec_band,$$(POWER_OUT)/$(SO_BAND)_mbist,so-power-mbist, \
+	reset_tap clear))
 $(eval $(call biststat_steps,biststat-cause,CAUSE_VARIANT=cause_biststat,lucerne_ec_tall_cause_biststat, \
 	$(BUILD)/lucerne_ec_tall_cause_biststat,cause-edits cause-finish cause-views cause-equivalence, \
 	$(call BISTSTAT_RTL_OF,lucerne_ec_tall_cause_biststat),+idcode=3EC01001,check-bist-netlist, \
-	$(TOP_BUILD)/reports/scan_chains.tsv,so-cause-build,so-ec_band,$$(POWER_OUT)/$(SO_BAND)_mbist,so-power-mbist))
+	$(TOP_BUILD)/reports/scan_chains.tsv,so-cause-build,so-ec_band,$$(POWER_OUT)/$(SO_BAND)_mbist,so-power-mbist, \
+	reset_tap clear cause))
 endif
 
 # Release 1.5: release 1.2's repaired top with the low-power partition
 ifeq ($(POWER),low)
 $(eval $(call biststat_steps,biststat,LP_OF=biststat,lucerne_ec_lp_biststat,$(BUILD)/lucerne_ec_lp_biststat, \
 	lp-top lp-biststat-frozen,$(call BISTSTAT_RTL_OF,lucerne_ec_lp_biststat),+idcode=2EC01001,check-bist-netlist, \
-	build/lucerne_ec_clear/reports/scan_chains.tsv,so-lp-build,so-ec_band_lp,$$(POWER_OUT)/ec_band_lp_mbist,so-lp-power-mbist))
+	build/lucerne_ec_clear/reports/scan_chains.tsv,so-lp-build,so-ec_band_lp,$$(POWER_OUT)/ec_band_lp_mbist,so-lp-power-mbist, \
+	reset_tap clear))
 endif
 
 # Releases 1.6 and 1.7
 ifeq ($(MEMORY),sp)
 $(eval $(call biststat_steps,biststat,BISTSTAT_OF=top,lucerne_ec$(LEVEL_SUFFIX)_biststat,$(BUILD)/lucerne_ec_biststat, \
 	$(BISTSTAT_BUILD_TARGETS),$(call BISTSTAT_RTL_OF,lucerne_ec$(LEVEL_SUFFIX)_biststat),+idcode=2EC01001, \
-	check-bist-netlist-sp,$(TOP_BUILD)/reports/scan_chains.tsv,so-build,so-ec_band,$$(POWER_OUT)/$(SO_BAND)_mbist,so-power-mbist))
+	check-bist-netlist-sp,$(TOP_BUILD)/reports/scan_chains.tsv,so-build,so-ec_band,$$(POWER_OUT)/$(SO_BAND)_mbist,so-power-mbist, \
+	reset_tap clear $(if $(SP_POWER),$(STRIP_TESTS)),$(if $(SP_POWER),$(STRIP_PROBES))))
 endif
