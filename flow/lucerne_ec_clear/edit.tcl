@@ -47,6 +47,7 @@ set touched {}
 set leaves {}
 set added {}
 set removed {}
+set resized {}
 set channel [open $::env(EDITS)]
 set edits [split [string trim [read $channel]] \n]
 close $channel
@@ -84,6 +85,22 @@ foreach line $edits {
         leaf {
             dict set leaves [lindex $fields 1] [lindex $fields 2]
         }
+        resize {
+            lassign $fields - name master_name
+            set inst [find_inst $block $name]
+            set master [$db findMaster $master_name]
+            if {$master eq "NULL"} {
+                error "eco: no master $master_name"
+            }
+            $inst swapMaster $master
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                    dict set touched [$net getName] 1
+                }
+            }
+            lappend resized $name
+        }
         remove {
             set inst [find_inst $block [lindex $fields 1]]
             foreach iterm [$inst getITerms] {
@@ -100,7 +117,7 @@ foreach line $edits {
         }
     }
 }
-puts "eco: [llength $added] cells added, [llength $removed] removed, [dict size $touched] nets touched"
+puts "eco: [llength $added] cells added, [llength $removed] removed, [llength $resized] resized, [dict size $touched] nets touched"
 
 # Nets left with no pin go, and the rest are routed again
 set reroute {}
@@ -323,6 +340,7 @@ dict for {name entry} $start {
 set out [open $results/reports/edit_record.txt w]
 puts $out "cells added: [llength $added]"
 puts $out "cells removed: [llength $gone]"
+puts $out "start cells resized: [llength $resized] $resized"
 puts $out "start cells moved: [llength $moved] [lrange $moved 0 19]"
 puts $out "nets rerouted: [llength $reroute]"
 close $out
