@@ -63,12 +63,17 @@ $(BISTSTAT_BUILD)/synth/lucerne_ec.v: $(BISTSTAT_BUILD)/synth.sha
 	env $(GRADE_SYNTH) gatesyn tools/synth.tcl lucerne_ec $(BINS) $(@D) constraints/lucerne_ec_layout.sdc $(BISTSTAT_RTL) \
 		> $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; false; }
 
+# On release 1.6's top the new branch of rst_n's input buffer left band 3's
+# reset recovery at -0.199 ns in flat shift timing at slow, so that buffer is
+# sized up with the edit (+0.185 ns by estimate on the same wires)
+BISTSTAT_RESIZE := $(if $(filter sp,$(MEMORY)),$(if $(SP_POWER),,input5=sg13g2_buf_4))
+
 # Cone comparison of the routed top and the patched netlist. The repair adds
 # no register, so the chains stay the start's.
 BISTSTAT_REASON := no start cell is removed or moved, and the repair adds only the reset gate of the synchronized done in the TAP and its wires
 $(eval $(call content_stamp,$(BISTSTAT_BUILD)/edits.sha, \
 	$(BISTSTAT_START)/$(BISTSTAT_START_STAGE).odb $(BISTSTAT_BUILD)/synth/lucerne_ec.v $(TOP_BUILD)/reports/scan_chains.rpt \
-	$(BISTSTAT_START)/reports/scan_chains.tsv $(BAND_LEF) flow/lucerne_ec_clear/dump.tcl scripts/eco_cone.py))
+	$(BISTSTAT_START)/reports/scan_chains.tsv $(BAND_LEF) flow/lucerne_ec_clear/dump.tcl scripts/eco_cone.py,$(BISTSTAT_RESIZE)))
 $(BISTSTAT_BUILD)/edits.tsv: $(BISTSTAT_BUILD)/edits.sha
 	@mkdir -p $(BISTSTAT_BUILD)/logs $(BISTSTAT_BUILD)/reports $(BISTSTAT_BUILD)/cone
 	env DB=$(BISTSTAT_START)/$(BISTSTAT_START_STAGE).odb DUMP=$(BISTSTAT_BUILD)/routed.tsv $(LAYPNR) -exit -no_init \
@@ -85,6 +90,7 @@ $(BISTSTAT_BUILD)/edits.tsv: $(BISTSTAT_BUILD)/edits.sha
 		> $(BISTSTAT_BUILD)/logs/cone.log 2>&1 || { tail -20 $(BISTSTAT_BUILD)/logs/cone.log; false; }
 	$(MAKE) --no-print-directory check-biststat-record BISTSTAT_RECORD=$(BISTSTAT_BUILD)/reports/cone_record.txt
 	cp $(BISTSTAT_START)/reports/scan_chains.tsv $(BISTSTAT_BUILD)/reports/scan_chains.tsv
+	$(foreach entry,$(BISTSTAT_RESIZE),printf 'resize\t%s\t%s\n' $(subst =, ,$(entry)) >> $@.new;)
 	mv $@.new $@
 	@grep -E '^(changed endpoints|cells added|cells removed):' $(BISTSTAT_BUILD)/reports/cone_record.txt
 
