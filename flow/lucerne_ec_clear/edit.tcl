@@ -92,7 +92,11 @@ foreach line $edits {
             if {$master eq "NULL"} {
                 error "eco: no master $master_name"
             }
+            # The swap keeps the origin, which for a flipped cell is not its
+            # lower left corner, so the corner is set again
+            lassign [$inst getLocation] x y
             $inst swapMaster $master
+            $inst setLocation $x $y
             foreach iterm [$inst getITerms] {
                 set net [$iterm getNet]
                 if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
