@@ -1758,7 +1758,12 @@ path that the start does not time, so the edit runs no repair
 (EDIT_REPAIR=0): on the estimated parasitics the repair had buffered the
 start's own paths, 77 buffers on release 1.2's top, which the routed
 timing meets without them. The goals are at most 10 cells added, none
-removed or moved, and 20 nets rerouted.
+removed or moved, and 20 nets rerouted. On release 1.6's top the router's
+incremental pass also rewires 150 to 230 nets of the north strip, far from
+the change, so there the bound is 300. There too the AND cell's branch
+loads rst_n's input buffer, which drives the 1.4 mm net to the partitions'
+resets, and band 3's reset recovery fell to -0.199 ns in flat shift timing
+at slow, so the edit sizes that buffer from buf_2 to buf_4 in its place.
 
 Metal-only ECO. The 3:1 tops keep their base layers, so the repair is
 mapped onto spare kinds (scripts/eco_spares.py) as release 1.4.1's cause
@@ -1781,7 +1786,7 @@ The tck period of the bench's TAP master can be set for this (set_period),
 changing on a falling edge so that no phase is cut short.
 
 Each repaired top is signed off with its own configuration
-(signoff/*_biststat.toml) under the limits of the top it repairs, with a
+(``signoff/*_biststat.toml``) under the limits of the top it repairs, with a
 [frozen] table against its start, and every project check runs on it as on
 that top (mk/biststat.mk). The tops as released keep their configurations,
 and their pass bits' crossing now gives the fault as its reason

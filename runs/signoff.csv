@@ -127,6 +127,38 @@ lucerne_ec_160,setup_slack_ns,0.036557
 lucerne_ec_160,synth_cells,4368
 lucerne_ec_160,timed_endpoints,16634
 lucerne_ec_160,wire_length_um,1.16148e+06
+lucerne_ec_160_biststat,bench_bins,64
+lucerne_ec_160_biststat,bench_frame_cycles,70
+lucerne_ec_160_biststat,cell_area_um2,180094
+lucerne_ec_160_biststat,core_area_um2,4.31301e+06
+lucerne_ec_160_biststat,die_area_um2,4.31301e+06
+lucerne_ec_160_biststat,excepted_endpoints,1240
+lucerne_ec_160_biststat,exceptions,15
+lucerne_ec_160_biststat,frame_overhead_cycles,6
+lucerne_ec_160_biststat,hold_slack_ns,0.055704
+lucerne_ec_160_biststat,max_delays_ns,13.25
+lucerne_ec_160_biststat,period_ns,6.25
+lucerne_ec_160_biststat,power_mw,182.667
+lucerne_ec_160_biststat,setup_slack_ns,0.036557
+lucerne_ec_160_biststat,synth_cells,4356
+lucerne_ec_160_biststat,timed_endpoints,16634
+lucerne_ec_160_biststat,wire_length_um,1.16154e+06
+lucerne_ec_biststat,bench_bins,64
+lucerne_ec_biststat,bench_frame_cycles,70
+lucerne_ec_biststat,cell_area_um2,185002
+lucerne_ec_biststat,core_area_um2,4.31301e+06
+lucerne_ec_biststat,die_area_um2,4.31301e+06
+lucerne_ec_biststat,excepted_endpoints,1240
+lucerne_ec_biststat,exceptions,15
+lucerne_ec_biststat,frame_overhead_cycles,6
+lucerne_ec_biststat,hold_slack_ns,0.071649
+lucerne_ec_biststat,max_delays_ns,7
+lucerne_ec_biststat,period_ns,7.142
+lucerne_ec_biststat,power_mw,157.034
+lucerne_ec_biststat,setup_slack_ns,0.400831
+lucerne_ec_biststat,synth_cells,4355
+lucerne_ec_biststat,timed_endpoints,16634
+lucerne_ec_biststat,wire_length_um,1.15701e+06
 lucerne_ec_clear,bench_bins,64
 lucerne_ec_clear,bench_clear_flight_cycles_most,353
 lucerne_ec_clear,bench_clear_idle_cycles,272
@@ -145,6 +177,24 @@ lucerne_ec_clear,setup_slack_ns,0.102113
 lucerne_ec_clear,synth_cells,4480
 lucerne_ec_clear,timed_endpoints,16874
 lucerne_ec_clear,wire_length_um,1.22625e+06
+lucerne_ec_clear_biststat,bench_bins,64
+lucerne_ec_clear_biststat,bench_clear_flight_cycles_most,353
+lucerne_ec_clear_biststat,bench_clear_idle_cycles,272
+lucerne_ec_clear_biststat,bench_frame_cycles,70
+lucerne_ec_clear_biststat,cell_area_um2,189489
+lucerne_ec_clear_biststat,core_area_um2,4.31301e+06
+lucerne_ec_clear_biststat,die_area_um2,4.31301e+06
+lucerne_ec_clear_biststat,excepted_endpoints,1288
+lucerne_ec_clear_biststat,exceptions,15
+lucerne_ec_clear_biststat,frame_overhead_cycles,6
+lucerne_ec_clear_biststat,hold_slack_ns,0.056616
+lucerne_ec_clear_biststat,max_delays_ns,7
+lucerne_ec_clear_biststat,period_ns,7.142
+lucerne_ec_clear_biststat,power_mw,157.303
+lucerne_ec_clear_biststat,setup_slack_ns,0.102113
+lucerne_ec_clear_biststat,synth_cells,4490
+lucerne_ec_clear_biststat,timed_endpoints,16874
+lucerne_ec_clear_biststat,wire_length_um,1.22624e+06
 lucerne_ec_lp,bench_bins,64
 lucerne_ec_lp,bench_clear_flight_cycles_most,353
 lucerne_ec_lp,bench_clear_idle_cycles,272
@@ -163,6 +213,24 @@ lucerne_ec_lp,setup_slack_ns,0.102113
 lucerne_ec_lp,synth_cells,4480
 lucerne_ec_lp,timed_endpoints,16874
 lucerne_ec_lp,wire_length_um,1.22625e+06
+lucerne_ec_lp_biststat,bench_bins,64
+lucerne_ec_lp_biststat,bench_clear_flight_cycles_most,353
+lucerne_ec_lp_biststat,bench_clear_idle_cycles,272
+lucerne_ec_lp_biststat,bench_frame_cycles,70
+lucerne_ec_lp_biststat,cell_area_um2,189489
+lucerne_ec_lp_biststat,core_area_um2,4.31301e+06
+lucerne_ec_lp_biststat,die_area_um2,4.31301e+06
+lucerne_ec_lp_biststat,excepted_endpoints,1288
+lucerne_ec_lp_biststat,exceptions,15
+lucerne_ec_lp_biststat,frame_overhead_cycles,6
+lucerne_ec_lp_biststat,hold_slack_ns,0.056616
+lucerne_ec_lp_biststat,max_delays_ns,7
+lucerne_ec_lp_biststat,period_ns,7.142
+lucerne_ec_lp_biststat,power_mw,155.629
+lucerne_ec_lp_biststat,setup_slack_ns,0.102113
+lucerne_ec_lp_biststat,synth_cells,4490
+lucerne_ec_lp_biststat,timed_endpoints,16874
+lucerne_ec_lp_biststat,wire_length_um,1.22624e+06
 lucerne_ec_sp,bench_bins,64
 lucerne_ec_sp,bench_clear_flight_cycles_most,353
 lucerne_ec_sp,bench_clear_idle_cycles,272
@@ -181,6 +249,24 @@ lucerne_ec_sp,setup_slack_ns,0.057532
 lucerne_ec_sp,synth_cells,4498
 lucerne_ec_sp,timed_endpoints,16862
 lucerne_ec_sp,wire_length_um,1.17389e+06
+lucerne_ec_sp_biststat,bench_bins,64
+lucerne_ec_sp_biststat,bench_clear_flight_cycles_most,353
+lucerne_ec_sp_biststat,bench_clear_idle_cycles,272
+lucerne_ec_sp_biststat,bench_frame_cycles,70
+lucerne_ec_sp_biststat,cell_area_um2,191911
+lucerne_ec_sp_biststat,core_area_um2,3.88723e+06
+lucerne_ec_sp_biststat,die_area_um2,3.88723e+06
+lucerne_ec_sp_biststat,excepted_endpoints,1288
+lucerne_ec_sp_biststat,exceptions,15
+lucerne_ec_sp_biststat,frame_overhead_cycles,6
+lucerne_ec_sp_biststat,hold_slack_ns,0.097441
+lucerne_ec_sp_biststat,max_delays_ns,7
+lucerne_ec_sp_biststat,period_ns,7.142
+lucerne_ec_sp_biststat,power_mw,130.772
+lucerne_ec_sp_biststat,setup_slack_ns,0.057557
+lucerne_ec_sp_biststat,synth_cells,4491
+lucerne_ec_sp_biststat,timed_endpoints,16862
+lucerne_ec_sp_biststat,wire_length_um,1.17412e+06
 lucerne_ec_sp_lp,bench_bins,64
 lucerne_ec_sp_lp,bench_clear_flight_cycles_most,353
 lucerne_ec_sp_lp,bench_clear_idle_cycles,272
@@ -199,6 +285,24 @@ lucerne_ec_sp_lp,setup_slack_ns,0.282076
 lucerne_ec_sp_lp,synth_cells,4554
 lucerne_ec_sp_lp,timed_endpoints,16966
 lucerne_ec_sp_lp,wire_length_um,1.19575e+06
+lucerne_ec_sp_lp_biststat,bench_bins,64
+lucerne_ec_sp_lp_biststat,bench_clear_flight_cycles_most,353
+lucerne_ec_sp_lp_biststat,bench_clear_idle_cycles,272
+lucerne_ec_sp_lp_biststat,bench_frame_cycles,70
+lucerne_ec_sp_lp_biststat,cell_area_um2,184893
+lucerne_ec_sp_lp_biststat,core_area_um2,3.88723e+06
+lucerne_ec_sp_lp_biststat,die_area_um2,3.88723e+06
+lucerne_ec_sp_lp_biststat,excepted_endpoints,1326
+lucerne_ec_sp_lp_biststat,exceptions,15
+lucerne_ec_sp_lp_biststat,frame_overhead_cycles,6
+lucerne_ec_sp_lp_biststat,hold_slack_ns,0.072736
+lucerne_ec_sp_lp_biststat,max_delays_ns,7
+lucerne_ec_sp_lp_biststat,period_ns,7.142
+lucerne_ec_sp_lp_biststat,power_mw,125.588
+lucerne_ec_sp_lp_biststat,setup_slack_ns,0.282076
+lucerne_ec_sp_lp_biststat,synth_cells,4551
+lucerne_ec_sp_lp_biststat,timed_endpoints,16966
+lucerne_ec_sp_lp_biststat,wire_length_um,1.19578e+06
 lucerne_ec_tall,bench_bins,64
 lucerne_ec_tall,bench_clear_flight_cycles_most,353
 lucerne_ec_tall,bench_clear_idle_cycles,272
@@ -217,6 +321,24 @@ lucerne_ec_tall,setup_slack_ns,0.068243
 lucerne_ec_tall,synth_cells,4480
 lucerne_ec_tall,timed_endpoints,17203
 lucerne_ec_tall,wire_length_um,1.07583e+06
+lucerne_ec_tall_biststat,bench_bins,64
+lucerne_ec_tall_biststat,bench_clear_flight_cycles_most,353
+lucerne_ec_tall_biststat,bench_clear_idle_cycles,272
+lucerne_ec_tall_biststat,bench_frame_cycles,70
+lucerne_ec_tall_biststat,cell_area_um2,187544
+lucerne_ec_tall_biststat,core_area_um2,4.31316e+06
+lucerne_ec_tall_biststat,die_area_um2,4.31316e+06
+lucerne_ec_tall_biststat,excepted_endpoints,1382
+lucerne_ec_tall_biststat,exceptions,15
+lucerne_ec_tall_biststat,frame_overhead_cycles,6
+lucerne_ec_tall_biststat,hold_slack_ns,0.07345
+lucerne_ec_tall_biststat,max_delays_ns,7
+lucerne_ec_tall_biststat,period_ns,7.142
+lucerne_ec_tall_biststat,power_mw,162.795
+lucerne_ec_tall_biststat,setup_slack_ns,0.068243
+lucerne_ec_tall_biststat,synth_cells,4490
+lucerne_ec_tall_biststat,timed_endpoints,17203
+lucerne_ec_tall_biststat,wire_length_um,1.07594e+06
 lucerne_ec_tall_cause,bench_bins,64
 lucerne_ec_tall_cause,bench_clear_flight_cycles_most,353
 lucerne_ec_tall_cause,bench_clear_idle_cycles,272
@@ -235,3 +357,21 @@ lucerne_ec_tall_cause,setup_slack_ns,0.068221
 lucerne_ec_tall_cause,synth_cells,4516
 lucerne_ec_tall_cause,timed_endpoints,17209
 lucerne_ec_tall_cause,wire_length_um,1.09118e+06
+lucerne_ec_tall_cause_biststat,bench_bins,64
+lucerne_ec_tall_cause_biststat,bench_clear_flight_cycles_most,353
+lucerne_ec_tall_cause_biststat,bench_clear_idle_cycles,272
+lucerne_ec_tall_cause_biststat,bench_frame_cycles,70
+lucerne_ec_tall_cause_biststat,cell_area_um2,187544
+lucerne_ec_tall_cause_biststat,core_area_um2,4.31316e+06
+lucerne_ec_tall_cause_biststat,die_area_um2,4.31316e+06
+lucerne_ec_tall_cause_biststat,excepted_endpoints,1382
+lucerne_ec_tall_cause_biststat,exceptions,15
+lucerne_ec_tall_cause_biststat,frame_overhead_cycles,6
+lucerne_ec_tall_cause_biststat,hold_slack_ns,0.073571
+lucerne_ec_tall_cause_biststat,max_delays_ns,7
+lucerne_ec_tall_cause_biststat,period_ns,7.142
+lucerne_ec_tall_cause_biststat,power_mw,162.797
+lucerne_ec_tall_cause_biststat,setup_slack_ns,0.068221
+lucerne_ec_tall_cause_biststat,synth_cells,4502
+lucerne_ec_tall_cause_biststat,timed_endpoints,17209
+lucerne_ec_tall_cause_biststat,wire_length_um,1.09152e+06

@@ -26,10 +26,10 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# On this top the router also rewires about 230 nets of the north strip, far
-# from the change, where its first pass after the edit reports shorts and
-# spacings of its own on the start's wiring (runs/README.rst, run 76); the
-# repair's own nets are 3
+# On this top the router also rewires 150 to 230 nets of the north strip,
+# far from the change, where its first pass after the edit reports shorts
+# and spacings of its own on the start's wiring (runs/README.rst, run 75);
+# the repair's own nets are 3
 [[goal]]
 figure = "nets_rerouted"
 max = 300
