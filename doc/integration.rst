@@ -637,6 +637,21 @@ are timed in that mode. In func the select is left free, which times its
 switching. In shift the tester holds test_mode at 1 for the whole pattern set
 and toggles scan_en, so shift and capture both run at 25 MHz.
 
+Each top also comes with the BISTSTAT repair (doc/plan.rst, "BISTSTAT
+during rst_n"), as a level of its own in the same build folder:
+``lucerne_ec_biststat`` and ``lucerne_ec_clear_biststat`` (releases 1.0 and
+1.2), ``lucerne_ec_160_biststat``, ``lucerne_ec_tall_biststat`` and
+``lucerne_ec_tall_cause_biststat`` (the 3:1 base and release 1.4.1, on
+metal alone), ``lucerne_ec_lp_biststat``, ``lucerne_ec_sp_biststat`` and
+``lucerne_ec_sp_lp_biststat``. Each has its top's ports, pins, floorplan,
+partitions, budgets, register map and IDCODE, and one more cell in the TAP
+(three spares on the 3:1 tops; on release 1.6's, rst_n's input buffer is
+also one size up), and ``make signoff`` with the top's
+settings collects its views into ``handoff_<level>/`` of that build folder.
+Their Liberty views also time rst_n against tck, since it now reaches the
+TAP's copy of done, and the port check takes that arc as rst_n's worst
+setup where it is.
+
 Reset
 -----
 
@@ -664,6 +679,12 @@ BIST". A tester sequence looks like this:
 4. Read pass[15:0] in bits 15:0. 0xffff means every SRAM passed. A 0 bit
    names the failing SRAM, numbered as in doc/interface.rst.
 5. To run again, shift a 0 and then a 1 into BISTCTRL.
+
+On a top without the BISTSTAT repair, a capture of BISTSTAT up to two tck
+edges after rst_n falls can read done 1 with every pass bit 0. A tester
+that resets the clk domain while it polls must then discard the reads that
+follow rst_n's fall by less than two tck periods. The repaired tops read
+done 0 there.
 
 The functional streams stall during a run, which includes the port B March
 and takes 5,456 clk cycles (39.0 us) from an idle start (doc/interface.rst,

@@ -12,8 +12,9 @@ levels and takes a first change into it on the metal masks alone, which
 release 1.4.1 closes in timing. Release 1.5 recovers power on the 5:1
 block, release 1.6 is a derivative whose partitions hold single-port
 SRAMs, on a smaller outline, and release 1.7 is that derivative at lower
-power on the same floorplan. Every
-figure names the run that made it (runs/README.rst).
+power on the same floorplan. Release 1.8 repairs the TAP's reading of the
+BIST result across rst_n on every one of these tops. Every figure names the
+run that made it (runs/README.rst).
 
 ======= ======== ============================================ ===========
 release commit   design                                       runs
@@ -27,6 +28,7 @@ release commit   design                                       runs
 1.5     2c4d853  release 1.2's function at lower power        56 to 61
 1.6     d046432  single-port partition memories, 3.887 mm2    62 to 68
 1.7     0de5092  release 1.6 at lower power, same floorplan   69 to 74
+1.8     14f91f5  BISTSTAT repair on every top, as ECOs        75 to 77
 ======= ======== ============================================ ===========
 
 RTL freeze
@@ -344,6 +346,40 @@ new layout of the same RTL moves its figure by up to 0.3 mW. The strip
 tests reach the partitions' pins, so they run outside sign-off's bench, on
 the RTL and on both final netlists. The views are checked at loads up to
 0.3 pF.
+
+Release 1.8
+-----------
+
+Release 1.8 repairs a fault of every earlier top: a BISTSTAT capture taken
+within two tck edges after rst_n fell read done 1 with every pass bit 0,
+because the TAP's copy of done was reset by trst_n alone (doc/plan.rst,
+"BISTSTAT during rst_n"). rst_n now resets that copy too, through one kit
+AND cell, and the interface's Resets section says so. The RTL stays frozen,
+so the repair is an ECO on each routed top that ``make signoff`` builds,
+with its partitions unchanged: a functional ECO of one cell on releases
+1.0 and 1.2, the 160 MHz grade and releases 1.6 and 1.7, a metal-only ECO
+on three spares of the 3:1 base and of release 1.4.1, and release 1.5's top
+as release 1.2's repaired one. Each repaired top is a level of its own
+(``*_biststat``) with its own sign-off configuration under its top's
+limits and a [frozen] table against its start. ``make signoff`` with each
+build's settings gives SIGNOFF PASS at seven repaired tops and SIGNOFF OPEN
+at release 1.5's on power_mw and levels, as release 1.5 does, and every
+project check passes on each (run 76). Their figures are their tops' but
+for the added cell; on release 1.6's, rst_n's input buffer is one size up,
+which its flat shift timing needed (run 75).
+
+The bench's reset_tap run ends with two new cases, rst_n falling at seven
+points within two tck periods before a BISTSTAT capture at 20 MHz and a
+minimum rst_n inside Capture-DR at tck's slowest rate, 1 MHz. Without the
+repair each of the eight captures reads 0x10000.
+
+Weaknesses: the tops as released keep the fault, and their pass bits'
+crossing now says so (signoff/lucerne_ec.pass.toml). An rst_n fall within
+the capture flip-flops' setup and hold window at a Capture-DR edge still
+leaves that one capture undetermined. The repaired tops' own power count,
+idle power and breakdown were not run, nor the strip and clear tests on the
+repaired single-port tops' netlists or the spare check on the repaired 3:1
+tops (run 76).
 
 Sign-off of the release 1.3 commit
 ----------------------------------
