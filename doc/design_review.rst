@@ -71,10 +71,16 @@ First round
      - Pass bits are set only on a completed March without miscompare, and a
        clk reset clears done and every pass bit. The clk-side copy of the
        request follows it during reset, so only a rise after reset starts a
-       run. rst_n lasts at least two tck periods.
-     - bench run test=bist_fault (clk reset during and after a failed run,
-       then TAP readback)
-     - passed: bench run test=bist_fault
+       run. rst_n also resets the TAP's copy of done (release 1.8), so a
+       capture after rst_n has fallen, outside the capture register's setup
+       and hold window, reads done 0.
+     - bench run test=reset_tap, its BISTSTAT cases (rst_n falling 5 to
+       99 ns before a capture edge at 20 MHz; a 200 ns rst_n inside
+       Capture-DR at 1 MHz); bench run test=bist_fault for the pass bits and
+       the start request (clk reset during and after a failed run, then TAP
+       readback)
+     - passed: reset_tap's BISTSTAT cases on the repaired copies and their
+       final netlists (runs 75 and 76); bench run test=bist_fault
    * - 6
      - The first outline was too small for 52% utilization, and a check of
        the partition's own ratio against 52% would fail.
@@ -675,7 +681,7 @@ taken at about 0.4 ns/mm at slow.
        resolve (6.25 - 0.37 - 0.34 - 0.2), against 6.2 ns at 140 MHz. The
        pass bits are read only after done has passed two tck stages (100 ns
        at 20 MHz), so they need far less than the bound. rst_n's 200 ns
-       minimum is 32 clk periods and still covers two tck periods.
+       minimum is 32 clk periods.
      - none
      - None needed. Every bounded path is short against 6.25 ns, and the tck
        side is unchanged.

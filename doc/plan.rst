@@ -193,7 +193,7 @@ Clocks and modes
 
 ``clk`` clocks everything but the TAP, at 140 MHz in functional use and in
 memory BIST, and at 25 MHz during scan shift. ``tck`` clocks the TAP at
-20 MHz and is asynchronous to clk. Two signals cross between them, the BIST
+1 to 20 MHz and is asynchronous to clk. Two signals cross between them, the BIST
 request level (tck to clk) and the BIST result (clk to tck); both are covered
 in doc/interface.rst. Each crossing is bounded to one clk period in the
 constraints, at most 7.0 ns (7.0 ns for 1.0, 6.25 ns for the 160 MHz grade).
