@@ -4,45 +4,64 @@
 
 CI_OUT = $(BUILD)/ci
 comma := ,
-CI_FUNCTION = lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants -j $(THREADS)
-CI_STEPS = ci-function-band ci-function-top ci-function-clear ci-band-place ci-floorplan ci-equivalence ci-early-band ci-early-top \
-	ci-cases ci-sram-kit ci-tall-band-place ci-tall-floorplan ci-tall-equivalence ci-tall-early-band ci-tall-early-top \
-	ci-function-cause ci-function-power ci-lp-equivalence ci-lp-early-band \
-	ci-function-sp-band ci-function-sp-top ci-sp-band-place ci-sp-floorplan ci-sp-equivalence ci-sp-early-band ci-sp-early-top \
-	ci-function-splp-band ci-function-splp-top ci-splp-strips ci-splp-band-place ci-splp-floorplan ci-splp-equivalence \
-	ci-splp-early-band ci-splp-early-top \
-	ci-function-biststat ci-function-biststat-clear ci-function-biststat-cause ci-function-biststat-sp ci-function-biststat-splp
+# Sign-off's function checks take the same work at any thread count, but
+# more of it at 8 threads than at 4 (one top alone: 1,257 against 1,078 CPU
+# seconds), so CI pins them at 4.
+CI_SIGNOFF_THREADS ?= 4
+CI_FUNCTION = lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants -j $(CI_SIGNOFF_THREADS)
 
-# Lanes
-# The steps run in five lanes side by side, each at the pinned thread count.
-# A lane runs its steps one after another, and the steps that write one build
-# folder share a lane, since their content stamps are rewritten in place.
-CI_LANE_1 := ci-function-band ci-function-top ci-function-biststat
-CI_LANE_2 := ci-band-place ci-floorplan ci-equivalence ci-early-band ci-early-top ci-cases ci-sram-kit \
-	ci-tall-band-place ci-tall-floorplan ci-tall-equivalence ci-tall-early-band ci-function-cause ci-tall-early-top \
-	ci-function-biststat-cause
-CI_LANE_3 := ci-function-sp-band ci-function-sp-top ci-sp-band-place ci-sp-floorplan ci-sp-equivalence ci-sp-early-band \
-	ci-sp-early-top ci-function-biststat-sp
-CI_LANE_4 := ci-function-power ci-lp-equivalence ci-lp-early-band ci-function-clear ci-function-biststat-clear
-CI_LANE_5 := ci-function-splp-band ci-function-splp-top ci-splp-strips ci-splp-band-place ci-splp-floorplan \
-	ci-splp-equivalence ci-splp-early-band ci-splp-early-top ci-function-biststat-splp
-CI_LANES := 1 2 3 4 5
-ifneq ($(sort $(CI_STEPS)),$(sort $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))))
-$(error the CI lanes do not hold exactly the CI steps)
-endif
+# Steps
+# Sign-off's function checks take nineteen twentieths of CI's processor
+# time, so they come first, the largest first. Each reads its sources and
+# writes its own output folder, so any of them can run beside any other.
+CI_FUNCTION_STEPS := ci-function-top ci-function-band \
+	ci-function-biststat-splp ci-function-splp-top ci-function-cause ci-function-biststat-cause ci-function-sp-top \
+	ci-function-biststat-clear ci-function-biststat-sp ci-function-clear ci-function-biststat \
+	ci-function-splp-band ci-function-sp-band ci-function-power
+# The steps that run make in one build folder run one after another in a
+# chain, since make rewrites that folder's content stamps in place.
+CI_CHAIN_base := ci-band-place ci-floorplan ci-equivalence ci-early-band ci-early-top ci-cases ci-sram-kit
+CI_CHAIN_tall := ci-tall-band-place ci-tall-floorplan ci-tall-equivalence ci-tall-early-band ci-tall-early-top
+CI_CHAIN_sp := ci-sp-band-place ci-sp-floorplan ci-sp-equivalence ci-sp-early-band ci-sp-early-top
+CI_CHAIN_splp := ci-splp-strips ci-splp-band-place ci-splp-floorplan ci-splp-equivalence ci-splp-early-band ci-splp-early-top
+CI_CHAIN_lp := ci-lp-equivalence ci-lp-early-band
+CI_CHAINS := base tall sp splp lp
+CI_STEPS := ci-sources $(CI_FUNCTION_STEPS) $(foreach chain,$(CI_CHAINS),$(CI_CHAIN_$(chain)))
 
-.PHONY: ci $(CI_STEPS)
+# Pool
+# One make runs the steps, CI_JOBS at a time: the sources first, beside the
+# two function steps that read rtl/ as it stands, then the other function
+# steps, then the chains. Each chain is one job of the pool.
+CI_JOBS ?= 8
+
+.PHONY: ci ci-pool $(CI_STEPS) $(CI_CHAINS:%=ci-chain-%)
 ci:
 	@rm -rf $(CI_OUT)
 	@mkdir -p $(CI_OUT)
-	@$(foreach lane,$(CI_LANES),$(MAKE) --no-print-directory -k $(CI_LANE_$(lane)) & ) wait
+	@$(MAKE) --no-print-directory -k -j $(CI_JOBS) ci-pool || true
 	@python3 scripts/ci_summary.py $(CI_OUT) $(CI_STEPS)
 
-# run STEP, COMMAND: records pass or fail of one step
+ci-pool: ci-sources $(CI_FUNCTION_STEPS) $(CI_CHAINS:%=ci-chain-%)
+
+$(CI_CHAINS:%=ci-chain-%): ci-chain-%: ci-sources
+	@$(MAKE) --no-print-directory -j1 -k $(CI_CHAIN_$*)
+
+# The patched copies of the sources, one after another, since each make
+# rewrites its build folder's stamps
+CI_SOURCES := clear-src "cause-src OUTLINE=tall" "cause-src OUTLINE=tall CAUSE_VARIANT=cause_biststat" "power-src POWER=low" \
+	"sp-src MEMORY=sp" "sp-src MEMORY=sp POWER=low" biststat-src "biststat-src BISTSTAT_OF=clear" \
+	"biststat-src MEMORY=sp" "biststat-src MEMORY=sp POWER=low"
+ci-sources:
+	$(call ci_step,$@,for target in $(CI_SOURCES); do $(MAKE) --no-print-directory -j1 $$target || exit 1; done)
+
+# run STEP, COMMAND: records pass or fail of one step, and its start and end
+# in seconds
 define ci_step
 	@mkdir -p $(CI_OUT)
 	@echo "== $(1)"
-	@if $(2) > $(CI_OUT)/$(1).log 2>&1; then echo pass > $(CI_OUT)/$(1).result; else echo fail > $(CI_OUT)/$(1).result; tail -30 $(CI_OUT)/$(1).log; exit 1; fi
+	@ci_step_start=$$(date +%s); if $(2) > $(CI_OUT)/$(1).log 2>&1; then echo pass > $(CI_OUT)/$(1).result; \
+		echo "$$ci_step_start $$(date +%s)" > $(CI_OUT)/$(1).time; else echo fail > $(CI_OUT)/$(1).result; \
+		echo "$$ci_step_start $$(date +%s)" > $(CI_OUT)/$(1).time; tail -30 $(CI_OUT)/$(1).log; exit 1; fi
 	@tail -3 $(CI_OUT)/$(1).log
 endef
 
@@ -53,14 +72,12 @@ ci-function-top:
 	$(call ci_step,$@,signoff run signoff/lucerne_ec.toml --only $(CI_FUNCTION) --out $(CI_OUT)/signoff-lucerne_ec)
 
 # Release 1.4's patched copy (eco/clear/ then eco/cause/) with its own bench
-ci-function-cause:
-	$(call ci_step,$@,$(MAKE) --no-print-directory cause-src OUTLINE=tall && \
-		signoff run signoff/lucerne_ec_tall_cause.toml --only $(CI_FUNCTION) --out $(CI_OUT)/signoff-lucerne_ec_tall_cause)
+ci-function-cause: ci-sources
+	$(call ci_step,$@,signoff run signoff/lucerne_ec_tall_cause.toml --only $(CI_FUNCTION) --out $(CI_OUT)/signoff-lucerne_ec_tall_cause)
 
 # Release 1.2's patched copy (eco/clear/) with its own bench
-ci-function-clear:
-	$(call ci_step,$@,$(MAKE) --no-print-directory clear-src && \
-		signoff run signoff/lucerne_ec_clear.toml --only $(CI_FUNCTION) --out $(CI_OUT)/signoff-lucerne_ec_clear)
+ci-function-clear: ci-sources
+	$(call ci_step,$@,signoff run signoff/lucerne_ec_clear.toml --only $(CI_FUNCTION) --out $(CI_OUT)/signoff-lucerne_ec_clear)
 
 ci-band-place:
 	$(call ci_step,$@,$(MAKE) --no-print-directory band-place)
@@ -115,9 +132,8 @@ ci-tall-early-top:
 # partition with a functional ECO, which only make signoff POWER=low builds.
 LOWPOWER = $(MAKE) --no-print-directory POWER=low
 
-ci-function-power:
-	$(call ci_step,$@,$(LOWPOWER) power-src && \
-		signoff run signoff/ec_band_lp.toml --only $(CI_FUNCTION) --out $(CI_OUT)/signoff-ec_band_lp)
+ci-function-power: ci-sources
+	$(call ci_step,$@,signoff run signoff/ec_band_lp.toml --only $(CI_FUNCTION) --out $(CI_OUT)/signoff-ec_band_lp)
 
 ci-lp-equivalence:
 	$(call ci_step,$@,$(LOWPOWER) equivalence-synth)
@@ -131,14 +147,13 @@ ci-lp-early-band: ci-lp-equivalence
 # netlist, and early sign-off of both levels
 SPMEM = $(MAKE) --no-print-directory MEMORY=sp
 
-ci-function-sp-band:
-	$(call ci_step,$@,$(SPMEM) sp-src && \
-		signoff run signoff/ec_band_sp.toml --only $(CI_FUNCTION) --out $(CI_OUT)/signoff-ec_band_sp)
+ci-function-sp-band: ci-sources
+	$(call ci_step,$@,signoff run signoff/ec_band_sp.toml --only $(CI_FUNCTION) --out $(CI_OUT)/signoff-ec_band_sp)
 
-ci-function-sp-top: ci-function-sp-band
+ci-function-sp-top: ci-sources
 	$(call ci_step,$@,signoff run signoff/lucerne_ec_sp.toml --only $(CI_FUNCTION) --out $(CI_OUT)/signoff-lucerne_ec_sp)
 
-ci-sp-band-place: ci-function-sp-band
+ci-sp-band-place:
 	$(call ci_step,$@,$(SPMEM) band-place)
 
 ci-sp-floorplan: ci-sp-band-place
@@ -158,17 +173,16 @@ ci-sp-early-top: ci-sp-band-place
 # floorplan held to release 1.6's
 SPLP = $(MAKE) --no-print-directory MEMORY=sp POWER=low
 
-ci-function-splp-band:
-	$(call ci_step,$@,$(SPLP) sp-src && \
-		signoff run signoff/ec_band_sp_lp.toml --only $(CI_FUNCTION) --out $(CI_OUT)/signoff-ec_band_sp_lp)
+ci-function-splp-band: ci-sources
+	$(call ci_step,$@,signoff run signoff/ec_band_sp_lp.toml --only $(CI_FUNCTION) --out $(CI_OUT)/signoff-ec_band_sp_lp)
 
-ci-function-splp-top: ci-function-splp-band
+ci-function-splp-top: ci-sources
 	$(call ci_step,$@,signoff run signoff/lucerne_ec_sp_lp.toml --only $(CI_FUNCTION) --out $(CI_OUT)/signoff-lucerne_ec_sp_lp)
 
-ci-splp-strips: ci-function-splp-band
-	$(call ci_step,$@,$(SPLP) check-strips-rtl CLEAR_BENCH_SRC=build/splp/src)
+ci-splp-strips:
+	$(call ci_step,$@,$(SPLP) sp-src check-strips-rtl CLEAR_BENCH_SRC=build/splp/src)
 
-ci-splp-band-place: ci-function-splp-band
+ci-splp-band-place:
 	$(call ci_step,$@,$(SPLP) band-place)
 
 ci-splp-floorplan: ci-splp-band-place
@@ -187,23 +201,18 @@ ci-splp-early-top: ci-splp-band-place
 # The BISTSTAT repair's patched copies with the bench's reset_tap cases
 # (mk/biststat.mk): releases 1.0, 1.2, 1.4.1, 1.6 and 1.7. Release 1.2's
 # copy is also the 3:1 base's, and release 1.5's top is release 1.2's.
-ci-function-biststat:
-	$(call ci_step,$@,$(MAKE) --no-print-directory biststat-src && \
-		signoff run signoff/lucerne_ec_biststat.toml --only $(CI_FUNCTION) --out $(CI_OUT)/signoff-lucerne_ec_biststat)
+ci-function-biststat: ci-sources
+	$(call ci_step,$@,signoff run signoff/lucerne_ec_biststat.toml --only $(CI_FUNCTION) --out $(CI_OUT)/signoff-lucerne_ec_biststat)
 
-ci-function-biststat-clear:
-	$(call ci_step,$@,$(MAKE) --no-print-directory biststat-src BISTSTAT_OF=clear && \
-		signoff run signoff/lucerne_ec_clear_biststat.toml --only $(CI_FUNCTION) --out $(CI_OUT)/signoff-lucerne_ec_clear_biststat)
+ci-function-biststat-clear: ci-sources
+	$(call ci_step,$@,signoff run signoff/lucerne_ec_clear_biststat.toml --only $(CI_FUNCTION) --out $(CI_OUT)/signoff-lucerne_ec_clear_biststat)
 
-ci-function-biststat-cause: ci-function-cause
-	$(call ci_step,$@,$(MAKE) --no-print-directory cause-src OUTLINE=tall CAUSE_VARIANT=cause_biststat && \
-		signoff run signoff/lucerne_ec_tall_cause_biststat.toml --only $(CI_FUNCTION) \
+ci-function-biststat-cause: ci-sources
+	$(call ci_step,$@,signoff run signoff/lucerne_ec_tall_cause_biststat.toml --only $(CI_FUNCTION) \
 		--out $(CI_OUT)/signoff-lucerne_ec_tall_cause_biststat)
 
-ci-function-biststat-sp: ci-function-sp-top
-	$(call ci_step,$@,$(SPMEM) biststat-src && \
-		signoff run signoff/lucerne_ec_sp_biststat.toml --only $(CI_FUNCTION) --out $(CI_OUT)/signoff-lucerne_ec_sp_biststat)
+ci-function-biststat-sp: ci-sources
+	$(call ci_step,$@,signoff run signoff/lucerne_ec_sp_biststat.toml --only $(CI_FUNCTION) --out $(CI_OUT)/signoff-lucerne_ec_sp_biststat)
 
-ci-function-biststat-splp: ci-function-splp-top
-	$(call ci_step,$@,$(SPLP) biststat-src && \
-		signoff run signoff/lucerne_ec_sp_lp_biststat.toml --only $(CI_FUNCTION) --out $(CI_OUT)/signoff-lucerne_ec_sp_lp_biststat)
+ci-function-biststat-splp: ci-sources
+	$(call ci_step,$@,signoff run signoff/lucerne_ec_sp_lp_biststat.toml --only $(CI_FUNCTION) --out $(CI_OUT)/signoff-lucerne_ec_sp_lp_biststat)

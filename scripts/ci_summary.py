@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Prints one line per CI step and the closing count; exits 1 if any step failed or left no result."""
+"""Prints one line per CI step with its wall time and the closing count; exits 1 if any step failed or left no result."""
 import pathlib
 import sys
 
@@ -9,7 +9,12 @@ failed = 0
 for step in sys.argv[2:]:
     result = out / f"{step}.result"
     verdict = result.read_text().strip() if result.exists() else "no result"
-    print(f"{step:24s} {verdict}")
+    timing = out / f"{step}.time"
+    seconds = ""
+    if timing.exists():
+        start, end = timing.read_text().split()
+        seconds = f"{int(end) - int(start):5d} s"
+    print(f"{step:28s} {verdict:9s} {seconds}".rstrip())
     if verdict == "pass":
         passed += 1
     else:
