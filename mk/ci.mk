@@ -4,15 +4,14 @@
 
 CI_OUT = $(BUILD)/ci
 comma := ,
-# Sign-off's function checks take the same work at any thread count, but
-# more of it at 8 threads than at 4 (one top alone: 1,257 against 1,078 CPU
-# seconds), so CI pins them at 4.
+# Sign-off's function checks run at 4 threads (one top alone: 364 s and
+# 1,078 processor seconds at 4 threads, 271 s and 1,257 at 8; run 78).
 CI_SIGNOFF_THREADS ?= 4
 CI_FUNCTION = lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants -j $(CI_SIGNOFF_THREADS)
 
 # Steps
-# Sign-off's function checks take nineteen twentieths of CI's processor
-# time, so they come first, the largest first. Each reads its sources and
+# Sign-off's function checks take 285 of CI's 302 processor minutes (run
+# 78), so they come first, the largest first. Each reads its sources and
 # writes its own output folder, so any of them can run beside any other.
 CI_FUNCTION_STEPS := ci-function-top ci-function-band \
 	ci-function-biststat-splp ci-function-splp-top ci-function-cause ci-function-biststat-cause ci-function-sp-top \
@@ -31,8 +30,10 @@ CI_STEPS := ci-sources $(CI_FUNCTION_STEPS) $(foreach chain,$(CI_CHAINS),$(CI_CH
 # Pool
 # One make runs the steps, CI_JOBS at a time: the sources first, beside the
 # two function steps that read rtl/ as it stands, then the other function
-# steps, then the chains. Each chain is one job of the pool.
-CI_JOBS ?= 8
+# steps, then the chains. Each chain is one job of the pool. The pool holds
+# a job for every two cores: on 15 cores, 8 jobs kept 14.4 cores busy and
+# took 24.7 minutes, 5 jobs kept 12.5 busy and took 27.6 minutes (run 79).
+CI_JOBS ?= $(shell echo $$(( ($$(nproc) + 1) / 2 )))
 
 .PHONY: ci ci-pool $(CI_STEPS) $(CI_CHAINS:%=ci-chain-%)
 ci:
