@@ -53,7 +53,7 @@ CI_SOURCES := clear-src "cause-src OUTLINE=tall" "cause-src OUTLINE=tall CAUSE_V
 	"sp-src MEMORY=sp" "sp-src MEMORY=sp POWER=low" biststat-src "biststat-src BISTSTAT_OF=clear" \
 	"biststat-src MEMORY=sp" "biststat-src MEMORY=sp POWER=low"
 ci-sources:
-	$(call ci_step,$@,for target in $(CI_SOURCES); do $(MAKE) --no-print-directory -j1 $$target || exit 1; done)
+	$(call ci_step,$@,(for target in $(CI_SOURCES); do $(MAKE) --no-print-directory -j1 $$target || exit 1; done))
 
 # run STEP, COMMAND: records pass or fail of one step, and its start and end
 # in seconds
